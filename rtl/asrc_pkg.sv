@@ -1,0 +1,36 @@
+package asrc_pkg;
+
+  // sizing
+  localparam int TAPS = 8;
+  localparam int SAMPLE_BITS = 12;
+  localparam int COEF_BITS = 12;
+  localparam int PHASES = 256;
+  localparam int DELAY_LINE = 10;
+
+  // rates, 32 fraction bits
+  localparam logic [31:0] RATE_NOMINAL = 32'd3904515724;
+  localparam logic [31:0] RATE_MIN = 32'd3650722202;
+  localparam logic [31:0] RATE_MAX = 32'd4080218931;
+  localparam logic [31:0] STROBE_NOMINAL = 32'd3498446088;
+  localparam logic [31:0] STROBE_SPAN = 32'd3498446;
+
+  // 125/112, 16 fraction bits
+  localparam logic [16:0] OFFSET_SCALE = 17'd73143;
+
+  // fifo
+  localparam int FIFO_START_LEVEL = 128;
+  localparam int FIFO_DEPTH = 256;
+
+  // scan chains
+  localparam int STREAM_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 45;
+
+  // loop gains at reset: {shift[4:0], mantissa[15:0]}
+  localparam logic [20:0] KP_COMMON_RESET = 21'h0;
+  localparam logic [20:0] KI_COMMON_RESET = 21'h0;
+  localparam logic [20:0] KP_DIFF_RESET = 21'h0;
+  localparam logic [20:0] KI_DIFF_RESET = 21'h0;
+  localparam logic [20:0] K_FILL_RESET = 21'h0;
+  localparam logic [15:0] LOCK_THRESHOLD_RESET = 16'h0;
+
+endpackage
