@@ -5,9 +5,187 @@ Coelacanth-ASRC takes four converter streams, each on its own 125 MHz
 oscillator, and delivers them on ``core_clk`` at two samples per symbol,
 symbol-synchronous and aligned for the equalizer. The top ``asrc_top``
 places the hardened partition ``asrc_stream`` four times, as ``u_stream0``
-to ``u_stream3``. This document defines the arithmetic that the reference
-model and the RTL share bit for bit, the resets, and the plan for clocks,
-floorplan and timing.
+to ``u_stream3``. It is built in IHP SG13G2. The arithmetic below is
+shared bit for bit by the reference model and the RTL. Figures marked as
+estimates are the plan's and will be replaced by the measured figures of
+the first synthesis and layout.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Cell ceiling
+   * - Partition
+     - ``asrc_stream``
+     - ``u_stream0`` to ``u_stream3``
+     - 18,000
+     - 36,000
+   * - Top
+     - ``asrc_top``
+     - one
+     - 15,000
+     - 30,000
+
+The partitions are identical and take no parameter override. Sizes are
+set in the package ``asrc_pkg``. The number of taps per phase, ``TAPS``,
+moves the size most. It is planned at 8, and 6 to 8 are accepted. It is
+set once, after the first synthesis, to the value whose cell count comes
+nearest 18,000 a partition. Throughput does not depend on it. The
+arithmetic in this document is written for ``TAPS`` = 8.
+
+SRAMs, clock gates and synchronizers are instantiated only through
+wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contains
+     - Instances
+   * - ``asrc_fifo_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``u_fifo``, one a partition
+   * - ``asrc_coef_ram``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - ``u_coef_lo`` and ``u_coef_hi``, two a partition
+   * - ``asrc_clock_gate``
+     - ``sg13g2_slgcp_1``
+     - every clock gate
+   * - ``asrc_sync``
+     - a synchronizer
+     - every synchronizer
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source and pin
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - chip clock generator, centre of the north edge
+     - 7.272 ns (137.5 MHz)
+     - 0.218 ns
+     - 0.05 ns
+   * - ``adc_clk0`` to ``adc_clk3`` (``adc_clk`` at the partition)
+     - converter N, south edge below partition N's south-west corner
+     - 7.998 ns (125 MHz + 200 ppm)
+     - 0.240 ns
+     - 0.05 ns
+   * - ``cfg_clk``
+     - chip control clock, east edge
+     - 20.0 ns (50 MHz)
+     - 0.6 ns
+     - 0.05 ns
+   * - every clock in mode ``shift``
+     - tester
+     - 50.0 ns (20 MHz)
+     - 1.5 ns
+     - 0.05 ns
+
+The setup uncertainty is 3% of each period. There are two modes,
+``func`` and ``shift``. In ``func`` every clock is asynchronous to every
+other clock. Setup and hold are checked in both modes at the slow corner
+(1.08 V, 125 C) and the fast corner, with extracted parasitics and 5% OCV.
+
+A converter may run up to 200 ppm fast. Its clock is therefore timed at
+125 MHz x 1.0002, whose period of 7.9984 ns is rounded down to
+7.998 ns. The nominal 8.000 ns would pass a path that fails on a
+converter at its allowed limit.
+
+I/O budgets
+-----------
+
+Every port is registered at the port on its own clock, at both levels,
+and no port drives a macro pin. The constraints drive every input with
+``sg13g2_buf_2`` and load every output with 20 fF. No minimum delay is
+given for any interface, so data is taken as changing at the clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Edge
+     - Budget
+     - Counted from
+   * - Converter N (N = 0 to 3)
+     - ``adcN_i[11:0]``, ``adcN_q[11:0]``, ``adcN_valid``
+     - ``adc_clkN``
+     - south, stream 0 westmost
+     - input 4.0 ns max, 0.0 ns min
+     - the clock at the pin
+   * - Equalizer
+     - ``eq_data0[23:0]`` to ``eq_data3[23:0]``, ``eq_valid``
+     - ``core_clk``
+     - north
+     - output 3.3 ns max, 0.0 ns min
+     - the mean arrival at the port registers
+   * - Register port
+     - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - ``cfg_clk``
+     - east
+     - input and output 8.0 ns max, 0.0 ns min
+     - the mean arrival at the port registers
+
+Converter inputs
+~~~~~~~~~~~~~~~~
+
+The converter clock travels with its data across the analog channel, so
+a converter input is timed from ``adc_clkN`` at the pin. The capture
+register sees the clock after its insertion delay ``L``, which counts in
+full. Setup then leaves
+
+``7.998 - 0.240 - 4.0 + L = 3.758 ns + L``
+
+for the wire from the pin, any hold delay and the register's setup time.
+Hold needs the input path to be slower than ``L`` plus the register's
+hold time and the 0.05 ns uncertainty, which is about ``L + 0.1 ns``.
+The ``adc_clk`` tree keeps the capture registers near 0.5 ns, so each
+converter input carries about 0.6 ns of hold delay, and about 3.5 ns
+remains for the wire from the pin (estimate).
+
+This is also why the FIFO's write clock is not scheduled early. The
+FIFO's ``A_CLK`` lies at least 523 um from the partition's ``adc_clk``
+pin, about 0.45 ns. An offset of -0.8 ns on it would push every other
+``adc_clk`` sink to about 1.25 ns, beyond the 0.5 ns skew limit, and the
+converter inputs would then miss hold by 0.8 to 1.3 ns at the slow
+corner.
+
+Equalizer output and register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer and the register master share the chip's balanced clocks,
+so their budgets count from the mean clock arrival at the block's port
+registers. For the equalizer outputs, setup leaves
+
+``7.272 - 0.218 - 3.3 = 3.754 ns``
+
+from the mean arrival for the register's clock-to-output and the wire to
+the pin. For the register port, each direction has
+
+``20.0 - 0.6 - 8.0 = 11.4 ns``
+
+for the wire and the register. With a 0.0 ns minimum, hold at either end
+needs the port path to be slower than the 0.05 ns uncertainty plus the
+distance of the port register's clock from the mean arrival. The port
+registers are therefore kept close to the mean arrival of their clock.
+
+The register port's inputs are captured and its outputs launched by
+``cfg_clk`` registers at the east edge. The handshake's crossings into
+``core_clk`` run from those registers, never from the pins.
 
 Numbers
 -------
@@ -39,6 +217,19 @@ fractions of one input sample. The constants are:
 
 Stream datapath
 ---------------
+
+Samples flow from south to north through the partition. The converter
+inputs are captured on ``adc_clk`` and written into the elastic FIFO. The
+phase accumulator decides each core cycle whether an input is consumed,
+and the top's strobe decides whether an output is due. The interpolator
+forms each output from a window of eight consumed samples and the
+coefficients of its phase, and the output is rounded to 12 bits.
+
+Nominal output is 112 MS/s (two samples per symbol at 56 MBd) from
+125 MS/s input. A stream emits at most one complex sample per core cycle.
+Over time the strobe rate is 112/137.5 = 0.8145 a cycle and consumption
+125/137.5 = 0.909 a cycle. The read data of every SRAM is registered at
+the macro.
 
 Input capture and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -104,10 +295,27 @@ holds taps 0 to 3 in bits 11:0, 23:12, 35:24 and 47:36, ``u_coef_hi`` taps
 that is, ``s / 2048`` rounded half away from zero and saturated to
 -2048..2047. The coefficients are scaled by 2048 (unity is 2048). The
 partition presents ``y`` on ``out_i`` and ``out_q`` with ``out_valid`` and
-``out_symbol`` a fixed number of cycles after the strobe.
+``out_symbol`` a fixed number of cycles after the strobe. Each tap has
+one multiplier for I and one for Q.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+Coefficient writes and reads from the register port use a cycle in which
+the interpolator does not read the coefficient memories. Such cycles
+come at a rate of one minus the strobe rate. At the upper clamp of the
+strobe rate, ``STROBE_NOMINAL + STROBE_SPAN`` or 0.8153 a cycle, they are
+spaced by at most six cycles, so the longest run of strobes is five.
+Runs of six become possible only above a strobe rate of 5/6. The port
+behaviour that rests on this bound is given in the Coelacanth-ASRC
+interface, section Coefficient commands.
 
 Top loops
 ---------
+
+The top's loop logic sits in the north strip. Each stream has its own
+detector and rate-step logic above its partition, and the strobe
+generator and joint estimator sit at the centre.
 
 Strobe generator
 ~~~~~~~~~~~~~~~~
@@ -155,6 +363,9 @@ term of stream ``i`` is ``Fi = ((fifo_level_i - 128) * g_F) >>> s_F`` from
 - strobe rate ``= clamp(STROBE_NOMINAL + Pc + Ic, STROBE_NOMINAL +/- STROBE_SPAN)``;
 - ``rate_step_i = clamp(RATE_NOMINAL + Fi - Pi - Ii, RATE_MIN, RATE_MAX)``.
 
+The fill term carries each converter's own frequency offset from
+``core_clk``, and the timing integrators carry only the phase.
+
 Lock
 ~~~~
 
@@ -171,12 +382,213 @@ Each stream is delayed by 0 to 7 output samples before ``eq_data``. The
 delay in use is the stream's base delay from ``ALIGN`` minus twice its
 symbol correction. When every enabled stream is locked, and automatic
 alignment is enabled, the correction of each stream is decided once from
-its FIFO level averaged over 64 cycles: a stream whose level lies more
-than half a symbol (1.116 input samples) above the mean of the enabled
-streams reads one symbol late and gets a correction of +1, one more than
-half a symbol below it gets -1. The correction holds until some enabled
-stream leaves lock. ``eq_valid`` is the strobe delayed by the fixed latency
-through the partitions and the alignment.
+its FIFO level averaged over 64 cycles. A stream whose level lies more
+than half a symbol (1.116 input samples) above the lowest level among the
+enabled streams reads one symbol late and gets a correction of +1, and
+every other stream gets 0. The lowest level is the reference, not the
+mean, because with the streams split evenly between two symbols every
+level would lie near half a symbol from the mean. The delay in use is
+clamped to 0 to 7. The correction holds until some enabled stream leaves
+lock. ``eq_valid`` is the strobe delayed by the fixed latency
+through the partitions and the alignment. The equalizer outputs are
+registered at the north edge.
+
+Timing loop budget
+------------------
+
+The loop from a partition's output register to its new rate step taking
+effect must be at most 14 core cycles, because the loop's stability rests
+on that bound. The per-stream part acts through the rate step, and the
+common part through the strobe and its offset, which takes one more
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Rate-step path
+     - Strobe path
+   * - Partition output register to the top's input register
+     - 1
+     - 1
+   * - Timing-error detector
+     - 2
+     - 2
+   * - Joint estimator
+     - 1
+     - 1
+   * - Loop filter, gain and integrator
+     - 2
+     - 2
+   * - Rate-step sum and clamp, or strobe accumulator
+     - 1
+     - 1
+   * - Strobe offset multiply
+     -
+     - 1
+   * - Register at the top's output
+     - 1
+     - 1
+   * - Partition's input register
+     - 1
+     - 1
+   * - Accumulator or phase takes the new value
+     - 1
+     - 1
+   * - Total
+     - 10
+     - 11
+
+Three cycles remain on the longer path for wire pipelining found at
+placement. The loop design also counts the interpolator's latency from
+the accumulator to the output, which lies outside this bound. The
+reference model runs with these latencies and must show lock within
+20,000 cycles and alignment within 1/32 sample at the ppm corners.
+
+Memories
+--------
+
+Each partition holds three SRAMs, twelve in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Ports
+   * - ``u_fifo``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - A writes on ``adc_clk``, B reads on ``core_clk``
+   * - ``u_coef_lo``, ``u_coef_hi``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - one port on ``core_clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Clock to read data
+     - 5.25 to 5.45 ns
+     -
+   * - Address setup
+     - -0.2 to -0.74 ns
+     -
+   * - Address hold
+     - 0.3 to 0.89 ns
+     -
+   * - Data and mask hold
+     - 1.00 to 1.09 ns
+     - about 0.35 ns
+
+An input launched from a register on the same clock edge therefore
+misses the macro's hold without help. The read data leaves the macro late
+in the cycle, which is why it is registered at the macro.
+
+All pins sit on the macro's bottom edge on Metal2. Address, clock and
+controls lie within 30 um of the centre of that edge, and data and mask
+bits spread over its whole length. Obstructions cover Metal1 to Metal4,
+so only Metal5 runs over a macro, east to west. The supply pins are
+vertical Metal4 stripes across the body.
+
+The wrappers tie the BIST inputs off and ``A_DLY`` and ``B_DLY`` to 1,
+and hold the memory enable low while ``scan_en`` is high. A FIFO word
+holds ``{Q, I}`` in bits 23:0, and bits 31:24 are masked off.
+
+Clock trees and skew schedule
+-----------------------------
+
+The top builds a ``core_clk`` trunk from its pin along the north strip
+to the centre of each partition's north edge, balanced to the partition's
+own latency from its timing view. Each ``adc_clkN`` tree starts at its
+pin below partition N's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay
+     - Skew
+   * - ``core_clk``
+     - at most 5.1 ns from the top pin
+     - at most 0.7 ns among unscheduled sinks
+   * - ``adc_clkN``
+     - at most 4.6 ns
+     - at most 0.5 ns among all sinks
+
+A 256-word read plus its address wire takes most of the 7.27 ns period,
+from the accumulator to both coefficient macros and to the FIFO's read
+port. The SRAM clocks and the loop registers are therefore built to a
+skew schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Clock
+     - Offset
+     - Reason
+   * - ``u_fifo`` ``B_CLK``, ``u_coef_lo`` and ``u_coef_hi`` ``CLK``
+     - ``core_clk``
+     - -1.0 ns
+     - covers most of the SRAM hold window and gives the read path 1.0 ns
+   * - phase accumulator and read-pointer registers (the loop registers)
+     - ``core_clk``
+     - +0.3 ns
+     - their outputs drive the SRAM addresses, so this covers the rest of
+       the address hold, and the rate-step input gains the same time
+   * - ``u_fifo`` ``A_CLK``
+     - ``adc_clk``
+     - not scheduled
+     - the ``adc_clk`` skew limit exempts no sink (see Converter inputs)
+
+Offsets are taken against the mean arrival of the unscheduled sinks of the
+same clock and level, at the slow corner with extracted parasitics. Every
+offset lies within +/-1.2 ns of nominal, and every scheduled sink lands
+within 150 ps of its entry. Early sinks are hung off an upper level of the
+tree after clock tree synthesis, and late sinks get delay cells on their
+own leaf net. Both are then trimmed.
+
+With both offsets the address path keeps about 1.9 ns of setup slack at
+the slow corner (estimate). SRAM inputs that the schedule leaves short of
+hold, such as the data and mask pins at the fast corner, get delay cells,
+about 40 a partition (estimate). The FIFO's write-side inputs get delay
+cells as well, because ``A_CLK`` is not early.
+
+The schedule is a table kept with the design. A script compares the
+routed clock arrivals with it, and another checks insertion delay and
+skew against the limits above.
+
+Crossings
+---------
+
+The only crossings are the FIFO's Gray pointers and the register
+handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Write pointer ``adc_clk`` to ``core_clk``, read pointer back
+     - two-flop synchronizer of a Gray count
+   * - Request register ``cfg_clk`` to ``core_clk``, acknowledge register back
+     - two-flop synchronizer
+   * - Address, write data and read data
+     - held stable by the handshake, qualified by the synchronized request
+       or acknowledge
+   * - Raw resets
+     - reset synchronizer, asserted asynchronously and released synchronously
+
+Each crossing carries ``set_max_delay 4.0 -ignore_clock_latency`` with
+``set_false_path -hold``. The 4.0 ns bound is shorter than any
+functional period, so the bits of one Gray count never reach the
+synchronizer more than one capture edge apart. No clock groups are used,
+because they would remove that bound.
 
 Resets
 ------
@@ -220,3 +632,232 @@ feed an SRAM macro, or a register outside their own reset, take their
 reset synchronously: the synchronized reset is registered once more and
 applied as a synchronous clear, and the memory enable is cleared in the
 same edge, so that an access in flight completes with its address held.
+
+The top passes ``core_rst_n`` and ``adc_rstN_n`` raw to the partitions,
+so the five core-domain synchronizers release within one cycle of each
+other. A stream restarts the same way after power-up in any order of the
+resets. A restart of one stream leaves the other three locked.
+
+Test
+----
+
+The design has full scan. Registers are swapped to the ``sg13g2_sdfrbp``
+family after the floorplan and stitched by location after the first global
+placement. Every chain stays in one clock domain, holds at most 400
+flops and never ends on a synchronizer's first stage. Shift runs at
+20 MHz on every clock in mode ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Domain
+     - Chains
+     - Flops at most
+   * - ``asrc_stream``
+     - ``core_clk``
+     - 7
+     - 2,800
+   * - ``asrc_stream``
+     - ``adc_clk``
+     - 1
+     - 400
+   * - ``asrc_top``
+     - ``core_clk``
+     - 8
+     - 3,200
+   * - ``asrc_top``
+     - ``cfg_clk``
+     - 1
+     - 400
+   * - ``asrc_top``
+     - each ``adc_clkN``
+     - 1
+     - 400
+
+The chain counts are fixed at the ports, so the last column bounds the
+scan flops of each domain. The first synthesis must confirm that the
+flop counts fit. The chain numbering at the top is given in the
+Coelacanth-ASRC interface, section Top-level ports.
+
+Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+``test_mode`` bypasses the reset synchronizers. The scan ports are
+declared in the RTL of both levels, with the outputs tied low until the
+chains are stitched.
+
+Floorplan
+---------
+
+Partitions are rectangles at a starting utilization of 56%, counted as
+standard cells and macros over the core and taken from the first
+synthesized netlist. Channels between partitions are at most 40 um wide.
+The sizes below are the plan's estimates and will be replaced by the
+measured figures of the first synthesis.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - Standard cells
+     - 300,000
+     - 18,000 cells at about 16.7 um2 (estimate)
+   * - ``u_fifo``
+     - 96,267
+     - 702.83 x 136.97
+   * - ``u_coef_lo`` and ``u_coef_hi``
+     - 141,700
+     - 2 x 596.48 x 118.78
+   * - Total
+     - 538,000
+     -
+   * - Core at 56%
+     - 960,700
+     - 538,000 / 0.56
+
+The partition is therefore about 1,000 um wide and 960 um tall. Seen from
+above:
+
+- ``u_fifo`` sits on the south edge, centred and mirrored so that its
+  pins face north.
+- ``u_coef_lo`` sits on the west edge and ``u_coef_hi`` on the east edge,
+  above the FIFO, rotated so that their pins face the centre.
+- The accumulator sits at the centre, equidistant from the three address
+  groups. The delay line sits along the FIFO's pin edge, and the
+  multipliers between the coefficient macros.
+- The converter pins and ``adc_clk`` are in the south-west corner, beside
+  the FIFO. The ports to and from the top are in the middle of the north
+  edge.
+- Macro halos are 20 um.
+
+The macros fit with room to spare. The FIFO with its halos takes 743 um
+of the 1,000 um width. The FIFO and a rotated coefficient macro with
+their halos stack to about 790 um of the 960 um height, which leaves the
+north band for the output registers and the ports.
+
+Top
+~~~
+
+The four partitions sit in a row along the south edge, stream 0
+westmost, 40 um apart and 20 um inside the die. A north strip holds the
+top's own cells. Each stream's detector and rate-step logic sits above its
+partition, the strobe generator and joint estimator at the centre, the
+alignment and equalizer outputs along the north edge, and the register
+block in the north-east corner. Only each stream's error, rate step,
+strobe and configuration cross the strip. The register port is on the
+east edge beside the strip. The top's converter input registers have only
+the 20 um band between the south edge and the partitions near their
+pins, so they are placed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - Die width
+     - 4 x 1,000 + 3 x 40 + 2 x 20
+     - 4,160 um
+   * - Top cells
+     - 15,000 cells at about 16.7 um2 (estimate)
+     - 250,500 um2
+   * - North strip at 56%
+     - 250,500 / 0.56 / 4,160
+     - 107.5 um, taken as 110 um
+   * - Die height
+     - 20 + 960 + 110
+     - 1,090 um
+
+The die is therefore about 4,160 um by 1,090 um. The strip is made taller
+only if global routing of the top overflows there.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+     - Supply pins
+   * - ``asrc_stream``
+     - Metal1 to Metal5
+     - horizontal Metal5 and vertical TopMetal1 straps
+     - TopMetal1
+   * - ``asrc_top``
+     - Metal1 to Metal5
+     - the partition's layers over its own area, and TopMetal2
+     - TopMetal2
+
+The top reaches a partition's supply pins on TopMetal1 from TopMetal2.
+Inside a partition, Metal5 crosses the FIFO's vertical Metal4 stripes
+directly. The rotated coefficient macros' stripes run east to west, so
+the TopMetal1 straps over them reach the stripes through stacked vias,
+which the first grid check must confirm. The macros' ``VDD!`` and
+``VDDARRAY!`` pins connect to ``VDD`` and ``VSS!`` to ``VSS``.
+
+Static IR drop stays within 3% on each rail, which is 36 mV of the
+1.2 V supply. The drops of the two levels add, because a partition's
+cells see the top's drop at the partition's pins plus the partition's
+own. The limit is split evenly, 1.5% (18 mV) at the partition from its
+own pins and 1.5% at the top. The partitions draw most of the current
+over a short distance, and the top carries it farthest, so neither level
+has a clear claim to the larger share.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Checked by
+   * - Cells
+     - 36,000 a partition, 30,000 at the top
+     - sign-off at each level
+   * - Setup and hold, both modes, slow and fast corners, 5% OCV
+     - not negative
+     - sign-off at each level, and a flat timing script
+   * - Crossings
+     - 4.0 ns, datapath only
+     - sign-off at each level
+   * - Port budgets
+     - as in I/O budgets
+     - sign-off at the top
+   * - ``core_clk`` insertion and skew
+     - 5.1 ns, and 0.7 ns among unscheduled sinks
+     - insertion and skew script
+   * - ``adc_clk`` insertion and skew
+     - 4.6 ns and 0.5 ns
+     - insertion and skew script
+   * - Scheduled sinks
+     - within 150 ps of their entries, offsets within +/-1.2 ns
+     - schedule comparison script
+   * - Hold-buffer area
+     - under 8% of standard-cell area at each level
+     - hold-buffer area script
+   * - Static IR drop
+     - 1.5% at the partition plus 1.5% at the top
+     - sign-off at each level
+   * - Timing loop
+     - 14 core cycles on both paths
+     - testbench
+   * - Scan chains
+     - one domain, at most 400 flops each
+     - floorplan and scan check in CI, scan shift simulation
+   * - Utilization and channels
+     - 56% at the start, channels at most 40 um
+     - floorplan check in CI
+   * - Throughput
+     - 112 MS/s a stream, ``bench_output_msps`` within 111.9 to 112.1
+     - sign-off goal at the top, from the workload run
+   * - Lock and slip
+     - no slip in 40,000 cycles with the converters up to +/-200 ppm
+       apart, lock within 20,000 cycles, then within 1/32 sample
+     - testbench

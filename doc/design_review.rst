@@ -1,0 +1,260 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each
+finding below was shown with a concrete failing case worked through the
+plan, and the plan was fixed. The later review cases were found by
+reading the plan, and nothing was run for them. Items that were suspected
+but not shown were changed as well. A row's status changes from open when
+the test or run that covers it passes.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``reg_addr`` arrives 8.0 ns after ``cfg_clk`` and ends at a
+       ``core_clk`` register under the 4.0 ns crossing bound, about
+       -4.3 ns of slack. ``reg_rdata`` from core registers reads
+       0.5 + 0.2 + 8.0 ns against 4.0 ns, about -4.7 ns. The hold false
+       path would also remove the port's own hold check.
+     - serious
+     - Every register-port input is captured and every output launched by
+       ``cfg_clk`` registers at the east edge, and the crossings run from
+       register to register.
+     - Early sign-off of ``asrc_top`` in CI (constraints), and top-level
+       timing in the sign-off runs.
+     - open
+   * - R2
+     - A read starts at 0 ns and ``cfg_rst_n`` pulses at 38 ns. The next
+       read starts in the first cycle after release, and its request is
+       seen high before the first read's acknowledge falls, so it is
+       acknowledged with the first read's data and never performed.
+     - serious
+     - After its reset the cfg side holds ``reg_ack`` low and forwards no
+       request until it has seen the synchronized acknowledge low.
+     - Testbench cfg-reset during read run, with an access in the first
+       cycle after release that must be performed and return its own data.
+     - open
+   * - R3
+     - A core reset alone left each FIFO at an arbitrary level. With the
+       write pointer at 300 the level reads 300 against a real distance of
+       44, and the reader passes the writer, a 256-sample slip. With the
+       core released 3 us after the converters, 375 samples are already
+       written.
+     - serious
+     - A stream restarts the same way after a reset of either domain. Both
+       sides' reset synchronizers are asserted by either raw reset, and both
+       pointers return to zero.
+     - Testbench resets run, with the core reset alone in mid-traffic and
+       the core released 3 us after the converters. No slip, and lock
+       returns.
+     - open
+   * - R4
+     - The recentre after a converter reset cleared while the synchronized
+       write pointer was 0 or 1, so the read pointer was set to 385 and
+       read addresses 129 to 255, unknown after power-up and stale in
+       mid-traffic. The 128-step pointer jump also broke the Gray crossing.
+     - serious
+     - The reader starts from zero and begins consuming when the
+       synchronized write pointer reaches 128. Its outputs stay zero until
+       then.
+     - Four-state simulation through each reset, with no unknown control
+       output, and the testbench resets run with a converter reset in
+       mid-traffic in which the other three streams stay locked.
+     - open
+   * - R5
+     - The strobe residue is in output samples. At the second edge it is
+       0.6291, while the true offset is 0.6291 x 125/112 = 0.7021 input
+       samples. The peak error is 0.094 input sample, 2.7 times the 1/32
+       tolerance, and it is the same in all four streams.
+     - serious
+     - The top multiplies the residue by 125/112 before sending it, one
+       more stage on the strobe path.
+     - Testbench alignment run, which compares each stream's absolute
+       sampling instants with the reference model.
+     - open
+   * - R6
+     - ``u_fifo`` ``A_CLK`` lies at least 523 um from the ``adc_clk`` pin,
+       about 0.45 ns. A -0.8 ns offset on it forces the other sinks to
+       1.25 ns against a 0.5 ns skew limit, and converter inputs timed
+       from the clock at the pin then miss hold by 0.8 to 1.3 ns.
+     - serious
+     - ``A_CLK`` is not scheduled and the write-side inputs get delay
+       cells. The capture registers stay near 0.5 ns of insertion, and
+       each converter input gets that plus 0.1 ns of hold delay.
+     - Insertion and skew script on the routed partition, and the
+       hold-buffer area script.
+     - open
+   * - R7
+     - With the loop registers at -0.4 ns and the SRAM clocks 0.4 ns
+       earlier, read pointer to ``B_ADDR`` has about -0.32 ns of hold
+       slack at the slow corner and -0.13 ns at the fast one. Data and
+       mask hold is 1.00 to 1.09 ns, not the 0.85 ns that was planned.
+     - serious
+     - The SRAM clocks start at -1.0 ns and the loop registers at +0.3 ns,
+       and SRAM inputs still short get delay cells, about 40 a partition.
+       The hold figures are corrected.
+     - Schedule comparison script, and partition hold slack at both
+       corners in the sign-off runs.
+     - open
+   * - R8
+     - The free-cycle bound for coefficient access was argued from the
+       wrong threshold. A strobe rate of 0.86 allows runs of seven strobes.
+     - minor
+     - One free cycle in every six, from the longest run of five at the
+       nominal rate, with the strobe rate clamped within 0.1%.
+     - Testbench coefficient access run, with back-to-back coefficient
+       writes in traffic and an assertion on access latency.
+     - open
+   * - R9
+     - The common loop's path, through the strobe accumulator and the
+       offset, was missing from the 14-cycle table and is longer than the
+       rate-step path.
+     - minor
+     - The table has both paths, 10 and 11 cycles.
+     - Testbench ppm run, with the latency of both loop paths checked
+       against the stage table.
+     - open
+   * - R10
+     - The north-strip sizing rule did not give the stated die. The top's
+       250,000 um2 would fill 25% of the area outside the partitions, not
+       56%.
+     - minor
+     - The 56% applies to the strip, about 110 um, so the die is about
+       4,160 um by 1,090 um.
+     - Floorplan check in CI, and the top's global route in the sign-off
+       runs.
+     - open
+   * - R11
+     - A core reset could cut the acknowledge to one core cycle, which the
+       cfg synchronizer catches about 36% of the time.
+     - minor
+     - The core reset does not clear the acknowledge or the read data.
+     - Testbench core-reset during read run, in which the read completes
+       exactly once.
+     - open
+
+Suspected items
+---------------
+
+These were not shown to fail and were changed anyway.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Suspected case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Fill control and the differential loops both integrated onto one
+       rate step and could fight.
+     - not shown
+     - Fill control is proportional only.
+     - Testbench ppm run, with no slip and lock at the ppm corners.
+     - open
+   * - S2
+     - The four differential parts might not sum to zero after truncation.
+     - not shown
+     - They are formed as four times each error minus the sum.
+     - Testbench ppm run, with a check that the differential parts add to
+       zero.
+     - open
+   * - S3
+     - Nothing kept the rate step below one, so a sample could fall due
+       twice in one cycle.
+     - not shown
+     - The rate step is clamped at 0.95.
+     - Testbench slips run, with an assertion that every rate step lies
+       within ``RATE_MIN`` and ``RATE_MAX``.
+     - open
+   * - S4
+     - Horizontal routing across the north strip could reach its track
+       count.
+     - not shown
+     - Only each stream's error, rate step, strobe and configuration cross
+       the strip, and global routing of the top decides its height.
+     - Floorplan check in CI, and the top's global route in the sign-off
+       runs.
+     - open
+
+Later review cases
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - Gardner lock points are one symbol (2.23 input samples) apart, and
+       readers start with delays differing by up to about one input sample
+       plus the ppm drift before lock. Two streams can settle on adjacent
+       symbols with zero timing error and reported lock while their
+       ``eq_data`` are two samples apart.
+     - serious
+     - Automatic symbol correction of the alignment delay from the
+       averaged FIFO levels.
+     - Testbench alignment run, comparing absolute sample times.
+     - open
+   * - L2
+     - An asynchronous reset clears the SRAM address registers 0.1 ns
+       after the macro's clock edge, against 0.3 to 0.89 ns of address
+       hold, and can corrupt the coefficient memories that must survive a
+       core reset. The same holds for a converter reset through the phase
+       register, and for the stream's outputs at the top's unreset input
+       registers.
+     - serious
+     - Registers that feed an SRAM or a register outside their reset take
+       a synchronously asserted reset, and the memory enable clears on the
+       same edge.
+     - Hold and recovery/removal timing in the sign-off runs, and the
+       four-state simulation through each reset.
+     - open
+   * - L3
+     - The common value of the four rate-step integrators had no feedback.
+       Truncation of the gain product biases it by -1/2 LSB a symbol, or
+       0.0065 sample a cycle after one second, until the FIFOs slip. A
+       40,000-cycle run would not show it.
+     - serious
+     - One shared integral gain for the four differential filters, with
+       full-width integrators that are never rounded, and rounding only at
+       the output.
+     - Long run of the reference model, showing that the integrators' sum
+       stays exactly zero, and a check in the testbench ppm run.
+     - open
+   * - L4
+     - FIFO underflow was undefined, and the 9-bit level arithmetic drove
+       the reader the wrong way after an empty FIFO.
+     - serious
+     - Empty and full slips are defined.
+     - Testbench slips run, with gaps in ``adc_valid``.
+     - open
+   * - L5
+     - After a cfg reset an old access could acknowledge a new one whose
+       write was lost.
+     - serious
+     - After a cfg reset the forwarded request stays low for 16
+       ``cfg_clk`` cycles and then until the synchronized acknowledge is
+       low.
+     - Testbench cfg-reset during read run, with the cfg reset just after
+       a core reset during a read, followed by a write.
+     - open
