@@ -1,0 +1,59 @@
+module asrc_fifo_ram (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        scan_en
+);
+
+  logic [31:0] port_b_data;
+
+  // memory enables stay low during scan shift
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_ram (
+    .A_CLK(write_clk),
+    .A_MEN(write_enable & ~scan_en),
+    .A_WEN(1'b1),
+    .A_REN(1'b0),
+    .A_ADDR(write_address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(),
+    .A_BM(write_mask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(read_clk),
+    .B_MEN(read_enable & ~scan_en),
+    .B_WEN(1'b0),
+    .B_REN(1'b1),
+    .B_ADDR(read_address),
+    .B_DIN(32'd0),
+    .B_DLY(1'b1),
+    .B_DOUT(port_b_data),
+    .B_BM(32'd0),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+  // read data register at the macro
+  always_ff @(posedge read_clk) begin
+    read_data <= port_b_data;
+  end
+
+endmodule

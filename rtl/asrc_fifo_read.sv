@@ -1,0 +1,96 @@
+module asrc_fifo_read
+  import asrc_pkg::*;
+(
+  input  logic       core_clk,
+  input  logic       read_rst_n,
+  input  logic       read_clear,
+  input  logic [8:0] write_gray,
+  output logic [8:0] read_gray,
+  input  logic       carry,
+  output logic       running,
+  output logic       empty_slip,
+  output logic       consume,
+  output logic       ram_read_enable,
+  output logic [7:0] ram_read_address,
+  output logic [8:0] fifo_level,
+  output logic       slip_empty,
+  output logic       slip_full
+);
+
+  logic [8:0] write_gray_sync;
+  logic [8:0] write_pointer_binary;
+  logic [8:0] write_pointer;
+  logic [8:0] read_pointer;
+  logic [8:0] level;
+  logic       empty;
+  logic       start;
+  logic       level_full;
+  logic       full_seen;
+
+  // write pointer from the converter side
+  asrc_sync #(.WIDTH(9)) u_write_pointer_sync (
+    .clk(core_clk),
+    .rst_n(read_rst_n),
+    .data_in(write_gray),
+    .data_out(write_gray_sync)
+  );
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      write_pointer_binary[bit_index] = ^(write_gray_sync >> bit_index);
+    end
+  end
+
+  // level and reader decisions
+  assign level = write_pointer - read_pointer;
+  assign empty = level == 9'd0;
+  assign start = level >= 9'(FIFO_START_LEVEL);
+  assign level_full = level == 9'(FIFO_DEPTH);
+  assign empty_slip = running & carry & empty;
+  assign consume = running & carry & ~empty;
+
+  always_ff @(posedge core_clk) begin
+    if (read_clear) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      running <= 1'b0;
+      ram_read_enable <= 1'b0;
+      full_seen <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer_binary;
+      read_pointer <= read_pointer + {8'd0, consume};
+      ram_read_enable <= 1'b1;
+      full_seen <= level_full;
+      if (running) begin
+        running <= ~empty_slip;
+      end else begin
+        running <= start;
+      end
+    end
+  end
+
+  // port B reads every cycle at the read pointer
+  assign ram_read_address = read_pointer[7:0];
+
+  always_ff @(posedge core_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_gray <= '0;
+    end else begin
+      read_gray <= read_pointer ^ (read_pointer >> 1);
+    end
+  end
+
+  // status outputs to the top
+  always_ff @(posedge core_clk) begin
+    if (read_clear) begin
+      fifo_level <= '0;
+      slip_empty <= 1'b0;
+      slip_full <= 1'b0;
+    end else begin
+      fifo_level <= level;
+      slip_empty <= empty_slip;
+      slip_full <= level_full & ~full_seen;
+    end
+  end
+
+endmodule
