@@ -137,9 +137,9 @@ sections The register port and Registers.
 Test
 ----
 
-The block has full scan with 45 chains. Chains 0 to 31 run through the
-partitions, 32 to 39 through the top's ``core_clk`` registers, 40 through
-its ``cfg_clk`` registers, and 41 to 44 through its ``adc_clk0`` to
+The block has full scan with 47 chains. Chains 0 to 31 run through the
+partitions, 32 to 41 through the top's ``core_clk`` registers, 42 through
+its ``cfg_clk`` registers, and 43 to 46 through its ``adc_clk0`` to
 ``adc_clk3`` registers. Each chain stays in one clock domain and holds
 at most 400 flops.
 

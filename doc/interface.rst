@@ -110,14 +110,14 @@ Top-level ports
      - bypasses the reset synchronizers; 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 45
+     - 47
      - chain's clock
      - scan chains; outputs are low until the chains are stitched
 
 Scan chains at the top are numbered as follows: chains 0 to 31 run through the
 partitions (eight each, chain ``8N + k`` is chain ``k`` of ``u_streamN``),
-chains 32 to 39 through the top's own ``core_clk`` registers, chain 40
-through its ``cfg_clk`` registers, and chains 41 to 44 through its
+chains 32 to 41 through the top's own ``core_clk`` registers, chain 42
+through its ``cfg_clk`` registers, and chains 43 to 46 through its
 ``adc_clk0`` to ``adc_clk3`` registers.
 
 Partition ports
@@ -301,27 +301,27 @@ and every access is acknowledged.
    * - 0x004
      - ``KP_COMMON``
      - RW
-     - [15:0] gain mantissa, [20:16] shift
+     - [3:0] gain mantissa, [8:4] shift
      - from the loop design
    * - 0x005
      - ``KI_COMMON``
      - RW
-     - [15:0] gain mantissa, [20:16] shift
+     - [3:0] gain mantissa, [8:4] shift
      - from the loop design
    * - 0x006
      - ``KP_DIFF``
      - RW
-     - [15:0] gain mantissa, [20:16] shift
+     - [3:0] gain mantissa, [8:4] shift
      - from the loop design
    * - 0x007
      - ``KI_DIFF``
      - RW
-     - [15:0] gain mantissa, [20:16] shift
+     - [3:0] gain mantissa, [8:4] shift
      - from the loop design
    * - 0x008
      - ``K_FILL``
      - RW
-     - [15:0] gain mantissa, [20:16] shift
+     - [3:0] gain mantissa, [8:4] shift
      - from the loop design
    * - 0x009
      - ``LOCK_THRESHOLD``

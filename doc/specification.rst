@@ -347,17 +347,21 @@ From the four errors ``e0`` to ``e3`` of one symbol:
 - the common error is ``ec = e0 + e1 + e2 + e3``;
 - each differential error is ``di = 4 * ei - ec``, so the four add to zero.
 
-A gain register holds a mantissa ``g`` (16 bits, unsigned) and a shift
-``s``. A loop filter updates once a symbol:
+A gain register holds a mantissa ``g`` (bits 3:0, unsigned) and a shift
+``s`` (bits 8:4), for a gain of ``g * 2^(s - 16)``. A loop filter updates
+once a symbol:
 
-- proportional term ``P = (x * g_P) >>> s_P``;
-- integrator ``A <= A + x * g_I``, at full width (48 bits), never rounded;
-- integral term ``I = A >>> s_I``.
+- proportional term ``P = ((x * g_P) <<< s_P) >>> 16``;
+- integrator ``A <= A + ((x * g_I) <<< s_I)``, at full width (48 bits), never rounded;
+- integral term ``I = A >>> 16``, with ``A`` after its update.
+
+A four-bit mantissa sets a loop gain to within 7%, which is finer than
+the loops need, and keeps each gain product to a few adders.
 
 The common filter's input is ``ec`` with the ``KP_COMMON`` and
 ``KI_COMMON`` gains. The four differential filters share ``KP_DIFF`` and
 ``KI_DIFF``, so the sum of their integrators stays exactly zero. The fill
-term of stream ``i`` is ``Fi = ((fifo_level_i - 128) * g_F) >>> s_F`` from
+term of stream ``i`` is ``Fi = (((fifo_level_i - 128) * g_F) <<< s_F) >>> 16`` from
 ``K_FILL``, with no integrator.
 
 - strobe rate ``= clamp(STROBE_NOMINAL + Pc + Ic, STROBE_NOMINAL +/- STROBE_SPAN)``;
@@ -389,8 +393,10 @@ every other stream gets 0. The lowest level is the reference, not the
 mean, because with the streams split evenly between two symbols every
 level would lie near half a symbol from the mean. The delay in use is
 clamped to 0 to 7. The correction holds until some enabled stream leaves
-lock. ``eq_valid`` is the strobe delayed by the fixed latency
-through the partitions and the alignment. The equalizer outputs are
+lock. ``eq_valid`` marks a sample from any partition that
+delivered one. Every partition sees the same strobe at the same latency,
+so the streams stay in step while one of them is in reset, and
+``eq_valid`` stops only while every stream's read side is in reset. The equalizer outputs are
 registered at the north edge.
 
 Timing loop budget
@@ -664,8 +670,8 @@ flops and never ends on a synchronizer's first stage. Shift runs at
      - 400
    * - ``asrc_top``
      - ``core_clk``
-     - 8
-     - 3,200
+     - 10
+     - 4,000
    * - ``asrc_top``
      - ``cfg_clk``
      - 1
@@ -676,8 +682,9 @@ flops and never ends on a synchronizer's first stage. Shift runs at
      - 400
 
 The chain counts are fixed at the ports, so the last column bounds the
-scan flops of each domain. The first synthesis must confirm that the
-flop counts fit. The chain numbering at the top is given in the
+scan flops of each domain. The first synthesis gave 1,576 flops in the
+partition and about 3,300 ``core_clk`` flops in the top, so the top has
+ten ``core_clk`` chains. The chain numbering at the top is given in the
 Coelacanth-ASRC interface, section Top-level ports.
 
 Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.

@@ -23,14 +23,14 @@ package asrc_pkg;
 
   // scan chains
   localparam int STREAM_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 45;
+  localparam int TOP_SCAN_CHAINS = 47;
 
-  // loop gains at reset: {shift[4:0], mantissa[15:0]}
-  localparam logic [20:0] KP_COMMON_RESET = 21'h0;
-  localparam logic [20:0] KI_COMMON_RESET = 21'h0;
-  localparam logic [20:0] KP_DIFF_RESET = 21'h0;
-  localparam logic [20:0] KI_DIFF_RESET = 21'h0;
-  localparam logic [20:0] K_FILL_RESET = 21'h0;
-  localparam logic [15:0] LOCK_THRESHOLD_RESET = 16'h0;
+  // loop gains at reset: {shift[4:0], mantissa[3:0]}
+  localparam logic [8:0] KP_COMMON_RESET = 9'h0;
+  localparam logic [8:0] KI_COMMON_RESET = 9'h0;
+  localparam logic [8:0] KP_DIFF_RESET = 9'h0;
+  localparam logic [8:0] KI_DIFF_RESET = 9'h0;
+  localparam logic [8:0] K_FILL_RESET = 9'h0;
+  localparam logic [15:0] LOCK_THRESHOLD_RESET = 16'd48;
 
 endpackage

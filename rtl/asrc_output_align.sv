@@ -1,0 +1,195 @@
+module asrc_output_align (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        sample_valid,
+  input  logic [23:0] sample0,
+  input  logic [23:0] sample1,
+  input  logic [23:0] sample2,
+  input  logic [23:0] sample3,
+  input  logic [8:0]  fifo_level0,
+  input  logic [8:0]  fifo_level1,
+  input  logic [8:0]  fifo_level2,
+  input  logic [8:0]  fifo_level3,
+  input  logic [3:0]  stream_enable,
+  input  logic        auto_enable,
+  input  logic [3:0]  locked,
+  input  logic [11:0] base_delay,
+  output logic [11:0] delay,
+  output logic [23:0] eq_data0,
+  output logic [23:0] eq_data1,
+  output logic [23:0] eq_data2,
+  output logic [23:0] eq_data3,
+  output logic        eq_valid
+);
+
+  // half a symbol is 125/112 input samples, or 500/7 in a 64-cycle sum,
+  // so a stream is late when 7 * (sum - lowest) > 500
+  localparam logic [17:0] HALF_SYMBOL = 18'd500;
+
+  logic [23:0] sample [4];
+  logic [8:0]  fifo_level [4];
+  logic [23:0] selected [4];
+  logic [2:0]  delay_in_use [4];
+
+  logic        all_locked;
+  logic        measure;
+  logic [5:0]  window_count;
+  logic        window_done;
+  logic [14:0] level_sum [4];
+  logic [14:0] masked_sum [4];
+  logic [14:0] lower_pair [2];
+  logic [14:0] lowest_sum;
+  logic [14:0] deviation [4];
+  logic [1:0]  settle;
+  logic        decided;
+  logic        late [4];
+
+  assign sample[0] = sample0;
+  assign sample[1] = sample1;
+  assign sample[2] = sample2;
+  assign sample[3] = sample3;
+  assign fifo_level[0] = fifo_level0;
+  assign fifo_level[1] = fifo_level1;
+  assign fifo_level[2] = fifo_level2;
+  assign fifo_level[3] = fifo_level3;
+
+  // symbol correction
+  assign all_locked = (|stream_enable) && (&(locked | ~stream_enable));
+  assign measure = all_locked && auto_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+      window_done <= 1'b0;
+      settle <= '0;
+      decided <= 1'b0;
+    end else if (!measure) begin
+      window_count <= '0;
+      window_done <= 1'b0;
+      settle <= '0;
+      decided <= 1'b0;
+    end else begin
+      if (!window_done) begin
+        window_count <= window_count + 6'd1;
+      end
+      if (window_count == 6'd63) begin
+        window_done <= 1'b1;
+      end
+      // total, then deviations, then the decision
+      settle <= {settle[0], window_done};
+      if (settle[1]) begin
+        decided <= 1'b1;
+      end
+    end
+  end
+
+  // lowest enabled level is the reference
+  for (genvar stream = 0; stream < 4; stream++) begin : g_mask
+    assign masked_sum[stream] = stream_enable[stream] ? level_sum[stream] : 15'h7fff;
+  end
+
+  assign lower_pair[0] = masked_sum[0] < masked_sum[1] ? masked_sum[0] : masked_sum[1];
+  assign lower_pair[1] = masked_sum[2] < masked_sum[3] ? masked_sum[2] : masked_sum[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lowest_sum <= '0;
+    end else begin
+      lowest_sum <= lower_pair[0] < lower_pair[1] ? lower_pair[0] : lower_pair[1];
+    end
+  end
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+    logic               shift_clk;
+    logic [23:0]        history [7];
+    logic [23:0]        candidate [8];
+
+    // level sum over the window
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        level_sum[stream] <= '0;
+      end else if (!measure) begin
+        level_sum[stream] <= '0;
+      end else if (!window_done) begin
+        level_sum[stream] <= level_sum[stream] + 15'(fifo_level[stream]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        deviation[stream] <= '0;
+      end else begin
+        deviation[stream] <= level_sum[stream] - lowest_sum;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        late[stream] <= 1'b0;
+      end else if (!measure) begin
+        late[stream] <= 1'b0;
+      end else if (settle[1] && !decided) begin
+        late[stream] <= stream_enable[stream] && (18'(deviation[stream]) * 18'd7) > HALF_SYMBOL;
+      end
+    end
+
+    // delay in use, base minus twice the correction, held to 0..7
+    always_comb begin
+      if (late[stream]) begin
+        delay_in_use[stream] = base_delay[3*stream +: 3] > 3'd1 ? base_delay[3*stream +: 3] - 3'd2 : 3'd0;
+      end else begin
+        delay_in_use[stream] = base_delay[3*stream +: 3];
+      end
+    end
+
+    assign delay[3*stream +: 3] = delay_in_use[stream];
+
+    // sample history
+    asrc_clock_gate u_shift_gate (
+      .clk       (clk),
+      .enable    (sample_valid),
+      .scan_en   (scan_en),
+      .gated_clk (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int tap = 0; tap < 7; tap++) begin
+          history[tap] <= '0;
+        end
+      end else begin
+        history[0] <= sample[stream];
+        for (int tap = 1; tap < 7; tap++) begin
+          history[tap] <= history[tap-1];
+        end
+      end
+    end
+
+    assign candidate[0] = sample[stream];
+    for (genvar tap = 1; tap < 8; tap++) begin : g_candidate
+      assign candidate[tap] = history[tap-1];
+    end
+    assign selected[stream] = candidate[delay_in_use[stream]];
+  end
+
+  // equalizer outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_data0 <= '0;
+      eq_data1 <= '0;
+      eq_data2 <= '0;
+      eq_data3 <= '0;
+      eq_valid <= 1'b0;
+    end else begin
+      eq_valid <= sample_valid;
+      if (sample_valid) begin
+        eq_data0 <= selected[0];
+        eq_data1 <= selected[1];
+        eq_data2 <= selected[2];
+        eq_data3 <= selected[3];
+      end
+    end
+  end
+
+endmodule
