@@ -1,0 +1,278 @@
+Loop design
+===========
+
+The timing loops of Coelacanth-ASRC place every output of the four streams
+on the symbol instants of its own antenna and keep each FIFO near half
+full. The common part of the four Gardner errors steers the strobe
+generator, the differential parts steer each stream's rate step, and fill
+control adds a term proportional to the FIFO level's distance from 128.
+The arithmetic is that of the specification. This chapter gives the
+gains, how they were chosen, and what the reference model shows with them.
+
+The reference model is ``model/asrc_model.py``. ``model/simulate.py`` runs
+it in closed loop with four converters carrying one QPSK symbol stream
+(raised cosine, roll-off 0.35, 56 MBd with its own ppm, 700 per
+component at the symbol instants), each converter at its own ppm and path
+delay. It measures every output's sampling instant against the
+transmitted symbol grid, so the alignment figures below are absolute.
+
+Signs
+-----
+
+The model confirms every sign in the specification. The Gardner error is
+positive when the output instant is late. Raising the strobe rate by a
+fraction moves each later output earlier in the signal by that fraction,
+so ``strobe rate = nominal + P + I`` is negative feedback. Lowering a
+stream's rate step moves its reader back, so ``rate_step = nominal + fill
+- P - I`` is negative feedback as well, and a level above 128 speeds the
+reader up. With the strobe residue sent unscaled, as before the fix of the
+strobe offset units, the same run shows absolute errors up to 0.077
+sample, against 0.035 with the scale.
+
+Latencies
+---------
+
+The model counts core cycles from a partition output register, as in the
+specification's Timing loop budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Cycles
+     - Meaning
+   * - ``OUTPUT_TO_FILTER``
+     - 6
+     - output register to the loop filter registers
+   * - ``RATE_STEP_LATENCY``
+     - 10
+     - output register to the phase add that uses the new rate step
+   * - ``STROBE_LATENCY``
+     - 11
+     - output register to the phase add that sees the new strobe
+   * - ``INTERP_LATENCY``
+     - 8
+     - phase add of a strobe to its partition output
+   * - ``FILL_LATENCY``
+     - 5
+     - FIFO level to the phase add that uses its fill term
+
+Together with one symbol of filter update, the loops see about 21 cycles
+(8.6 symbols) of delay. That is small against the loop time constants
+below.
+
+Detector gain and self-noise
+----------------------------
+
+At 700 per component the detector gives a mean error of 449 per input
+sample of timing offset. The gain grows with the square of the signal
+level, so the gains below assume that level at the converters. The
+detector's self-noise is large, about 230 per symbol at zero offset, or
+half an input sample equivalent. It falls with averaging time T as 1/T,
+not as the square root of T. Averaged over 256 symbols it is near 1, so
+narrow loops reach the 1/32 sample target without any noise averaging
+across streams.
+
+The four streams carry the same symbols. When they sample the same symbol
+their self-noise is nearly identical, cancels in the differential errors,
+and adds in the common error.
+
+Bandwidths
+----------
+
+Two limits set the loop bandwidths.
+
+The strobe rate is clamped to 0.1% of nominal. The common proportional
+term is the common error times its gain, and the common error carries four
+times the self-noise of one stream. Above a common noise bandwidth of
+about 0.001 of the symbol rate the proportional term swings past the clamp
+on most symbols. The clamp then cuts it unevenly around the integral
+term, the integrator winds up, and the error grows. The common loop is
+therefore set to a noise bandwidth of 0.001, with damping 1.
+
+The differential loops must not be faster than the common loop. The four
+differential integrators add to zero, so when three streams need the same
+correction and the common loop is slow, the differential loops make it by
+moving the fourth stream three times as far the other way. In simulation
+that drove one stream over two symbols, which no alignment can correct.
+The differential loops are set to 0.0007 with damping 1.
+
+For a loop of noise bandwidth B and damping z, with theta = B / (z + 1/(4z)),
+the proportional and integral gains per symbol are 4 z theta and
+4 theta squared, each divided by 1 + 2 z theta + theta squared. A
+proportional term P held for one symbol (137.5/56 = 2.455 cycles) moves a
+stream by 2.455 P / 2^32 input samples through the rate step, and by 125/112
+times that through the strobe rate. With the detector gain of 4 x 449 per
+input sample seen by both the common and the differential errors, the
+register gains follow. The four-bit mantissa rounds each gain to within
+7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+     - Mantissa, shift
+     - Gain
+     - Role
+   * - ``KP_COMMON``
+     - 0x18B
+     - 11, 24
+     - 2816
+     - common proportional, 0.001 of the symbol rate
+   * - ``KI_COMMON``
+     - 0x0E9
+     - 9, 14
+     - 2.25
+     - common integral
+   * - ``KP_DIFF``
+     - 0x189
+     - 9, 24
+     - 2304
+     - differential proportional, 0.0007 of the symbol rate
+   * - ``KI_DIFF``
+     - 0x0DA
+     - 10, 13
+     - 1.25
+     - differential integral
+   * - ``K_FILL``
+     - 0x0EF
+     - 15, 14
+     - 245,760
+     - fill, time constant 17,476 cycles
+   * - ``LOCK_THRESHOLD``
+     - 48
+     -
+     -
+     - lock on the averaged error
+
+The fill gain moves the results little between 131,072 and the largest
+setting of 491,520. At 245,760 a converter 200 ppm off is carried with the
+level 3.2 samples from 128, and the FIFO stays far from its ends.
+
+The lock average has a time constant of 16 symbols, and its self-noise is
+about 21 at zero offset. A threshold of 48 keeps twice the threshold well
+above the peaks of that noise, so a locked stream does not leave lock. At
+32 and below, streams drop out of lock again and many runs never hold it.
+
+Results
+-------
+
+Every figure in this section comes from ``python3 model/simulate.py`` in
+the repository's root, 40,000 cycles, seed 1, path delays of 0.1, 0.35,
+0.6 and 0.85 input samples, and converters starting 40, 130, 75 and 210 ns
+after reset. The corners come from ``--corners``. Errors are in input
+samples. The absolute error covers every output of every stream against
+the nearest half-symbol instant, and the spread covers the four equalizer
+outputs of each ``eq_valid`` after the alignment delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Converters (ppm)
+     - Symbols (ppm)
+     - Lock, all streams (cycle)
+     - Slips
+     - Largest absolute error after lock
+     - Largest spread after lock
+     - Last cycle with an error of 1/32 or more
+   * - +200, -200, +200, -200
+     - +100
+     - 13,702
+     - 0
+     - 0.035
+     - 0.034
+     - 13,965
+   * - +200, -200, +200, -200
+     - -100
+     - 9,215
+     - 0
+     - 0.061
+     - 0.064
+     - 11,590
+   * - +200 all
+     - +100
+     - 13,012
+     - 0
+     - 0.026
+     - 0.040
+     - 14,263
+   * - +200 all
+     - -100
+     - 15,274
+     - 0
+     - 0.033
+     - 0.004
+     - 19,217
+   * - -200 all
+     - +100
+     - 15,771
+     - 0
+     - 0.033
+     - 0.034
+     - 16,920
+   * - -200 all
+     - -100
+     - 10,161
+     - 0
+     - 0.042
+     - 0.037
+     - 12,334
+
+Every stream locks within 20,000 cycles and no FIFO slips. From cycle
+19,217 on, every output at every corner lies within 1/32 sample of its
+symbol instant, and the four streams lie within 1/32 of each other.
+Between lock and that point the error reaches 0.061 sample. The lock
+detector cannot tell 1/32 sample from its own noise (1/32 sample is 14 in
+detector units, against a noise of 21), so lock can assert up to about
+4,000 cycles before the slow common loop has settled. A testbench
+that checks the 1/32 bound must therefore start at cycle 20,000, not at lock.
+
+Special cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Arguments
+     - Result
+   * - Sum of the differential integrators
+     - ``--trace``
+     - exactly zero at every 64th cycle of 40,000
+   * - Stream 2 misses 3 samples just after its reader starts, so it runs one symbol ahead
+     - ``--gap 2:300:3``
+     - streams 0, 1 and 3 get a correction of +1, and the equalizer outputs carry one symbol
+   * - Stream 2 misses 2 samples
+     - ``--gap 2:300:2``
+     - stream 2 relocks on the symbol of the others, no correction is needed
+   * - Converter 1 holds ``adc_valid`` low for 200 samples
+     - ``--gap 1:8000:200``
+     - one empty slip, the reader restarts at level 128, stream 1 relocks at cycle 19,011
+   * - Strobe residue sent without the 125/112 scale
+     - ``--uncorrected-offset``
+     - absolute error up to 0.077 sample
+
+With the default delays stream 2 locks one symbol behind the others at the
+first corner, and its correction of +1 puts it back on their symbol.
+
+Partition vectors
+-----------------
+
+``model/stream_vectors.py`` runs the closed loop and writes the stimulus
+and expected response of one partition, bit for bit, into
+``build/model/``. Its docstring gives the file format and the model's
+timing of the pointer crossings and the reader start.
+
+What the model leaves out
+-------------------------
+
+The pointer synchronizers are modelled with a fixed latency of two core
+cycles each way, with no metastability. Coefficient access, the register
+port, resets of one clock domain, stream enables and the base delays of
+``ALIGN`` are not exercised. The converters carry no noise unless
+``--snr-db`` is given, and the figures above were made without it.
+Because the detector gain depends on the signal level, other levels need
+the gains scaled by the square of the level ratio. The alignment threshold
+in the model is exact (64 x 125/112 level units over 64 cycles). The
+specification does not yet give that threshold as an integer.

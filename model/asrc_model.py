@@ -1,0 +1,438 @@
+from collections import deque
+from pathlib import Path
+
+import numpy as np
+
+# rates and sizes, as in rtl/asrc_pkg.sv
+TAPS = 8
+PHASES = 256
+DELAY_LINE = 10
+SAMPLE_BITS = 12
+COEF_BITS = 12
+RATE_NOMINAL = 3904515724
+RATE_MIN = 3650722202
+RATE_MAX = 4080218931
+STROBE_NOMINAL = 3498446088
+STROBE_SPAN = 3498446
+OFFSET_SCALE = 73143
+FIFO_START_LEVEL = 128
+FIFO_DEPTH = 256
+STREAMS = 4
+
+CORE_MHZ = 137.5
+ADC_MHZ = 125.0
+SYMBOL_MBD = 56.0
+
+# loop latencies in core cycles
+INTERP_LATENCY = 8
+OUTPUT_TO_FILTER = 6
+RATE_STEP_LATENCY = 10
+STROBE_LATENCY = 11
+FILL_LATENCY = 5
+WRITE_SYNC_CYCLES = 2
+READ_SYNC_CYCLES = 2
+LEVEL_AVERAGE_CYCLES = 64
+LOCK_SYMBOLS = 256
+
+# gains at reset, {shift[4:0], mantissa[3:0]}
+KP_COMMON_RESET = 0x18B
+KI_COMMON_RESET = 0x0E9
+KP_DIFF_RESET = 0x189
+KI_DIFF_RESET = 0x0DA
+K_FILL_RESET = 0x0EF
+LOCK_THRESHOLD_RESET = 48
+
+MASK32 = (1 << 32) - 1
+MASK48 = (1 << 48) - 1
+
+ROOT = Path(__file__).resolve().parent.parent
+COEFFICIENT_FILE = ROOT / "tests" / "cases" / "coefficients.hex"
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def load_coefficients(path=COEFFICIENT_FILE):
+    words = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("//"):
+            words.append(signed(int(line, 16), COEF_BITS))
+    if len(words) != PHASES * TAPS:
+        raise ValueError(f"{path}: {len(words)} coefficients, expected {PHASES * TAPS}")
+    return [words[phase * TAPS:(phase + 1) * TAPS] for phase in range(PHASES)]
+
+
+def round_output(total):
+    return saturate((total + (1023 if total < 0 else 1024)) >> 11, SAMPLE_BITS)
+
+
+def window_select(phase, strobe_offset):
+    m = (phase >> 16) - strobe_offset
+    borrow = 1 if m < 0 else 0
+    m &= 0xFFFF
+    return m, borrow, m >> 8
+
+
+def interpolate(coefficients, delay_line, phase, strobe_offset):
+    m, borrow, index = window_select(phase, strobe_offset)
+    taps = coefficients[index]
+    total_i = 0
+    total_q = 0
+    for j in range(TAPS):
+        sample_i, sample_q = delay_line[1 + borrow + 7 - j]
+        total_i += taps[j] * sample_i
+        total_q += taps[j] * sample_q
+    return round_output(total_i), round_output(total_q), m, borrow
+
+
+def gain_fields(register):
+    return register & 0xF, (register >> 4) & 0x1F
+
+
+def gain_register(mantissa, shift):
+    return ((shift & 0x1F) << 4) | (mantissa & 0xF)
+
+
+def apply_gain(value, register):
+    mantissa, shift = gain_fields(register)
+    return ((value * mantissa) << shift) >> 16
+
+
+class StreamPartition:
+    """One asrc_stream, stepped once a core cycle.
+
+    Converter edges are given with their time in core cycles. An edge in
+    the interval [k, k+1) is seen by the read side's synchronized pointer
+    from cycle k + WRITE_SYNC_CYCLES on. The write side sees the read
+    pointer of READ_SYNC_CYCLES core cycles before its edge.
+    """
+
+    def __init__(self, coefficients):
+        self.coefficients = coefficients
+        self.memory = [(0, 0)] * FIFO_DEPTH
+        self.write_pointer = 0
+        self.read_pointer = 0
+        self.pending_writes = deque()
+        self.write_pointer_sync = 0
+        self.read_pointer_history = deque([0] * (READ_SYNC_CYCLES + 1), maxlen=READ_SYNC_CYCLES + 1)
+        self.phase = 0
+        self.running = False
+        self.start_next = False
+        self.delay_line = [(0, 0)] * DELAY_LINE
+        self.consumed = 0
+        self.previous_level = 0
+        self.level = 0
+        self.written_samples = []
+
+    def write(self, cycle, valid, sample_i, sample_q):
+        """Converter edge in the interval [cycle, cycle + 1)."""
+        if not valid:
+            return False
+        read_pointer_seen = self.read_pointer_history[0]
+        if self.write_pointer - read_pointer_seen >= FIFO_DEPTH:
+            return False
+        self.memory[self.write_pointer % FIFO_DEPTH] = (sample_i, sample_q)
+        self.write_pointer += 1
+        self.pending_writes.append(cycle + WRITE_SYNC_CYCLES)
+        return True
+
+    def step(self, cycle, rate_step, strobe, strobe_offset):
+        while self.pending_writes and self.pending_writes[0] <= cycle:
+            self.pending_writes.popleft()
+            self.write_pointer_sync += 1
+        level = self.write_pointer_sync - self.read_pointer
+        self.level = level
+
+        slip_empty = False
+        consumed_now = False
+        if self.running:
+            total = self.phase + rate_step
+            self.phase = total & MASK32
+            if total >> 32:
+                if level == 0:
+                    slip_empty = True
+                    self.running = False
+                    self.phase = 0
+                else:
+                    self.delay_line = [self.memory[self.read_pointer % FIFO_DEPTH]] + self.delay_line[:-1]
+                    self.read_pointer += 1
+                    self.consumed += 1
+                    consumed_now = True
+        elif self.start_next:
+            self.running = True
+            self.phase = rate_step & MASK32
+        self.start_next = not self.running and not slip_empty and level >= FIFO_START_LEVEL
+
+        slip_full = level >= FIFO_DEPTH and self.previous_level < FIFO_DEPTH
+        self.previous_level = level
+        self.read_pointer_history.append(self.read_pointer)
+
+        output = None
+        window = None
+        if strobe:
+            if self.running:
+                out_i, out_q, m, borrow = interpolate(self.coefficients, self.delay_line, self.phase, strobe_offset)
+                position = self.consumed - 6 - borrow + m / 65536.0
+                window = (m >> 8, borrow)
+            else:
+                out_i, out_q, position = 0, 0, None
+                window = (0, 0)
+            output = (out_i, out_q, position)
+
+        return {
+            "level": level,
+            "running": self.running,
+            "slip_empty": slip_empty,
+            "slip_full": slip_full,
+            "consumed": consumed_now,
+            "output": output,
+            "window": window,
+            "phase": self.phase,
+        }
+
+
+class StrobeGenerator:
+    def __init__(self):
+        self.accumulator = 0
+        self.symbol = False
+
+    def step(self, rate):
+        total = self.accumulator + rate
+        self.accumulator = total & MASK32
+        if not total >> 32:
+            return False, False, 0
+        self.symbol = not self.symbol
+        residue = self.accumulator >> 16
+        return True, self.symbol, (residue * OFFSET_SCALE) >> 16
+
+
+def gardner_error(previous_symbol, middle, symbol):
+    total = middle[0] * (symbol[0] - previous_symbol[0]) + middle[1] * (symbol[1] - previous_symbol[1])
+    return saturate(total >> 10, 16)
+
+
+class LoopFilter:
+    def __init__(self, proportional_gain, integral_gain):
+        self.proportional_gain = proportional_gain
+        self.integral_gain = integral_gain
+        self.integrator = 0
+        self.proportional = 0
+        self.integral = 0
+
+    def update(self, error):
+        mantissa_i, shift_i = gain_fields(self.integral_gain)
+        self.proportional = apply_gain(error, self.proportional_gain)
+        self.integrator = signed(self.integrator + ((error * mantissa_i) << shift_i), 48)
+        self.integral = self.integrator >> 16
+
+    def reset(self):
+        self.integrator = 0
+        self.proportional = 0
+        self.integral = 0
+
+
+class LockDetector:
+    def __init__(self, threshold):
+        self.threshold = threshold
+        self.average = 0
+        self.quiet_symbols = 0
+        self.locked = False
+
+    def update(self, error, running):
+        self.average = self.average + (((error << 4) - self.average) >> 4)
+        magnitude = abs(self.average) >> 4
+        if not running:
+            self.quiet_symbols = 0
+            self.locked = False
+            return
+        if magnitude < self.threshold:
+            self.quiet_symbols = min(self.quiet_symbols + 1, LOCK_SYMBOLS)
+        else:
+            self.quiet_symbols = 0
+        if self.locked and magnitude >= 2 * self.threshold:
+            self.locked = False
+        elif not self.locked and self.quiet_symbols >= LOCK_SYMBOLS:
+            self.locked = True
+
+    def drop(self):
+        self.quiet_symbols = 0
+        self.locked = False
+
+
+class Registers:
+    def __init__(self):
+        self.kp_common = KP_COMMON_RESET
+        self.ki_common = KI_COMMON_RESET
+        self.kp_diff = KP_DIFF_RESET
+        self.ki_diff = KI_DIFF_RESET
+        self.k_fill = K_FILL_RESET
+        self.lock_threshold = LOCK_THRESHOLD_RESET
+        self.enable = [True] * STREAMS
+        self.auto_align = True
+        self.base_delay = [2] * STREAMS
+
+
+class Top:
+    """Strobe generator, detectors, joint estimator, loop filters, fill control, lock and alignment.
+
+    The filter registers change OUTPUT_TO_FILTER cycles after the partition
+    output that carries the symbol. A rate step built from them is used in
+    the phase add RATE_STEP_LATENCY cycles after that output, and a strobe
+    generated from them reaches the partition STROBE_LATENCY cycles after it.
+    """
+
+    def __init__(self, registers, correct_strobe_offset=True):
+        self.registers = registers
+        self.correct_strobe_offset = correct_strobe_offset
+        self.strobe_generator = StrobeGenerator()
+        self.common = LoopFilter(registers.kp_common, registers.ki_common)
+        self.differential = [LoopFilter(registers.kp_diff, registers.ki_diff) for _ in range(STREAMS)]
+        self.lock = [LockDetector(registers.lock_threshold) for _ in range(STREAMS)]
+        self.history = [deque([(0, 0)] * 2, maxlen=2) for _ in range(STREAMS)]
+        self.pending_errors = deque()
+        self.level_history = [deque(maxlen=LEVEL_AVERAGE_CYCLES) for _ in range(STREAMS)]
+        self.correction = [0] * STREAMS
+        self.correction_decided = False
+        self.strobe_pipe = deque([(False, False, 0)] * (STROBE_LATENCY - OUTPUT_TO_FILTER))
+        self.rate_pipe = [deque([RATE_NOMINAL] * (RATE_STEP_LATENCY - OUTPUT_TO_FILTER)) for _ in range(STREAMS)]
+        # levels arrive one cycle old from System
+        self.level_pipe = [deque([0] * (FILL_LATENCY - 1)) for _ in range(STREAMS)]
+        self.strobe_rate = STROBE_NOMINAL
+        self.last_errors = [0] * STREAMS
+        self.symbols = 0
+
+    def delay_in_use(self, stream):
+        return max(0, min(7, self.registers.base_delay[stream] - 2 * self.correction[stream]))
+
+    def observe(self, cycle, outputs, running):
+        """Partition outputs that appear in this cycle, one entry a stream or None."""
+        if outputs[0] is None:
+            return
+        is_symbol = outputs[0][3]
+        errors = [0] * STREAMS
+        for stream in range(STREAMS):
+            sample = outputs[stream][:2]
+            if is_symbol:
+                before, middle = self.history[stream][0], self.history[stream][1]
+                if self.registers.enable[stream] and running[stream]:
+                    errors[stream] = gardner_error(before, middle, sample)
+            self.history[stream].append(sample)
+        if is_symbol:
+            self.pending_errors.append((cycle + OUTPUT_TO_FILTER, errors, list(running)))
+
+    def update_filters(self, cycle):
+        while self.pending_errors and self.pending_errors[0][0] <= cycle:
+            _, errors, running = self.pending_errors.popleft()
+            self.last_errors = errors
+            self.symbols += 1
+            common = sum(errors)
+            self.common.update(common)
+            for stream in range(STREAMS):
+                self.differential[stream].update(4 * errors[stream] - common)
+            for stream in range(STREAMS):
+                alive = self.registers.enable[stream] and running[stream]
+                self.lock[stream].update(errors[stream], alive)
+            self.update_alignment()
+
+    def update_alignment(self):
+        enabled = [s for s in range(STREAMS) if self.registers.enable[s]]
+        all_locked = bool(enabled) and all(self.lock[s].locked for s in enabled)
+        if not all_locked:
+            self.correction = [0] * STREAMS
+            self.correction_decided = False
+            return
+        if self.correction_decided or not self.registers.auto_align:
+            return
+        if any(len(self.level_history[s]) < LEVEL_AVERAGE_CYCLES for s in enabled):
+            return
+        sums = {s: sum(self.level_history[s]) for s in enabled}
+        lowest = min(sums.values())
+        # half a symbol is 64 * 125/112 level units in a 64-cycle sum, compared as an exact ratio
+        for s in enabled:
+            self.correction[s] = 1 if (sums[s] - lowest) * 112 > LEVEL_AVERAGE_CYCLES * 125 else 0
+        self.correction_decided = True
+
+    def step(self, cycle, levels):
+        """Returns the partition inputs of this cycle: rate steps, strobe, symbol flag, offset."""
+        self.update_filters(cycle)
+
+        for stream in range(STREAMS):
+            self.level_history[stream].append(levels[stream])
+
+        rate = STROBE_NOMINAL + self.common.proportional + self.common.integral
+        self.strobe_rate = max(STROBE_NOMINAL - STROBE_SPAN, min(STROBE_NOMINAL + STROBE_SPAN, rate))
+        strobe, symbol, offset = self.strobe_generator.step(self.strobe_rate)
+        if not self.correct_strobe_offset:
+            offset = self.strobe_generator.accumulator >> 16 if strobe else 0
+        self.strobe_pipe.append((strobe, symbol, offset))
+        strobe, symbol, offset = self.strobe_pipe.popleft()
+
+        rate_steps = []
+        for stream in range(STREAMS):
+            self.level_pipe[stream].append(levels[stream])
+            level = self.level_pipe[stream].popleft()
+            fill = apply_gain(level - FIFO_START_LEVEL, self.registers.k_fill)
+            loop = self.differential[stream]
+            step = RATE_NOMINAL + fill - loop.proportional - loop.integral
+            step = max(RATE_MIN, min(RATE_MAX, step))
+            self.rate_pipe[stream].append(step)
+            rate_steps.append(self.rate_pipe[stream].popleft())
+        return rate_steps, strobe, symbol, offset
+
+
+class System:
+    """Four partitions and the top, with converter edges supplied per stream."""
+
+    def __init__(self, converters, registers=None, coefficients=None, correct_strobe_offset=True):
+        self.coefficients = coefficients or load_coefficients()
+        self.registers = registers or Registers()
+        self.top = Top(self.registers, correct_strobe_offset)
+        self.partitions = [StreamPartition(self.coefficients) for _ in range(STREAMS)]
+        self.converters = converters
+        self.edge_index = [0] * STREAMS
+        self.output_pipe = deque([None] * INTERP_LATENCY)
+        self.levels = [0] * STREAMS
+        self.running = [False] * STREAMS
+
+    def step(self, cycle, probe=None):
+        rate_steps, strobe, symbol, offset = self.top.step(cycle, self.levels)
+
+        results = []
+        for stream, partition in enumerate(self.partitions):
+            converter = self.converters[stream]
+            edges = converter.edge_cycle
+            n = self.edge_index[stream]
+            while n < len(edges) and edges[n] < cycle + 1:
+                written = partition.write(cycle, converter.valid[n], converter.sample_i[n], converter.sample_q[n])
+                if written:
+                    partition.written_samples.append(n)
+                if probe is not None:
+                    probe.edge(stream, cycle, n, written)
+                n += 1
+            self.edge_index[stream] = n
+            results.append(partition.step(cycle, rate_steps[stream], strobe, offset))
+
+        self.levels = [result["level"] for result in results]
+        self.running = [result["running"] for result in results]
+
+        emerging = self.output_pipe.popleft()
+        if strobe:
+            self.output_pipe.append([(r["output"][0], r["output"][1], r["output"][2], symbol) for r in results])
+        else:
+            self.output_pipe.append(None)
+        if emerging is not None:
+            self.top.observe(cycle, emerging, self.running)
+        else:
+            self.top.observe(cycle, [None] * STREAMS, self.running)
+
+        if probe is not None:
+            probe.cycle(cycle, rate_steps, strobe, symbol, offset, results, emerging)
+        return results, emerging
