@@ -1,0 +1,111 @@
+include = "signoff/asrc_stream.limits.toml"
+design = "designs/asrc_stream.json"
+
+[files]
+synth = "build/asrc_stream/synth.v"
+def = "build/asrc_stream/final.def"
+gds = "build/asrc_stream/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asrc_stream.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asrc_stream.shift.sdc"]
+
+# port budgets, from the top's register-to-register boundary
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "adc_i*"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "adc_q*"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "adc_valid"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "rate_step*"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "strobe*"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "coef_*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "fifo_level*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "running"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "slip_*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.5]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# fifo pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_write.write_gray"]
+to = ["u_fifo_read.u_write_pointer_sync.stage"]
+reason = "Gray write pointer on adc_clk, read on core_clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_read.read_gray"]
+to = ["u_fifo_write.u_read_pointer_sync.stage"]
+reason = "Gray read pointer on core_clk, read on adc_clk through two flops"
+
+# raw resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n"]
+modes = ["func"]
+reason = "raw reset ports, asserted asynchronously and released through a reset synchronizer on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+[power]
+workload = "test=workload"
