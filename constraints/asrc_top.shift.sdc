@@ -18,6 +18,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks cfg_clk]
 set_case_analysis 1 [get_ports scan_en]
 # shift mode: the raw resets bypass their synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# shift mode: the tester holds every reset inactive, so the bypassed resets carry no timed path
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n adc_rst0_n adc_rst1_n adc_rst2_n adc_rst3_n}]
 
 source [file join [file dirname [info script]] asrc_top.sdc]
 

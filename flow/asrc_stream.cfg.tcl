@@ -1,0 +1,60 @@
+# design
+set design asrc_stream
+
+# floorplan
+set start_utilization 0.56
+set core_aspect 0.96
+set core_margin 3.78
+# core {width height}, fixed from the first synthesis (207,348 um2 of cells and 237,966 of macros)
+set core_outline {910.56 876.96}
+set macro_halo 20.0
+# instance pattern, edge, side that its pins face
+set macro_plan {
+  {*u_fifo*    south north}
+  {*u_coef_lo* west  east}
+  {*u_coef_hi* east  west}
+}
+set pin_layer_north_south Metal4
+set pin_pitch 1.92
+# port pattern, edge and stretch; the first match wins
+set pin_plan {
+  {adc_*   south west_of_macros}
+  {*       north centre}
+}
+set pin_centre_port core_clk
+
+# routing
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_signal_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# power
+set rail_width 0.44
+set top_strap_layer TopMetal1
+set top_strap_width 2.2
+# the pitch puts a strap of each net on every supply region of a turned memory
+set top_strap_pitch 30.24
+set top_strap_offset 7.2
+set mesh_strap_layer Metal5
+# the fifo keeps its upright Metal4 supply stripes; Metal5 crosses them
+set fifo_strap_width 1.8
+set fifo_strap_pitch 18.0
+
+# placement
+set place_density 0.62
+set place_seed 1
+
+# scan
+set scan_chain_limit 400
+# clock port, first and last chain
+set scan_domains {
+  {core_clk 0 6}
+  {adc_clk  7 7}
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $build/global_place.odb
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+write_db $build/scan.odb
+write_def $build/scan.def
+write_verilog $build/scan.v

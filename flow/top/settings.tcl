@@ -1,0 +1,77 @@
+set design asrc_top
+set block_cell asrc_stream
+set threads 4
+
+# synthesis
+set keep_modules {
+  asrc_timing_detector asrc_lock_detector asrc_loop_filter asrc_fill_control
+  asrc_joint_estimator asrc_strobe_gen asrc_output_align asrc_regs asrc_reg_port
+}
+
+# floorplan
+# Inset and channel are rounded to the 0.48 um site pitch, up and down
+# respectively, so that the partitions' Metal4 pins stay on the top's tracks.
+set block_inset 20.0
+set block_channel 40.0
+set strip_utilization 0.56
+set core_margin_y 3.78
+set block_halo_x 4.8
+set block_halo_y 3.78
+
+# fenced in the north-east corner: name, instance name prefixes
+set region_plan {
+  {registers {u_regs. u_reg_port.}}
+}
+
+# pins
+set pin_layer_north_south Metal4
+set pin_layer_east_west Metal3
+set pin_pitch 1.92
+set east_pin_pitch_least 0.84
+set centre_port core_clk
+set centre_ports {core_clk core_rst_n scan_en test_mode eq_valid}
+set top_chains {32 46}
+
+# tracks and routing layers
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# power grid
+set rail_width 0.44
+set mesh_layer TopMetal1
+set mesh_width 2.2
+set mesh_pitch 75.6
+set mesh_offset 13.6
+set top_layer TopMetal2
+set top_width 5.0
+set top_spacing 5.0
+set top_pitch 60.0
+# The first pair of TopMetal2 straps lies in the band below the partitions,
+# which has no other way up to the supplies.
+set top_offset 0.6
+
+# placement
+set place_density 0.70
+set place_seed 1
+
+# scan
+# clock port and chains, first to last
+set scan_domains {
+  {cfg_clk   42 42}
+  {adc_clk0  43 43}
+  {adc_clk1  44 44}
+  {adc_clk2  45 45}
+  {adc_clk3  46 46}
+  {core_clk  32 41}
+}
+set scan_chain_limit 400
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# timing at placement
+set report_corner slow

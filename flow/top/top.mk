@@ -1,0 +1,98 @@
+TOP := asrc_top
+TOP_BUILD := build/$(TOP)
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP).json'))['files']))")
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SDC_ALL := constraints/$(TOP).sdc constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+TOP_KEEP := $(shell echo 'source $(TOP_SETTINGS); puts $$keep_modules' | tclsh)
+TOP_LAYOUT_COMMON := flow/top/load.tcl $(TOP_SETTINGS) $(KIT_SETTINGS)
+TOP_CELL_LEF := $(shell echo 'source $(KIT_SETTINGS); puts $$cell_lef' | tclsh)
+
+# layout runs are held to their own cores
+TOP_CPUS ?= 0-3
+top_layout = BUILD_DIR=$(TOP_BUILD) DESIGN_SETTINGS=$(TOP_SETTINGS) SDC_FILES=$(TOP_SDC) \
+  BLOCK_LEF=$(TOP_BLOCK_LEF) BLOCK_LIB=$(TOP_BLOCK_LIB) taskset -c $(TOP_CPUS) $(call layout,$(1),$(2))
+
+# partition views
+STREAM_VIEWS := $(STREAM_BUILD)/views
+STREAM_CORNERS := slow typ fast
+STREAM_VIEW_FILES := $(STREAM_VIEWS)/$(STREAM).lef $(foreach corner,$(STREAM_CORNERS),$(STREAM_VIEWS)/$(STREAM)_$(corner).lib)
+TOP_BLOCK_LEF ?= $(STREAM_VIEWS)/$(STREAM).lef
+TOP_BLOCK_LIB ?= $(STREAM_VIEWS)/$(STREAM)_slow.lib
+
+.PHONY: stream-views top-synth top-floorplan top-place clean-top
+
+stream-views: $(STREAM_VIEW_FILES)
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.png
+top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
+
+# content stamps, as for the partition, of the whole settings file
+define top_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS) $(THREADS)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(STREAM_VIEWS)/views.stamp: $(STREAM_BUILD)/place.stamp FORCE
+	$(call top_stamp,$< flow/views.tcl $(STREAM_SDC_ALL) $(LAYOUT_COMMON))
+
+$(TOP_BUILD)/synth.stamp: $(TOP_BLOCK_LIB) $(TOP_BLOCK_LEF) FORCE
+	$(call top_stamp,tools/synth_top.tcl $(TOP_SETTINGS) $(KIT_SETTINGS) $(TOP_RTL) $(TOP_SDC_ALL) $(TOP_BLOCK_LIB) $(TOP_BLOCK_LEF))
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp FORCE
+	$(call top_stamp,$< scripts/top_floorplan.py flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl \
+	  flow/top/regions.tcl flow/scan_swap.tcl $(TOP_BLOCK_LEF) $(TOP_LAYOUT_COMMON))
+
+$(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/floorplan.stamp FORCE
+	$(call top_stamp,$< flow/top/global_place.tcl flow/constraints.tcl flow/scan_stitch.tcl $(TOP_SDC_ALL) \
+	  $(TOP_LAYOUT_COMMON))
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/global_place.stamp FORCE
+	$(call top_stamp,$< flow/top/place.tcl flow/constraints.tcl flow/report_timing.tcl $(TOP_SDC_ALL) \
+	  $(TOP_LAYOUT_COMMON))
+
+# partition views, one corner a session
+$(STREAM_VIEWS)/$(STREAM).lef $(STREAM_VIEWS)/$(STREAM)_slow.lib &: $(STREAM_VIEWS)/views.stamp $(STREAM_BUILD)/place.odb
+	@echo "abstract and slow view of $(STREAM)"
+	VIEW_CORNER=slow VIEW_DIR=$(STREAM_VIEWS) $(call layout,flow/views.tcl,$(STREAM_VIEWS)/views_slow.log)
+
+$(STREAM_VIEWS)/$(STREAM)_typ.lib $(STREAM_VIEWS)/$(STREAM)_fast.lib: $(STREAM_VIEWS)/$(STREAM)_%.lib: \
+  $(STREAM_VIEWS)/views.stamp $(STREAM_BUILD)/place.odb
+	@echo "$* view of $(STREAM)"
+	VIEW_CORNER=$* VIEW_DIR=$(STREAM_VIEWS) $(call layout,flow/views.tcl,$(STREAM_VIEWS)/views_$*.log)
+
+# stages
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	@echo "synthesis of $(TOP), $(STREAM) as its view"
+	THREADS=$(THREADS) taskset -c $(TOP_CPUS) $(SYNTH) tools/synth_top.tcl -top $(TOP) -netlist $@ \
+	  -reports $(TOP_BUILD)/reports -stages $(TOP_BUILD)/synth_stages \
+	  -block $(STREAM) -block_lib $(TOP_BLOCK_LIB) -block_lef $(TOP_BLOCK_LEF) -keep $(TOP_KEEP) \
+	  -sdc $(TOP_SDC) -rtl $(TOP_RTL) > $(TOP_BUILD)/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|^cells\|^worst" $(TOP_BUILD)/synth.log
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp $(TOP_BUILD)/synth.v
+	@echo "floorplan of $(TOP)"
+	python3 scripts/top_floorplan.py --settings $(TOP_SETTINGS) --cell-lef $(TOP_CELL_LEF) \
+	  --block-lef $(TOP_BLOCK_LEF) --netlist $(TOP_BUILD)/synth.v \
+	  --tcl $(TOP_BUILD)/floorplan_plan.tcl --summary $(TOP_BUILD)/floorplan.json
+	NETLIST=$(TOP_BUILD)/synth.v $(call top_layout,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
+
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.stamp $(TOP_BUILD)/floorplan.odb
+	@echo "global placement and scan stitch of $(TOP)"
+	$(call top_layout,flow/top/global_place.tcl,$(TOP_BUILD)/global_place.log)
+	@$(call unmatched_sdc,$(TOP_BUILD)/global_place.log)
+	@grep "^scan" $(TOP_BUILD)/global_place.log
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/global_place.odb
+	@echo "detailed placement of $(TOP)"
+	$(call top_layout,flow/top/place.tcl,$(TOP_BUILD)/place.log)
+	@grep "^worst setup slack" $(TOP_BUILD)/place.log
+	@cat $(TOP_BUILD)/reports/place_summary.rpt
+
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb
+	LAYOUT_DEF=$(TOP_BUILD)/$*.def LAYOUT_IMAGE=$@ BLOCK_LEF=$(TOP_BLOCK_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/top/image.tcl > $(TOP_BUILD)/$*_image.log 2>&1
+
+clean-top:
+	rm -rf $(TOP_BUILD)
