@@ -123,3 +123,15 @@ stream-eqcheck-scan: $(STREAM_BUILD)/scan.odb
 clean-stream:
 	rm -rf $(STREAM_BUILD)
 include flow/top/top.mk
+
+# continuous integration
+.PHONY: ci ci-tests ci-function
+ci: ci-tests ci-function ci-stream
+	@echo "continuous integration passed"
+
+ci-tests:
+	python3 -m pytest -q tests
+
+ci-function:
+	signoff run signoff/$(STREAM).toml --only lock,design --out build/signoff/ci_$(STREAM)
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_$(TOP)

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Size the die of asrc_top and write its floorplan figures as Tcl.
-
-The partition outline comes from its abstract LEF or from the DIEAREA of its
-DEF, and the top's own cell area from the synthesized netlist. The Tcl holds
-numbers only; the flow finds the partitions, ports and cells by query.
-"""
+"""Size the die of asrc_top and write its floorplan figures as Tcl, which the layout flow sources."""
 
 import argparse
 import json
@@ -147,7 +142,7 @@ def main():
     def prefixed(prefixes):
         return [name for name in area if any(name.startswith(prefix) for prefix in prefixes)]
 
-    core_left, core_right = margin_x, round(margin_x + core_width, 3)
+    core_right = round(margin_x + core_width, 3)
     regions = []
     for rule in tcl_list(settings["region_plan"]):
         name, prefixes = tcl_list(rule)

@@ -33,8 +33,8 @@ foreach name $partitions origin $block_origins {
 }
 cut_rows -halo_width_x $block_halo_x -halo_width_y $block_halo_y
 
-# Logic kept out of the channels would otherwise sink deep between the
-# partitions, far from its loads. Buffers may still use them.
+# Soft blockages keep logic out of the channels, where it would sink deep
+# between the partitions, far from its loads. Buffers may still use them.
 foreach box $channels {
   create_blockage -region $box -soft
 }

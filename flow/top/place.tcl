@@ -10,9 +10,9 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
-# Setup repair sizes down buffers on long broadcast nets, which can then
-# break a slew limit, and their repair slows the reset tree. One more round
-# of both settles it.
+# The first setup repair can be taken back whole (RSZ-9930) when full timing
+# disagrees with its estimate, and it can leave long broadcast nets over their
+# slew limit. A second round of both repairs settles it.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -72,6 +72,3 @@ set scan_chain_limit 400
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-
-# timing at placement
-set report_corner slow
