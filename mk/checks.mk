@@ -1,0 +1,72 @@
+include tools/sim.mk
+
+CHECKS_BUILD := build/checks
+
+# kit models
+KIT_ROOT := $(shell echo 'source $(KIT_SETTINGS); puts $$kit_root' | tclsh)
+KIT_SRAM_CELLS := $(shell echo 'source $(KIT_SETTINGS); puts $$sram_cells' | tclsh)
+KIT_MODELS := $(KIT_ROOT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_ROOT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_ROOT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_ROOT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach cell,$(KIT_SRAM_CELLS),$(KIT_ROOT)/sg13g2_sram/verilog/$(cell).v)
+
+# stitched netlists and the stitch records beside them
+SCAN_STREAM_NETLIST ?= $(STREAM_BUILD)/scan.v
+SCAN_STREAM_RECORD ?= $(STREAM_BUILD)/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/place.v
+SCAN_TOP_RECORD ?= $(TOP_BUILD)/scan_chains.txt
+
+XPROP_RTL ?= $(TOP_RTL)
+XPROP_BENCH := tests/xprop/xprop_stream_probe.sv tests/xprop/xprop_tb.sv
+XPROP_SEEDS ?= 1 2 3
+
+.PHONY: scan-sim scan-sim-stream scan-sim-top xprop-sim
+
+# every file a check reads: $(call need_files,check,files)
+need_files = for file in $(2); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+
+# scan shift: $(call scan_shift,folder,top,netlists,records)
+define scan_shift
+	@$(sim_present)
+	@$(call need_files,scan shift of $(2),$(3) $(4) $(KIT_MODELS) tests/scan/scan_tb.sv)
+	@rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(KIT_MODELS) $(3) tests/scan/scan_tb.sv > $(1)/files.f
+	@python3 tests/scan/chains.py --top $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
+	  $(foreach model,$(KIT_MODELS),--models $(model)) \
+	  --record $(2)=$(firstword $(4)) $(if $(word 2,$(4)),--record $(STREAM)=$(word 2,$(4))) \
+	  --include $(1)/chains.svh > $(1)/trace.log; \
+	  trace=$$?; grep -v "flops traced" $(1)/trace.log; \
+	  test -f $(1)/chains.svh || exit 1; \
+	  $(call simulate,$(1)/files.f,scan_tb,$(SIM_SEED),$(1)/sim.log,$(call sim_include,$(1))); \
+	  status=$$?; head -n 120 $(1)/sim.log; \
+	  if [ $$status -eq 124 ]; then echo "scan shift of $(2): stopped after $(SIM_TIMEOUT_S) s"; fi; \
+	  if [ $$trace -ne 0 ] || [ $$status -ne 0 ] || ! grep -q "^scan shift: .* chains passed" $(1)/sim.log; then \
+	    echo "scan shift of $(2) FAILED"; exit 1; \
+	  fi
+endef
+
+scan-sim: scan-sim-stream scan-sim-top
+
+scan-sim-stream:
+	$(call scan_shift,$(CHECKS_BUILD)/scan_stream,$(STREAM),$(SCAN_STREAM_NETLIST),$(SCAN_STREAM_RECORD))
+
+# the top's netlist holds the partitions as black boxes, so the partition netlist fills them
+scan-sim-top:
+	$(call scan_shift,$(CHECKS_BUILD)/scan_top,$(TOP),$(SCAN_TOP_NETLIST) $(SCAN_STREAM_NETLIST),$(SCAN_TOP_RECORD) $(SCAN_STREAM_RECORD))
+
+# four-state resets
+xprop-sim:
+	@$(sim_present)
+	@$(call need_files,four-state reset simulation,$(XPROP_RTL) $(KIT_MODELS) $(XPROP_BENCH) tests/cases/coefficients.hex)
+	@rm -rf $(CHECKS_BUILD)/xprop && mkdir -p $(CHECKS_BUILD)/xprop
+	@printf '%s\n' $(KIT_MODELS) $(XPROP_RTL) $(XPROP_BENCH) > $(CHECKS_BUILD)/xprop/files.f
+	@failed=0; \
+	for seed in $(XPROP_SEEDS); do \
+	  log=$(CHECKS_BUILD)/xprop/seed$$seed.log; \
+	  $(call simulate,$(CHECKS_BUILD)/xprop/files.f,xprop_tb,$$seed,$$log,); \
+	  status=$$?; echo "seed $$seed"; \
+	  if [ $$(wc -l < $$log) -le 80 ]; then cat $$log; else head -n 60 $$log; echo "..."; tail -n 20 $$log; fi; \
+	  if [ $$status -eq 124 ]; then echo "seed $$seed: stopped after $(SIM_TIMEOUT_S) s"; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q "^xprop: .* no unknown" $$log; then failed=1; fi; \
+	done; \
+	test $$failed -eq 0 || { echo "four-state reset simulation FAILED"; exit 1; }
