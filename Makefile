@@ -18,14 +18,25 @@ STREAM_SDC := constraints/$(STREAM).func.sdc
 STREAM_SDC_ALL := constraints/$(STREAM).sdc constraints/$(STREAM).func.sdc constraints/$(STREAM).shift.sdc
 STREAM_CLOCKS := core_clk adc_clk
 LAYOUT_COMMON := flow/load.tcl $(KIT_SETTINGS)
+ROUTE_COMMON := flow/load_corners.tcl flow/modes.tcl flow/skew.tcl flow/report_stage.tcl $(KIT_SETTINGS)
+KIT_PLATFORM := $(shell echo 'source $(KIT_SETTINGS); puts $$kit_platform' | tclsh)
+SRAM_LEFS := $(shell echo 'source $(KIT_SETTINGS); puts $$sram_lefs' | tclsh)
+CELL_LEFS := $(shell echo 'source $(KIT_SETTINGS); puts "$$tech_lef $$cell_lef"' | tclsh) $(SRAM_LEFS)
+CELL_GDS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach lef,$(SRAM_LEFS),$(subst /lef/,/gds/,$(lef:.lef=.gds)))
 
 export BUILD_DIR = $(STREAM_BUILD)
 export DESIGN_SETTINGS = $(STREAM_SETTINGS)
 export SDC_FILES = $(STREAM_SDC)
+export MODE_SDC_FILES = $(STREAM_SDC) constraints/$(STREAM).shift.sdc
+
+# the partition's stages run on a fixed thread count, whoever calls them, so that its stamps hold
+STREAM_THREADS ?= 8
+$(STREAM_BUILD)/%: override THREADS = $(STREAM_THREADS)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE stream-synth stream-floorplan stream-global-place stream-scan stream-place \
+  stream-cts stream-repair stream-global-route stream-route stream-final stream-gds stream-clock-checks stream-signoff \
   stream-check stream-early stream-eqcheck stream-eqcheck-scan stream-ci-checks ci-stream clean-stream
 
 stream-synth: $(STREAM_BUILD)/synth.v
@@ -33,6 +44,12 @@ stream-floorplan: $(STREAM_BUILD)/floorplan.odb
 stream-global-place: $(STREAM_BUILD)/global_place.odb
 stream-scan: $(STREAM_BUILD)/scan.odb
 stream-place: $(STREAM_BUILD)/place.odb $(STREAM_BUILD)/place.png
+stream-cts: $(STREAM_BUILD)/cts.odb
+stream-repair: $(STREAM_BUILD)/repair.odb
+stream-global-route: $(STREAM_BUILD)/global_route.odb
+stream-route: $(STREAM_BUILD)/route.odb
+stream-final: $(STREAM_BUILD)/final.odb $(STREAM_BUILD)/final.png
+stream-gds: $(STREAM_BUILD)/final.gds
 
 # content stamps
 # a stage runs again when the content of its inputs changes, whatever the dates, because the
@@ -59,6 +76,24 @@ $(STREAM_BUILD)/scan.stamp: $(STREAM_BUILD)/global_place.stamp FORCE
 
 $(STREAM_BUILD)/place.stamp: $(STREAM_BUILD)/scan.stamp FORCE
 	$(call content_stamp,$< flow/detail_place.tcl flow/report_timing.tcl flow/constraints.tcl $(STREAM_SDC_ALL) $(LAYOUT_COMMON),routing placement)
+
+$(STREAM_BUILD)/cts.stamp: $(STREAM_BUILD)/place.stamp FORCE
+	$(call content_stamp,$< flow/cts.tcl flow/skew_schedule.csv $(STREAM_SDC_ALL) $(ROUTE_COMMON),routing clocks)
+
+$(STREAM_BUILD)/repair.stamp: $(STREAM_BUILD)/cts.stamp FORCE
+	$(call content_stamp,$< flow/repair.tcl $(STREAM_SDC_ALL) $(ROUTE_COMMON),routing clocks repair)
+
+$(STREAM_BUILD)/global_route.stamp: $(STREAM_BUILD)/repair.stamp FORCE
+	$(call content_stamp,$< flow/global_route.tcl $(STREAM_SDC_ALL) $(ROUTE_COMMON),routing clocks antennas)
+
+$(STREAM_BUILD)/route.stamp: $(STREAM_BUILD)/global_route.stamp FORCE
+	$(call content_stamp,$< flow/detail_route.tcl $(ROUTE_COMMON),routing routes)
+
+$(STREAM_BUILD)/final.stamp: $(STREAM_BUILD)/route.stamp FORCE
+	$(call content_stamp,$< flow/finish.tcl $(STREAM_SDC_ALL) $(ROUTE_COMMON),routing clocks)
+
+$(STREAM_BUILD)/gds.stamp: $(STREAM_BUILD)/final.stamp FORCE
+	$(call content_stamp,$< scripts/def_to_gds.py $(KIT_SETTINGS),)
 
 # stages
 $(STREAM_BUILD)/synth.v: $(STREAM_BUILD)/synth.stamp
@@ -89,11 +124,56 @@ $(STREAM_BUILD)/place.odb: $(STREAM_BUILD)/place.stamp $(STREAM_BUILD)/scan.odb
 	@grep "^worst setup slack" $(STREAM_BUILD)/place.log
 	@cat $(STREAM_BUILD)/reports/place_summary.rpt
 
+$(STREAM_BUILD)/cts.odb: $(STREAM_BUILD)/cts.stamp $(STREAM_BUILD)/place.odb
+	@echo "clock trees and skew schedule of $(STREAM)"
+	$(call layout,flow/cts.tcl,$(STREAM_BUILD)/cts.log)
+	@grep -h "^root delay\|^schedule\|^cts .*\(setup\|clock\)" $(STREAM_BUILD)/cts.log
+
+$(STREAM_BUILD)/repair.odb: $(STREAM_BUILD)/repair.stamp $(STREAM_BUILD)/cts.odb
+	@echo "timing repair of $(STREAM) after the tree"
+	$(call layout,flow/repair.tcl,$(STREAM_BUILD)/repair.log)
+	@grep -h "^repair \(slow\|fast\)" $(STREAM_BUILD)/repair.log
+
+$(STREAM_BUILD)/global_route.odb: $(STREAM_BUILD)/global_route.stamp $(STREAM_BUILD)/repair.odb
+	@echo "global route of $(STREAM)"
+	$(call layout,flow/global_route.tcl,$(STREAM_BUILD)/global_route.log)
+	@grep -h "GRT-9038\|GRT-9011\|^global_route \(slow\|fast\)" $(STREAM_BUILD)/global_route.log
+
+$(STREAM_BUILD)/route.odb: $(STREAM_BUILD)/route.stamp $(STREAM_BUILD)/global_route.odb
+	@echo "detailed route of $(STREAM)"
+	$(call layout,flow/detail_route.tcl,$(STREAM_BUILD)/route.log)
+	@grep -h "Number of violations" $(STREAM_BUILD)/route.log | tail -1
+
+$(STREAM_BUILD)/final.odb $(STREAM_BUILD)/final.def $(STREAM_BUILD)/final.spef &: $(STREAM_BUILD)/final.stamp \
+  $(STREAM_BUILD)/route.odb
+	@echo "routed checks, extraction and timing of $(STREAM)"
+	$(call layout,flow/finish.tcl,$(STREAM_BUILD)/final.log)
+	@grep -h "^final \(slow\|fast\)\|^final clock" $(STREAM_BUILD)/final.log
+
+# The GDS takes the flow platform's technology file and layer map. The technology file names the
+# map and the LEF files relative to the DEF, so the script gives them by absolute path.
+$(STREAM_BUILD)/final.gds: $(STREAM_BUILD)/gds.stamp $(STREAM_BUILD)/final.def
+	python3 scripts/def_to_gds.py --def $(STREAM_BUILD)/final.def --top $(STREAM) \
+	  --tech $(KIT_PLATFORM)/sg13g2.lyt --layer-map $(KIT_PLATFORM)/sg13g2.map \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --out $@
+
 $(STREAM_BUILD)/%.png: $(STREAM_BUILD)/%.odb
 	LAYOUT_DEF=$(STREAM_BUILD)/$*.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(STREAM_BUILD)/$*_image.log 2>&1
 
 # checks
+# clock, insertion and skew in ns: the partition takes about half of the core_clk insertion from the top's pin
+STREAM_TREE_LIMITS := core_clk:2.5:0.7 adc_clk:4.6:0.5
+stream-clock-checks: $(STREAM_BUILD)/final.odb
+	python3 scripts/check_schedule.py --schedule flow/skew_schedule.csv \
+	  --arrivals $(STREAM_BUILD)/reports/clock_arrivals.csv --report $(STREAM_BUILD)/reports/schedule.csv
+	python3 scripts/check_clock_tree.py --schedule flow/skew_schedule.csv \
+	  --arrivals $(STREAM_BUILD)/reports/clock_arrivals.csv $(foreach limit,$(STREAM_TREE_LIMITS),--limit $(limit))
+	python3 scripts/hold_buffer_area.py --def $(STREAM_BUILD)/final.def --lef $(CELL_LEFS)
+
+stream-signoff: $(STREAM_BUILD)/final.gds stream-views
+	signoff run signoff/$(STREAM).toml -j $(STREAM_THREADS) --out build/signoff/$(STREAM)
+
 stream-check: $(STREAM_BUILD)/place.odb
 	CHECK_DB=$< CHECK_LEGAL=1 $(call layout,flow/check_stream.tcl,$(STREAM_BUILD)/check.log)
 	python3 scripts/check_floorplan.py --settings $(KIT_SETTINGS) $(STREAM_SETTINGS) \
@@ -123,10 +203,11 @@ stream-eqcheck-scan: $(STREAM_BUILD)/scan.odb
 clean-stream:
 	rm -rf $(STREAM_BUILD)
 include flow/top/top.mk
+include mk/checks.mk
 
 # continuous integration
-.PHONY: ci ci-tests ci-function
-ci: ci-tests ci-function ci-stream
+.PHONY: ci ci-tests ci-function ci-top
+ci: ci-tests ci-function ci-stream ci-top xprop-sim scan-sim-stream
 	@echo "continuous integration passed"
 
 ci-tests:
@@ -135,3 +216,6 @@ ci-tests:
 ci-function:
 	signoff run signoff/$(STREAM).toml --only lock,design --out build/signoff/ci_$(STREAM)
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_$(TOP)
+
+ci-top: $(TOP_BUILD)/synth.v
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out build/signoff/$(TOP).early

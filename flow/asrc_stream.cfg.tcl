@@ -58,3 +58,29 @@ set scan_domains {
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+
+# clocks
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set skew_schedule flow/skew_schedule.csv
+# early branches run from the clock pin to each early macro in repeaters this far apart
+set early_branch_cell sg13g2_buf_8
+set early_branch_spacing 180.0
+# the main tree is held back behind cells at its root, so that the early branches can lead it
+set root_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set late_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set schedule_aim 0.04
+
+# repair
+# placement estimates read fast-corner hold about 30 ps better than the extracted layout, and the
+# SRAM inputs are to keep 0.1 ns routed
+set hold_margin 0.14
+set setup_margin 0.0
+
+# antennas
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# routes
+set route_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

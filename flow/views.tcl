@@ -26,15 +26,16 @@ switch $corner {
 foreach library $libraries {
   read_liberty $library
 }
-read_db $build/place.odb
+read_db $build/final.odb
+read_spef $build/final.spef
 
-# The views leave out the drivers of the ports, which the top times itself.
+# The views leave out the drivers of the ports, which the top times itself,
+# and take the clocks as built.
 set ::views_without_drivers 1
+set ::clock_tree_built 1
 foreach sdc $env(SDC_FILES) {
   read_sdc $sdc
 }
-source $layer_rc_script
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {

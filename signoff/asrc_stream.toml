@@ -95,11 +95,6 @@ from = ["core_rst_n", "adc_rst_n"]
 modes = ["func"]
 reason = "raw reset ports, asserted asynchronously and released through a reset synchronizer on each clock"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "adc_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -72,7 +72,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "asrc_stream"
 lef = "$stream_views/asrc_stream.lef"
-gds = "$stream_views/asrc_stream.gds"
+gds = "build/asrc_stream/final.gds"
 lib = { slow = "$stream_views/asrc_stream_slow.lib", typical = "$stream_views/asrc_stream_typ.lib", fast = "$stream_views/asrc_stream_fast.lib" }
 
 # register handshake
@@ -114,11 +114,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "raw reset ports, asserted asynchronously and released through a reset synchronizer on each clock"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "adc_rst0_n", "adc_rst1_n", "adc_rst2_n", "adc_rst3_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset released while it shifts"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

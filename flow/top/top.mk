@@ -16,7 +16,8 @@ top_layout = BUILD_DIR=$(TOP_BUILD) DESIGN_SETTINGS=$(TOP_SETTINGS) SDC_FILES=$(
 # partition views
 STREAM_VIEWS := $(STREAM_BUILD)/views
 STREAM_CORNERS := slow typ fast
-STREAM_VIEW_FILES := $(STREAM_VIEWS)/$(STREAM).lef $(foreach corner,$(STREAM_CORNERS),$(STREAM_VIEWS)/$(STREAM)_$(corner).lib)
+STREAM_VIEW_FILES := $(STREAM_VIEWS)/$(STREAM).lef $(STREAM_VIEWS)/$(STREAM).gds \
+  $(foreach corner,$(STREAM_CORNERS),$(STREAM_VIEWS)/$(STREAM)_$(corner).lib)
 TOP_BLOCK_LEF ?= $(STREAM_VIEWS)/$(STREAM).lef
 TOP_BLOCK_LIB ?= $(STREAM_VIEWS)/$(STREAM)_slow.lib
 
@@ -34,8 +35,8 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-$(STREAM_VIEWS)/views.stamp: $(STREAM_BUILD)/place.stamp FORCE
-	$(call top_stamp,$< flow/views.tcl $(STREAM_SDC_ALL) $(LAYOUT_COMMON))
+$(STREAM_VIEWS)/views.stamp: $(STREAM_BUILD)/final.stamp FORCE
+	$(call top_stamp,$< flow/views.tcl $(STREAM_SDC_ALL) $(KIT_SETTINGS))
 
 $(TOP_BUILD)/synth.stamp: $(TOP_BLOCK_LIB) $(TOP_BLOCK_LEF) FORCE
 	$(call top_stamp,tools/synth_top.tcl $(TOP_SETTINGS) $(KIT_SETTINGS) $(TOP_RTL) $(TOP_SDC_ALL) $(TOP_BLOCK_LIB) $(TOP_BLOCK_LEF))
@@ -53,14 +54,17 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/global_place.stamp FORCE
 	  $(TOP_LAYOUT_COMMON))
 
 # partition views, one corner a session
-$(STREAM_VIEWS)/$(STREAM).lef $(STREAM_VIEWS)/$(STREAM)_slow.lib &: $(STREAM_VIEWS)/views.stamp $(STREAM_BUILD)/place.odb
+$(STREAM_VIEWS)/$(STREAM).lef $(STREAM_VIEWS)/$(STREAM)_slow.lib &: $(STREAM_VIEWS)/views.stamp $(STREAM_BUILD)/final.odb
 	@echo "abstract and slow view of $(STREAM)"
 	VIEW_CORNER=slow VIEW_DIR=$(STREAM_VIEWS) $(call layout,flow/views.tcl,$(STREAM_VIEWS)/views_slow.log)
 
 $(STREAM_VIEWS)/$(STREAM)_typ.lib $(STREAM_VIEWS)/$(STREAM)_fast.lib: $(STREAM_VIEWS)/$(STREAM)_%.lib: \
-  $(STREAM_VIEWS)/views.stamp $(STREAM_BUILD)/place.odb
+  $(STREAM_VIEWS)/views.stamp $(STREAM_BUILD)/final.odb
 	@echo "$* view of $(STREAM)"
 	VIEW_CORNER=$* VIEW_DIR=$(STREAM_VIEWS) $(call layout,flow/views.tcl,$(STREAM_VIEWS)/views_$*.log)
+
+$(STREAM_VIEWS)/$(STREAM).gds: $(STREAM_BUILD)/final.gds
+	cp $< $@
 
 # stages
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
@@ -96,3 +100,91 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# clock trees, routes and the final layout
+TOP_BLOCK_LIB_FAST ?= $(STREAM_VIEWS)/$(STREAM)_fast.lib
+TOP_BLOCK_GDS ?= $(STREAM_BUILD)/final.gds
+TOP_ROUTE_SETTINGS := flow/top/route_settings.tcl
+TOP_ROUTE_COMMON := flow/top/load_corners.tcl flow/top/clock_procs.tcl flow/top/report_stage.tcl $(TOP_SETTINGS) \
+  $(KIT_SETTINGS) $(TOP_SDC_ALL) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) $(TOP_BLOCK_LIB_FAST)
+TOP_KIT_PLATFORM := $(shell echo 'source $(KIT_SETTINGS); puts $$kit_platform' | tclsh)
+TOP_TECH_LEF := $(shell echo 'source $(KIT_SETTINGS); puts $$tech_lef' | tclsh)
+top_route_layout = BUILD_DIR=$(TOP_BUILD) FUNC_SDC=constraints/$(TOP).func.sdc SHIFT_SDC=constraints/$(TOP).shift.sdc \
+  BLOCK_LEF=$(TOP_BLOCK_LEF) BLOCK_LIB=$(TOP_BLOCK_LIB) BLOCK_LIB_FAST=$(TOP_BLOCK_LIB_FAST) \
+  taskset -c $(TOP_CPUS) $(call layout,$(1),$(2))
+
+.PHONY: top-cts top-global-route top-route top-final
+
+top-cts: $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+# content stamps with the sections of the route settings that a stage reads
+top_route_section = sed -n '/^\# $(1)$$/,/^$$/p' $(TOP_ROUTE_SETTINGS)
+define top_route_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS) $(THREADS)"; cat $(1); $(foreach section,$(2),$(call top_route_section,$(section));) } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
+	$(call top_route_stamp,$< flow/top/cts.tcl $(TOP_ROUTE_COMMON),clock tree repair)
+
+$(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/cts.stamp FORCE
+	$(call top_route_stamp,$< flow/top/global_route.tcl $(TOP_ROUTE_COMMON),repair antennas)
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/global_route.stamp FORCE
+	$(call top_route_stamp,$< flow/top/route.tcl $(TOP_ROUTE_COMMON),fill)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp FORCE
+	$(call top_route_stamp,$< flow/top/final.tcl $(TOP_ROUTE_COMMON),)
+
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.stamp $(TOP_BLOCK_GDS) FORCE
+	$(call top_route_stamp,$< flow/top/gds.py $(TOP_BLOCK_GDS),)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/place.odb
+	@echo "clock trees and timing repair of $(TOP)"
+	$(call top_route_layout,flow/top/cts.tcl,$(TOP_BUILD)/cts.log)
+	@grep -h "^balance\|^cts \|^clock \|tree:" $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.stamp $(TOP_BUILD)/cts.odb
+	@echo "antenna cells, global route and repair of $(TOP)"
+	$(call top_route_layout,flow/top/global_route.tcl,$(TOP_BUILD)/global_route.log)
+	@grep -h "^partition diodes\|GRT-9038\|GRT-9011\|overflow\|^global_route \|^clock " $(TOP_BUILD)/global_route.log
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/global_route.odb
+	@echo "fill and detailed route of $(TOP)"
+	$(call top_route_layout,flow/top/route.tcl,$(TOP_BUILD)/route.log)
+	@grep -h "Number of violations\|violations" $(TOP_BUILD)/route.log | tail -2
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: \
+  $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb
+	@echo "routed checks, extraction and timing of $(TOP)"
+	$(call top_route_layout,flow/top/final.tcl,$(TOP_BUILD)/final.log)
+	@grep -h "^final \|^clock " $(TOP_BUILD)/final.log
+
+# The partitions' own layout goes into the top's GDS in place of their abstract.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final.def $(TOP_BLOCK_GDS)
+	python3 flow/top/gds.py --def $(TOP_BUILD)/final.def --top $(TOP) \
+	  --tech $(TOP_KIT_PLATFORM)/sg13g2.lyt --layer-map $(TOP_KIT_PLATFORM)/sg13g2.map \
+	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_BLOCK_LEF) --gds $(TOP_KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
+	  --block $(STREAM) --block-gds $(TOP_BLOCK_GDS) --out $@
+
+# checks over both levels, flat
+# clock, insertion and skew in ns
+TOP_TREE_LIMITS := core_clk:5.1:0.7 adc_clk*:4.6:0.5
+top_flat = TOP_BUILD=$(TOP_BUILD) STREAM_BUILD=$(STREAM_BUILD) FUNC_SDC=constraints/$(TOP).func.sdc \
+  SHIFT_SDC=constraints/$(TOP).shift.sdc taskset -c $(TOP_CPUS) $(call layout,$(1),$(2))
+
+.PHONY: top-clock-report top-flat-timing
+
+top-clock-report: $(TOP_BUILD)/final.odb $(STREAM_BUILD)/final.odb
+	ARRIVALS=$(TOP_BUILD)/reports/clock_arrivals.csv $(call top_flat,scripts/clock_arrivals.tcl,$(TOP_BUILD)/clock_arrivals.log)
+	python3 scripts/clock_report.py --arrivals $(TOP_BUILD)/reports/clock_arrivals.csv --schedule flow/skew_schedule.csv \
+	  $(foreach limit,$(TOP_TREE_LIMITS),--limit '$(limit)') --report $(TOP_BUILD)/reports/clock_report.txt
+
+top-flat-timing: $(TOP_BUILD)/final.odb $(STREAM_BUILD)/final.odb
+	REPORT_DIR=$(TOP_BUILD)/reports/flat $(call top_flat,scripts/flat_timing.tcl,$(TOP_BUILD)/flat_timing.log)
+	@grep -A5 "^scene" $(TOP_BUILD)/flat_timing.log
