@@ -136,19 +136,25 @@ register gains follow. The four-bit mantissa rounds each gain to within
      - 1.25
      - differential integral
    * - ``K_FILL``
-     - 0x0EF
-     - 15, 14
-     - 245,760
-     - fill, time constant 17,476 cycles
+     - 0x1FF
+     - 15, 31
+     - 491,520
+     - fill, time constant 8,738 cycles
    * - ``LOCK_THRESHOLD``
      - 48
      -
      -
      - lock on the averaged error
 
-The fill gain moves the results little between 131,072 and the largest
-setting of 491,520. At 245,760 a converter 200 ppm off is carried with the
-level 3.2 samples from 128, and the FIFO stays far from its ends.
+The fill term carries the mean offset of the four converters from
+``core_clk``, because the differential integrators sum to zero. At the
+largest setting, 491,520, a converter 200 ppm off is carried with the level
+1.6 samples from 128. A weak fill term leaves that offset to accumulate in
+the level: at 3.75 (mantissa 15, shift 14) the four converters at -200 ppm
+drained the level from 128 to 75 in 300,000 cycles, with the strobe rate
+pinned at its clamp, which is a slip within a few milliseconds, while a 40,000-cycle run moved it by less than 8 and
+passed. At 491,520 the same 300,000-cycle run held every level between 126
+and 130.
 
 The lock average has a time constant of 16 symbols, and its self-noise is
 about 21 at zero offset. A threshold of 48 keeps twice the threshold well
@@ -178,49 +184,49 @@ outputs of each ``eq_valid`` after the alignment delays.
      - Last cycle with an error of 1/32 or more
    * - +200, -200, +200, -200
      - +100
-     - 13,702
+     - 13,701
      - 0
-     - 0.035
-     - 0.034
-     - 13,965
+     - 0.045
+     - 0.038
+     - 16,528
    * - +200, -200, +200, -200
      - -100
-     - 9,215
+     - 11,375
+     - 0
+     - 0.031
+     - 0.030
+     - 10,647
+   * - +200 all
+     - +100
+     - 12,161
+     - 0
+     - 0.018
+     - 0.027
+     - 10,097
+   * - +200 all
+     - -100
+     - 8,945
      - 0
      - 0.061
-     - 0.064
-     - 11,590
-   * - +200 all
-     - +100
-     - 13,012
-     - 0
-     - 0.026
-     - 0.040
-     - 14,263
-   * - +200 all
-     - -100
-     - 15,274
-     - 0
-     - 0.033
-     - 0.004
-     - 19,217
+     - 0.031
+     - 11,377
    * - -200 all
      - +100
-     - 15,771
+     - 16,678
      - 0
-     - 0.033
-     - 0.034
-     - 16,920
+     - 0.029
+     - 0.007
+     - 16,001
    * - -200 all
      - -100
-     - 10,161
+     - 13,705
      - 0
+     - 0.049
      - 0.042
-     - 0.037
-     - 12,334
+     - 18,573
 
 Every stream locks within 20,000 cycles and no FIFO slips. From cycle
-19,217 on, every output at every corner lies within 1/32 sample of its
+18,573 on, every output at every corner lies within 1/32 sample of its
 symbol instant, and the four streams lie within 1/32 of each other.
 Between lock and that point the error reaches 0.061 sample. The lock
 detector cannot tell 1/32 sample from its own noise (1/32 sample is 14 in

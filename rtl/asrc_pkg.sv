@@ -30,7 +30,7 @@ package asrc_pkg;
   localparam logic [8:0] KI_COMMON_RESET = 9'h0E9;
   localparam logic [8:0] KP_DIFF_RESET = 9'h189;
   localparam logic [8:0] KI_DIFF_RESET = 9'h0DA;
-  localparam logic [8:0] K_FILL_RESET = 9'h0EF;
+  localparam logic [8:0] K_FILL_RESET = 9'h1FF;
   localparam logic [15:0] LOCK_THRESHOLD_RESET = 16'd48;
 
 endpackage
