@@ -131,3 +131,15 @@ def test_short_closed_loop_locks():
     trace = summary["trace"]
     final = trace["cycles"] >= scenario.cycles - 2000
     assert abs(trace["error"][final]).max() < 1 / 32
+
+
+def test_fill_carries_common_converter_offset():
+    # a weak fill term lets the mean offset drain the FIFOs far beyond what
+    # a 40,000-cycle run shows, so this run is longer than any bench run
+    scenario = simulate.Scenario(name="drift", cycles=100000, adc_ppm=(-200.0, -200.0, -200.0, -200.0),
+                                 symbol_ppm=-100.0, seed=1)
+    summary = simulate.run(scenario)
+    assert summary["slip_empty"] == [0] * 4
+    assert min(summary["level_min"]) >= 120
+    assert max(summary["final_level"]) - min(summary["final_level"]) <= 4
+    assert all(level >= 124 for level in summary["final_level"])
