@@ -1,0 +1,280 @@
+Verification
+============
+
+The top-level testbench ``asrc_tb`` drives ``asrc_top`` through its ports
+alone, as one instance ``dut``, and checks it against the Coelacanth-ASRC
+specification and interface. It was written from those documents, not
+from the RTL. It builds with the simulator's ``--binary --timing`` flow,
+runs once for each ``+test=NAME`` plusarg, and ends every run with
+``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog.
+
+Testbench
+---------
+
+The bench contains four converter models, a register-port master, monitors
+on both output interfaces, and an analysis of the sampling instants.
+
+Each converter has its own clock, set in ppm from 125 MHz. The edges are
+placed from an exact real-valued time and rounded to the 1 ps resolution,
+so the average period is exact to far below 1 ppm. The converter drives its
+sample at the falling edge, and the sample is the analytic signal at the
+following rising edge. The signal is a random QPSK symbol stream with a
+raised-cosine pulse of roll-off 0.35, truncated to six symbols on either
+side by a squared-cosine window. The window keeps the pulse's zeros, so the
+signal at symbol instant ``k`` is exactly 700 times the symbol, the level
+at which the loop gains are designed (Loop design, section Detector gain
+and self-noise). Every converter carries the same symbols through its own
+path delay, and the symbol clock has its own ppm offset. The bench holds
+the symbols, so it knows the true symbol instant of every stream in
+absolute time.
+
+The register master runs the four-phase handshake on the falling edge of
+``cfg_clk`` and can start an access at any instant, in particular in the
+first cycle after a reset ends. A monitor follows the handshake as the
+block sees it at the rising edge and fails on an acknowledge without a
+request, an acknowledge that falls while the request is high, a second
+request before the acknowledge falls, ``reg_ack`` high during a cfg reset
+or within 16 ``cfg_clk`` cycles of its release, and ``reg_ack`` rising
+while an access that started during a core reset is still held off.
+
+The output monitor records every ``eq_valid`` with its four ``eq_data``
+words and its time. It fails on ``eq_valid`` during a core reset, on
+nonzero data from a stream whose reader has not started, and on an unknown
+``eq_valid`` after reset.
+
+Sampling-time analysis
+~~~~~~~~~~~~~~~~~~~~~~
+
+The recorded outputs are cut into windows of 256 outputs (128 symbols).
+For each stream, the parity of the symbol samples and the symbol index of
+the window are found by correlation with the sent symbols. The best match
+must reach 0.85 of a perfect one, and from window to window it must move by
+exactly 128 symbols, or the stream has slipped.
+
+Each output is then compared with the ideal signal at its own instant, the
+symbol instant or half a symbol after it. The difference, projected on the
+known slope of the signal there, is the output's timing error in input
+samples (8 ns), positive when late. Outputs where the slope is weak are not
+judged on their own. The least-squares error of all outputs of a window
+gives the window's mean error.
+
+Streams are compared in absolute time. A stream whose path is longer by a
+whole number of symbols must show the correspondingly earlier symbol in the
+same ``eq_valid``. Otherwise every stream must show the same symbol at the
+same parity.
+
+On ideal interpolated outputs (the project's coefficient table applied to
+the quantized converter samples at exact instants) the per-output
+estimate scatters by 0.0026 input sample for symbol samples and 0.0016 for
+mid-symbol samples, with a largest value of 0.009. The interpolator's own
+error causes this scatter, and it is no timing error.
+
+.. list-table:: Timing bounds
+   :header-rows: 1
+
+   * - Quantity
+     - Bound (input samples)
+   * - Window mean error of every stream
+     - 1/32
+   * - Spread of the window means across the streams
+     - 1/32
+   * - Error of every output with a strong slope
+     - 1/32 + 0.01
+   * - Spread of those errors across the streams in one ``eq_valid``
+     - 1/32 + 0.01
+
+The 0.01 allows four standard deviations of the estimate. An error of the
+kind found in the design review as R5 (up to 0.077 sample with the strobe
+residue unscaled, as the loop design shows) still fails the per-output
+bound. The timing bounds apply from 20,000 cycles after the event that
+started the acquisition (power-up, a core or converter reset, a slip), or
+from lock if that is later. The loop design shows that lock can be
+reported before the common loop has settled to 1/32, and that the bound
+holds from about 19,200 cycles at the ppm corners.
+
+Derived bounds
+~~~~~~~~~~~~~~
+
+A register access, from ``reg_req`` rising to ``reg_ack`` seen high by the
+master, must take at most 6 ``cfg_clk`` cycles plus 20 ``core_clk``
+cycles. The ``cfg_clk`` part covers the input register, the two-flop
+acknowledge synchronizer, the output register, one cycle of phase and the
+master's sampling on the falling edge. The ``core_clk`` part covers the
+two-flop request synchronizer with one cycle of phase, decoding and issue
+to the partitions with their input registers (3), the coefficient command
+(``coef_ack`` within 10 cycles, because at most five strobes come in a
+row at the clamped strobe rate), and ``coef_ack`` back through the
+partition's output register, the top's input register and the acknowledge
+register (3). At the specified clocks this is 265 ns.
+
+A reader that starts must see ``LEVEL`` between 120 and 136 when first read
+after ``running`` rises. It starts at 128, and the level as read can lag
+by the write pointer's synchronizer and the read of the register itself.
+
+A full slip cannot be reached while the reader runs. The writer stops at a
+distance of 256 from the synchronized read pointer, and the reader's own
+level (the synchronized write pointer minus the read pointer) stays short
+of that by the words consumed and written during the two synchronizer
+latencies, about 3 each way. A converter beyond its range therefore fills
+the FIFO to ``LEVEL`` 244 or more, and its excess samples are dropped
+without a slip being reported. The slips run checks that reachable case.
+
+Runs
+----
+
+The four converters run at different offsets in every run that carries
+traffic, and their path delays differ by fractions of an input sample,
+spread over less than half a symbol, so that the symbol nearest in
+absolute time is the same for every stream. The
+core is released 3 us after the converters in every run that brings the
+block up, with a read in the first ``cfg_clk`` cycle after the release.
+The whole coefficient table is written in every run that needs good
+interpolation. ``cfg_clk`` runs at its specified 20 ns in the handshake run and in the
+workload run's traffic, and at 8 ns elsewhere, where its period does not
+matter.
+``core_clk`` is 7.272 ns in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 30 16
+
+   * - Run
+     - Stimulus
+     - Pass criteria
+     - Covers
+   * - ``workload``
+     - Sustained traffic on all four streams (+40, -25, +10, -60 ppm,
+       symbols on their nominal rate). After lock, 128 coefficients are
+       rewritten and read back from copy 3 among the strobes.
+     - Lock within 20,000 cycles and held. ``FIGURE output_msps`` from
+       ``eq_valid`` over the steady window, from 20,000 to 35,000 cycles,
+       within 111.9 to 112.1. Timing bounds. Access latency bound. No
+       slip.
+     - Throughput, power activity (``steady_start_ns`` to
+       ``steady_end_ns``), R3, R8
+   * - ``ppm``
+     - 40,000 cycles with converters at +200, -200, +120 and -80 ppm,
+       symbols at +35 ppm and path delays of 0.1, 0.35, 0.6 and 0.85
+       input samples.
+     - Every stream locked within 20,000 cycles and held to the end.
+       ``SLIP`` reads 0. Timing bounds, absolute and between streams.
+     - Lock and slip requirement, R3, R5, S1, L1
+   * - ``reset_stream``
+     - Converter 1 is reset alone for 1 us in traffic, with a write in
+       the first ``cfg_clk`` cycle after its release. Later ``cfg_rst_n``
+       alone, with a read in the first cycle after its release.
+     - The other three stay locked and keep their symbol alignment. Stream
+       1 stops, outputs zero, restarts at level 128 and relocks within
+       20,000 cycles. After the cfg reset every configuration register
+       reads as before and all streams stay locked within the timing
+       bounds. Both accesses return their own data. No slip.
+     - Converter and cfg reset contracts, R3, R4
+   * - ``reset_core``
+     - ``core_rst_n`` alone for 500 ns in traffic, after non-reset values
+       were written to ``COEF_SELECT`` and ``ALIGN``. A coefficient read
+       in the first cycle after the release.
+     - No ``eq_valid`` during the reset. The read returns the table value.
+       Configuration returns to its reset values and the coefficients are
+       kept. All streams restart at level 128 and relock within 20,000
+       cycles, then meet the timing bounds. No slip.
+     - Core reset contract, R3
+   * - ``handshake``
+     - Register map, then with traffic: a cfg reset at 12 points of a
+       coefficient read, each followed by a read or write in the first
+       cycle after release; a cfg reset just after a core reset while a
+       read is in flight, followed by a write (8 points); a core reset at
+       16 points of a read and at 8 points of a coefficient write; an
+       access started during a core reset.
+     - Reset values, field widths, read-only and unlisted addresses as in
+       the interface. Every access after a reset returns its own data,
+       and every write reads back. Each read across a core reset is
+       acknowledged once. ``reg_ack`` stays low while the core is in
+       reset. Monitor rules hold throughout.
+     - R2, R11, L5, register map
+   * - ``coefficients``
+     - One coefficient with every converter in reset, then the full table
+       back to back in traffic, read back in full from copy 0 and every
+       seventh word from copies 1 to 3, each from its own offset.
+     - Every word reads back sign-extended. Every access within the
+       latency bound.
+     - R8, ``COEF_SELECT``
+   * - ``slips``
+     - After lock, converter 2 holds ``adc_valid`` low for 200 samples.
+       Later converter 3 runs at 7.0 ns, beyond its range, until its FIFO
+       fills, and then returns.
+     - ``SLIP`` reads exactly bit 2, stream 2 stops running, restarts at
+       level 128 and relocks, the others stay locked. Clearing one bit of
+       ``SLIP`` leaves the others. With converter 3 fast, ``LEVEL3``
+       reaches 244, stream 3 keeps running and no empty slip is reported.
+       All streams are locked again within 20,000 cycles.
+     - Slip contract, L4
+   * - ``align``
+     - Stream 2 has a path one symbol (125/56 input samples) longer and is
+       released one symbol later. Three of its samples are dropped just
+       after its reader starts, which moves it most of a symbol ahead.
+     - Every ``DELAY`` reads 0 or 2. All streams aligned in absolute time
+       within the timing bounds.
+     - L1, R5
+
+Run time
+--------
+
+The runs on the RTL, with the IHP SRAM models built with ``FUNCTIONAL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator (s)
+     - Event-driven simulator (s)
+     - Lock after release (cycles)
+   * - ``workload``
+     - 2.0
+     - 5.9
+     - 5,247
+   * - ``ppm``
+     - 2.3
+     - 6.2
+     - 7,071
+   * - ``reset_stream``
+     - 2.3
+     - 7.1
+     - 11,722, stream 1 again after 6,483
+   * - ``reset_core``
+     - 2.1
+     - 6.7
+     - 12,327, again after 10,797
+   * - ``handshake``
+     - 0.3
+     - 1.8
+     -
+   * - ``coefficients``
+     - 4.9
+     - 11.3
+     -
+   * - ``slips``
+     - 2.1
+     - 7.1
+     - 12,181, stream 2 again after 9,927
+   * - ``align``
+     - 1.2
+     - 6.2
+     - 11,851
+   * - Total
+     - 17.2
+     - 52.4
+     -
+
+Both simulators give the same lock cycles and timing figures.
+
+Not covered
+-----------
+
+The bench sees the ports only. The following checks named in the design
+review need internal signals and are not made here: the latency of both
+loop paths against the stage table (R9), the sum of the differential parts
+(S2), the rate-step clamp (S3) and the sum of the differential integrators
+(L3). Assertions in the RTL would cover them in every run. Scan and test
+mode are held inactive. A converter displaced by two symbols or more
+before lock (``+test=align +gap=4``) stays one symbol out of absolute
+alignment, because the specified correction reaches one symbol only.

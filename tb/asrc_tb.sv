@@ -1,0 +1,1533 @@
+`timescale 1ns/1ps
+
+module asrc_tb;
+
+  import asrc_pkg::*;
+
+  localparam int STREAMS = 4;
+  localparam int COEFS = PHASES * 8;
+  localparam int MAX_OUTPUTS = 131072;
+  localparam int MAX_SYMBOLS = 65536;
+
+  // signal
+  localparam int PULSE_SPAN = 6;
+  localparam real PI = 3.14159265358979;
+  localparam real ROLL_OFF = 0.35;
+  localparam real AMPLITUDE = 700.0;
+  localparam real SAMPLE_NS = 8.0;
+  localparam real NOMINAL_SYMBOL_NS = 1000.0 / 56.0;
+
+  // checks
+  localparam real TOLERANCE = 1.0 / 32.0;
+  localparam real ESTIMATE_MARGIN = 0.01;
+  localparam int SETTLED_CYCLES = 20000;
+  localparam int WINDOW_SYMBOLS = 128;
+  localparam int WINDOW_OUTPUTS = 2 * WINDOW_SYMBOLS;
+  localparam int LOCK_CYCLES = 20000;
+  localparam int SETTLE_CYCLES = 200;
+  localparam int ACCESS_TIMEOUT_CYCLES = 4000;
+  localparam int LEVEL_LOW = 120;
+  localparam int LEVEL_HIGH = 136;
+  localparam int FULL_LEVEL = 244;
+
+  // registers
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h001;
+  localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_SLIP = 12'h003;
+  localparam logic [11:0] ADDR_KP_COMMON = 12'h004;
+  localparam logic [11:0] ADDR_KI_COMMON = 12'h005;
+  localparam logic [11:0] ADDR_KP_DIFF = 12'h006;
+  localparam logic [11:0] ADDR_KI_DIFF = 12'h007;
+  localparam logic [11:0] ADDR_K_FILL = 12'h008;
+  localparam logic [11:0] ADDR_LOCK_THRESHOLD = 12'h009;
+  localparam logic [11:0] ADDR_ALIGN = 12'h00A;
+  localparam logic [11:0] ADDR_COEF_SELECT = 12'h00B;
+  localparam logic [11:0] ADDR_LEVEL = 12'h00C;
+  localparam logic [11:0] ADDR_DELAY = 12'h010;
+  localparam logic [11:0] ADDR_COEF = 12'h800;
+  localparam logic [31:0] ID_VALUE = 32'h41535243;
+
+  // clocks and resets
+  real core_period_ns = 7.272;
+  real cfg_period_ns = 20.0;
+  real adc_period_ns [STREAMS];
+  real adc_first_edge_ns [STREAMS];
+  bit adc_started [STREAMS];
+
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic adc_clk [STREAMS];
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic adc_rst_n [STREAMS];
+
+  // converter side
+  logic [11:0] adc_i [STREAMS];
+  logic [11:0] adc_q [STREAMS];
+  logic adc_valid [STREAMS];
+  int valid_gap [STREAMS];
+
+  // equalizer side
+  logic [23:0] eq_data [STREAMS];
+  logic eq_valid;
+
+  // register port
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  asrc_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .adc_clk0   (adc_clk[0]),
+    .adc_clk1   (adc_clk[1]),
+    .adc_clk2   (adc_clk[2]),
+    .adc_clk3   (adc_clk[3]),
+    .adc_rst0_n (adc_rst_n[0]),
+    .adc_rst1_n (adc_rst_n[1]),
+    .adc_rst2_n (adc_rst_n[2]),
+    .adc_rst3_n (adc_rst_n[3]),
+    .adc0_i     (adc_i[0]),
+    .adc0_q     (adc_q[0]),
+    .adc0_valid (adc_valid[0]),
+    .adc1_i     (adc_i[1]),
+    .adc1_q     (adc_q[1]),
+    .adc1_valid (adc_valid[1]),
+    .adc2_i     (adc_i[2]),
+    .adc2_q     (adc_q[2]),
+    .adc2_valid (adc_valid[2]),
+    .adc3_i     (adc_i[3]),
+    .adc3_q     (adc_q[3]),
+    .adc3_valid (adc_valid[3]),
+    .eq_data0   (eq_data[0]),
+    .eq_data1   (eq_data[1]),
+    .eq_data2   (eq_data[2]),
+    .eq_data3   (eq_data[3]),
+    .eq_valid   (eq_valid),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    ('0),
+    .scan_out   (scan_out)
+  );
+
+  // run state
+  string test_name;
+  int errors = 0;
+  real watchdog_ns = 1.0e6;
+  logic [11:0] coef_table [COEFS];
+  byte symbol_i [MAX_SYMBOLS];
+  byte symbol_q [MAX_SYMBOLS];
+  real pulse_slope [2 * PULSE_SPAN + 1];
+  real pulse_half [2 * PULSE_SPAN];
+  real pulse_half_slope [2 * PULSE_SPAN];
+  real mean_slope_power;
+  real symbol_ns;
+  real signal_origin_ns;
+  real path_delay_ns [STREAMS];
+  real core_release_ns;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endtask
+
+  task automatic end_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    end_run();
+  end
+
+  // clocks
+  initial begin : core_clock
+    real edge_ns;
+    edge_ns = 0.0;
+    forever begin
+      edge_ns += core_period_ns / 2.0;
+      #(edge_ns - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : cfg_clock
+    real edge_ns;
+    edge_ns = 1.3;
+    forever begin
+      edge_ns += cfg_period_ns / 2.0;
+      #(edge_ns - $realtime);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // the raised-cosine pulse, windowed so that it and its slope end at zero
+  function automatic real pulse(input real u);
+    real sinc;
+    real shape;
+    real denominator;
+    real window;
+    if (u >= PULSE_SPAN || u <= -PULSE_SPAN)
+      return 0.0;
+    if (u < 1.0e-12 && u > -1.0e-12)
+      return 1.0;
+    sinc = $sin(PI * u) / (PI * u);
+    denominator = 1.0 - (2.0 * ROLL_OFF * u) * (2.0 * ROLL_OFF * u);
+    if (denominator < 1.0e-9 && denominator > -1.0e-9)
+      shape = PI / 4.0;
+    else
+      shape = $cos(PI * ROLL_OFF * u) / denominator;
+    window = $cos(PI * u / (2.0 * PULSE_SPAN));
+    return sinc * shape * window * window;
+  endfunction
+
+  // at a nonzero integer n the sinc is zero, so only its own slope counts
+  function automatic real pulse_slope_at(input int n);
+    real shape;
+    real window;
+    if (n == 0 || n >= PULSE_SPAN || n <= -PULSE_SPAN)
+      return 0.0;
+    shape = $cos(PI * ROLL_OFF * n) / (1.0 - (2.0 * ROLL_OFF * n) * (2.0 * ROLL_OFF * n));
+    window = $cos(PI * n / (2.0 * PULSE_SPAN));
+    return ((n % 2 == 0) ? 1.0 : -1.0) / n * shape * window * window;
+  endfunction
+
+  task automatic make_symbols(input int unsigned seed);
+    int unsigned state;
+    state = seed;
+    for (int k = 0; k < MAX_SYMBOLS; k++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      symbol_i[k] = state[7] ? 8'sd1 : -8'sd1;
+      symbol_q[k] = state[19] ? 8'sd1 : -8'sd1;
+    end
+    for (int n = -PULSE_SPAN; n <= PULSE_SPAN; n++)
+      pulse_slope[n + PULSE_SPAN] = pulse_slope_at(n);
+    for (int n = -PULSE_SPAN; n < PULSE_SPAN; n++) begin
+      pulse_half[n + PULSE_SPAN] = pulse(n + 0.5);
+      pulse_half_slope[n + PULSE_SPAN] = (pulse(n + 0.5 + 1.0e-4) - pulse(n + 0.5 - 1.0e-4)) / 2.0e-4;
+    end
+    mean_slope_power = 0.0;
+    for (int k = 1000; k < 5000; k++) begin
+      real slope_i;
+      real slope_q;
+      slope_at(k, slope_i, slope_q);
+      mean_slope_power += slope_i * slope_i + slope_q * slope_q;
+    end
+    mean_slope_power = mean_slope_power / 4000.0;
+  endtask
+
+  function automatic void signal_at(input int s, input real time_ns, output real value_i, output real value_q);
+    real u;
+    real weight;
+    int centre;
+    value_i = 0.0;
+    value_q = 0.0;
+    u = (time_ns - signal_origin_ns - path_delay_ns[s]) / symbol_ns;
+    centre = $rtoi($floor(u));
+    for (int k = centre - PULSE_SPAN + 1; k <= centre + PULSE_SPAN; k++) begin
+      if (k >= 0 && k < MAX_SYMBOLS) begin
+        weight = pulse(u - k);
+        value_i += weight * symbol_i[k];
+        value_q += weight * symbol_q[k];
+      end
+    end
+    value_i = value_i * AMPLITUDE;
+    value_q = value_q * AMPLITUDE;
+  endfunction
+
+  // signal slope at the instant of symbol k, in LSB per input sample
+  function automatic void slope_at(input int k, output real slope_i, output real slope_q);
+    slope_i = 0.0;
+    slope_q = 0.0;
+    for (int n = -PULSE_SPAN + 1; n < PULSE_SPAN; n++) begin
+      if (n != 0 && k - n >= 0 && k - n < MAX_SYMBOLS) begin
+        slope_i += symbol_i[k - n] * pulse_slope[n + PULSE_SPAN];
+        slope_q += symbol_q[k - n] * pulse_slope[n + PULSE_SPAN];
+      end
+    end
+    slope_i = slope_i * AMPLITUDE * SAMPLE_NS / symbol_ns;
+    slope_q = slope_q * AMPLITUDE * SAMPLE_NS / symbol_ns;
+  endfunction
+
+  // ideal value and slope at symbol k, or half a symbol after it
+  function automatic void ideal_at(input int k, input bit half, output real value_i, output real value_q,
+                                   output real slope_i, output real slope_q);
+    if (!half) begin
+      value_i = AMPLITUDE * symbol_i[k];
+      value_q = AMPLITUDE * symbol_q[k];
+      slope_at(k, slope_i, slope_q);
+      return;
+    end
+    value_i = 0.0;
+    value_q = 0.0;
+    slope_i = 0.0;
+    slope_q = 0.0;
+    for (int n = -PULSE_SPAN; n < PULSE_SPAN; n++) begin
+      if (k - n >= 0 && k - n < MAX_SYMBOLS) begin
+        value_i += symbol_i[k - n] * pulse_half[n + PULSE_SPAN];
+        value_q += symbol_q[k - n] * pulse_half[n + PULSE_SPAN];
+        slope_i += symbol_i[k - n] * pulse_half_slope[n + PULSE_SPAN];
+        slope_q += symbol_q[k - n] * pulse_half_slope[n + PULSE_SPAN];
+      end
+    end
+    value_i = value_i * AMPLITUDE;
+    value_q = value_q * AMPLITUDE;
+    slope_i = slope_i * AMPLITUDE * SAMPLE_NS / symbol_ns;
+    slope_q = slope_q * AMPLITUDE * SAMPLE_NS / symbol_ns;
+  endfunction
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic logic [11:0] quantize(input real value);
+    int rounded;
+    rounded = $rtoi($floor(value + 0.5));
+    if (rounded > 2047)
+      rounded = 2047;
+    if (rounded < -2048)
+      rounded = -2048;
+    return rounded[11:0];
+  endfunction
+
+  // converters: data changes at the falling edge and is captured at the next rising edge,
+  // whose time is the sampling instant
+  task automatic drive_sample(input int s, input real capture_ns);
+    real value_i;
+    real value_q;
+    signal_at(s, capture_ns, value_i, value_q);
+    adc_i[s] = quantize(value_i);
+    adc_q[s] = quantize(value_q);
+    if (valid_gap[s] > 0) begin
+      adc_valid[s] = 1'b0;
+      valid_gap[s] = valid_gap[s] - 1;
+    end else begin
+      adc_valid[s] = 1'b1;
+    end
+  endtask
+
+  for (genvar s = 0; s < STREAMS; s++) begin : converter
+    initial begin
+      real edge_ns;
+      adc_clk[s] = 1'b0;
+      adc_rst_n[s] = 1'b0;
+      adc_i[s] = '0;
+      adc_q[s] = '0;
+      adc_valid[s] = 1'b0;
+      valid_gap[s] = 0;
+      wait (adc_started[s]);
+      edge_ns = adc_first_edge_ns[s];
+      drive_sample(s, edge_ns);
+      forever begin
+        if (edge_ns > $realtime)
+          #(edge_ns - $realtime);
+        adc_clk[s] = 1'b1;
+        edge_ns += adc_period_ns[s] / 2.0;
+        #(edge_ns - $realtime);
+        adc_clk[s] = 1'b0;
+        edge_ns += adc_period_ns[s] / 2.0;
+        drive_sample(s, edge_ns);
+      end
+    end
+  end
+
+  // output capture
+  int output_count = 0;
+  longint valid_count = 0;
+  real output_time_ns [MAX_OUTPUTS];
+  shortint output_i [STREAMS][MAX_OUTPUTS];
+  shortint output_q [STREAMS][MAX_OUTPUTS];
+  bit expect_zero [STREAMS];
+  bit expect_no_valid = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b1 && $realtime > core_release_ns + 50.0 && $isunknown(eq_valid))
+      fail("eq_valid unknown after core reset");
+    if (eq_valid === 1'b1) begin
+      valid_count++;
+      if (expect_no_valid)
+        fail("eq_valid while the core is in reset");
+      if (output_count < MAX_OUTPUTS) begin
+        output_time_ns[output_count] = $realtime;
+        for (int s = 0; s < STREAMS; s++) begin
+          output_i[s][output_count] = shortint'($signed(eq_data[s][23:12]));
+          output_q[s][output_count] = shortint'($signed(eq_data[s][11:0]));
+          if (expect_zero[s] && eq_data[s] !== 24'h0)
+            fail($sformatf("eq_data%0d is %h while its reader has not started", s, eq_data[s]));
+        end
+        output_count++;
+      end
+    end
+  end
+
+  // register port protocol, as the block sees it at the rising edge
+  typedef enum int {PORT_IDLE, PORT_REQUEST, PORT_ACKNOWLEDGE, PORT_RELEASE} port_state_t;
+  port_state_t port_state = PORT_IDLE;
+  logic request_seen = 1'b0;
+  logic cfg_reset_seen = 1'b1;
+  int cycles_since_cfg_release = 0;
+  int acknowledges = 0;
+  bit hold_acknowledge = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    request_seen <= reg_req;
+    cfg_reset_seen <= ~cfg_rst_n;
+    if (cfg_rst_n !== 1'b1)
+      cycles_since_cfg_release <= 0;
+    else if (cycles_since_cfg_release < 1000000)
+      cycles_since_cfg_release <= cycles_since_cfg_release + 1;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (cfg_reset_seen || cfg_rst_n !== 1'b1) begin
+      if (reg_ack !== 1'b0)
+        fail("reg_ack is not low during the cfg reset");
+      port_state = PORT_IDLE;
+    end else begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      if (reg_ack === 1'b1 && hold_acknowledge)
+        fail("reg_ack rose while the core is in reset");
+      case (port_state)
+        PORT_IDLE: begin
+          if (reg_ack === 1'b1 && request_seen !== 1'b1)
+            fail("reg_ack high without a request");
+          else if (request_seen === 1'b1)
+            port_state = PORT_REQUEST;
+        end
+      endcase
+      case (port_state)
+        PORT_REQUEST: begin
+          if (reg_ack === 1'b1) begin
+            acknowledges++;
+            if (cycles_since_cfg_release <= 16)
+              fail($sformatf("reg_ack rose %0d cycles after the cfg reset ended", cycles_since_cfg_release));
+            port_state = PORT_ACKNOWLEDGE;
+          end else if (request_seen !== 1'b1) begin
+            port_state = PORT_IDLE;
+          end
+        end
+        PORT_ACKNOWLEDGE: begin
+          if (request_seen !== 1'b1)
+            port_state = reg_ack === 1'b1 ? PORT_RELEASE : PORT_IDLE;
+          else if (reg_ack !== 1'b1)
+            fail("reg_ack fell while reg_req was high");
+        end
+        PORT_RELEASE: begin
+          if (request_seen === 1'b1 && reg_ack === 1'b1)
+            fail("reg_req rose again before reg_ack fell");
+          if (reg_ack !== 1'b1)
+            port_state = PORT_IDLE;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // register master
+  real request_ns = 0.0;
+  real latency_ns = 0.0;
+  real worst_latency_ns = 0.0;
+  bit check_latency = 1'b0;
+  int latency_accesses = 0;
+
+  // request register, two-flop synchronizer, decode and issue, partition input register,
+  // the free cycle (coef_ack within 10 cycles), coef_ack and top registers, acknowledge
+  // synchronizer, output register and the master sampling on the falling edge
+  function automatic real latency_bound_ns();
+    return 6.0 * cfg_period_ns + 20.0 * core_period_ns;
+  endfunction
+
+  task automatic reg_start(input bit write, input logic [11:0] address, input logic [31:0] data);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_ns = $realtime;
+  endtask
+
+  task automatic reg_finish(output logic [31:0] data);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > ACCESS_TIMEOUT_CYCLES) begin
+        fail($sformatf("no reg_ack for the access to %h", reg_addr));
+        end_run();
+      end
+    end while (reg_ack !== 1'b1);
+    latency_ns = $realtime - request_ns;
+    if (check_latency) begin
+      latency_accesses++;
+      if (latency_ns > worst_latency_ns)
+        worst_latency_ns = latency_ns;
+      if (latency_ns > latency_bound_ns())
+        fail($sformatf("access to %h took %0.1f ns, bound %0.1f ns", reg_addr, latency_ns, latency_bound_ns()));
+    end
+    data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > ACCESS_TIMEOUT_CYCLES) begin
+        fail($sformatf("reg_ack stuck high after the access to %h", reg_addr));
+        end_run();
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic reg_write32(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    @(negedge cfg_clk);
+    reg_start(1'b1, address, data);
+    reg_finish(unused);
+  endtask
+
+  task automatic reg_read32(input logic [11:0] address, output logic [31:0] data);
+    @(negedge cfg_clk);
+    reg_start(1'b0, address, 32'h0);
+    reg_finish(data);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string label);
+    logic [31:0] data;
+    reg_read32(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", label, address, data, expected));
+  endtask
+
+  function automatic logic [31:0] coef_word(input logic [11:0] value);
+    return {{20{value[11]}}, value};
+  endfunction
+
+  task automatic load_coefficients(input int first, input int count);
+    for (int index = first; index < first + count; index++)
+      reg_write32(ADDR_COEF + 12'(index), coef_word(coef_table[index]));
+  endtask
+
+  task automatic verify_coefficients(input int copy, input int first, input int count, input int step);
+    logic [31:0] data;
+    int mismatches;
+    mismatches = 0;
+    reg_write32(ADDR_COEF_SELECT, 32'(copy));
+    for (int index = first; index < first + count; index += step) begin
+      reg_read32(ADDR_COEF + 12'(index), data);
+      if (data !== coef_word(coef_table[index])) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("copy %0d coefficient %0d reads %h, expected %h", copy, index, data, coef_word(coef_table[index])));
+      end
+    end
+    if (mismatches > 8)
+      fail($sformatf("copy %0d: %0d coefficient mismatches in all", copy, mismatches));
+  endtask
+
+  // status polling
+  logic [31:0] last_status;
+
+  task automatic read_status(input logic [3:0] hold_mask, input string label);
+    reg_read32(ADDR_STATUS, last_status);
+    if (last_status[8] !== (last_status[7:4] == 4'hF))
+      fail($sformatf("%s: STATUS %h, all-locked bit disagrees with the lock bits", label, last_status));
+    if ((last_status[7:4] & ~last_status[3:0]) != 4'h0)
+      fail($sformatf("%s: STATUS %h, a stream is locked but not running", label, last_status));
+    if ((last_status[7:4] & hold_mask) != hold_mask)
+      fail($sformatf("%s: STATUS %h, streams %b must stay locked", label, last_status, hold_mask));
+  endtask
+
+  function automatic real cycles_since(input real from_ns);
+    return ($realtime - from_ns) / core_period_ns;
+  endfunction
+
+  task automatic wait_lock(input logic [3:0] mask, input logic [3:0] hold_mask, input real from_ns,
+                           input string label, output real locked_ns);
+    locked_ns = -1.0;
+    forever begin
+      read_status(hold_mask, label);
+      if ((last_status[7:4] & mask) == mask) begin
+        locked_ns = $realtime;
+        $display("LOCK %s: streams %b locked %0.0f cycles after %0.0f ns", label, mask, cycles_since(from_ns), from_ns);
+        return;
+      end
+      if (cycles_since(from_ns) > LOCK_CYCLES) begin
+        fail($sformatf("%s: streams %b not locked within %0d cycles (STATUS %h)", label, mask, LOCK_CYCLES, last_status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_running(input logic [3:0] mask, input logic [3:0] hold_mask, input real from_ns,
+                              input real limit_cycles, input string label);
+    forever begin
+      read_status(hold_mask, label);
+      if ((last_status[3:0] & mask) == mask)
+        return;
+      if (cycles_since(from_ns) > limit_cycles) begin
+        fail($sformatf("%s: streams %b not running after %0.0f cycles (STATUS %h)", label, mask, limit_cycles, last_status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic watch_lock(input real cycles, input logic [3:0] hold_mask, input string label);
+    real start_ns;
+    start_ns = $realtime;
+    while (cycles_since(start_ns) < cycles)
+      read_status(hold_mask, label);
+  endtask
+
+  task automatic check_levels(input logic [3:0] mask, input string label);
+    logic [31:0] level;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (mask[s]) begin
+        reg_read32(ADDR_LEVEL + 12'(s), level);
+        if (level > LEVEL_HIGH || level < LEVEL_LOW)
+          fail($sformatf("%s: LEVEL%0d is %0d at the reader start, expected %0d to %0d", label, s, level, LEVEL_LOW, LEVEL_HIGH));
+      end
+    end
+  endtask
+
+  // sampling-time analysis
+  function automatic int first_output_after(input real time_ns);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = output_count;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (output_time_ns[middle] < time_ns)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic real correlate(input int s, input int start, input int first_symbol);
+    int sum;
+    int sample_i;
+    int sample_q;
+    int sign_i;
+    int sign_q;
+    sum = 0;
+    for (int n = 0; n < WINDOW_SYMBOLS; n++) begin
+      sample_i = output_i[s][start + 2 * n];
+      sample_q = output_q[s][start + 2 * n];
+      sign_i = symbol_i[first_symbol + n];
+      sign_q = symbol_q[first_symbol + n];
+      sum += sample_i * sign_i + sample_q * sign_q;
+    end
+    return real'(sum);
+  endfunction
+
+  function automatic int expected_symbol_shift(input int s, input int reference);
+    return -$rtoi($floor((path_delay_ns[s] - path_delay_ns[reference]) / symbol_ns + 0.5));
+  endfunction
+
+  // symbol samples are found by correlation with the sent symbols, and each output's timing error
+  // is (output - ideal) projected on the known slope, in input samples. The per-output bound
+  // carries ESTIMATE_MARGIN because the estimate itself scatters by about 0.0025 sample (the
+  // interpolator's own error), while the window means carry the plain 1/32.
+  task automatic check_timing(input real from_ns, input real to_ns, input logic [3:0] mask,
+                              input bit bounded, input string label);
+    int first;
+    int last;
+    int windows;
+    int base;
+    int reference;
+    int parity [STREAMS];
+    int offset [STREAMS];
+    real window_error [STREAMS];
+    real sample_error [STREAMS][WINDOW_OUTPUTS];
+    bit sample_used [STREAMS][WINDOW_OUTPUTS];
+    real error_sum [STREAMS];
+    real worst_sample [STREAMS];
+    real worst_window [STREAMS];
+    real worst_window_spread;
+    real worst_sample_spread;
+    real sample_bound;
+    int sample_failures;
+    int spread_failures;
+    int checked;
+
+    first = first_output_after(from_ns);
+    last = first_output_after(to_ns);
+    windows = (last - first - 2) / WINDOW_OUTPUTS;
+    if (windows < 2) begin
+      fail($sformatf("%s: only %0d outputs to analyse", label, last - first));
+      return;
+    end
+    reference = 0;
+    while (!mask[reference])
+      reference++;
+    sample_bound = TOLERANCE + ESTIMATE_MARGIN;
+    worst_window_spread = 0.0;
+    worst_sample_spread = 0.0;
+    sample_failures = 0;
+    spread_failures = 0;
+    checked = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      error_sum[s] = 0.0;
+      worst_sample[s] = 0.0;
+      worst_window[s] = 0.0;
+      parity[s] = 0;
+      offset[s] = 0;
+      window_error[s] = 0.0;
+    end
+
+    for (int w = 0; w < windows; w++) begin
+      base = first + w * WINDOW_OUTPUTS;
+
+      // symbol index of every stream
+      for (int s = 0; s < STREAMS; s++) begin
+        real best;
+        int best_parity;
+        int best_offset;
+        int low;
+        int high;
+        if (!mask[s])
+          continue;
+        if (w == 0) begin
+          int now_symbol;
+          now_symbol = $rtoi($floor((output_time_ns[base] - signal_origin_ns - path_delay_ns[s]) / symbol_ns));
+          low = now_symbol - 240;
+          high = now_symbol + 4;
+        end else begin
+          low = offset[s] + WINDOW_SYMBOLS - 3;
+          high = offset[s] + WINDOW_SYMBOLS + 3;
+        end
+        if (low < PULSE_SPAN)
+          low = PULSE_SPAN;
+        if (high > MAX_SYMBOLS - WINDOW_SYMBOLS - PULSE_SPAN)
+          high = MAX_SYMBOLS - WINDOW_SYMBOLS - PULSE_SPAN;
+        best = -1.0e30;
+        best_parity = 0;
+        best_offset = low;
+        for (int p = 0; p < 2; p++) begin
+          for (int d = low; d <= high; d++) begin
+            real value;
+            value = correlate(s, base + p, d);
+            if (value > best) begin
+              best = value;
+              best_parity = p;
+              best_offset = d;
+            end
+          end
+        end
+        if (best < 0.85 * 2.0 * AMPLITUDE * WINDOW_SYMBOLS)
+          fail($sformatf("%s: stream %0d output at %0.1f ns does not match the sent symbols (correlation %0.2f)",
+                         label, s, output_time_ns[base], best / (2.0 * AMPLITUDE * WINDOW_SYMBOLS)));
+        if (w > 0 && (best_parity != parity[s] || best_offset != offset[s] + WINDOW_SYMBOLS))
+          fail($sformatf("%s: stream %0d slipped by %0d symbols and %0d samples near %0.1f ns",
+                         label, s, best_offset - offset[s] - WINDOW_SYMBOLS, best_parity - parity[s], output_time_ns[base]));
+        parity[s] = best_parity;
+        offset[s] = best_offset;
+      end
+
+      // absolute alignment: every stream shows the symbol nearest in absolute time
+      for (int s = 0; s < STREAMS; s++) begin
+        if (!mask[s] || s == reference)
+          continue;
+        if (parity[s] != parity[reference] || offset[s] - offset[reference] != expected_symbol_shift(s, reference)) begin
+          string note;
+          note = parity[s] != parity[reference] ? " at the other parity" : "";
+          spread_failures++;
+          if (spread_failures <= 4)
+            fail($sformatf("%s: stream %0d shows symbol %0d%s when stream %0d shows %0d near %0.1f ns, %0.2f input samples apart in absolute time",
+                           label, s, offset[s], note, reference, offset[reference],
+                           output_time_ns[base],
+                           (path_delay_ns[s] - path_delay_ns[reference] + (offset[s] - offset[reference]) * symbol_ns
+                            + (parity[reference] - parity[s]) * symbol_ns / 2.0) / SAMPLE_NS));
+        end
+      end
+
+      // timing error of every output, symbol and mid-symbol
+      for (int s = 0; s < STREAMS; s++) begin
+        real numerator;
+        real denominator;
+        for (int j = 0; j < WINDOW_OUTPUTS; j++)
+          sample_used[s][j] = 1'b0;
+        if (!mask[s])
+          continue;
+        numerator = 0.0;
+        denominator = 0.0;
+        for (int j = 0; j < WINDOW_OUTPUTS; j++) begin
+          int k;
+          int m;
+          real ideal_i;
+          real ideal_q;
+          real slope_i;
+          real slope_q;
+          real power;
+          real error_i;
+          real error_q;
+          k = offset[s] + j / 2;
+          m = base + parity[s] + j;
+          ideal_at(k, j % 2 == 1, ideal_i, ideal_q, slope_i, slope_q);
+          power = slope_i * slope_i + slope_q * slope_q;
+          error_i = output_i[s][m] - ideal_i;
+          error_q = output_q[s][m] - ideal_q;
+          numerator += error_i * slope_i + error_q * slope_q;
+          denominator += power;
+          sample_error[s][j] = 0.0;
+          if (power >= 0.5 * mean_slope_power) begin
+            sample_used[s][j] = 1'b1;
+            sample_error[s][j] = (error_i * slope_i + error_q * slope_q) / power;
+            checked++;
+            if (magnitude(sample_error[s][j]) > magnitude(worst_sample[s]))
+              worst_sample[s] = sample_error[s][j];
+            if (bounded && magnitude(sample_error[s][j]) > sample_bound) begin
+              string instant;
+              instant = j % 2 == 1 ? "half a symbol after symbol" : "symbol";
+              sample_failures++;
+              if (sample_failures <= 6)
+                fail($sformatf("%s: stream %0d output at %0.1f ns (%s %0d) sampled %0.4f input samples off",
+                               label, s, output_time_ns[m], instant, k, sample_error[s][j]));
+            end
+          end
+        end
+        window_error[s] = numerator / denominator;
+        error_sum[s] += window_error[s];
+        if (magnitude(window_error[s]) > magnitude(worst_window[s]))
+          worst_window[s] = window_error[s];
+        if (bounded && magnitude(window_error[s]) > TOLERANCE)
+          fail($sformatf("%s: stream %0d mean timing error %0.4f input samples near %0.1f ns",
+                         label, s, window_error[s], output_time_ns[base]));
+      end
+
+      // streams against each other
+      begin
+        real low;
+        real high;
+        low = window_error[reference];
+        high = window_error[reference];
+        for (int s = 0; s < STREAMS; s++) begin
+          if (!mask[s])
+            continue;
+          if (window_error[s] < low)
+            low = window_error[s];
+          if (window_error[s] > high)
+            high = window_error[s];
+        end
+        if (high - low > worst_window_spread)
+          worst_window_spread = high - low;
+        if (bounded && high - low > TOLERANCE)
+          fail($sformatf("%s: streams %0.4f input samples apart near %0.1f ns", label, high - low, output_time_ns[base]));
+      end
+      for (int j = 0; j < WINDOW_OUTPUTS; j++) begin
+        real low;
+        real high;
+        bit any;
+        any = 1'b0;
+        low = 0.0;
+        high = 0.0;
+        for (int s = 0; s < STREAMS; s++) begin
+          if (sample_used[s][j]) begin
+            if (!any || sample_error[s][j] < low)
+              low = sample_error[s][j];
+            if (!any || sample_error[s][j] > high)
+              high = sample_error[s][j];
+            any = 1'b1;
+          end
+        end
+        if (high - low > worst_sample_spread)
+          worst_sample_spread = high - low;
+        if (bounded && high - low > sample_bound) begin
+          spread_failures++;
+          if (spread_failures <= 4)
+            fail($sformatf("%s: outputs %0.4f input samples apart at %0.1f ns",
+                           label, high - low, output_time_ns[base + j]));
+        end
+      end
+    end
+
+    if (sample_failures > 6)
+      fail($sformatf("%s: %0d of %0d outputs beyond %0.4f input sample", label, sample_failures, checked, sample_bound));
+    if (spread_failures > 4)
+      fail($sformatf("%s: %0d alignment failures in all", label, spread_failures));
+    for (int s = 0; s < STREAMS; s++)
+      if (mask[s])
+        $display("TIMING %s: stream %0d mean %0.4f, window %0.4f, output %0.4f input samples, %0d windows from %0.0f ns",
+                 label, s, error_sum[s] / windows, worst_window[s], worst_sample[s], windows, output_time_ns[first]);
+    $display("TIMING %s: spread %0.4f per window, %0.4f per output", label, worst_window_spread, worst_sample_spread);
+  endtask
+
+  // from lock, but never before the loops have had the settling time of the lock budget
+  function automatic real settled_from(input real locked_ns, input real event_ns);
+    real from_ns;
+    from_ns = locked_ns + SETTLE_CYCLES * core_period_ns;
+    if (from_ns < event_ns + SETTLED_CYCLES * core_period_ns)
+      from_ns = event_ns + SETTLED_CYCLES * core_period_ns;
+    return from_ns;
+  endfunction
+
+  task automatic wait_until(input real time_ns, input logic [3:0] hold_mask, input string label);
+    while ($realtime < time_ns)
+      read_status(hold_mask, label);
+  endtask
+
+  // bring-up
+  real adc_ppm [STREAMS];
+  real adc_phase_ns [STREAMS];
+  real adc_release_ns [STREAMS];
+
+  task automatic set_converters(input real ppm0, input real ppm1, input real ppm2, input real ppm3);
+    adc_ppm[0] = ppm0;
+    adc_ppm[1] = ppm1;
+    adc_ppm[2] = ppm2;
+    adc_ppm[3] = ppm3;
+    for (int s = 0; s < STREAMS; s++)
+      adc_period_ns[s] = SAMPLE_NS / (1.0 + adc_ppm[s] * 1.0e-6);
+  endtask
+
+  task automatic set_paths(input real path0, input real path1, input real path2, input real path3);
+    path_delay_ns[0] = path0 * SAMPLE_NS;
+    path_delay_ns[1] = path1 * SAMPLE_NS;
+    path_delay_ns[2] = path2 * SAMPLE_NS;
+    path_delay_ns[3] = path3 * SAMPLE_NS;
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    repeat (20)
+      @(negedge cfg_clk);
+    expect_register(ADDR_ID, ID_VALUE, "power-up");
+  endtask
+
+  // the converters run first and the core comes out of reset 3 us later, with a read in
+  // the first cfg cycle after the core release
+  task automatic start_converters(input real core_delay_ns);
+    real start_ns;
+    real next_ns;
+    logic [31:0] data;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    expect_no_valid = 1'b0;
+    start_ns = $realtime + 20.0;
+    signal_origin_ns = start_ns;
+    for (int s = 0; s < STREAMS; s++) begin
+      adc_first_edge_ns[s] = start_ns + adc_phase_ns[s];
+      adc_started[s] = 1'b1;
+    end
+    for (int round = 0; round < STREAMS; round++) begin
+      int earliest;
+      earliest = -1;
+      for (int s = 0; s < STREAMS; s++)
+        if (adc_rst_n[s] !== 1'b1 && (earliest < 0 || adc_release_ns[s] < adc_release_ns[earliest]))
+          earliest = s;
+      next_ns = start_ns + adc_release_ns[earliest];
+      if (next_ns > $realtime)
+        #(next_ns - $realtime);
+      adc_rst_n[earliest] = 1'b1;
+    end
+    #(core_delay_ns);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    reg_start(1'b0, ADDR_ID, 32'h0);
+    reg_finish(data);
+    if (data !== ID_VALUE)
+      fail($sformatf("read in the first cycle after the core release returned %h", data));
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+  endtask
+
+  // register contents
+  task automatic check_configuration_reset(input string label);
+    expect_register(ADDR_ID, ID_VALUE, label);
+    expect_register(ADDR_CONTROL, 32'h1F, label);
+    expect_register(ADDR_KP_COMMON, 32'(KP_COMMON_RESET), label);
+    expect_register(ADDR_KI_COMMON, 32'(KI_COMMON_RESET), label);
+    expect_register(ADDR_KP_DIFF, 32'(KP_DIFF_RESET), label);
+    expect_register(ADDR_KI_DIFF, 32'(KI_DIFF_RESET), label);
+    expect_register(ADDR_K_FILL, 32'(K_FILL_RESET), label);
+    expect_register(ADDR_LOCK_THRESHOLD, 32'(LOCK_THRESHOLD_RESET), label);
+    expect_register(ADDR_ALIGN, 32'h2222, label);
+    expect_register(ADDR_COEF_SELECT, 32'h0, label);
+  endtask
+
+  task automatic check_writable(input logic [11:0] address, input logic [31:0] mask, input string label);
+    logic [31:0] saved;
+    reg_read32(address, saved);
+    reg_write32(address, 32'hFFFF_FFFF);
+    expect_register(address, mask, label);
+    reg_write32(address, 32'h0);
+    expect_register(address, 32'h0, label);
+    reg_write32(address, 32'hA5A5_A5A5);
+    expect_register(address, 32'hA5A5_A5A5 & mask, label);
+    reg_write32(address, saved);
+    expect_register(address, saved, label);
+  endtask
+
+  task automatic check_register_map();
+    logic [31:0] status;
+    logic [11:0] unlisted [5];
+    check_writable(ADDR_CONTROL, 32'h0000_001F, "CONTROL");
+    check_writable(ADDR_KP_COMMON, 32'h0000_01FF, "KP_COMMON");
+    check_writable(ADDR_KI_COMMON, 32'h0000_01FF, "KI_COMMON");
+    check_writable(ADDR_KP_DIFF, 32'h0000_01FF, "KP_DIFF");
+    check_writable(ADDR_KI_DIFF, 32'h0000_01FF, "KI_DIFF");
+    check_writable(ADDR_K_FILL, 32'h0000_01FF, "K_FILL");
+    check_writable(ADDR_LOCK_THRESHOLD, 32'h0000_FFFF, "LOCK_THRESHOLD");
+    check_writable(ADDR_ALIGN, 32'h0000_7777, "ALIGN");
+    check_writable(ADDR_COEF_SELECT, 32'h0000_0003, "COEF_SELECT");
+
+    // read-only fields and unlisted addresses
+    reg_write32(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, ID_VALUE, "write to ID");
+    reg_read32(ADDR_STATUS, status);
+    reg_write32(ADDR_STATUS, ~status);
+    expect_register(ADDR_STATUS, status, "write to STATUS");
+    for (int s = 0; s < STREAMS; s++) begin
+      reg_write32(ADDR_LEVEL + 12'(s), 32'h1FF);
+      expect_register(ADDR_LEVEL + 12'(s), 32'h0, "write to LEVEL");
+      reg_write32(ADDR_DELAY + 12'(s), 32'h7);
+      expect_register(ADDR_DELAY + 12'(s), 32'h2, "write to DELAY");
+    end
+    unlisted[0] = 12'h014;
+    unlisted[1] = 12'h015;
+    unlisted[2] = 12'h0FF;
+    unlisted[3] = 12'h400;
+    unlisted[4] = 12'h7FF;
+    for (int u = 0; u < 5; u++) begin
+      reg_write32(unlisted[u], 32'hFFFF_FFFF);
+      expect_register(unlisted[u], 32'h0, "unlisted address");
+    end
+    expect_register(ADDR_SLIP, 32'h0, "power-up");
+  endtask
+
+  task automatic report_alignment(input string label);
+    logic [31:0] level [STREAMS];
+    logic [31:0] delay [STREAMS];
+    for (int s = 0; s < STREAMS; s++) begin
+      reg_read32(ADDR_LEVEL + 12'(s), level[s]);
+      reg_read32(ADDR_DELAY + 12'(s), delay[s]);
+      if (delay[s] > 32'd7)
+        fail($sformatf("%s: DELAY%0d reads %0d", label, s, delay[s]));
+    end
+    $display("ALIGN %s: LEVEL %0d %0d %0d %0d, DELAY %0d %0d %0d %0d", label, level[0], level[1], level[2], level[3],
+             delay[0], delay[1], delay[2], delay[3]);
+  endtask
+
+  task automatic check_slip(input logic [31:0] expected, input string label);
+    expect_register(ADDR_SLIP, expected, label);
+  endtask
+
+  task automatic settle();
+    repeat (SETTLE_CYCLES)
+      @(negedge core_clk);
+  endtask
+
+  // a stream of traffic from power-up to lock
+  task automatic bring_up(input int unsigned seed, input real traffic_cfg_period_ns, input string label,
+                          output real locked_ns);
+    make_symbols(seed);
+    power_up();
+    load_coefficients(0, COEFS);
+    cfg_period_ns = traffic_cfg_period_ns;
+    start_converters(3000.0);
+    wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, label);
+    check_levels(4'hF, label);
+    wait_lock(4'hF, 4'h0, core_release_ns, label, locked_ns);
+  endtask
+
+  task automatic run_workload();
+    real locked_ns;
+    real window_start_ns;
+    real window_end_ns;
+    longint window_start_count;
+    real msps;
+    logic [3:0] hold;
+    watchdog_ns = 2.5e6;
+    cfg_period_ns = 8.0;
+    set_converters(40.0, -25.0, 10.0, -60.0);
+    set_paths(0.0, 0.3, -0.2, 0.6);
+    bring_up(32'h1234_5678, 20.0, "workload", locked_ns);
+    hold = locked_ns > 0.0 ? 4'hF : 4'h0;
+    settle();
+
+    // coefficient writes and reads among the strobes
+    check_latency = 1'b1;
+    load_coefficients(0, 128);
+    verify_coefficients(3, 0, 128, 1);
+    check_latency = 1'b0;
+    reg_write32(ADDR_COEF_SELECT, 32'h0);
+    $display("LATENCY workload: %0d accesses, worst %0.1f ns, bound %0.1f ns", latency_accesses, worst_latency_ns, latency_bound_ns());
+
+    // steady window
+    wait_until(settled_from(locked_ns, core_release_ns), hold, "workload");
+    @(negedge core_clk);
+    window_start_ns = $realtime;
+    window_start_count = valid_count;
+    $display("FIGURE steady_start_ns %0.0f", window_start_ns);
+    wait_until(core_release_ns + 35000.0 * core_period_ns, hold, "workload");
+
+    @(negedge core_clk);
+    window_end_ns = $realtime;
+    msps = (valid_count - window_start_count) * 1000.0 / (window_end_ns - window_start_ns);
+    $display("FIGURE steady_end_ns %0.0f", window_end_ns);
+    $display("FIGURE output_msps %0.3f", msps);
+    if (msps < 111.9 || msps > 112.1)
+      fail($sformatf("output rate %0.3f MS/s, expected 112.0", msps));
+    report_alignment("workload");
+    check_timing(window_start_ns, window_end_ns, 4'hF, 1'b1, "workload");
+    check_slip(32'h0, "workload");
+  endtask
+
+  task automatic run_ppm();
+    real locked_ns;
+    real end_ns;
+    watchdog_ns = 2.0e6;
+    cfg_period_ns = 8.0;
+    symbol_ns = NOMINAL_SYMBOL_NS / (1.0 + 35.0e-6);
+    set_converters(200.0, -200.0, 120.0, -80.0);
+    set_paths(0.1, 0.35, 0.6, 0.85);
+    bring_up(32'h2468_ACE1, 8.0, "ppm", locked_ns);
+    end_ns = core_release_ns + 40000.0 * core_period_ns;
+    wait_until(end_ns, locked_ns > 0.0 ? 4'hF : 4'h0, "ppm");
+    report_alignment("ppm");
+    check_slip(32'h0, "ppm");
+    check_timing(settled_from(locked_ns, core_release_ns), end_ns, 4'hF, 1'b1, "ppm");
+  endtask
+
+  task automatic run_reset_stream();
+    real locked_ns;
+    real reset_ns;
+    real release_ns;
+    real relocked_ns;
+    real cfg_reset_ns;
+    logic [31:0] data;
+    logic [31:0] configuration [12];
+    watchdog_ns = 2.5e6;
+    cfg_period_ns = 8.0;
+    symbol_ns = NOMINAL_SYMBOL_NS / (1.0 - 15.0e-6);
+    set_converters(60.0, -40.0, 100.0, -150.0);
+    set_paths(0.0, 0.25, -0.3, 0.15);
+    bring_up(32'h0BAD_CAFE, 8.0, "reset_stream", locked_ns);
+    watch_lock(1000.0, locked_ns > 0.0 ? 4'hF : 4'h0, "before the converter reset");
+
+    // converter 1 reset alone
+    @(negedge adc_clk[1]);
+    adc_rst_n[1] = 1'b0;
+    reset_ns = $realtime;
+    repeat (100)
+      @(negedge core_clk);
+    expect_zero[1] = 1'b1;
+    read_status(4'b1101, "converter 1 in reset");
+    if (last_status[1] !== 1'b0 || last_status[5] !== 1'b0)
+      fail($sformatf("STATUS %h while converter 1 is in reset", last_status));
+    wait_until(reset_ns + 1000.0, 4'b1101, "converter 1 in reset");
+
+    // release, with a write in the first cfg cycle after it
+    @(negedge adc_clk[1]);
+    adc_rst_n[1] = 1'b1;
+    release_ns = $realtime;
+    expect_zero[1] = 1'b0;
+    reg_start(1'b1, ADDR_COEF_SELECT, 32'h2);
+    reg_finish(data);
+    expect_register(ADDR_COEF_SELECT, 32'h2, "write in the first cycle after the converter reset");
+    wait_running(4'b0010, 4'b1101, release_ns, 2000.0, "converter 1 restart");
+    check_levels(4'b0010, "converter 1 restart");
+    wait_lock(4'b0010, 4'b1101, release_ns, "converter 1 relock", relocked_ns);
+    check_timing(reset_ns, $realtime, 4'b1101, 1'b0, "others during the converter reset");
+    wait_until(settled_from(relocked_ns, release_ns) + 2500.0 * core_period_ns, 4'hF, "after the converter reset");
+    check_timing(settled_from(relocked_ns, release_ns), $realtime, 4'hF, 1'b1, "after the converter reset");
+    check_slip(32'h0, "after the converter reset");
+
+    // cfg reset alone: configuration and lock are kept
+    for (int a = 0; a < 12; a++)
+      if (a != ADDR_STATUS && a != ADDR_SLIP)
+        reg_read32(12'(a), configuration[a]);
+    @(negedge cfg_clk);
+    #(3.1);
+    cfg_rst_n = 1'b0;
+    cfg_reset_ns = $realtime;
+    repeat (3)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    reg_start(1'b0, ADDR_ID, 32'h0);
+    reg_finish(data);
+    if (data !== ID_VALUE)
+      fail($sformatf("read in the first cycle after the cfg reset returned %h", data));
+    for (int a = 0; a < 12; a++)
+      if (a != ADDR_STATUS && a != ADDR_SLIP)
+        expect_register(12'(a), configuration[a], "configuration after the cfg reset");
+    wait_until(cfg_reset_ns + 2500.0 * core_period_ns, 4'hF, "after the cfg reset");
+    check_timing(cfg_reset_ns - 1000.0, $realtime, 4'hF, 1'b1, "across the cfg reset");
+    check_slip(32'h0, "after the cfg reset");
+  endtask
+
+  task automatic run_reset_core();
+    real locked_ns;
+    real reset_ns;
+    real relocked_ns;
+    logic [31:0] data;
+    int probe;
+    watchdog_ns = 2.5e6;
+    cfg_period_ns = 8.0;
+    symbol_ns = NOMINAL_SYMBOL_NS / (1.0 + 20.0e-6);
+    set_converters(-120.0, 150.0, -30.0, 70.0);
+    set_paths(0.0, -0.2, 0.35, 0.1);
+    bring_up(32'h5EED_0003, 8.0, "reset_core", locked_ns);
+    watch_lock(1000.0, locked_ns > 0.0 ? 4'hF : 4'h0, "before the core reset");
+    reg_write32(ADDR_COEF_SELECT, 32'h3);
+    reg_write32(ADDR_ALIGN, 32'h3333);
+
+    // core reset alone in traffic
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reset_ns = $realtime;
+    repeat (4)
+      @(negedge core_clk);
+    expect_no_valid = 1'b1;
+    for (int s = 0; s < STREAMS; s++)
+      expect_zero[s] = 1'b1;
+    #(500.0);
+
+    // release, with a coefficient read in the first cfg cycle after it
+    probe = 1234;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    expect_no_valid = 1'b0;
+    reg_start(1'b0, ADDR_COEF + 12'(probe), 32'h0);
+    reg_finish(data);
+    if (data !== coef_word(coef_table[probe]))
+      fail($sformatf("coefficient read in the first cycle after the core reset returned %h, expected %h",
+                     data, coef_word(coef_table[probe])));
+    while (cycles_since(core_release_ns) < 60.0)
+      @(negedge core_clk);
+    for (int s = 0; s < STREAMS; s++)
+      expect_zero[s] = 1'b0;
+    check_configuration_reset("after the core reset");
+    verify_coefficients(0, 5, COEFS - 5, 97);
+    wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "after the core reset");
+    check_levels(4'hF, "after the core reset");
+    wait_lock(4'hF, 4'h0, core_release_ns, "after the core reset", relocked_ns);
+    wait_until(settled_from(relocked_ns, core_release_ns) + 2500.0 * core_period_ns,
+               relocked_ns > 0.0 ? 4'hF : 4'h0, "after the core reset");
+    check_timing(settled_from(relocked_ns, core_release_ns), $realtime, 4'hF, 1'b1, "after the core reset");
+    check_slip(32'h0, "after the core reset");
+  endtask
+
+  // register port only: the coefficient memories hold a few known words
+  task automatic run_handshake();
+    logic [31:0] data;
+    int index [16];
+    logic [11:0] value [16];
+    int first;
+    int second;
+    watchdog_ns = 2.0e6;
+    cfg_period_ns = 20.0;
+    make_symbols(32'h0F0F_1357);
+    set_converters(90.0, -110.0, 30.0, -10.0);
+    set_paths(0.0, 0.0, 0.0, 0.0);
+    power_up();
+    check_configuration_reset("power-up");
+    check_register_map();
+    for (int t = 0; t < 16; t++) begin
+      index[t] = (t * 131 + 7) % COEFS;
+      value[t] = 12'(t * 397 + 1361);
+      reg_write32(ADDR_COEF + 12'(index[t]), coef_word(value[t]));
+    end
+    start_converters(3000.0);
+    for (int t = 0; t < 16; t++)
+      expect_register(ADDR_COEF + 12'(index[t]), coef_word(value[t]), "coefficient readback");
+
+    // cfg reset during a coefficient read, next access in the first cycle after it
+    for (int trial = 0; trial < 12; trial++) begin
+      first = trial % 16;
+      second = (trial + 5) % 16;
+      @(negedge cfg_clk);
+      reg_start(1'b0, ADDR_COEF + 12'(index[first]), 32'h0);
+      #(10.3 + 31.0 * trial);
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (2)
+        @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      if (trial % 2 == 0) begin
+        reg_start(1'b0, ADDR_COEF + 12'(index[second]), 32'h0);
+        reg_finish(data);
+        if (data !== coef_word(value[second]))
+          fail($sformatf("read after a cfg reset (trial %0d) returned %h, expected %h", trial, data, coef_word(value[second])));
+      end else begin
+        value[second] = ~value[second];
+        reg_start(1'b1, ADDR_COEF + 12'(index[second]), coef_word(value[second]));
+        reg_finish(data);
+        expect_register(ADDR_COEF + 12'(index[second]), coef_word(value[second]), "write after a cfg reset");
+      end
+    end
+
+    // cfg reset just after a core reset, while a read is in flight
+    for (int trial = 0; trial < 8; trial++) begin
+      first = (trial + 3) % 16;
+      second = (trial + 9) % 16;
+      @(negedge cfg_clk);
+      reg_start(1'b0, ADDR_COEF + 12'(index[first]), 32'h0);
+      #(20.3 + 23.0 * trial);
+      core_reset_pulse(4);
+      #(5.1 + 7.0 * (trial % 4));
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (2)
+        @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      value[second] = value[second] ^ 12'h5A5;
+      reg_start(1'b1, ADDR_COEF + 12'(index[second]), coef_word(value[second]));
+      reg_finish(data);
+      expect_register(ADDR_COEF + 12'(index[second]), coef_word(value[second]), "write after a core and a cfg reset");
+    end
+
+    // core reset during a read: it completes once, with its own data
+    for (int trial = 0; trial < 16; trial++) begin
+      int previous;
+      first = trial % 16;
+      previous = acknowledges;
+      @(negedge cfg_clk);
+      if (trial % 2 == 0)
+        reg_start(1'b0, ADDR_ID, 32'h0);
+      else
+        reg_start(1'b0, ADDR_COEF + 12'(index[first]), 32'h0);
+      #(4.3 + 19.0 * trial);
+      core_reset_pulse(3);
+      reg_finish(data);
+      if (acknowledges != previous + 1)
+        fail($sformatf("read across a core reset (trial %0d) acknowledged %0d times", trial, acknowledges - previous));
+      if (trial % 2 == 0 && data !== ID_VALUE)
+        fail($sformatf("ID read across a core reset (trial %0d) returned %h", trial, data));
+      if (trial % 2 == 1 && data !== coef_word(value[first]))
+        fail($sformatf("coefficient read across a core reset (trial %0d) returned %h, expected %h", trial, data, coef_word(value[first])));
+    end
+
+    // core reset during a coefficient write: the write is not lost
+    for (int trial = 0; trial < 8; trial++) begin
+      first = (trial * 3 + 1) % 16;
+      value[first] = value[first] + 12'h123;
+      @(negedge cfg_clk);
+      reg_start(1'b1, ADDR_COEF + 12'(index[first]), coef_word(value[first]));
+      #(6.3 + 29.0 * trial);
+      core_reset_pulse(3);
+      reg_finish(data);
+      expect_register(ADDR_COEF + 12'(index[first]), coef_word(value[first]), "write across a core reset");
+    end
+
+    // an access that starts while the core is in reset waits for its release
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4)
+      @(negedge cfg_clk);
+    hold_acknowledge = 1'b1;
+    reg_start(1'b0, ADDR_COEF + 12'(index[2]), 32'h0);
+    #(1000.0);
+    @(negedge core_clk);
+    hold_acknowledge = 1'b0;
+    core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    reg_finish(data);
+    if (data !== coef_word(value[2]))
+      fail($sformatf("read held over a core reset returned %h, expected %h", data, coef_word(value[2])));
+    reg_start(1'b1, ADDR_COEF_SELECT, 32'h1);
+    reg_finish(data);
+    expect_register(ADDR_COEF_SELECT, 32'h1, "write after a core reset");
+    reg_write32(ADDR_COEF_SELECT, 32'h0);
+    check_configuration_reset("after the core resets");
+    for (int t = 0; t < 16; t++)
+      expect_register(ADDR_COEF + 12'(index[t]), coef_word(value[t]), "coefficients after the resets");
+    $display("HANDSHAKE %0d acknowledges", acknowledges);
+  endtask
+
+  task automatic run_coefficients();
+    watchdog_ns = 4.0e6;
+    cfg_period_ns = 8.0;
+    make_symbols(32'hC0EF_F1C1);
+    set_converters(25.0, -75.0, 140.0, -190.0);
+    set_paths(0.0, 0.1, 0.2, 0.3);
+    power_up();
+
+    // the coefficient path answers while the converters are in reset
+    reg_write32(ADDR_COEF + 12'd2047, coef_word(12'h800));
+    expect_register(ADDR_COEF + 12'd2047, 32'hFFFF_F800, "coefficient with its converters in reset");
+    start_converters(3000.0);
+    wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "coefficients");
+
+    // back-to-back writes among the strobes, then every copy read back
+    check_latency = 1'b1;
+    load_coefficients(0, COEFS);
+    for (int copy = 0; copy < STREAMS; copy++)
+      verify_coefficients(copy, copy, COEFS - copy, copy == 0 ? 1 : 7);
+    check_latency = 1'b0;
+    $display("LATENCY coefficients: %0d accesses, worst %0.1f ns, bound %0.1f ns", latency_accesses, worst_latency_ns, latency_bound_ns());
+  endtask
+
+  task automatic run_slips();
+    real locked_ns;
+    real gap_ns;
+    real full_ns;
+    real relocked_ns;
+    logic [31:0] slip;
+    logic [31:0] level;
+    watchdog_ns = 3.0e6;
+    cfg_period_ns = 8.0;
+    symbol_ns = NOMINAL_SYMBOL_NS;
+    set_converters(30.0, -50.0, 80.0, -20.0);
+    set_paths(0.0, 0.15, -0.1, 0.05);
+    bring_up(32'h51_1905, 8.0, "slips", locked_ns);
+    watch_lock(1000.0, locked_ns > 0.0 ? 4'hF : 4'h0, "before the slips");
+
+    // converter 2 stops for 200 samples: empty slip and restart
+    gap_ns = $realtime;
+    valid_gap[2] = 200;
+    slip = 32'h0;
+    while (slip[2] !== 1'b1 && cycles_since(gap_ns) < 3000.0)
+      reg_read32(ADDR_SLIP, slip);
+    if (slip !== 32'h4)
+      fail($sformatf("SLIP %h after converter 2 stopped, expected 00000004", slip));
+    read_status(4'b1011, "empty slip");
+    if (last_status[2] !== 1'b0)
+      fail($sformatf("STATUS %h, stream 2 still running after its empty slip", last_status));
+    wait_running(4'b0100, 4'b1011, gap_ns, 4000.0, "after the empty slip");
+    check_levels(4'b0100, "after the empty slip");
+    wait_lock(4'b0100, 4'b1011, gap_ns, "after the empty slip", relocked_ns);
+    check_timing(gap_ns, $realtime, 4'b1011, 1'b0, "others during the empty slip");
+    wait_until(settled_from(relocked_ns, gap_ns) + 2500.0 * core_period_ns, 4'hF, "after the empty slip");
+    check_timing(settled_from(relocked_ns, gap_ns), $realtime, 4'hF, 1'b1, "after the empty slip");
+    reg_write32(ADDR_SLIP, 32'h0000_00FB);
+    check_slip(32'h4, "SLIP after clearing other bits");
+    reg_write32(ADDR_SLIP, 32'h4);
+    check_slip(32'h0, "SLIP after clearing");
+
+    // converter 3 runs above its range until its FIFO fills. The writer stops at 256 in its own
+    // view, so the reader's level stays a few words short of it while the reader consumes.
+    full_ns = $realtime;
+    adc_period_ns[3] = 7.0;
+    level = 32'h0;
+    while (level < FULL_LEVEL && cycles_since(full_ns) < LOCK_CYCLES) begin
+      reg_read32(ADDR_LEVEL + 12'd3, level);
+      read_status(4'h0, "full FIFO");
+      if (last_status[3] !== 1'b1)
+        fail($sformatf("STATUS %h, stream 3 stopped while its FIFO filled", last_status));
+    end
+    if (level < FULL_LEVEL)
+      fail($sformatf("LEVEL3 reached only %0d with converter 3 fast", level));
+    repeat (200)
+      @(negedge core_clk);
+    reg_read32(ADDR_SLIP, slip);
+    $display("SLIP %h with the FIFO of stream 3 full", slip);
+    if ((slip & 32'hFFFF_FF7F) !== 32'h0)
+      fail($sformatf("SLIP %h with converter 3 fast, only the full slip of stream 3 may be set", slip));
+    adc_period_ns[3] = SAMPLE_NS / (1.0 + adc_ppm[3] * 1.0e-6);
+    reg_write32(ADDR_SLIP, 32'hFF);
+    check_slip(32'h0, "SLIP after clearing");
+    full_ns = $realtime;
+    wait_lock(4'hF, 4'h0, full_ns, "after the full FIFO", relocked_ns);
+    check_slip(32'h0, "after the full FIFO");
+    report_alignment("after the full FIFO");
+  endtask
+
+  task automatic run_align();
+    real locked_ns;
+    logic [31:0] delay;
+    int gap;
+    watchdog_ns = 2.5e6;
+    cfg_period_ns = 8.0;
+    symbol_ns = NOMINAL_SYMBOL_NS;
+    set_converters(15.0, -10.0, 25.0, 0.0);
+    set_paths(0.1, 0.2, 125.0 / 56.0, 0.0);
+    adc_release_ns[2] = adc_release_ns[0] + symbol_ns;
+    if (!$value$plusargs("gap=%d", gap))
+      gap = 3;
+    make_symbols(32'hA11_6E0D);
+    power_up();
+    load_coefficients(0, COEFS);
+    start_converters(3000.0);
+    wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "align");
+
+    // missing samples move stream 2 ahead of the others before lock
+    valid_gap[2] = gap;
+    wait_lock(4'hF, 4'h0, core_release_ns, "align", locked_ns);
+    wait_until(settled_from(locked_ns, core_release_ns) + 3000.0 * core_period_ns, locked_ns > 0.0 ? 4'hF : 4'h0, "align");
+    report_alignment("align");
+    for (int s = 0; s < STREAMS; s++) begin
+      reg_read32(ADDR_DELAY + 12'(s), delay);
+      if (delay !== 32'd0 && delay !== 32'd2)
+        fail($sformatf("DELAY%0d is %0d, expected the base delay 2 minus twice a correction of 0 or 1", s, delay));
+    end
+    check_timing(settled_from(locked_ns, core_release_ns), $realtime, 4'hF, 1'b1, "align");
+    check_slip(32'h0, "align");
+  endtask
+
+  initial begin
+    core_release_ns = 0.0;
+    signal_origin_ns = 0.0;
+    symbol_ns = NOMINAL_SYMBOL_NS;
+    for (int s = 0; s < STREAMS; s++) begin
+      adc_started[s] = 1'b0;
+      adc_period_ns[s] = SAMPLE_NS;
+      adc_phase_ns[s] = 0.7 + 2.3 * s;
+      adc_release_ns[s] = 30.0 * s;
+      path_delay_ns[s] = 0.0;
+      expect_zero[s] = 1'b0;
+    end
+    $readmemh("tests/cases/coefficients.hex", coef_table);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("RUN %s", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "ppm": run_ppm();
+      "reset_stream": run_reset_stream();
+      "reset_core": run_reset_core();
+      "handshake": run_handshake();
+      "coefficients": run_coefficients();
+      "slips": run_slips();
+      "align": run_align();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
