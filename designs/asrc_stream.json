@@ -75,7 +75,8 @@
       "+test=handshake",
       "+test=coefficients",
       "+test=slips",
-      "+test=align"
+      "+test=align",
+      "+test=align +gap=4"
     ],
     "instance": "dut.u_stream0"
   },

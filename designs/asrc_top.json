@@ -115,7 +115,8 @@
       "+test=handshake",
       "+test=coefficients",
       "+test=slips",
-      "+test=align"
+      "+test=align",
+      "+test=align +gap=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -332,7 +332,7 @@ and every access is acknowledged.
      - ``ALIGN``
      - RW
      - [2:0], [6:4], [10:8], [14:12] base delay of streams 0 to 3, in samples
-     - 0x2222
+     - 0
    * - 0x00B
      - ``COEF_SELECT``
      - RW
@@ -347,7 +347,7 @@ and every access is acknowledged.
      - ``DELAY0`` to ``DELAY3``
      - RO
      - [2:0] alignment delay in use
-     - 2
+     - 0
    * - 0x800 to 0xFFF
      - ``COEF``
      - RW

@@ -250,8 +250,15 @@ After a reset the reader waits, with ``phase`` at zero and ``running``
 low, until ``fifo_level`` reaches 128; from the next cycle on it runs. A
 running reader whose accumulator carries while ``fifo_level`` is zero has
 an empty slip: ``slip_empty`` pulses, ``running`` falls, ``phase`` returns
-to zero, and the reader waits for 128 again. When ``fifo_level`` reaches
-256 the partition pulses ``slip_full`` once and keeps running. While
+to zero, and the reader waits for 128 again. The writer drops samples at
+its own view of full, which the pointer synchronizers and the write rate
+put several words ahead of the reader's ``fifo_level`` (the level peaked
+at 245 to 249 in simulation with a fast converter), so a full slip is
+reported from 240 on: when ``fifo_level`` rises to 240 or more the
+partition pulses ``slip_full`` once and keeps running. Samples dropped at
+full are lost, so the stream stays a whole number of symbols behind the
+others, beyond what the symbol correction reaches, until its converter
+reset restarts it. ``SLIP`` tells software to do so. While
 ``running`` is low the partition's ``out_i`` and ``out_q`` are zero.
 
 Phase accumulator
@@ -382,22 +389,24 @@ reaches twice the threshold.
 Output alignment
 ~~~~~~~~~~~~~~~~
 
-Each stream is delayed by 0 to 7 output samples before ``eq_data``. The
-delay in use is the stream's base delay from ``ALIGN`` minus twice its
-symbol correction. When every enabled stream is locked, and automatic
-alignment is enabled, the correction of each stream is decided once from
-its FIFO level averaged over 64 cycles. A stream whose level lies more
-than half a symbol (1.116 input samples) above the lowest level among the
-enabled streams reads one symbol late and gets a correction of +1, and
-every other stream gets 0. The lowest level is the reference, not the
-mean, because with the streams split evenly between two symbols every
-level would lie near half a symbol from the mean. The delay in use is
-clamped to 0 to 7. The correction holds until some enabled stream leaves
-lock. ``eq_valid`` marks a sample from any partition that
+Each stream is delayed by 0 to 7 output samples before ``eq_data``. When
+every enabled stream is locked, and automatic alignment is enabled, each
+stream's lateness is decided once from its FIFO level averaged over 64
+cycles. A stream whose level lies more than ``k - 1/2`` symbols (``k``
+times 125/56 input samples, less half a symbol) above the lowest level
+among the enabled streams reads ``k`` symbols late, for ``k`` up to 3. The
+delay in use is the stream's base delay from ``ALIGN`` plus two samples for
+every symbol by which it is ahead of the latest enabled stream, clamped to
+0 to 7. The lowest level is the reference, not the mean, because with the
+streams split evenly between two symbols every level would lie near half a
+symbol from the mean. The lateness holds until some enabled stream leaves
+lock.
+
+``eq_valid`` marks a sample from any partition that
 delivered one. Every partition sees the same strobe at the same latency,
 so the streams stay in step while one of them is in reset, and
-``eq_valid`` stops only while every stream's read side is in reset. The equalizer outputs are
-registered at the north edge.
+``eq_valid`` stops only while every stream's read side is in reset. The
+equalizer outputs are registered at the north edge.
 
 Timing loop budget
 ------------------

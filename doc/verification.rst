@@ -111,13 +111,13 @@ A reader that starts must see ``LEVEL`` between 120 and 136 when first read
 after ``running`` rises. It starts at 128, and the level as read can lag
 by the write pointer's synchronizer and the read of the register itself.
 
-A full slip cannot be reached while the reader runs. The writer stops at a
-distance of 256 from the synchronized read pointer, and the reader's own
-level (the synchronized write pointer minus the read pointer) stays short
-of that by the words consumed and written during the two synchronizer
-latencies, about 3 each way. A converter beyond its range therefore fills
-the FIFO to ``LEVEL`` 244 or more, and its excess samples are dropped
-without a slip being reported. The slips run checks that reachable case.
+The reader's level cannot reach 256 while the reader runs. The writer
+stops at a distance of 256 from the synchronized read pointer, and the
+reader's own level (the synchronized write pointer minus the read pointer)
+stays short of that by the words consumed and written during the two
+synchronizer latencies. A converter beyond its range fills the FIFO to
+``LEVEL`` 244 or more, and the specification reports the full slip from
+240 on. The slips run checks that case.
 
 Runs
 ----
@@ -205,15 +205,17 @@ matter.
      - ``SLIP`` reads exactly bit 2, stream 2 stops running, restarts at
        level 128 and relocks, the others stay locked. Clearing one bit of
        ``SLIP`` leaves the others. With converter 3 fast, ``LEVEL3``
-       reaches 244, stream 3 keeps running and no empty slip is reported.
+       reaches 244, stream 3 keeps running, and ``SLIP`` reads exactly
+       bit 7, its full slip.
        All streams are locked again within 20,000 cycles.
      - Slip contract, L4
-   * - ``align``
+   * - ``align``, and ``align`` with ``+gap=4``
      - Stream 2 has a path one symbol (125/56 input samples) longer and is
-       released one symbol later. Three of its samples are dropped just
-       after its reader starts, which moves it most of a symbol ahead.
-     - Every ``DELAY`` reads 0 or 2. All streams aligned in absolute time
-       within the timing bounds.
+       released one symbol later. Three of its samples (four with
+       ``+gap=4``) are dropped just after its reader starts, which moves it
+       one symbol ahead (two with ``+gap=4``).
+     - Every ``DELAY`` reads an even value of at most 6. All streams
+       aligned in absolute time within the timing bounds.
      - L1, R5
 
 Run time
@@ -229,15 +231,15 @@ The runs on the RTL, with the IHP SRAM models built with ``FUNCTIONAL``:
      - Event-driven simulator (s)
      - Lock after release (cycles)
    * - ``workload``
-     - 2.0
+     - 1.6
      - 5.9
      - 5,247
    * - ``ppm``
-     - 2.3
+     - 1.8
      - 6.2
      - 7,071
    * - ``reset_stream``
-     - 2.3
+     - 2.2
      - 7.1
      - 11,722, stream 1 again after 6,483
    * - ``reset_core``
@@ -249,20 +251,24 @@ The runs on the RTL, with the IHP SRAM models built with ``FUNCTIONAL``:
      - 1.8
      -
    * - ``coefficients``
-     - 4.9
+     - 3.9
      - 11.3
      -
    * - ``slips``
-     - 2.1
+     - 1.5
      - 7.1
      - 12,181, stream 2 again after 9,927
    * - ``align``
-     - 1.2
+     - 1.9
      - 6.2
      - 11,851
+   * - ``align +gap=4``
+     - 1.3
+     -
+     - 11,851
    * - Total
-     - 17.2
-     - 52.4
+     - 16.9
+     - about 58
      -
 
 Both simulators give the same lock cycles and timing figures.
@@ -275,6 +281,5 @@ review need internal signals and are not made here: the latency of both
 loop paths against the stage table (R9), the sum of the differential parts
 (S2), the rate-step clamp (S3) and the sum of the differential integrators
 (L3). Assertions in the RTL would cover them in every run. Scan and test
-mode are held inactive. A converter displaced by two symbols or more
-before lock (``+test=align +gap=4``) stays one symbol out of absolute
-alignment, because the specified correction reaches one symbol only.
+mode are held inactive. The symbol correction reaches three symbols; a
+stream displaced further before lock stays out of absolute alignment.

@@ -171,7 +171,7 @@ class StreamPartition:
             self.phase = rate_step & MASK32
         self.start_next = not self.running and not slip_empty and level >= FIFO_START_LEVEL
 
-        slip_full = level >= FIFO_DEPTH and self.previous_level < FIFO_DEPTH
+        slip_full = level >= FIFO_DEPTH - 16 and self.previous_level < FIFO_DEPTH - 16
         self.previous_level = level
         self.read_pointer_history.append(self.read_pointer)
 
@@ -277,7 +277,7 @@ class Registers:
         self.lock_threshold = LOCK_THRESHOLD_RESET
         self.enable = [True] * STREAMS
         self.auto_align = True
-        self.base_delay = [2] * STREAMS
+        self.base_delay = [0] * STREAMS
 
 
 class Top:
@@ -310,7 +310,8 @@ class Top:
         self.symbols = 0
 
     def delay_in_use(self, stream):
-        return max(0, min(7, self.registers.base_delay[stream] - 2 * self.correction[stream]))
+        latest = max(self.correction)
+        return max(0, min(7, self.registers.base_delay[stream] + 2 * (latest - self.correction[stream])))
 
     def observe(self, cycle, outputs, running):
         """Partition outputs that appear in this cycle, one entry a stream or None."""
@@ -355,9 +356,14 @@ class Top:
             return
         sums = {s: sum(self.level_history[s]) for s in enabled}
         lowest = min(sums.values())
-        # half a symbol is 64 * 125/112 level units in a 64-cycle sum, compared as an exact ratio
+        # a symbol is 64 * 125/56 level units in a 64-cycle sum; a stream lies k
+        # symbols late past k - 1/2 symbols, compared as exact ratios, k up to 3
         for s in enabled:
-            self.correction[s] = 1 if (sums[s] - lowest) * 112 > LEVEL_AVERAGE_CYCLES * 125 else 0
+            late = 0
+            for symbols in (1, 2, 3):
+                if (sums[s] - lowest) * 112 > LEVEL_AVERAGE_CYCLES * 125 * (2 * symbols - 1):
+                    late = symbols
+            self.correction[s] = late
         self.correction_decided = True
 
     def step(self, cycle, levels):

@@ -45,7 +45,11 @@ module asrc_fifo_read
   assign level = write_pointer - read_pointer;
   assign empty = level == 9'd0;
   assign start = level >= 9'(FIFO_START_LEVEL);
-  assign level_full = level == 9'(FIFO_DEPTH);
+  // The writer drops samples at its own view of full, which the pointer
+  // synchronizers and the write rate put several words ahead of the level
+  // seen here (245 to 249 words in simulation), so a full slip is reported
+  // from 240 words on.
+  assign level_full = level >= 9'(FIFO_DEPTH - 16);
   assign empty_slip = running & carry & empty;
   assign consume = running & carry & ~empty;
 

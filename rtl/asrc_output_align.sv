@@ -23,9 +23,11 @@ module asrc_output_align (
   output logic        eq_valid
 );
 
-  // half a symbol is 125/112 input samples, or 500/7 in a 64-cycle sum,
-  // so a stream is late when 7 * (sum - lowest) > 500
+  // a symbol is 125/56 input samples, or 1000/7 in a 64-cycle sum, so a
+  // stream lies k symbols late when 7 * (sum - lowest) > 1000 * k - 500
   localparam logic [17:0] HALF_SYMBOL = 18'd500;
+  localparam logic [17:0] ONE_AND_HALF_SYMBOLS = 18'd1500;
+  localparam logic [17:0] TWO_AND_HALF_SYMBOLS = 18'd2500;
 
   logic [23:0] sample [4];
   logic [8:0]  fifo_level [4];
@@ -43,7 +45,8 @@ module asrc_output_align (
   logic [14:0] deviation [4];
   logic [1:0]  settle;
   logic        decided;
-  logic        late [4];
+  logic [1:0]  late [4];
+  logic [1:0]  latest;
 
   assign sample[0] = sample0;
   assign sample[1] = sample1;
@@ -100,6 +103,15 @@ module asrc_output_align (
     end
   end
 
+  always_comb begin
+    latest = 2'd0;
+    for (int stream = 0; stream < 4; stream++) begin
+      if (late[stream] > latest) begin
+        latest = late[stream];
+      end
+    end
+  end
+
   for (genvar stream = 0; stream < 4; stream++) begin : g_stream
     logic               shift_clk;
     logic [23:0]        history [7];
@@ -124,24 +136,32 @@ module asrc_output_align (
       end
     end
 
+    logic [17:0] scaled_deviation;
+    logic [4:0]  delay_sum;
+
+    assign scaled_deviation = 18'(deviation[stream]) * 18'd7;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        late[stream] <= 1'b0;
-      end else if (!measure) begin
-        late[stream] <= 1'b0;
+        late[stream] <= 2'd0;
+      end else if (!measure || !stream_enable[stream]) begin
+        late[stream] <= 2'd0;
       end else if (settle[1] && !decided) begin
-        late[stream] <= stream_enable[stream] && (18'(deviation[stream]) * 18'd7) > HALF_SYMBOL;
+        if (scaled_deviation > TWO_AND_HALF_SYMBOLS) begin
+          late[stream] <= 2'd3;
+        end else if (scaled_deviation > ONE_AND_HALF_SYMBOLS) begin
+          late[stream] <= 2'd2;
+        end else if (scaled_deviation > HALF_SYMBOL) begin
+          late[stream] <= 2'd1;
+        end else begin
+          late[stream] <= 2'd0;
+        end
       end
     end
 
-    // delay in use, base minus twice the correction, held to 0..7
-    always_comb begin
-      if (late[stream]) begin
-        delay_in_use[stream] = base_delay[3*stream +: 3] > 3'd1 ? base_delay[3*stream +: 3] - 3'd2 : 3'd0;
-      end else begin
-        delay_in_use[stream] = base_delay[3*stream +: 3];
-      end
-    end
+    // delay in use, base plus two samples for each symbol behind the latest stream, held to 0..7
+    assign delay_sum = {2'd0, base_delay[3*stream +: 3]} + {2'd0, latest - late[stream], 1'b0};
+    assign delay_in_use[stream] = delay_sum > 5'd7 ? 3'd7 : delay_sum[2:0];
 
     assign delay[3*stream +: 3] = delay_in_use[stream];
 

@@ -201,7 +201,7 @@ module asrc_regs
       gain_ki_diff <= KI_DIFF_RESET;
       gain_fill <= K_FILL_RESET;
       lock_threshold <= LOCK_THRESHOLD_RESET;
-      base_delay <= {4{3'd2}};
+      base_delay <= '0;
       coef_select <= '0;
     end else if (write_strobe) begin
       case (command_addr)

@@ -985,7 +985,7 @@ module asrc_tb;
     expect_register(ADDR_KI_DIFF, 32'(KI_DIFF_RESET), label);
     expect_register(ADDR_K_FILL, 32'(K_FILL_RESET), label);
     expect_register(ADDR_LOCK_THRESHOLD, 32'(LOCK_THRESHOLD_RESET), label);
-    expect_register(ADDR_ALIGN, 32'h2222, label);
+    expect_register(ADDR_ALIGN, 32'h0, label);
     expect_register(ADDR_COEF_SELECT, 32'h0, label);
   endtask
 
@@ -1025,7 +1025,7 @@ module asrc_tb;
       reg_write32(ADDR_LEVEL + 12'(s), 32'h1FF);
       expect_register(ADDR_LEVEL + 12'(s), 32'h0, "write to LEVEL");
       reg_write32(ADDR_DELAY + 12'(s), 32'h7);
-      expect_register(ADDR_DELAY + 12'(s), 32'h2, "write to DELAY");
+      expect_register(ADDR_DELAY + 12'(s), 32'h0, "write to DELAY");
     end
     unlisted[0] = 12'h014;
     unlisted[1] = 12'h015;
@@ -1441,7 +1441,8 @@ module asrc_tb;
     check_slip(32'h0, "SLIP after clearing");
 
     // converter 3 runs above its range until its FIFO fills. The writer stops at 256 in its own
-    // view, so the reader's level stays a few words short of it while the reader consumes.
+    // view, so the reader's level stays a few words short of it while the reader consumes, and
+    // the full slip is reported from 240 on.
     full_ns = $realtime;
     adc_period_ns[3] = 7.0;
     level = 32'h0;
@@ -1457,8 +1458,8 @@ module asrc_tb;
       @(negedge core_clk);
     reg_read32(ADDR_SLIP, slip);
     $display("SLIP %h with the FIFO of stream 3 full", slip);
-    if ((slip & 32'hFFFF_FF7F) !== 32'h0)
-      fail($sformatf("SLIP %h with converter 3 fast, only the full slip of stream 3 may be set", slip));
+    if (slip !== 32'h80)
+      fail($sformatf("SLIP %h with converter 3 fast, expected the full slip of stream 3 alone", slip));
     adc_period_ns[3] = SAMPLE_NS / (1.0 + adc_ppm[3] * 1.0e-6);
     reg_write32(ADDR_SLIP, 32'hFF);
     check_slip(32'h0, "SLIP after clearing");
@@ -1493,8 +1494,8 @@ module asrc_tb;
     report_alignment("align");
     for (int s = 0; s < STREAMS; s++) begin
       reg_read32(ADDR_DELAY + 12'(s), delay);
-      if (delay !== 32'd0 && delay !== 32'd2)
-        fail($sformatf("DELAY%0d is %0d, expected the base delay 2 minus twice a correction of 0 or 1", s, delay));
+      if (delay > 32'd6 || delay[0] !== 1'b0)
+        fail($sformatf("DELAY%0d is %0d, expected the base delay 0 plus two samples a symbol", s, delay));
     end
     check_timing(settled_from(locked_ns, core_release_ns), $realtime, 4'hF, 1'b1, "align");
     check_slip(32'h0, "align");
