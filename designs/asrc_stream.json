@@ -76,7 +76,8 @@
       "+test=coefficients",
       "+test=slips",
       "+test=align",
-      "+test=align +gap=4"
+      "+test=align +gap=4",
+      "+test=datapath"
     ],
     "instance": "dut.u_stream0"
   },

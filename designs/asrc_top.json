@@ -116,7 +116,8 @@
       "+test=coefficients",
       "+test=slips",
       "+test=align",
-      "+test=align +gap=4"
+      "+test=align +gap=4",
+      "+test=datapath"
     ]
   },
   "spec": "doc/specification.rst",

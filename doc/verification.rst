@@ -92,6 +92,65 @@ from lock if that is later. The loop design shows that lock can be
 reported before the common loop has settled to 1/32, and that the bound
 holds from about 19,200 cycles at the ppm corners.
 
+Exact datapath check
+~~~~~~~~~~~~~~~~~~~~
+
+The datapath run replaces the symbol stream with pseudo-random samples
+over the full 12-bit range, from a generator of each converter's own, and
+records every sample that a converter delivers, in the order of
+``adc_valid``. Its coefficient table is the same for every phase index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Coefficient
+     - -77
+     - 181
+     - -455
+     - 1103
+     - 907
+     - -333
+     - 157
+     - -45
+
+An output then depends only on the eight delivered samples of its window,
+and not on the phase index. The taps are odd, of mixed sign and all
+different, and their magnitudes add to 3258, so about one output in forty
+saturates.
+
+For every ``eq_valid`` and every stream, the bench computes the sum,
+rounding and saturation of the specification (Specification, section
+Interpolation and rounding) for the windows whose newest sample is that
+of the previous output or up to two samples later. Both I and Q must equal one of them
+exactly. A stream's first match is sought over the whole record, and up
+to 16 nonzero outputs may match nothing before it, while the delay line
+still holds words from before the first sample consumed. A zero output is
+accepted before the first match and while the reader is stopped by the
+run's empty slip. After the restart the window may step back by up to
+three samples, because the phase returns to zero, and the following
+outputs are checked as before. The newest sample of a window must be at
+most 272 deliveries old (the 256 FIFO words and a margin for the delay
+line and the output latency).
+
+The four converters share one clock and one release time, and the
+timing-loop gains are written to zero and the automatic alignment
+turned off before the first sample is delivered. The fill term then
+gives identical partitions identical rate steps, so the readers start
+in the same cycle and every stream's window ends at the same delivered
+sample. The bench checks this on every output, for stream 0 until its
+gap starts. It shows a wrong window choice (the borrow of the strobe
+offset), which the values alone cannot show when the window may advance
+by zero to two samples.
+
 Derived bounds
 ~~~~~~~~~~~~~~
 
@@ -123,7 +182,7 @@ Runs
 ----
 
 The four converters run at different offsets in every run that carries
-traffic, and their path delays differ by fractions of an input sample,
+symbols, and their path delays differ by fractions of an input sample,
 spread over less than half a symbol, so that the symbol nearest in
 absolute time is the same for every stream. The
 core is released 3 us after the converters in every run that brings the
@@ -217,6 +276,19 @@ matter.
      - Every ``DELAY`` reads an even value of at most 6. All streams
        aligned in absolute time within the timing bounds.
      - L1, R5
+   * - ``datapath``
+     - Random full-scale samples from four converters on one clock at
+       +60 ppm, one coefficient table for every phase, timing loops and
+       automatic alignment off. After 5,000 outputs converter 0 holds
+       ``adc_valid`` low for 200 samples, and 5,000 outputs follow the
+       restart.
+     - Every output of every stream equals the rounded and saturated sum
+       of a window of delivered samples that follows the previous window.
+       Streams in lockstep take the same window. ``SLIP`` reads exactly
+       bit 0, stream 0 stops and outputs zero, restarts at level 128 and
+       continues with the samples delivered after its gap.
+     - Interpolation, rounding and saturation, delay line, FIFO pointers
+       near empty, empty slip
 
 Run time
 --------
@@ -266,12 +338,17 @@ The runs on the RTL, with the IHP SRAM models built with ``FUNCTIONAL``:
      - 1.3
      -
      - 11,851
+   * - ``datapath``
+     - 1.0
+     - 4.8
+     -
    * - Total
-     - 16.9
-     - about 58
+     - 17.9
+     - about 63
      -
 
-Both simulators give the same lock cycles and timing figures.
+Both simulators give the same lock cycles and timing figures, and the
+same counts of exact and saturated outputs in the datapath run.
 
 Not covered
 -----------
@@ -283,3 +360,6 @@ loop paths against the stage table (R9), the sum of the differential parts
 (L3). Assertions in the RTL would cover them in every run. Scan and test
 mode are held inactive. The symbol correction reaches three symbols; a
 stream displaced further before lock stays out of absolute alignment.
+The datapath run's coefficient table is the same for every phase, so the
+phase index is judged only by the sampling-time analysis of the other
+runs, and a full slip is checked for its status alone.

@@ -315,19 +315,51 @@ module asrc_tb;
     return rounded[11:0];
   endfunction
 
+  // random samples and the record of every delivered sample
+  localparam int MAX_DELIVERIES = 32768;
+  bit random_source = 1'b0;
+  int unsigned source_state [STREAMS];
+  int delivered [STREAMS] = '{0, 0, 0, 0};
+  shortint delivered_i [STREAMS][MAX_DELIVERIES];
+  shortint delivered_q [STREAMS][MAX_DELIVERIES];
+
+  task automatic random_sample(input int s);
+    int unsigned state;
+    state = source_state[s];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    source_state[s] = state;
+    adc_i[s] = state[11:0];
+    adc_q[s] = state[27:16];
+  endtask
+
   // converters: data changes at the falling edge and is captured at the next rising edge,
   // whose time is the sampling instant
   task automatic drive_sample(input int s, input real capture_ns);
     real value_i;
     real value_q;
-    signal_at(s, capture_ns, value_i, value_q);
-    adc_i[s] = quantize(value_i);
-    adc_q[s] = quantize(value_q);
+    if (random_source) begin
+      random_sample(s);
+    end else begin
+      signal_at(s, capture_ns, value_i, value_q);
+      adc_i[s] = quantize(value_i);
+      adc_q[s] = quantize(value_q);
+    end
     if (valid_gap[s] > 0) begin
       adc_valid[s] = 1'b0;
       valid_gap[s] = valid_gap[s] - 1;
     end else begin
       adc_valid[s] = 1'b1;
+    end
+    if (random_source && adc_valid[s]) begin
+      if (delivered[s] < MAX_DELIVERIES) begin
+        delivered_i[s][delivered[s]] = shortint'($signed(adc_i[s]));
+        delivered_q[s][delivered[s]] = shortint'($signed(adc_q[s]));
+        delivered[s]++;
+      end else begin
+        fail($sformatf("record of converter %0d full", s));
+      end
     end
   endtask
 
@@ -382,6 +414,176 @@ module asrc_tb;
         end
         output_count++;
       end
+    end
+  end
+
+  // exact datapath check
+  localparam int PRIMING_OUTPUTS = 16;
+  localparam int LAP_MARGIN = 16;
+  bit exact_check = 1'b0;
+  int datapath_coef [TAPS];
+  logic [3:0] lockstep = 4'h0;
+  bit window_found [STREAMS] = '{0, 0, 0, 0};
+  int window_low [STREAMS];
+  int window_high [STREAMS];
+  bit reader_stopped [STREAMS] = '{0, 0, 0, 0};
+  bit stop_allowed [STREAMS] = '{0, 0, 0, 0};
+  int exact_outputs [STREAMS] = '{0, 0, 0, 0};
+  int zero_outputs [STREAMS] = '{0, 0, 0, 0};
+  int saturated_outputs [STREAMS] = '{0, 0, 0, 0};
+  int priming_outputs [STREAMS] = '{0, 0, 0, 0};
+  int stops [STREAMS] = '{0, 0, 0, 0};
+  int exact_index = 0;
+
+  function automatic int window_sum(input int s, input int position, input bit quadrature);
+    int sum;
+    sum = 0;
+    for (int j = 0; j < TAPS; j++)
+      sum += datapath_coef[j] * (quadrature ? int'(delivered_q[s][position - 7 + j]) : int'(delivered_i[s][position - 7 + j]));
+    return sum;
+  endfunction
+
+  function automatic int round_sum(input int sum);
+    return (sum + (sum < 0 ? 1023 : 1024)) >>> 11;
+  endfunction
+
+  function automatic int saturate(input int value);
+    if (value > 2047)
+      return 2047;
+    if (value < -2048)
+      return -2048;
+    return value;
+  endfunction
+
+  function automatic bit window_gives(input int s, input int position, input int value_i, input int value_q);
+    return saturate(round_sum(window_sum(s, position, 1'b0))) == value_i
+           && saturate(round_sum(window_sum(s, position, 1'b1))) == value_q;
+  endfunction
+
+  // every matching window between first and last (newest sample), within the record
+  function automatic bit find_window(input int s, input int first, input int last, input int value_i,
+                                     input int value_q, output int low, output int high);
+    bit found;
+    found = 1'b0;
+    low = 0;
+    high = 0;
+    if (first < TAPS - 1)
+      first = TAPS - 1;
+    if (last > delivered[s] - 1)
+      last = delivered[s] - 1;
+    for (int position = first; position <= last; position++) begin
+      if (window_gives(s, position, value_i, value_q)) begin
+        if (!found)
+          low = position;
+        high = position;
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic string candidates(input int s, input int first, input int last);
+    string text;
+    text = "";
+    if (first < TAPS - 1)
+      first = TAPS - 1;
+    if (last > delivered[s] - 1)
+      last = delivered[s] - 1;
+    for (int position = first; position <= last; position++)
+      text = {text, $sformatf(" %0d:(%0d,%0d)", position, saturate(round_sum(window_sum(s, position, 1'b0))),
+                              saturate(round_sum(window_sum(s, position, 1'b1))))};
+    return text;
+  endfunction
+
+  // the window follows the previous one. After an empty slip the phase restarts at zero, so
+  // the first window may lie up to three samples back.
+  task automatic check_exact_stream(input int s, output bit matched);
+    int value_i;
+    int value_q;
+    int low;
+    int high;
+    bit zero;
+    matched = 1'b0;
+    if ($isunknown(eq_data[s])) begin
+      fail($sformatf("eq_data%0d is %h", s, eq_data[s]));
+      return;
+    end
+    value_i = int'($signed(eq_data[s][23:12]));
+    value_q = int'($signed(eq_data[s][11:0]));
+    zero = value_i == 0 && value_q == 0;
+
+    if (!window_found[s]) begin
+      if (zero)
+        return;
+      if (find_window(s, 0, delivered[s] - 1, value_i, value_q, low, high)) begin
+        window_found[s] = 1'b1;
+        matched = 1'b1;
+      end else begin
+        priming_outputs[s]++;
+        if (priming_outputs[s] > PRIMING_OUTPUTS)
+          fail($sformatf("stream %0d output %0d (I %0d, Q %0d) matches no window of the %0d delivered samples",
+                         s, exact_index, value_i, value_q, delivered[s]));
+        return;
+      end
+    end else if (reader_stopped[s]) begin
+      if (zero) begin
+        zero_outputs[s]++;
+        return;
+      end
+      if (find_window(s, window_low[s] - 3, window_high[s] + 4, value_i, value_q, low, high)) begin
+        reader_stopped[s] = 1'b0;
+        stop_allowed[s] = 1'b0;
+        matched = 1'b1;
+      end else begin
+        fail($sformatf("stream %0d output %0d after its restart is I %0d, Q %0d, expected one of (window end: I, Q)%s",
+                       s, exact_index, value_i, value_q, candidates(s, window_low[s] - 3, window_high[s] + 4)));
+        return;
+      end
+    end else if (find_window(s, window_low[s], window_high[s] + 2, value_i, value_q, low, high)) begin
+      matched = 1'b1;
+    end else if (zero && stop_allowed[s]) begin
+      reader_stopped[s] = 1'b1;
+      stops[s]++;
+      zero_outputs[s]++;
+      return;
+    end else begin
+      fail($sformatf("stream %0d output %0d is I %0d, Q %0d, expected one of (window end: I, Q)%s",
+                     s, exact_index, value_i, value_q, candidates(s, window_low[s], window_high[s] + 2)));
+      if (find_window(s, window_low[s], window_high[s] + 12, value_i, value_q, low, high)) begin
+        window_low[s] = low;
+        window_high[s] = high;
+      end else begin
+        window_high[s]++;
+      end
+      return;
+    end
+
+    window_low[s] = low;
+    window_high[s] = high;
+    exact_outputs[s]++;
+    if (round_sum(window_sum(s, low, 1'b0)) != value_i || round_sum(window_sum(s, low, 1'b1)) != value_q)
+      saturated_outputs[s]++;
+    if (delivered[s] - low > FIFO_DEPTH + LAP_MARGIN)
+      fail($sformatf("stream %0d output %0d uses sample %0d, %0d deliveries old", s, exact_index, low, delivered[s] - low));
+  endtask
+
+  // streams in lockstep take the same window
+  always @(negedge core_clk) begin
+    if (exact_check && eq_valid === 1'b1) begin
+      bit matched [STREAMS];
+      int reference;
+      reference = -1;
+      for (int s = 0; s < STREAMS; s++) begin
+        check_exact_stream(s, matched[s]);
+        if (matched[s] && lockstep[s]) begin
+          if (reference < 0)
+            reference = s;
+          else if (window_high[s] < window_low[reference] || window_low[s] > window_high[reference])
+            fail($sformatf("output %0d: stream %0d ends its window at sample %0d, stream %0d at %0d",
+                           exact_index, s, window_low[s], reference, window_low[reference]));
+        end
+      end
+      exact_index++;
     end
   end
 
@@ -1501,6 +1703,82 @@ module asrc_tb;
     check_slip(32'h0, "align");
   endtask
 
+  task automatic run_datapath();
+    real gap_ns;
+    longint first_valid;
+    logic [31:0] slip;
+    watchdog_ns = 1.5e6;
+    cfg_period_ns = 8.0;
+    set_converters(60.0, 60.0, 60.0, 60.0);
+    for (int s = 0; s < STREAMS; s++) begin
+      adc_phase_ns[s] = 0.7;
+      adc_release_ns[s] = 0.0;
+      source_state[s] = 32'h5A17_0001 + 32'h0101_9E37 * s;
+    end
+
+    // the same taps for every phase. Their magnitudes add to 3258, so about one output in
+    // forty saturates.
+    datapath_coef = '{-77, 181, -455, 1103, 907, -333, 157, -45};
+    for (int index = 0; index < COEFS; index++)
+      coef_table[index] = 12'(datapath_coef[index % TAPS]);
+    random_source = 1'b1;
+    power_up();
+    load_coefficients(0, COEFS);
+
+    // turn the timing loops and the alignment off before the first sample is delivered, so
+    // that the readers of the four identical converters run in lockstep
+    for (int s = 0; s < STREAMS; s++)
+      valid_gap[s] = 800;
+    start_converters(3000.0);
+    reg_write32(ADDR_KP_COMMON, 32'h0);
+    reg_write32(ADDR_KI_COMMON, 32'h0);
+    reg_write32(ADDR_KP_DIFF, 32'h0);
+    reg_write32(ADDR_KI_DIFF, 32'h0);
+    reg_write32(ADDR_CONTROL, 32'h0F);
+    for (int s = 0; s < STREAMS; s++)
+      expect_register(ADDR_DELAY + 12'(s), 32'h0, "datapath");
+    if (delivered[0] != 0)
+      fail($sformatf("%0d samples delivered before the loops were turned off", delivered[0]));
+    lockstep = 4'hF;
+    exact_check = 1'b1;
+    wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "datapath");
+    check_levels(4'hF, "datapath");
+    first_valid = valid_count;
+    while (valid_count < first_valid + 5000)
+      @(negedge core_clk);
+
+    // converter 0 stops for 200 samples: empty slip and restart
+    lockstep[0] = 1'b0;
+    stop_allowed[0] = 1'b1;
+    gap_ns = $realtime;
+    valid_gap[0] = 200;
+    slip = 32'h0;
+    while (slip[0] !== 1'b1 && cycles_since(gap_ns) < 3000.0)
+      reg_read32(ADDR_SLIP, slip);
+    if (slip !== 32'h1)
+      fail($sformatf("SLIP %h after converter 0 stopped, expected 00000001", slip));
+    read_status(4'h0, "datapath empty slip");
+    if (last_status[0] !== 1'b0)
+      fail($sformatf("STATUS %h, stream 0 still running after its empty slip", last_status));
+    wait_running(4'b0001, 4'h0, gap_ns, 4000.0, "datapath restart");
+    check_levels(4'b0001, "datapath restart");
+    reg_write32(ADDR_SLIP, 32'h1);
+    check_slip(32'h0, "datapath restart");
+    first_valid = valid_count;
+    while (valid_count < first_valid + 5000)
+      @(negedge core_clk);
+    exact_check = 1'b0;
+
+    for (int s = 0; s < STREAMS; s++) begin
+      $display("EXACT stream %0d: %0d outputs exact, %0d saturated, %0d before the delay line filled, %0d zero while stopped, last window ends at sample %0d of %0d",
+               s, exact_outputs[s], saturated_outputs[s], priming_outputs[s], zero_outputs[s], window_low[s], delivered[s]);
+      if (exact_outputs[s] < 9000)
+        fail($sformatf("stream %0d: only %0d outputs matched exactly", s, exact_outputs[s]));
+    end
+    if (stops[0] != 1 || reader_stopped[0] || zero_outputs[0] == 0)
+      fail($sformatf("stream 0 stopped %0d times and %s restarted", stops[0], reader_stopped[0] ? "has not" : "has"));
+  endtask
+
   initial begin
     core_release_ns = 0.0;
     signal_origin_ns = 0.0;
@@ -1526,6 +1804,7 @@ module asrc_tb;
       "coefficients": run_coefficients();
       "slips": run_slips();
       "align": run_align();
+      "datapath": run_datapath();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
