@@ -57,7 +57,7 @@ Top-level ports
      - out
      - 1
      - ``core_clk``
-     - the four ``eq_data`` words are a new sample
+     - the four ``eq_data`` words are a new sample; they hold their values until the next
    * - ``cfg_clk``
      - in
      - 1

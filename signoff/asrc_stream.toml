@@ -104,3 +104,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+# the steady window, after the coefficients are loaded at a faster cfg_clk
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

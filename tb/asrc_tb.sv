@@ -417,6 +417,26 @@ module asrc_tb;
     end
   end
 
+  // equalizer data holds between samples
+  logic [23:0] held_data [STREAMS];
+  bit held_known = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      held_known = 1'b0;
+    end else begin
+      if (held_known && eq_valid !== 1'b1) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          if (eq_data[s] !== held_data[s])
+            fail($sformatf("eq_data%0d changed from %h to %h without eq_valid", s, held_data[s], eq_data[s]));
+        end
+      end
+      for (int s = 0; s < STREAMS; s++)
+        held_data[s] = eq_data[s];
+      held_known = 1'b1;
+    end
+  end
+
   // exact datapath check
   localparam int PRIMING_OUTPUTS = 16;
   localparam int LAP_MARGIN = 16;
