@@ -322,6 +322,37 @@ module xprop_tb;
     end
   end
 
+  // loop invariants: the differential parts and their integrators sum to
+  // zero, and every rate step stays inside its clamp
+  logic signed [20:0] differential_sum;
+  logic signed [49:0] integrator_sum;
+
+  always @(negedge core_clk) begin
+    if (armed && core_rst_n === 1'b1) begin
+      differential_sum = 21'(dut.differential_error[0]) + 21'(dut.differential_error[1])
+                       + 21'(dut.differential_error[2]) + 21'(dut.differential_error[3]);
+      integrator_sum = 50'(dut.g_rate[0].u_filter.accumulator) + 50'(dut.g_rate[1].u_filter.accumulator)
+                     + 50'(dut.g_rate[2].u_filter.accumulator) + 50'(dut.g_rate[3].u_filter.accumulator);
+      if (!$isunknown(differential_sum) && differential_sum !== 21'sd0) begin
+        $error("%0.3f ns, %s: the differential errors sum to %0d", $realtime, phase_name, differential_sum);
+        failures++;
+      end
+      if (!$isunknown(integrator_sum) && integrator_sum !== 50'sd0) begin
+        $error("%0.3f ns, %s: the differential integrators sum to %0d", $realtime, phase_name, integrator_sum);
+        failures++;
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (!$isunknown(dut.rate_step[stream])
+            && (dut.rate_step[stream] < asrc_pkg::RATE_MIN || dut.rate_step[stream] > asrc_pkg::RATE_MAX)) begin
+          $error("%0.3f ns, %s: rate_step[%0d] is %0d, outside its clamp", $realtime, phase_name, stream,
+                 dut.rate_step[stream]);
+          failures++;
+        end
+      end
+      checks++;
+    end
+  end
+
   bind asrc_stream xprop_stream_probe u_xprop_probe (
     .core_clk     (core_clk),
     .read_clear   (read_clear),
