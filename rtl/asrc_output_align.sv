@@ -160,8 +160,18 @@ module asrc_output_align (
     end
 
     // delay in use, base plus two samples for each symbol behind the latest stream, held to 0..7
+    // The delay is registered because the base comes from the register
+    // block in the far corner of the strip; it changes only on a register
+    // write or a symbol decision, so one cycle of lag is never seen.
     assign delay_sum = {2'd0, base_delay[3*stream +: 3]} + {2'd0, latest - late[stream], 1'b0};
-    assign delay_in_use[stream] = delay_sum > 5'd7 ? 3'd7 : delay_sum[2:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_in_use[stream] <= 3'd0;
+      end else begin
+        delay_in_use[stream] <= delay_sum > 5'd7 ? 3'd7 : delay_sum[2:0];
+      end
+    end
 
     assign delay[3*stream +: 3] = delay_in_use[stream];
 
