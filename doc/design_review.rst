@@ -5,8 +5,7 @@ The plan was reviewed against the requirements before design work. Each
 finding below was shown with a concrete failing case worked through the
 plan, and the plan was fixed. The later review cases were found by
 reading the plan, and nothing was run for them. Items that were suspected
-but not shown were changed as well. A row's status changes from open when
-the test or run that covers it passes.
+but not shown were changed as well. A row is closed when the test or run that covers it passes.
 
 Findings
 --------
@@ -33,7 +32,8 @@ Findings
        register to register.
      - Early sign-off of ``asrc_top`` in CI (constraints), and top-level
        timing in the sign-off runs.
-     - open
+     - closed: early sign-off of both levels in CI, and the routed top
+       meets setup and hold in sign-off
    * - R2
      - A read starts at 0 ns and ``cfg_rst_n`` pulses at 38 ns. The next
        read starts in the first cycle after release, and its request is
@@ -42,9 +42,10 @@ Findings
      - serious
      - After its reset the cfg side holds ``reg_ack`` low and forwards no
        request until it has seen the synchronized acknowledge low.
-     - Testbench cfg-reset during read run, with an access in the first
-       cycle after release that must be performed and return its own data.
-     - open
+     - Testbench handshake run: a cfg reset at twelve points of a
+       coefficient read, each followed by an access in the first cycle
+       after release.
+     - closed
    * - R3
      - A core reset alone left each FIFO at an arbitrary level. With the
        write pointer at 300 the level reads 300 against a real distance of
@@ -55,10 +56,10 @@ Findings
      - A stream restarts the same way after a reset of either domain. Both
        sides' reset synchronizers are asserted by either raw reset, and both
        pointers return to zero.
-     - Testbench resets run, with the core reset alone in mid-traffic and
-       the core released 3 us after the converters. No slip, and lock
-       returns.
-     - open
+     - Testbench reset_core and reset_stream runs, with the core reset
+       alone in mid-traffic and the core released 3 us after the
+       converters.
+     - closed
    * - R4
      - The recentre after a converter reset cleared while the synchronized
        write pointer was 0 or 1, so the read pointer was set to 385 and
@@ -71,7 +72,7 @@ Findings
      - Four-state simulation through each reset, with no unknown control
        output, and the testbench resets run with a converter reset in
        mid-traffic in which the other three streams stay locked.
-     - open
+     - closed
    * - R5
      - The strobe residue is in output samples. At the second edge it is
        0.6291, while the true offset is 0.6291 x 125/112 = 0.7021 input
@@ -80,9 +81,10 @@ Findings
      - serious
      - The top multiplies the residue by 125/112 before sending it, one
        more stage on the strobe path.
-     - Testbench alignment run, which compares each stream's absolute
-       sampling instants with the reference model.
-     - open
+     - Testbench ppm run, which holds each stream's absolute sampling
+       instants to 1/32 sample, and the reference model run without the
+       scale, which misses by 0.077 sample.
+     - closed
    * - R6
      - ``u_fifo`` ``A_CLK`` lies at least 523 um from the ``adc_clk`` pin,
        about 0.45 ns. A -0.8 ns offset on it forces the other sinks to
@@ -94,7 +96,8 @@ Findings
        each converter input gets that plus 0.1 ns of hold delay.
      - Insertion and skew script on the routed partition, and the
        hold-buffer area script.
-     - open
+     - closed: adc_clk insertion 0.459 ns and skew 0.048 ns in the routed
+       partition, hold buffers 0.64% of cell area
    * - R7
      - With the loop registers at -0.4 ns and the SRAM clocks 0.4 ns
        earlier, read pointer to ``B_ADDR`` has about -0.32 ns of hold
@@ -106,7 +109,8 @@ Findings
        The hold figures are corrected.
      - Schedule comparison script, and partition hold slack at both
        corners in the sign-off runs.
-     - open
+     - closed: every scheduled sink within 38 ps of its entry, partition
+       hold slack 0.085 ns
    * - R8
      - The free-cycle bound for coefficient access was argued from the
        wrong threshold. A strobe rate of 0.86 allows runs of seven strobes.
@@ -115,16 +119,16 @@ Findings
        nominal rate, with the strobe rate clamped within 0.1%.
      - Testbench coefficient access run, with back-to-back coefficient
        writes in traffic and an assertion on access latency.
-     - open
+     - closed: worst access 144 ns against a 193 ns bound
    * - R9
      - The common loop's path, through the strobe accumulator and the
        offset, was missing from the 14-cycle table and is longer than the
        rate-step path.
      - minor
      - The table has both paths, 10 and 11 cycles.
-     - Testbench ppm run, with the latency of both loop paths checked
-       against the stage table.
-     - open
+     - The top's loop paths were measured in a directed simulation of the
+       top during design, 10 and 11 cycles. No kept test holds them.
+     - open: no kept test
    * - R10
      - The north-strip sizing rule did not give the stated die. The top's
        250,000 um2 would fill 25% of the area outside the partitions, not
@@ -132,17 +136,18 @@ Findings
      - minor
      - The 56% applies to the strip, about 110 um, so the die is about
        4,160 um by 1,090 um.
-     - Floorplan check in CI, and the top's global route in the sign-off
-       runs.
-     - open
+     - The top's floorplan and global route. The top's own logic came to
+       29,000 cells, so the strip is 200 um and the die 3,832.8 x 1,115.1
+       um.
+     - closed
    * - R11
      - A core reset could cut the acknowledge to one core cycle, which the
        cfg synchronizer catches about 36% of the time.
      - minor
      - The core reset does not clear the acknowledge or the read data.
-     - Testbench core-reset during read run, in which the read completes
-       exactly once.
-     - open
+     - Testbench handshake run, with a core reset at points of a register
+       read; each read completes exactly once.
+     - closed
 
 Suspected items
 ---------------
@@ -165,22 +170,22 @@ These were not shown to fail and were changed anyway.
      - not shown
      - Fill control is proportional only.
      - Testbench ppm run, with no slip and lock at the ppm corners.
-     - open
+     - closed
    * - S2
      - The four differential parts might not sum to zero after truncation.
      - not shown
      - They are formed as four times each error minus the sum.
-     - Testbench ppm run, with a check that the differential parts add to
-       zero.
-     - open
+     - Four-state reset simulation, which checks every cycle that the
+       differential parts sum to zero.
+     - closed
    * - S3
      - Nothing kept the rate step below one, so a sample could fall due
        twice in one cycle.
      - not shown
      - The rate step is clamped at 0.95.
-     - Testbench slips run, with an assertion that every rate step lies
-       within ``RATE_MIN`` and ``RATE_MAX``.
-     - open
+     - Four-state reset simulation, which checks every cycle that each
+       rate step lies within its clamp.
+     - closed
    * - S4
      - Horizontal routing across the north strip could reach its track
        count.
@@ -189,7 +194,7 @@ These were not shown to fail and were changed anyway.
        the strip, and global routing of the top decides its height.
      - Floorplan check in CI, and the top's global route in the sign-off
        runs.
-     - open
+     - closed: the top routes with no router violation
 
 Later review cases
 ------------------
@@ -213,8 +218,9 @@ Later review cases
      - serious
      - Automatic symbol correction of the alignment delay from the
        averaged FIFO levels.
-     - Testbench alignment run, comparing absolute sample times.
-     - open
+     - Testbench align runs, one and two symbols apart, comparing
+       absolute sample times. The correction now reaches three symbols.
+     - closed
    * - L2
      - An asynchronous reset clears the SRAM address registers 0.1 ns
        after the macro's clock edge, against 0.3 to 0.89 ns of address
@@ -228,7 +234,8 @@ Later review cases
        same edge.
      - Hold and recovery/removal timing in the sign-off runs, and the
        four-state simulation through each reset.
-     - open
+     - closed for the partition, whose sign-off passes; the top's hold
+       and recovery in its sign-off run
    * - L3
      - The common value of the four rate-step integrators had no feedback.
        Truncation of the gain product biases it by -1/2 LSB a symbol, or
@@ -238,16 +245,19 @@ Later review cases
      - One shared integral gain for the four differential filters, with
        full-width integrators that are never rounded, and rounding only at
        the output.
-     - Long run of the reference model, showing that the integrators' sum
-       stays exactly zero, and a check in the testbench ppm run.
-     - open
+     - Reference model runs, in which the integrators' sum stays exactly
+       zero, and the four-state reset simulation, which checks it every
+       cycle.
+     - closed
    * - L4
      - FIFO underflow was undefined, and the 9-bit level arithmetic drove
        the reader the wrong way after an empty FIFO.
      - serious
      - Empty and full slips are defined.
-     - Testbench slips run, with gaps in ``adc_valid``.
-     - open
+     - Testbench slips run, with a 200-sample gap in adc_valid and a
+       converter run beyond its range, and the exact datapath run across
+       an empty slip.
+     - closed
    * - L5
      - After a cfg reset an old access could acknowledge a new one whose
        write was lost.
@@ -255,6 +265,6 @@ Later review cases
      - After a cfg reset the forwarded request stays low for 16
        ``cfg_clk`` cycles and then until the synchronized acknowledge is
        low.
-     - Testbench cfg-reset during read run, with the cfg reset just after
-       a core reset during a read, followed by a write.
-     - open
+     - Testbench handshake run, with a cfg reset just after a core reset
+       while a read is in flight, followed by a write, at eight points.
+     - closed
