@@ -215,7 +215,19 @@ ci-tests:
 
 ci-function:
 	signoff run signoff/$(STREAM).toml --only lock,design --out build/signoff/ci_$(STREAM)
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_$(TOP)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(TOP)
 
 ci-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out build/signoff/$(TOP).early
+
+# sign-off of both levels and the project's own checks
+.PHONY: signoff top-signoff top-hold-buffers
+top-hold-buffers: $(TOP_BUILD)/final.odb
+	python3 scripts/hold_buffer_area.py --def $(TOP_BUILD)/final.def --lef $(CELL_LEFS) $(STREAM_VIEWS)/$(STREAM).lef
+
+top-signoff: $(TOP_BUILD)/final.gds
+	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) --out build/signoff/$(TOP)
+
+signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
+  scan-sim xprop-sim
+	@echo "sign-off of both levels and the project's checks ran"
