@@ -26,7 +26,7 @@ def scheduled(pin, clock, schedule, partitions):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--arrivals", required=True, help="clock, pin, kind, early and late arrival of every sink")
+    parser.add_argument("--arrivals", required=True, help="clock, pin, early and late arrival of every sink")
     parser.add_argument("--schedule", required=True, help="the partition's skew schedule")
     parser.add_argument("--partitions", default="u_stream*", help="instance pattern of the partition")
     parser.add_argument("--limit", action="append", required=True,

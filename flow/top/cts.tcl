@@ -1,12 +1,11 @@
 source [file join [file dirname [info script]] load_corners.tcl]
-source [file join [file dirname [info script]] clock_procs.tcl]
+source [file join [file dirname [info script]] procs.tcl]
 read_db $build/place.odb
 read_modes
 layout_settings
 source $build/floorplan_plan.tcl
 
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 lassign $strip_area strip_left strip_bottom strip_right strip_top
 set trunk_y [expr {($strip_bottom + $strip_top) / 2}]
 set drop_y [expr {$strip_bottom + 2.0}]
@@ -51,9 +50,10 @@ foreach partition $partitions {
 set stream_drivers [h_tree core_clk $partition_pins $trunk_y $drop_y $trunk_cell core_clk]
 
 # raw reset trunk
-# The partitions' reset synchronizers lie up to 0.5 ns behind their pins,
-# which their views fold into the setup time against the partition's clock,
-# so their bound of 4 ns is met with room only on a trunk of its own.
+# A partition's view folds its own clock latency into the setup time at
+# core_rst_n, which the 4 ns bound on the raw resets does not count, so the
+# top times that path 0.4 ns better than the flat layout shows. The
+# partitions' reset pins therefore get a trunk of their own.
 set reset_net [[$block findBTerm core_rst_n] getNet]
 set reset_pins {}
 foreach partition $partitions {

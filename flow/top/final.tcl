@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load_corners.tcl]
-source [file join [file dirname [info script]] clock_procs.tcl]
+source [file join [file dirname [info script]] procs.tcl]
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_modes

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load_corners.tcl]
-source [file join [file dirname [info script]] clock_procs.tcl]
+source [file join [file dirname [info script]] procs.tcl]
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_modes
@@ -55,6 +55,7 @@ check_placement -verbose
 
 # route and repair on the global routes
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+report_markers $build/reports/congestion.rpt "global_route overflow"
 estimate_parasitics -global_routing
 set stage global_route_first
 source [file join [file dirname [info script]] report_stage.tcl]
@@ -65,6 +66,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+report_markers $build/reports/congestion.rpt "global_route overflow after repair"
 repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $build/reports/global_route_antennas.rpt
 check_placement -verbose

@@ -34,9 +34,23 @@ proc read_modes {} {
 }
 
 proc layout_settings {} {
-  global layer_rc_script layout_dont_use signal_layers clock_layers layer_adjustments
+  global layer_rc_script layout_dont_use signal_layers clock_layers layer_adjustments corner_capacitance \
+    layout_max_slew
   source $layer_rc_script
+  set file [open $layer_rc_script]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line $lines {
+    foreach {corner scale} $corner_capacitance {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+        set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+    }
+  }
   set_dont_use $layout_dont_use
+  set_max_transition $layout_max_slew [current_design]
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -1,4 +1,4 @@
-# clock tree
+# clocks
 set clock_cluster_size 8
 # The core_clk trunk is an H-tree along the middle of the strip, from the pin
 # to a leaf above each partition's clock pin.
@@ -12,10 +12,19 @@ set balance_aim 0.03
 # skew schedule puts this far behind its other registers.
 set stream_late_offset 0.3
 
+# wires
+# Sign-off extracts the slow corner with 12% more wire capacitance than the
+# extraction rules give, and the fast corner with 12% less, which moves the
+# strip's long wires by up to 0.5 ns, so the estimates of each corner do so too.
+set corner_capacitance {slow 1.12 fast 0.88}
+
 # repair
-# Sign-off extracts the slow corner with wires about 11% slower than the
-# layout's extraction, which costs the long wires of the strip up to 0.45 ns.
+# the extracted routes read up to 0.2 ns slower than the global routes
 set setup_margin 0.3
+# A small buffer that drives a long wire of the strip reads up to 0.7 ns
+# slower at sign-off than on the global routes, so no net may switch slower
+# than this in layout.
+set layout_max_slew 0.75
 set slew_margin 20
 set cap_margin 20
 # flat timing takes the port budgets from the mean of both levels' registers,

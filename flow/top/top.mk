@@ -105,7 +105,7 @@ clean-top:
 TOP_BLOCK_LIB_FAST ?= $(STREAM_VIEWS)/$(STREAM)_fast.lib
 TOP_BLOCK_GDS ?= $(STREAM_BUILD)/final.gds
 TOP_ROUTE_SETTINGS := flow/top/route_settings.tcl
-TOP_ROUTE_COMMON := flow/top/load_corners.tcl flow/top/clock_procs.tcl flow/top/report_stage.tcl $(TOP_SETTINGS) \
+TOP_ROUTE_COMMON := flow/top/load_corners.tcl flow/top/procs.tcl flow/top/report_stage.tcl $(TOP_SETTINGS) \
   $(KIT_SETTINGS) $(TOP_SDC_ALL) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) $(TOP_BLOCK_LIB_FAST)
 TOP_KIT_PLATFORM := $(shell echo 'source $(KIT_SETTINGS); puts $$kit_platform' | tclsh)
 TOP_TECH_LEF := $(shell echo 'source $(KIT_SETTINGS); puts $$tech_lef' | tclsh)
@@ -130,16 +130,16 @@ define top_route_stamp
 endef
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
-	$(call top_route_stamp,$< flow/top/cts.tcl $(TOP_ROUTE_COMMON),clock tree repair)
+	$(call top_route_stamp,$< flow/top/cts.tcl $(TOP_ROUTE_COMMON),wires clocks repair)
 
 $(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/cts.stamp FORCE
-	$(call top_route_stamp,$< flow/top/global_route.tcl $(TOP_ROUTE_COMMON),repair antennas)
+	$(call top_route_stamp,$< flow/top/global_route.tcl $(TOP_ROUTE_COMMON),wires repair antennas)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/global_route.stamp FORCE
-	$(call top_route_stamp,$< flow/top/route.tcl $(TOP_ROUTE_COMMON),fill)
+	$(call top_route_stamp,$< flow/top/route.tcl $(TOP_ROUTE_COMMON),wires fill)
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp FORCE
-	$(call top_route_stamp,$< flow/top/final.tcl $(TOP_ROUTE_COMMON),)
+	$(call top_route_stamp,$< flow/top/final.tcl $(TOP_ROUTE_COMMON),wires)
 
 $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.stamp $(TOP_BLOCK_GDS) FORCE
 	$(call top_route_stamp,$< flow/top/gds.py $(TOP_BLOCK_GDS),)
@@ -152,12 +152,12 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.stamp $(TOP_BUILD)/cts.odb
 	@echo "antenna cells, global route and repair of $(TOP)"
 	$(call top_route_layout,flow/top/global_route.tcl,$(TOP_BUILD)/global_route.log)
-	@grep -h "^partition diodes\|GRT-9038\|GRT-9011\|overflow\|^global_route \|^clock " $(TOP_BUILD)/global_route.log
+	@grep -h "^partition diodes\|^global_route \|^clock " $(TOP_BUILD)/global_route.log
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/global_route.odb
 	@echo "fill and detailed route of $(TOP)"
 	$(call top_route_layout,flow/top/route.tcl,$(TOP_BUILD)/route.log)
-	@grep -h "Number of violations\|violations" $(TOP_BUILD)/route.log | tail -2
+	@grep -h "^detailed_route" $(TOP_BUILD)/route.log
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: \
   $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb
@@ -187,4 +187,4 @@ top-clock-report: $(TOP_BUILD)/final.odb $(STREAM_BUILD)/final.odb
 
 top-flat-timing: $(TOP_BUILD)/final.odb $(STREAM_BUILD)/final.odb
 	REPORT_DIR=$(TOP_BUILD)/reports/flat $(call top_flat,scripts/flat_timing.tcl,$(TOP_BUILD)/flat_timing.log)
-	@grep -A5 "^scene" $(TOP_BUILD)/flat_timing.log
+	@grep "^scene\|^slow \|^fast \|^shift_\|^flat timing" $(TOP_BUILD)/flat_timing.log

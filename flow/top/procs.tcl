@@ -136,11 +136,13 @@ proc view_latency {pin slew} {
 }
 
 # Cells go in ahead of the input, the largest that does not overshoot
-# first, until the pins' mean arrival reaches the target.
+# first, until the pins' mean arrival reaches the target. A cell that
+# would leave the mean further from the target than before is taken out.
 proc hold_back {input pins clock target} {
   global balance_cells balance_aim
   for {set count 0} {$count < 32} {incr count} {
-    if {[mean_arrival $pins $clock] >= $target - $balance_aim} {
+    set before [mean_arrival $pins $clock]
+    if {$before >= $target - $balance_aim} {
       break
     }
     set cell ""
@@ -151,9 +153,15 @@ proc hold_back {input pins clock target} {
         replace_cell $cell $master
       }
       estimate_parasitics -placement
-      if {[mean_arrival $pins $clock] <= $target + $balance_aim} {
+      set after [mean_arrival $pins $clock]
+      if {$after <= $target + $balance_aim} {
         break
       }
+    }
+    if {abs($after - $target) >= abs($before - $target)} {
+      remove_buffers [list [get_full_name $cell]]
+      estimate_parasitics -placement
+      break
     }
     set input [get_pins [get_full_name $cell]/A]
   }
@@ -217,4 +225,21 @@ proc report_clock_arrivals {} {
     }
     puts $line
   }
+}
+
+# markers of a router's report: count, and the tracks over capacity where
+# the report gives usage and capacity
+proc report_markers {file label} {
+  set markers 0
+  set over 0
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      incr over [expr {$usage - $capacity}]
+    }
+  }
+  close $stream
+  puts "$label: $markers markers, $over tracks over capacity"
 }
