@@ -231,3 +231,15 @@ top-signoff: $(TOP_BUILD)/final.gds
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
   scan-sim xprop-sim
 	@echo "sign-off of both levels and the project's checks ran"
+
+# pictures for the documents, made from the routed layouts and committed
+.PHONY: doc-images
+doc-images: doc/images/asrc_top.png doc/images/asrc_stream.png
+
+doc/images/asrc_top.png: $(TOP_BUILD)/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 1200x -strip -colors 64 PNG8:$@
+
+doc/images/asrc_stream.png: $(STREAM_BUILD)/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 560x -strip -colors 64 PNG8:$@

@@ -1303,8 +1303,9 @@ module asrc_tb;
     longint window_start_count;
     real msps;
     logic [3:0] hold;
+    // the whole run at the specified cfg_clk, since it gives the activity for power
     watchdog_ns = 2.5e6;
-    cfg_period_ns = 8.0;
+    cfg_period_ns = 20.0;
     set_converters(40.0, -25.0, 10.0, -60.0);
     set_paths(0.0, 0.3, -0.2, 0.6);
     bring_up(32'h1234_5678, 20.0, "workload", locked_ns);
