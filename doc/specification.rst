@@ -707,8 +707,8 @@ Floorplan
 Partitions are rectangles at a starting utilization of 56%, counted as
 standard cells and macros over the core and taken from the first
 synthesized netlist. Channels between partitions are at most 40 um wide.
-The sizes below are the plan's estimates and will be replaced by the
-measured figures of the first synthesis.
+The plan's estimates are derived first, and the figures measured from
+the first synthesis follow them.
 
 Partition
 ~~~~~~~~~
@@ -755,6 +755,12 @@ of the 1,000 um width. The FIFO and a rotated coefficient macro with
 their halos stack to about 790 um of the 960 um height, which leaves the
 north band for the output registers and the ports.
 
+The first synthesis of the partition gave 15,164 cells with 207,348 um2
+of standard cells, against the estimated 300,000 um2. With the macros that
+is 445,300 um2, so at 56% the core is 910.56 by 876.96 um (55.8% at the
+start) and the die 918.24 by 884.52 um, rounded to the placement grid.
+The routed partition holds 17,344 placed cells at 61% utilization.
+
 Top
 ~~~
 
@@ -790,6 +796,14 @@ pins, so they are placed there.
 
 The die is therefore about 4,160 um by 1,090 um. The strip is made taller
 only if global routing of the top overflows there.
+
+The first synthesis of the top gave 28,976 cells of its own with
+421,037 um2, against the estimated 250,500 um2, most of it in the four
+detectors, the five loop filters and the alignment's sample history. With
+the measured partition outline the die is 4 x 918.24 + 3 x 39.84 + 2 x
+20.16 = 3,832.8 um wide, the channels rounded to the 0.48 um pitch. The
+strip at 56% of that area is 200.34 um (53 rows), and the die is
+1,115.1 um tall, 4.274 mm2.
 
 Power grid
 ----------
