@@ -176,49 +176,38 @@ those pins is outside that figure.
 Hand-off views
 --------------
 
-``make handoff`` will write the views to ``build/handoff/``, one folder a
-level (``asrc_top`` and ``asrc_stream``). Neither the target nor any view
-exists yet.
+``make handoff`` gathers the views of both routed levels into
+``build/handoff/``, one folder a level.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Variants
-     - Status
+     - ``asrc_stream``
+     - ``asrc_top``
    * - GDS
-     - ``asrc_top``, merged with the partitions and the SRAM layouts
-     -
-     - not yet built
+     - the routed partition with the kit's SRAM layouts
+     - the routed top, merged with the partitions' GDS
    * - LEF abstract
-     - ``asrc_top``
-     -
-     - not yet built
+     - ``asrc_stream.lef``
+     - not built
    * - Liberty timing model
-     - ``asrc_top``
-     - slow and fast corners
-     - not yet built
+     - ``asrc_stream_slow.lib``, ``_typ.lib`` and ``_fast.lib``, each
+       written in a session of its own from the routed partition
+     - not built
    * - Gate-level netlist, scan stitched
-     - ``asrc_top`` and ``asrc_stream``
-     -
-     - not yet built
+     - ``asrc_stream.v``
+     - ``asrc_top.v``, the partitions as instances
    * - SPEF
-     - ``asrc_top`` and ``asrc_stream``
-     - slow and fast corners
-     - not yet built
+     - ``asrc_stream.spef``, the layout's own extraction
+     - ``asrc_top.spef``, the layout's own extraction
    * - SDC
-     - ``asrc_top`` and ``asrc_stream``
-     - modes ``func`` and ``shift``
-     - not yet built
-   * - Partition abstract (LEF and Liberty)
-     - ``asrc_stream``
-     - slow and fast corners
-     - not yet built
-   * - Skew schedule with measured arrivals
-     - ``asrc_stream``
-     - slow corner
-     - not yet built
+     - modes ``func`` and ``shift`` with their common file
+     - modes ``func`` and ``shift`` with their common file
+   * - Skew schedule
+     - ``skew_schedule.csv`` and the measured arrivals at the slow corner,
+       ``skew_schedule_measured.csv``
+     -
 
-The block is signed off when the sign-off runs pass at both levels. Until
-then the README gives the state of each target.
+Sign-off extracts its own parasitics at each corner, so the SPEF here
+serves integration timing only.
