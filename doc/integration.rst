@@ -8,16 +8,15 @@ to the equalizer on ``core_clk``. Its ports and registers are specified in
 the Coelacanth-ASRC interface, and its arithmetic, clocks and floorplan in
 the Coelacanth-ASRC specification.
 
-The block has not been built yet. Sizes in these notes are the plan's
-estimates and will be replaced by the measured figures of the first
-synthesis and layout. None of the hand-off views below exists yet.
+Sizes in these notes are measured on the routed layout.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of about 4,160 um by 1,090 um (estimate). The
-four partitions sit in a row along the south edge, stream 0 westmost, and
-the top's own logic fills a strip about 110 um tall along the north edge.
+The block is a rectangle of 3,832.8 um by 1,115.1 um. The four
+partitions, each 918.24 um by 884.52 um, sit in a row along the south
+edge, stream 0 westmost, and the top's own logic fills a strip 200.34 um
+tall along the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +152,14 @@ at most 400 flops.
    * - ``test_mode``
      - static, 1 during scan test and 0 in functional mode, bypasses the
        reset synchronizers so that the reset ports drive the resets
-   * - ``scan_in[44:0]``, ``scan_out[44:0]``
+   * - ``scan_in[46:0]``, ``scan_out[46:0]``
      - one pair a chain
 
 The clock gates open while ``scan_en`` is high, and the SRAMs are
 disabled. The SRAMs' built-in self-test inputs are tied off inside the
-block, and no memory test is offered at the ports. The chains are not yet
-stitched, and ``scan_out`` is tied low until they are.
+block, and no memory test is offered at the ports. The chains are
+stitched by location in the layout, and a scan shift simulation through
+every chain checks each length.
 
 Power
 -----
