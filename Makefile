@@ -217,7 +217,7 @@ ci-function:
 	signoff run signoff/$(STREAM).toml --only lock,design --out build/signoff/ci_$(STREAM)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(TOP)
 
-ci-top: $(TOP_BUILD)/synth.v
+ci-top: $(TOP_BUILD)/synth.v stream-views
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out build/signoff/$(TOP).early
 
 # sign-off of both levels and the project's own checks
