@@ -37,7 +37,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE stream-synth stream-floorplan stream-global-place stream-scan stream-place \
   stream-cts stream-repair stream-global-route stream-route stream-final stream-gds stream-clock-checks stream-signoff \
-  stream-check stream-early stream-eqcheck stream-eqcheck-scan stream-ci-checks ci-stream clean-stream
+  stream-check stream-early stream-equivalence stream-equivalence-scan stream-ci-checks ci-stream clean-stream
 
 stream-synth: $(STREAM_BUILD)/synth.v
 stream-floorplan: $(STREAM_BUILD)/floorplan.odb
@@ -182,11 +182,11 @@ stream-check: $(STREAM_BUILD)/place.odb
 stream-early: $(STREAM_BUILD)/scan.odb
 	signoff run signoff/$(STREAM).toml --early $(STREAM_BUILD)/scan.def
 
-stream-eqcheck: $(STREAM_BUILD)/synth.v
-	$(call equivalence,$(STREAM),$(STREAM_BUILD)/synth.v,$(STREAM_BUILD)/eqcheck_synth,$(STREAM_RTL),$(STREAM_CLOCKS),)
+stream-equivalence: $(STREAM_BUILD)/synth.v
+	$(call equivalence,$(STREAM),$(STREAM_BUILD)/synth.v,$(STREAM_BUILD)/equivalence_synth,$(STREAM_RTL),$(STREAM_CLOCKS),)
 
 # continuous integration through the scan stitch
-ci-stream: stream-ci-checks stream-eqcheck-scan stream-early
+ci-stream: stream-ci-checks stream-equivalence-scan stream-early
 
 stream-ci-checks: $(STREAM_BUILD)/scan.odb
 	for mode in func shift; do \
@@ -197,8 +197,8 @@ stream-ci-checks: $(STREAM_BUILD)/scan.odb
 	python3 scripts/check_floorplan.py --settings $(KIT_SETTINGS) $(STREAM_SETTINGS) \
 	  --def $(STREAM_BUILD)/scan.def --netlist $(STREAM_BUILD)/synth.v
 
-stream-eqcheck-scan: $(STREAM_BUILD)/scan.odb
-	$(call equivalence,$(STREAM),$(STREAM_BUILD)/scan.v,$(STREAM_BUILD)/eqcheck_scan,$(STREAM_RTL),$(STREAM_CLOCKS),scan_out)
+stream-equivalence-scan: $(STREAM_BUILD)/scan.odb
+	$(call equivalence,$(STREAM),$(STREAM_BUILD)/scan.v,$(STREAM_BUILD)/equivalence_scan,$(STREAM_RTL),$(STREAM_CLOCKS),scan_out)
 
 clean-stream:
 	rm -rf $(STREAM_BUILD)
