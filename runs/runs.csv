@@ -12,3 +12,4 @@ top-route-1,GDS (first route),0.437,0.000,0.052,39 tracks on 38 edges,0,
 top-route-2,GDS (reset trunk; flat timing met),0.453,0.000,0.081,61 tracks on 60 edges,0,527213
 top-route-3,GDS (port buffers and repair margins),0.476,0.000,0.093,106 tracks on 98 edges,0,536425
 top-route-4,GDS (registered alignment delay; corner wires and slew limit),0.979,0.000,0.115,60 tracks on 54 gcells,0,557628
+top-signoff-1,sign-off (SIGNOFF PASS),0.772,0.000,0.120,60 tracks on 54 gcells,0,557643

@@ -15,3 +15,19 @@ asrc_stream,setup_slack_ns,0.724383
 asrc_stream,synth_cells,15066
 asrc_stream,timed_endpoints,6770
 asrc_stream,wire_length_um,611737
+asrc_top,bench_output_msps,112.01
+asrc_top,bench_steady_end_ns,911582
+asrc_top,bench_steady_start_ns,802502
+asrc_top,cell_area_um2,557643
+asrc_top,core_area_um2,4.21096e+06
+asrc_top,die_area_um2,4.27396e+06
+asrc_top,excepted_endpoints,306
+asrc_top,exceptions,15
+asrc_top,hold_slack_ns,0.119693
+asrc_top,max_delays_ns,4
+asrc_top,period_ns,7.272
+asrc_top,power_mw,206.092
+asrc_top,setup_slack_ns,0.771517
+asrc_top,synth_cells,28984
+asrc_top,timed_endpoints,20229
+asrc_top,wire_length_um,1.95647e+06

@@ -36,7 +36,7 @@ with the repair's 20% margin), which the Liberty limit of 2.5 ns never did.
      - 1.212
    * - Sign-off hold (ns)
      - 0.123
-     - 0.123
+     - not kept
      - 0.110
    * - Layout's own setup, extracted (ns)
      - 0.231
