@@ -7,6 +7,7 @@ stream-route-1,detailed route (timed without the extracted wires),1.388,0.000,-0
 stream-signoff-1,sign-off (first routed layout),0.802,0.000,0.071,0,0,487831
 stream-signoff-2,sign-off (port buffers and diode names),0.904,0.000,0.069,0,0,487346
 stream-signoff-3,sign-off (hold margin 0.14 ns),0.920,0.000,0.101,0,0,488065
+stream-signoff-4,sign-off (full slip at 240; SIGNOFF PASS),0.724,0.000,0.085,0,0,249948
 top-cts-1,clock tree and repair (kept structure),0.299,0.000,0.051,,,
 top-route-1,GDS (first route),0.437,0.000,0.052,39 tracks on 38 edges,0,
 top-route-2,GDS (reset trunk; flat timing met),0.453,0.000,0.081,61 tracks on 60 edges,0,527213
