@@ -34,6 +34,7 @@ next whole run gave:
      - not run to a verdict
      - 90%, 85%
 
-The power figure rose because the workload now runs the exact datapath
-and the full-rate converters through the whole steady window. Density
-was not checked, as the configuration does not ask for it.
+Since this run the power is taken over the workload's steady window,
+after lock, rather than over the whole run with its coefficient load, so
+the two power figures are not comparable. Density was not checked, as the
+configuration does not ask for it.
