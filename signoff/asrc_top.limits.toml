@@ -75,3 +75,7 @@ top_supply_layer = "TopMetal2"
 figure = "bench_output_msps"
 min = 111.9
 max = 112.1
+
+[[goal]]
+figure = "die_area_um2"
+max = 4274000
