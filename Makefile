@@ -66,7 +66,7 @@ $(STREAM_BUILD)/synth.stamp: FORCE
 	$(call content_stamp,tools/synth.tcl $(KIT_SETTINGS) $(STREAM_RTL) $(STREAM_SDC_ALL),design)
 
 $(STREAM_BUILD)/floorplan.stamp: $(STREAM_BUILD)/synth.stamp FORCE
-	$(call content_stamp,$< scripts/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_COMMON),design floorplan routing power scan)
+	$(call content_stamp,$< scripts/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/mesh_straps.tcl flow/scan_swap.tcl $(LAYOUT_COMMON),design floorplan routing power scan)
 
 $(STREAM_BUILD)/global_place.stamp: $(STREAM_BUILD)/floorplan.stamp FORCE
 	$(call content_stamp,$< flow/global_place.tcl flow/constraints.tcl $(STREAM_SDC_ALL) $(LAYOUT_COMMON),routing placement)

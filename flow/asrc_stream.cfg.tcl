@@ -40,6 +40,9 @@ set top_strap_width 2.2
 set top_strap_pitch 30.24
 set top_strap_offset 7.2
 set mesh_strap_layer Metal5
+# a strap of each net over every sixteenth rail: 8% of the Metal5 tracks, 3.6 mA a strap at the layer's limit
+set mesh_strap_width 1.8
+set mesh_strap_pitch 60.48
 # the fifo keeps its upright Metal4 supply stripes; Metal5 crosses them
 set fifo_strap_width 1.8
 set fifo_strap_pitch 18.0

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $build/floorplan.odb
 source [file join [file dirname [info script]] constraints.tcl]
 
-global_placement -timing_driven -skip_io -density $place_density -random_seed $place_seed
+# With -skip_io the placer follows wire length alone, which the partition's slack allows, and a
+# timing-driven placement left more overflow at global route.
+global_placement -skip_io -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -45,3 +45,4 @@ if {[llength $turned_instances]} {
 }
 
 pdngen
+source [file join [file dirname [info script]] mesh_straps.tcl]

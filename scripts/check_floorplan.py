@@ -14,7 +14,7 @@ TOLERANCE = 0.01
 
 def read_def(path):
     design = {"units": 1000, "components": {}, "pins": {}, "rows": [], "nets": {}, "wire_layers": set(),
-              "blockages": []}
+              "blockages": [], "supply_wires": []}
     section = None
     record = []
     for line in open(path):
@@ -45,6 +45,9 @@ def read_def(path):
 
 def store(design, section, words):
     units = design["units"]
+    if section == "SPECIALNETS":
+        store_supply(design, words)
+        return
     if section == "BLOCKAGES":
         if words[1] == "PLACEMENT" and "RECT" in words:
             numbers = [int(w) / units for w in words if re.fullmatch(r"-?\d+", w)]
@@ -83,6 +86,55 @@ def store(design, section, words):
         for position, word in enumerate(words):
             if word in ("ROUTED", "NEW") and position + 1 < len(words):
                 design["wire_layers"].add(words[position + 1])
+
+
+# horizontal supply wires: (net, layer, shape, width, x0, x1, y)
+SUPPLY_WIRE = re.compile(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+
+
+def store_supply(design, words):
+    units = design["units"]
+    net = words[1]
+    for layer, width, shape, x0, y0, x1, y1 in SUPPLY_WIRE.findall(" ".join(words)):
+        if x1 == "*" or (y1 != "*" and y1 != y0):
+            continue
+        x0, x1, y = int(x0), int(x1), int(y0)
+        design["supply_wires"].append((net, layer, shape, int(width) / units,
+                                       min(x0, x1) / units, max(x0, x1) / units, y / units))
+
+
+def check_mesh(design, settings, boxes):
+    faults = []
+    layer = settings["mesh_strap_layer"]
+    width = float(settings["mesh_strap_width"])
+    pitch = float(settings["mesh_strap_pitch"])
+    rails = [w for w in design["supply_wires"] if w[1] == "Metal1" and w[2] == "FOLLOWPIN"]
+    # the fifo's own straps lie over its body
+    straps = [w for w in design["supply_wires"]
+              if w[1] == layer and w[2] == "STRIPE" and abs(w[3] - width) < TOLERANCE
+              and not any(b[0] <= (w[4] + w[5]) / 2 <= b[2] and b[1] <= w[6] <= b[3] for b in boxes.values())]
+    for net in ("VDD", "VSS"):
+        net_rails = [r for r in rails if r[0] == net]
+        net_straps = [s for s in straps if s[0] == net]
+        print(f"{layer} straps of {net}: {len(net_straps)} over {len(net_rails)} rail segments")
+        if not net_rails:
+            faults.append(f"no {net} rails")
+            continue
+        if not net_straps:
+            faults.append(f"no {layer} straps of {net} over the core")
+            continue
+        for strap in net_straps:
+            if not any(abs(r[6] - strap[6]) < TOLERANCE and abs(r[4] - strap[4]) < TOLERANCE
+                       and abs(r[5] - strap[5]) < TOLERANCE for r in net_rails):
+                faults.append(f"{layer} strap of {net} at y {strap[6]:.2f} does not lie along a rail of {net}")
+        uncovered = [r for r in net_rails
+                     if not any(abs(s[6] - r[6]) <= pitch / 2 + TOLERANCE and s[4] < r[5] and r[4] < s[5]
+                                for s in net_straps)]
+        if uncovered:
+            worst = max(uncovered, key=lambda r: r[5] - r[4])
+            faults.append(f"{len(uncovered)} rail segments of {net} have no {layer} strap within half a pitch, "
+                          f"the longest at y {worst[6]:.2f} from x {worst[4]:.2f} to {worst[5]:.2f}")
+    return faults
 
 
 def layer_index(name):
@@ -236,6 +288,9 @@ def main():
     for layer in design["wire_layers"]:
         if layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2") and layer_index(layer) > top_signal:
             faults.append(f"signal wires on {layer}")
+
+    if "mesh_strap_pitch" in settings:
+        faults.extend(check_mesh(design, settings, boxes))
 
     faults.extend(check_chains(design, library, settings))
 
