@@ -244,20 +244,4 @@ doc/images/asrc_stream.png: $(STREAM_BUILD)/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 560x -strip -colors 64 PNG8:$@
 
-# hand-off views, gathered from the routed levels
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: stream-views $(STREAM_BUILD)/final.gds $(TOP_BUILD)/final.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(STREAM) $(HANDOFF)/$(TOP)
-	cp $(STREAM_BUILD)/final.gds $(HANDOFF)/$(STREAM)/$(STREAM).gds
-	cp $(STREAM_BUILD)/final.v $(HANDOFF)/$(STREAM)/$(STREAM).v
-	cp $(STREAM_BUILD)/final.spef $(HANDOFF)/$(STREAM)/$(STREAM).spef
-	cp $(STREAM_VIEWS)/$(STREAM).lef $(foreach corner,$(STREAM_CORNERS),$(STREAM_VIEWS)/$(STREAM)_$(corner).lib) $(HANDOFF)/$(STREAM)/
-	cp $(STREAM_SDC_ALL) $(HANDOFF)/$(STREAM)/
-	cp flow/skew_schedule.csv $(HANDOFF)/$(STREAM)/
-	cp $(STREAM_BUILD)/reports/schedule.csv $(HANDOFF)/$(STREAM)/skew_schedule_measured.csv
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
-	cp $(TOP_SDC_ALL) $(HANDOFF)/$(TOP)/
-	@ls -l $(HANDOFF)/*
+include mk/handoff.mk

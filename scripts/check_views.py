@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import re
+import sys
+
+# Beyond the model's own 20 ps, the bound covers two effects. Sign-off times
+# the top's cells with the flow platform's copy of the kit's Liberty, up to
+# 0.09 ns from the kit's own on a port path at the slow corner, and credits an
+# output budget with the clock path that its reference register shares with
+# the launching one, which a view cannot do.
+BOUND_NS = 0.100
+
+GROUPS = [
+    ("converter inputs", "input", r"adc\d_(i|q|valid)\b", True),
+    ("equalizer outputs", "output", r"eq_", True),
+    ("register inputs", "input", r"reg_(req|write|addr|wdata)\b", True),
+    ("register outputs", "output", r"reg_(ack|rdata)\b", True),
+    ("scan inputs", "input", r"scan_in\[", True),
+    ("scan outputs", "output", r"scan_out\[", True),
+    # the reset bound ignores clock latency, which the view folds into its setup time
+    ("raw resets", "input", r"\w+rst\w*_n$", False),
+]
+
+
+def netlist_ports(path, top):
+    text = open(path).read()
+    start = re.search(r"\bmodule\s+" + re.escape(top) + r"\b", text)
+    if not start:
+        sys.exit(f"{path}: no module {top}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    ports = {}
+    for kind, high, low, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", body, re.M):
+        for name in (name.strip().lstrip("\\") for name in names.split(",")):
+            if high:
+                for index in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[f"{name}[{index}]"] = kind
+            else:
+                ports[name] = kind
+    return ports
+
+
+def die_size(path):
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                x0, y0, x1, y1 = map(int, match.groups())
+            units = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if units:
+                scale = int(units.group(1))
+            if line.startswith("COMPONENTS"):
+                break
+    return (x1 - x0) / scale, (y1 - y0) / scale
+
+
+def read_lef(path, macro):
+    text = open(path).read()
+    body = re.search(r"MACRO\s+" + re.escape(macro) + r"\b(.*?)END\s+" + re.escape(macro) + r"\b", text, re.S)
+    if not body:
+        return None
+    body = body.group(1)
+    size = tuple(map(float, re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body).groups()))
+    pins = {}
+    for start in re.finditer(r"\n\s*PIN\s+(\S+)", body):
+        name = start.group(1)
+        end = re.compile(r"\n\s*END\s+" + re.escape(name) + r"\s").search(body, start.end())
+        pin = body[start.end():end.start()]
+        direction = re.search(r"DIRECTION\s+(\w+)", pin)
+        use = re.search(r"USE\s+(\w+)", pin)
+        layers = set(re.findall(r"LAYER\s+(\S+)\s*;", pin))
+        pins[name] = (direction.group(1).lower() if direction else "", use.group(1) if use else "SIGNAL", layers)
+    obstructions = {}
+    for block in re.findall(r"\n\s*OBS(.*?)\n\s*END\b", body, re.S):
+        layer = None
+        for line in block.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer:
+                obstructions.setdefault(layer, []).append(tuple(map(float, words[1:5])))
+    return {"size": size, "pins": pins, "obstructions": obstructions}
+
+
+def check_lef(args, ports, faults):
+    lef = read_lef(args.lef, args.top)
+    if lef is None:
+        faults.append(f"{args.lef}: no macro {args.top}")
+        return
+    width, height = die_size(args.def_file)
+    if abs(lef["size"][0] - width) > 1e-3 or abs(lef["size"][1] - height) > 1e-3:
+        faults.append(f"LEF: size {lef['size']} against the die's {width} by {height}")
+    for port, kind in ports.items():
+        if port not in lef["pins"]:
+            faults.append(f"LEF: no pin {port}")
+        elif lef["pins"][port][0] != kind:
+            faults.append(f"LEF: pin {port} is {lef['pins'][port][0]}, the netlist's {kind}")
+    for pin in lef["pins"]:
+        if pin not in ports and pin not in args.supplies:
+            faults.append(f"LEF: pin {pin} is no port of the netlist")
+    for supply, use in zip(args.supplies, ("POWER", "GROUND")):
+        found = lef["pins"].get(supply)
+        if not found or found[1] != use or args.supply_layer not in found[2]:
+            faults.append(f"LEF: no {use} pin {supply} on {args.supply_layer}")
+    for layer in args.obstruct:
+        covered = any(x0 <= 0 and y0 <= 0 and x1 >= width - 1e-3 and y1 >= height - 1e-3
+                      for x0, y0, x1, y1 in lef["obstructions"].get(layer, []))
+        if not covered:
+            faults.append(f"LEF: {layer} is not obstructed over the whole outline")
+    for layer in args.open:
+        if layer in lef["obstructions"]:
+            faults.append(f"LEF: {layer} is obstructed, where the chip must reach the pins")
+    print(f"LEF: {lef['size'][0]} by {lef['size'][1]} um, {len(lef['pins'])} pins, obstructions on "
+          f"{', '.join(lef['obstructions'])}")
+
+
+def check_liberty(corner, path, top, ports, faults):
+    text = open(path).read()
+    point = re.search(r"(\d+)p(\d+)V_(m?)(\d+)C", corner)
+    expected = (float(f"{point[1]}.{point[2]}"), -float(point[4]) if point[3] else float(point[4]))
+    found = tuple(float(re.search(name + r"\s*:\s*(\S+);", text).group(1)) for name in ("nom_voltage", "nom_temperature"))
+    if found != expected:
+        faults.append(f"{corner}: the view is at {found[0]} V and {found[1]} C")
+    cells = re.findall(r"\bcell\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+    if cells != [top]:
+        faults.append(f"{corner}: the view holds the cells {cells}")
+    pins = dict(re.findall(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)\s*;", text))
+    for port, kind in ports.items():
+        if port not in pins:
+            faults.append(f"{corner}: no pin {port} in the view")
+        elif pins[port] != kind:
+            faults.append(f"{corner}: pin {port} is {pins[port]}, the netlist's {kind}")
+    for pin in pins:
+        if pin not in ports:
+            faults.append(f"{corner}: pin {pin} of the view is no port of the netlist")
+
+
+def check_gds(args, faults):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [args.top]:
+        faults.append(f"GDS: top cells {tops}")
+        return
+    block_name, block_lef, block_netlist = args.block
+    expected = len(re.findall(r"^\s*" + re.escape(block_name) + r"\s+\S+\s*\(", open(args.netlist).read(), re.M))
+    top = layout.cell(args.top)
+    placed = sum(1 for inst in top.each_inst() if inst.cell.name == block_name)
+    if placed != expected:
+        faults.append(f"GDS: {placed} instances of {block_name}, the netlist has {expected}")
+    block = layout.cell(block_name)
+    if block is None:
+        faults.append(f"GDS: no cell {block_name}")
+        return
+    size = read_lef(block_lef, block_name)["size"]
+    box = block.dbbox()
+    if abs(box.width() - size[0]) > 1e-3 or abs(box.height() - size[1]) > 1e-3:
+        faults.append(f"GDS: {block_name} is {box.width()} by {box.height()} um, its LEF {size[0]} by {size[1]}")
+    inside = {layout.cell(index).name for index in block.called_cells()}
+    masters = set(re.findall(r"^\s*(\w+)\s+\S+\s*\(", open(block_netlist).read(), re.M)) - {"module"}
+    missing = sorted(masters - inside)
+    if missing:
+        faults.append(f"GDS: {block_name} lacks the layout of {len(missing)} cells of its netlist, such as {missing[0]}")
+    print(f"GDS: {placed} instances of {block_name}, holding the layout of {len(masters) - len(missing)} of the "
+          f"{len(masters)} masters of its netlist")
+
+
+def signoff_slacks(path, ports):
+    slacks = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] != "slack":
+            continue
+        check = "setup" if fields[1] == "max" else "hold"
+        port = fields[5] if fields[3] == "1" else fields[6]
+        if port not in ports:
+            continue
+        key = (check, port)
+        slacks[key] = min(slacks.get(key, float("inf")), float(fields[4]))
+    return slacks
+
+
+def view_slacks(path):
+    with open(path, newline="") as stream:
+        return {(row["check"], row["port"]): float(row["slack_ns"]) for row in csv.DictReader(stream, delimiter="\t")}
+
+
+def compare(corner, signoff, view, ports, bound, faults, rows):
+    for port in sorted(set(signoff) | set(view)):
+        if port not in view:
+            faults.append(f"{corner}: {port[1]} has {port[0]} slack at sign-off and no path through the view")
+        elif port not in signoff:
+            faults.append(f"{corner}: {port[1]} has a {port[0]} path through the view and none at sign-off")
+    for name, direction, pattern, bounded in GROUPS:
+        members = [port for port, kind in ports.items() if kind == direction and re.match(pattern, port)]
+        for check in ("setup", "hold"):
+            both = [port for port in members if (check, port) in signoff and (check, port) in view]
+            if not both:
+                continue
+            worst_signoff = min(signoff[check, port] for port in both)
+            worst_view = min(view[check, port] for port in both)
+            difference = worst_view - worst_signoff
+            result = "not bounded"
+            if bounded:
+                result = "met" if abs(difference) <= bound else "exceeded"
+                if result == "exceeded":
+                    faults.append(f"{corner}: {name} {check} {worst_view:.3f} ns through the view, "
+                                  f"{worst_signoff:.3f} ns at sign-off")
+            rows.append([corner, name, check, len(both), f"{worst_signoff:.3f}", f"{worst_view:.3f}",
+                         f"{difference:+.3f}", f"{bound:.3f}" if bounded else "", result])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a level's abstract, timing views and GDS, and compare "
+                                     "the port slacks of a wrapper timed through the views with sign-off's.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True, help="routed netlist of the level")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level, for its outline")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--supplies", nargs=2, default=["VDD", "VSS"])
+    parser.add_argument("--supply-layer", default="TopMetal2")
+    parser.add_argument("--obstruct", nargs="+", default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+                        help="layers obstructed over the whole outline")
+    parser.add_argument("--open", nargs="*", default=[], help="layers with no obstruction")
+    parser.add_argument("--gds")
+    parser.add_argument("--block", nargs=3, metavar=("NAME", "LEF", "NETLIST"),
+                        help="partition whose layout the GDS must hold in full")
+    parser.add_argument("--corner", nargs=4, action="append", required=True,
+                        metavar=("CORNER", "LIBERTY", "VIEW_SLACKS", "SIGNOFF_TIMING"),
+                        help="sign-off corner, the view of it, the wrapper's slacks and sign-off's timing table")
+    parser.add_argument("--bound", type=float, default=BOUND_NS)
+    parser.add_argument("--table", required=True)
+    args = parser.parse_args()
+
+    ports = netlist_ports(args.netlist, args.top)
+    faults = []
+    check_lef(args, ports, faults)
+    if args.gds:
+        check_gds(args, faults)
+
+    rows = []
+    for corner, liberty, view_table, signoff_table in args.corner:
+        check_liberty(corner, liberty, args.top, ports, faults)
+        compare(corner, signoff_slacks(signoff_table, ports), view_slacks(view_table), ports, args.bound, faults, rows)
+
+    header = ["corner", "group", "check", "ports", "signoff_ns", "view_ns", "difference_ns", "bound_ns", "result"]
+    with open(args.table, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(header)
+        writer.writerows(rows)
+    for row in rows:
+        print(f"{row[0]:16} {row[1]:18} {row[2]:5} {row[3]:4} sign-off {row[4]:>7}  view {row[5]:>7}  {row[6]:>7}  {row[8]}")
+
+    for fault in faults[:40]:
+        print(f"FAULT {fault}")
+    if len(faults) > 40:
+        print(f"FAULT and {len(faults) - 40} more")
+    if faults:
+        sys.exit(1)
+    print(f"views agree with sign-off within {args.bound:.3f} ns")
+
+
+if __name__ == "__main__":
+    main()
