@@ -5,6 +5,7 @@ empty :=
 space := $(empty) $(empty)
 
 include tools/tools.mk
+include tools/mutant_equivalence.mk
 
 KIT_SETTINGS := flow/kit.tcl
 SLOW_CELL_LIB := $(shell echo 'source $(KIT_SETTINGS); puts $$slow_cell_lib' | tclsh)
@@ -207,7 +208,7 @@ include mk/checks.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top
-ci: ci-tests ci-function ci-stream ci-top xprop-sim scan-sim-stream
+ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks scan-sim-stream
 	@echo "continuous integration passed"
 
 ci-tests:
@@ -229,7 +230,7 @@ top-signoff: $(TOP_BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) --out build/signoff/$(TOP)
 
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
-  scan-sim xprop-sim
+  scan-sim xprop-sim loop-checks mutant-equivalence mutant-equivalence-control
 	@echo "sign-off of both levels and the project's checks ran"
 
 # pictures for the documents, made from the routed layouts and committed

@@ -77,7 +77,8 @@
       "+test=slips",
       "+test=align",
       "+test=align +gap=4",
-      "+test=datapath"
+      "+test=datapath",
+      "+test=short_resets"
     ],
     "instance": "dut.u_stream0"
   },

@@ -117,7 +117,8 @@
       "+test=slips",
       "+test=align",
       "+test=align +gap=4",
-      "+test=datapath"
+      "+test=datapath",
+      "+test=short_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -126,9 +126,10 @@ Findings
        rate-step path.
      - minor
      - The table has both paths, 10 and 11 cycles.
-     - The top's loop paths were measured in a directed simulation of the
-       top during design, 10 and 11 cycles. No kept test holds them.
-     - open: no kept test
+     - Loop check R9 (``tb/asrc_loop_checks.sv``, ``make loop-checks``), bound into
+       the RTL, which holds every register of both paths stage by stage to
+       the table, 10 and 11 cycles.
+     - closed: loop check R9 on every bench run
    * - R10
      - The north-strip sizing rule did not give the stated die. The top's
        250,000 um2 would fill 25% of the area outside the partitions, not
@@ -175,17 +176,18 @@ These were not shown to fail and were changed anyway.
      - The four differential parts might not sum to zero after truncation.
      - not shown
      - They are formed as four times each error minus the sum.
-     - Four-state reset simulation, which checks every cycle that the
-       differential parts sum to zero.
-     - closed
+     - Four-state reset simulation, and loop check S2 on every bench run, each of
+       which checks every cycle that the differential parts sum to zero.
+     - closed: loop check S2 on every bench run
    * - S3
      - Nothing kept the rate step below one, so a sample could fall due
        twice in one cycle.
      - not shown
      - The rate step is clamped at 0.95.
-     - Four-state reset simulation, which checks every cycle that each
-       rate step lies within its clamp.
-     - closed
+     - Four-state reset simulation, and loop check S3 on every bench run, each of
+       which checks every cycle that each rate step lies within its clamp.
+       No bench run drives a rate step to the clamp.
+     - closed: loop check S3 on every bench run
    * - S4
      - Horizontal routing across the north strip could reach its track
        count.
@@ -246,9 +248,9 @@ Later review cases
        full-width integrators that are never rounded, and rounding only at
        the output.
      - Reference model runs, in which the integrators' sum stays exactly
-       zero, and the four-state reset simulation, which checks it every
-       cycle.
-     - closed
+       zero, and the four-state reset simulation and loop check L3 of the
+       bench, which check it every cycle.
+     - closed: loop check L3 on every bench run
    * - L4
      - FIFO underflow was undefined, and the 9-bit level arithmetic drove
        the reader the wrong way after an empty FIFO.

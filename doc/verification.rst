@@ -6,7 +6,9 @@ alone, as one instance ``dut``, and checks it against the Coelacanth-ASRC
 specification and interface. It was written from those documents, not
 from the RTL. It builds with the simulator's ``--binary --timing`` flow,
 runs once for each ``+test=NAME`` plusarg, and ends every run with
-``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog.
+``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog. The loop
+checks of ``tb/asrc_loop_checks.sv`` are bound into the RTL, where they
+watch the timing loops that the ports do not show.
 
 Testbench
 ---------
@@ -178,6 +180,64 @@ synchronizer latencies. A converter beyond its range fills the FIFO to
 ``LEVEL`` 244 or more, and the specification reports the full slip from
 240 on. The slips run checks that case.
 
+Loop checks
+~~~~~~~~~~~
+
+``tb/asrc_loop_checks.sv`` holds assertions that are bound into the RTL.
+The sign-off bench may not reach inside the design, so they are not among
+its files. ``make loop-checks`` builds them with the bench and the RTL of
+both levels in the event-driven simulator and repeats every run of the
+bench's list. It fails unless each run ends in ``BENCH PASS`` with all five
+checkers reporting and none of them failed. CI and ``make signoff`` run it.
+At every falling edge of ``core_clk`` the checks judge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Check
+     - Review case
+     - Holds
+   * - Loop path latency
+     - R9
+     - Every register of both loop paths holds the specification's function
+       of its predecessor's value one cycle earlier, two for the detector and
+       the loop filter, whose inner stage is modelled. The stages are those of
+       the specification's Timing loop budget: the top's input register 1,
+       the detector 2, the estimator 1, the loop filter 2, the rate-step sum
+       and clamp 1 (on the strobe path the accumulator 1 and the offset
+       multiply 1), the top's output register 1, and the partition's input
+       register with the phase add that takes the new rate step, or that the
+       strobe meets, 2. The rate-step path is thus held to 10 cycles and the
+       strobe path to 11.
+   * - Differential sum
+     - S2
+     - The four differential parts sum to exactly zero.
+   * - Rate-step clamp
+     - S3
+     - Each stream's rate step lies within ``RATE_MIN`` and ``RATE_MAX``
+       (0.85 and 0.95) at the clamp's output, at the top's output register
+       and where the phase accumulator adds it.
+   * - Integrator sum
+     - L3
+     - The four differential integrators sum to exactly zero, at their full
+       48 bits.
+
+The constants are the specification's, not those of ``asrc_pkg``. A check
+is off while the reset of the registers it judges is asserted, waits for a
+first reset, and skips an operand that is unknown. A failed check is an
+``$error``, which ends a run with a nonzero exit in Verilator and in the
+event-driven simulator. Each checker prints a ``LOOP CHECKS`` line at the end
+with the cycles it judged and its failures.
+
+The top's checks are bound into the joint estimator and reach the other
+loop modules and the partitions' ports by upward names. The partition's
+checks are bound into its phase accumulator and read the partition's ports
+through a module bound into ``asrc_stream`` that names its ports alone. On a
+netlist or a flattened mutant of either level the checks inside that level
+drop out and the rest still build. Each check was shown to fail on a patched
+copy of the RTL (``runs/loop-checks-1.rst``).
+
 Runs
 ----
 
@@ -289,6 +349,14 @@ matter.
        continues with the samples delivered after its gap.
      - Interpolation, rounding and saturation, delay line, FIFO pointers
        near empty, empty slip
+   * - ``short_resets``
+     - A converter reset shorter than its clock period, then 24 coefficient
+       reads each cut off by a cfg reset, with ``cfg_clk`` at 2 ns, ten
+       times its specified rate (see Mutation).
+     - The stream restarts without a slip, and every write that follows a
+       cut-off read is performed and reads back.
+     - Write-side reset synchronizer, abandon flag of the register
+       sequencer
 
 Run time
 --------
@@ -342,22 +410,182 @@ The runs on the RTL, with the IHP SRAM models built with ``FUNCTIONAL``:
      - 1.0
      - 4.8
      -
+   * - ``short_resets``
+     - 0.1
+     - 1.1
+     -
    * - Total
-     - 17.9
-     - about 63
+     - 18.0
+     - about 64
      -
 
 Both simulators give the same lock cycles and timing figures, and the
-same counts of exact and saturated outputs in the datapath run.
+same counts of exact and saturated outputs in the datapath run. The loop
+checks add about 1 s of processor time to the ten Verilator runs (20.6 s
+against 21.6 s, the means of four repeats), about 10 s to the Verilator
+build, and about 12 s to the ten event-driven runs with their builds
+(``runs/loop-checks-1.rst``).
+
+Mutation
+--------
+
+The sign-off mutation check runs every bench run on mutants of the RTL. A
+mutant drawn at the top changes one instance, such as ``u_stream2.u_fifo``.
+A mutant drawn at the partition level changes the module ``asrc_stream``
+and so all four partitions alike, which no comparison between streams can
+show.
+
+The run ``short_resets`` was added for the survivors of a draw. Each
+mutant that it catches was applied by hand to a copy of the RTL, and the
+run failed on that copy and passed on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 30 16
+
+   * - Run
+     - Stimulus
+     - Pass criteria
+     - Catches
+   * - ``short_resets``
+     - Converters at +50, -70, +20 and -90 ppm, released as in the other
+       runs, and 16 coefficients written. Converter 0 is reset for 3 ns
+       between two rising edges of its clock. Then, with ``cfg_clk`` at
+       2 ns, 24 coefficient reads are each cut off by a cfg reset 5 to
+       44 ns after the request, and a write of another coefficient
+       follows in the first cycle after the release.
+     - Stream 0 alone stops, restarts at ``LEVEL`` 120 to 136, and all
+       four run again with ``SLIP`` at 0. Every write reads back, and the
+       16 coefficients hold their last values.
+     - Write-side reset synchronizer, abandon flag of the core's
+       sequencer
+
+A converter reset that spans no edge of its clock reaches the write side
+only through the synchronizer's asynchronous clear. Without the clear on
+its second stage the writer is held for a single edge and then publishes
+its old pointer, and the restarted reader takes it and slips.
+
+At the specified 20 ns the hold of 16 ``cfg_clk`` cycles after a cfg reset
+(320 ns) outlasts any coefficient access, so the core never meets a new
+request before the access that was cut off has ended. At 2 ns the hold is
+32 ns, and the core must drop that access itself. Without the abandon flag
+it answers the new write with the old read from a ``cfg_clk`` of 3 ns
+down, and the write is lost.
+
+The run simulates 21 us, in 0.14 s with Verilator and 1.1 s with the
+event-driven simulator, its build included.
+
+Proved mutants
+~~~~~~~~~~~~~~
+
+A mutant that can change no port is proved equal to the RTL by the
+equivalence checker, with the make target ``mutant-equivalence`` of
+``tools/mutant_equivalence.mk``. The mutant is made from the RTL and a
+patch in ``tests/mutants`` and synthesized. Its netlist is compared
+register by register with the original RTL, and with the mutant's own RTL
+so that the netlist is known to carry the mutation. Only exit code 0 from
+both comparisons counts as a proof. The proof is made on the module that
+holds the mutant, and with every register paired and every output equal
+it holds for every instance of that module. The target
+``mutant-equivalence-control`` runs the same proof on a mutant that
+changes its module's outputs and passes only when the difference is
+found. The patches of the two mutants that ``short_resets`` catches lie
+in ``tests/mutants`` as well, for a bench built from the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Patch
+     - Mutant
+     - Result
+   * - ``strobe_below_bit23``
+     - Bit 23 of the sum in the low test of the strobe clamp stuck at 0
+     - Equivalent, since the test ``< 0`` reads the sign bit alone
+   * - ``strobe_residue_bit2``
+     - Bit 2 of the residue inverted in the sum of the low clamp, the
+       control
+     - Different at ``strobe_offset``
+
+Survivors
+~~~~~~~~~
+
+The following mutants of the last draws change a port only outside what
+the specification fixes or what a bench run of this length can reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Effect
+   * - ``fifo_level`` of stream 1 at the top without reset
+     - A read of ``LEVEL1`` whose access falls on the first ``core_clk``
+       edge of a core reset returns the level before the reset (130 in a
+       probe), where the RTL returns 0. The specification allows both,
+       because the read is performed before or after the reset.
+   * - FIFO write enable stuck at 1 (``u_stream2`` at the top, every
+       partition at the partition level)
+     - The idle write port writes the word at the write pointer, which is
+       written again before the reader can reach it. A word is lost only
+       at full, and only if the reader has not taken the oldest word
+       within the three or so core cycles of the pointer synchronizers. A
+       running reader consumes at least 0.85 samples a cycle, so this
+       needs a reader held far behind its converter, as by a stopped
+       ``core_clk``.
+   * - Bit 2 of the wake count inverted
+     - The sequencer accepts an access one cycle after its clear instead
+       of four. An access held over a core reset is acknowledged about
+       30 ns sooner (254 to 276 ns after the release, against 287 to
+       320 ns for the RTL in a probe). The top still forwards nothing to a
+       partition until four cycles after its own release, as the
+       specification asks.
+   * - Bit 2 of the strobe residue inverted in the sum of the low clamp
+     - While the strobe rate is held at its lower clamp, the accumulator
+       is off by 4 in 2^32 and does not drift. This moves a strobe or its
+       offset only when the residue lies within 4 of a boundary, and
+       changes an output only if that offset also moves the phase index.
+   * - ``phase_next[8]`` stuck at 0 (partition)
+     - Every accumulator loses 256 in 2^32 on about half of its cycles,
+       0.03 ppm of rate, which the loops take up. With the loops off it
+       delays a consumption by one cycle now and then, in all four
+       streams at once, which the window check allows.
+   * - ``coef_clear`` stuck at 0, or its input ``~coef_rst_n`` stuck at 0
+       (partition)
+     - A coefficient command in flight at a core reset is carried out
+       instead of dropped, in every partition alike. A write is then made
+       twice with the same data. The extra acknowledge arrives while the
+       top is held in reset or idle, or counts for the same access issued
+       again, with the same data.
+   * - ``u_coef_reset.stage`` without reset (partition)
+     - The coefficient path leaves its reset one cycle sooner. The top
+       forwards no command for four more cycles, so none meets the
+       difference.
+
+.. list-table:: Mutation check with ``short_resets``
+   :header-rows: 1
+
+   * - Level
+     - All mutants
+     - Control logic
+   * - ``asrc_top``
+     - 28 of 30 caught, 1 set aside
+     - 17 of 20 caught, 5 proved equivalent, 2 set aside
+   * - ``asrc_stream``
+     - 27 of 30 caught, 1 proved equivalent
+     - 18 of 20 caught
 
 Not covered
 -----------
 
-The bench sees the ports only. The following checks named in the design
-review need internal signals and are not made here: the latency of both
-loop paths against the stage table (R9), the sum of the differential parts
-(S2), the rate-step clamp (S3) and the sum of the differential integrators
-(L3). Assertions in the RTL would cover them in every run. Scan and test
+The bench drives and judges the ports only, and only the loop checks look
+inside. No run drives a rate step to its clamp: the rate steps seen lie
+between 0.892 and 0.925, so the clamp's branches are not reached and the
+rate-step clamp check (S3) holds without the clamp acting. It was shown to
+fail only on a patched copy whose differential gain was raised until the
+loop reached the clamp. The symbol flag of the strobe is checked up to the
+partition's port, not inside the partition. In the gate-level and mutant
+simulations the loop checks of the level under test drop out. Scan and test
 mode are held inactive. The symbol correction reaches three symbols; a
 stream displaced further before lock stays out of absolute alignment.
 The datapath run's coefficient table is the same for every phase, so the

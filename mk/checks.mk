@@ -70,3 +70,36 @@ xprop-sim:
 	  if [ $$status -ne 0 ] || ! grep -q "^xprop: .* no unknown" $$log; then failed=1; fi; \
 	done; \
 	test $$failed -eq 0 || { echo "four-state reset simulation FAILED"; exit 1; }
+
+# bench runs with the loop checks bound in
+# The sign-off bench may not reach inside the design, so the loop checks run
+# here, on every run of the bench, in the simulator.
+LOOP_RTL ?= $(TOP_RTL)
+LOOP_BENCH := tb/asrc_tb.sv tb/asrc_loop_checks.sv
+LOOP_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('designs/$(TOP).json'))['bench']['plusargs']))")
+LOOP_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('designs/$(TOP).json'))['clocks'][0]['period_ns'])")
+# the top's checker and one for each partition
+LOOP_CHECKERS := 5
+
+.PHONY: loop-checks
+loop-checks:
+	@$(sim_present)
+	@$(call need_files,loop checks,$(LOOP_RTL) $(KIT_MODELS) $(LOOP_BENCH) tests/cases/coefficients.hex)
+	@rm -rf $(CHECKS_BUILD)/loop && mkdir -p $(CHECKS_BUILD)/loop
+	@printf '%s\n' $(KIT_MODELS) $(LOOP_RTL) $(LOOP_BENCH) > $(CHECKS_BUILD)/loop/files.f
+	@failed=0; \
+	for run in $(LOOP_RUNS); do \
+	  log=$(CHECKS_BUILD)/loop/$$(echo $$run | tr '+=,' '_-_').log; \
+	  $(call simulate,$(CHECKS_BUILD)/loop/files.f,asrc_tb,$(SIM_SEED),$$log,$$(echo $$run | tr ',' ' ') +period_ns=$(LOOP_PERIOD_NS)); \
+	  status=$$?; \
+	  checkers=$$(grep -c '^LOOP CHECKS' $$log); \
+	  misses=$$(grep '^LOOP CHECKS' $$log | grep -c 'failed:.* [1-9]'); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	    && [ $$checkers -eq $(LOOP_CHECKERS) ] && [ $$misses -eq 0 ]; then \
+	    echo "loop checks $$run: passed, $$checkers checkers"; \
+	  else \
+	    echo "loop checks $$run: FAILED (exit $$status, $$checkers checkers, $$misses with misses)"; \
+	    grep -m 5 -i 'error\|LOOP CHECKS\|BENCH' $$log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 || { echo "loop checks FAILED"; exit 1; }

@@ -1800,6 +1800,71 @@ module asrc_tb;
       fail($sformatf("stream 0 stopped %0d times and %s restarted", stops[0], reader_stopped[0] ? "has not" : "has"));
   endtask
 
+  // resets that end within the block's own holds
+  task automatic run_short_resets();
+    logic [31:0] data;
+    int index [16];
+    logic [11:0] value [16];
+    int first;
+    int second;
+    real pulse_ns;
+    watchdog_ns = 1.0e6;
+    cfg_period_ns = 8.0;
+    make_symbols(32'h5407_2E5E);
+    set_converters(50.0, -70.0, 20.0, -90.0);
+    set_paths(0.0, 0.1, 0.2, 0.3);
+    power_up();
+    for (int t = 0; t < 16; t++) begin
+      index[t] = (t * 173 + 11) % COEFS;
+      value[t] = 12'(t * 251 + 1933);
+      reg_write32(ADDR_COEF + 12'(index[t]), coef_word(value[t]));
+    end
+    start_converters(3000.0);
+    wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "short_resets");
+
+    // converter 0 reset with no converter edge inside it
+    @(posedge adc_clk[0]);
+    #(1.0);
+    adc_rst_n[0] = 1'b0;
+    #(3.0);
+    adc_rst_n[0] = 1'b1;
+    pulse_ns = $realtime;
+    read_status(4'h0, "short converter reset");
+    if (last_status[3:0] !== 4'b1110)
+      fail($sformatf("STATUS %h after the short reset of converter 0, expected stream 0 alone stopped", last_status));
+    wait_running(4'b0001, 4'h0, pulse_ns, 2000.0, "after the short converter reset");
+    check_levels(4'b0001, "after the short converter reset");
+    read_status(4'h0, "after the short converter reset");
+    if (last_status[3:0] !== 4'hF)
+      fail($sformatf("STATUS %h after the restart of stream 0", last_status));
+    check_slip(32'h0, "after the short converter reset");
+
+    // The next request reaches the core while the access that the cfg reset cut off is
+    // still waiting for its coefficient cycle, and must not be answered by it.
+    cfg_period_ns = 2.0;
+    for (int trial = 0; trial < 24; trial++) begin
+      first = trial % 16;
+      second = (trial + 7) % 16;
+      @(negedge cfg_clk);
+      reg_start(1'b0, ADDR_COEF + 12'(index[first]), 32'h0);
+      #(5.0 + 1.7 * trial);
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (2)
+        @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      value[second] = value[second] ^ 12'h3C3;
+      reg_start(1'b1, ADDR_COEF + 12'(index[second]), coef_word(value[second]));
+      reg_finish(data);
+      expect_register(ADDR_COEF + 12'(index[second]), coef_word(value[second]),
+                      $sformatf("write after a cfg reset at a 2 ns cfg_clk (trial %0d)", trial));
+    end
+    cfg_period_ns = 8.0;
+    for (int t = 0; t < 16; t++)
+      expect_register(ADDR_COEF + 12'(index[t]), coef_word(value[t]), "coefficients after the short resets");
+    check_slip(32'h0, "short_resets");
+  endtask
+
   initial begin
     core_release_ns = 0.0;
     signal_origin_ns = 0.0;
@@ -1826,6 +1891,7 @@ module asrc_tb;
       "slips": run_slips();
       "align": run_align();
       "datapath": run_datapath();
+      "short_resets": run_short_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
