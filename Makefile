@@ -172,8 +172,11 @@ stream-clock-checks: $(STREAM_BUILD)/final.odb
 	  --arrivals $(STREAM_BUILD)/reports/clock_arrivals.csv $(foreach limit,$(STREAM_TREE_LIMITS),--limit $(limit))
 	python3 scripts/hold_buffer_area.py --def $(STREAM_BUILD)/final.def --lef $(CELL_LEFS)
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv instead of comparing them
+SIGNOFF_RECORD ?=
+
 stream-signoff: $(STREAM_BUILD)/final.gds stream-views
-	signoff run signoff/$(STREAM).toml -j $(STREAM_THREADS) --out build/signoff/$(STREAM)
+	signoff run signoff/$(STREAM).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(STREAM)
 
 stream-check: $(STREAM_BUILD)/place.odb
 	CHECK_DB=$< CHECK_LEGAL=1 $(call layout,flow/check_stream.tcl,$(STREAM_BUILD)/check.log)
@@ -227,7 +230,7 @@ top-hold-buffers: $(TOP_BUILD)/final.odb
 	python3 scripts/hold_buffer_area.py --def $(TOP_BUILD)/final.def --lef $(CELL_LEFS) $(STREAM_VIEWS)/$(STREAM).lef
 
 top-signoff: $(TOP_BUILD)/final.gds
-	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)
 
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
   scan-sim xprop-sim loop-checks mutant-equivalence mutant-equivalence-control

@@ -1,12 +1,12 @@
-run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
-stream-grid-1,floorplan (three SRAMs only),,,,,,237966
-stream-place-1,detailed placement,-0.147,-0.520,-0.499,,,478371
+run,stage reached,worst setup slack (ns),total negative setup slack (ns),worst hold slack (ns),global route overflow after repair,detailed route violations,standard-cell area without macros (um2)
+stream-grid-1,floorplan (three SRAMs only),,,,,,
+stream-place-1,detailed placement,-0.147,-0.520,-0.499,,,240405
 stream-ci-1,scan stitch (CI),,,,,,
 stream-cts-1,clock tree (SRAM clocks in the balanced tree),-0.230,-1.630,-0.480,,,
-stream-route-1,detailed route (timed without the extracted wires),1.388,0.000,-0.123,0,0,487831
-stream-signoff-1,sign-off (first routed layout),0.802,0.000,0.071,0,0,487831
-stream-signoff-2,sign-off (port buffers and diode names),0.904,0.000,0.069,0,0,487346
-stream-signoff-3,sign-off (hold margin 0.14 ns),0.920,0.000,0.101,0,0,488065
+stream-route-1,detailed route (timed without the extracted wires),1.388,0.000,-0.123,0,0,249865
+stream-signoff-1,sign-off (first routed layout),0.802,0.000,0.071,0,0,249865
+stream-signoff-2,sign-off (port buffers and diode names),0.904,0.000,0.069,0,0,249380
+stream-signoff-3,sign-off (hold margin 0.14 ns),0.920,0.000,0.101,0,0,250099
 stream-signoff-4,sign-off (full slip at 240; SIGNOFF PASS),0.724,0.000,0.085,0,0,249948
 top-cts-1,clock tree and repair (kept structure),0.299,0.000,0.051,,,
 top-route-1,GDS (first route),0.437,0.000,0.052,39 tracks on 38 edges,0,
@@ -15,3 +15,4 @@ top-route-3,GDS (port buffers and repair margins),0.476,0.000,0.093,106 tracks o
 top-route-4,GDS (registered alignment delay; corner wires and slew limit),0.979,0.000,0.115,60 tracks on 54 gcells,0,557628
 top-signoff-1,sign-off (SIGNOFF PASS),0.772,0.000,0.120,60 tracks on 54 gcells,0,557643
 stream-grid-2,GDS (Metal5 straps over the core; sign-off stream-signoff-5),0.881,0.000,0.086,1 track on 1 edge,0,249162
+top-route-5,GDS (strip 58 rows; no global route overflow),1.124,0.000,0.096,none,0,

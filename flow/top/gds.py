@@ -75,7 +75,10 @@ def main():
     streamed = db.Layout()
     streamed.dbu = layout.dbu
     streamed.create_cell(args.top).copy_tree(top)
-    streamed.write(args.out)
+    # no time stamps, so that a rebuild gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    streamed.write(args.out, options)
     print(f"wrote {args.out}: {len(list(streamed.each_cell()))} cells under {args.top}")
 
 

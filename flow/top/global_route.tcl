@@ -54,12 +54,14 @@ detailed_placement
 check_placement -verbose
 
 # route and repair on the global routes
+file delete -force $build/reports/congestion.rpt
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 report_markers $build/reports/congestion.rpt "global_route overflow"
 estimate_parasitics -global_routing
 set stage global_route_first
 source [file join [file dirname [info script]] report_stage.tcl]
 
+file delete -force $build/reports/congestion.rpt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin

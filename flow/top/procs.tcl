@@ -230,6 +230,11 @@ proc report_clock_arrivals {} {
 # markers of a router's report: count, and the tracks over capacity where
 # the report gives usage and capacity
 proc report_markers {file label} {
+  # the router writes no report when no gcell edge is over its capacity
+  if {![file exists $file]} {
+    puts "$label: no congestion report written"
+    return
+  }
   set markers 0
   set over 0
   set stream [open $file]

@@ -12,11 +12,15 @@ set keep_modules {
 # Inset and channel are rounded to the 0.48 um site pitch, up and down
 # respectively, so that the partitions' Metal4 pins stay on the top's tracks.
 set block_inset 20.0
-set block_channel 40.0
-set strip_utilization 0.56
+# Narrow channels leave the outline's area to a strip 58 rows tall, which the
+# global route needs: at 53 rows it overflowed.
+set block_channel 20.16
+set strip_utilization 0.52
 set core_margin_y 3.78
 set block_halo_x 4.8
-set block_halo_y 3.78
+# A thin halo below and above the partitions gives the band under them a
+# fourth row for the converter inputs' hold cells, and the strip a row.
+set block_halo_y 1.26
 
 # fenced in the north-east corner: name, instance name prefixes
 set region_plan {
@@ -38,13 +42,19 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The strip's demand is horizontal, so Metal3 and Metal5 hold back less than
+# the partition's layers do, whose reserve served the detailed router's run
+# time. Metal5 has no pins and no straps in the strip.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.05}
 
 # power grid
 set rail_width 0.44
 set mesh_layer TopMetal1
 set mesh_width 2.2
-set mesh_pitch 75.6
+# Every TopMetal1 strap stacks vias down to each rail of its net, and the
+# stacks take horizontal tracks from the strip. The drop, far under its
+# limit, allows a strap of each net every 151.2 um.
+set mesh_pitch 151.2
 set mesh_offset 13.6
 set top_layer TopMetal2
 set top_width 5.0

@@ -153,6 +153,9 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.stamp $(TOP_BUILD)/cts.
 	@echo "antenna cells, global route and repair of $(TOP)"
 	$(call top_route_layout,flow/top/global_route.tcl,$(TOP_BUILD)/global_route.log)
 	@grep -h "^partition diodes\|^global_route \|^clock " $(TOP_BUILD)/global_route.log
+	@awk '/GRT-9010/ {over = 1} /^global_route overflow.*no congestion report/ && over {bad = 1} \
+	  /^global_route overflow/ {over = 0} END {exit bad}' $(TOP_BUILD)/global_route.log \
+	  || { echo "global route of $(TOP): edges over capacity, but no congestion report"; exit 1; }
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/global_route.odb
 	@echo "fill and detailed route of $(TOP)"
@@ -188,3 +191,17 @@ top-clock-report: $(TOP_BUILD)/final.odb $(STREAM_BUILD)/final.odb
 top-flat-timing: $(TOP_BUILD)/final.odb $(STREAM_BUILD)/final.odb
 	REPORT_DIR=$(TOP_BUILD)/reports/flat $(call top_flat,scripts/flat_timing.tcl,$(TOP_BUILD)/flat_timing.log)
 	@grep "^scene\|^slow \|^fast \|^shift_\|^flat timing" $(TOP_BUILD)/flat_timing.log
+
+# configuration and coefficient broadcast to each partition: wire, buffers and slack
+.PHONY: top-broadcast-report
+top-broadcast-report: $(TOP_BUILD)/final.odb
+	$(call top_route_layout,flow/top/broadcast_report.tcl,$(TOP_BUILD)/broadcast.log)
+	@grep "^broadcast" $(TOP_BUILD)/broadcast.log
+
+# placement density and global route overflow over the strip
+.PHONY: top-congestion-map
+top-congestion-map: $(TOP_BUILD)/global_route.odb
+	python3 scripts/congestion_map.py --def $(TOP_BUILD)/global_route.def --lef $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_BLOCK_LEF) \
+	  $(if $(wildcard $(TOP_BUILD)/reports/congestion.rpt),--report $(TOP_BUILD)/reports/congestion.rpt) \
+	  --area $$(python3 -c "import json; s = json.load(open('$(TOP_BUILD)/floorplan.json')); print(0, s['block_origins'][0][1] + s['block'][1], *s['die'])") \
+	  --out $(TOP_BUILD)/reports/congestion.png
