@@ -1,146 +1,631 @@
-Integration notes
-=================
+Integration
+===========
 
-Coelacanth-ASRC is delivered as one hard block, ``asrc_top``, which
-contains four copies of the partition ``asrc_stream`` and twelve SRAMs.
-It takes the four converter streams on their own clocks and hands them
-to the equalizer on ``core_clk``. Its ports and registers are specified in
-the Coelacanth-ASRC interface, and its arithmetic, clocks and floorplan in
-the Coelacanth-ASRC specification.
+``asrc_top`` is delivered as one hard block. It contains the four
+partitions ``u_stream0`` to ``u_stream3``, each a copy of ``asrc_stream``
+with three SRAMs, and the top's loop, alignment and register logic. It
+takes four converter streams, each on a separate clock, and hands them to the
+equalizer on ``core_clk``. The ports and registers are specified in the
+Interface document, and the arithmetic, clocks and floorplan in the
+Specification.
 
-Sizes in these notes are measured on the routed layout.
+Figures in this document come from the sign-off run top-signoff-1 at
+commit 3a5c792 and its layout, unless the text names another run.
 
-Outline and pins
-----------------
+Outline and layers
+------------------
 
-The block is a rectangle of 3,832.8 um by 1,115.1 um. The four
-partitions, each 918.24 um by 884.52 um, sit in a row along the south
-edge, stream 0 westmost, and the top's own logic fills a strip 200.34 um
-tall along the north edge.
+The block is a rectangle of 3,832.8 um by 1,115.1 um (4.274 mm2). Its
+origin is the lower-left corner, and every position in this document is
+measured from it. The partitions, 918.24 um by 884.52 um each, sit in a row
+along the south edge with stream 0 westmost. Their lower-left corners are
+at x = 20.16, 978.24, 1,936.32 and 2,894.40 um, all at y = 20.16 um. The
+top's cells fill a strip from y = 910.98 um to 1,111.32 um along the
+north edge, with the register block in its north-east corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - North
-     - ``core_clk`` at the centre, ``core_rst_n``, ``eq_data0`` to
-       ``eq_data3``, ``eq_valid``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
-   * - East
-     - ``cfg_clk``, ``cfg_rst_n`` and the register port, beside the north
-       strip
-   * - South
-     - ``adc_clkN``, ``adc_rstN_n``, ``adcN_i``, ``adcN_q`` and
-       ``adcN_valid``, each group below partition N's south-west corner,
-       stream 0 westmost
-   * - West
-     - none
+   * - Layer
+     - Use inside the outline
+   * - Metal1
+     - cell rails and pins, and partition routing
+   * - Metal2 to Metal5
+     - signal and clock routing of both levels
+   * - Metal3
+     - pins on the east edge
+   * - Metal4
+     - pins on the north and south edges
+   * - TopMetal1
+     - supply straps, every 30.24 um in the partitions and 2.2 um wide
+       every 75.6 um elsewhere
+   * - TopMetal2
+     - the block's supply straps and pins, across the whole width
 
-The equalizer is expected to abut the north edge, and the converters'
-channels to arrive at the south edge. Every layer up to TopMetal2 is used
-inside the outline, so chip-level signals should not cross the block.
+No signal is routed above Metal5. No layer is free over the block, though.
+The partitions' abstracts block Metal1 to TopMetal1 over their whole area,
+the top routes Metal2 to Metal5 in the strip, the channels and the band
+below the partitions, and TopMetal2 carries the supply. Chip wiring must
+therefore go around the outline. The only chip shapes inside it are the
+TopMetal2 joins to the supply straps, described under Supply.
+
+Pins
+----
+
+Every signal pin sits on the north, south or east edge, and none on the
+west. The tables below were written by ``scripts/pin_map.py`` from the
+routed DEF of top-signoff-1, with the layer names checked against the
+kit's technology LEF. A position is the pin's centre along its edge, x on
+the north and south edges and y on the east edge. The same script writes a
+CSV with one row per pin.
+
+.. code-block:: text
+
+   python3 scripts/pin_map.py --def build/asrc_top/final.def --lef TECH_LEF \
+     --rst pin_map.rst --csv pin_map.csv
+
+Each converter's pins lie straight below the partition pins that they
+feed, and each equalizer word and partition scan chain straight above the
+partition pins that drive it. ``core_clk`` is near the centre of the north
+edge, with the common controls and the top's chains beside it. The
+equalizer is expected to abut the north edge.
+
+.. list-table:: Converter inputs
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``adc_clk0``
+     - south
+     - Metal4
+     - 1
+     - 40.80
+   * - ``adc_rst0_n``
+     - south
+     - Metal4
+     - 1
+     - 42.72
+   * - ``adc0_i[11:0]``
+     - south
+     - Metal4
+     - 12
+     - 44.64 to 65.76
+   * - ``adc0_q[11:0]``
+     - south
+     - Metal4
+     - 12
+     - 67.68 to 88.80
+   * - ``adc0_valid``
+     - south
+     - Metal4
+     - 1
+     - 90.72
+   * - ``adc_clk1``
+     - south
+     - Metal4
+     - 1
+     - 979.20
+   * - ``adc_rst1_n``
+     - south
+     - Metal4
+     - 1
+     - 981.12
+   * - ``adc1_i[11:0]``
+     - south
+     - Metal4
+     - 12
+     - 983.04 to 1004.16
+   * - ``adc1_q[11:0]``
+     - south
+     - Metal4
+     - 12
+     - 1006.08 to 1027.20
+   * - ``adc1_valid``
+     - south
+     - Metal4
+     - 1
+     - 1029.12
+   * - ``adc_clk2``
+     - south
+     - Metal4
+     - 1
+     - 1917.60
+   * - ``adc_rst2_n``
+     - south
+     - Metal4
+     - 1
+     - 1919.52
+   * - ``adc2_i[11:0]``
+     - south
+     - Metal4
+     - 12
+     - 1921.44 to 1942.56
+   * - ``adc2_q[11:0]``
+     - south
+     - Metal4
+     - 12
+     - 1944.48 to 1965.60
+   * - ``adc2_valid``
+     - south
+     - Metal4
+     - 1
+     - 1967.52
+   * - ``adc_clk3``
+     - south
+     - Metal4
+     - 1
+     - 2856.00
+   * - ``adc_rst3_n``
+     - south
+     - Metal4
+     - 1
+     - 2857.92
+   * - ``adc3_i[11:0]``
+     - south
+     - Metal4
+     - 12
+     - 2859.84 to 2880.96
+   * - ``adc3_q[11:0]``
+     - south
+     - Metal4
+     - 12
+     - 2882.88 to 2904.00
+   * - ``adc3_valid``
+     - south
+     - Metal4
+     - 1
+     - 2905.92
+
+.. list-table:: Equalizer outputs
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``eq_data0[23:0]``
+     - north
+     - Metal4
+     - 24
+     - 512.64 to 556.80
+   * - ``eq_data1[23:0]``
+     - north
+     - Metal4
+     - 24
+     - 1451.04 to 1495.20
+   * - ``eq_valid``
+     - north
+     - Metal4
+     - 1
+     - 1890.72
+   * - ``eq_data2[23:0]``
+     - north
+     - Metal4
+     - 24
+     - 2389.44 to 2433.60
+   * - ``eq_data3[23:0]``
+     - north
+     - Metal4
+     - 24
+     - 3327.84 to 3372.00
+
+.. list-table:: Core clock and reset
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``core_rst_n``
+     - north
+     - Metal4
+     - 1
+     - 1883.04
+   * - ``core_clk``
+     - north
+     - Metal4
+     - 1
+     - 1886.88
+
+.. list-table:: Register port
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``reg_rdata[31:0]``
+     - east
+     - Metal3
+     - 32
+     - 939.96 to 999.60
+   * - ``reg_ack``
+     - east
+     - Metal3
+     - 1
+     - 1001.28
+   * - ``cfg_rst_n``
+     - east
+     - Metal3
+     - 1
+     - 1003.38
+   * - ``cfg_clk``
+     - east
+     - Metal3
+     - 1
+     - 1005.48
+   * - ``reg_wdata[31:0]``
+     - east
+     - Metal3
+     - 32
+     - 1007.16 to 1066.80
+   * - ``reg_addr[11:0]``
+     - east
+     - Metal3
+     - 12
+     - 1068.48 to 1089.90
+   * - ``reg_write``
+     - east
+     - Metal3
+     - 1
+     - 1091.58
+   * - ``reg_req``
+     - east
+     - Metal3
+     - 1
+     - 1093.68
+
+.. list-table:: Test
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``scan_in[7:0]``
+     - north
+     - Metal4
+     - 8
+     - 589.44 to 603.36
+   * - ``scan_out[7:0]``
+     - north
+     - Metal4
+     - 8
+     - 604.80 to 618.24
+   * - ``scan_in[15:8]``
+     - north
+     - Metal4
+     - 8
+     - 1527.84 to 1541.76
+   * - ``scan_out[15:8]``
+     - north
+     - Metal4
+     - 8
+     - 1543.20 to 1556.64
+   * - ``scan_in[46:32]``
+     - north
+     - Metal4
+     - 15
+     - 1854.24 to 1881.12
+   * - ``scan_en``
+     - north
+     - Metal4
+     - 1
+     - 1884.96
+   * - ``test_mode``
+     - north
+     - Metal4
+     - 1
+     - 1888.80
+   * - ``scan_out[46:32]``
+     - north
+     - Metal4
+     - 15
+     - 1892.64 to 1919.52
+   * - ``scan_in[23:16]``
+     - north
+     - Metal4
+     - 8
+     - 2466.24 to 2480.16
+   * - ``scan_out[23:16]``
+     - north
+     - Metal4
+     - 8
+     - 2481.60 to 2495.04
+   * - ``scan_in[31:24]``
+     - north
+     - Metal4
+     - 8
+     - 3404.64 to 3418.56
+   * - ``scan_out[31:24]``
+     - north
+     - Metal4
+     - 8
+     - 3420.00 to 3433.44
+
+The pins of ``reg_wdata[31:16]`` have no load, because no register has a
+writable bit above bit 15.
+
+Supply
+------
+
+The block has one supply, ``VDD``, and its ground, ``VSS``. The pins of
+both are TopMetal2 straps, 19 for each net, running east to west across the
+core with each ``VSS`` strap 10 um below a ``VDD`` strap. The SRAMs' array
+supply is tied to ``VDD`` inside the block.
+
+.. list-table:: Supply
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Length
+     - Straps at
+   * - ``VDD``
+     - TopMetal2
+     - 19
+     - 5.00
+     - x 15.36 to 3758.40
+     - y 14.38 to 1094.38, every 60.00
+   * - ``VSS``
+     - TopMetal2
+     - 19
+     - 5.00
+     - x 15.36 to 3758.40
+     - y 4.38 to 1084.38, every 60.00
+
+The straps stop 15.36 um inside the west and east edges. TopMetal2 is the
+kit's top metal and every layer below it is taken inside the outline, so
+the chip's supply can reach the straps only on TopMetal2 at their ends.
+
+The static IR-drop budget is 3% (36 mV) of the 1.2 V supply on each rail.
+The block takes 1.5% of it from its TopMetal2 straps, and the other 1.5%
+(18 mV) is left to the chip up to the straps. Sign-off holds each of the
+block's two levels to 1.5% from that level's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst drop
+     - Source
+   * - ``asrc_top``, from its TopMetal2 pins
+     - 0.126% (1.51 mV) on ``VSS``, 0.118% on ``VDD``
+     - top-signoff-1
+   * - ``asrc_stream``, from its TopMetal1 pins
+     - 0.05%
+     - the partition's sign-off, stream-signoff-4
+   * - The block, both levels added
+     - 0.18% (2.1 mV)
+     -
+
+The sign-off analysis holds every strap at the supply along its whole
+length, which a chip that feeds the straps at their ends cannot do. The
+drop along the straps therefore counts against the chip's share. The block
+draws 206.1 mW on the workload at the typical corner (top-signoff-1), or
+172 mA, which is 9.0 mA for each of the 19 straps of a net. A strap of
+3,802.08 um by 5 um at 0.0145 ohm per square has 11.0 ohm. With the current
+spread evenly along it and both ends fed, its middle sits I R / 8 = 12.5 mV
+(1.0%) from its ends. This leaves about 5.5 mV (0.5%) for the chip's
+grid up to the ends of the straps. A strap fed at one end only would drop
+four times as much, beyond the budget.
 
 Clocks
 ------
+
+The clocks are asynchronous to each other in functional mode, and the chip
+need not relate them. Each enters on one pin. The corners are slow
+(1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Source
-     - Frequency
-     - Insertion delay in the block
+     - Pin
+     - Period (ns)
+     - Insertion delay at slow, typical and fast (ns)
+     - Latest register, slow (ns)
+     - Skew, slow (ns)
    * - ``core_clk``
-     - chip clock generator
-     - 137.5 MHz
-     - at most 5.1 ns
-   * - ``adc_clk0`` to ``adc_clk3``
-     - converter N, with its data
-     - 125 MHz +/-200 ppm
-     - at most 4.6 ns
+     - north, x = 1,916.64
+     - 7.272
+     - 2.731, 1.726, 1.174
+     - 3.004
+     - 0.242
+   * - ``adc_clk0``
+     - south, x = 40.80
+     - 7.998
+     - 0.570, 0.353, 0.226
+     - 0.603
+     - 0.124
+   * - ``adc_clk1``
+     - south, x = 998.88
+     - 7.998
+     - 0.563, 0.349, 0.224
+     - 0.592
+     - 0.105
+   * - ``adc_clk2``
+     - south, x = 1,956.96
+     - 7.998
+     - 0.558, 0.346, 0.222
+     - 0.589
+     - 0.096
+   * - ``adc_clk3``
+     - south, x = 2,915.04
+     - 7.998
+     - 0.508, 0.319, 0.212
+     - 0.557
+     - 0.054
    * - ``cfg_clk``
-     - chip control clock
-     - 50 MHz
-     -
-   * - every clock in scan shift
-     - tester
-     - 20 MHz
-     -
+     - east, y = 999.60
+     - 20.0
+     - 0.585, 0.357, 0.226
+     - 0.613
+     - 0.070
 
-The clocks are asynchronous to each other in functional mode. The
-converter inputs are timed from ``adc_clkN`` at the pin, so a converter
-must present its data within 4.0 ns after its clock edge at the block's
-pin, and the data may change right at the edge. The equalizer outputs
-and the register port are timed from the mean arrival of their clock at
-the block's port registers. The chip's clock tree must deliver
-``core_clk`` to the equalizer's registers, and ``cfg_clk`` to the
-register master's, at that mean arrival. The measured mean arrivals are
-given with the hand-off views.
+The insertion delay is the mean arrival of the clock at the block's port
+registers, measured from its pin by the sign-off's clock check in
+top-signoff-1. It is the figure to use in chip timing, and the equalizer
+and register budgets count from it. The chip's clock tree should take the
+``core_clk`` and ``cfg_clk`` pins as sinks with this insertion delay, so
+that the equalizer's and the register master's registers are clocked
+together with the block's port registers. The last two columns cover every
+register of both levels, from the flat clock report of the same layout.
+The ``core_clk`` skew leaves out the SRAM clocks and loop registers that
+the skew schedule offsets on purpose.
+
+A converter clock is timed at 7.998 ns, which is 125 MHz plus 200 ppm.
+The block was signed off with a setup uncertainty of 3% of each period and
+a hold uncertainty of 0.05 ns, and the clocks' jitter at the pins must fit
+within these. In scan shift every clock runs at 20 MHz from the tester.
+
+Port budgets
+------------
+
+A budget is the time that the chip may use outside the block. No interface
+has a minimum delay, so the block takes every input as changing at the
+edge it counts from, and its outputs may change at that edge too.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Ports
      - Budget outside the block
-   * - Converter inputs
-     - data valid 4.0 ns after ``adc_clkN`` at the pin, may change at the edge
-   * - Equalizer outputs
-     - 3.3 ns, output may change at the mean arrival
+     - Counted from
+   * - Converter N
+     - ``adcN_i[11:0]``, ``adcN_q[11:0]``, ``adcN_valid``
+     - input valid at most 4.0 ns after the edge
+     - ``adc_clkN`` at the block's pin
+   * - Equalizer
+     - ``eq_data0[23:0]`` to ``eq_data3[23:0]``, ``eq_valid``
+     - output 3.3 ns
+     - the insertion delay of ``core_clk``
    * - Register port
-     - 8.0 ns each way, may change at the mean arrival
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
+     - input and output 8.0 ns
+     - the insertion delay of ``cfg_clk``
+   * - Scan, in shift only
+     - ``scan_in``, ``scan_out``
+     - input and output 2.0 ns
+     - the insertion delay of the chain's clock
+
+The converter clock travels with its data, so the chip must route
+``adc_clkN`` and its data with matched delay, and no data bit may reach the
+block's pin ahead of its clock edge. The block's inputs were timed as
+driven by an ``sg13g2_buf_2`` at the pin and its outputs as loaded with
+20 fF. The chip's drivers must be no weaker and its loads no heavier.
 
 Resets
 ------
 
-Every reset is active low, asynchronous at the port and synchronized
-inside the block. The resets may be asserted and released in any order,
-at power-up and at any later time, and each may be used alone. A domain
-leaves reset on the second edge of its own clock after its reset port
-rises, so a domain's clock must run for it to start.
+Every reset is active low. It is asserted asynchronously and released
+inside the block on the second edge of its own clock, so the clock must run
+for the domain to leave reset. The resets can be released in any order and
+used one at a time, at power-up and later.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Effect seen at the ports
+   * - Reset alone
+     - Released on
+     - What the ports show
    * - ``adc_rstN_n``
-     - Stream N restarts and its ``eq_data`` word is zero until its reader
-       has started again. The other three streams stay locked.
+     - ``adc_clkN`` and ``core_clk``
+     - Stream N restarts. Its ``eq_data`` word is zero until its reader has
+       collected 128 samples again, and its ``STATUS`` bits fall. The other
+       three streams stay locked, ``eq_valid`` goes on, and the register
+       port and the coefficients are not touched.
    * - ``core_rst_n``
-     - Every stream restarts, and the loops, configuration registers and
-       alignment return to their reset values. The coefficients are kept.
-       The register port acknowledges no access until the core is out of
-       reset, and an access in flight is performed exactly once.
+     - ``core_clk``, and ``adc_clkN`` for each write side
+     - ``eq_data0`` to ``eq_data3`` and ``eq_valid`` are low. Every stream
+       restarts, and the loops, configuration registers and alignment
+       return to their reset values. The coefficients are kept.
+       ``reg_ack`` stays low until the core is out of reset, and an access
+       in flight is then performed exactly once.
    * - ``cfg_rst_n``
-     - The register port's cfg side is cleared. ``reg_ack`` stays low for
-       at least 16 ``cfg_clk`` cycles after release. Core configuration is
-       kept.
+     - ``cfg_clk``
+     - ``reg_ack`` stays low for at least 16 ``cfg_clk`` cycles after the
+       release. The core's configuration and the equalizer outputs are not
+       affected.
 
-After power-up the coefficient memories hold no valid contents, so they
-must be written through the register port before the streams are used.
-A core reset keeps them, so they need not be written again after one.
+The coefficient memories are not reset and hold no valid contents after
+power-up, so they must be written before the streams are used. A core
+reset keeps them. The power-up order that the testbench runs, and so the
+verified one, is:
+
+#. ``cfg_rst_n`` and then ``core_rst_n`` are released, with every clock
+   running.
+#. The coefficients are written through the register port.
+#. ``core_rst_n`` is asserted again, the four ``adc_rstN_n`` are released
+   in any order, and ``core_rst_n`` is released 3 us after them.
+
+All four streams then lock within 20,000 ``core_clk`` cycles, which
+``STATUS`` bit 8 reports. ``test_mode`` must be low in functional mode,
+because it bypasses every reset synchronizer.
 
 Register port
 -------------
 
-An access is a four-phase handshake on ``cfg_clk``. The master holds
-``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is
-high, and raises ``reg_req`` again only after ``reg_ack`` has fallen.
-Accesses are performed one at a time in the order in which they are
-requested. A coefficient access waits for a free memory cycle, so its
-acknowledge comes some core cycles later than that of a register access.
-The full rule and the register map are in the Coelacanth-ASRC interface,
-sections The register port and Registers.
+The register port is a four-phase handshake on ``cfg_clk`` at the east
+edge. Its protocol is given in the Interface document, section The
+register port, and the register map in section Registers. A coefficient
+access waits for a free memory cycle in every partition, so it is
+acknowledged some ``core_clk`` cycles later than a register access.
 
 Test
 ----
 
-The block has full scan with 47 chains. Chains 0 to 31 run through the
-partitions, 32 to 41 through the top's ``core_clk`` registers, 42 through
-its ``cfg_clk`` registers, and 43 to 46 through its ``adc_clk0`` to
-``adc_clk3`` registers. Each chain stays in one clock domain and holds
-at most 400 flops.
+The block has full scan with 47 chains, each in one clock domain. The chain
+lengths below were measured on the stitched layout of top-signoff-1 and
+its partitions, and a scan shift simulation through every chain checks
+them. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Runs through
+     - Clock
+     - Flops each
+   * - 0 to 5, 8 to 13, 16 to 21, 24 to 29
+     - chains 0 to 5 of ``u_streamN``, N = chain / 8
+     - ``core_clk``
+     - 214
+   * - 6, 14, 22, 30
+     - chain 6 of ``u_stream0`` to ``u_stream3``
+     - ``core_clk``
+     - 211
+   * - 7, 15, 23, 31
+     - chain 7 of ``u_stream0`` to ``u_stream3``
+     - ``adc_clk0`` to ``adc_clk3``
+     - 89
+   * - 32 to 40
+     - the top
+     - ``core_clk``
+     - 367
+   * - 41
+     - the top
+     - ``core_clk``
+     - 362
+   * - 42
+     - the top
+     - ``cfg_clk``
+     - 74
+   * - 43 to 46
+     - the top
+     - ``adc_clk0`` to ``adc_clk3``
+     - 25
 
 .. list-table::
    :header-rows: 1
@@ -148,66 +633,131 @@ at most 400 flops.
    * - Port
      - Use
    * - ``scan_en``
-     - high during shift, which runs at 20 MHz on every clock
+     - high during shift, which opens every clock gate and disables the
+       SRAMs
    * - ``test_mode``
-     - static, 1 during scan test and 0 in functional mode, bypasses the
-       reset synchronizers so that the reset ports drive the resets
-   * - ``scan_in[46:0]``, ``scan_out[46:0]``
-     - one pair a chain
+     - static, high for the whole scan test and low in functional mode.
+       It bypasses the reset synchronizers, so that the reset ports drive
+       the resets directly.
+   * - ``core_rst_n``, ``cfg_rst_n``, ``adc_rstN_n``
+     - held high by the tester during shift
 
-The clock gates open while ``scan_en`` is high, and the SRAMs are
-disabled. The SRAMs' built-in self-test inputs are tied off inside the
-block, and no memory test is offered at the ports. The chains are
-stitched by location in the layout, and a scan shift simulation through
-every chain checks each length.
-
-Power
------
-
-The block has one core supply, ``VDD``, and its ground, ``VSS``, with
-their pins on TopMetal2. The SRAMs' array supply is tied to ``VDD``
-inside the block. Signals route on Metal1 to Metal5, the partitions' grid
-uses Metal5 and TopMetal1, and the top's grid adds TopMetal2.
-
-Static IR drop inside the block stays within 3% of the supply on each
-rail, measured from the block's TopMetal2 pins. The chip's own drop up to
-those pins is outside that figure.
+Only functional mode and shift are signed off, and a capture cycle, with
+``scan_en`` low and ``test_mode`` high, is timed in neither. Paths between
+clock domains have no hold check in any mode, so the test program should
+pulse one clock domain at a time in capture. At-speed capture has not been
+analysed. The SRAMs' built-in self-test inputs are tied off inside the
+block, and no memory test is offered at the ports.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both routed levels into
-``build/handoff/``, one folder a level.
+``make handoff`` gathers the views of both levels into ``build/handoff/``,
+one folder a level, and ``make handoff-check`` verifies each folder
+against its manifest. It refuses any layout or partition view whose
+SHA-256 differs from the inputs in the level's passing sign-off report.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``asrc_stream``
      - ``asrc_top``
+     - ``asrc_stream``
    * - GDS
-     - the routed partition with the kit's SRAM layouts
-     - the routed top, merged with the partitions' GDS
-   * - LEF abstract
-     - ``asrc_stream.lef``
-     - not built
-   * - Liberty timing model
-     - ``asrc_stream_slow.lib``, ``_typ.lib`` and ``_fast.lib``, each
-       written in a session of its own from the routed partition
-     - not built
-   * - Gate-level netlist, scan stitched
+     - ``asrc_top.gds``, merged with the partitions' GDS
+     - ``asrc_stream.gds``
+   * - Netlist, scan stitched
+     - ``asrc_top.v``
      - ``asrc_stream.v``
-     - ``asrc_top.v``, the partitions as instances
-   * - SPEF
-     - ``asrc_stream.spef``, the layout's own extraction
-     - ``asrc_top.spef``, the layout's own extraction
+   * - SPEF at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - ``asrc_top_{slow,typ,fast}.spef``, top-level nets
+     - ``asrc_stream_{slow,typ,fast}.spef``
    * - SDC
      - modes ``func`` and ``shift`` with their common file
-     - modes ``func`` and ``shift`` with their common file
-   * - Skew schedule
-     - ``skew_schedule.csv`` and the measured arrivals at the slow corner,
-       ``skew_schedule_measured.csv``
+     - the same
+   * - LEF abstract
+     - ``asrc_top.lef``
+     - ``asrc_stream.lef``
+   * - Liberty
+     - ``asrc_top_{slow,typ,fast}.lib``
+     - ``asrc_stream_{slow,typ,fast}.lib``
+   * - Mean clock arrivals
+     - ``asrc_top_{slow,typ,fast}_arrivals.csv``
      -
+   * - Register clock arrivals, flat, slow
+     - ``clock_arrivals.csv``
+     -
+   * - Skew schedule
+     -
+     - ``skew_schedule.csv``, ``skew_schedule_measured.csv``
+   * - Scan chains
+     - ``scan_chains.csv`` (47)
+     - ``scan_chains.csv`` (8)
+   * - View check
+     - ``view_check.csv``
+     -
+   * - Manifest
+     - ``manifest.csv``
+     - ``manifest.csv``
 
-Sign-off extracts its own parasitics at each corner, so the SPEF here
-serves integration timing only.
+The SPEF files are sign-off's own extraction. The corner's capacitance
+scale is carried in ``*C_UNIT`` (1.12, 1 and 0.88 pF), and the partitions'
+nets are in the partition's SPEF, read under each instance. The abstract
+obstructs Metal1 to TopMetal1 over the outline and leaves TopMetal2 to the
+supply pins. The Liberty models cover the functional mode, written one
+corner a session without the port drivers. Each arrivals file gives, per
+clock, the mean arrival at the top's own registers and the reference
+register the budgets count from, with its early and late arrival. A
+wrapper timed through the views agrees with sign-off within 0.1 ns on
+every port group (top-views-1). The SDC files source the sign-off
+command's arrival helper (``sdc.tcl``) for their reference registers,
+which the chip must provide or replace with the figures of the arrivals
+files.
+
+Left to the chip
+----------------
+
+The block was checked alone, and the items below can only be closed
+at chip level.
+
+Metal fill and density
+   The block holds no fill, and its density was checked at neither level.
+   The chip fills the block's area with the rest of the die and checks
+   density over the whole. The block was timed without fill, and fill
+   takes from its margins, which flat over both levels are 0.426 ns of
+   setup at the slow corner and 0.074 ns of hold at the fast corner
+   (top-signoff-1).
+
+DRC, antenna and LVS
+   The block passed the kit's 862 DRC rules, its antenna rules and a
+   stricter copy of them that counts no diode reached only through a higher
+   metal. Its LVS compared 70,809 instances, 36,246 nets and 386 ports, with
+   each partition checked in a separate run. The ports carry no antenna diode,
+   and no abstract gives the gate area behind them, so the chip checks
+   antennas, DRC and LVS on the merged layout.
+
+Hold at the equalizer boundary
+   The equalizer outputs have a hold budget of 0.0 ns from the insertion
+   delay of ``core_clk``. An abutting equalizer has almost no wire after
+   the pins, so its input registers meet hold only if their clock arrives
+   no later than that insertion delay less their own hold time. At the fast
+   corner the earliest output (``eq_valid``) changes 0.125 ns after it in
+   the flat timing, which is too little to count on. The chip times this
+   boundary with the equalizer's real clock arrival and adds delay on the
+   equalizer's side where hold fails.
+
+Clock insertion
+   The chip's tree balances the ``core_clk`` and ``cfg_clk`` pins with the
+   insertion delays under Clocks.
+
+Supply
+   The chip joins the 38 TopMetal2 straps at both ends and keeps its
+   drop, the straps' included, within its share, derived in the Supply
+   section above.
+
+Keep-out
+   No chip wire or cell crosses the outline, on any layer.
+
+Coefficients
+   The chip's software writes the coefficient memories after every power-up
+   and before the streams are used.

@@ -765,7 +765,7 @@ Top
 ~~~
 
 The four partitions sit in a row along the south edge, stream 0
-westmost, 40 um apart and 20 um inside the die. A north strip holds the
+westmost, 20 um apart and 20 um inside the die. A north strip holds the
 top's own cells. Each stream's detector and rate-step logic sits above its
 partition, the strobe generator and joint estimator at the centre, the
 alignment and equalizer outputs along the north edge, and the register
@@ -805,6 +805,16 @@ the measured partition outline the die is 4 x 918.24 + 3 x 39.84 + 2 x
 strip at 56% of that area is 200.34 um (53 rows), and the die is
 1,115.1 um tall, 4.274 mm2.
 
+The global route of that strip overflowed, so the strip was made taller
+within the same area. The channels were narrowed to 20.16 um, and the
+halo above and below the partitions to 1.26 um, which also gives the band
+under the partitions a fourth row for the converter inputs' hold cells.
+The die is now 4 x 918.24 + 3 x 20.16 + 2 x 20.16 = 3,773.76 um wide and
+1,130.22 um tall (4.265 mm2), with a strip of 219.24 um (58 rows) that the
+top's cells fill to 51.5% at the start. The register block is gathered in
+the north-east corner during global placement and is free afterwards, so
+that the buffers of its ports and nets can stand beside them.
+
 Power grid
 ----------
 
@@ -825,8 +835,15 @@ Power grid
      - TopMetal2
 
 The top reaches a partition's supply pins on TopMetal1 from TopMetal2.
-Inside a partition, Metal5 crosses the FIFO's vertical Metal4 stripes
-directly. The rotated coefficient macros' stripes run east to west, so
+Inside a partition, a horizontal Metal5 strap of each net, 1.8 um wide,
+lies over every sixteenth rail of its net (60.48 um) across the core, and
+joins that rail and the TopMetal1 straps through the via stacks where the
+rail crosses a TopMetal1 strap of its net. Over the FIFO, Metal5 straps of
+its own cross the FIFO's vertical Metal4 stripes directly. The partition's
+TopMetal1 straps stand 30.24 um apart, so that a strap of each net lies
+over each supply region of a turned memory. The top's own TopMetal1
+straps stand 151.2 um apart for each net, because each one stacks vias
+down to every rail of its net and takes horizontal tracks from the strip. The rotated coefficient macros' stripes run east to west, so
 the TopMetal1 straps over them reach the stripes through stacked vias,
 which the first grid check must confirm. The macros' ``VDD!`` and
 ``VDDARRAY!`` pins connect to ``VDD`` and ``VSS!`` to ``VSS``.
@@ -882,7 +899,7 @@ Budgets
      - one domain, at most 400 flops each
      - floorplan and scan check in CI, scan shift simulation
    * - Utilization and channels
-     - 56% at the start, channels at most 40 um
+     - 56% at the start, channels at most 40 um (20.16 um at the top)
      - floorplan check in CI
    * - Throughput
      - 112 MS/s a stream, ``bench_output_msps`` within 111.9 to 112.1

@@ -205,3 +205,9 @@ top-congestion-map: $(TOP_BUILD)/global_route.odb
 	  $(if $(wildcard $(TOP_BUILD)/reports/congestion.rpt),--report $(TOP_BUILD)/reports/congestion.rpt) \
 	  --area $$(python3 -c "import json; s = json.load(open('$(TOP_BUILD)/floorplan.json')); print(0, s['block_origins'][0][1] + s['block'][1], *s['die'])") \
 	  --out $(TOP_BUILD)/reports/congestion.png
+
+# pin map by interface for the integration notes
+.PHONY: top-pin-map
+top-pin-map: $(TOP_BUILD)/final.odb
+	python3 scripts/pin_map.py --def $(TOP_BUILD)/final.def --lef $(TOP_TECH_LEF) \
+	  --rst $(TOP_BUILD)/reports/pin_map.rst --csv $(TOP_BUILD)/reports/pin_map.csv
