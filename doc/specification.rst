@@ -765,14 +765,14 @@ Top
 ~~~
 
 The four partitions sit in a row along the south edge, stream 0
-westmost, 20 um apart and 20 um inside the die. A north strip holds the
+westmost, 20 um apart and 24 um inside the die. A north strip holds the
 top's own cells. Each stream's detector and rate-step logic sits above its
 partition, the strobe generator and joint estimator at the centre, the
 alignment and equalizer outputs along the north edge, and the register
 block in the north-east corner. Only each stream's error, rate step,
 strobe and configuration cross the strip. The register port is on the
 east edge beside the strip. The top's converter input registers have only
-the 20 um band between the south edge and the partitions near their
+the 24 um band between the south edge and the partitions near their
 pins, so they are placed there.
 
 .. list-table::
@@ -807,13 +807,15 @@ strip at 56% of that area is 200.34 um (53 rows), and the die is
 
 The global route of that strip overflowed, so the strip was made taller
 within the same area. The channels were narrowed to 20.16 um, and the
-halo above and below the partitions to 1.26 um, which also gives the band
-under the partitions a fourth row for the converter inputs' hold cells.
-The die is now 4 x 918.24 + 3 x 20.16 + 2 x 20.16 = 3,773.76 um wide and
-1,130.22 um tall (4.265 mm2), with a strip of 219.24 um (58 rows) that the
-top's cells fill to 51.5% at the start. The register block is gathered in
-the north-east corner during global placement and is free afterwards, so
-that the buffers of its ports and nets can stand beside them.
+halo above and below the partitions to 2.52 um, the least that still gives
+the nearest rail its via stack. The partitions stand 24 um inside the die,
+so that the band under them holds four rows for the converter inputs'
+registers and hold cells. The die is now 4 x 918.24 + 3 x 20.16 + 2 x 24.0
+= 3,781.44 um wide and 1,130.22 um tall (4,273,823 um2), with a strip of
+211.68 um (56 rows) that the top's cells fill to 53.3% at the start. The
+register block is gathered in the north-east corner during global
+placement and is free afterwards, so that the buffers of its ports and
+nets can stand beside them.
 
 Power grid
 ----------
@@ -843,7 +845,10 @@ its own cross the FIFO's vertical Metal4 stripes directly. The partition's
 TopMetal1 straps stand 30.24 um apart, so that a strap of each net lies
 over each supply region of a turned memory. The top's own TopMetal1
 straps stand 151.2 um apart for each net, because each one stacks vias
-down to every rail of its net and takes horizontal tracks from the strip. The rotated coefficient macros' stripes run east to west, so
+down to every rail of its net and takes horizontal tracks from the strip.
+Its TopMetal2 straps, 5 um wide, stand 20 um apart for each net. No layer
+lies above them, so the chip feeds them at their ends only, and sign-off
+feeds them there. The rotated coefficient macros' stripes run east to west, so
 the TopMetal1 straps over them reach the stripes through stacked vias,
 which the first grid check must confirm. The macros' ``VDD!`` and
 ``VDDARRAY!`` pins connect to ``VDD`` and ``VSS!`` to ``VSS``.

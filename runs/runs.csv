@@ -15,4 +15,4 @@ top-route-3,GDS (port buffers and repair margins),0.476,0.000,0.093,106 tracks o
 top-route-4,GDS (registered alignment delay; corner wires and slew limit),0.979,0.000,0.115,60 tracks on 54 gcells,0,557628
 top-signoff-1,sign-off (SIGNOFF PASS),0.772,0.000,0.120,60 tracks on 54 gcells,0,557643
 stream-grid-2,GDS (Metal5 straps over the core; sign-off stream-signoff-5),0.881,0.000,0.086,1 track on 1 edge,0,249162
-top-route-5,GDS (strip 58 rows; no global route overflow),1.124,0.000,0.096,none,0,
+top-route-5,GDS (strip 56 rows; no global route overflow),0.914,0.000,0.109,none,0,

@@ -101,16 +101,25 @@ Each attempt below was judged at global route, from the same netlist.
    * - channels 20.16 um, halo 1.26 um above and below the partitions
      - 2 on 4, in the strip
      - not kept
-   * - the same, adjustments 0.3 and 0.05 (this run)
-     - none
+   * - the same, adjustments 0.3 and 0.05
+     - none, but the band's top rail had no via up (see below)
      - 0.640
+   * - halo 2.52 um, band of three rows, strip 58 rows
+     - 3 on 2
+     - 0.631
+   * - halo 2.52 um, band of four rows (inset 24 um), strip 56 rows (this run)
+     - none
+     - 0.424
 
 The band at the middle channel held the hold delay cells of converter 2's
 inputs. With channels of 20.16 um they had only the channel's narrow rows
 beside the band's three, and the wires down to the band overflowed. A halo
-of 1.26 um instead of 3.78 um above and below the partitions gives the band
-a fourth row along its whole length, and the strip one more row, with the
-die's height unchanged.
+of 1.26 um above and below the partitions gave the band a fourth row and
+the strip a 58th, but the grid generator then left the band's top rail,
+1.26 um below the partitions, without a via stack (PDN-0257), and that rail
+read 21 mV of drop. The partitions now stand 24 um above the die's south
+edge, with a halo of 2.52 um, so the band has four rows whose top rail is
+5.46 um from the partitions, and the strip keeps 56 rows.
 
 Fix
 ---
@@ -119,16 +128,24 @@ Fix
 - The register fence gathers the register block during global placement
   and is lifted before the port buffers and repairs, which then sit beside
   the ports and their loads.
-- The channels are 20.16 um and the halo above and below the partitions
-  1.26 um. Within the same outline goal the strip has 58 rows (219.24 um)
-  instead of 53, at 51.5% at the start. The die is 3,773.76 um by
-  1,130.22 um, 4.265 mm2 (4.274 before), within the 4,274,000 um2 goal.
+- The channels are 20.16 um, the partitions stand 24 um inside the south
+  and side edges, and the halo above and below them is 2.52 um. Within the
+  same outline goal the strip has 56 rows (211.68 um) instead of 53, at
+  53.3% at the start, and the band under the partitions four rows. The die
+  is 3,781.44 um by 1,130.22 um, 4,273,823 um2, within the 4,274,000 um2
+  goal.
 - The global route holds back 30% of Metal3 and 5% of Metal5 at the top
   instead of 50% and 15%. The reserve served the detailed router's run
   time, which is 13 s at the top. Metal5 has no pins and no straps in the
   strip.
 - The top's TopMetal1 straps stand 151.2 um apart for each net instead of
   75.6 um, so half as many columns of via stacks cross the strip.
+- The TopMetal2 straps of each net stand 20 um apart instead of 60 um.
+  No layer lies above them, so the chip can feed them only at their ends,
+  and sign-off now feeds them there (``power.sources``). With straps every
+  60 um the drop reached 1.76%, over the top's 1.5%. With straps every
+  20 um it is 0.48% (5.78 mV) at 204 mW, the partitions' 40.6 mW each
+  included, in a run of the power and IR checks alone.
 - ``report_markers`` took a missing congestion report for a failure of the
   run. The router writes none when no edge is over capacity, so the report
   is deleted before each global route, and make fails if the log shows
@@ -155,25 +172,28 @@ Results
      - top-route-5
    * - Die (um)
      - 3,832.8 x 1,115.1
-     - 3,773.76 x 1,130.22
+     - 3,781.44 x 1,130.22
    * - Strip (um, rows)
      - 200.34, 53
-     - 219.24, 58
+     - 211.68, 56
    * - Global route overflow after repair
      - 60 tracks on 54 gcells
      - none
    * - Global route setup, slow (ns)
      - 0.594
-     - 0.640
+     - 0.424
    * - Detailed route violations
      - 0
      - 0
    * - Layout setup, slow, extracted (ns)
      - 0.979
-     - 1.124
+     - 0.914
    * - Layout hold, fast, extracted (ns)
      - 0.115
-     - 0.096
+     - 0.109
+   * - Flat timing, setup and hold (ns)
+     - 0.426, 0.074 (top-signoff-1)
+     - 0.621, 0.046
 
 Broadcast to the partitions
 ---------------------------
@@ -191,32 +211,32 @@ worst of each group:
      - Strobe and offset from the strobe generator
      - Rate step from its loop
    * - ``u_stream0``
-     - 3,262 um, 8, 1.883 ns
-     - 2,652 um, 7, 2.446 ns
-     - 111 um, 1, 5.012 ns
+     - 3,275 um, 7, 2.201 ns
+     - 2,671 um, 7, 2.610 ns
+     - 75 um, 1, 5.097 ns
    * - ``u_stream1``
-     - 2,323 um, 6, 2.319 ns
-     - 1,714 um, 5, 3.160 ns
-     - 231 um, 1, 4.732 ns
+     - 2,337 um, 5, 2.667 ns
+     - 1,732 um, 5, 3.022 ns
+     - 300 um, 1, 4.716 ns
    * - ``u_stream2``
-     - 1,385 um, 4, 2.888 ns
-     - 776 um, 3, 3.977 ns
-     - 258 um, 1, 4.700 ns
+     - 1,398 um, 3, 2.977 ns
+     - 794 um, 3, 3.910 ns
+     - 286 um, 1, 4.672 ns
    * - ``u_stream3``
-     - 447 um, 2, 3.516 ns
-     - 393 um, 3, 4.533 ns
-     - 528 um, 1, 4.420 ns
+     - 460 um, 2, 3.540 ns
+     - 371 um, 1, 4.702 ns
+     - 511 um, 2, 4.301 ns
 
 The coefficient broadcast to stream 0 is the longest wire of the top, 3.3
-mm from the north-east corner, and it keeps 1.9 ns of setup slack with
-eight buffers. A register block in the middle of the strip would halve the
+mm from the north-east corner, and it keeps 2.2 ns of setup slack with
+seven buffers. A register block in the middle of the strip would halve the
 distance to stream 0, but the register port's capture registers must stay
 at the east edge, so the crossing from ``cfg_clk`` to ``core_clk`` would
 then span 1.9 mm under its 4 ns bound, and every register port net would
 cross half the strip. A registered stage near each partition would add a
 cycle to every coefficient access, which the access sequencer's free-cycle
 bound allows, but it would cost an RTL change after the freeze and gains
-slack that is not needed. Neither change is made: with 1.9 ns of slack on
+slack that is not needed. Neither change is made: with 2.2 ns of slack on
 the worst broadcast path and no overflow, the report gives no reason for
 an RTL change.
 

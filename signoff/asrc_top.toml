@@ -126,6 +126,125 @@ workload = "test=workload"
 # the steady window, after the coefficients are loaded at a faster cfg_clk
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+# The chip can reach the TopMetal2 straps only at their ends, 19.2 um inside
+# the west and east edges, because no layer lies above them.
+sources.VDD = [
+  ["TopMetal2", 21.0, 14.38], ["TopMetal2", 3760.0, 14.38],
+  ["TopMetal2", 21.0, 34.38], ["TopMetal2", 3760.0, 34.38],
+  ["TopMetal2", 21.0, 54.38], ["TopMetal2", 3760.0, 54.38],
+  ["TopMetal2", 21.0, 74.38], ["TopMetal2", 3760.0, 74.38],
+  ["TopMetal2", 21.0, 94.38], ["TopMetal2", 3760.0, 94.38],
+  ["TopMetal2", 21.0, 114.38], ["TopMetal2", 3760.0, 114.38],
+  ["TopMetal2", 21.0, 134.38], ["TopMetal2", 3760.0, 134.38],
+  ["TopMetal2", 21.0, 154.38], ["TopMetal2", 3760.0, 154.38],
+  ["TopMetal2", 21.0, 174.38], ["TopMetal2", 3760.0, 174.38],
+  ["TopMetal2", 21.0, 194.38], ["TopMetal2", 3760.0, 194.38],
+  ["TopMetal2", 21.0, 214.38], ["TopMetal2", 3760.0, 214.38],
+  ["TopMetal2", 21.0, 234.38], ["TopMetal2", 3760.0, 234.38],
+  ["TopMetal2", 21.0, 254.38], ["TopMetal2", 3760.0, 254.38],
+  ["TopMetal2", 21.0, 274.38], ["TopMetal2", 3760.0, 274.38],
+  ["TopMetal2", 21.0, 294.38], ["TopMetal2", 3760.0, 294.38],
+  ["TopMetal2", 21.0, 314.38], ["TopMetal2", 3760.0, 314.38],
+  ["TopMetal2", 21.0, 334.38], ["TopMetal2", 3760.0, 334.38],
+  ["TopMetal2", 21.0, 354.38], ["TopMetal2", 3760.0, 354.38],
+  ["TopMetal2", 21.0, 374.38], ["TopMetal2", 3760.0, 374.38],
+  ["TopMetal2", 21.0, 394.38], ["TopMetal2", 3760.0, 394.38],
+  ["TopMetal2", 21.0, 414.38], ["TopMetal2", 3760.0, 414.38],
+  ["TopMetal2", 21.0, 434.38], ["TopMetal2", 3760.0, 434.38],
+  ["TopMetal2", 21.0, 454.38], ["TopMetal2", 3760.0, 454.38],
+  ["TopMetal2", 21.0, 474.38], ["TopMetal2", 3760.0, 474.38],
+  ["TopMetal2", 21.0, 494.38], ["TopMetal2", 3760.0, 494.38],
+  ["TopMetal2", 21.0, 514.38], ["TopMetal2", 3760.0, 514.38],
+  ["TopMetal2", 21.0, 534.38], ["TopMetal2", 3760.0, 534.38],
+  ["TopMetal2", 21.0, 554.38], ["TopMetal2", 3760.0, 554.38],
+  ["TopMetal2", 21.0, 574.38], ["TopMetal2", 3760.0, 574.38],
+  ["TopMetal2", 21.0, 594.38], ["TopMetal2", 3760.0, 594.38],
+  ["TopMetal2", 21.0, 614.38], ["TopMetal2", 3760.0, 614.38],
+  ["TopMetal2", 21.0, 634.38], ["TopMetal2", 3760.0, 634.38],
+  ["TopMetal2", 21.0, 654.38], ["TopMetal2", 3760.0, 654.38],
+  ["TopMetal2", 21.0, 674.38], ["TopMetal2", 3760.0, 674.38],
+  ["TopMetal2", 21.0, 694.38], ["TopMetal2", 3760.0, 694.38],
+  ["TopMetal2", 21.0, 714.38], ["TopMetal2", 3760.0, 714.38],
+  ["TopMetal2", 21.0, 734.38], ["TopMetal2", 3760.0, 734.38],
+  ["TopMetal2", 21.0, 754.38], ["TopMetal2", 3760.0, 754.38],
+  ["TopMetal2", 21.0, 774.38], ["TopMetal2", 3760.0, 774.38],
+  ["TopMetal2", 21.0, 794.38], ["TopMetal2", 3760.0, 794.38],
+  ["TopMetal2", 21.0, 814.38], ["TopMetal2", 3760.0, 814.38],
+  ["TopMetal2", 21.0, 834.38], ["TopMetal2", 3760.0, 834.38],
+  ["TopMetal2", 21.0, 854.38], ["TopMetal2", 3760.0, 854.38],
+  ["TopMetal2", 21.0, 874.38], ["TopMetal2", 3760.0, 874.38],
+  ["TopMetal2", 21.0, 894.38], ["TopMetal2", 3760.0, 894.38],
+  ["TopMetal2", 21.0, 914.38], ["TopMetal2", 3760.0, 914.38],
+  ["TopMetal2", 21.0, 934.38], ["TopMetal2", 3760.0, 934.38],
+  ["TopMetal2", 21.0, 954.38], ["TopMetal2", 3760.0, 954.38],
+  ["TopMetal2", 21.0, 974.38], ["TopMetal2", 3760.0, 974.38],
+  ["TopMetal2", 21.0, 994.38], ["TopMetal2", 3760.0, 994.38],
+  ["TopMetal2", 21.0, 1014.38], ["TopMetal2", 3760.0, 1014.38],
+  ["TopMetal2", 21.0, 1034.38], ["TopMetal2", 3760.0, 1034.38],
+  ["TopMetal2", 21.0, 1054.38], ["TopMetal2", 3760.0, 1054.38],
+  ["TopMetal2", 21.0, 1074.38], ["TopMetal2", 3760.0, 1074.38],
+  ["TopMetal2", 21.0, 1094.38], ["TopMetal2", 3760.0, 1094.38],
+  ["TopMetal2", 21.0, 1114.38], ["TopMetal2", 3760.0, 1114.38],
+]
+sources.VSS = [
+  ["TopMetal2", 21.0, 4.38], ["TopMetal2", 3760.0, 4.38],
+  ["TopMetal2", 21.0, 24.38], ["TopMetal2", 3760.0, 24.38],
+  ["TopMetal2", 21.0, 44.38], ["TopMetal2", 3760.0, 44.38],
+  ["TopMetal2", 21.0, 64.38], ["TopMetal2", 3760.0, 64.38],
+  ["TopMetal2", 21.0, 84.38], ["TopMetal2", 3760.0, 84.38],
+  ["TopMetal2", 21.0, 104.38], ["TopMetal2", 3760.0, 104.38],
+  ["TopMetal2", 21.0, 124.38], ["TopMetal2", 3760.0, 124.38],
+  ["TopMetal2", 21.0, 144.38], ["TopMetal2", 3760.0, 144.38],
+  ["TopMetal2", 21.0, 164.38], ["TopMetal2", 3760.0, 164.38],
+  ["TopMetal2", 21.0, 184.38], ["TopMetal2", 3760.0, 184.38],
+  ["TopMetal2", 21.0, 204.38], ["TopMetal2", 3760.0, 204.38],
+  ["TopMetal2", 21.0, 224.38], ["TopMetal2", 3760.0, 224.38],
+  ["TopMetal2", 21.0, 244.38], ["TopMetal2", 3760.0, 244.38],
+  ["TopMetal2", 21.0, 264.38], ["TopMetal2", 3760.0, 264.38],
+  ["TopMetal2", 21.0, 284.38], ["TopMetal2", 3760.0, 284.38],
+  ["TopMetal2", 21.0, 304.38], ["TopMetal2", 3760.0, 304.38],
+  ["TopMetal2", 21.0, 324.38], ["TopMetal2", 3760.0, 324.38],
+  ["TopMetal2", 21.0, 344.38], ["TopMetal2", 3760.0, 344.38],
+  ["TopMetal2", 21.0, 364.38], ["TopMetal2", 3760.0, 364.38],
+  ["TopMetal2", 21.0, 384.38], ["TopMetal2", 3760.0, 384.38],
+  ["TopMetal2", 21.0, 404.38], ["TopMetal2", 3760.0, 404.38],
+  ["TopMetal2", 21.0, 424.38], ["TopMetal2", 3760.0, 424.38],
+  ["TopMetal2", 21.0, 444.38], ["TopMetal2", 3760.0, 444.38],
+  ["TopMetal2", 21.0, 464.38], ["TopMetal2", 3760.0, 464.38],
+  ["TopMetal2", 21.0, 484.38], ["TopMetal2", 3760.0, 484.38],
+  ["TopMetal2", 21.0, 504.38], ["TopMetal2", 3760.0, 504.38],
+  ["TopMetal2", 21.0, 524.38], ["TopMetal2", 3760.0, 524.38],
+  ["TopMetal2", 21.0, 544.38], ["TopMetal2", 3760.0, 544.38],
+  ["TopMetal2", 21.0, 564.38], ["TopMetal2", 3760.0, 564.38],
+  ["TopMetal2", 21.0, 584.38], ["TopMetal2", 3760.0, 584.38],
+  ["TopMetal2", 21.0, 604.38], ["TopMetal2", 3760.0, 604.38],
+  ["TopMetal2", 21.0, 624.38], ["TopMetal2", 3760.0, 624.38],
+  ["TopMetal2", 21.0, 644.38], ["TopMetal2", 3760.0, 644.38],
+  ["TopMetal2", 21.0, 664.38], ["TopMetal2", 3760.0, 664.38],
+  ["TopMetal2", 21.0, 684.38], ["TopMetal2", 3760.0, 684.38],
+  ["TopMetal2", 21.0, 704.38], ["TopMetal2", 3760.0, 704.38],
+  ["TopMetal2", 21.0, 724.38], ["TopMetal2", 3760.0, 724.38],
+  ["TopMetal2", 21.0, 744.38], ["TopMetal2", 3760.0, 744.38],
+  ["TopMetal2", 21.0, 764.38], ["TopMetal2", 3760.0, 764.38],
+  ["TopMetal2", 21.0, 784.38], ["TopMetal2", 3760.0, 784.38],
+  ["TopMetal2", 21.0, 804.38], ["TopMetal2", 3760.0, 804.38],
+  ["TopMetal2", 21.0, 824.38], ["TopMetal2", 3760.0, 824.38],
+  ["TopMetal2", 21.0, 844.38], ["TopMetal2", 3760.0, 844.38],
+  ["TopMetal2", 21.0, 864.38], ["TopMetal2", 3760.0, 864.38],
+  ["TopMetal2", 21.0, 884.38], ["TopMetal2", 3760.0, 884.38],
+  ["TopMetal2", 21.0, 904.38], ["TopMetal2", 3760.0, 904.38],
+  ["TopMetal2", 21.0, 924.38], ["TopMetal2", 3760.0, 924.38],
+  ["TopMetal2", 21.0, 944.38], ["TopMetal2", 3760.0, 944.38],
+  ["TopMetal2", 21.0, 964.38], ["TopMetal2", 3760.0, 964.38],
+  ["TopMetal2", 21.0, 984.38], ["TopMetal2", 3760.0, 984.38],
+  ["TopMetal2", 21.0, 1004.38], ["TopMetal2", 3760.0, 1004.38],
+  ["TopMetal2", 21.0, 1024.38], ["TopMetal2", 3760.0, 1024.38],
+  ["TopMetal2", 21.0, 1044.38], ["TopMetal2", 3760.0, 1044.38],
+  ["TopMetal2", 21.0, 1064.38], ["TopMetal2", 3760.0, 1064.38],
+  ["TopMetal2", 21.0, 1084.38], ["TopMetal2", 3760.0, 1084.38],
+  ["TopMetal2", 21.0, 1104.38], ["TopMetal2", 3760.0, 1104.38],
+  ["TopMetal2", 21.0, 1124.38], ["TopMetal2", 3760.0, 1124.38],
+]
 
 [[allow]]
 what = "unread_input"

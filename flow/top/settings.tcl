@@ -11,16 +11,18 @@ set keep_modules {
 # floorplan
 # Inset and channel are rounded to the 0.48 um site pitch, up and down
 # respectively, so that the partitions' Metal4 pins stay on the top's tracks.
-set block_inset 20.0
-# Narrow channels leave the outline's area to a strip 58 rows tall, which the
+# The band under the partitions holds four rows, for the converter inputs'
+# registers and hold cells.
+set block_inset 24.0
+# Narrow channels leave the outline's area to a strip 56 rows tall, which the
 # global route needs: at 53 rows it overflowed.
 set block_channel 20.16
-set strip_utilization 0.52
+set strip_utilization 0.535
 set core_margin_y 3.78
 set block_halo_x 4.8
-# A thin halo below and above the partitions gives the band under them a
-# fourth row for the converter inputs' hold cells, and the strip a row.
-set block_halo_y 1.26
+# A rail closer to a partition than this gets no via stack to TopMetal1
+# (PDN-0257).
+set block_halo_y 2.52
 
 # fenced in the north-east corner: name, instance name prefixes
 set region_plan {
@@ -57,9 +59,12 @@ set mesh_width 2.2
 set mesh_pitch 151.2
 set mesh_offset 13.6
 set top_layer TopMetal2
+# No layer lies above TopMetal2, so the chip can feed these straps at their
+# ends only. A pair every 20 um keeps the drop along them within the
+# block's share.
 set top_width 5.0
 set top_spacing 5.0
-set top_pitch 60.0
+set top_pitch 20.0
 # The first pair of TopMetal2 straps lies in the band below the partitions,
 # which has no other way up to the supplies.
 set top_offset 0.6
