@@ -138,8 +138,10 @@ Findings
      - The 56% applies to the strip, about 110 um, so the die is about
        4,160 um by 1,090 um.
      - The top's floorplan and global route. The top's own logic came to
-       29,000 cells, so the strip is 200 um and the die 3,832.8 x 1,115.1
-       um.
+       29,000 cells, so the strip was 200 um at 56%. Its global route
+       overflowed, so the strip is now 211.68 um (56 rows) at 53.3%, within
+       the outline goal, and the die 3,781.44 x 1,130.22 um
+       (``runs/top-route-5.rst``).
      - closed
    * - R11
      - A core reset could cut the acknowledge to one core cycle, which the
@@ -191,12 +193,14 @@ These were not shown to fail and were changed anyway.
    * - S4
      - Horizontal routing across the north strip could reach its track
        count.
-     - not shown
+     - shown: the global route left 60 tracks over capacity on 54 gcells
      - Only each stream's error, rate step, strobe and configuration cross
-       the strip, and global routing of the top decides its height.
-     - Floorplan check in CI, and the top's global route in the sign-off
-       runs.
-     - closed: the top routes with no router violation
+       the strip, and global routing of the top decides its height. The
+       strip is taller within the outline goal, the register fence is
+       lifted after placement, and the strip's horizontal layers hold back
+       less.
+     - The top's global route, recorded in ``runs/top-route-5.rst``.
+     - closed: no gcell edge over capacity
 
 Later review cases
 ------------------

@@ -9,19 +9,21 @@ equalizer on ``core_clk``. The ports and registers are specified in the
 Interface document, and the arithmetic, clocks and floorplan in the
 Specification.
 
-Figures in this document come from the sign-off run top-signoff-1 at
-commit 3a5c792 and its layout, unless the text names another run.
+Figures in this document come from the clean build clean-build-1 at
+commit 309850f and its layout, unless the text names another run.
 
 Outline and layers
 ------------------
 
-The block is a rectangle of 3,832.8 um by 1,115.1 um (4.274 mm2). Its
+The block is a rectangle of 3,781.44 um by 1,130.22 um (4.274 mm2). Its
 origin is the lower-left corner, and every position in this document is
 measured from it. The partitions, 918.24 um by 884.52 um each, sit in a row
 along the south edge with stream 0 westmost. Their lower-left corners are
-at x = 20.16, 978.24, 1,936.32 and 2,894.40 um, all at y = 20.16 um. The
-top's cells fill a strip from y = 910.98 um to 1,111.32 um along the
-north edge, with the register block in its north-east corner.
+at x = 24.00, 962.40, 1,900.80 and 2,839.20 um, all at y = 24.36 um. The
+top's cells fill a strip from y = 914.76 um to 1,126.44 um along the
+north edge, with the register block in its north-east corner, and a band
+of four rows between the partitions and the south edge holds the converter
+inputs' registers.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +39,11 @@ north edge, with the register block in its north-east corner.
    * - Metal4
      - pins on the north and south edges
    * - TopMetal1
-     - supply straps, every 30.24 um in the partitions and 2.2 um wide
-       every 75.6 um elsewhere
+     - supply straps, every 30.24 um in the partitions, and 2.2 um wide
+       with one of each net every 151.2 um elsewhere
+   * - Metal5
+     - also supply straps in the partitions, one of each net every
+       60.48 um
    * - TopMetal2
      - the block's supply straps and pins, across the whole width
 
@@ -54,7 +59,7 @@ Pins
 
 Every signal pin sits on the north, south or east edge, and none on the
 west. The tables below were written by ``scripts/pin_map.py`` from the
-routed DEF of top-signoff-1, with the layer names checked against the
+routed DEF of clean-build-1, with the layer names checked against the
 kit's technology LEF. A position is the pin's centre along its edge, x on
 the north and south edges and y on the east edge. The same script writes a
 CSV with one row per pin.
@@ -82,102 +87,102 @@ equalizer is expected to abut the north edge.
      - south
      - Metal4
      - 1
-     - 40.80
+     - 44.64
    * - ``adc_rst0_n``
      - south
      - Metal4
      - 1
-     - 42.72
+     - 46.56
    * - ``adc0_i[11:0]``
      - south
      - Metal4
      - 12
-     - 44.64 to 65.76
+     - 48.48 to 69.60
    * - ``adc0_q[11:0]``
      - south
      - Metal4
      - 12
-     - 67.68 to 88.80
+     - 71.52 to 92.64
    * - ``adc0_valid``
      - south
      - Metal4
      - 1
-     - 90.72
+     - 94.56
    * - ``adc_clk1``
      - south
      - Metal4
      - 1
-     - 979.20
+     - 983.04
    * - ``adc_rst1_n``
      - south
      - Metal4
      - 1
-     - 981.12
+     - 984.96
    * - ``adc1_i[11:0]``
      - south
      - Metal4
      - 12
-     - 983.04 to 1004.16
+     - 986.88 to 1008.00
    * - ``adc1_q[11:0]``
      - south
      - Metal4
      - 12
-     - 1006.08 to 1027.20
+     - 1009.92 to 1031.04
    * - ``adc1_valid``
      - south
      - Metal4
      - 1
-     - 1029.12
+     - 1032.96
    * - ``adc_clk2``
      - south
      - Metal4
      - 1
-     - 1917.60
+     - 1921.44
    * - ``adc_rst2_n``
      - south
      - Metal4
      - 1
-     - 1919.52
+     - 1923.36
    * - ``adc2_i[11:0]``
      - south
      - Metal4
      - 12
-     - 1921.44 to 1942.56
+     - 1925.28 to 1946.40
    * - ``adc2_q[11:0]``
      - south
      - Metal4
      - 12
-     - 1944.48 to 1965.60
+     - 1948.32 to 1969.44
    * - ``adc2_valid``
      - south
      - Metal4
      - 1
-     - 1967.52
+     - 1971.36
    * - ``adc_clk3``
      - south
      - Metal4
      - 1
-     - 2856.00
+     - 2859.84
    * - ``adc_rst3_n``
      - south
      - Metal4
      - 1
-     - 2857.92
+     - 2861.76
    * - ``adc3_i[11:0]``
      - south
      - Metal4
      - 12
-     - 2859.84 to 2880.96
+     - 2863.68 to 2884.80
    * - ``adc3_q[11:0]``
      - south
      - Metal4
      - 12
-     - 2882.88 to 2904.00
+     - 2886.72 to 2907.84
    * - ``adc3_valid``
      - south
      - Metal4
      - 1
-     - 2905.92
+     - 2909.76
 
 .. list-table:: Equalizer outputs
    :header-rows: 1
@@ -191,27 +196,27 @@ equalizer is expected to abut the north edge.
      - north
      - Metal4
      - 24
-     - 512.64 to 556.80
+     - 516.48 to 560.64
    * - ``eq_data1[23:0]``
      - north
      - Metal4
      - 24
-     - 1451.04 to 1495.20
+     - 1454.88 to 1499.04
    * - ``eq_valid``
      - north
      - Metal4
      - 1
-     - 1890.72
+     - 1894.56
    * - ``eq_data2[23:0]``
      - north
      - Metal4
      - 24
-     - 2389.44 to 2433.60
+     - 2393.28 to 2437.44
    * - ``eq_data3[23:0]``
      - north
      - Metal4
      - 24
-     - 3327.84 to 3372.00
+     - 3331.68 to 3375.84
 
 .. list-table:: Core clock and reset
    :header-rows: 1
@@ -225,12 +230,12 @@ equalizer is expected to abut the north edge.
      - north
      - Metal4
      - 1
-     - 1883.04
+     - 1886.88
    * - ``core_clk``
      - north
      - Metal4
      - 1
-     - 1886.88
+     - 1890.72
 
 .. list-table:: Register port
    :header-rows: 1
@@ -244,42 +249,42 @@ equalizer is expected to abut the north edge.
      - east
      - Metal3
      - 32
-     - 939.96 to 999.60
+     - 943.74 to 1003.38
    * - ``reg_ack``
      - east
      - Metal3
      - 1
-     - 1001.28
+     - 1005.06
    * - ``cfg_rst_n``
      - east
      - Metal3
      - 1
-     - 1003.38
+     - 1007.16
    * - ``cfg_clk``
      - east
      - Metal3
      - 1
-     - 1005.48
+     - 1009.26
    * - ``reg_wdata[31:0]``
      - east
      - Metal3
      - 32
-     - 1007.16 to 1066.80
+     - 1010.94 to 1070.58
    * - ``reg_addr[11:0]``
      - east
      - Metal3
      - 12
-     - 1068.48 to 1089.90
+     - 1072.26 to 1093.68
    * - ``reg_write``
      - east
      - Metal3
      - 1
-     - 1091.58
+     - 1095.36
    * - ``reg_req``
      - east
      - Metal3
      - 1
-     - 1093.68
+     - 1097.46
 
 .. list-table:: Test
    :header-rows: 1
@@ -293,62 +298,62 @@ equalizer is expected to abut the north edge.
      - north
      - Metal4
      - 8
-     - 589.44 to 603.36
+     - 593.28 to 607.20
    * - ``scan_out[7:0]``
      - north
      - Metal4
      - 8
-     - 604.80 to 618.24
+     - 608.64 to 622.08
    * - ``scan_in[15:8]``
      - north
      - Metal4
      - 8
-     - 1527.84 to 1541.76
+     - 1531.68 to 1545.60
    * - ``scan_out[15:8]``
      - north
      - Metal4
      - 8
-     - 1543.20 to 1556.64
+     - 1547.04 to 1560.48
    * - ``scan_in[46:32]``
      - north
      - Metal4
      - 15
-     - 1854.24 to 1881.12
+     - 1858.08 to 1884.96
    * - ``scan_en``
      - north
      - Metal4
      - 1
-     - 1884.96
+     - 1888.80
    * - ``test_mode``
      - north
      - Metal4
      - 1
-     - 1888.80
+     - 1892.64
    * - ``scan_out[46:32]``
      - north
      - Metal4
      - 15
-     - 1892.64 to 1919.52
+     - 1896.48 to 1923.36
    * - ``scan_in[23:16]``
      - north
      - Metal4
      - 8
-     - 2466.24 to 2480.16
+     - 2470.08 to 2484.00
    * - ``scan_out[23:16]``
      - north
      - Metal4
      - 8
-     - 2481.60 to 2495.04
+     - 2485.44 to 2498.88
    * - ``scan_in[31:24]``
      - north
      - Metal4
      - 8
-     - 3404.64 to 3418.56
+     - 3408.48 to 3422.40
    * - ``scan_out[31:24]``
      - north
      - Metal4
      - 8
-     - 3420.00 to 3433.44
+     - 3423.84 to 3437.28
 
 The pins of ``reg_wdata[31:16]`` have no load, because no register has a
 writable bit above bit 15.
@@ -357,8 +362,8 @@ Supply
 ------
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. The pins of
-both are TopMetal2 straps, 19 for each net, running east to west across the
-core with each ``VSS`` strap 10 um below a ``VDD`` strap. The SRAMs' array
+both are TopMetal2 straps, 56 of ``VDD`` and 57 of ``VSS``, running east to
+west across the core with each ``VSS`` strap 10 um below a ``VDD`` strap. The SRAMs' array
 supply is tied to ``VDD`` inside the block.
 
 .. list-table:: Supply
@@ -372,25 +377,27 @@ supply is tied to ``VDD`` inside the block.
      - Straps at
    * - ``VDD``
      - TopMetal2
-     - 19
+     - 56
      - 5.00
-     - x 15.36 to 3758.40
-     - y 14.38 to 1094.38, every 60.00
+     - x 19.20 to 3762.24
+     - y 14.38 to 1114.38, every 20.00
    * - ``VSS``
      - TopMetal2
-     - 19
+     - 57
      - 5.00
-     - x 15.36 to 3758.40
-     - y 4.38 to 1084.38, every 60.00
+     - x 19.20 to 3762.24
+     - y 4.38 to 1124.38, every 20.00
 
-The straps stop 15.36 um inside the west and east edges. TopMetal2 is the
+The straps stop 19.2 um inside the west and east edges. TopMetal2 is the
 kit's top metal and every layer below it is taken inside the outline, so
 the chip's supply can reach the straps only on TopMetal2 at their ends.
+The chip must join every strap at both ends.
 
 The static IR-drop budget is 3% (36 mV) of the 1.2 V supply on each rail.
-The block takes 1.5% of it from its TopMetal2 straps, and the other 1.5%
-(18 mV) is left to the chip up to the straps. Sign-off holds each of the
-block's two levels to 1.5% from that level's supply pins.
+Sign-off holds each of the block's two levels to 1.5% from that level's
+supply pins, and at the top it feeds the straps at their ends alone, at
+the 226 points of the strap ends, as the chip will. The drop along the
+straps is therefore part of the top's figure.
 
 .. list-table::
    :header-rows: 1
@@ -398,26 +405,19 @@ block's two levels to 1.5% from that level's supply pins.
    * - Level
      - Worst drop
      - Source
-   * - ``asrc_top``, from its TopMetal2 pins
-     - 0.126% (1.51 mV) on ``VSS``, 0.118% on ``VDD``
-     - top-signoff-1
+   * - ``asrc_top``, from the ends of its TopMetal2 straps
+     - 0.48% (5.78 mV)
+     - clean-build-1
    * - ``asrc_stream``, from its TopMetal1 pins
-     - 0.05%
-     - the partition's sign-off, stream-signoff-4
+     - 0.038% (0.46 mV)
+     - clean-build-1
    * - The block, both levels added
-     - 0.18% (2.1 mV)
+     - 0.52% (6.2 mV)
      -
 
-The sign-off analysis holds every strap at the supply along its whole
-length, which a chip that feeds the straps at their ends cannot do. The
-drop along the straps therefore counts against the chip's share. The block
-draws 206.1 mW on the workload at the typical corner (top-signoff-1), or
-172 mA, which is 9.0 mA for each of the 19 straps of a net. A strap of
-3,802.08 um by 5 um at 0.0145 ohm per square has 11.0 ohm. With the current
-spread evenly along it and both ends fed, its middle sits I R / 8 = 12.5 mV
-(1.0%) from its ends. This leaves about 5.5 mV (0.5%) for the chip's
-grid up to the ends of the straps. A strap fed at one end only would drop
-four times as much, beyond the budget.
+Both levels together take 0.52% of the 3%, so the chip keeps at
+least 1.5% (18 mV) for its own grid up to the ends of the straps. The
+block draws 204.4 mW on the workload at the typical corner (clean-build-1).
 
 Clocks
 ------
@@ -436,45 +436,45 @@ need not relate them. Each enters on one pin. The corners are slow
      - Latest register, slow (ns)
      - Skew, slow (ns)
    * - ``core_clk``
-     - north, x = 1,916.64
+     - north, x = 1,890.72
      - 7.272
-     - 2.731, 1.726, 1.174
-     - 3.004
-     - 0.242
+     - 2.678, 1.681, 1.131
+     - 3.024
+     - 0.171
    * - ``adc_clk0``
-     - south, x = 40.80
+     - south, x = 44.64
      - 7.998
-     - 0.570, 0.353, 0.226
-     - 0.603
-     - 0.124
+     - 0.528, 0.327, 0.211
+     - 0.560
+     - 0.082
    * - ``adc_clk1``
-     - south, x = 998.88
+     - south, x = 983.04
      - 7.998
-     - 0.563, 0.349, 0.224
-     - 0.592
-     - 0.105
+     - 0.513, 0.318, 0.208
+     - 0.541
+     - 0.065
    * - ``adc_clk2``
-     - south, x = 1,956.96
+     - south, x = 1,921.44
      - 7.998
-     - 0.558, 0.346, 0.222
-     - 0.589
-     - 0.096
+     - 0.529, 0.329, 0.213
+     - 0.561
+     - 0.083
    * - ``adc_clk3``
-     - south, x = 2,915.04
+     - south, x = 2,859.84
      - 7.998
-     - 0.508, 0.319, 0.212
-     - 0.557
-     - 0.054
-   * - ``cfg_clk``
-     - east, y = 999.60
-     - 20.0
-     - 0.585, 0.357, 0.226
-     - 0.613
+     - 0.523, 0.323, 0.211
+     - 0.549
      - 0.070
+   * - ``cfg_clk``
+     - east, y = 1,009.26
+     - 20.0
+     - 0.428, 0.270, 0.176
+     - 0.451
+     - 0.005
 
 The insertion delay is the mean arrival of the clock at the block's port
 registers, measured from its pin by the sign-off's clock check in
-top-signoff-1. It is the figure to use in chip timing, and the equalizer
+clean-build-1. It is the figure to use in chip timing, and the equalizer
 and register budgets count from it. The chip's clock tree should take the
 ``core_clk`` and ``cfg_clk`` pins as sinks with this insertion delay, so
 that the equalizer's and the register master's registers are clocked
@@ -587,7 +587,7 @@ Test
 ----
 
 The block has full scan with 47 chains, each in one clock domain. The chain
-lengths below were measured on the stitched layout of top-signoff-1 and
+lengths below were measured on the stitched layout of clean-build-1 and
 its partitions, and a scan shift simulation through every chain checks
 them. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 
@@ -724,14 +724,14 @@ Metal fill and density
    The block holds no fill, and its density was checked at neither level.
    The chip fills the block's area with the rest of the die and checks
    density over the whole. The block was timed without fill, and fill
-   takes from its margins, which flat over both levels are 0.426 ns of
-   setup at the slow corner and 0.074 ns of hold at the fast corner
-   (top-signoff-1).
+   takes from its margins, which flat over both levels are 0.621 ns of
+   setup at the slow corner and 0.046 ns of hold at the fast corner
+   (clean-build-1).
 
 DRC, antenna and LVS
    The block passed the kit's 862 DRC rules, its antenna rules and a
    stricter copy of them that counts no diode reached only through a higher
-   metal. Its LVS compared 70,809 instances, 36,246 nets and 386 ports, with
+   metal. Its LVS compared 70,486 instances, 35,265 nets and 386 ports, with
    each partition checked in a separate run. The ports carry no antenna diode,
    and no abstract gives the gate area behind them, so the chip checks
    antennas, DRC and LVS on the merged layout.
@@ -741,7 +741,7 @@ Hold at the equalizer boundary
    delay of ``core_clk``. An abutting equalizer has almost no wire after
    the pins, so its input registers meet hold only if their clock arrives
    no later than that insertion delay less their own hold time. At the fast
-   corner the earliest output (``eq_valid``) changes 0.125 ns after it in
+   corner the earliest output (``eq_data3[9]``) changes 0.096 ns after it in
    the flat timing, which is too little to count on. The chip times this
    boundary with the equalizer's real clock arrival and adds delay on the
    equalizer's side where hold fails.
@@ -751,8 +751,8 @@ Clock insertion
    insertion delays under Clocks.
 
 Supply
-   The chip joins the 38 TopMetal2 straps at both ends and keeps its
-   drop, the straps' included, within its share, derived in the Supply
+   The chip joins all 113 TopMetal2 straps at both ends and keeps its
+   own drop up to the strap ends within its share, derived in the Supply
    section above.
 
 Keep-out

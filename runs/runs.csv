@@ -14,5 +14,7 @@ top-route-2,GDS (reset trunk; flat timing met),0.453,0.000,0.081,61 tracks on 60
 top-route-3,GDS (port buffers and repair margins),0.476,0.000,0.093,106 tracks on 98 edges,0,536425
 top-route-4,GDS (registered alignment delay; corner wires and slew limit),0.979,0.000,0.115,60 tracks on 54 gcells,0,557628
 top-signoff-1,sign-off (SIGNOFF PASS),0.772,0.000,0.120,60 tracks on 54 gcells,0,557643
-stream-grid-2,GDS (Metal5 straps over the core; sign-off stream-signoff-5),0.881,0.000,0.086,1 track on 1 edge,0,249162
+stream-grid-2,GDS (Metal5 straps over the core; sign-off stream-signoff-5),0.881,0.000,0.086,none,0,249162
 top-route-5,GDS (strip 56 rows; no global route overflow),0.914,0.000,0.109,none,0,
+clean-build-1,sign-off of both levels from a clean checkout (asrc_stream),0.881,0.000,0.086,none,0,249162
+clean-build-1,sign-off of both levels from a clean checkout (asrc_top),0.931,0.000,0.122,none,0,539035

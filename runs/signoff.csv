@@ -18,16 +18,16 @@ asrc_stream,wire_length_um,617515
 asrc_top,bench_output_msps,112.01
 asrc_top,bench_steady_end_ns,911582
 asrc_top,bench_steady_start_ns,802502
-asrc_top,cell_area_um2,557643
-asrc_top,core_area_um2,4.21096e+06
-asrc_top,die_area_um2,4.27396e+06
-asrc_top,excepted_endpoints,306
+asrc_top,cell_area_um2,539035
+asrc_top,core_area_um2,4.20216e+06
+asrc_top,die_area_um2,4.27386e+06
+asrc_top,excepted_endpoints,302
 asrc_top,exceptions,15
-asrc_top,hold_slack_ns,0.119693
+asrc_top,hold_slack_ns,0.121611
 asrc_top,max_delays_ns,4
 asrc_top,period_ns,7.272
-asrc_top,power_mw,206.092
-asrc_top,setup_slack_ns,0.771517
-asrc_top,synth_cells,28984
-asrc_top,timed_endpoints,20229
-asrc_top,wire_length_um,1.95647e+06
+asrc_top,power_mw,204.384
+asrc_top,setup_slack_ns,0.931104
+asrc_top,synth_cells,29035
+asrc_top,timed_endpoints,20227
+asrc_top,wire_length_um,1.7904e+06

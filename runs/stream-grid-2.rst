@@ -95,9 +95,9 @@ The partition was rebuilt to GDS and views and signed off again
    * - Figure
      - Without core straps (stream-signoff-4)
      - With core straps (stream-signoff-5)
-   * - Global route, last overflow (tracks)
-     - 1
-     - 1
+   * - Global route, edges over capacity at the end
+     - none
+     - none
    * - Global route, tightest area
      - 83%
      - 84%

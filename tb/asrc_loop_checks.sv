@@ -1,47 +1,9 @@
 `timescale 1ns/1ps
 
-// Loop checks of Coelacanth-ASRC: assertions on the timing loops, bound
-// into the RTL from the bench and compiled with tb/asrc_tb.sv in every run.
-//
-//   R9  both loop paths keep the stage table of the specification (Timing
-//       loop budget). Checked stage by stage: every register on the path must
-//       hold the specification's function of its predecessor's value one
-//       cycle earlier (two for the detector and the loop filter, whose
-//       internal stage is modelled). The latencies add up as in the table:
-//         rate-step path: top input register 1, detector 2, estimator 1,
-//           loop filter 2, rate-step sum and clamp 1, top output register 1,
-//           partition input register and phase add 2; total 10
-//         strobe path: the same to the loop filter (7), strobe accumulator 1,
-//           offset multiply 1, top output register 1, partition input
-//           register and the phase add that the strobe meets 2; total 11
-//   S2  the four differential parts sum to zero, every cycle.
-//   S3  every rate step lies within RATE_MIN (0.85) and RATE_MAX (0.95),
-//       every cycle: the clamp's output, the top's output register, and the
-//       rate step that each phase accumulator adds.
-//   L3  the four differential integrators sum to zero, every cycle.
-//
-// Each check is off while the reset of its registers is asserted, waits for
-// a first reset before it judges anything, and skips operands that are
-// unknown. A failure is an $error. The constants are the specification's
-// (Numbers), not asrc_pkg's, so that a changed package is seen.
-//
-// Where the checks sit: every sampled signal is read at the falling edge of
-// core_clk, after the rising edge has settled.
-// - asrc_loop_checks_taps is bound into asrc_joint_estimator, the top's
-//   single estimator. It reaches the top's other loop modules and the
-//   partitions' ports by upward names (g_detect[N].u_detector,
-//   g_rate[N].u_filter, g_rate[N].u_fill, u_common_filter, u_strobe_gen,
-//   u_streamN) and hands them to asrc_loop_checks.
-// - asrc_loop_checks_port is bound into asrc_stream and only names its ports.
-// - asrc_loop_checks_stream is bound into asrc_phase, inside each partition,
-//   and reads the partition's ports through asrc_loop_checks_port and the
-//   interpolator by upward names.
-// Of the two designs' top modules, only asrc_stream takes a bound module, and
-// that one names its ports alone; nothing names the inside of a partition
-// from outside it. When a level is simulated as a netlist (gatesim) or as
-// the flattened mutant, its inner modules are no longer instantiated, so the
-// checks inside it drop out and the rest still build: the partition's ports
-// keep their names in every form.
+// These checks are bound into the RTL, so make loop-checks builds them with the bench, and the
+// sign-off bench, which may not reach inside the design, leaves them out. The constants are the
+// specification's, not asrc_pkg's, so that a changed package is seen. A level that is a netlist
+// or a flattened mutant loses the checks inside it, and the rest still build.
 
 // the partition's ports, as the partition sees them
 module asrc_loop_checks_port (
