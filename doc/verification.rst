@@ -584,8 +584,9 @@ between 0.892 and 0.925, so the clamp's branches are not reached and the
 rate-step clamp check (S3) holds without the clamp acting. It was shown to
 fail only on a patched copy whose differential gain was raised until the
 loop reached the clamp. The symbol flag of the strobe is checked up to the
-partition's port, not inside the partition. In the gate-level and mutant
-simulations the loop checks of the level under test drop out. Scan and test
+partition's port, not inside the partition. The sign-off bench, its
+gate-level runs and its mutants run without the loop checks, which only
+``make loop-checks`` builds, on the RTL. Scan and test
 mode are held inactive. The symbol correction reaches three symbols; a
 stream displaced further before lock stays out of absolute alignment.
 The datapath run's coefficient table is the same for every phase, so the
