@@ -759,7 +759,7 @@ The first synthesis of the partition gave 15,164 cells with 207,348 um2
 of standard cells, against the estimated 300,000 um2. With the macros that
 is 445,300 um2, so at 56% the core is 910.56 by 876.96 um (55.8% at the
 start) and the die 918.24 by 884.52 um, rounded to the placement grid.
-The routed partition holds 17,344 placed cells at 61% utilization.
+The routed partition holds 17,222 placed cells (clean-build-1).
 
 Top
 ~~~
