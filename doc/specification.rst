@@ -377,6 +377,19 @@ term of stream ``i`` is ``Fi = (((fifo_level_i - 128) * g_F) <<< s_F) >>> 16`` f
 The fill term carries each converter's own frequency offset from
 ``core_clk``, and the timing integrators carry only the phase.
 
+The clamps bound the rate step and the strobe rate, not the integrators,
+which keep their full 48 bits. With the loop design's gains the fill term
+follows a converter up to about +1.4% and -1.6% (its value at a level of
+240 and of 0). A converter beyond that range cannot be followed: its FIFO
+runs to full or empty slips, its timing error slides through the
+detector's whole range and averages near zero, and its integrator stays
+small, so the rate step stays well inside the clamp. In the reference
+model one converter between -10% and +14% held the sum before the clamp
+between 0.891 and 0.927 (run clamp-reach-1). A rate step or the strobe
+rate therefore reaches its clamp only with gains above the loop design's.
+An integrator driven beyond a clamp holds the output at the clamp until
+an opposite error brings it back or a core reset clears it.
+
 Lock
 ~~~~
 
