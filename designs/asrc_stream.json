@@ -64,7 +64,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/coefficients.hex"
+      "tests/cases/coefficients.hex",
+      "tests/cases/phase_table.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -78,7 +79,8 @@
       "+test=align",
       "+test=align +gap=4",
       "+test=datapath",
-      "+test=short_resets"
+      "+test=short_resets",
+      "+test=clamps"
     ],
     "instance": "dut.u_stream0"
   },

@@ -104,7 +104,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/coefficients.hex"
+      "tests/cases/coefficients.hex",
+      "tests/cases/phase_table.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -118,7 +119,8 @@
       "+test=align",
       "+test=align +gap=4",
       "+test=datapath",
-      "+test=short_resets"
+      "+test=short_resets",
+      "+test=clamps"
     ]
   },
   "spec": "doc/specification.rst",

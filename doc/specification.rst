@@ -258,8 +258,11 @@ reported from 240 on: when ``fifo_level`` rises to 240 or more the
 partition pulses ``slip_full`` once and keeps running. Samples dropped at
 full are lost, so the stream stays a whole number of symbols behind the
 others, beyond what the symbol correction reaches, until its converter
-reset restarts it. ``SLIP`` tells software to do so. While
-``running`` is low the partition's ``out_i`` and ``out_q`` are zero.
+reset restarts it. ``SLIP`` tells software to do so. The output of a
+strobe in cycle ``k`` is zero when ``running`` is low at the end of cycle
+``k``. The strobe of the cycle in which the level reaches 128 therefore
+gives an interpolation at phase zero, and the strobe of an empty slip's
+cycle gives zero.
 
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
@@ -329,7 +332,8 @@ Strobe generator
 
 A 32-bit accumulator adds the strobe rate every cycle. Its carry is the
 strobe. The strobe flag alternates, so every second strobe is a symbol
-sample (``strobe_symbol`` = 1). The residue after a carry is in output
+sample (``strobe_symbol`` = 1), starting with the first strobe after a
+core reset. The residue after a carry is in output
 samples: its top 16 bits, ``r``, give ``strobe_offset = (r * OFFSET_SCALE)
 >> 16``. Strobe, symbol flag and offset pass the same register stages to
 every partition.
@@ -642,8 +646,10 @@ raw port drives the reset directly during test.
        registers and alignment return to their reset values. The
        coefficient memories keep their contents. The register handshake's
        acknowledge and read-data registers are kept, so an access is
-       performed exactly once, before or after the reset. The top forwards
-       no access to a partition until four cycles after its own release.
+       performed exactly once, before or after the reset. An access held
+       over the reset reaches the partitions at the eighth ``core_clk``
+       rising edge after the first one that sees ``core_rst_n`` high, and
+       no command reaches them sooner.
    * - ``cfg_rst_n``
      - The cfg side of the register port is cleared. After release it
        holds ``reg_ack`` low and forwards no request for 16 ``cfg_clk``
@@ -652,6 +658,11 @@ raw port drives the reset directly during test.
        waits for the request to fall. The core's acknowledge and read-data
        registers are cleared by ``cfg_rst_n`` through a ``core_clk`` reset
        synchronizer. Core configuration is kept.
+
+A cfg reset abandons the master's access, and a core reset that meets
+the abandoned access before the core has performed it drops it, since no
+request is left to start it again. Whether an access cut by both resets
+is performed is therefore not defined.
 
 A write side's reset synchronizer is asserted by ``adc_rst_n`` or
 ``core_rst_n`` and released on ``adc_clk``. A read side's stream reset is

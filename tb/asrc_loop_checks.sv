@@ -56,7 +56,12 @@ module asrc_loop_checks (
   input logic [47:0]      common_integral,
   input logic             gen_strobe,
   input logic             gen_strobe_symbol,
-  input logic [15:0]      gen_strobe_offset
+  input logic [15:0]      gen_strobe_offset,
+  // raw core reset, coefficient commands at the partition ports, and a coefficient access
+  // that the register port holds and the core has not acknowledged
+  input logic             raw_rst_n,
+  input logic [3:0]       part_coef_req,
+  input logic             coef_access_pending
 );
 
   localparam int STREAMS = 4;
@@ -76,7 +81,13 @@ module asrc_loop_checks (
   localparam int S2 = 2;
   localparam int S3 = 3;
   localparam int L3 = 4;
-  localparam int CHECKS = 5;
+  localparam int WAKE = 5;
+  localparam int CHECKS = 6;
+
+  // rising edges of core_clk from the first one that sees core_rst_n high to the one that
+  // brings a held coefficient access to the partitions' coef_req
+  localparam int WAKE_CYCLE = 8;
+  localparam int WAKE_SPAN = 64;
 
   int unsigned failures [CHECKS] = '{default: 0};
   int unsigned cycles = 0;
@@ -103,7 +114,8 @@ module asrc_loop_checks (
       R9_STROBE: name = "R9 strobe path";
       S2: name = "S2 differential sum";
       S3: name = "S3 rate-step clamp";
-      default: name = "L3 integrator sum";
+      L3: name = "L3 integrator sum";
+      default: name = "wake after a core reset";
     endcase
     failures[check]++;
     if (failures[check] <= REPORTS)
@@ -425,10 +437,64 @@ module asrc_loop_checks (
     last_gen_strobe_offset = gen_strobe_offset;
   end
 
+  // wake after a core reset: no command reaches a partition before WAKE_CYCLE, and a
+  // coefficient access held over the reset reaches all four exactly at WAKE_CYCLE
+  int unsigned raw_resets_seen = 0;
+  int unsigned raw_resets_taken = 0;
+  int wake_edge = WAKE_SPAN;
+  int pending_edges = 0;
+  bit wake_held = 1'b0;
+  bit wake_found = 1'b0;
+  int unsigned wakes = 0;
+  int unsigned held_wakes = 0;
+  int earliest_command = -1;
+
+  always @(negedge raw_rst_n)
+    raw_resets_seen++;
+
+  always @(posedge clk) begin
+    if (raw_rst_n !== 1'b1) begin
+      wake_edge = -1;
+      pending_edges = coef_access_pending === 1'b1 ? pending_edges + 1 : 0;
+    end else begin
+      if (wake_edge < 0 || raw_resets_seen != raw_resets_taken) begin
+        wake_edge = 0;
+        wakes++;
+        wake_held = coef_access_pending === 1'b1 && pending_edges >= 2;
+        wake_found = 1'b0;
+      end else if (wake_edge < WAKE_SPAN) begin
+        wake_edge++;
+        if (wake_edge <= WAKE_CYCLE && coef_access_pending !== 1'b1)
+          wake_held = 1'b0;
+      end
+      pending_edges = 0;
+    end
+    raw_resets_taken = raw_resets_seen;
+  end
+
+  always @(negedge clk) begin
+    if (wake_edge >= 0 && wake_edge < WAKE_SPAN && !wake_found && (|part_coef_req) === 1'b1) begin
+      wake_found = 1'b1;
+      if (earliest_command < 0 || wake_edge < earliest_command)
+        earliest_command = wake_edge;
+      if (wake_held)
+        held_wakes++;
+      if (wake_edge < WAKE_CYCLE)
+        fail(WAKE, $sformatf("a coefficient command reaches the partitions %0d cycles after the core reset, none may before cycle %0d",
+                             wake_edge, WAKE_CYCLE));
+      else if (wake_held && part_coef_req !== 4'hF)
+        fail(WAKE, $sformatf("the access held over the core reset reaches partitions %b alone", part_coef_req));
+    end
+    if (wake_edge == WAKE_CYCLE && wake_held && !wake_found)
+      fail(WAKE, $sformatf("the coefficient access held over the core reset has not reached the partitions %0d cycles after it",
+                           WAKE_CYCLE));
+  end
+
   final
-    $display("LOOP CHECKS %m: %0d cycles, %0d symbols, %0d rate-step changes, %0d strobes, rate steps %0d to %0d; failed: R9 rate-step %0d, R9 strobe %0d, S2 %0d, S3 %0d, L3 %0d",
-             cycles, symbols, rate_changes, strobes, lowest_rate, highest_rate, failures[R9_RATE], failures[R9_STROBE],
-             failures[S2], failures[S3], failures[L3]);
+    $display("LOOP CHECKS %m: %0d cycles, %0d symbols, %0d rate-step changes, %0d strobes, rate steps %0d to %0d, %0d core releases, %0d held accesses, first command at cycle %0d; failed: R9 rate-step %0d, R9 strobe %0d, S2 %0d, S3 %0d, L3 %0d, wake %0d",
+             cycles, symbols, rate_changes, strobes, lowest_rate, highest_rate, wakes, held_wakes, earliest_command,
+             failures[R9_RATE], failures[R9_STROBE], failures[S2], failures[S3], failures[L3],
+             failures[WAKE]);
 
 endmodule
 
@@ -586,6 +652,9 @@ module asrc_loop_checks_taps (
   logic [3:0][8:0]  fill_level;
   logic [3:0][8:0]  fill_gain;
   logic [3:0][31:0] fill_rate_step;
+  logic             raw_rst_n;
+  logic [3:0]       part_coef_req;
+  logic             coef_access_pending;
 
   // partition ports: the output registers, and the top's output registers as the partitions see them
   assign part_out_i[0] = u_stream0.out_i;
@@ -620,6 +689,14 @@ module asrc_loop_checks_taps (
   assign part_strobe[3] = u_stream3.strobe;
   assign part_strobe_symbol[3] = u_stream3.strobe_symbol;
   assign part_strobe_offset[3] = u_stream3.strobe_offset;
+
+  // core reset as the partitions receive it raw, coefficient commands, and the register port's request
+  assign raw_rst_n = u_stream0.core_rst_n;
+  assign part_coef_req[0] = u_stream0.coef_req;
+  assign part_coef_req[1] = u_stream1.coef_req;
+  assign part_coef_req[2] = u_stream2.coef_req;
+  assign part_coef_req[3] = u_stream3.coef_req;
+  assign coef_access_pending = u_reg_port.request & ~u_reg_port.acknowledge & u_reg_port.access_addr[11];
 
   // timing-error detectors: the top's input registers at their inputs, and their outputs
   assign det_sample_valid[0] = g_detect[0].u_detector.sample_valid;
@@ -720,7 +797,10 @@ module asrc_loop_checks_taps (
     .common_integral     (u_common_filter.integral),
     .gen_strobe          (u_strobe_gen.strobe),
     .gen_strobe_symbol   (u_strobe_gen.strobe_symbol),
-    .gen_strobe_offset   (u_strobe_gen.strobe_offset)
+    .gen_strobe_offset   (u_strobe_gen.strobe_offset),
+    .raw_rst_n           (raw_rst_n),
+    .part_coef_req       (part_coef_req),
+    .coef_access_pending (coef_access_pending)
   );
 
 endmodule

@@ -164,11 +164,18 @@ module asrc_tb;
   end
 
   // clocks
+  real core_hold_ns = 0.0;
+
+  // a hold set by a run stretches the next low phase, and the edges that follow keep their period
   initial begin : core_clock
     real edge_ns;
     edge_ns = 0.0;
     forever begin
       edge_ns += core_period_ns / 2.0;
+      if (core_clk == 1'b0 && core_hold_ns > 0.0) begin
+        edge_ns += core_hold_ns;
+        core_hold_ns = 0.0;
+      end
       #(edge_ns - $realtime);
       core_clk = ~core_clk;
     end
@@ -215,7 +222,23 @@ module asrc_tb;
     return ((n % 2 == 0) ? 1.0 : -1.0) / n * shape * window * window;
   endfunction
 
+  // symbol tables, built by one process
+  bit symbols_pending = 1'b0;
+  int unsigned symbol_seed;
+
   task automatic make_symbols(input int unsigned seed);
+    symbol_seed = seed;
+    symbols_pending = 1'b1;
+    wait (!symbols_pending);
+  endtask
+
+  always begin : symbol_tables
+    wait (symbols_pending);
+    build_symbols(symbol_seed);
+    symbols_pending = 1'b0;
+  end
+
+  task automatic build_symbols(input int unsigned seed);
     int unsigned state;
     state = seed;
     for (int k = 0; k < MAX_SYMBOLS; k++) begin
@@ -318,7 +341,14 @@ module asrc_tb;
   // random samples and the record of every delivered sample
   localparam int MAX_DELIVERIES = 32768;
   bit random_source = 1'b0;
+  bit record_deliveries = 1'b0;
   int unsigned source_state [STREAMS];
+
+  // per-stream source: the symbol signal, random samples, zero, or a ramp on I and Q
+  typedef enum int {SOURCE_SYMBOLS, SOURCE_RANDOM, SOURCE_ZERO, SOURCE_RAMP} source_t;
+  source_t source_mode [STREAMS] = '{SOURCE_SYMBOLS, SOURCE_SYMBOLS, SOURCE_SYMBOLS, SOURCE_SYMBOLS};
+  int ramp_value [STREAMS] = '{0, 0, 0, 0};
+  int ramp_step [STREAMS] = '{0, 0, 0, 0};
   int delivered [STREAMS] = '{0, 0, 0, 0};
   shortint delivered_i [STREAMS][MAX_DELIVERIES];
   shortint delivered_q [STREAMS][MAX_DELIVERIES];
@@ -339,8 +369,15 @@ module asrc_tb;
   task automatic drive_sample(input int s, input real capture_ns);
     real value_i;
     real value_q;
-    if (random_source) begin
+    if (random_source || source_mode[s] == SOURCE_RANDOM) begin
       random_sample(s);
+    end else if (source_mode[s] == SOURCE_ZERO) begin
+      adc_i[s] = '0;
+      adc_q[s] = '0;
+    end else if (source_mode[s] == SOURCE_RAMP) begin
+      adc_i[s] = quantize(real'(ramp_value[s]));
+      adc_q[s] = quantize(real'(ramp_value[s]));
+      ramp_value[s] += ramp_step[s];
     end else begin
       signal_at(s, capture_ns, value_i, value_q);
       adc_i[s] = quantize(value_i);
@@ -352,7 +389,7 @@ module asrc_tb;
     end else begin
       adc_valid[s] = 1'b1;
     end
-    if (random_source && adc_valid[s]) begin
+    if ((random_source || record_deliveries) && adc_valid[s]) begin
       if (delivered[s] < MAX_DELIVERIES) begin
         delivered_i[s][delivered[s]] = shortint'($signed(adc_i[s]));
         delivered_q[s][delivered[s]] = shortint'($signed(adc_q[s]));
@@ -438,174 +475,17 @@ module asrc_tb;
   end
 
   // exact datapath check
-  localparam int PRIMING_OUTPUTS = 16;
-  localparam int LAP_MARGIN = 16;
-  bit exact_check = 1'b0;
-  int datapath_coef [TAPS];
-  logic [3:0] lockstep = 4'h0;
-  bit window_found [STREAMS] = '{0, 0, 0, 0};
-  int window_low [STREAMS];
-  int window_high [STREAMS];
-  bit reader_stopped [STREAMS] = '{0, 0, 0, 0};
-  bit stop_allowed [STREAMS] = '{0, 0, 0, 0};
-  int exact_outputs [STREAMS] = '{0, 0, 0, 0};
-  int zero_outputs [STREAMS] = '{0, 0, 0, 0};
-  int saturated_outputs [STREAMS] = '{0, 0, 0, 0};
-  int priming_outputs [STREAMS] = '{0, 0, 0, 0};
-  int stops [STREAMS] = '{0, 0, 0, 0};
-  int exact_index = 0;
+  localparam int DATAPATH_OUTPUTS = 5000;
+  localparam real CORE_HOLD_NS = 3000.0;
 
-  function automatic int window_sum(input int s, input int position, input bit quadrature);
-    int sum;
-    sum = 0;
-    for (int j = 0; j < TAPS; j++)
-      sum += datapath_coef[j] * (quadrature ? int'(delivered_q[s][position - 7 + j]) : int'(delivered_i[s][position - 7 + j]));
-    return sum;
-  endfunction
-
-  function automatic int round_sum(input int sum);
-    return (sum + (sum < 0 ? 1023 : 1024)) >>> 11;
-  endfunction
-
-  function automatic int saturate(input int value);
-    if (value > 2047)
-      return 2047;
-    if (value < -2048)
-      return -2048;
-    return value;
-  endfunction
-
-  function automatic bit window_gives(input int s, input int position, input int value_i, input int value_q);
-    return saturate(round_sum(window_sum(s, position, 1'b0))) == value_i
-           && saturate(round_sum(window_sum(s, position, 1'b1))) == value_q;
-  endfunction
-
-  // every matching window between first and last (newest sample), within the record
-  function automatic bit find_window(input int s, input int first, input int last, input int value_i,
-                                     input int value_q, output int low, output int high);
-    bit found;
-    found = 1'b0;
-    low = 0;
-    high = 0;
-    if (first < TAPS - 1)
-      first = TAPS - 1;
-    if (last > delivered[s] - 1)
-      last = delivered[s] - 1;
-    for (int position = first; position <= last; position++) begin
-      if (window_gives(s, position, value_i, value_q)) begin
-        if (!found)
-          low = position;
-        high = position;
-        found = 1'b1;
-      end
-    end
-    return found;
-  endfunction
-
-  function automatic string candidates(input int s, input int first, input int last);
-    string text;
-    text = "";
-    if (first < TAPS - 1)
-      first = TAPS - 1;
-    if (last > delivered[s] - 1)
-      last = delivered[s] - 1;
-    for (int position = first; position <= last; position++)
-      text = {text, $sformatf(" %0d:(%0d,%0d)", position, saturate(round_sum(window_sum(s, position, 1'b0))),
-                              saturate(round_sum(window_sum(s, position, 1'b1))))};
-    return text;
-  endfunction
-
-  // the window follows the previous one. After an empty slip the phase restarts at zero, so
-  // the first window may lie up to three samples back.
-  task automatic check_exact_stream(input int s, output bit matched);
-    int value_i;
-    int value_q;
-    int low;
-    int high;
-    bit zero;
-    matched = 1'b0;
-    if ($isunknown(eq_data[s])) begin
-      fail($sformatf("eq_data%0d is %h", s, eq_data[s]));
-      return;
-    end
-    value_i = int'($signed(eq_data[s][23:12]));
-    value_q = int'($signed(eq_data[s][11:0]));
-    zero = value_i == 0 && value_q == 0;
-
-    if (!window_found[s]) begin
-      if (zero)
-        return;
-      if (find_window(s, 0, delivered[s] - 1, value_i, value_q, low, high)) begin
-        window_found[s] = 1'b1;
-        matched = 1'b1;
-      end else begin
-        priming_outputs[s]++;
-        if (priming_outputs[s] > PRIMING_OUTPUTS)
-          fail($sformatf("stream %0d output %0d (I %0d, Q %0d) matches no window of the %0d delivered samples",
-                         s, exact_index, value_i, value_q, delivered[s]));
-        return;
-      end
-    end else if (reader_stopped[s]) begin
-      if (zero) begin
-        zero_outputs[s]++;
-        return;
-      end
-      if (find_window(s, window_low[s] - 3, window_high[s] + 4, value_i, value_q, low, high)) begin
-        reader_stopped[s] = 1'b0;
-        stop_allowed[s] = 1'b0;
-        matched = 1'b1;
-      end else begin
-        fail($sformatf("stream %0d output %0d after its restart is I %0d, Q %0d, expected one of (window end: I, Q)%s",
-                       s, exact_index, value_i, value_q, candidates(s, window_low[s] - 3, window_high[s] + 4)));
-        return;
-      end
-    end else if (find_window(s, window_low[s], window_high[s] + 2, value_i, value_q, low, high)) begin
-      matched = 1'b1;
-    end else if (zero && stop_allowed[s]) begin
-      reader_stopped[s] = 1'b1;
-      stops[s]++;
-      zero_outputs[s]++;
-      return;
-    end else begin
-      fail($sformatf("stream %0d output %0d is I %0d, Q %0d, expected one of (window end: I, Q)%s",
-                     s, exact_index, value_i, value_q, candidates(s, window_low[s], window_high[s] + 2)));
-      if (find_window(s, window_low[s], window_high[s] + 12, value_i, value_q, low, high)) begin
-        window_low[s] = low;
-        window_high[s] = high;
-      end else begin
-        window_high[s]++;
-      end
-      return;
-    end
-
-    window_low[s] = low;
-    window_high[s] = high;
-    exact_outputs[s]++;
-    if (round_sum(window_sum(s, low, 1'b0)) != value_i || round_sum(window_sum(s, low, 1'b1)) != value_q)
-      saturated_outputs[s]++;
-    if (delivered[s] - low > FIFO_DEPTH + LAP_MARGIN)
-      fail($sformatf("stream %0d output %0d uses sample %0d, %0d deliveries old", s, exact_index, low, delivered[s] - low));
+  task automatic wait_valid(input int count);
+    longint first;
+    first = valid_count;
+    while (valid_count < first + count)
+      @(negedge core_clk);
   endtask
 
-  // streams in lockstep take the same window
-  always @(negedge core_clk) begin
-    if (exact_check && eq_valid === 1'b1) begin
-      bit matched [STREAMS];
-      int reference;
-      reference = -1;
-      for (int s = 0; s < STREAMS; s++) begin
-        check_exact_stream(s, matched[s]);
-        if (matched[s] && lockstep[s]) begin
-          if (reference < 0)
-            reference = s;
-          else if (window_high[s] < window_low[reference] || window_low[s] > window_high[reference])
-            fail($sformatf("output %0d: stream %0d ends its window at sample %0d, stream %0d at %0d",
-                           exact_index, s, window_low[s], reference, window_low[reference]));
-        end
-      end
-      exact_index++;
-    end
-  end
+  `include "asrc_tb_reference.svh"
 
   // register port protocol, as the block sees it at the rising edge
   typedef enum int {PORT_IDLE, PORT_REQUEST, PORT_ACKNOWLEDGE, PORT_RELEASE} port_state_t;
@@ -694,17 +574,36 @@ module asrc_tb;
     request_ns = $realtime;
   endtask
 
+  // The rest of an access runs in the register_access process, because Verilator copies a
+  // task's body into every caller and this one has hundreds of them. The checks of a read
+  // that expects a value or reads STATUS run there too.
+  typedef enum int {CHECK_NONE, CHECK_VALUE, CHECK_STATUS} access_check_t;
+  bit access_pending = 1'b0;
+  logic [31:0] access_data;
+  access_check_t access_check = CHECK_NONE;
+  logic [31:0] access_expected;
+  logic [3:0] access_hold_mask;
+  string access_label;
+
   task automatic reg_finish(output logic [31:0] data);
+    @(negedge cfg_clk);
+    access_pending = 1'b1;
+    wait (!access_pending);
+    data = access_data;
+  endtask
+
+  always begin : register_access
     int waited;
-    waited = 0;
-    do begin
+    wait (access_pending);
+    waited = 1;
+    while (reg_ack !== 1'b1) begin
       @(negedge cfg_clk);
       waited++;
       if (waited > ACCESS_TIMEOUT_CYCLES) begin
         fail($sformatf("no reg_ack for the access to %h", reg_addr));
         end_run();
       end
-    end while (reg_ack !== 1'b1);
+    end
     latency_ns = $realtime - request_ns;
     if (check_latency) begin
       latency_accesses++;
@@ -713,7 +612,7 @@ module asrc_tb;
       if (latency_ns > latency_bound_ns())
         fail($sformatf("access to %h took %0.1f ns, bound %0.1f ns", reg_addr, latency_ns, latency_bound_ns()));
     end
-    data = reg_rdata;
+    access_data = reg_rdata;
     reg_req = 1'b0;
     waited = 0;
     do begin
@@ -724,7 +623,26 @@ module asrc_tb;
         end_run();
       end
     end while (reg_ack !== 1'b0);
-  endtask
+
+    case (access_check)
+      CHECK_VALUE: begin
+        if (access_data !== access_expected)
+          fail($sformatf("%s: register %h reads %h, expected %h", access_label, reg_addr, access_data, access_expected));
+      end
+      CHECK_STATUS: begin
+        if (access_data[8] !== (access_data[7:4] == 4'hF))
+          fail($sformatf("%s: STATUS %h, all-locked bit disagrees with the lock bits", access_label, access_data));
+        if ((access_data[7:4] & ~access_data[3:0]) != 4'h0)
+          fail($sformatf("%s: STATUS %h, a stream is locked but not running", access_label, access_data));
+        if ((access_data[7:4] & access_hold_mask) != access_hold_mask)
+          fail($sformatf("%s: STATUS %h, streams %b must stay locked", access_label, access_data, access_hold_mask));
+      end
+      default: begin
+      end
+    endcase
+    access_check = CHECK_NONE;
+    access_pending = 1'b0;
+  end
 
   task automatic reg_write32(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -741,9 +659,10 @@ module asrc_tb;
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string label);
     logic [31:0] data;
+    access_check = CHECK_VALUE;
+    access_expected = expected;
+    access_label = label;
     reg_read32(address, data);
-    if (data !== expected)
-      fail($sformatf("%s: register %h reads %h, expected %h", label, address, data, expected));
   endtask
 
   function automatic logic [31:0] coef_word(input logic [11:0] value);
@@ -776,13 +695,10 @@ module asrc_tb;
   logic [31:0] last_status;
 
   task automatic read_status(input logic [3:0] hold_mask, input string label);
+    access_check = CHECK_STATUS;
+    access_hold_mask = hold_mask;
+    access_label = label;
     reg_read32(ADDR_STATUS, last_status);
-    if (last_status[8] !== (last_status[7:4] == 4'hF))
-      fail($sformatf("%s: STATUS %h, all-locked bit disagrees with the lock bits", label, last_status));
-    if ((last_status[7:4] & ~last_status[3:0]) != 4'h0)
-      fail($sformatf("%s: STATUS %h, a stream is locked but not running", label, last_status));
-    if ((last_status[7:4] & hold_mask) != hold_mask)
-      fail($sformatf("%s: STATUS %h, streams %b must stay locked", label, last_status, hold_mask));
   endtask
 
   function automatic real cycles_since(input real from_ns);
@@ -875,12 +791,37 @@ module asrc_tb;
     return -$rtoi($floor((path_delay_ns[s] - path_delay_ns[reference]) / symbol_ns + 0.5));
   endfunction
 
+  // one analysis process, called through check_timing
+  bit timing_pending = 1'b0;
+  real timing_from_ns;
+  real timing_to_ns;
+  logic [3:0] timing_mask;
+  bit timing_bounded;
+  string timing_label;
+
+  task automatic check_timing(input real from_ns, input real to_ns, input logic [3:0] mask,
+                              input bit bounded, input string label);
+    timing_from_ns = from_ns;
+    timing_to_ns = to_ns;
+    timing_mask = mask;
+    timing_bounded = bounded;
+    timing_label = label;
+    timing_pending = 1'b1;
+    wait (!timing_pending);
+  endtask
+
+  always begin : timing_analysis
+    wait (timing_pending);
+    analyse_timing(timing_from_ns, timing_to_ns, timing_mask, timing_bounded, timing_label);
+    timing_pending = 1'b0;
+  end
+
   // symbol samples are found by correlation with the sent symbols, and each output's timing error
   // is (output - ideal) projected on the known slope, in input samples. The per-output bound
   // carries ESTIMATE_MARGIN because the estimate itself scatters by about 0.0025 sample (the
   // interpolator's own error), while the window means carry the plain 1/32.
-  task automatic check_timing(input real from_ns, input real to_ns, input logic [3:0] mask,
-                              input bit bounded, input string label);
+  task automatic analyse_timing(input real from_ns, input real to_ns, input logic [3:0] mask,
+                                input bit bounded, input string label);
     int first;
     int last;
     int windows;
@@ -1626,14 +1567,200 @@ module asrc_tb;
     $display("LATENCY coefficients: %0d accesses, worst %0.1f ns, bound %0.1f ns", latency_accesses, worst_latency_ns, latency_bound_ns());
   endtask
 
+  // symbol and parity of one stream in the window at base, within three symbols of a guess
+  // first, then over the latencies that check_timing searches
+  task automatic find_symbol(input int s, input int base, input int guess, output int symbol, output int parity,
+                             output real match);
+    int low;
+    int high;
+    real best;
+    best = -1.0e30;
+    symbol = 0;
+    parity = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0 && guess < 0)
+        continue;
+      if (pass == 0) begin
+        low = guess - 3;
+        high = guess + 3;
+      end else begin
+        int now_symbol;
+        now_symbol = $rtoi($floor((output_time_ns[base] - signal_origin_ns - path_delay_ns[s]) / symbol_ns));
+        low = now_symbol - 240;
+        high = now_symbol + 4;
+      end
+      if (low < PULSE_SPAN)
+        low = PULSE_SPAN;
+      if (high > MAX_SYMBOLS - WINDOW_SYMBOLS - PULSE_SPAN)
+        high = MAX_SYMBOLS - WINDOW_SYMBOLS - PULSE_SPAN;
+      for (int p = 0; p < 2; p++) begin
+        for (int d = low; d <= high; d++) begin
+          real value;
+          value = correlate(s, base + p, d);
+          if (value > best) begin
+            best = value;
+            parity = p;
+            symbol = d;
+          end
+        end
+      end
+      match = best / (2.0 * AMPLITUDE * WINDOW_SYMBOLS);
+      if (match >= 0.85)
+        return;
+    end
+  endtask
+
+  // every timing bound on the window at base, for all four streams. symbol holds a guess of
+  // each stream's symbol on entry and the symbol found on return, -1 for none.
+  task automatic judge_window(input int base, inout int symbol [STREAMS], output bit good, output string reason);
+    int parity [STREAMS];
+    real match;
+    real window_error [STREAMS];
+    real sample_error [STREAMS][WINDOW_OUTPUTS];
+    bit sample_used [STREAMS][WINDOW_OUTPUTS];
+    real low;
+    real high;
+    good = 1'b1;
+    reason = "";
+
+    // symbols, and absolute alignment against stream 0
+    for (int s = 0; s < STREAMS; s++) begin
+      find_symbol(s, base, symbol[s], symbol[s], parity[s], match);
+      if (match < 0.85) begin
+        good = 1'b0;
+        reason = $sformatf("stream %0d does not match the sent symbols (%0.2f)", s, match);
+        symbol[s] = -1;
+      end
+    end
+    if (!good)
+      return;
+    for (int s = 1; s < STREAMS; s++) begin
+      if (parity[s] != parity[0] || symbol[s] - symbol[0] != expected_symbol_shift(s, 0)) begin
+        good = 1'b0;
+        reason = $sformatf("stream %0d shows symbol %0d parity %0d, stream 0 symbol %0d parity %0d", s, symbol[s], parity[s],
+                           symbol[0], parity[0]);
+        return;
+      end
+    end
+
+    // window means and the error of every output with a strong slope
+    for (int s = 0; s < STREAMS; s++) begin
+      real numerator;
+      real denominator;
+      numerator = 0.0;
+      denominator = 0.0;
+      for (int j = 0; j < WINDOW_OUTPUTS; j++) begin
+        real ideal_i;
+        real ideal_q;
+        real slope_i;
+        real slope_q;
+        real power;
+        real error_i;
+        real error_q;
+        ideal_at(symbol[s] + j / 2, j % 2 == 1, ideal_i, ideal_q, slope_i, slope_q);
+        power = slope_i * slope_i + slope_q * slope_q;
+        error_i = output_i[s][base + parity[s] + j] - ideal_i;
+        error_q = output_q[s][base + parity[s] + j] - ideal_q;
+        numerator += error_i * slope_i + error_q * slope_q;
+        denominator += power;
+        sample_used[s][j] = power >= 0.5 * mean_slope_power;
+        sample_error[s][j] = sample_used[s][j] ? (error_i * slope_i + error_q * slope_q) / power : 0.0;
+        if (magnitude(sample_error[s][j]) > TOLERANCE + ESTIMATE_MARGIN) begin
+          good = 1'b0;
+          reason = $sformatf("stream %0d output sampled %0.4f input samples off", s, sample_error[s][j]);
+        end
+      end
+      window_error[s] = numerator / denominator;
+      if (magnitude(window_error[s]) > TOLERANCE) begin
+        good = 1'b0;
+        reason = $sformatf("stream %0d window mean %0.4f input samples", s, window_error[s]);
+      end
+    end
+
+    // streams against each other
+    low = window_error[0];
+    high = window_error[0];
+    for (int s = 1; s < STREAMS; s++) begin
+      low = window_error[s] < low ? window_error[s] : low;
+      high = window_error[s] > high ? window_error[s] : high;
+    end
+    if (high - low > TOLERANCE) begin
+      good = 1'b0;
+      reason = $sformatf("window means %0.4f input samples apart", high - low);
+    end
+    for (int j = 0; j < WINDOW_OUTPUTS; j++) begin
+      bit any;
+      any = 1'b0;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (sample_used[s][j]) begin
+          if (!any || sample_error[s][j] < low)
+            low = sample_error[s][j];
+          if (!any || sample_error[s][j] > high)
+            high = sample_error[s][j];
+          any = 1'b1;
+        end
+      end
+      if (any && high - low > TOLERANCE + ESTIMATE_MARGIN) begin
+        good = 1'b0;
+        reason = $sformatf("outputs %0.4f input samples apart", high - low);
+      end
+    end
+  endtask
+
+  // the first window from which every later window up to to_ns meets every timing bound,
+  // searched back from the last window
+  task automatic measure_recovery(input real event_ns, input real to_ns, input string label, output real recovered_ns);
+    int first;
+    int windows;
+    int settled;
+    int symbol [STREAMS];
+    bit good;
+    string reason;
+    string last_reason;
+    first = first_output_after(event_ns);
+    windows = (first_output_after(to_ns) - first - 2) / WINDOW_OUTPUTS;
+    settled = windows;
+    last_reason = "";
+    for (int s = 0; s < STREAMS; s++)
+      symbol[s] = -1;
+    for (int w = windows - 1; w >= 0; w--) begin
+      judge_window(first + w * WINDOW_OUTPUTS, symbol, good, reason);
+      if (!good) begin
+        last_reason = reason;
+        break;
+      end
+      settled = w;
+      for (int s = 0; s < STREAMS; s++)
+        symbol[s] -= WINDOW_SYMBOLS;
+    end
+    if (settled + 2 > windows) begin
+      recovered_ns = -1.0;
+      fail($sformatf("%s: the streams are not within the timing bounds by %0.0f cycles after %0.0f ns (%s)", label,
+                     cycles_since(event_ns), event_ns, last_reason));
+      return;
+    end
+    recovered_ns = output_time_ns[first + settled * WINDOW_OUTPUTS];
+    $display("RECOVERY %s: %0.0f cycles", label, (recovered_ns - event_ns) / core_period_ns);
+    $display("RECOVERY %s: within the timing bounds from window %0d of %0d, the last window outside them had %s", label,
+             settled, windows, settled == 0 ? "none" : last_reason);
+  endtask
+
   task automatic run_slips();
     real locked_ns;
     real gap_ns;
     real full_ns;
     real relocked_ns;
+    real held_ns;
+    real release_ns;
+    real recovered_ns;
     logic [31:0] slip;
     logic [31:0] level;
-    watchdog_ns = 3.0e6;
+    int base;
+    int symbol [STREAMS];
+    int parity [STREAMS];
+    real match;
+    int behind;
+    watchdog_ns = 4.0e6;
     cfg_period_ns = 8.0;
     symbol_ns = NOMINAL_SYMBOL_NS;
     set_converters(30.0, -50.0, 80.0, -20.0);
@@ -1684,12 +1811,82 @@ module asrc_tb;
     if (slip !== 32'h80)
       fail($sformatf("SLIP %h with converter 3 fast, expected the full slip of stream 3 alone", slip));
     adc_period_ns[3] = SAMPLE_NS / (1.0 + adc_ppm[3] * 1.0e-6);
-    reg_write32(ADDR_SLIP, 32'hFF);
-    check_slip(32'h0, "SLIP after clearing");
     full_ns = $realtime;
     wait_lock(4'hF, 4'h0, full_ns, "after the full FIFO", relocked_ns);
-    check_slip(32'h0, "after the full FIFO");
     report_alignment("after the full FIFO");
+
+    // Stream 3 leaves lock while the fill term drains its FIFO, for about 35,000 cycles, so its
+    // alignment is judged only once it has held lock again for 2,000 cycles.
+    held_ns = -1.0;
+    while (cycles_since(full_ns) < 60000.0 && (held_ns < 0.0 || cycles_since(held_ns) < 2000.0)) begin
+      read_status(4'b0111, "after the full FIFO");
+      if (last_status[7] !== 1'b1)
+        held_ns = -1.0;
+      else if (held_ns < 0.0)
+        held_ns = $realtime;
+    end
+    if (held_ns < 0.0 || cycles_since(held_ns) < 2000.0) begin
+      fail($sformatf("stream 3 not locked for 2,000 cycles within 60,000 cycles of the full slip (STATUS %h), its alignment cannot be judged",
+                     last_status));
+      held_ns = $realtime - 1500.0 * core_period_ns;
+    end else begin
+      $display("LOCK after the full slip: stream 3 locked from %0.0f cycles after converter 3 returned to its rate",
+               (held_ns - full_ns) / core_period_ns);
+    end
+    report_alignment("after the full slip");
+
+    // stream 3 runs clean but whole symbols behind the others, once the alignment has taken
+    // the new levels
+    check_timing(held_ns + 500.0 * core_period_ns, $realtime, 4'b0111, 1'b0, "others after the full slip");
+    check_timing(held_ns + 500.0 * core_period_ns, $realtime, 4'b1000, 1'b0, "stream 3 after the full slip");
+    base = first_output_after($realtime - 1000.0 * core_period_ns);
+    for (int s = 0; s < STREAMS; s++) begin
+      find_symbol(s, base, -1, symbol[s], parity[s], match);
+      if (match < 0.85)
+        fail($sformatf("after the full slip stream %0d does not match the sent symbols (correlation %0.2f)", s, match));
+    end
+    for (int s = 1; s < STREAMS; s++) begin
+      behind = expected_symbol_shift(s, 0) - (symbol[s] - symbol[0]);
+      if (s == 3)
+        $display("ALIGN after the full slip: stream 3 shows symbol %0d against %0d in stream 0, %0d symbols (%0.2f input samples) behind",
+                 symbol[3], symbol[0], behind, behind * symbol_ns / SAMPLE_NS);
+      if (parity[s] != parity[0])
+        fail($sformatf("after the full slip stream %0d is off by half a symbol", s));
+      else if (s == 3 && behind <= 0)
+        fail($sformatf("after the full slip stream 3 is %0d symbols behind, expected the dropped samples to hold it back", behind));
+      else if (s != 3 && behind != 0)
+        fail($sformatf("after the full slip stream %0d is %0d symbols off", s, behind));
+    end
+
+    // recovery as software makes it: SLIP bit 7 asks for the converter reset of stream 3
+    reg_read32(ADDR_SLIP, slip);
+    if (slip !== 32'h80)
+      fail($sformatf("SLIP %h before the recovery, expected the full slip of stream 3 alone", slip));
+    @(negedge adc_clk[3]);
+    adc_rst_n[3] = 1'b0;
+    repeat (40)
+      @(negedge core_clk);
+    expect_zero[3] = 1'b1;
+    @(negedge adc_clk[3]);
+    adc_rst_n[3] = 1'b1;
+    release_ns = $realtime;
+    expect_zero[3] = 1'b0;
+    reg_write32(ADDR_SLIP, 32'h80);
+    check_slip(32'h0, "SLIP after clearing");
+    wait_running(4'b1000, 4'b0111, release_ns, 2000.0, "converter 3 restart");
+    check_levels(4'b1000, "converter 3 restart");
+    wait_lock(4'hF, 4'b0111, release_ns, "after the full slip recovery", relocked_ns);
+    wait_until(settled_from(relocked_ns, release_ns) + 2500.0 * core_period_ns, relocked_ns > 0.0 ? 4'hF : 4'b0111,
+               "after the full slip recovery");
+    report_alignment("after the full slip recovery");
+
+    // the first window from which the streams stay within the timing bounds
+    measure_recovery(release_ns, $realtime, "full slip", recovered_ns);
+    if (recovered_ns > settled_from(relocked_ns, release_ns))
+      fail($sformatf("after the full slip recovery the streams meet the timing bounds only %0.0f cycles after the converter reset, allowed %0.0f",
+                     (recovered_ns - release_ns) / core_period_ns, (settled_from(relocked_ns, release_ns) - release_ns) / core_period_ns));
+    check_timing(settled_from(relocked_ns, release_ns), $realtime, 4'hF, 1'b1, "after the full slip recovery");
+    check_slip(32'h0, "after the full slip recovery");
   endtask
 
   task automatic run_align();
@@ -1726,9 +1923,11 @@ module asrc_tb;
 
   task automatic run_datapath();
     real gap_ns;
-    longint first_valid;
+    real fast_ns;
     logic [31:0] slip;
-    watchdog_ns = 1.5e6;
+    logic [31:0] level;
+    int dropped [STREAMS];
+    watchdog_ns = 2.0e6;
     cfg_period_ns = 8.0;
     set_converters(60.0, 60.0, 60.0, 60.0);
     for (int s = 0; s < STREAMS; s++) begin
@@ -1737,40 +1936,34 @@ module asrc_tb;
       source_state[s] = 32'h5A17_0001 + 32'h0101_9E37 * s;
     end
 
-    // the same taps for every phase. Their magnitudes add to 3258, so about one output in
-    // forty saturates.
-    datapath_coef = '{-77, 181, -455, 1103, 907, -333, 157, -45};
-    for (int index = 0; index < COEFS; index++)
-      coef_table[index] = 12'(datapath_coef[index % TAPS]);
+    // every phase has its own taps, so that the phase index, the window and the tap order
+    // all show in the outputs
+    $readmemh("tests/cases/phase_table.hex", coef_table);
     random_source = 1'b1;
     power_up();
     load_coefficients(0, COEFS);
 
-    // turn the timing loops and the alignment off before the first sample is delivered, so
-    // that the readers of the four identical converters run in lockstep
+    // every gain at zero and the alignment off before the first sample, so that the rate steps
+    // and the strobe rate are the nominal ones
     for (int s = 0; s < STREAMS; s++)
       valid_gap[s] = 800;
+    reference_enable = 1'b1;
     start_converters(3000.0);
     reg_write32(ADDR_KP_COMMON, 32'h0);
     reg_write32(ADDR_KI_COMMON, 32'h0);
     reg_write32(ADDR_KP_DIFF, 32'h0);
     reg_write32(ADDR_KI_DIFF, 32'h0);
+    reg_write32(ADDR_K_FILL, 32'h0);
     reg_write32(ADDR_CONTROL, 32'h0F);
     for (int s = 0; s < STREAMS; s++)
       expect_register(ADDR_DELAY + 12'(s), 32'h0, "datapath");
     if (delivered[0] != 0)
       fail($sformatf("%0d samples delivered before the loops were turned off", delivered[0]));
-    lockstep = 4'hF;
-    exact_check = 1'b1;
     wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "datapath");
     check_levels(4'hF, "datapath");
-    first_valid = valid_count;
-    while (valid_count < first_valid + 5000)
-      @(negedge core_clk);
+    wait_valid(DATAPATH_OUTPUTS);
 
     // converter 0 stops for 200 samples: empty slip and restart
-    lockstep[0] = 1'b0;
-    stop_allowed[0] = 1'b1;
     gap_ns = $realtime;
     valid_gap[0] = 200;
     slip = 32'h0;
@@ -1783,21 +1976,78 @@ module asrc_tb;
       fail($sformatf("STATUS %h, stream 0 still running after its empty slip", last_status));
     wait_running(4'b0001, 4'h0, gap_ns, 4000.0, "datapath restart");
     check_levels(4'b0001, "datapath restart");
-    reg_write32(ADDR_SLIP, 32'h1);
+    reference_check_slip("datapath empty slip");
+    reference_clear_slip(8'h01);
     check_slip(32'h0, "datapath restart");
-    first_valid = valid_count;
-    while (valid_count < first_valid + 5000)
-      @(negedge core_clk);
-    exact_check = 1'b0;
+    wait_valid(DATAPATH_OUTPUTS / 2);
 
+    // converter 3 runs at 7.0 ns until its writer drops samples at full, then returns. The
+    // reader keeps running, and the reference knows which samples were lost.
+    fast_ns = $realtime;
+    adc_period_ns[3] = 7.0;
+    level = 32'h0;
+    while ((level < FULL_LEVEL || reference_dropped[3] == 0) && cycles_since(fast_ns) < LOCK_CYCLES)
+      reference_check_level(3, "datapath full FIFO", level);
+    if (level < FULL_LEVEL || reference_dropped[3] == 0)
+      fail($sformatf("LEVEL3 reached %0d with converter 3 fast and %0d samples were dropped", level, reference_dropped[3]));
+    wait_valid(500);
+    adc_period_ns[3] = SAMPLE_NS / (1.0 + adc_ppm[3] * 1.0e-6);
+    $display("FULL converter 3 fast for %0.0f cycles, %0d samples dropped", cycles_since(fast_ns), reference_dropped[3]);
+    if (reference_slips !== 8'h80)
+      fail($sformatf("the reference expects SLIP %h with converter 3 fast, not the full slip of stream 3 alone", reference_slips));
+    reference_check_slip("datapath full slip");
+    for (int read = 0; read < 8; read++)
+      reference_check_level(3, "datapath after the full slip", level);
+    reference_clear_slip(8'h80);
+    check_slip(32'h0, "datapath after the full slip");
+    wait_valid(DATAPATH_OUTPUTS / 2);
+
+    // a converter reset restarts stream 3
+    @(negedge adc_clk[3]);
+    adc_rst_n[3] = 1'b0;
+    #(100.0);
+    @(negedge adc_clk[3]);
+    adc_rst_n[3] = 1'b1;
+    gap_ns = $realtime;
+    wait_running(4'b1000, 4'h0, gap_ns, 2000.0, "datapath converter reset");
+    check_levels(4'b1000, "datapath converter reset");
+    reference_check_slip("datapath converter reset");
+    wait_valid(DATAPATH_OUTPUTS / 2);
+
+    // core_clk stops for 3 us while every reader runs. Each writer fills its FIFO to its own
+    // view of full and drops the rest, and each reader goes on from its oldest word with a full
+    // slip. The view lags the reader by the read pointer's crossing, so a few words stay free.
+    for (int s = 0; s < STREAMS; s++)
+      dropped[s] = reference_dropped[s];
+    @(negedge core_clk);
+    core_hold_ns = CORE_HOLD_NS;
+    #(CORE_HOLD_NS);
+    @(negedge core_clk);
     for (int s = 0; s < STREAMS; s++) begin
-      $display("EXACT stream %0d: %0d outputs exact, %0d saturated, %0d before the delay line filled, %0d zero while stopped, last window ends at sample %0d of %0d",
-               s, exact_outputs[s], saturated_outputs[s], priming_outputs[s], zero_outputs[s], window_low[s], delivered[s]);
-      if (exact_outputs[s] < 9000)
-        fail($sformatf("stream %0d: only %0d outputs matched exactly", s, exact_outputs[s]));
+      reference_check_level(s, "datapath after the stopped core_clk", level);
+      $display("HOLD stream %0d: %0d samples dropped with core_clk stopped, LEVEL %0d", s, reference_dropped[s] - dropped[s], level);
+      if (reference_dropped[s] == dropped[s])
+        fail($sformatf("stream %0d dropped no sample while core_clk was stopped", s));
     end
-    if (stops[0] != 1 || reader_stopped[0] || zero_outputs[0] == 0)
-      fail($sformatf("stream 0 stopped %0d times and %s restarted", stops[0], reader_stopped[0] ? "has not" : "has"));
+    if (reference_slips !== 8'hF0)
+      fail($sformatf("the reference expects SLIP %h after the stopped core_clk, not the full slips of every stream", reference_slips));
+    reference_check_slip("datapath after the stopped core_clk");
+    wait_valid(DATAPATH_OUTPUTS / 2);
+    for (int s = 0; s < STREAMS; s++)
+      reference_check_level(s, "datapath end", level);
+
+    reference_enable = 1'b0;
+    reference_finish();
+    for (int s = 0; s < STREAMS; s++) begin
+      $display("EXACT stream %0d: %0d outputs exact, %0d of them zero and %0d saturated, %0d before the delay line filled, %0d not judged, %0d samples dropped, last window ends at sample %0d of %0d",
+               s, reference_exact[s], reference_zero[s], reference_saturated[s], reference_unfilled[s],
+               reference_unjudged[s], reference_dropped[s], reference_newest[s], delivered[s]);
+      if (reference_exact[s] - reference_zero[s] < 3 * DATAPATH_OUTPUTS)
+        fail($sformatf("stream %0d: only %0d nonzero outputs judged", s, reference_exact[s] - reference_zero[s]));
+      if (reference_unjudged[s] > 16 || reference_unfilled[s] > 10 * reference_fills[s])
+        fail($sformatf("stream %0d: %0d outputs not judged, and %0d before the delay line filled in %0d starts",
+                       s, reference_unjudged[s], reference_unfilled[s], reference_fills[s]));
+    end
   endtask
 
   // resets that end within the block's own holds
@@ -1865,6 +2115,8 @@ module asrc_tb;
     check_slip(32'h0, "short_resets");
   endtask
 
+  `include "asrc_tb_clamps.svh"
+
   initial begin
     core_release_ns = 0.0;
     signal_origin_ns = 0.0;
@@ -1892,6 +2144,7 @@ module asrc_tb;
       "align": run_align();
       "datapath": run_datapath();
       "short_resets": run_short_resets();
+      "clamps": run_clamps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
