@@ -592,6 +592,8 @@ module asrc_tb;
     data = access_data;
   endtask
 
+  // reg_finish has taken the first edge itself, so that the edge is the next one after the
+  // caller's own events
   always begin : register_access
     int waited;
     wait (access_pending);
@@ -1927,6 +1929,9 @@ module asrc_tb;
     logic [31:0] slip;
     logic [31:0] level;
     int dropped [STREAMS];
+    int first_after_gap [STREAMS];
+    int judged [STREAMS];
+    real restart_ns;
     watchdog_ns = 2.0e6;
     cfg_period_ns = 8.0;
     set_converters(60.0, 60.0, 60.0, 60.0);
@@ -2014,25 +2019,48 @@ module asrc_tb;
     reference_check_slip("datapath converter reset");
     wait_valid(DATAPATH_OUTPUTS / 2);
 
-    // core_clk stops for 3 us while every reader runs. Each writer fills its FIFO to its own
-    // view of full and drops the rest, and each reader goes on from its oldest word with a full
-    // slip. The view lags the reader by the read pointer's crossing, so a few words stay free.
-    for (int s = 0; s < STREAMS; s++)
+    // Every converter stops for 200 samples, so that every reader has an empty slip and waits
+    // with its read pointer still. core_clk stops 8 converter cycles after the gap, long before
+    // a level reaches 128, and each writer fills its FIFO and drops the rest. The writer's view
+    // of the read pointer then equals the reader's own, so the idle write port sits on the
+    // oldest word, which must still be the first sample after the gap when the reader starts.
+    for (int s = 0; s < STREAMS; s++) begin
       dropped[s] = reference_dropped[s];
+      valid_gap[s] = 200;
+    end
+    wait (valid_gap[0] == 0);
+    for (int s = 0; s < STREAMS; s++)
+      first_after_gap[s] = delivered[s];
+    repeat (8)
+      @(posedge adc_clk[0]);
     @(negedge core_clk);
+    if (reference_running !== 4'h0 || reference_slips !== 8'h0F)
+      fail($sformatf("readers %b still run and SLIP is %h in the reference as core_clk stops, expected every empty slip",
+                     reference_running, reference_slips));
+    for (int s = 0; s < STREAMS; s++)
+      judged[s] = reference_exact[s];
     core_hold_ns = CORE_HOLD_NS;
     #(CORE_HOLD_NS);
     @(negedge core_clk);
+    restart_ns = $realtime;
     for (int s = 0; s < STREAMS; s++) begin
       reference_check_level(s, "datapath after the stopped core_clk", level);
       $display("HOLD stream %0d: %0d samples dropped with core_clk stopped, LEVEL %0d", s, reference_dropped[s] - dropped[s], level);
       if (reference_dropped[s] == dropped[s])
         fail($sformatf("stream %0d dropped no sample while core_clk was stopped", s));
     end
-    if (reference_slips !== 8'hF0)
-      fail($sformatf("the reference expects SLIP %h after the stopped core_clk, not the full slips of every stream", reference_slips));
+    wait_running(4'hF, 4'h0, restart_ns, 200.0, "datapath after the stopped core_clk");
+    if (reference_slips !== 8'hFF)
+      fail($sformatf("the reference expects SLIP %h after the stopped core_clk, not the empty and full slips of every stream", reference_slips));
     reference_check_slip("datapath after the stopped core_clk");
     wait_valid(DATAPATH_OUTPUTS / 2);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (reference_first_sample[s] != first_after_gap[s])
+        fail($sformatf("stream %0d restarted with sample %0d, expected the first sample after its gap, %0d",
+                       s, reference_first_sample[s], first_after_gap[s]));
+      if (reference_exact[s] - judged[s] < DATAPATH_OUTPUTS / 2)
+        fail($sformatf("stream %0d: only %0d outputs judged after the stopped core_clk", s, reference_exact[s] - judged[s]));
+    end
     for (int s = 0; s < STREAMS; s++)
       reference_check_level(s, "datapath end", level);
 

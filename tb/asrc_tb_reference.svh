@@ -12,8 +12,10 @@
   //                             again from its next converter or core reset once the new value
   //                             is set and the flag raised before its reader starts
   // and reads reference_exact, reference_zero, reference_saturated, reference_unfilled,
-  // reference_fills, reference_unjudged and reference_dropped (counts per stream) and
-  // reference_slips (SLIP as expected). reference_check_level, reference_check_slip and
+  // reference_fills, reference_unjudged and reference_dropped (counts per stream),
+  // reference_slips (SLIP as expected), reference_running (the readers that run) and
+  // reference_first_sample[s] (the first sample consumed since the reader of stream s last
+  // started, -1 before it consumes one). reference_check_level, reference_check_slip and
   // reference_clear_slip access the registers, and reference_finish ends the run's judgement.
   //
   // the samples come from the record of delivered samples (random_source or record_deliveries),
@@ -27,10 +29,16 @@
   localparam int FULL_SLIP_LEVEL = 240;
   localparam int HISTORY = 256;
   localparam int POINTER_HISTORY = 16;
+  // The writes of 1,024 converter edges are kept, because a reader that restarts after a stopped
+  // core_clk looks back to the writes before the stop, and a LEVEL read up to 7 edges further.
+  // This allows core_clk to stop for 8 us.
+  localparam int PORT_HISTORY = 1024;
   localparam int MAX_MODELS = 40;
-  // the reader sees a write two core edges after the write pointer counts it, and that count
-  // follows the sample's port edge by four converter edges (the LEVEL reads after a stopped
-  // core_clk and the restarts of the clamps run agree with no other value)
+  // The reader sees a write two core edges after the write pointer counts it, and that count
+  // follows the sample's port edge by four converter edges. The reader restarts after a stopped
+  // core_clk and those of the clamps run accept no other converter count. The core count trades
+  // against the fitted reader latency (one to three edges all fit the ports), so it is the two
+  // flops of the pointer synchronizer.
   localparam int WRITE_SEEN_DEPTH = 2;
   localparam int WRITE_SEEN_ADC_DEPTH = 4;
   localparam int MAX_STROBE_LATENCY = 24;
@@ -54,6 +62,8 @@
   int reference_dropped [STREAMS] = '{0, 0, 0, 0};
   int reference_newest [STREAMS] = '{0, 0, 0, 0};
   int reference_fills [STREAMS] = '{0, 0, 0, 0};
+  logic [3:0] reference_running = 4'h0;
+  int reference_first_sample [STREAMS] = '{-1, -1, -1, -1};
   int reference_output_count = 0;
 
   // one model of a stream for each set of constants still in question
@@ -73,9 +83,11 @@
     int read_pointer;
     int read_history [HISTORY];
     int write_history [HISTORY];
-    int port_history [HISTORY];
+    int port_history [PORT_HISTORY];
     int consumed [HISTORY];
     int consumed_count;
+    int start_count;
+    int first_sample;
     bit [1:0] slips;
     bit running_at [HISTORY];
     bit tracking_at [HISTORY];
@@ -133,6 +145,10 @@
     return ((index % HISTORY) + HISTORY) % HISTORY;
   endfunction
 
+  function automatic int port_ring(input int index);
+    return ((index % PORT_HISTORY) + PORT_HISTORY) % PORT_HISTORY;
+  endfunction
+
   function automatic int pointer_ring(input int index);
     return ((index % POINTER_HISTORY) + POINTER_HISTORY) % POINTER_HISTORY;
   endfunction
@@ -179,6 +195,8 @@
     model.phase = '0;
     model.read_pointer = 0;
     model.consumed_count = 0;
+    model.start_count = 0;
+    model.first_sample = -1;
     model.slips = '0;
     model.last_saturated = 1'b0;
     model.last_newest = -1;
@@ -195,8 +213,9 @@
       model.consumed_at[i] = 0;
       model.read_history[i] = 0;
       model.write_history[i] = 0;
-      model.port_history[i] = 0;
     end
+    for (int i = 0; i < PORT_HISTORY; i++)
+      model.port_history[i] = 0;
     models[s][0] = model;
     model_count[s] = 1;
     model_fresh[s] = 1'b1;
@@ -326,7 +345,7 @@
         write_started(s, m, sample);
     end
     for (int m = 0; m < model_count[s]; m++)
-      models[s][m].port_history[ring(adc_edges[s])] = models[s][m].write_pointer;
+      models[s][m].port_history[port_ring(adc_edges[s])] = models[s][m].write_pointer;
   endtask
 
   task automatic reference_adc_edge(input int s);
@@ -354,12 +373,22 @@
     reference_write(s, sample);
   endtask
 
+  // A compiled simulation clears every local of a process each time it wakes, and the
+  // reference's tasks hold whole stream models as locals, so its heavy processes wake only
+  // while it is on.
+  bit adc_tick [STREAMS] = '{0, 0, 0, 0};
+  bit core_tick = 1'b0;
+  bit output_tick = 1'b0;
+
   for (genvar s = 0; s < STREAMS; s++) begin : reference_converter
     always @(negedge adc_rst_n[s]) begin
       write_reset_pending[s] = 1'b1;
       read_reset_pending[s] = 1'b1;
     end
     always @(posedge adc_clk[s])
+      if (reference_enable)
+        adc_tick[s] = !adc_tick[s];
+    always @(adc_tick[s])
       reference_adc_edge(s);
   end
 
@@ -375,7 +404,7 @@
     logic [32:0] sum;
     models[s][m].write_history[slot] =
       models[s][m].write_ns == $realtime ? models[s][m].write_pointer_before : models[s][m].write_pointer;
-    level = models[s][m].port_history[ring(adc_before[s][ring(core_edge - WRITE_SEEN_DEPTH)] - WRITE_SEEN_ADC_DEPTH)]
+    level = models[s][m].port_history[port_ring(adc_before[s][ring(core_edge - WRITE_SEEN_DEPTH)] - WRITE_SEEN_ADC_DEPTH)]
             - models[s][m].read_pointer;
     if (level >= FULL_SLIP_LEVEL && !models[s][m].full_high)
       models[s][m].slips[1] = 1'b1;
@@ -392,12 +421,16 @@
         models[s][m].phase = sum[31:0];
         if (sum[32]) begin
           models[s][m].consumed[ring(models[s][m].consumed_count)] = models[s][m].stored[models[s][m].read_pointer % FIFO_WORDS];
+          if (models[s][m].consumed_count == models[s][m].start_count)
+            models[s][m].first_sample = models[s][m].stored[models[s][m].read_pointer % FIFO_WORDS];
           models[s][m].consumed_count++;
           models[s][m].read_pointer++;
         end
       end
     end else if (level >= START_LEVEL) begin
       models[s][m].running = 1'b1;
+      models[s][m].start_count = models[s][m].consumed_count;
+      models[s][m].first_sample = -1;
       if (models[s][m].consumed_count == 0 && models[s][m].tracking)
         reference_fills[s]++;
       reader_started = reader_started | models[s][m].tracking;
@@ -439,8 +472,12 @@
       offset_at[slot] = 16'((longint'(strobe_accumulator[31:16]) * STROBE_OFFSET_SCALE) >> 16);
     end
     generator_at[slot] = generator_on;
-    for (int s = 0; s < STREAMS; s++)
+    for (int s = 0; s < STREAMS; s++) begin
       adc_before[s][slot] = adc_edge_ns[s] == $realtime ? adc_edges[s] - 1 : adc_edges[s];
+      if (adc_edges[s] - adc_before[s][ring(core_edge - WRITE_SEEN_DEPTH)] > PORT_HISTORY - 8)
+        fail($sformatf("reference: converter %0d ran %0d edges while core_clk stopped, more than the write history holds",
+                       s, adc_edges[s] - adc_before[s][ring(core_edge - WRITE_SEEN_DEPTH)]));
+    end
 
     // readers
     for (int s = 0; s < STREAMS; s++) begin
@@ -460,7 +497,9 @@
 
   always @(posedge core_clk)
     if (reference_enable)
-      reference_core_edge();
+      core_tick = !core_tick;
+  always @(core_tick)
+    reference_core_edge();
 
   // half away from zero, then to 12 bits
   function automatic int rounded(input int sum);
@@ -820,12 +859,16 @@
       reference_slips[s] = slips[0];
       reference_slips[4 + s] = slips[1];
       reference_dropped[s] = models[s][0].dropped;
+      reference_running[s] = models[s][0].running;
+      reference_first_sample[s] = models[s][0].first_sample;
     end
   endtask
 
   always @(negedge core_clk)
     if (reference_enable)
-      reference_check_outputs();
+      output_tick = !output_tick;
+  always @(output_tick)
+    reference_check_outputs();
 
   // register checks against the reference
   // The reader's frame is fitted on the outputs, which cannot tell how far it lies behind the
@@ -834,7 +877,7 @@
   // pointer of the reader's own frame, which lies some cycles behind the one fitted on the
   // outputs. Each read keeps the frames that give its value during the access.
   function automatic int level_in_frame(input int s, input int m, input int n, input int frame);
-    return models[s][m].port_history[ring(adc_before[s][ring(n - WRITE_SEEN_DEPTH)] - frame / 16)]
+    return models[s][m].port_history[port_ring(adc_before[s][ring(n - WRITE_SEEN_DEPTH)] - frame / 16)]
            - models[s][m].read_history[ring(n - frame % 16)];
   endfunction
 
@@ -847,14 +890,34 @@
     return text;
   endfunction
 
+  // each read is judged in one process
+  bit level_pending = 1'b0;
+  int level_stream;
+  string level_label;
+  real level_from_ns;
+  logic [31:0] level_read;
+
   task automatic reference_check_level(input int s, input string label, output logic [31:0] level);
-    real from_ns;
-    int first;
-    bit [127:0] allowed;
     if (!models[s][0].tracking)
       fail($sformatf("%s: LEVEL%0d cannot be judged, the reference does not track stream %0d", label, s, s));
-    from_ns = $realtime;
+    level_from_ns = $realtime;
     reg_read32(ADDR_LEVEL + 12'(s), level);
+    level_stream = s;
+    level_label = label;
+    level_read = level;
+    level_pending = 1'b1;
+    wait (!level_pending);
+  endtask
+
+  always begin : level_judgement
+    wait (level_pending);
+    judge_level(level_stream, level_label, level_from_ns, level_read);
+    level_pending = 1'b0;
+  end
+
+  task automatic judge_level(input int s, input string label, input real from_ns, input logic [31:0] level);
+    int first;
+    bit [127:0] allowed;
     first = core_edge;
     while (first > core_edge - HISTORY / 2 && edge_ns_at[ring(first - 1)] >= from_ns)
       first--;
