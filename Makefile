@@ -211,7 +211,7 @@ include mk/checks.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top
-ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks scan-sim-stream
+ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks mutant-kills scan-sim-stream
 	@echo "continuous integration passed"
 
 ci-tests:
@@ -233,7 +233,7 @@ top-signoff: $(TOP_BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)
 
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
-  scan-sim xprop-sim loop-checks mutant-equivalence mutant-equivalence-control
+  scan-sim xprop-sim loop-checks mutant-kills mutant-equivalence mutant-equivalence-control
 	@echo "sign-off of both levels and the project's checks ran"
 
 # pictures for the documents, made from the routed layouts and committed

@@ -103,3 +103,45 @@ loop-checks:
 	  fi; \
 	done; \
 	test $$failed -eq 0 || { echo "loop checks FAILED"; exit 1; }
+
+# mutants that a bench run must catch: patch:run, with the loop checks bound for the wake check
+# Each patched copy of the RTL runs its bench run in the simulator, and the target passes only
+# when every run fails and the RTL itself passes the same runs.
+KILL_CASES := phase_next_bit8:datapath fifo_write_enable_stuck:datapath coef_index_plus_one:datapath \
+  coef_banks_swapped:datapath rate_max_bit12:clamps rate_min_bit12:clamps strobe_high_bit12:clamps \
+  write_reset_second_stage:short_resets regs_abandon_ignored:short_resets regs_wake_bit2:handshake
+KILL_LOOP_CASES := regs_wake_bit2
+KILL_BUILD := $(CHECKS_BUILD)/kills
+
+.PHONY: mutant-kills
+mutant-kills:
+	@$(sim_present)
+	@$(call need_files,mutant kills,$(TOP_RTL) $(KIT_MODELS) $(LOOP_BENCH) tb/asrc_tb_reference.svh tb/asrc_tb_clamps.svh \
+	  $(foreach case,$(KILL_CASES),tests/mutants/$(firstword $(subst :, ,$(case))).patch))
+	@rm -rf $(KILL_BUILD) && mkdir -p $(KILL_BUILD)
+	@failed=0; \
+	for case in $(KILL_CASES); do \
+	  patch=$${case%%:*}; run=$${case##*:}; \
+	  bench=tb/asrc_tb.sv; \
+	  case " $(KILL_LOOP_CASES) " in *" $$patch "*) bench="$(LOOP_BENCH)";; esac; \
+	  for copy in rtl $$patch; do \
+	    folder=$(KILL_BUILD)/$$patch/$$copy; mkdir -p $$folder; \
+	    if [ $$copy = rtl ]; then root=.; else \
+	      sh tests/mutants/make_mutant.sh tests/mutants/$$patch.patch $(KILL_BUILD)/$$patch/tree || { echo "$$patch: patch failed"; failed=1; continue; }; \
+	      root=$(KILL_BUILD)/$$patch/tree; fi; \
+	    printf '%s\n' $(KIT_MODELS) $(addprefix $$root/,$(TOP_RTL)) $$bench > $$folder/files.f; \
+	    $(call simulate,$$folder/files.f,asrc_tb,$(SIM_SEED),$$folder/run.log,$(call sim_include,tb) +test=$$run +period_ns=$(LOOP_PERIOD_NS)); \
+	    status=$$?; \
+	    misses=$$(grep '^LOOP CHECKS' $$folder/run.log | grep -c 'failed:.* [1-9]'); \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$folder/run.log && ! grep -q 'BENCH FAIL' $$folder/run.log && [ $$misses -eq 0 ]; then \
+	      verdict=passes; else verdict=fails; fi; \
+	    if [ $$copy = rtl ] && [ $$verdict = fails ]; then \
+	      echo "mutant kills $$patch: the RTL itself fails run $$run"; grep -m 3 'ERROR\|error' $$folder/run.log; failed=1; \
+	    elif [ $$copy != rtl ] && [ $$verdict = passes ]; then \
+	      echo "mutant kills $$patch: survives run $$run"; failed=1; \
+	    elif [ $$copy != rtl ]; then \
+	      echo "mutant kills $$patch: caught by run $$run: $$(grep -m 1 'ERROR\|LOOP CHECKS.*failed:.* [1-9]\|Error' $$folder/run.log | cut -c1-160)"; \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0 || { echo "mutant kills FAILED"; exit 1; }
