@@ -118,8 +118,11 @@ Findings
      - One free cycle in every six, from the longest run of five at the
        nominal rate, with the strobe rate clamped within 0.1%.
      - Testbench coefficient access run, with back-to-back coefficient
-       writes in traffic and an assertion on access latency.
-     - closed: worst access 144 ns against a 193 ns bound
+       writes in traffic and an assertion on access latency, and the
+       clamps run, with accesses at the upper strobe clamp and no more
+       than five strobes in a row.
+     - closed: worst access 144 ns against a 193 ns bound, also at the
+       upper strobe clamp
    * - R9
      - The common loop's path, through the strobe accumulator and the
        offset, was missing from the 14-cycle table and is longer than the
@@ -186,10 +189,13 @@ These were not shown to fail and were changed anyway.
        twice in one cycle.
      - not shown
      - The rate step is clamped at 0.95.
-     - Four-state reset simulation, and loop check S3 on every bench run, each of
-       which checks every cycle that each rate step lies within its clamp.
-       No bench run drives a rate step to the clamp.
-     - closed: loop check S3 on every bench run
+     - Testbench clamps run, which drives a rate step past ``RATE_MAX``
+       and ``RATE_MIN`` with raised gains and judges the clamped outputs
+       bit-exact, and loop check S3 on every bench run, which checks every
+       cycle that each rate step lies within its clamp. With the loop
+       design's gains no converter frequency reaches the clamp
+       (``runs/clamp-reach-1.rst``).
+     - closed: clamps run, loop check S3 on every bench run
    * - S4
      - Horizontal routing across the north strip could reach its track
        count.
@@ -260,9 +266,11 @@ Later review cases
        the reader the wrong way after an empty FIFO.
      - serious
      - Empty and full slips are defined.
-     - Testbench slips run, with a 200-sample gap in adc_valid and a
-       converter run beyond its range, and the exact datapath run across
-       an empty slip.
+     - Testbench slips run, with a 200-sample gap in adc_valid, a
+       converter run beyond its range and the recovery by converter reset,
+       the datapath run, which judges every output bit-exact across empty
+       and full slips and a stopped ``core_clk``, and the clamps run with
+       the slips that a clamped rate step gives.
      - closed
    * - L5
      - After a cfg reset an old access could acknowledge a new one whose

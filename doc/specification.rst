@@ -255,7 +255,8 @@ its own view of full, which the pointer synchronizers and the write rate
 put several words ahead of the reader's ``fifo_level`` (the level peaked
 at 245 to 249 in simulation with a fast converter), so a full slip is
 reported from 240 on: when ``fifo_level`` rises to 240 or more the
-partition pulses ``slip_full`` once and keeps running. Samples dropped at
+partition pulses ``slip_full`` once, whether the reader runs or waits,
+and a running reader keeps running. Samples dropped at
 full are lost, so the stream stays a whole number of symbols behind the
 others, beyond what the symbol correction reaches, until its converter
 reset restarts it. ``SLIP`` tells software to do so. The output of a
@@ -263,6 +264,14 @@ strobe in cycle ``k`` is zero when ``running`` is low at the end of cycle
 ``k``. The strobe of the cycle in which the level reaches 128 therefore
 gives an interpolation at phase zero, and the strobe of an empty slip's
 cycle gives zero.
+
+If ``core_clk`` stops while a converter runs, its writer goes on until the
+write pointer is 256 ahead of the read pointer as the write side last saw
+it, and drops the samples after that. The stored words are kept. When
+``core_clk`` runs again, a running reader continues from its oldest stored
+word and a waiting reader starts with it. The level passes 240, so a full
+slip is reported in either case, and the stream is whole symbols behind
+the others, as after any full slip.
 
 Phase accumulator
 ~~~~~~~~~~~~~~~~~

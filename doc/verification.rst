@@ -6,9 +6,11 @@ alone, as one instance ``dut``, and checks it against the Coelacanth-ASRC
 specification and interface. It was written from those documents, not
 from the RTL. It builds with the simulator's ``--binary --timing`` flow,
 runs once for each ``+test=NAME`` plusarg, and ends every run with
-``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog. The loop
-checks of ``tb/asrc_loop_checks.sv`` are bound into the RTL, where they
-watch the timing loops that the ports do not show.
+``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog. In the
+datapath and clamps runs a cycle-level reference of the read side predicts
+every output to the bit. The loop checks of ``tb/asrc_loop_checks.sv`` are
+bound into the RTL, where they watch the timing loops and the wake after a
+core reset, which the ports do not show.
 
 Testbench
 ---------
@@ -29,6 +31,11 @@ and self-noise). Every converter carries the same symbols through its own
 path delay, and the symbol clock has its own ppm offset. The bench holds
 the symbols, so it knows the true symbol instant of every stream in
 absolute time.
+
+A converter can deliver, instead of the signal, random samples over the
+full 12-bit range from a generator of its own, zero, or a ramp of equal I
+and Q that steps at every edge. The bench keeps every delivered sample of
+a run that needs them.
 
 The register master runs the four-phase handshake on the falling edge of
 ``cfg_clk`` and can start an access at any instant, in particular in the
@@ -94,64 +101,72 @@ from lock if that is later. The loop design shows that lock can be
 reported before the common loop has settled to 1/32, and that the bound
 holds from about 19,200 cycles at the ppm corners.
 
-Exact datapath check
-~~~~~~~~~~~~~~~~~~~~
+Read-side reference
+~~~~~~~~~~~~~~~~~~~
 
-The datapath run replaces the symbol stream with pseudo-random samples
-over the full 12-bit range, from a generator of each converter's own, and
-records every sample that a converter delivers, in the order of
-``adc_valid``. Its coefficient table is the same for every phase index:
+In the datapath and clamps runs the bench predicts every output bit-exact.
+``tb/asrc_tb_reference.svh`` holds a cycle-level reference of each
+stream's read side and of the strobe generator, built from the
+specification's sections Input capture and FIFO, Reader start and slips,
+Phase accumulator, Delay line and window, Interpolation and rounding, and
+Strobe generator. It keeps every sample that a converter delivers, writes
+it into its own FIFO at the converter edge unless the writer's view of the
+read pointer shows 256 words, lets the reader start at a level of 128,
+adds the rate step to a 32-bit phase in every running cycle, consumes a
+sample at each carry, and forms each output from the window and phase
+index that the specification defines, with the coefficient table that the
+run has written. Empty and full slips, converter resets, core resets and a
+stopped ``core_clk`` follow the specification as well. The run declares
+the rate step of each stream and the strobe rate. With every gain written
+to zero, ``K_FILL`` included, they are exactly ``RATE_NOMINAL`` and
+``STROBE_NOMINAL``. A run that moves a rate step with a loop marks the
+stream unknown, and the reference takes the stream up again at its
+reader's next start with the new value.
+
+For every ``eq_valid`` and every tracked stream, the output must equal the
+reference's value, and the bench reports the phase index and window of the
+mismatch and of any other index or window that would give the observed
+value. Outputs are not judged while the delay line still holds words from
+before the first consumed sample of a start. ``LEVEL`` reads must equal
+the reference's level at some cycle of the access, and ``SLIP`` the slips
+that it predicts.
+
+The documents fix no number for the pipeline between the strobe
+accumulator and ``eq_valid``, or for the edges at which each side sees the
+other's pointer. The reference tries every candidate in a small range,
+keeps those that match the block, fails when none or more than one is
+left once a candidate has been exercised, and prints what it kept. In the
+datapath run:
 
 .. list-table::
    :header-rows: 1
 
-   * - Tap
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-   * - Coefficient
-     - -77
-     - 181
-     - -455
-     - 1103
-     - 907
-     - -333
-     - 157
-     - -45
+   * - Constant
+     - Fitted value
+   * - ``eq_valid`` after the carry of the strobe accumulator, counted
+       from the first edge after the core release
+     - 14 cycles
+   * - ``eq_valid`` after the reader cycle whose output it carries
+     - 10 cycles, so the strobe reaches the reader 4 cycles after the carry
+   * - The writer's view of the read pointer
+     - 2 ``core_clk`` edges and no converter edge after the read
+   * - The first write after the write side's reset
+     - the second converter edge
 
-An output then depends only on the eight delivered samples of its window,
-and not on the phase index. The taps are odd, of mixed sign and all
-different, and their magnitudes add to 3258, so about one output in forty
-saturates.
+The reader's view of a write is not fitted. It is 4 converter edges and 2
+``core_clk`` edges after the sample's port edge. The 4 is fixed by the
+block: with 3 or 5, the restart after the stopped ``core_clk`` in the
+datapath run and the restarts of the clamps run fail. The 2 is the
+specification's two-flop synchronizer. With 1 or 3 both runs still pass,
+because the fitted reader latency takes up the difference. ``LEVEL`` reads
+likewise fit four frames between the write count and the read pointer
+(the write count 4 converter edges and 1 core edge behind, up to 7 and 4),
+and the run prints them without failing.
 
-For every ``eq_valid`` and every stream, the bench computes the sum,
-rounding and saturation of the specification (Specification, section
-Interpolation and rounding) for the windows whose newest sample is that
-of the previous output or up to two samples later. Both I and Q must equal one of them
-exactly. A stream's first match is sought over the whole record, and up
-to 16 nonzero outputs may match nothing before it, while the delay line
-still holds words from before the first sample consumed. A zero output is
-accepted before the first match and while the reader is stopped by the
-run's empty slip. After the restart the window may step back by up to
-three samples, because the phase returns to zero, and the following
-outputs are checked as before. The newest sample of a window must be at
-most 272 deliveries old (the 256 FIFO words and a margin for the delay
-line and the output latency).
-
-The four converters share one clock and one release time, and the
-timing-loop gains are written to zero and the automatic alignment
-turned off before the first sample is delivered. The fill term then
-gives identical partitions identical rate steps, so the readers start
-in the same cycle and every stream's window ends at the same delivered
-sample. The bench checks this on every output, for stream 0 until its
-gap starts. It shows a wrong window choice (the borrow of the strobe
-offset), which the values alone cannot show when the window may advance
-by zero to two samples.
+The reference judges the phase to all 32 bits. A rate step that is off by
+a small amount shows only when the accumulated error moves a carry or the
+phase index. The clamps run finds a clamped rate step that is off by 4
+at the upper clamp or 16 at the lower, and none that is off by 1 or 2.
 
 Derived bounds
 ~~~~~~~~~~~~~~
@@ -188,7 +203,8 @@ The sign-off bench may not reach inside the design, so they are not among
 its files. ``make loop-checks`` builds them with the bench and the RTL of
 both levels in the event-driven simulator and repeats every run of the
 bench's list. It fails unless each run ends in ``BENCH PASS`` with all five
-checkers reporting and none of them failed. CI and ``make signoff`` run it.
+checkers (the top's and one for each partition) reporting and none of them
+failed. CI and ``make signoff`` run it.
 At every falling edge of ``core_clk`` the checks judge:
 
 .. list-table::
@@ -222,6 +238,12 @@ At every falling edge of ``core_clk`` the checks judge:
      - L3
      - The four differential integrators sum to exactly zero, at their full
        48 bits.
+   * - Wake
+     - Resets
+     - After a core reset no coefficient command reaches a partition
+       before the eighth ``core_clk`` rising edge counted from the first
+       one that sees ``core_rst_n`` high, and an access held over the reset
+       reaches all four partitions at exactly that edge.
 
 The constants are the specification's, not those of ``asrc_pkg``. A check
 is off while the reset of the registers it judges is asserted, waits for a
@@ -320,14 +342,22 @@ matter.
    * - ``slips``
      - After lock, converter 2 holds ``adc_valid`` low for 200 samples.
        Later converter 3 runs at 7.0 ns, beyond its range, until its FIFO
-       fills, and then returns.
+       fills, and then returns. Once stream 3 has held lock again for
+       2,000 cycles, software's recovery follows: ``SLIP`` read, converter
+       3 reset, ``SLIP`` cleared.
      - ``SLIP`` reads exactly bit 2, stream 2 stops running, restarts at
        level 128 and relocks, the others stay locked. Clearing one bit of
        ``SLIP`` leaves the others. With converter 3 fast, ``LEVEL3``
        reaches 244, stream 3 keeps running, and ``SLIP`` reads exactly
-       bit 7, its full slip.
-       All streams are locked again within 20,000 cycles.
-     - Slip contract, L4
+       bit 7, its full slip. Stream 3 locks again within 60,000 cycles,
+       a bound of the bench's own, and is then a whole number of symbols
+       behind the others in absolute time, at the same parity. After the
+       converter reset it restarts at level 120 to 136, all four streams
+       lock within 20,000 cycles, and every window from the settling
+       point on meets the timing bounds. The bench prints the time from
+       the reset's release to the first window from which all later
+       windows meet every bound.
+     - Slip contract, L4, recovery of a full slip
    * - ``align``, and ``align`` with ``+gap=4``
      - Stream 2 has a path one symbol (125/56 input samples) longer and is
        released one symbol later. Three of its samples (four with
@@ -338,17 +368,22 @@ matter.
      - L1, R5
    * - ``datapath``
      - Random full-scale samples from four converters on one clock at
-       +60 ppm, one coefficient table for every phase, timing loops and
-       automatic alignment off. After 5,000 outputs converter 0 holds
-       ``adc_valid`` low for 200 samples, and 5,000 outputs follow the
-       restart.
-     - Every output of every stream equals the rounded and saturated sum
-       of a window of delivered samples that follows the previous window.
-       Streams in lockstep take the same window. ``SLIP`` reads exactly
-       bit 0, stream 0 stops and outputs zero, restarts at level 128 and
-       continues with the samples delivered after its gap.
-     - Interpolation, rounding and saturation, delay line, FIFO pointers
-       near empty, empty slip
+       +60 ppm, the generated table whose 256 phases all differ
+       (``tests/cases/phase_table.hex``), every gain zero and automatic
+       alignment off. Converter 0 holds ``adc_valid`` low for 200
+       samples. Converter 3 runs at 7.0 ns until its writer drops samples,
+       and is then reset. All four hold ``adc_valid`` low for 200 samples,
+       and ``core_clk`` stops for 3 us while every reader waits and every
+       converter runs.
+     - Every output of every stream equals the read-side reference, to the
+       bit. ``SLIP`` reads exactly bit 0 after the first gap, bit 7 with
+       converter 3 fast, and every bit after the stopped ``core_clk``.
+       ``LEVEL`` reads agree with the reference. Each stream restarts at
+       level 120 to 136 and, after the stopped clock, with the first sample
+       written after its gap.
+     - Phase index, interpolation, rounding and saturation, delay line,
+       FIFO pointers, empty and full slips with their data, a stopped
+       ``core_clk``
    * - ``short_resets``
      - A converter reset shorter than its clock period, then 24 coefficient
        reads each cut off by a cfg reset, with ``cfg_clk`` at 2 ns, ten
@@ -357,6 +392,34 @@ matter.
        cut-off read is performed and reads back.
      - Write-side reset synchronizer, abandon flag of the register
        sequencer
+   * - ``clamps``
+     - Four converters on one 8.000 ns clock with one release, the
+       project's coefficient table, every gain zero and automatic
+       alignment off. Stream 3's integral gain is raised while it alone
+       carries positive ramps (the others deliver zero, so they add no
+       error), until its rate step passes ``RATE_MAX``, and the gains are
+       zeroed again. Converter 3 then runs at 7.0 ns with random samples.
+       The same below ``RATE_MIN``, with converter 3 at 9.0 ns. Stream 3
+       is then brought back near zero. All four converters carry the same
+       ramp while ``KI_COMMON`` is raised, until the strobe rate passes
+       each of its clamps, with 8,000 cycles at the upper clamp, 66
+       coefficient accesses among them, and 4,000 at the lower. Last,
+       the loop design's gains are written back, symbol data at +3, -4,
+       +6 and +5 ppm, and every converter reset.
+     - The bench rebuilds every loop integrator from ``eq_data`` (detector,
+       joint estimator, 48-bit filters) and must show the loop asking for
+       more than each clamp allows. While stream 3 sits at a rate-step
+       clamp, its outputs are judged by the read-side reference with that
+       rate step, through the full slip, its dropped samples, the empty
+       slips and the restarts. ``LEVEL3`` must follow the fill or drain
+       rate that the clamp gives within 3 words, and ``SLIP`` must read
+       bit 7 alone, or bit 3 alone at each empty slip. At a strobe clamp,
+       the strobes of every cycle must fit an accumulator that adds
+       exactly the clamped rate, and no more than five strobes may come in
+       a row. Every coefficient access meets the latency bound. After the
+       gains return, every stream locks within 20,000 cycles and meets
+       the timing bounds.
+     - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
 
 Run time
 --------
@@ -430,14 +493,59 @@ Mutation
 --------
 
 The sign-off mutation check runs every bench run on mutants of the RTL. A
-mutant drawn at the top changes one instance, such as ``u_stream2.u_fifo``.
+mutant drawn at the top changes one instance, such as ``u_stream0.u_fifo``.
 A mutant drawn at the partition level changes the module ``asrc_stream``
 and so all four partitions alike, which no comparison between streams can
 show.
 
-The run ``short_resets`` was added for the survivors of a draw. Each
-mutant that it catches was applied by hand to a copy of the RTL, and the
-run failed on that copy and passed on the RTL.
+Each mutant that a run was written or extended to catch lies as a patch in
+``tests/mutants``. ``make mutant-kills`` (in CI and ``make signoff``)
+applies each patch to a copy of the RTL, runs the bench run that must
+catch it in the event-driven simulator, with the loop checks bound where
+the check is one of theirs, and passes only when every patched copy fails
+and the RTL passes the same runs. A surviving mutant makes it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Patch
+     - Mutant
+     - Caught by
+   * - ``phase_next_bit8``
+     - Bit 8 of the phase accumulator's sum stuck at 0 (partition)
+     - ``datapath``: the phase index of stream 3 differs after about
+       11,000 cycles
+   * - ``fifo_write_enable_stuck``
+     - The FIFO memory's write enable stuck at 1 (partition, and
+       ``u_stream2`` at the top)
+     - ``datapath``: with ``core_clk`` stopped while the readers wait, the
+       idle write port overwrites the oldest stored word
+   * - ``coef_index_plus_one``
+     - Phase index one higher at the coefficient address
+     - ``datapath``
+   * - ``coef_banks_swapped``
+     - Taps 0 to 3 and 4 to 7 swapped between the coefficient memories
+     - ``datapath``
+   * - ``rate_max_bit12``, ``rate_min_bit12``
+     - Bit 12 of ``RATE_MAX`` or ``RATE_MIN`` changed at the clamp
+     - ``clamps``
+   * - ``strobe_high_bit12``
+     - Bit 12 of the upper strobe clamp changed
+     - ``clamps``
+   * - ``write_reset_second_stage``
+     - The write side's reset synchronizer without the clear of its
+       second stage
+     - ``short_resets``
+   * - ``regs_abandon_ignored``
+     - The register sequencer's abandon flag ignored
+     - ``short_resets``
+   * - ``regs_wake_bit2``
+     - Bit 2 of the register sequencer's wake count inverted
+     - ``handshake``, loop check wake: the first command reaches the
+       partitions at cycle 5
+
+The run ``short_resets`` was added for two survivors of an earlier draw:
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +597,7 @@ holds the mutant, and with every register paired and every output equal
 it holds for every instance of that module. The target
 ``mutant-equivalence-control`` runs the same proof on a mutant that
 changes its module's outputs and passes only when the difference is
-found. The patches of the two mutants that ``short_resets`` catches lie
-in ``tests/mutants`` as well, for a bench built from the patched copy.
+found.
 
 .. list-table::
    :header-rows: 1
@@ -510,57 +617,70 @@ in ``tests/mutants`` as well, for a bench built from the patched copy.
 Survivors
 ~~~~~~~~~
 
-The following mutants of the last draws change a port only outside what
-the specification fixes or what a bench run of this length can reach.
+Nine mutants survived the sign-off draws of release 1.0. Each was worked
+through again for a sequence at the ports, within the specification, that
+shows it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 52 20
 
    * - Mutant
-     - Effect
-   * - ``fifo_level`` of stream 1 at the top without reset
-     - A read of ``LEVEL1`` whose access falls on the first ``core_clk``
-       edge of a core reset returns the level before the reset (130 in a
-       probe), where the RTL returns 0. The specification allows both,
-       because the read is performed before or after the reset.
+     - Effect and verdict
+     - Status
+   * - ``phase_next[8]`` stuck at 0 (partition)
+     - Every accumulator loses 256 in 2^32 on about half its cycles. The
+       read-side reference follows the phase to all 32 bits, and the
+       phase index differs after about 11,000 cycles of the datapath run.
+     - caught (``datapath``)
    * - FIFO write enable stuck at 1 (``u_stream2`` at the top, every
        partition at the partition level)
-     - The idle write port writes the word at the write pointer, which is
-       written again before the reader can reach it. A word is lost only
-       at full, and only if the reader has not taken the oldest word
-       within the three or so core cycles of the pointer synchronizers. A
-       running reader consumes at least 0.85 samples a cycle, so this
-       needs a reader held far behind its converter, as by a stopped
-       ``core_clk``.
-   * - Bit 2 of the wake count inverted
-     - The sequencer accepts an access one cycle after its clear instead
-       of four. An access held over a core reset is acknowledged about
-       30 ns sooner (254 to 276 ns after the release, against 287 to
-       320 ns for the RTL in a probe). The top still forwards nothing to a
-       partition until four cycles after its own release, as the
-       specification asks.
-   * - Bit 2 of the strobe residue inverted in the sum of the low clamp
-     - While the strobe rate is held at its lower clamp, the accumulator
-       is off by 4 in 2^32 and does not drift. This moves a strobe or its
-       offset only when the residue lies within 4 of a boundary, and
-       changes an output only if that offset also moves the phase index.
-   * - ``phase_next[8]`` stuck at 0 (partition)
-     - Every accumulator loses 256 in 2^32 on about half of its cycles,
-       0.03 ppm of rate, which the loops take up. With the loops off it
-       delays a consumption by one cycle now and then, in all four
-       streams at once, which the window check allows.
+     - The idle write port writes the word at the write pointer. With
+       ``core_clk`` stopped while the reader waits, the writer's view of
+       the read pointer equals the reader's, so once the FIFO is full the
+       oldest stored word is overwritten, and the restarted reader takes
+       it. A running reader has already consumed that word.
+     - caught (``datapath``)
+   * - Bit 2 of the register sequencer's wake count inverted
+     - An access held over a core reset reaches the partitions at cycle 5
+       instead of 8 and is acknowledged about 30 ns sooner, which no port
+       bound forbids. The specification now fixes the cycle, and the loop
+       check wake holds it.
+     - caught (loop check wake, ``handshake`` and ``reset_core``)
+   * - Bit 2 of the strobe residue inverted in the sum of the lower
+       strobe clamp
+     - The clamps run holds the lower clamp for 4,000 cycles. The wrong
+       residue gives an error of 4, 8, 4 and 0 in turn, with no drift, so
+       a strobe moves only when the accumulator lies within 8 of a carry
+       (about 8 in 2^32 a cycle), and the offset moves by one in about 4
+       of 65,536 strobes, which changes an output only if it also moves
+       the phase index. About one output in a thousand runs would show
+       it. It changes the ports, so it cannot be proved equal.
+     - survives, reached
+   * - ``fifo_level`` of stream 1 at the top without reset
+     - A read of ``LEVEL1`` whose access falls on the first ``core_clk``
+       edge of a core reset returns the level before the reset, where the
+       RTL returns 0. The specification allows both, because the read is
+       performed before or after the reset.
+     - outcome free
    * - ``coef_clear`` stuck at 0, or its input ``~coef_rst_n`` stuck at 0
        (partition)
      - A coefficient command in flight at a core reset is carried out
-       instead of dropped, in every partition alike. A write is then made
-       twice with the same data. The extra acknowledge arrives while the
-       top is held in reset or idle, or counts for the same access issued
-       again, with the same data.
+       instead of dropped. Over about 2,600 reset instants (held reads
+       and writes, a cfg reset as well, ``cfg_clk`` at 20 ns and 2 ns,
+       core resets of 3 ns, one cycle and three cycles) the only port
+       difference is a write that a cfg reset abandons and a core reset
+       then cuts: the RTL drops it and the mutant performs it. The
+       specification leaves that outcome undefined (Resets).
+     - outcome free
    * - ``u_coef_reset.stage`` without reset (partition)
-     - The coefficient path leaves its reset one cycle sooner. The top
-       forwards no command for four more cycles, so none meets the
-       difference.
+     - The coefficient path leaves its reset one cycle sooner. No command
+       reaches a partition before cycle 8 after the release (loop check
+       wake), and a command in flight is cleared asynchronously in both.
+       The same sweep showed no port difference, and no difference in the
+       count of commands and acknowledges. It changes a register's reset,
+       so the equivalence checker, which pairs registers, cannot prove it.
+     - survives, no port difference found
 
 .. list-table:: Mutation check with ``short_resets``
    :header-rows: 1
@@ -579,16 +699,29 @@ Not covered
 -----------
 
 The bench drives and judges the ports only, and only the loop checks look
-inside. No run drives a rate step to its clamp: the rate steps seen lie
-between 0.892 and 0.925, so the clamp's branches are not reached and the
-rate-step clamp check (S3) holds without the clamp acting. It was shown to
-fail only on a patched copy whose differential gain was raised until the
-loop reached the clamp. The symbol flag of the strobe is checked up to the
-partition's port, not inside the partition. The sign-off bench, its
-gate-level runs and its mutants run without the loop checks, which only
-``make loop-checks`` builds, on the RTL. Scan and test
-mode are held inactive. The symbol correction reaches three symbols; a
-stream displaced further before lock stays out of absolute alignment.
-The datapath run's coefficient table is the same for every phase, so the
-phase index is judged only by the sampling-time analysis of the other
-runs, and a full slip is checked for its status alone.
+inside. The sign-off bench, its gate-level runs and its mutants run
+without the loop checks, which only ``make loop-checks`` builds, on the
+RTL, so the wake mutant survives the sign-off draw. The symbol flag of the
+strobe is checked up to the partition's port, not inside the partition.
+Scan and test mode are held inactive.
+
+The read-side reference is exact only while a run declares every rate
+step and the strobe rate, which holds with the gains at zero or with a
+rate step frozen at a clamp. Runs with the timing loops closed are judged
+by the sampling-time analysis. The reference fits the pipeline constants
+that the documents leave open on the block itself, and the reader's view
+of a write is a fixed value that the runs confirm, not a fit. A rate step
+that is off by 1 or 2 in 2^32, or the lower strobe clamp's residue bit,
+shows within no bench run.
+
+The clamps run reaches the clamps only with gains above the loop design's,
+because with them no converter frequency does. It returns to lock once,
+after both the rate-step and the strobe-rate clamps, and runs the
+strobe-rate clamps without the read-side reference.
+
+The symbol correction reaches three symbols. A stream displaced further
+before lock stays out of absolute alignment. A stream left running after
+a full slip relocks in the slips run only after 36,008 cycles, while its
+level drains from 246, and stays whole symbols behind until its converter
+reset; the specification gives a time for neither, and its recovery by
+converter reset meets the lock and timing bounds.
