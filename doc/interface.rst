@@ -261,7 +261,10 @@ the interpolator does not read the coefficient memories, writing one 12-bit
 lane with the memory's bit mask. Because at most five strobes come in a row
 at the clamped strobe rate, ``coef_ack`` follows ``coef_req`` within 10
 cycles. The partition's coefficient path runs on the core reset alone, so
-it answers while its converter is in reset.
+it answers while its converter is in reset. A command that reaches the
+partition in the first three ``core_clk`` cycles after the core reset ends
+may be dropped. The top sends none before the eighth (Coelacanth-ASRC
+specification, section Resets).
 
 Registers
 ---------

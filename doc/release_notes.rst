@@ -1,5 +1,124 @@
-Release notes, 1.0
-==================
+Release notes
+=============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of Coelacanth-ASRC completes the testbench of release 1.0.
+The RTL, the constraints, the layout scripts and therefore the layouts
+are those of 1.0. The clean build clean-build-2, at commit 69d7be0,
+rebuilt both levels and gave every layout figure of clean-build-1 again
+(``runs/clean-build-2.rst``). The hand-off views of 1.0 stand. Later
+commits change documents and run records only.
+
+What changed
+~~~~~~~~~~~~
+
+- A cycle-level reference of every stream's read side and of the strobe
+  generator (``tb/asrc_tb_reference.svh``) judges every output of the
+  datapath and clamps runs to the bit.
+- The datapath run uses a generated coefficient table whose 256 phases
+  all differ, and adds a full slip with its dropped samples and a
+  ``core_clk`` stopped for 3 us while every reader waits.
+- The new clamps run drives a rate step to ``RATE_MAX`` and to
+  ``RATE_MIN`` and the strobe rate to both of its clamps, with raised
+  gains and ramp data, since with the loop design's gains no converter
+  frequency reaches a clamp (``runs/clamp-reach-1.rst``).
+- The slips run carries out the documented recovery of a full slip and
+  times it: all four streams are back within the timing bounds 12,888
+  cycles after the converter reset.
+- A loop check holds the first coefficient command after a core reset to
+  its exact cycle, the eighth.
+- ``make mutant-kills`` reruns every mutant that a bench run was written
+  to catch, in CI and in ``make signoff``.
+- The specification now states the wake cycle, the output at a reader's
+  start, the first symbol strobe, what a stopped ``core_clk`` does, that
+  an access cut by both a cfg and a core reset may be lost, and why the
+  clamps are reached only with raised gains. The interface states that a
+  partition may drop a coefficient command in the first three cycles
+  after a core reset.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+Every figure below comes from clean-build-2 at commit 69d7be0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Limit
+     - 1.0 (clean-build-1)
+     - 1.0.1 (clean-build-2)
+   * - Sign-off of ``asrc_stream``
+     - SIGNOFF PASS
+     - PASS, 29 checks
+     - PASS, 29 checks
+   * - Sign-off of ``asrc_top``
+     - SIGNOFF PASS
+     - PASS, 30 checks
+     - PASS, 30 checks
+   * - Bench runs, Verilator time of all runs
+     - 12 at most, about 40 s
+     - 11, 18 s
+     - 12, 26 s
+   * - Line and branch coverage, top
+     - 90% each
+     - 99.1%, 97.9%
+     - 100%, 99.2%
+   * - Mutants caught, top, all and control
+     - 85%, 70%
+     - 28 of 30, 17 of 20
+     - 28 of 30, 19 of 20
+   * - Mutants caught, partition, all and control
+     - 85%, 70%
+     - 27 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - One clean build
+     - ``make signoff`` in one go
+     - 1 h 32 min, exit 0
+     - 1 h 02 min, exit 0
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The automatic symbol correction reaches three symbols. A stream that
+  starts more than three symbols from the lowest enabled stream stays out
+  of absolute alignment, though locked.
+- After a full slip a stream stays whole symbols off until its converter
+  is reset. Left running, it relocked only after 36,008 cycles in the
+  slips run, a time that the specification does not bound.
+- A stream beyond its range can make the other three leave lock through
+  the common loop. In the slips run they stay locked, but in the same run
+  shifted by a few nanoseconds (the wake-count mutant of the sign-off
+  draw) all four left lock for about 5,000 cycles.
+- The loop checks bind into the RTL and so cannot stand in the sign-off
+  bench. They run on every bench run in the simulator
+  (``make loop-checks``).
+- Five of the nine mutants that survived 1.0 still survive the bench. The
+  reset-time capture of ``fifo_level``, the coefficient clear in two
+  forms and the coefficient reset synchronizer's first stage change only
+  outcomes that the documents leave free. The residue's bit 2 in the
+  lower strobe clamp is reached by the clamps run, but would change an
+  output in about one run in a thousand. Each has a written verdict in
+  the Verification document.
+- The read-side reference fits the pipeline constants that the documents
+  leave open on the block itself, and finds a clamped rate step only when
+  it is off by 4 or more in 2^32.
+- The ``short_resets`` run drives ``cfg_clk`` at 2 ns, ten times its
+  specified rate, because the register sequencer's abandon flag only
+  matters at such a ratio.
+- Sign-off times the top's cells with the layout platform's Liberty, while
+  the flow and the views use the kit's. They differ by up to 59 ps on one
+  port path (top-views-1).
+- The top's own cells (29,035 at synthesis) are about twice the plan's
+  estimate of 15,000, within the 30,000 limit.
+- The per-level IR limits of 1.5% would together allow the block 3%, the
+  whole rail budget. Measured, both levels take 0.52%, so the chip keeps
+  at least 1.5%.
+
+Release 1.0
+-----------
 
 Release 1.0 of Coelacanth-ASRC is ``asrc_top`` as a hard block for chip
 integration: four copies of the partition ``asrc_stream`` with their
@@ -9,7 +128,7 @@ SG13G2 at 137.5 MHz. It is built from commit 309850f, whose clean build
 comments and run records only.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +150,7 @@ Contents
      - ``build/handoff/``, described in the Integration document
 
 Exit criteria
--------------
+~~~~~~~~~~~~~
 
 Every figure below comes from the clean build clean-build-1 at commit 309850f.
 
@@ -73,7 +192,7 @@ checks on every bench run, flat timing in both modes at both corners
 mutant proofs.
 
 Known misses and weaknesses
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The automatic symbol correction reaches three symbols. A stream that
   starts more than three symbols from the lowest enabled stream stays out

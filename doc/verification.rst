@@ -356,7 +356,8 @@ matter.
        lock within 20,000 cycles, and every window from the settling
        point on meets the timing bounds. The bench prints the time from
        the reset's release to the first window from which all later
-       windows meet every bound.
+       windows meet every bound: 12,888 cycles in clean-build-2, with lock
+       after 9,836.
      - Slip contract, L4, recovery of a full slip
    * - ``align``, and ``align`` with ``+gap=4``
      - Stream 2 has a path one symbol (125/56 input samples) longer and is
@@ -411,7 +412,8 @@ matter.
        more than each clamp allows. While stream 3 sits at a rate-step
        clamp, its outputs are judged by the read-side reference with that
        rate step, through the full slip, its dropped samples, the empty
-       slips and the restarts. ``LEVEL3`` must follow the fill or drain
+       slips and the restarts (7,816 of the 7,849 outputs at the clamps,
+       the rest while the delay line refills after a restart). ``LEVEL3`` must follow the fill or drain
        rate that the clamp gives within 3 words, and ``SLIP`` must read
        bit 7 alone, or bit 3 alone at each empty slip. At a strobe clamp,
        the strobes of every cycle must fit an accumulator that adds
@@ -424,7 +426,9 @@ matter.
 Run time
 --------
 
-The runs on the RTL, with the IHP SRAM models built with ``FUNCTIONAL``:
+The runs on the RTL, with the IHP SRAM models built with ``FUNCTIONAL``,
+one run of each on an otherwise idle machine. The Verilator build takes
+about 2 minutes, and each event-driven run includes its own build.
 
 .. list-table::
    :header-rows: 1
@@ -434,60 +438,65 @@ The runs on the RTL, with the IHP SRAM models built with ``FUNCTIONAL``:
      - Event-driven simulator (s)
      - Lock after release (cycles)
    * - ``workload``
-     - 1.6
-     - 5.9
-     - 5,247
+     - 2.1
+     - 4.5
+     - 5,221
    * - ``ppm``
-     - 1.8
-     - 6.2
+     - 1.9
+     - 3.7
      - 7,071
    * - ``reset_stream``
-     - 2.2
-     - 7.1
+     - 1.8
+     - 4.0
      - 11,722, stream 1 again after 6,483
    * - ``reset_core``
-     - 2.1
-     - 6.7
+     - 3.3
+     - 3.8
      - 12,327, again after 10,797
    * - ``handshake``
      - 0.3
-     - 1.8
+     - 1.2
      -
    * - ``coefficients``
-     - 3.9
-     - 11.3
+     - 4.4
+     - 7.5
      -
    * - ``slips``
-     - 1.5
-     - 7.1
-     - 12,181, stream 2 again after 9,927
+     - 4.1
+     - 6.7
+     - 12,181, stream 2 again after 9,927, stream 3 after its full slip 36,008, all four after the recovery 9,836
    * - ``align``
-     - 1.9
-     - 6.2
+     - 1.5
+     - 3.6
      - 11,851
    * - ``align +gap=4``
      - 1.3
-     -
+     - 4.1
      - 11,851
    * - ``datapath``
-     - 1.0
-     - 4.8
+     - 2.3
+     - 4.5
      -
    * - ``short_resets``
      - 0.1
-     - 1.1
+     - 0.6
      -
+   * - ``clamps``
+     - 3.1
+     - 7.9
+     - 12,492 after the gains return
    * - Total
-     - 18.0
-     - about 64
+     - 26.3
+     - 52
      -
 
-Both simulators give the same lock cycles and timing figures, and the
-same counts of exact and saturated outputs in the datapath run. The loop
-checks add about 1 s of processor time to the ten Verilator runs (20.6 s
-against 21.6 s, the means of four repeats), about 10 s to the Verilator
-build, and about 12 s to the ten event-driven runs with their builds
-(``runs/loop-checks-1.rst``).
+Both simulators give the same lock cycles, timing figures, fitted
+constants and exact counts. The coefficient run's worst access is the
+exception, 144 ns in Verilator and 152 ns in the event-driven simulator,
+both within the 193.4 ns bound. The cause of the difference was not
+traced. On the ten runs of release 1.0 the loop checks added about 1 s of
+processor time in Verilator and about 12 s to the event-driven runs with
+their builds (``runs/loop-checks-1.rst``).
 
 Mutation
 --------
@@ -645,7 +654,9 @@ shows it.
      - An access held over a core reset reaches the partitions at cycle 5
        instead of 8 and is acknowledged about 30 ns sooner, which no port
        bound forbids. The specification now fixes the cycle, and the loop
-       check wake holds it.
+       check wake holds it. The sign-off draw counts it caught by
+       ``slips`` as well, through a check that the specification does not
+       back (see Not covered).
      - caught (loop check wake, ``handshake`` and ``reset_core``)
    * - Bit 2 of the strobe residue inverted in the sum of the lower
        strobe clamp
@@ -674,26 +685,42 @@ shows it.
        specification leaves that outcome undefined (Resets).
      - outcome free
    * - ``u_coef_reset.stage`` without reset (partition)
-     - The coefficient path leaves its reset one cycle sooner. No command
-       reaches a partition before cycle 8 after the release (loop check
-       wake), and a command in flight is cleared asynchronously in both.
-       The same sweep showed no port difference, and no difference in the
+     - The coefficient path leaves its reset one cycle sooner, so a
+       command in the third cycle after the release is performed instead
+       of dropped. The interface leaves that outcome free, and no command
+       reaches a partition before the eighth cycle (loop check wake). A
+       command in flight at the reset is cleared asynchronously in both.
+       The sweep above showed no port difference, and no difference in the
        count of commands and acknowledges. It changes a register's reset,
        so the equivalence checker, which pairs registers, cannot prove it.
-     - survives, no port difference found
+     - outcome free at the partition's ports, never reached from the top
 
-.. list-table:: Mutation check with ``short_resets``
+.. list-table:: Sign-off mutation check, release 1.0 (clean-build-1) and now (clean-build-2)
    :header-rows: 1
 
    * - Level
-     - All mutants
-     - Control logic
+     - All mutants, 1.0
+     - All mutants, now
+     - Control logic, 1.0
+     - Control logic, now
    * - ``asrc_top``
      - 28 of 30 caught, 1 set aside
+     - 28 of 30 caught, 1 set aside
      - 17 of 20 caught, 5 proved equivalent, 2 set aside
+     - 19 of 20 caught, 5 proved equivalent, 2 set aside
    * - ``asrc_stream``
      - 27 of 30 caught, 1 proved equivalent
+     - 29 of 30 caught, 1 proved equivalent
      - 18 of 20 caught
+     - 18 of 20 caught
+
+The draws are the same in both builds. At the top, the write-enable
+mutant of ``u_stream2`` and the wake-count mutant are now caught, and the
+two that remain in the all-mutants draw are ``fifo_level``'s reset (outcome
+free) and bit 23 of the strobe clamp's test (proved equal). In the
+partition, ``phase_next[8]`` and the write enable are now caught. The
+coverage of the top rose from 99.1% to 100% of lines and from 97.9% to
+99.2% of branches, the clamp's two branches included.
 
 Not covered
 -----------
@@ -701,7 +728,7 @@ Not covered
 The bench drives and judges the ports only, and only the loop checks look
 inside. The sign-off bench, its gate-level runs and its mutants run
 without the loop checks, which only ``make loop-checks`` builds, on the
-RTL, so the wake mutant survives the sign-off draw. The symbol flag of the
+RTL. The symbol flag of the
 strobe is checked up to the partition's port, not inside the partition.
 Scan and test mode are held inactive.
 
@@ -723,5 +750,16 @@ The symbol correction reaches three symbols. A stream displaced further
 before lock stays out of absolute alignment. A stream left running after
 a full slip relocks in the slips run only after 36,008 cycles, while its
 level drains from 246, and stays whole symbols behind until its converter
-reset; the specification gives a time for neither, and its recovery by
-converter reset meets the lock and timing bounds.
+reset. The specification gives no time for that relock, and the
+documented recovery by converter reset meets the lock and timing bounds.
+
+The slips run also requires the other three streams to stay locked while
+stream 3 relocks after its full slip, which the specification does not
+promise. The RTL meets it, but the sign-off mutation check found a
+mutant (bit 2 of the wake count) whose only effect is to acknowledge the
+first access after power-up a few cycles sooner. That shifts the run's
+later stimulus by a few nanoseconds, and in that run all four streams
+left lock for about 5,000 cycles while stream 3 relocked. A stream beyond
+its range can therefore disturb the others' lock through the common
+loop, depending on timing. This is a weakness of the design that no run
+holds to a bound.

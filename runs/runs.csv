@@ -18,3 +18,5 @@ stream-grid-2,GDS (Metal5 straps over the core; sign-off stream-signoff-5),0.881
 top-route-5,GDS (strip 56 rows; no global route overflow),0.914,0.000,0.109,none,0,
 clean-build-1,sign-off of both levels from a clean checkout (asrc_stream),0.881,0.000,0.086,none,0,249162
 clean-build-1,sign-off of both levels from a clean checkout (asrc_top),0.931,0.000,0.122,none,0,539035
+clean-build-2,sign-off of both levels from a clean checkout of release 1.0.1 (asrc_stream),0.881,0.000,0.086,none,0,249162
+clean-build-2,sign-off of both levels from a clean checkout of release 1.0.1 (asrc_top),0.931,0.000,0.122,none,0,539035
