@@ -17,7 +17,10 @@ did.
 
 The whole run took 1 h 02 min of wall time (3,711 s), with a peak of
 3.8 GB in one process, and ended with exit code 0. ``make handoff
-handoff-check`` then built and checked the hand-off views of both levels.
+handoff-check`` then built and checked the hand-off views of both levels
+in 1 min 20 s. Every view equals clean-build-1's, byte for byte, apart
+from the date line of each SPEF file and the checksums of those files in
+the manifests.
 
 Verdicts
 --------
