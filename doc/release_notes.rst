@@ -26,7 +26,10 @@ What changed
   frequency reaches a clamp (``runs/clamp-reach-1.rst``).
 - The slips run carries out the documented recovery of a full slip and
   times it: all four streams are back within the timing bounds 12,888
-  cycles after the converter reset.
+  cycles after the converter reset. Its earlier check that every stream
+  locks again within 20,000 cycles after the full slip read ``STATUS`` 19
+  cycles after the converter returned, before stream 3 had left lock, and
+  so judged nothing. Left running, stream 3 relocks after 36,008 cycles.
 - A loop check holds the first coefficient command after a core reset to
   its exact cycle, the eighth.
 - ``make mutant-kills`` reruns every mutant that a bench run was written
