@@ -289,12 +289,12 @@ and every access is acknowledged.
    * - 0x001
      - ``CONTROL``
      - RW
-     - [3:0] stream enable, [4] automatic symbol alignment enable
+     - [3:0] stream enable, [4] automatic symbol alignment enable, [5] manual recovery
      - 0x1F
    * - 0x002
      - ``STATUS``
      - RO
-     - [3:0] running, [7:4] locked, [8] all enabled streams locked
+     - [3:0] running, [7:4] locked, [8] all enabled streams locked, [12:9] in use
      - 0
    * - 0x003
      - ``SLIP``
@@ -356,6 +356,17 @@ and every access is acknowledged.
      - RW
      - [11:0] coefficient of phase ``addr[10:3]``, tap ``addr[2:0]``; reads sign-extend to 32 bits
      - not reset
+
+``STATUS.IN_USE`` marks the streams whose timing errors form the joint
+estimate (the Coelacanth-ASRC specification, section Streams in use). A
+read returns the set of one ``core_clk`` cycle during the access, and the
+set follows a change of ``CONTROL`` in the cycle after the write. Setting
+``MANUAL_RECOVERY`` ends every fault and drain in the cycle after the
+write: a drained stream's rate step returns to its loop's value and its
+reader goes on from where the drain left it, and every stream is in use.
+Clearing the bit starts from no fault, with acquisition taken as reached
+if it was reached before. With the bit set, software recovers a slip as in
+release 1.0, by a converter reset after reading ``SLIP``.
 
 The register port
 -----------------

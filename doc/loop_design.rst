@@ -262,6 +262,19 @@ Special cases
 With the default delays stream 2 locks one symbol behind the others at the
 first corner, and its correction of +1 puts it back on their symbol.
 
+Streams out of use
+------------------
+
+The fault rule of the specification (section Streams in use) runs in the
+model as in the RTL, and ``model/fault_runs.py`` drives one converter to
++2% or -2%, or stops its clock, after every stream has locked. With the
+rule the other three streams held lock and stayed within 0.018 sample of
+each other, and the faulted stream locked again within 17,656 cycles of its
+converter's return. With release 1.0's loops a +2% or -2% stream was not
+locked again 30,000 cycles after its return (run fault-model-1). The
+model's six corners above give the same lock cycles with and without the
+rule, because no stream faults during acquisition.
+
 Partition vectors
 -----------------
 

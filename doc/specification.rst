@@ -258,8 +258,10 @@ reported from 240 on: when ``fifo_level`` rises to 240 or more the
 partition pulses ``slip_full`` once, whether the reader runs or waits,
 and a running reader keeps running. Samples dropped at
 full are lost, so the stream stays a whole number of symbols behind the
-others, beyond what the symbol correction reaches, until its converter
-reset restarts it. ``SLIP`` tells software to do so. The output of a
+others, beyond what the symbol correction reaches, until its reader
+restarts. The top restarts it by a drain (section Streams in use), or,
+with ``CONTROL.MANUAL_RECOVERY`` set, software does so by a converter
+reset when ``SLIP`` shows the slip. The output of a
 strobe in cycle ``k`` is zero when ``running`` is low at the end of cycle
 ``k``. The strobe of the cycle in which the level reaches 128 therefore
 gives an interpolation at phase zero, and the strobe of an empty slip's
@@ -362,10 +364,21 @@ late. A stream that is disabled in ``CONTROL`` or not running gives zero.
 Joint estimator and loop filters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the four errors ``e0`` to ``e3`` of one symbol:
+From the four errors ``e0`` to ``e3`` of one symbol, with ``u`` the set
+of streams in use (section Streams in use) and ``ni`` the number of
+streams in ``u`` other than stream ``i``:
 
-- the common error is ``ec = e0 + e1 + e2 + e3``;
-- each differential error is ``di = 4 * ei - ec``, so the four add to zero.
+- the common error is ``ec`` = the sum of ``ej`` over ``u``;
+- each differential error is ``di = ni * ei`` minus the sum of ``ej`` over
+  the streams in ``u`` other than ``i``.
+
+With all four streams in use this is ``ec = e0 + e1 + e2 + e3`` and
+``di = 4 * ei - ec``, and the four add to zero. A stream out of use is
+steered onto the streams in use and moves none of them, because its
+error enters neither ``ec`` nor another stream's ``di``. While a stream is
+drained, its own term ``ni * ei`` is zero. The sets and counts are
+registered in the cycle before they are used, so the estimator keeps its
+single stage.
 
 A gain register holds a mantissa ``g`` (bits 3:0, unsigned) and a shift
 ``s`` (bits 8:4), for a gain of ``g * 2^(s - 16)``. A loop filter updates
@@ -380,7 +393,8 @@ the loops need, and keeps each gain product to a few adders.
 
 The common filter's input is ``ec`` with the ``KP_COMMON`` and
 ``KI_COMMON`` gains. The four differential filters share ``KP_DIFF`` and
-``KI_DIFF``, so the sum of their integrators stays exactly zero. The fill
+``KI_DIFF``, so while every stream is in use the sum of their integrators
+stays constant, and exactly zero from a core reset. The fill
 term of stream ``i`` is ``Fi = (((fifo_level_i - 128) * g_F) <<< s_F) >>> 16`` from
 ``K_FILL``, with no integrator.
 
@@ -410,7 +424,66 @@ Each stream keeps a running average ``a <= a + ((e << 4) - a) >>> 4`` of
 its timing error, updated once a symbol. A stream is locked when it is
 running and ``|a| >> 4`` has stayed below ``LOCK_THRESHOLD`` for 256
 symbols in a row; it leaves lock when it stops running or ``|a| >> 4``
-reaches twice the threshold.
+reaches twice the threshold. A drained stream counts as not running.
+
+Streams in use
+~~~~~~~~~~~~~~
+
+A converter that fails, runs beyond the fill term's range or stops must
+cost only its own stream. The top therefore forms the joint estimate from
+the streams in use and brings a faulted stream back by itself, with no
+register access and no converter reset. The rule applies while
+``CONTROL.MANUAL_RECOVERY`` is clear, its reset value. With the bit set,
+every stream is in use and none is drained, as in release 1.0.
+
+The top keeps these flags for each stream, on ``core_clk``, from the
+captured partition outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set
+     - Cleared
+   * - acquired (one flag)
+     - every enabled stream is locked in the same cycle
+     - core reset
+   * - faulted
+     - the stream reports an empty or a full slip, or, once acquired is
+       set, leaves lock
+     - the stream enters lock, or ``MANUAL_RECOVERY`` is set
+   * - drained
+     - the stream is faulted, its reader runs, and its FIFO level is
+       below 124 or above 132
+     - its reader stops running, or ``MANUAL_RECOVERY`` is set
+
+A stream is in use when it is enabled, running and not faulted. When no
+enabled, running stream is unfaulted, every enabled, running stream is in
+use, as during acquisition. ``STATUS.IN_USE`` shows the set.
+
+Lock lost before acquired is set belongs to acquisition, where streams
+lock and unlock while the common loop settles, so it faults no stream. A
+slip always does.
+
+A drained stream reads with its rate step at ``RATE_MAX`` until its reader
+has an empty slip. The reader then waits for a level of 128 and restarts,
+as after a converter reset, so its latency and its symbol are those of a
+start. After a full slip this puts back the samples' symbol that the drop
+took away. A converter beyond the fill term's range leaves the band again
+soon after each restart and is drained again, so its stream stays out of
+use. Once the converter is back within +/-200 ppm, the stream stays in
+the band after a restart, locks onto the streams in use through its
+differential loop, and is in use again. The band of 4 words lies above the
+level offset of a converter at 200 ppm (1.6 words), and below the offset
+at which the fill term alone takes too long to bring the level back.
+
+A faulted stream keeps its filter state. Its integrator goes on following
+its own error against the streams in use, and the drains keep that error
+short, so the integrator stays near the value it had before the fault.
+In the reference model a stream relocked within 17,656 cycles of its
+converter's return after a +2% or -2% step of 10,000 cycles or a 10,000
+cycle stop, and the other three streams stayed locked, slip-free and
+within 0.02 sample of each other (run fault-model-1).
 
 Output alignment
 ~~~~~~~~~~~~~~~~
@@ -425,11 +498,21 @@ delay in use is the stream's base delay from ``ALIGN`` plus two samples for
 every symbol by which it is ahead of the latest enabled stream, clamped to
 0 to 7. The lowest level is the reference, not the mean, because with the
 streams split evenly between two symbols every level would lie near half a
-symbol from the mean. The lateness holds until some enabled stream leaves
-lock.
+symbol from the mean.
+
+A decision needs every enabled stream locked and none faulted. The
+lateness of every stream then holds while each enabled stream is locked or
+faulted, and is cleared to zero otherwise. A fault therefore leaves the
+others' delays as they are, and once the faulted stream is back all
+streams are decided again from a new window. A stream that leaves lock
+counts as faulted in that same cycle, so no delay moves in between.
 
 ``eq_valid`` marks a sample from any partition that
-delivered one. Every partition sees the same strobe at the same latency,
+delivered one. It follows the carry of the strobe accumulator that made
+the sample by 14 ``core_clk`` cycles, and the reader cycle whose phase and
+window the sample uses (cycle ``k`` of section Delay line and window) by 10
+cycles, so the strobe reaches the reader 4 cycles after the carry. Every
+partition sees the same strobe at the same latency,
 so the streams stay in step while one of them is in reset, and
 ``eq_valid`` stops only while every stream's read side is in reset. The
 equalizer outputs are registered at the north edge.

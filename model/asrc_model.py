@@ -34,6 +34,9 @@ READ_SYNC_CYCLES = 2
 LEVEL_AVERAGE_CYCLES = 64
 LOCK_SYMBOLS = 256
 
+# recovery: a stream out of use is drained once its level leaves 128 by more than this
+RECOVERY_BAND = 4
+
 # gains at reset, {shift[4:0], mantissa[3:0]}
 KP_COMMON_RESET = 0x18B
 KI_COMMON_RESET = 0x0E9
@@ -227,8 +230,10 @@ class LoopFilter:
         self.proportional = 0
         self.integral = 0
 
-    def update(self, error):
+    def update(self, error, integrate=True):
         mantissa_i, shift_i = gain_fields(self.integral_gain)
+        if not integrate:
+            mantissa_i = 0
         self.proportional = apply_gain(error, self.proportional_gain)
         self.integrator = signed(self.integrator + ((error * mantissa_i) << shift_i), 48)
         self.integral = self.integrator >> 16
@@ -278,6 +283,8 @@ class Registers:
         self.enable = [True] * STREAMS
         self.auto_align = True
         self.base_delay = [0] * STREAMS
+        # CONTROL.MANUAL_RECOVERY clear: faulted streams leave the joint estimate
+        self.manual_recovery = False
 
 
 class Top:
@@ -308,6 +315,48 @@ class Top:
         self.strobe_rate = STROBE_NOMINAL
         self.last_errors = [0] * STREAMS
         self.symbols = 0
+        self.fault = [False] * STREAMS
+        self.drain = [False] * STREAMS
+        self.locked_before = [False] * STREAMS
+        self.acquired = False
+        self.in_use = [True] * STREAMS
+        self.tracking = [True] * STREAMS
+        self.others_in_use = [3] * STREAMS
+
+    def update_use(self, levels, running, slips):
+        """Fault, drain and in-use flags, once a cycle from the captured partition outputs."""
+        manual = self.registers.manual_recovery
+        # lock lost before every enabled stream has locked once is part of acquisition, not a fault
+        enabled = [s for s in range(STREAMS) if self.registers.enable[s]]
+        acquired_before = self.acquired
+        if enabled and all(self.lock[s].locked for s in enabled):
+            self.acquired = True
+        for stream in range(STREAMS):
+            locked = self.lock[stream].locked
+            rise = locked and not self.locked_before[stream]
+            fall = self.locked_before[stream] and not locked
+            self.locked_before[stream] = locked
+            if manual:
+                self.fault[stream] = False
+                self.drain[stream] = False
+                continue
+            if slips[stream] or (fall and acquired_before):
+                self.fault[stream] = True
+            elif rise:
+                self.fault[stream] = False
+            if not running[stream]:
+                self.drain[stream] = False
+            elif self.fault[stream] and abs(levels[stream] - FIFO_START_LEVEL) > RECOVERY_BAND:
+                self.drain[stream] = True
+        if manual:
+            self.in_use = [True] * STREAMS
+            self.tracking = [True] * STREAMS
+        else:
+            active = [self.registers.enable[s] and running[s] for s in range(STREAMS)]
+            healthy = [active[s] and not self.fault[s] for s in range(STREAMS)]
+            self.in_use = healthy if any(healthy) else active
+            self.tracking = [not self.drain[s] for s in range(STREAMS)]
+        self.others_in_use = [sum(self.in_use) - int(self.in_use[s]) for s in range(STREAMS)]
 
     def delay_in_use(self, stream):
         latest = max(self.correction)
@@ -334,20 +383,31 @@ class Top:
             _, errors, running = self.pending_errors.popleft()
             self.last_errors = errors
             self.symbols += 1
-            common = sum(errors)
+            # each differential error is the stream's own error against the streams in use
+            common = sum(e for e, used in zip(errors, self.in_use) if used)
             self.common.update(common)
             for stream in range(STREAMS):
-                self.differential[stream].update(4 * errors[stream] - common)
+                others = common - (errors[stream] if self.in_use[stream] else 0)
+                own = self.others_in_use[stream] * errors[stream] if self.tracking[stream] else 0
+                self.differential[stream].update(own - others)
             for stream in range(STREAMS):
-                alive = self.registers.enable[stream] and running[stream]
+                alive = self.registers.enable[stream] and running[stream] and not self.drain[stream]
                 self.lock[stream].update(errors[stream], alive)
             self.update_alignment()
 
     def update_alignment(self):
         enabled = [s for s in range(STREAMS) if self.registers.enable[s]]
-        all_locked = bool(enabled) and all(self.lock[s].locked for s in enabled)
-        if not all_locked:
+        # a faulted stream holds every correction until it is back, and is then decided again with the rest
+        # the fault flag as it is about to be, so that a lock lost in this cycle already counts
+        fault = [self.fault[s] or (self.acquired and self.locked_before[s] and not self.lock[s].locked
+                                   and not self.registers.manual_recovery) for s in range(STREAMS)]
+        held = bool(enabled) and all(self.lock[s].locked or fault[s] for s in enabled)
+        all_locked = bool(enabled) and all(self.lock[s].locked and not fault[s] for s in enabled)
+        if not held:
             self.correction = [0] * STREAMS
+            self.correction_decided = False
+            return
+        if not all_locked:
             self.correction_decided = False
             return
         if self.correction_decided or not self.registers.auto_align:
@@ -366,8 +426,10 @@ class Top:
             self.correction[s] = late
         self.correction_decided = True
 
-    def step(self, cycle, levels):
+    def step(self, cycle, levels, running=None, slips=None):
         """Returns the partition inputs of this cycle: rate steps, strobe, symbol flag, offset."""
+        if running is not None:
+            self.update_use(levels, running, slips)
         self.update_filters(cycle)
 
         for stream in range(STREAMS):
@@ -389,6 +451,8 @@ class Top:
             loop = self.differential[stream]
             step = RATE_NOMINAL + fill - loop.proportional - loop.integral
             step = max(RATE_MIN, min(RATE_MAX, step))
+            if self.drain[stream]:
+                step = RATE_MAX
             self.rate_pipe[stream].append(step)
             rate_steps.append(self.rate_pipe[stream].popleft())
         return rate_steps, strobe, symbol, offset
@@ -407,9 +471,10 @@ class System:
         self.output_pipe = deque([None] * INTERP_LATENCY)
         self.levels = [0] * STREAMS
         self.running = [False] * STREAMS
+        self.slips = [False] * STREAMS
 
     def step(self, cycle, probe=None):
-        rate_steps, strobe, symbol, offset = self.top.step(cycle, self.levels)
+        rate_steps, strobe, symbol, offset = self.top.step(cycle, self.levels, self.running, self.slips)
 
         results = []
         for stream, partition in enumerate(self.partitions):
@@ -428,6 +493,7 @@ class System:
 
         self.levels = [result["level"] for result in results]
         self.running = [result["running"] for result in results]
+        self.slips = [result["slip_empty"] or result["slip_full"] for result in results]
 
         emerging = self.output_pipe.popleft()
         if strobe:

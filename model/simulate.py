@@ -34,6 +34,9 @@ class Scenario:
     gains: dict = field(default_factory=dict)
     correct_strobe_offset: bool = True
     auto_align: bool = True
+    # converter faults: (stream, "ppm" or "stop", first core cycle, core cycles, ppm while it lasts)
+    faults: tuple = ()
+    manual_recovery: bool = False
 
 
 class Converter:
@@ -73,13 +76,41 @@ class SymbolSource:
         return self.amplitude * (self.symbols[index] * pulse).sum(axis=1)
 
 
+def converter_edges(scenario, stream):
+    period = ADC_PERIOD / (1.0 + scenario.adc_ppm[stream] * 1e-6)
+    # a small irrational offset keeps converter edges off core edges
+    first = scenario.start_ns[stream] * 1e-9 + 0.0137 * CORE_PERIOD * math.sqrt(2 + stream)
+    end = scenario.cycles * CORE_PERIOD + 4 * period
+    faults = sorted((f for f in scenario.faults if f[0] == stream), key=lambda f: f[2])
+    if not faults:
+        count = int(scenario.cycles * CORE_PERIOD / period) + 4
+        return first + np.arange(count) * period
+    pieces = []
+    time = first
+    for _, kind, start, length, ppm in faults:
+        begin = start * CORE_PERIOD
+        stop = (start + length) * CORE_PERIOD
+        count = max(0, int(np.ceil((begin - time) / period)))
+        pieces.append(time + np.arange(count) * period)
+        time = time + count * period
+        if kind == "stop":
+            # the clock restarts at a phase of its own
+            time = max(time, stop + 0.37 * period)
+        else:
+            fast = ADC_PERIOD / (1.0 + ppm * 1e-6)
+            count = max(0, int(np.ceil((stop - time) / fast)))
+            pieces.append(time + np.arange(count) * fast)
+            time = time + count * fast
+    count = max(0, int(np.ceil((end - time) / period)))
+    pieces.append(time + np.arange(count) * period)
+    return np.concatenate(pieces)
+
+
 def make_converters(scenario, source, rng):
     converters = []
     for stream in range(model.STREAMS):
-        period = ADC_PERIOD / (1.0 + scenario.adc_ppm[stream] * 1e-6)
-        count = int(scenario.cycles * CORE_PERIOD / period) + 4
-        # a small irrational offset keeps converter edges off core edges
-        edges = scenario.start_ns[stream] * 1e-9 + 0.0137 * CORE_PERIOD * math.sqrt(2 + stream) + np.arange(count) * period
+        edges = converter_edges(scenario, stream)
+        count = len(edges)
         delay = scenario.delay[stream] * ADC_PERIOD
         signal = source.waveform(edges - delay)
         if scenario.snr_db is not None:
@@ -114,6 +145,7 @@ def run(scenario, keep_trace=False):
     registers = model.Registers()
     apply_gains(registers, scenario.gains)
     registers.auto_align = scenario.auto_align
+    registers.manual_recovery = scenario.manual_recovery
     system = model.System(converters, registers, correct_strobe_offset=scenario.correct_strobe_offset)
     top = system.top
 

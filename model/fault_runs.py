@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import sys
+from multiprocessing import Pool
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import asrc_model as model  # noqa: E402
+import simulate  # noqa: E402
+
+TOLERANCE = 1.0 / 32
+
+
+def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_ns, manual):
+    cycles = fault_start + fault_cycles + after_cycles
+    scenario = simulate.Scenario(name=name, cycles=cycles, start_ns=start_ns,
+                                 faults=((stream, kind, fault_start, fault_cycles, ppm),),
+                                 manual_recovery=manual)
+    converters, source = simulate.build(scenario)
+    registers = model.Registers()
+    registers.manual_recovery = manual
+    system = model.System(converters, registers)
+    top = system.top
+
+    locked = np.zeros((cycles, model.STREAMS), dtype=bool)
+    in_use = np.zeros((cycles, model.STREAMS), dtype=bool)
+    slips = []
+    output_cycles = []
+    output_position = []
+    output_delay = []
+    for cycle in range(cycles):
+        results, emerging = system.step(cycle)
+        for s, result in enumerate(results):
+            if result["slip_empty"] or result["slip_full"]:
+                slips.append((cycle, s, "empty" if result["slip_empty"] else "full"))
+            locked[cycle, s] = top.lock[s].locked
+            in_use[cycle, s] = top.in_use[s]
+        if emerging is not None:
+            output_cycles.append(cycle)
+            output_position.append([entry[2] for entry in emerging])
+            output_delay.append([top.delay_in_use(s) for s in range(model.STREAMS)])
+
+    # absolute signal instant of every output
+    output_cycles = np.array(output_cycles)
+    times = np.full((len(output_cycles), model.STREAMS), np.nan)
+    for s, partition in enumerate(system.partitions):
+        written = np.array(partition.written_samples)
+        edges = converters[s].edge_seconds
+        positions = np.array([p[s] if p[s] is not None else np.nan for p in output_position])
+        good = ~np.isnan(positions) & (positions >= 0)
+        whole = np.floor(positions[good]).astype(int)
+        fraction = positions[good] - whole
+        ok = whole + 1 < len(written)
+        begin = edges[written[whole[ok]]]
+        end = edges[written[whole[ok] + 1]]
+        index = np.flatnonzero(good)[ok]
+        times[index, s] = begin + fraction[ok] * (end - begin) - converters[s].delay_seconds
+
+    # instants at the equalizer, after each stream's alignment delay
+    output_delay = np.array(output_delay)
+    aligned = np.full_like(times, np.nan)
+    for s in range(model.STREAMS):
+        rows = np.arange(8, len(output_cycles))
+        aligned[rows, s] = times[rows - output_delay[rows, s], s]
+    times = aligned
+
+    others = [s for s in range(model.STREAMS) if s != stream]
+    fault_end = fault_start + fault_cycles
+    rows = output_cycles >= fault_start
+    spread = (np.nanmax(times[rows][:, others], axis=1) - np.nanmin(times[rows][:, others], axis=1)) / simulate.ADC_PERIOD
+    others_left_lock = [s for s in others if not locked[fault_start:, s].all()]
+    others_slips = [x for x in slips if x[1] != stream and x[0] >= fault_start]
+
+    # faulted stream after its converter is back
+    column = locked[fault_end:, stream]
+    drops = np.flatnonzero(~column)
+    relock = None if not column[-1] else (int(drops[-1] + 1) if len(drops) else 0)
+    centre = np.nanmean(times[:, others], axis=1)
+    offset = np.abs(times[:, stream] - centre) / simulate.ADC_PERIOD
+    late = np.flatnonzero((output_cycles >= fault_end) & ~(offset < TOLERANCE))
+    last_misaligned = int(output_cycles[late[-1]]) - fault_end if len(late) else None
+    tail = output_cycles >= cycles - 2000
+    return {
+        "name": name, "rule": "manual" if manual else "auto", "stream": stream, "kind": kind, "ppm": ppm,
+        "fault_start": fault_start, "fault_cycles": fault_cycles,
+        "others_left_lock": others_left_lock, "others_slips": len(others_slips),
+        "others_spread_max": round(float(np.nanmax(spread)), 4),
+        "faulted_slips": len([x for x in slips if x[1] == stream]),
+        "relock_after_fault_end": relock,
+        "last_misaligned_after_fault_end": last_misaligned,
+        "final_offset": round(float(np.nanmax(offset[tail])), 4),
+        "out_of_use_cycles": int((~in_use[:, stream]).sum()),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Converter faults on one stream, with and without the recovery rule.")
+    parser.add_argument("--fault-start", type=int, default=22000)
+    parser.add_argument("--fault-cycles", type=int, default=6000)
+    parser.add_argument("--after", type=int, default=30000)
+    parser.add_argument("--streams", default="0,1")
+    parser.add_argument("--kinds", default="ppm:20000,ppm:-20000,stop:0")
+    parser.add_argument("--offsets", default="0", help="extra cycles added to the fault start, one run each")
+    parser.add_argument("--start-ns", default="40,130,75,210")
+    parser.add_argument("--rules", default="auto,manual")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--json", type=Path)
+    args = parser.parse_args()
+    start_ns = tuple(float(v) for v in args.start_ns.split(","))
+    jobs = []
+    for rule in args.rules.split(","):
+        for stream in (int(v) for v in args.streams.split(",")):
+            for kind_text in args.kinds.split(","):
+                kind, ppm = kind_text.split(":")
+                for offset in (int(v) for v in args.offsets.split(",")):
+                    name = f"{kind}{ppm}_s{stream}_o{offset}"
+                    jobs.append((name, stream, kind, float(ppm), args.fault_start + offset, args.fault_cycles,
+                                 args.after, start_ns, rule == "manual"))
+    with Pool(args.jobs) as pool:
+        results = pool.starmap(run, jobs)
+    for result in results:
+        print(json.dumps(result))
+    if args.json:
+        args.json.write_text(json.dumps(results, indent=1) + "\n")
+
+
+if __name__ == "__main__":
+    main()
