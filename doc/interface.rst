@@ -358,15 +358,20 @@ and every access is acknowledged.
      - not reset
 
 ``STATUS.IN_USE`` marks the streams whose timing errors form the joint
-estimate (the Coelacanth-ASRC specification, section Streams in use). A
-read returns the set of one ``core_clk`` cycle during the access, and the
-set follows a change of ``CONTROL`` in the cycle after the write. Setting
-``MANUAL_RECOVERY`` ends every fault and drain in the cycle after the
-write: a drained stream's rate step returns to its loop's value and its
-reader goes on from where the drain left it, and every stream is in use.
-Clearing the bit starts from no fault, with acquisition taken as reached
-if it was reached before. With the bit set, software recovers a slip as in
-release 1.0, by a converter reset after reading ``SLIP``.
+estimate (the Coelacanth-ASRC specification, section Streams in use). For
+a ``CONTROL`` write that takes effect at ``core_clk`` edge ``w``, the new
+``CONTROL`` value reads back from ``w + 1``, the fault and steering flags
+and ``IN_USE`` follow at ``w + 2``, and a rate step at ``w + 3``. A
+``STATUS`` read returns ``IN_USE`` as of one cycle during the access.
+
+Setting ``MANUAL_RECOVERY`` ends every fault and steering at ``w + 2``: a
+steered stream's rate step returns to its loop's value and its reader
+goes on from its present level, which may lie far from where it was
+before the fault, and every stream is in use. Software that sets the bit
+while ``IN_USE`` lacks a running stream should restart that stream by a
+converter reset. With the bit set, software recovers a slip as in release
+1.0, by a converter reset after reading ``SLIP``. Clearing the bit starts
+from no fault.
 
 The register port
 -----------------

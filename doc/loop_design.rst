@@ -245,7 +245,7 @@ Special cases
      - Result
    * - Sum of the differential integrators
      - ``--trace``
-     - exactly zero at every 64th cycle of 40,000
+     - constant from the cycle in which the last stream starts to run
    * - Stream 2 misses 3 samples just after its reader starts, so it runs one symbol ahead
      - ``--gap 2:300:3``
      - streams 0, 1 and 3 get a correction of +1, and the equalizer outputs carry one symbol
@@ -267,13 +267,10 @@ Streams out of use
 
 The fault rule of the specification (section Streams in use) runs in the
 model as in the RTL, and ``model/fault_runs.py`` drives one converter to
-+2% or -2%, or stops its clock, after every stream has locked. With the
-rule the other three streams held lock and stayed within 0.018 sample of
-each other, and the faulted stream locked again within 17,656 cycles of its
-converter's return. With release 1.0's loops a +2% or -2% stream was not
-locked again 30,000 cycles after its return (run fault-model-1). The
-model's six corners above give the same lock cycles with and without the
-rule, because no stream faults during acquisition.
++2%, -2% or +6%, or stops its clock, once every stream has locked. Run
+fault-model-1 gives the figures. The model's six corners above give the
+same lock cycles with and without the rule, because no stream faults
+during acquisition.
 
 Partition vectors
 -----------------

@@ -258,10 +258,11 @@ reported from 240 on: when ``fifo_level`` rises to 240 or more the
 partition pulses ``slip_full`` once, whether the reader runs or waits,
 and a running reader keeps running. Samples dropped at
 full are lost, so the stream stays a whole number of symbols behind the
-others, beyond what the symbol correction reaches, until its reader
-restarts. The top restarts it by a drain (section Streams in use), or,
-with ``CONTROL.MANUAL_RECOVERY`` set, software does so by a converter
-reset when ``SLIP`` shows the slip. The output of a
+others, beyond what the symbol correction reaches, until its level is
+brought back. The top does so by steering the stream back to its home
+level (section Streams in use), or, with ``CONTROL.MANUAL_RECOVERY`` set,
+software does so by a converter reset when ``SLIP`` shows the slip. The
+output of a
 strobe in cycle ``k`` is zero when ``running`` is low at the end of cycle
 ``k``. The strobe of the cycle in which the level reaches 128 therefore
 gives an interpolation at phase zero, and the strobe of an empty slip's
@@ -374,9 +375,9 @@ streams in ``u`` other than stream ``i``:
 
 With all four streams in use this is ``ec = e0 + e1 + e2 + e3`` and
 ``di = 4 * ei - ec``, and the four add to zero. A stream out of use is
-steered onto the streams in use and moves none of them, because its
+pulled onto the streams in use and moves none of them, because its
 error enters neither ``ec`` nor another stream's ``di``. While a stream is
-drained, its own term ``ni * ei`` is zero. The sets and counts are
+steered, its own term ``ni * ei`` is zero. The sets and counts are
 registered in the cycle before they are used, so the estimator keeps its
 single stage.
 
@@ -393,8 +394,11 @@ the loops need, and keeps each gain product to a few adders.
 
 The common filter's input is ``ec`` with the ``KP_COMMON`` and
 ``KI_COMMON`` gains. The four differential filters share ``KP_DIFF`` and
-``KI_DIFF``, so while every stream is in use the sum of their integrators
-stays constant, and exactly zero from a core reset. The fill
+``KI_DIFF``, so while the same streams are in use and integrate, the sum
+of their integrators stays constant. It is zero from a core reset only if
+all four streams run from the first symbol on. A faulted stream's
+integrator holds until the stream has gone unsteered for 512 cycles. The
+fill
 term of stream ``i`` is ``Fi = (((fifo_level_i - 128) * g_F) <<< s_F) >>> 16`` from
 ``K_FILL``, with no integrator.
 
@@ -424,7 +428,9 @@ Each stream keeps a running average ``a <= a + ((e << 4) - a) >>> 4`` of
 its timing error, updated once a symbol. A stream is locked when it is
 running and ``|a| >> 4`` has stayed below ``LOCK_THRESHOLD`` for 256
 symbols in a row; it leaves lock when it stops running or ``|a| >> 4``
-reaches twice the threshold. A drained stream counts as not running.
+reaches twice the threshold. A steered stream counts as not running.
+The lock detector does not look at the stream enable, so a disabled
+stream that runs can show as locked, as in release 1.0.
 
 Streams in use
 ~~~~~~~~~~~~~~
@@ -436,54 +442,72 @@ register access and no converter reset. The rule applies while
 ``CONTROL.MANUAL_RECOVERY`` is clear, its reset value. With the bit set,
 every stream is in use and none is drained, as in release 1.0.
 
-The top keeps these flags for each stream, on ``core_clk``, from the
-captured partition outputs:
+The top keeps these flags and levels on ``core_clk``, from the captured
+partition outputs. Levels are in 1/16 word.
 
 .. list-table::
    :header-rows: 1
 
-   * - Flag
-     - Set
-     - Cleared
+   * - Name
+     - Rule
    * - acquired (one flag)
-     - every enabled stream is locked in the same cycle
-     - core reset
+     - set once every enabled stream has been locked for 4,096 cycles in a
+       row; cleared by a core reset
+   * - averaged level
+     - ``v <= v + ((16 * fifo_level - v) >>> 4)``, every cycle
+   * - home level
+     - while the stream runs, is locked and is not faulted, follows the
+       averaged level with a time constant of 8,192 cycles
+       (``h <= h + ((v - h) >>> 13)`` at full width); while it runs
+       unlocked before acquired is set, equals the averaged level; else
+       holds
    * - faulted
-     - the stream reports an empty or a full slip, or, once acquired is
-       set, leaves lock
-     - the stream enters lock, or ``MANUAL_RECOVERY`` is set
-   * - drained
-     - the stream is faulted, its reader runs, and its FIFO level is
-       below 124 or above 132
-     - its reader stops running, or ``MANUAL_RECOVERY`` is set
+     - set by an empty or full slip, and, once acquired is set, by leaving
+       lock or by being enabled in ``CONTROL``; cleared when the stream
+       enters lock with its averaged level within 18 of its home level
+   * - steered down or up
+     - while the stream is faulted and runs: set down when the averaged
+       level lies more than 18 above home, up when more than 18 below;
+       cleared when within 4, when the fault ends or the reader stops
+   * - settled
+     - the stream has run unsteered for 512 cycles
 
-A stream is in use when it is enabled, running and not faulted. When no
-enabled, running stream is unfaulted, every enabled, running stream is in
-use, as during acquisition. ``STATUS.IN_USE`` shows the set.
+``MANUAL_RECOVERY`` clears every fault and steering in the cycle after
+its write and holds them clear.
+
+A stream is in use when it is enabled, running and not faulted. When
+fewer than two streams are so, every enabled, running stream that is not
+steered is in use, because one stream alone would carry the common loop
+with a quarter of its gain. ``STATUS.IN_USE`` shows the set.
+
+A steered stream reads with its rate step at ``RATE_MAX`` (steered down)
+or ``RATE_MIN`` (steered up), so its level moves by about 0.04 or 0.06
+word a cycle until it is back within 1/4 word of home. The level is the
+stream's latency in samples, so this puts the stream back on the symbol it
+had before the fault, whatever was dropped or missed in between. A
+converter beyond the fill term's range but within the clamps (-6.5% to
++4.5%) is held at home by repeated steering and never slips. One that
+stops empties the FIFO, and the reader restarts at 128 as after any empty
+slip and is then steered home.
+
+Between steerings a faulted stream runs on its proportional term, pulled
+onto the streams in use by its differential error, with its integrator
+held at its value from before the fault. Once it has gone 512 cycles
+without steering, its converter is taken to be back in range, and its
+integrator runs again. The stream is in use again once it locks within
+18/16 word of home, which is well inside the 2.2 words of one symbol, so
+a lock on a neighbouring symbol does not count and is steered away.
 
 Lock lost before acquired is set belongs to acquisition, where streams
 lock and unlock while the common loop settles, so it faults no stream. A
 slip always does.
 
-A drained stream reads with its rate step at ``RATE_MAX`` until its reader
-has an empty slip. The reader then waits for a level of 128 and restarts,
-as after a converter reset, so its latency and its symbol are those of a
-start. After a full slip this puts back the samples' symbol that the drop
-took away. A converter beyond the fill term's range leaves the band again
-soon after each restart and is drained again, so its stream stays out of
-use. Once the converter is back within +/-200 ppm, the stream stays in
-the band after a restart, locks onto the streams in use through its
-differential loop, and is in use again. The band of 4 words lies above the
-level offset of a converter at 200 ppm (1.6 words), and below the offset
-at which the fill term alone takes too long to bring the level back.
-
-A faulted stream keeps its filter state. Its integrator goes on following
-its own error against the streams in use, and the drains keep that error
-short, so the integrator stays near the value it had before the fault.
-In the reference model a stream relocked within 17,656 cycles of its
-converter's return after a +2% or -2% step of 10,000 cycles or a 10,000
-cycle stop, and the other three streams stayed locked, slip-free and
-within 0.02 sample of each other (run fault-model-1).
+In the reference model, with a converter at +2%, -2% or +6% or stopped
+for 10,000 cycles, on every stream at each of the six ppm corners and two
+start times (192 cases), the other three streams never left lock, never
+slipped, kept their alignment delays and stayed within 0.022 sample of
+each other. The faulted stream locked again within the figures of run
+fault-model-1 after its converter returned.
 
 Output alignment
 ~~~~~~~~~~~~~~~~
@@ -502,10 +526,10 @@ symbol from the mean.
 
 A decision needs every enabled stream locked and none faulted. The
 lateness of every stream then holds while each enabled stream is locked or
-faulted, and is cleared to zero otherwise. A fault therefore leaves the
-others' delays as they are, and once the faulted stream is back all
-streams are decided again from a new window. A stream that leaves lock
-counts as faulted in that same cycle, so no delay moves in between.
+faulted, and is cleared to zero otherwise. A fault therefore leaves every
+delay as it is, and the faulted stream comes back at its home level, so
+no new decision is taken. A stream that leaves lock counts as faulted in
+that same cycle, so no delay moves in between.
 
 ``eq_valid`` marks a sample from any partition that
 delivered one. It follows the carry of the strobe accumulator that made

@@ -34,8 +34,16 @@ READ_SYNC_CYCLES = 2
 LEVEL_AVERAGE_CYCLES = 64
 LOCK_SYMBOLS = 256
 
-# recovery: a stream out of use is drained once its level leaves 128 by more than this
-RECOVERY_BAND = 4
+# recovery, levels in 1/16 word: a faulted stream is steered back to its home level once its
+# averaged level is more than STEER_START from it, until it is within STEER_STOP
+LEVEL_FRACTION = 4
+LEVEL_AVERAGE_SHIFT = 4
+HOME_AVERAGE_SHIFT = 13
+STEER_START = 18
+STEER_STOP = 4
+ACQUIRED_CYCLES = 4096
+# a faulted stream integrates again once it has not been steered for this many cycles
+SETTLED_CYCLES = 512
 
 # gains at reset, {shift[4:0], mantissa[3:0]}
 KP_COMMON_RESET = 0x18B
@@ -316,46 +324,77 @@ class Top:
         self.last_errors = [0] * STREAMS
         self.symbols = 0
         self.fault = [False] * STREAMS
-        self.drain = [False] * STREAMS
+        self.steer = [0] * STREAMS
+        self.level_average = [0] * STREAMS
+        self.settled = [0] * STREAMS
+        self.home = [FIFO_START_LEVEL << (LEVEL_FRACTION + HOME_AVERAGE_SHIFT)] * STREAMS
         self.locked_before = [False] * STREAMS
+        self.enable_before = list(registers.enable)
+        self.acquire_count = 0
         self.acquired = False
         self.in_use = [True] * STREAMS
         self.tracking = [True] * STREAMS
         self.others_in_use = [3] * STREAMS
 
     def update_use(self, levels, running, slips):
-        """Fault, drain and in-use flags, once a cycle from the captured partition outputs."""
+        """Fault, steering and in-use flags, once a cycle from the captured partition outputs."""
         manual = self.registers.manual_recovery
-        # lock lost before every enabled stream has locked once is part of acquisition, not a fault
-        enabled = [s for s in range(STREAMS) if self.registers.enable[s]]
+        enable = self.registers.enable
+        # acquisition ends once every enabled stream has held lock together for ACQUIRED_CYCLES
+        enabled = [s for s in range(STREAMS) if enable[s]]
         acquired_before = self.acquired
         if enabled and all(self.lock[s].locked for s in enabled):
+            self.acquire_count = min(self.acquire_count + 1, ACQUIRED_CYCLES)
+        else:
+            self.acquire_count = 0
+        if self.acquire_count >= ACQUIRED_CYCLES:
             self.acquired = True
         for stream in range(STREAMS):
             locked = self.lock[stream].locked
             rise = locked and not self.locked_before[stream]
             fall = self.locked_before[stream] and not locked
+            enabled_now = enable[stream] and not self.enable_before[stream]
             self.locked_before[stream] = locked
+            self.enable_before[stream] = enable[stream]
+            level = levels[stream] << LEVEL_FRACTION
+            self.level_average[stream] += (level - self.level_average[stream]) >> LEVEL_AVERAGE_SHIFT
             if manual:
                 self.fault[stream] = False
-                self.drain[stream] = False
+                self.steer[stream] = 0
                 continue
-            if slips[stream] or (fall and acquired_before):
+            # the home level follows a healthy stream, slowly once it is locked, and holds through a fault
+            if running[stream] and locked and not self.fault[stream]:
+                self.home[stream] += ((self.level_average[stream] << HOME_AVERAGE_SHIFT) - self.home[stream]) >> HOME_AVERAGE_SHIFT
+            elif running[stream] and not locked and not self.acquired:
+                self.home[stream] = self.level_average[stream] << HOME_AVERAGE_SHIFT
+            distance = self.level_average[stream] - (self.home[stream] >> HOME_AVERAGE_SHIFT)
+            if slips[stream] or (acquired_before and (fall or enabled_now)):
                 self.fault[stream] = True
-            elif rise:
+            elif rise and abs(distance) <= STEER_START:
                 self.fault[stream] = False
-            if not running[stream]:
-                self.drain[stream] = False
-            elif self.fault[stream] and abs(levels[stream] - FIFO_START_LEVEL) > RECOVERY_BAND:
-                self.drain[stream] = True
+            if self.steer[stream] or not running[stream]:
+                self.settled[stream] = 0
+            else:
+                self.settled[stream] = min(self.settled[stream] + 1, SETTLED_CYCLES)
+            if not running[stream] or not self.fault[stream]:
+                self.steer[stream] = 0
+            elif distance > STEER_START:
+                self.steer[stream] = 1
+            elif distance < -STEER_START:
+                self.steer[stream] = -1
+            elif abs(distance) <= STEER_STOP:
+                self.steer[stream] = 0
         if manual:
             self.in_use = [True] * STREAMS
             self.tracking = [True] * STREAMS
         else:
-            active = [self.registers.enable[s] and running[s] for s in range(STREAMS)]
+            active = [enable[s] and running[s] for s in range(STREAMS)]
             healthy = [active[s] and not self.fault[s] for s in range(STREAMS)]
-            self.in_use = healthy if any(healthy) else active
-            self.tracking = [not self.drain[s] for s in range(STREAMS)]
+            if sum(healthy) >= 2:
+                self.in_use = healthy
+            else:
+                self.in_use = [active[s] and not self.steer[s] for s in range(STREAMS)]
+            self.tracking = [not self.steer[s] for s in range(STREAMS)]
         self.others_in_use = [sum(self.in_use) - int(self.in_use[s]) for s in range(STREAMS)]
 
     def delay_in_use(self, stream):
@@ -389,16 +428,18 @@ class Top:
             for stream in range(STREAMS):
                 others = common - (errors[stream] if self.in_use[stream] else 0)
                 own = self.others_in_use[stream] * errors[stream] if self.tracking[stream] else 0
-                self.differential[stream].update(own - others)
+                # a faulted stream's integrator holds while its converter still needs steering
+                integrate = not self.fault[stream] or self.settled[stream] >= SETTLED_CYCLES
+                self.differential[stream].update(own - others, integrate)
             for stream in range(STREAMS):
-                alive = self.registers.enable[stream] and running[stream] and not self.drain[stream]
+                alive = self.registers.enable[stream] and running[stream] and not self.steer[stream]
                 self.lock[stream].update(errors[stream], alive)
             self.update_alignment()
 
     def update_alignment(self):
         enabled = [s for s in range(STREAMS) if self.registers.enable[s]]
-        # a faulted stream holds every correction until it is back, and is then decided again with the rest
-        # the fault flag as it is about to be, so that a lock lost in this cycle already counts
+        # a decision needs every enabled stream locked and none faulted, and then holds while each
+        # enabled stream is locked or faulted; a lock lost in this cycle already counts as a fault
         fault = [self.fault[s] or (self.acquired and self.locked_before[s] and not self.lock[s].locked
                                    and not self.registers.manual_recovery) for s in range(STREAMS)]
         held = bool(enabled) and all(self.lock[s].locked or fault[s] for s in enabled)
@@ -408,7 +449,6 @@ class Top:
             self.correction_decided = False
             return
         if not all_locked:
-            self.correction_decided = False
             return
         if self.correction_decided or not self.registers.auto_align:
             return
@@ -451,8 +491,10 @@ class Top:
             loop = self.differential[stream]
             step = RATE_NOMINAL + fill - loop.proportional - loop.integral
             step = max(RATE_MIN, min(RATE_MAX, step))
-            if self.drain[stream]:
+            if self.steer[stream] > 0:
                 step = RATE_MAX
+            elif self.steer[stream] < 0:
+                step = RATE_MIN
             self.rate_pipe[stream].append(step)
             rate_steps.append(self.rate_pipe[stream].popleft())
         return rate_steps, strobe, symbol, offset

@@ -14,9 +14,10 @@ import simulate  # noqa: E402
 TOLERANCE = 1.0 / 32
 
 
-def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_ns, manual):
+def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_ns, manual,
+        adc_ppm=(200.0, -200.0, 200.0, -200.0), symbol_ppm=100.0):
     cycles = fault_start + fault_cycles + after_cycles
-    scenario = simulate.Scenario(name=name, cycles=cycles, start_ns=start_ns,
+    scenario = simulate.Scenario(name=name, cycles=cycles, start_ns=start_ns, adc_ppm=adc_ppm, symbol_ppm=symbol_ppm,
                                  faults=((stream, kind, fault_start, fault_cycles, ppm),),
                                  manual_recovery=manual)
     converters, source = simulate.build(scenario)
@@ -73,6 +74,12 @@ def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_
     spread = (np.nanmax(times[rows][:, others], axis=1) - np.nanmin(times[rows][:, others], axis=1)) / simulate.ADC_PERIOD
     others_left_lock = [s for s in others if not locked[fault_start:, s].all()]
     others_slips = [x for x in slips if x[1] != stream and x[0] >= fault_start]
+    # the others' alignment delays must not move once the fault starts
+    after_start = np.flatnonzero(output_cycles >= fault_start)
+    delay_moves = 0
+    if len(after_start):
+        held = output_delay[after_start][:, others]
+        delay_moves = int((np.abs(np.diff(held, axis=0)).sum(axis=1) > 0).sum())
 
     # faulted stream after its converter is back
     column = locked[fault_end:, stream]
@@ -85,9 +92,11 @@ def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_
     tail = output_cycles >= cycles - 2000
     return {
         "name": name, "rule": "manual" if manual else "auto", "stream": stream, "kind": kind, "ppm": ppm,
+        "adc_ppm": list(adc_ppm), "symbol_ppm": symbol_ppm,
         "fault_start": fault_start, "fault_cycles": fault_cycles,
         "others_left_lock": others_left_lock, "others_slips": len(others_slips),
         "others_spread_max": round(float(np.nanmax(spread)), 4),
+        "others_delay_moves": delay_moves,
         "faulted_slips": len([x for x in slips if x[1] == stream]),
         "relock_after_fault_end": relock,
         "last_misaligned_after_fault_end": last_misaligned,
@@ -98,7 +107,7 @@ def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_
 
 def main():
     parser = argparse.ArgumentParser(description="Converter faults on one stream, with and without the recovery rule.")
-    parser.add_argument("--fault-start", type=int, default=22000)
+    parser.add_argument("--fault-start", type=int, default=26000)
     parser.add_argument("--fault-cycles", type=int, default=6000)
     parser.add_argument("--after", type=int, default=30000)
     parser.add_argument("--streams", default="0,1")
@@ -106,19 +115,25 @@ def main():
     parser.add_argument("--offsets", default="0", help="extra cycles added to the fault start, one run each")
     parser.add_argument("--start-ns", default="40,130,75,210")
     parser.add_argument("--rules", default="auto,manual")
+    parser.add_argument("--corners", action="store_true", help="every fault at each of the six ppm corners")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--json", type=Path)
     args = parser.parse_args()
     start_ns = tuple(float(v) for v in args.start_ns.split(","))
+    corners = [((200.0, -200.0, 200.0, -200.0), 100.0)]
+    if args.corners:
+        corners = [(adc, symbol) for adc in ((200.0, -200.0, 200.0, -200.0), (200.0,) * 4, (-200.0,) * 4)
+                   for symbol in (100.0, -100.0)]
     jobs = []
-    for rule in args.rules.split(","):
-        for stream in (int(v) for v in args.streams.split(",")):
-            for kind_text in args.kinds.split(","):
-                kind, ppm = kind_text.split(":")
-                for offset in (int(v) for v in args.offsets.split(",")):
-                    name = f"{kind}{ppm}_s{stream}_o{offset}"
-                    jobs.append((name, stream, kind, float(ppm), args.fault_start + offset, args.fault_cycles,
-                                 args.after, start_ns, rule == "manual"))
+    for adc_ppm, symbol_ppm in corners:
+        for rule in args.rules.split(","):
+            for stream in (int(v) for v in args.streams.split(",")):
+                for kind_text in args.kinds.split(","):
+                    kind, ppm = kind_text.split(":")
+                    for offset in (int(v) for v in args.offsets.split(",")):
+                        name = f"{kind}{ppm}_s{stream}_o{offset}_{adc_ppm[0]:+.0f}{adc_ppm[1]:+.0f}_{symbol_ppm:+.0f}"
+                        jobs.append((name, stream, kind, float(ppm), args.fault_start + offset, args.fault_cycles,
+                                     args.after, start_ns, rule == "manual", adc_ppm, symbol_ppm))
     with Pool(args.jobs) as pool:
         results = pool.starmap(run, jobs)
     for result in results:

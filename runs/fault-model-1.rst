@@ -1,99 +1,142 @@
 fault-model-1
 =============
 
-Release 1.1 takes a faulted stream out of the joint estimate, drains it
-and restarts its reader (the specification, section Streams in use). The
+Release 1.1 takes a faulted stream out of the joint estimate and steers it
+back to its home level (the specification, section Streams in use). The
 reference model took the rule before the RTL, and this run compared it
 with release 1.0's loops, which ``MANUAL_RECOVERY`` keeps.
 
-``model/fault_runs.py`` runs the closed loop for 62,000 cycles with the
-converters at +200, -200, +200 and -200 ppm and the loop design's gains.
-At cycle 22,000, 23,311 or 24,777, after every stream has locked, one
-converter is stepped to +2% or -2%, or its clock stops, for 10,000 cycles,
-and then returns to its own ppm. Each of the four streams took each fault
-at each start, 36 cases a rule. Spreads and offsets are in input samples,
-at the equalizer, after the alignment delays.
+``model/fault_runs.py`` runs the closed loop for 66,000 cycles with the
+loop design's gains. At cycle 26,000 or 27,311, after every stream has
+locked and acquisition has ended, one converter is stepped to +2%, -2% or
++6%, or its clock stops, for 10,000 cycles, and then returns to its own
+ppm. The 1.1 rule ran each fault on each of the four streams at each of
+the six ppm corners of the Loop design document, 48 cases a fault. Release
+1.0's loops ran at the first corner only. Spreads and offsets are in input
+samples, at the equalizer, after the alignment delays.
 
 .. code-block:: text
 
-   python3 model/fault_runs.py --jobs 4 --rules auto,manual --streams 0,1,2,3 \
-     --offsets 0,1311,2777 --kinds ppm:20000,ppm:-20000,stop:0 --fault-cycles 10000
+   python3 model/fault_runs.py --jobs 6 --rules auto --corners --streams 0,1,2,3 \
+     --offsets 0,1311 --kinds ppm:20000,ppm:-20000,stop:0,ppm:60000 --fault-cycles 10000
+   python3 model/fault_runs.py --jobs 6 --rules manual --streams 0,1,2,3 \
+     --offsets 0,1311 --kinds ppm:20000,ppm:-20000,stop:0 --fault-cycles 10000
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Fault
+     - Cases
      - Others out of lock
      - Others' slips
+     - Others' delay changes
      - Others' worst spread
-     - Relock after the return, worst
+     - Relock after the return, median / worst
      - Faulted stream's offset at the end, worst
    * - 1.1
      - +2%
+     - 48
      - 0
      - 0
-     - 0.016
-     - 17,656
-     - 0.017
+     - 0
+     - 0.022
+     - 3,562 / 16,432
+     - 0.022
    * - 1.1
      - -2%
+     - 48
      - 0
      - 0
-     - 0.018
-     - 16,063
-     - 0.015
+     - 0
+     - 0.019
+     - 12,780 / 19,204
+     - 0.020
    * - 1.1
      - stop
+     - 48
      - 0
      - 0
+     - 0
+     - 0.021
+     - 8,071 / 17,230
+     - 0.019
+   * - 1.1
+     - +6%
+     - 48
+     - 0
+     - 0
+     - 0
+     - 0.019
+     - 6,235 / 22,017
      - 0.017
-     - 16,063
-     - 0.020
    * - 1.0
      - +2%
+     - 8
      - 0
      - 0
-     - 2.249
-     - none in 12 of 12
-     - 8.612
+     - 8
+     - 2.252
+     - none in 8
+     - 8.513
    * - 1.0
      - -2%
+     - 8
      - 0
      - 0
-     - 2.254
-     - none in 12 of 12
-     - 7.150
+     - 8
+     - 2.251
+     - none in 8
+     - 7.182
    * - 1.0
      - stop
+     - 8
      - 0
      - 0
-     - 2.251
-     - 11,732
-     - 0.015
+     - 16
+     - 2.249
+     - 11,799 / 13,852
+     - 0.019
 
-With the 1.1 rule the other three streams never left lock, never slipped
-and stayed within 0.018 sample of each other, and every faulted stream
-locked again within 17,656 cycles of its converter's return and ended
-within 0.02 sample of the others.
+With the 1.1 rule the other three streams never left lock, never slipped,
+kept their alignment delays and stayed within 0.022 sample of each other.
+After a +2%, -2% or stopped converter the faulted stream locked again
+within 19,204 cycles of the return and ended within 0.022 sample of the
+others. A converter at +6% lies beyond ``RATE_MAX``, so its FIFO fills
+and slips despite the steering, and one case took 22,017 cycles, beyond
+the lock bound of 20,000, which the specification asks for only within
++/-200 ppm of the converter's return. The slowest cases relock once,
+during the pull-in, and leave lock again while the integrator catches up.
 
 With release 1.0's loops a +2% or -2% converter was never followed again
-within the 30,000 cycles after its return: its level had run far from 128
-and the fill term alone brings it back with a time constant of 8,738
-cycles. Its lock loss also cleared the symbol corrections of the others,
-which moved them a whole symbol apart (spread 2.25 samples). The stopped
-clock ended in an empty slip and a restart at 128 with either rule.
+within the 30,000 cycles after its return, because its level had run far
+from where it was and the fill term alone brings it back with a time
+constant of 8,738 cycles. Its lock loss also cleared the symbol
+corrections of the others, which moved them a whole symbol apart (spread
+2.25 samples). The stopped clock ended in an empty slip and a restart at
+128 with either rule.
 
-Two earlier forms of the rule failed here and were dropped. Taking a
-stream out whenever it left lock also took streams out during
-acquisition, where locks come and go while the common loop settles, and
-the last stream locked at cycle 19,934 instead of 14,732. A drain band of
-16 words left streams whose level had drifted to 112 to 124 when the
-converter returned, and the fill term then took up to 27,462 cycles to
-bring them back to lock. Holding the faulted stream's integrator left it
-on a wrong phase, and clearing it at each drain made relock slower, so the
-integrator now runs on.
+Earlier forms of the rule failed and were dropped:
 
-The model leaves out what its general description leaves out (the
-Loop design document, section What the model leaves out). The bench's
-fault runs check the same cases on the RTL.
+- Taking a stream out whenever it left lock also took streams out during
+  acquisition, where locks come and go while the common loop settles, and
+  the last stream locked at cycle 19,934 instead of 14,732. The rule now
+  acts only once every stream has been locked for 4,096 cycles.
+- Draining a faulted stream to an empty slip and restarting it at 128 put
+  it back 1.6 words from where it had been at the -200 ppm corners, so it
+  came back on the next symbol, and a new alignment decision moved the
+  healthy streams' delays by a symbol. The home level replaced it.
+- A home level that followed the level quickly took in the drift between
+  the fault and its detection, up to 3.5 words at -2%, and the stream came
+  back a symbol off. It now follows with a time constant of 8,192 cycles.
+- Holding the faulted stream's integrator until it locked again left 4 of
+  the 192 cases on a static phase error, where the fill term and the
+  proportional term balance a word from home, and they never relocked.
+  Letting it run whenever the stream was not steered, with the stream's
+  own error left out for 512 cycles after each steering, gave 5 cases
+  above 18,000 cycles. It now holds until the stream has gone 512 cycles
+  unsteered, which gave 1.
+
+The model leaves out what its general description leaves out (the Loop
+design document, section What the model leaves out). The bench's fault
+runs check the same kinds of fault on the RTL.
