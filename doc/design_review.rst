@@ -282,3 +282,110 @@ Later review cases
      - Testbench handshake run, with a cfg reset just after a core reset
        while a read is in flight, followed by a write, at eight points.
      - closed
+
+Release 1.1 review
+------------------
+
+The change that takes a faulted stream out of the joint estimate was
+reviewed like the plan, by a reviewer with no part in it, given the
+requirements, the specification and the change. The reviewer ran the
+reference model on each case. The first form of the rule drained a
+faulted stream to an empty slip and restarted it at 128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - All converters at -200 ppm, stream 0 at +2% from cycle 22,000 to
+       32,000. The restarted stream sits at 128, the others at 126.4, so
+       it comes back 0.72 symbol off and locks on the next symbol. The new
+       alignment decision moves the healthy streams' delays from 0 to 2,
+       and three antennas that never faulted repeat a symbol.
+     - high
+     - The stream is steered back to its home level, its own averaged
+       level while locked, which is its latency, and is in use again
+       only when it locks within 18/16 word of it. Alignment decisions
+       hold through a fault and are not taken again.
+     - Run fault-model-1 (others' delay changes), and the bench's fault
+       runs, which hold the healthy streams' alignment delays.
+     - open
+   * - F2
+     - Drain from a full FIFO takes 6,190 cycles, and a stream that came
+       back a symbol off pulled in for up to 20,242 cycles; relock after
+       the return passed 20,000 cycles in 11 of 72 runs.
+     - high
+     - As F1. Steering holds a converter within the clamps at home during
+       the fault, so there is no drain, and the integrator holds until
+       the stream has gone 512 cycles unsteered.
+     - Run fault-model-1 over the six corners; the bench's fault runs.
+     - open
+   * - F3
+     - -200 ppm, +100 ppm symbols, seed 12, converters starting at 10, 200,
+       120 and 60 ns. Every stream is locked at cycle 7,293, later lock
+       losses fault streams, and the last lock comes at 23,623 instead of
+       17,203.
+     - high
+     - Acquisition ends only after every enabled stream has been locked
+       for 4,096 cycles in a row; lock lost before then faults no stream.
+     - The model at that case (17,203), the six corners of the Loop design
+       document unchanged, and the bench's ppm and workload runs.
+     - open
+   * - F4
+     - With no healthy stream the set collapsed onto the first stream to
+       relock, at a quarter of the common gain, and drained streams
+       entered the common error; a 2,000-cycle ``core_clk`` stop relocked
+       in up to 22,855 cycles.
+     - high
+     - With fewer than two healthy streams of two or more active ones,
+       acquisition starts again with every active stream in use.
+     - Run fault-model-1: every converter stopped for 2,000 cycles at the
+       six corners relocked within 20,541 cycles, one case above 20,000.
+       No bench run faults more than one stream.
+     - open: one corner above the lock bound
+   * - F5
+     - The drain band was centred on 128, where the streams do not sit; a
+       2-sample glitch on one converter at +200 ppm drained a stream that
+       was about to relock, which then took 20,444 cycles.
+     - medium
+     - The band is measured from the stream's home level.
+     - Run fault-model-1.
+     - open
+   * - F6
+     - ``simulate.py --trace`` no longer gives a zero sum of the
+       differential integrators, because a stream that does not run yet
+       is out of use.
+     - low
+     - The specification and the Loop design document state that the sum
+       is constant while the same streams are in use and integrate.
+     - Loop check L3 on the 1.1 bench.
+     - open
+   * - F7
+     - ``CONTROL`` reads the new value one cycle after the write, and the
+       flags and ``IN_USE`` change a cycle later.
+     - low
+     - The interface states the edges.
+     - The bench's register checks.
+     - open
+   * - F8
+     - Setting ``MANUAL_RECOVERY`` during a drain left a stream 68 words
+       from its level in use, with no sign in ``SLIP``.
+     - low
+     - The interface states what follows and what software should do.
+     - None; a documented outcome.
+     - closed: documented
+   * - F9
+     - The lock detector ignores the stream enable, so a disabled stream
+       that runs shows as locked, clears its fault, and joins the set at
+       once when enabled.
+     - low
+     - A stream enabled after acquisition is faulted until it locks at
+       home. The lock detector is unchanged from release 1.0, as stated.
+     - None in the bench.
+     - open

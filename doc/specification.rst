@@ -475,10 +475,14 @@ partition outputs. Levels are in 1/16 word.
 ``MANUAL_RECOVERY`` clears every fault and steering in the cycle after
 its write and holds them clear.
 
-A stream is in use when it is enabled, running and not faulted. When
-fewer than two streams are so, every enabled, running stream that is not
-steered is in use, because one stream alone would carry the common loop
-with a quarter of its gain. ``STATUS.IN_USE`` shows the set.
+A stream is in use when it is enabled, running and not faulted.
+``STATUS.IN_USE`` shows the set. One healthy stream alone would carry the
+common loop at a quarter of its gain, so when fewer than two of two or
+more enabled, running streams are healthy once acquired is set,
+acquisition starts again: acquired, every fault and every steering are
+cleared, and every enabled, running stream is in use, as after a core
+reset. When fewer than two streams are healthy otherwise, every enabled,
+running stream that is not steered is in use.
 
 A steered stream reads with its rate step at ``RATE_MAX`` (steered down)
 or ``RATE_MIN`` (steered up), so its level moves by about 0.04 or 0.06
@@ -507,7 +511,9 @@ for 10,000 cycles, on every stream at each of the six ppm corners and two
 start times (192 cases), the other three streams never left lock, never
 slipped, kept their alignment delays and stayed within 0.022 sample of
 each other. The faulted stream locked again within the figures of run
-fault-model-1 after its converter returned.
+fault-model-1 after its converter returned. Two converters at +2% at once
+left the other two locked, and every converter stopped for 2,000 cycles
+restarted acquisition; the same run records both.
 
 Output alignment
 ~~~~~~~~~~~~~~~~

@@ -390,6 +390,13 @@ class Top:
         else:
             active = [enable[s] and running[s] for s in range(STREAMS)]
             healthy = [active[s] and not self.fault[s] for s in range(STREAMS)]
+            # with fewer than two healthy streams of two or more, acquisition starts again
+            if acquired_before and sum(active) >= 2 and sum(healthy) < 2:
+                self.acquired = False
+                self.acquire_count = 0
+                self.fault = [False] * STREAMS
+                self.steer = [0] * STREAMS
+                healthy = list(active)
             if sum(healthy) >= 2:
                 self.in_use = healthy
             else:

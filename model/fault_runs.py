@@ -17,8 +17,9 @@ TOLERANCE = 1.0 / 32
 def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_ns, manual,
         adc_ppm=(200.0, -200.0, 200.0, -200.0), symbol_ppm=100.0):
     cycles = fault_start + fault_cycles + after_cycles
+    faulted = stream if isinstance(stream, tuple) else (stream,)
     scenario = simulate.Scenario(name=name, cycles=cycles, start_ns=start_ns, adc_ppm=adc_ppm, symbol_ppm=symbol_ppm,
-                                 faults=((stream, kind, fault_start, fault_cycles, ppm),),
+                                 faults=tuple((s, kind, fault_start, fault_cycles, ppm) for s in faulted),
                                  manual_recovery=manual)
     converters, source = simulate.build(scenario)
     registers = model.Registers()
@@ -68,25 +69,33 @@ def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_
         aligned[rows, s] = times[rows - output_delay[rows, s], s]
     times = aligned
 
-    others = [s for s in range(model.STREAMS) if s != stream]
+    others = [s for s in range(model.STREAMS) if s not in faulted]
     fault_end = fault_start + fault_cycles
     rows = output_cycles >= fault_start
-    spread = (np.nanmax(times[rows][:, others], axis=1) - np.nanmin(times[rows][:, others], axis=1)) / simulate.ADC_PERIOD
+    spread = np.zeros(1)
+    if len(others) > 1:
+        spread = (np.nanmax(times[rows][:, others], axis=1) - np.nanmin(times[rows][:, others], axis=1)) / simulate.ADC_PERIOD
     others_left_lock = [s for s in others if not locked[fault_start:, s].all()]
-    others_slips = [x for x in slips if x[1] != stream and x[0] >= fault_start]
+    others_slips = [x for x in slips if x[1] in others and x[0] >= fault_start]
     # the others' alignment delays must not move once the fault starts
     after_start = np.flatnonzero(output_cycles >= fault_start)
     delay_moves = 0
-    if len(after_start):
+    if len(after_start) and others:
         held = output_delay[after_start][:, others]
         delay_moves = int((np.abs(np.diff(held, axis=0)).sum(axis=1) > 0).sum())
 
-    # faulted stream after its converter is back
-    column = locked[fault_end:, stream]
-    drops = np.flatnonzero(~column)
-    relock = None if not column[-1] else (int(drops[-1] + 1) if len(drops) else 0)
-    centre = np.nanmean(times[:, others], axis=1)
-    offset = np.abs(times[:, stream] - centre) / simulate.ADC_PERIOD
+    # faulted streams after their converters are back, against the others or, with none, each other
+    relock = 0
+    for s in faulted:
+        column = locked[fault_end:, s]
+        drops = np.flatnonzero(~column)
+        if not column[-1]:
+            relock = None
+            break
+        relock = max(relock, int(drops[-1] + 1) if len(drops) else 0)
+    reference = others if others else list(range(model.STREAMS))
+    centre = np.nanmean(times[:, reference], axis=1)
+    offset = np.nanmax(np.abs(times[:, list(faulted)] - centre[:, None]), axis=1) / simulate.ADC_PERIOD
     late = np.flatnonzero((output_cycles >= fault_end) & ~(offset < TOLERANCE))
     last_misaligned = int(output_cycles[late[-1]]) - fault_end if len(late) else None
     tail = output_cycles >= cycles - 2000
@@ -97,11 +106,11 @@ def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_
         "others_left_lock": others_left_lock, "others_slips": len(others_slips),
         "others_spread_max": round(float(np.nanmax(spread)), 4),
         "others_delay_moves": delay_moves,
-        "faulted_slips": len([x for x in slips if x[1] == stream]),
+        "faulted_slips": len([x for x in slips if x[1] in faulted]),
         "relock_after_fault_end": relock,
         "last_misaligned_after_fault_end": last_misaligned,
         "final_offset": round(float(np.nanmax(offset[tail])), 4),
-        "out_of_use_cycles": int((~in_use[:, stream]).sum()),
+        "out_of_use_cycles": int((~in_use[:, list(faulted)]).any(axis=1).sum()),
     }
 
 
@@ -110,7 +119,8 @@ def main():
     parser.add_argument("--fault-start", type=int, default=26000)
     parser.add_argument("--fault-cycles", type=int, default=6000)
     parser.add_argument("--after", type=int, default=30000)
-    parser.add_argument("--streams", default="0,1")
+    parser.add_argument("--streams", default="0,1", help="faulted streams, one run each; with --together, all in one run")
+    parser.add_argument("--together", action="store_true")
     parser.add_argument("--kinds", default="ppm:20000,ppm:-20000,stop:0")
     parser.add_argument("--offsets", default="0", help="extra cycles added to the fault start, one run each")
     parser.add_argument("--start-ns", default="40,130,75,210")
@@ -127,11 +137,15 @@ def main():
     jobs = []
     for adc_ppm, symbol_ppm in corners:
         for rule in args.rules.split(","):
-            for stream in (int(v) for v in args.streams.split(",")):
+            stream_sets = [int(v) for v in args.streams.split(",")]
+            if args.together:
+                stream_sets = [tuple(stream_sets)]
+            for stream in stream_sets:
                 for kind_text in args.kinds.split(","):
                     kind, ppm = kind_text.split(":")
                     for offset in (int(v) for v in args.offsets.split(",")):
-                        name = f"{kind}{ppm}_s{stream}_o{offset}_{adc_ppm[0]:+.0f}{adc_ppm[1]:+.0f}_{symbol_ppm:+.0f}"
+                        label = "".join(str(v) for v in stream) if isinstance(stream, tuple) else stream
+                        name = f"{kind}{ppm}_s{label}_o{offset}_{adc_ppm[0]:+.0f}{adc_ppm[1]:+.0f}_{symbol_ppm:+.0f}"
                         jobs.append((name, stream, kind, float(ppm), args.fault_start + offset, args.fault_cycles,
                                      args.after, start_ns, rule == "manual", adc_ppm, symbol_ppm))
     with Pool(args.jobs) as pool:

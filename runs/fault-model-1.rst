@@ -140,3 +140,23 @@ Earlier forms of the rule failed and were dropped:
 The model leaves out what its general description leaves out (the Loop
 design document, section What the model leaves out). The bench's fault
 runs check the same kinds of fault on the RTL.
+
+Faults on several streams
+-------------------------
+
+.. code-block:: text
+
+   python3 model/fault_runs.py --jobs 6 --rules auto --corners --together --streams 1,2 \
+     --kinds ppm:20000 --fault-cycles 10000
+   python3 model/fault_runs.py --jobs 6 --rules auto --corners --together --streams 0,1,2,3 \
+     --kinds stop:0 --fault-cycles 2000
+
+With converters 1 and 2 at +2% together, streams 0 and 3 stayed locked,
+slip-free and within 0.0025 sample of each other with unchanged delays,
+and streams 1 and 2 locked again within 16,433 cycles of the return. With
+every converter stopped for 2,000 cycles, every stream slipped, the block
+started acquisition again, and all four locked within 11,572 to 17,560
+cycles of the restart at five corners and 20,541 at the sixth (+200 ppm
+converters, -100 ppm symbols), beyond the lock bound. Before the restart
+rule, the same case collapsed onto the first stream to relock and took up
+to 23,014 cycles.
