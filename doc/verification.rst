@@ -131,37 +131,46 @@ before the first consumed sample of a start. ``LEVEL`` reads must equal
 the reference's level at some cycle of the access, and ``SLIP`` the slips
 that it predicts.
 
-The documents fix no number for the pipeline between the strobe
-accumulator and ``eq_valid``, or for the edges at which each side sees the
-other's pointer. The reference tries every candidate in a small range,
-keeps those that match the block, fails when none or more than one is
-left once a candidate has been exercised, and prints what it kept. In the
-datapath run:
+The specification fixes the pipeline between the strobe accumulator and
+``eq_valid``, and the reference holds the block to those numbers, so that
+a changed latency fails the datapath and clamps runs. The edges at which
+each side sees the other's pointer are left open, and the reference tries
+every candidate in a small range, keeps those that match the block, fails
+when none or more than one is left once a candidate has been exercised,
+and prints what it kept. In the datapath run:
 
 .. list-table::
    :header-rows: 1
 
    * - Constant
-     - Fitted value
+     - Value
+     - Source
    * - ``eq_valid`` after the carry of the strobe accumulator, counted
        from the first edge after the core release
      - 14 cycles
+     - specification, checked
    * - ``eq_valid`` after the reader cycle whose output it carries
      - 10 cycles, so the strobe reaches the reader 4 cycles after the carry
+     - specification, checked
    * - The writer's view of the read pointer
      - 2 ``core_clk`` edges and no converter edge after the read
+     - fitted
    * - The first write after the write side's reset
      - the second converter edge
+     - fitted
+
+The two checked numbers were first fitted on the block and then fixed. A
+strobe latency of 13 or a reader latency of 9 or 11 fails both runs.
 
 The reader's view of a write is not fitted. It is 4 converter edges and 2
 ``core_clk`` edges after the sample's port edge. The 4 is fixed by the
 block: with 3 or 5, the restart after the stopped ``core_clk`` in the
 datapath run and the restarts of the clamps run fail. The 2 is the
-specification's two-flop synchronizer. With 1 or 3 both runs still pass,
-because the fitted reader latency takes up the difference. ``LEVEL`` reads
-likewise fit four frames between the write count and the read pointer
-(the write count 4 converter edges and 1 core edge behind, up to 7 and 4),
-and the run prints them without failing.
+specification's two-flop synchronizer, and with 1 or 3 both runs fail as
+well, now that the reader latency is fixed. ``LEVEL`` reads likewise fit
+four frames between the write count and the read pointer (the write count
+4 converter edges and 1 core edge behind, up to 7 and 4), and the run
+prints them without failing.
 
 The reference judges the phase to all 32 bits. A rate step that is off by
 a small amount shows only when the accumulated error moves a carry or the
@@ -735,9 +744,9 @@ Scan and test mode are held inactive.
 The read-side reference is exact only while a run declares every rate
 step and the strobe rate, which holds with the gains at zero or with a
 rate step frozen at a clamp. Runs with the timing loops closed are judged
-by the sampling-time analysis. The reference fits the pipeline constants
-that the documents leave open on the block itself, and the reader's view
-of a write is a fixed value that the runs confirm, not a fit. A rate step
+by the sampling-time analysis. The reference holds the block to the two
+pipeline constants of the specification, and fits only the pointer
+crossings' edges that the documents leave open. A rate step
 that is off by 1 or 2 in 2^32, or the lower strobe clamp's residue bit,
 shows within no bench run.
 

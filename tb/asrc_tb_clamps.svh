@@ -820,7 +820,7 @@
     wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "clamps");
     check_levels(4'hF, "clamps");
 
-    // random samples first, for the reference to fit its latencies on
+    // random samples first, which the reference judges to the bit
     first_output = valid_count;
     while (valid_count < first_output + 400)
       @(negedge core_clk);

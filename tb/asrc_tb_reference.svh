@@ -36,14 +36,13 @@
   localparam int MAX_MODELS = 40;
   // The reader sees a write two core edges after the write pointer counts it, and that count
   // follows the sample's port edge by four converter edges. The reader restarts after a stopped
-  // core_clk and those of the clamps run accept no other converter count. The core count trades
-  // against the fitted reader latency (one to three edges all fit the ports), so it is the two
-  // flops of the pointer synchronizer.
+  // core_clk and those of the clamps run accept no other converter count, and with the reader
+  // latency fixed they accept no other core count either.
   localparam int WRITE_SEEN_DEPTH = 2;
   localparam int WRITE_SEEN_ADC_DEPTH = 4;
-  localparam int MAX_STROBE_LATENCY = 24;
-  localparam int STROBE_FIT_EDGES = 256;
-  localparam int READER_FIT_OUTPUTS = 64;
+  // eq_valid after the carry of the strobe accumulator, and after the reader cycle of its sample
+  localparam int STROBE_LATENCY = 14;
+  localparam int READER_LATENCY = 10;
   localparam int MAX_READ_ADC_LAG = 2;
   localparam int MAX_READ_CORE_LAG = 7;
   localparam int MAX_WRITE_START = 6;
@@ -102,8 +101,6 @@
   bit model_fresh [STREAMS] = '{0, 0, 0, 0};
 
   // constants fitted on the block, with the candidates still open as bit sets
-  int strobe_latency = -1;
-  int reader_latency = -1;
   bit [63:0] read_lag_fit = 64'h00FF_FFFF;
   bit [127:0] level_frame_fit = '1;
   bit [7:0] write_start_fit = 8'b0111_1110;
@@ -112,7 +109,6 @@
 
   // core side
   int core_edge = 0;
-  int release_edge = 0;
   int last_core_reset_edge = 0;
   int last_stream_reset_edge [STREAMS] = '{0, 0, 0, 0};
   bit core_reset_pending = 1'b1;
@@ -125,19 +121,10 @@
   bit carry_at [HISTORY];
   logic [15:0] offset_at [HISTORY];
   bit reset_at [STREAMS][HISTORY];
-  bit eq_valid_at [HISTORY];
   int adc_edges [STREAMS] = '{0, 0, 0, 0};
   int core_before [STREAMS][POINTER_HISTORY];
   int adc_before [STREAMS][HISTORY];
   real adc_edge_ns [STREAMS];
-
-  // fits of the two latencies
-  int strobe_mismatches [MAX_STROBE_LATENCY + 1];
-  int strobe_fit_edges = 0;
-  bit reader_started = 1'b0;
-  int pending_count = 0;
-  int pending_edge [READER_FIT_OUTPUTS];
-  logic [23:0] pending_data [READER_FIT_OUTPUTS][STREAMS];
 
   typedef enum int {PREDICT_VALUE, PREDICT_ZERO, PREDICT_UNFILLED, PREDICT_LOST} predict_t;
 
@@ -433,7 +420,6 @@
       models[s][m].first_sample = -1;
       if (models[s][m].consumed_count == 0 && models[s][m].tracking)
         reference_fills[s]++;
-      reader_started = reader_started | models[s][m].tracking;
       if (!reference_rate_known[s])
         models[s][m].tracking = 1'b0;
     end
@@ -462,7 +448,6 @@
       strobe_accumulator = '0;
       generator_on = reference_enable && reference_strobe_known;
       last_core_reset_edge = core_edge;
-      release_edge = core_edge + 1;
     end else begin
       if (!reference_strobe_known)
         generator_on = 1'b0;
@@ -677,177 +662,33 @@
       reference_newest[s] = models[s][0].last_newest;
   endtask
 
-  // strobe latency: eq_valid against the carries of the generator
-  task automatic fit_strobe(input int e);
-    int matching;
-    string text;
-    if (e < release_edge + 2 * MAX_STROBE_LATENCY)
-      return;
-    for (int latency = 0; latency <= MAX_STROBE_LATENCY; latency++)
-      if (carry_at[ring(e - latency)] != eq_valid_at[ring(e)])
-        strobe_mismatches[latency]++;
-    strobe_fit_edges++;
-    if (strobe_fit_edges < STROBE_FIT_EDGES)
-      return;
-    matching = 0;
-    text = "";
-    for (int latency = MAX_STROBE_LATENCY; latency >= 0; latency--) begin
-      text = {$sformatf(" %0d:%0d", latency, strobe_mismatches[latency]), text};
-      if (strobe_mismatches[latency] == 0) begin
-        matching++;
-        strobe_latency = latency;
-      end
-    end
-    if (matching != 1) begin
-      fail($sformatf("reference: %0d strobe latencies match eq_valid over %0d cycles (latency:mismatches%s)",
-                     matching, STROBE_FIT_EDGES, text));
-      if (matching == 0)
-        strobe_latency = -1;
-    end else begin
-      $display("FIT eq_valid %0d cycles after the carry of the strobe accumulator, which adds from the first edge after the core release",
-               strobe_latency);
-    end
-  endtask
-
-  // reader latency: the first outputs after a reader starts, against every candidate
-  task automatic fit_reader();
-    int mismatches [MAX_STROBE_LATENCY + 1];
-    int compared [MAX_STROBE_LATENCY + 1];
-    int matching;
-    string text;
-    matching = 0;
-    text = "";
-    for (int latency = 0; latency <= strobe_latency; latency++) begin
-      mismatches[latency] = 0;
-      compared[latency] = 0;
-      for (int p = 0; p < pending_count; p++) begin
-        int e;
-        e = pending_edge[p];
-        for (int s = 0; s < STREAMS; s++) begin
-          int value_i;
-          int value_q;
-          int index;
-          int borrow;
-          int newest;
-          bit saturated;
-          bit any_match;
-          bit known;
-          any_match = 1'b0;
-          known = 1'b0;
-          for (int m = 0; m < model_count[s]; m++) begin
-            predict_t kind;
-            kind = predict(s, m, e - latency, offset_at[ring(e - strobe_latency)], value_i, value_q, index, borrow, newest, saturated);
-            if (kind == PREDICT_VALUE || kind == PREDICT_ZERO) begin
-              known = 1'b1;
-              any_match |= value_i == int'($signed(pending_data[p][s][23:12])) && value_q == int'($signed(pending_data[p][s][11:0]));
-            end
-          end
-          compared[latency] += known;
-          mismatches[latency] += known && !any_match;
-        end
-      end
-      text = {text, $sformatf(" %0d:%0d/%0d", latency, mismatches[latency], compared[latency])};
-      if (mismatches[latency] == 0 && compared[latency] > READER_FIT_OUTPUTS) begin
-        matching++;
-        reader_latency = latency;
-      end
-    end
-    if (matching != 1) begin
-      fail($sformatf("reference: %0d reader latencies match the first outputs (latency:mismatches/compared%s)", matching, text));
-      if (matching == 0) begin
-        reader_latency = 0;
-        for (int latency = 1; latency <= strobe_latency; latency++)
-          if (mismatches[latency] < mismatches[reader_latency])
-            reader_latency = latency;
-      end
-    end else begin
-      $display("FIT the output of an eq_valid is that of the reader %0d cycles earlier (the strobe reaches the reader %0d cycles after its carry)",
-               reader_latency, strobe_latency - reader_latency);
-    end
-  endtask
-
-  // outputs to judge at this edge, each for every stream
-  int job_count = 0;
-  int job_edge [READER_FIT_OUTPUTS];
-  int job_strobe [READER_FIT_OUTPUTS];
-  logic [15:0] job_offset [READER_FIT_OUTPUTS];
-  logic [23:0] job_data [READER_FIT_OUTPUTS][STREAMS];
-  bit job_before_fit [READER_FIT_OUTPUTS];
-
-  task automatic add_job(input int e, input int k, input logic [15:0] offset, input bit before_fit);
-    job_edge[job_count] = e;
-    job_strobe[job_count] = k;
-    job_offset[job_count] = offset;
-    job_before_fit[job_count] = before_fit;
-    for (int s = 0; s < STREAMS; s++)
-      job_data[job_count][s] = eq_data[s];
-    job_count++;
-  endtask
-
   task automatic reference_check_outputs();
     int e;
-    int slot;
+    bit judged;
     bit counted;
     e = core_edge;
-    slot = ring(e);
-    eq_valid_at[slot] = eq_valid === 1'b1;
-    job_count = 0;
+    judged = 1'b0;
     counted = 1'b0;
-    if (generator_at[slot] && core_rst_n === 1'b1) begin
-      if (strobe_latency < 0 && strobe_fit_edges < STROBE_FIT_EDGES) begin
-        fit_strobe(e);
-        if (eq_valid === 1'b1) begin
-          add_job(e, e, '0, 1'b1);
-          counted = 1'b1;
-        end
-      end else if (strobe_latency >= 0 && generator_at[ring(e - strobe_latency)]) begin
+    if (generator_at[ring(e)] && core_rst_n === 1'b1) begin
+      if (generator_at[ring(e - STROBE_LATENCY)]) begin
         bit stopped;
         stopped = 1'b1;
         for (int s = 0; s < STREAMS; s++)
-          stopped &= last_stream_reset_edge[s] + strobe_latency + 8 > e;
-        if (last_core_reset_edge < e - strobe_latency && !stopped && carry_at[ring(e - strobe_latency)] != (eq_valid === 1'b1))
-          fail($sformatf("eq_valid is %b, the strobe generator gives %b", eq_valid, carry_at[ring(e - strobe_latency)]));
-        if (eq_valid === 1'b1) begin
-          if (reader_latency >= 0) begin
-            add_job(e, e - reader_latency, offset_at[ring(e - strobe_latency)], 1'b0);
-          end else if (!reader_started) begin
-            add_job(e, e, '0, 1'b0);
-          end else begin
-            pending_edge[pending_count] = e;
-            for (int s = 0; s < STREAMS; s++)
-              pending_data[pending_count][s] = eq_data[s];
-            pending_count++;
-            if (pending_count == READER_FIT_OUTPUTS) begin
-              fit_reader();
-              for (int p = 0; p < pending_count; p++) begin
-                job_edge[p] = pending_edge[p];
-                job_strobe[p] = pending_edge[p] - reader_latency;
-                job_offset[p] = offset_at[ring(pending_edge[p] - strobe_latency)];
-                job_before_fit[p] = 1'b0;
-                job_data[p] = pending_data[p];
-              end
-              job_count = pending_count;
-            end
-          end
-          counted = 1'b1;
-        end
+          stopped &= last_stream_reset_edge[s] + STROBE_LATENCY + 8 > e;
+        if (last_core_reset_edge < e - STROBE_LATENCY && !stopped && carry_at[ring(e - STROBE_LATENCY)] != (eq_valid === 1'b1))
+          fail($sformatf("eq_valid is %b, the carry of the strobe accumulator %0d cycles earlier is %b", eq_valid,
+                         STROBE_LATENCY, carry_at[ring(e - STROBE_LATENCY)]));
+        judged = eq_valid === 1'b1;
       end else if (eq_valid === 1'b1) begin
         for (int s = 0; s < STREAMS; s++)
           reference_unjudged[s]++;
-        counted = 1'b1;
       end
+      counted = eq_valid === 1'b1;
     end
 
-    // one loop over outputs and streams, so that judge is expanded once
-    for (int n = 0; n < job_count * STREAMS; n++) begin
-      int j;
-      int s;
-      j = n / STREAMS;
-      s = n % STREAMS;
-      if (job_before_fit[j] && models[s][0].running)
-        fail($sformatf("reference: reader %0d started before the strobe latency was fitted", s));
-      judge(s, job_edge[j], job_strobe[j], job_offset[j], job_data[j][s]);
-    end
+    // one loop over the streams, so that judge is expanded once
+    for (int s = 0; s < STREAMS && judged; s++)
+      judge(s, e, e - READER_LATENCY, offset_at[ring(e - STROBE_LATENCY)], eq_data[s]);
     if (counted)
       reference_output_count++;
 
@@ -962,12 +803,10 @@
   endtask
 
   task automatic reference_finish();
-    $display("FIT write pointer seen by the reader %0d converter edges and %0d core edges after the port, strobe latency %0d, reader latency %0d, read pointer lag %s, first write %s",
-             WRITE_SEEN_ADC_DEPTH, WRITE_SEEN_DEPTH, strobe_latency, reader_latency,
+    $display("FIT write pointer seen by the reader %0d converter edges and %0d core edges after the port, eq_valid %0d cycles after the strobe carry and %0d after the reader cycle, read pointer lag %s, first write %s",
+             WRITE_SEEN_ADC_DEPTH, WRITE_SEEN_DEPTH, STROBE_LATENCY, READER_LATENCY,
              read_lag_exercised ? lag_list(read_lag_fit) : "not exercised",
              write_start_exercised ? value_list(write_start_fit) : "not exercised");
-    if (strobe_latency < 0 || reader_latency < 0)
-      fail("reference: the strobe and reader latencies were not fitted");
     if (read_lag_exercised && !$onehot(read_lag_fit))
       fail($sformatf("reference: read pointer lags %s all fit the outputs", lag_list(read_lag_fit)));
     $display("FIT LEVEL frames that fit every read: %s", frame_list(level_frame_fit));
