@@ -249,3 +249,4 @@ doc/images/asrc_stream.png: $(STREAM_BUILD)/final.png
 	convert $< -resize 560x -strip -colors 64 PNG8:$@
 
 include mk/handoff.mk
+include mk/fault_runs.mk

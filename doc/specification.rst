@@ -428,7 +428,8 @@ Each stream keeps a running average ``a <= a + ((e << 4) - a) >>> 4`` of
 its timing error, updated once a symbol. A stream is locked when it is
 running and ``|a| >> 4`` has stayed below ``LOCK_THRESHOLD`` for 256
 symbols in a row; it leaves lock when it stops running or ``|a| >> 4``
-reaches twice the threshold. A steered stream counts as not running.
+reaches twice the threshold. A steered stream counts as not running, and
+so does a faulted stream until it has gone 4,096 cycles unsteered.
 The lock detector does not look at the stream enable, so a disabled
 stream that runs can show as locked, as in release 1.0.
 
@@ -456,11 +457,11 @@ partition outputs. Levels are in 1/16 word.
    * - averaged level
      - ``v <= v + ((16 * fifo_level - v) >>> 4)``, every cycle
    * - home level
-     - while the stream runs, is locked and is not faulted, follows the
-       averaged level with a time constant of 8,192 cycles
-       (``h <= h + ((v - h) >>> 13)`` at full width); while it runs
-       unlocked before acquired is set, equals the averaged level; else
-       holds
+     - while the stream runs, is locked, is not faulted and its averaged
+       level lies within 18 of home, follows the averaged level with a
+       time constant of 8,192 cycles (``h <= h + ((v - h) >>> 13)`` at
+       full width); while it runs unlocked before acquired is set, equals
+       the averaged level; else holds
    * - faulted
      - set by an empty or full slip, and, once acquired is set, by leaving
        lock or by being enabled in ``CONTROL``; cleared when the stream
@@ -470,7 +471,8 @@ partition outputs. Levels are in 1/16 word.
        level lies more than 18 above home, up when more than 18 below;
        cleared when within 4, when the fault ends or the reader stops
    * - settled
-     - the stream has run unsteered for 512 cycles
+     - the stream has run unsteered for 512 cycles (its integrator runs
+       again) or 4,096 cycles (its lock is judged again)
 
 ``MANUAL_RECOVERY`` clears every fault and steering in the cycle after
 its write and holds them clear.
@@ -498,9 +500,14 @@ Between steerings a faulted stream runs on its proportional term, pulled
 onto the streams in use by its differential error, with its integrator
 held at its value from before the fault. Once it has gone 512 cycles
 without steering, its converter is taken to be back in range, and its
-integrator runs again. The stream is in use again once it locks within
-18/16 word of home, which is well inside the 2.2 words of one symbol, so
-a lock on a neighbouring symbol does not count and is steered away.
+integrator runs again. Its lock detector starts only after 4,096 such
+cycles, because the pull-in that follows the return can pass through a
+short lock that would be lost again. The stream is in use again once it
+locks within 18/16 word of home, which is well inside the 2.2 words of
+one symbol, so a lock on a neighbouring symbol does not count and is
+steered away. The home level stops following a stream whose level has
+left it by more than 18, so a FIFO that drains while the stream still
+shows lock leaves it in place.
 
 Lock lost before acquired is set belongs to acquisition, where streams
 lock and unlock while the common loop settles, so it faults no stream. A

@@ -44,6 +44,8 @@ STEER_STOP = 4
 ACQUIRED_CYCLES = 4096
 # a faulted stream integrates again once it has not been steered for this many cycles
 SETTLED_CYCLES = 512
+# a faulted stream's lock detector starts once it has not been steered for this many cycles
+LOCK_SETTLED_CYCLES = 4096
 
 # gains at reset, {shift[4:0], mantissa[3:0]}
 KP_COMMON_RESET = 0x18B
@@ -363,7 +365,8 @@ class Top:
                 self.steer[stream] = 0
                 continue
             # the home level follows a healthy stream, slowly once it is locked, and holds through a fault
-            if running[stream] and locked and not self.fault[stream]:
+            distance = self.level_average[stream] - (self.home[stream] >> HOME_AVERAGE_SHIFT)
+            if running[stream] and locked and not self.fault[stream] and abs(distance) <= STEER_START:
                 self.home[stream] += ((self.level_average[stream] << HOME_AVERAGE_SHIFT) - self.home[stream]) >> HOME_AVERAGE_SHIFT
             elif running[stream] and not locked and not self.acquired:
                 self.home[stream] = self.level_average[stream] << HOME_AVERAGE_SHIFT
@@ -375,7 +378,7 @@ class Top:
             if self.steer[stream] or not running[stream]:
                 self.settled[stream] = 0
             else:
-                self.settled[stream] = min(self.settled[stream] + 1, SETTLED_CYCLES)
+                self.settled[stream] = min(self.settled[stream] + 1, LOCK_SETTLED_CYCLES)
             if not running[stream] or not self.fault[stream]:
                 self.steer[stream] = 0
             elif distance > STEER_START:
@@ -439,7 +442,8 @@ class Top:
                 integrate = not self.fault[stream] or self.settled[stream] >= SETTLED_CYCLES
                 self.differential[stream].update(own - others, integrate)
             for stream in range(STREAMS):
-                alive = self.registers.enable[stream] and running[stream] and not self.steer[stream]
+                alive = (self.registers.enable[stream] and running[stream] and not self.steer[stream]
+                         and (not self.fault[stream] or self.settled[stream] >= LOCK_SETTLED_CYCLES))
                 self.lock[stream].update(errors[stream], alive)
             self.update_alignment()
 

@@ -93,6 +93,7 @@ def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_
             relock = None
             break
         relock = max(relock, int(drops[-1] + 1) if len(drops) else 0)
+    relocks = max(int(np.sum(locked[fault_end + 1:, s] & ~locked[fault_end:-1, s])) for s in faulted)
     reference = others if others else list(range(model.STREAMS))
     centre = np.nanmean(times[:, reference], axis=1)
     offset = np.nanmax(np.abs(times[:, list(faulted)] - centre[:, None]), axis=1) / simulate.ADC_PERIOD
@@ -108,6 +109,7 @@ def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_
         "others_delay_moves": delay_moves,
         "faulted_slips": len([x for x in slips if x[1] in faulted]),
         "relock_after_fault_end": relock,
+        "lock_rises_after_fault_end": relocks,
         "last_misaligned_after_fault_end": last_misaligned,
         "final_offset": round(float(np.nanmax(offset[tail])), 4),
         "out_of_use_cycles": int((~in_use[:, list(faulted)]).any(axis=1).sum()),

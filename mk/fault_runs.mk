@@ -1,0 +1,62 @@
+# converter fault runs of release 1.1, on patched copies of rtl/ and tb/
+FAULT_BUILD := build/fault_runs
+FAULT_RUNS := +test=faults,+stream=0,+start=22000,+first=fast +test=faults,+stream=2,+start=23311,+first=stop \
+  +test=faults,+stream=1,+start=24777,+first=slow +test=faults,+case=slips
+FAULT_NEW_RTL := rtl/asrc_stream_use.sv
+FAULT_RTL := $(shell python3 -c "import json; f = json.load(open('designs/$(TOP).json'))['files']; \
+  i = f.index('rtl/asrc_lock_detector.sv') + 1; print(' '.join(f[:i] + ['$(FAULT_NEW_RTL)'] + f[i:]))")
+
+.PHONY: fault-runs fault-runs-1.0
+
+# patched copies: $(call fault_sources,folder,patches)
+define fault_sources
+	@$(sim_present)
+	@$(call need_files,fault runs,$(2) $(KIT_MODELS) tests/cases/coefficients.hex tests/cases/phase_table.hex)
+	@rm -rf $(1) && mkdir -p $(1)/src
+	@cp -r rtl tb $(1)/src/
+	@for patch in $(2); do patch --batch --quiet -p1 -d $(1)/src < $$patch || { echo "fault runs: $$patch does not apply"; exit 1; }; done
+endef
+
+# the first error of each kind in a log, without its time and figures
+fault_reasons = grep '^ERROR' $(1) | grep -v 'output at .* ns (\|mean timing error' | sed 's/^ERROR [0-9.]* ns: //' \
+  | awk '{ kind = $$0; gsub(/[0-9.]+/, "N", kind); if (!seen[kind]++) print }' | cut -c1-160 | head -n 6 | sed 's/^/  /'
+
+# every fault run: $(call fault_simulate,folder,rtl files,verdict), the verdict pass or fail
+define fault_simulate
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(1)/src/,$(2)) $(1)/src/tb/asrc_tb.sv > $(1)/files.f
+	@failed=0; \
+	for run in $(FAULT_RUNS); do \
+	  log=$(1)/$$(echo $$run | tr '+=,' '_-_').log; \
+	  $(call simulate,$(1)/files.f,asrc_tb,$(SIM_SEED),$$log,$(call sim_include,$(1)/src/tb) $$(echo $$run | tr ',' ' ') +period_ns=$(LOOP_PERIOD_NS)); \
+	  status=$$?; \
+	  figures=$$(grep -m 1 '^FAULTS' $$log | sed 's/^FAULTS [^:]*: //'); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    verdict=pass; \
+	  elif [ $$status -le 1 ] && grep -q '^BENCH FAIL' $$log; then \
+	    verdict=fail; \
+	  else \
+	    verdict=broken; \
+	  fi; \
+	  if [ $$verdict = $(3) ] && [ $(3) = pass ]; then \
+	    echo "fault run $$run: passed; $$figures"; \
+	  elif [ $$verdict = $(3) ]; then \
+	    echo "fault run $$run: failed as it must, $$(grep -m 1 'errors$$' $$log)"; \
+	    $(call fault_reasons,$$log); \
+	  else \
+	    echo "fault run $$run: FAILED (exit $$status, $$(grep -m 1 'BENCH\|errors$$' $$log))"; \
+	    test -n "$$figures" && echo "  $$figures"; \
+	    if grep -q '^ERROR' $$log; then $(call fault_reasons,$$log); else grep -m 6 'rror' $$log | cut -c1-200; fi; \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 || { echo "fault runs FAILED"; exit 1; }
+endef
+
+fault-runs:
+	$(call fault_sources,$(FAULT_BUILD)/1.1,eco/rtl.patch eco/tb.patch)
+	$(call fault_simulate,$(FAULT_BUILD)/1.1,$(FAULT_RTL),pass)
+
+# the release 1.0 RTL with the same runs, every one of which must fail
+fault-runs-1.0:
+	$(call fault_sources,$(FAULT_BUILD)/1.0,eco/tb.patch)
+	$(call fault_simulate,$(FAULT_BUILD)/1.0,$(TOP_RTL),fail)
