@@ -210,8 +210,8 @@ include flow/top/top.mk
 include mk/checks.mk
 
 # continuous integration
-.PHONY: ci ci-tests ci-function ci-top
-ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks mutant-kills scan-sim-stream
+.PHONY: ci ci-tests ci-function ci-top ci-eco
+ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks mutant-kills scan-sim-stream ci-eco
 	@echo "continuous integration passed"
 
 ci-tests:
@@ -224,6 +224,11 @@ ci-function:
 ci-top: $(TOP_BUILD)/synth.v stream-views
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out build/signoff/$(TOP).early
 
+# release 1.1 sources: the ECO's bench, its fault runs on both RTLs, and its loop checks and mutants
+ci-eco: $(ECO_BUILD)/sources.txt
+	signoff run signoff/$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO)
+	$(MAKE) --no-print-directory fault-runs fault-runs-1.0 eco-loop-checks eco-xprop-sim eco-mutant-kills
+
 # sign-off of both levels and the project's own checks
 .PHONY: signoff top-signoff top-hold-buffers
 top-hold-buffers: $(TOP_BUILD)/final.odb
@@ -232,9 +237,11 @@ top-hold-buffers: $(TOP_BUILD)/final.odb
 top-signoff: $(TOP_BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)
 
-signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
-  scan-sim xprop-sim loop-checks mutant-kills mutant-equivalence mutant-equivalence-control
-	@echo "sign-off of both levels and the project's checks ran"
+# Release 1.1: the partition and the 1.0 top are built as before, the ECO starts from the routed
+# top, and sign-off judges the partition and the ECO's top.
+signoff: stream-signoff stream-clock-checks top-final eco-signoff eco-checks scan-sim-stream fault-runs fault-runs-1.0 \
+  mutant-equivalence mutant-equivalence-control
+	@echo "sign-off of the partition and the ECO top, and the project's checks, ran"
 
 # pictures for the documents, made from the routed layouts and committed
 .PHONY: doc-images
@@ -248,5 +255,6 @@ doc/images/asrc_stream.png: $(STREAM_BUILD)/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 560x -strip -colors 64 PNG8:$@
 
-include mk/handoff.mk
+include mk/eco.mk
 include mk/fault_runs.mk
+include mk/handoff.mk

@@ -112,25 +112,32 @@ KILL_CASES := phase_next_bit8:datapath fifo_write_enable_stuck:datapath coef_ind
   write_reset_second_stage:short_resets regs_abandon_ignored:short_resets regs_wake_bit2:handshake
 KILL_LOOP_CASES := regs_wake_bit2
 KILL_BUILD := $(CHECKS_BUILD)/kills
+# the tree whose rtl/ and tb/ the mutants go into, and its file list below it
+KILL_ROOT ?= .
+KILL_RTL ?= $(TOP_RTL)
+KILL_BENCH := $(KILL_ROOT)/tb/asrc_tb.sv
+KILL_LOOP_BENCH := $(KILL_ROOT)/tb/asrc_tb.sv $(KILL_ROOT)/tb/asrc_loop_checks.sv
 
 .PHONY: mutant-kills
 mutant-kills:
 	@$(sim_present)
-	@$(call need_files,mutant kills,$(TOP_RTL) $(KIT_MODELS) $(LOOP_BENCH) tb/asrc_tb_reference.svh tb/asrc_tb_clamps.svh \
+	@$(call need_files,mutant kills,$(addprefix $(KILL_ROOT)/,$(KILL_RTL)) $(KIT_MODELS) $(KILL_LOOP_BENCH) \
+	  $(KILL_ROOT)/tb/asrc_tb_reference.svh $(KILL_ROOT)/tb/asrc_tb_clamps.svh \
 	  $(foreach case,$(KILL_CASES),tests/mutants/$(firstword $(subst :, ,$(case))).patch))
 	@rm -rf $(KILL_BUILD) && mkdir -p $(KILL_BUILD)
 	@failed=0; \
 	for case in $(KILL_CASES); do \
 	  patch=$${case%%:*}; run=$${case##*:}; \
-	  bench=tb/asrc_tb.sv; \
-	  case " $(KILL_LOOP_CASES) " in *" $$patch "*) bench="$(LOOP_BENCH)";; esac; \
+	  bench="$(KILL_BENCH)"; \
+	  case " $(KILL_LOOP_CASES) " in *" $$patch "*) bench="$(KILL_LOOP_BENCH)";; esac; \
 	  for copy in rtl $$patch; do \
 	    folder=$(KILL_BUILD)/$$patch/$$copy; mkdir -p $$folder; \
-	    if [ $$copy = rtl ]; then root=.; else \
-	      sh tests/mutants/make_mutant.sh tests/mutants/$$patch.patch $(KILL_BUILD)/$$patch/tree || { echo "$$patch: patch failed"; failed=1; continue; }; \
+	    if [ $$copy = rtl ]; then root=$(KILL_ROOT); else \
+	      sh tests/mutants/make_mutant.sh tests/mutants/$$patch.patch $(KILL_BUILD)/$$patch/tree $(KILL_ROOT)/rtl \
+	        || { echo "$$patch: patch failed"; failed=1; continue; }; \
 	      root=$(KILL_BUILD)/$$patch/tree; fi; \
-	    printf '%s\n' $(KIT_MODELS) $(addprefix $$root/,$(TOP_RTL)) $$bench > $$folder/files.f; \
-	    $(call simulate,$$folder/files.f,asrc_tb,$(SIM_SEED),$$folder/run.log,$(call sim_include,tb) +test=$$run +period_ns=$(LOOP_PERIOD_NS)); \
+	    printf '%s\n' $(KIT_MODELS) $(addprefix $$root/,$(KILL_RTL)) $$bench > $$folder/files.f; \
+	    $(call simulate,$$folder/files.f,asrc_tb,$(SIM_SEED),$$folder/run.log,$(call sim_include,$(KILL_ROOT)/tb) +test=$$run +period_ns=$(LOOP_PERIOD_NS)); \
 	    status=$$?; \
 	    misses=$$(grep '^LOOP CHECKS' $$folder/run.log | grep -c 'failed:.* [1-9]'); \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$folder/run.log && ! grep -q 'BENCH FAIL' $$folder/run.log && [ $$misses -eq 0 ]; then \
