@@ -208,6 +208,8 @@ clean-stream:
 	rm -rf $(STREAM_BUILD)
 include flow/top/top.mk
 include mk/checks.mk
+include mk/eco.mk
+include mk/fault_runs.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top ci-eco
@@ -247,7 +249,7 @@ signoff: stream-signoff stream-clock-checks top-final eco-signoff eco-checks sca
 .PHONY: doc-images
 doc-images: doc/images/asrc_top.png doc/images/asrc_stream.png
 
-doc/images/asrc_top.png: $(TOP_BUILD)/final.png
+doc/images/asrc_top.png: $(ECO_BUILD)/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x -strip -colors 64 PNG8:$@
 
@@ -255,6 +257,4 @@ doc/images/asrc_stream.png: $(STREAM_BUILD)/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 560x -strip -colors 64 PNG8:$@
 
-include mk/eco.mk
-include mk/fault_runs.mk
 include mk/handoff.mk

@@ -224,3 +224,8 @@ eco-checks: eco-equivalence eco-scan-sim eco-xprop-sim eco-flat-timing eco-clock
 
 clean-eco:
 	rm -rf $(ECO_BUILD)
+
+# picture of the ECO's routed top, as of the release's
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb
+	LAYOUT_DEF=$(ECO_BUILD)/final.def LAYOUT_IMAGE=$@ BLOCK_LEF=$(TOP_BLOCK_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/top/image.tcl > $(ECO_BUILD)/final_image.log 2>&1
