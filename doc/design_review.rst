@@ -315,7 +315,7 @@ faulted stream to an empty slip and restarted it at 128.
        hold through a fault and are not taken again.
      - Run fault-model-1 (others' delay changes), and the bench's fault
        runs, which hold the healthy streams' alignment delays.
-     - open
+     - closed: no delay change in fault-model-1 or the fault runs
    * - F2
      - Drain from a full FIFO takes 6,190 cycles, and a stream that came
        back a symbol off pulled in for up to 20,242 cycles; relock after
@@ -325,7 +325,7 @@ faulted stream to an empty slip and restarted it at 128.
        the fault, so there is no drain, and the integrator holds until
        the stream has gone 512 cycles unsteered.
      - Run fault-model-1 over the six corners; the bench's fault runs.
-     - open
+     - open: the fault runs relock within 11,518 cycles, and one model case of 144 within 20,371 (signoff/pending)
    * - F3
      - -200 ppm, +100 ppm symbols, seed 12, converters starting at 10, 200,
        120 and 60 ns. Every stream is locked at cycle 7,293, later lock
@@ -336,7 +336,7 @@ faulted stream to an empty slip and restarted it at 128.
        for 4,096 cycles in a row; lock lost before then faults no stream.
      - The model at that case (17,203), the six corners of the Loop design
        document unchanged, and the bench's ppm and workload runs.
-     - open
+     - closed: 17,203 cycles, and the six corners as before
    * - F4
      - With no healthy stream the set collapsed onto the first stream to
        relock, at a quarter of the common gain, and drained streams
@@ -356,7 +356,7 @@ faulted stream to an empty slip and restarted it at 128.
      - medium
      - The band is measured from the stream's home level.
      - Run fault-model-1.
-     - open
+     - closed
    * - F6
      - ``simulate.py --trace`` no longer gives a zero sum of the
        differential integrators, because a stream that does not run yet
@@ -365,14 +365,14 @@ faulted stream to an empty slip and restarted it at 128.
      - The specification and the Loop design document state that the sum
        is constant while the same streams are in use and integrate.
      - Loop check L3 on the 1.1 bench.
-     - open
+     - closed: documented, and L3 and the four-state check hold the 1.1 form
    * - F7
      - ``CONTROL`` reads the new value one cycle after the write, and the
        flags and ``IN_USE`` change a cycle later.
      - low
      - The interface states the edges.
      - The bench's register checks.
-     - open
+     - closed: documented
    * - F8
      - Setting ``MANUAL_RECOVERY`` during a drain left a stream 68 words
        from its level in use, with no sign in ``SLIP``.
@@ -388,4 +388,4 @@ faulted stream to an empty slip and restarted it at 128.
      - A stream enabled after acquisition is faulted until it locks at
        home. The lock detector is unchanged from release 1.0, as stated.
      - None in the bench.
-     - open
+     - open: documented; a stream enabled after acquisition is faulted until it locks at home, which no run exercises

@@ -12,6 +12,39 @@ Specification.
 Figures in this document come from the clean build clean-build-1 at
 commit 309850f and its layout, unless the text names another run.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed top of release 1.0. The
+partitions are unchanged as signed off, and the top keeps its outline, its
+ports and their pin shapes, and the place of every cell of 1.0 but for the
+cells of the changed logic that the ECO removed (the sign-off's frozen
+check holds all of this). For the chip team:
+
+- The LEF abstract keeps the pins, the outline and the obstructions of
+  release 1.0; the antenna figures of a few pins change, because the ECO
+  rerouted nets that reach them. The GDS, the netlist, the SPEF and the
+  timing views change, and come from the ECO's database
+  (clean-build-3).
+- A converter that fails, runs beyond the fill term's range or stops
+  costs only its own stream. The top takes the stream out of the joint
+  estimate, steers it back to its FIFO level from before the fault once
+  the converter is back, and takes it in again when it locks. No register
+  access and no converter reset is needed.
+- ``CONTROL[5]`` (``MANUAL_RECOVERY``, reset 0) keeps release 1.0's
+  behaviour, where software recovers a full slip by a converter reset.
+  ``STATUS[12:9]`` (``IN_USE``) shows the streams in the joint estimate.
+  Software that writes ``CONTROL`` must keep bit 5 clear unless it wants
+  1.0's behaviour; a write of 0x1F, as in release 1.0, does so.
+- The scan chains 33 to 41 of the top grow by the 263 new registers
+  (``scan_chains.csv`` of the hand-off), and the chain count and ports are
+  unchanged.
+- The figures below are those of release 1.0 (clean-build-1) unless a
+  row names clean-build-3. In clean-build-3 the ECO top's ``core_clk``
+  insertion is 3.039 ns with a skew of 0.332 ns flat, its static IR drop
+  0.54%, and it draws 208.2 mW on the workload; the worst setup slack is
+  0.295 ns and the worst hold slack 0.078 ns.
+
 Outline and layers
 ------------------
 

@@ -1,6 +1,162 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Coelacanth-ASRC makes a converter fault on one stream cost
+only that stream. It is a functional ECO on the routed top of release
+1.0, with the partitions as they were signed off: ``rtl/`` and ``tb/``
+hold release 1.0 (with the reference's fixed constants below), and the
+RTL and test changes are patches in ``eco/`` that make applies to copies.
+The clean build clean-build-3, at commit ee7926b, rebuilt both 1.0
+levels, ran the ECO on the routed top and signed off the partition and
+the ECO top (``runs/clean-build-3.rst``). Later commits change documents
+and run records only.
+
+What changed
+~~~~~~~~~~~~
+
+- The joint estimate is formed from the streams in use (the
+  specification, section Streams in use). A stream that slips, or leaves
+  lock once acquisition has ended, is faulted and taken out; its rate step
+  is steered at a clamp back to its home level, the FIFO level it held
+  while locked, which puts it back on its own symbol; its integrator and
+  lock detector wait until it has gone 512 and 4,096 cycles unsteered; it
+  is in use again once it locks at home. The symbol corrections hold
+  through a fault. With fewer than two healthy streams the block starts
+  acquisition again.
+- ``CONTROL[5]`` (``MANUAL_RECOVERY``) keeps release 1.0's behaviour, and
+  ``STATUS[12:9]`` (``IN_USE``) shows the set.
+- The change was reviewed like the plan, and its four high findings
+  (a restart on a neighbouring symbol that moved the healthy streams'
+  delays, relocks past 20,000 cycles, slower acquisition, and a lone
+  stream carrying the common loop) were fixed before the RTL was final
+  (``doc/design_review.rst``).
+- Four fault runs, an extra bench of the ECO's sign-off configuration,
+  pass on the 1.1 RTL and fail on 1.0's (``runs/fault-runs-1.rst``).
+- The read-side reference holds the block to the two pipeline constants
+  that the specification now states (``eq_valid`` 14 cycles after the
+  strobe carry, the reader cycle 10 before it), instead of fitting them.
+- The ECO is a scripted stage, ``make eco``: it finds the changed cones
+  by the equivalence checker, copies them and the new registers into the
+  routed database, splices the new registers into ``core_clk`` scan
+  chains, places the new cells with every other cell held, reroutes the
+  touched nets, repairs and writes the GDS (``runs/eco-1.rst``). Its own
+  sign-off configuration includes the locked top limits, a frozen table
+  against the routed 1.0 top, and goals on its size.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+Every 1.1 figure below comes from clean-build-3 at commit ee7926b, and
+every 1.0.1 figure from clean-build-2 at commit 69d7be0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Limit
+     - 1.0.1
+     - 1.1
+   * - Sign-off of ``asrc_stream``
+     - SIGNOFF PASS
+     - PASS, 29 checks
+     - PASS, 29 checks, figures unchanged
+   * - Sign-off of the top
+     - SIGNOFF PASS
+     - PASS, 30 checks (``asrc_top``)
+     - PASS, 31 checks (``asrc_top_eco``)
+   * - Frozen against the routed 1.0 top
+     - ports, pins, outline, placement
+     - 
+     - no change but the 1,442 listed removals
+   * - ECO size: cells added, removed; nets rerouted
+     - 13,678, 3,772; 20,517
+     -
+     - 6,947, 1,442; 11,085
+   * - Setup slack, slow corner; hold slack, fast corner
+     - 0 ns or more
+     - 0.931 ns; 0.122 ns
+     - 0.295 ns; 0.078 ns
+   * - Flat timing across the levels, setup; hold
+     - 0 ns or more
+     - 0.621 ns; 0.046 ns
+     - 0.386 ns; 0.077 ns
+   * - Static IR drop of the top
+     - 1.5%
+     - 0.48%
+     - 0.54%
+   * - Fault runs on the 1.1 RTL; on the 1.0 RTL
+     - pass; fail
+     -
+     - 4 of 4 pass; 4 of 4 fail
+   * - Relock after a converter's return, fault runs
+     - 20,000 cycles
+     -
+     - 11,518 at worst
+   * - Other streams during a fault: lock, slips, spread
+     - never leave lock, none, 1/32 sample
+     -
+     - held, none, 0.0156 at worst
+   * - Bench runs, Verilator time of all runs
+     - 12 at most, about 40 s
+     - 12, 26 s
+     - 12 and 4 fault runs, 36.5 s
+   * - Line and branch coverage, top
+     - 90% each
+     - 100%, 99.2%
+     - 100%, 99.3%
+   * - Mutants caught, top, all and control
+     - 85%, 70%
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - One clean build
+     - ``make signoff`` in one go
+     - 1 h 02 min, exit 0
+     - 1 h 23 min, exit 0
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In the reference model (run fault-model-1), one case of the 144 single
+  +2%, -2% or stopped-clock faults relocked 20,371 cycles after the
+  converter's return, beyond the 20,000 bound (stream 2 at the -200 ppm
+  converter corner with -100 ppm symbols). A converter at +6%, beyond
+  ``RATE_MAX``, took up to 21,334 cycles, two converters at +2% at once
+  up to 20,135, and every converter stopped at once up to 20,541 at one
+  corner. Three of the 144 single faults entered lock twice. The bench's
+  fault runs relock within 11,518 cycles.
+- A converter beyond range during acquisition stays in use until its first
+  slip, because lock lost before acquisition ends faults no stream.
+- The fault runs fault one stream at a time, and ``SLIP`` cannot show a
+  second slip of a stream that has already slipped in the same run.
+- The lock detector ignores the stream enable, as in release 1.0, so a
+  disabled stream that runs can show as locked.
+- The loop checks of the 1.1 bench read the new block's flags by name,
+  so a rename in the RTL patch breaks them.
+- A new survivor of the mutant draw, ``~full_seen`` stuck at 1 in the
+  partition's full-slip pulse, shows only when software clears ``SLIP``
+  while a FIFO stays at 240 or more, which no run does (Verification
+  document, section Release 1.1).
+- The ECO's incremental global route reports no overflow inside its
+  session, but the same routes read back in a new session show 16 tracks
+  over the adjusted capacity. The detailed route has no violation.
+- The ECO's worst setup path, 0.295 ns at the slow corner, runs through
+  the new in-use count; release 1.0 had 0.931 ns.
+- The top's scan chains 33 to 41 grow to 371 to 400 flops.
+- With ``MANUAL_RECOVERY`` set, release 1.0's weaknesses return: a stream
+  beyond its range can take the others out of lock through the common
+  loop, and a stream left running after a full slip relocks only after
+  about 36,000 cycles.
+- Carried over from 1.0.1: the symbol correction reaches three symbols,
+  the loop checks run outside the sign-off bench, the reference finds a
+  clamped rate step only when it is off by 4 or more, the platform
+  Liberty differs from the kit's by up to 59 ps on one port path, the
+  top's cells are about twice the plan's estimate (32,394 now, within the
+  limit), and the per-level IR limits together allow the whole rail
+  budget.
+
 Release 1.0.1
 -------------
 

@@ -432,6 +432,92 @@ matter.
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top's function (the specification, section
+Streams in use) as an ECO, so its testbench changes are a patch,
+``eco/tb.patch``, that make applies with ``eco/rtl.patch`` to copies of
+``tb/`` and ``rtl/``. ``tb/`` stays the bench of release 1.0.
+
+The patched bench adds the fault runs, a test of its own
+(``tb/asrc_tb_faults.svh``, selected by ``+test=faults``), and a hook that
+stops a converter's clock, which stays idle in every other run. The
+sign-off configuration of the ECO lists the fault runs as an extra bench,
+since the bench proper holds its twelve runs. ``make fault-runs`` runs them
+on the 1.1 sources in the event-driven simulator and fails if any fails,
+and ``make fault-runs-1.0`` runs them on the release 1.0 RTL and passes only
+if every one fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Faults
+   * - ``+test=faults +stream=0 +start=22000 +first=fast``
+     - stream 0 at +2%, then -2%, then its clock stopped, 8,000 cycles each
+   * - ``+test=faults +stream=2 +start=23311 +first=stop``
+     - stream 2 stopped, then +2%, then -2%
+   * - ``+test=faults +stream=1 +start=24777 +first=slow``
+     - stream 1 at -2%, then stopped, then +2%
+   * - ``+test=faults +case=slips``
+     - the slips run's faults at the instants at which the wake-count
+       mutant moved them in release 1.0.1, where all four streams left lock
+
+After bring-up the runs write no register and reset no converter. A run
+fails when one of the other streams leaves lock, slips, or is out of use,
+when those three drift more than 1/32 sample apart at the equalizer (the
+sampling-time analysis with the faulted stream left out, from the start of
+the fault), when ``STATUS.IN_USE`` never shows the faulted stream out, when
+the faulted stream is not locked within 20,000 cycles of its converter's
+return, leaves lock again after that, or is not in use once locked, or
+when the four streams are not within the timing bounds together from
+their settling time after the return. The results on both RTLs are in
+``runs/fault-runs-1.rst``.
+
+The datapath, clamps and slips runs judge release 1.0's behaviour at a
+slip, which the release 1.1 rule changes, so under the patch they set
+``CONTROL.MANUAL_RECOVERY`` before any sample arrives and keep it set. The
+register-map checks learn ``CONTROL[5]`` and ``STATUS[12:9]``. No other
+existing run changes, and all twelve pass on the 1.1 RTL.
+
+The loop checks follow the rule on the 1.1 RTL. The estimator's model uses
+the streams in use and drops a steered stream's own term, the differential
+sum (S2) covers the streams in use, the integrator sum (L3) holds only
+while all four streams are in use and integrating, the loop filter's model
+holds the integrator while its integrate input is low, and the rate step
+must be ``RATE_MAX`` while the stream is steered down and ``RATE_MIN``
+while it is steered up. They read the new block's flags by name. Each new
+check was seen to fail on a broken copy of the 1.1 RTL.
+
+The sign-off configuration of the ECO counts coverage and mutants over
+the patched RTL with the bench and the fault runs. In clean-build-3 they
+reached 100% of lines and 99.3% of branches, and caught 28 of 30 mutants
+and 18 of 20 in control logic; the bench alone, which is what a release
+counts, caught 27 of 30 and 14 of 20. Two survivors remain in each list. Three have verdicts above: ``fifo_level``'s
+reset (outcome free), bit 23 of the strobe clamp's low test (proved
+equal) and bit 2 of the residue in the lower strobe clamp (reached, not
+caught). The fourth is new to the draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Mutant
+     - Effect and verdict
+     - Status
+   * - ``~full_seen`` stuck at 1 in ``u_stream0.u_fifo_read``
+     - ``slip_full`` pulses in every cycle while the level stays at 240 or
+       more, not only as it rises there. ``SLIP`` holds the bit, and under
+       the 1.1 rule a repeated slip renews a fault that is already set,
+       so the ports differ only when software clears ``SLIP`` while the
+       level stays at 240 or more. A clear in the slips run while
+       converter 3 ran fast was tried and dropped: the reader's bursts
+       take the level below 240 and back, which is a new full slip for the
+       RTL as well, and the longer fault made the run's later lock check
+       fail for a reason of its own.
+     - survives, not reached
+
 Run time
 --------
 

@@ -20,3 +20,6 @@ clean-build-1,sign-off of both levels from a clean checkout (asrc_stream),0.881,
 clean-build-1,sign-off of both levels from a clean checkout (asrc_top),0.931,0.000,0.122,none,0,539035
 clean-build-2,sign-off of both levels from a clean checkout of release 1.0.1 (asrc_stream),0.881,0.000,0.086,none,0,249162
 clean-build-2,sign-off of both levels from a clean checkout of release 1.0.1 (asrc_top),0.931,0.000,0.122,none,0,539035
+eco-1,ECO on the routed 1.0 top to GDS and its sign-off in the working build,0.295,0.000,0.078,none in session (16 tracks over on read-back),0,610860
+clean-build-3,sign-off of the partition from a clean checkout of release 1.1 (asrc_stream),0.881,0.000,0.086,none,0,249162
+clean-build-3,sign-off of the ECO top from a clean checkout of release 1.1 (asrc_top_eco),0.295,0.000,0.078,none in session,0,610860
