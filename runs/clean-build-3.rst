@@ -137,3 +137,11 @@ What was not run
 The release 1.0 top was built as the ECO's start but not signed off again
 in this build; clean-build-2 signed off that same layout. The router's
 read-back overflow of 16 tracks (``runs/eco-1.rst``) was not cleared.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` with an empty ``HOME`` passed on a fresh clone of commit
+cde87f9, the records of this build, in 16 min 40 s (1,000 s), the ECO's
+bench, fault runs, loop checks, four-state resets and mutant kills
+included.
