@@ -213,7 +213,8 @@ include mk/fault_runs.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top ci-eco
-ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks mutant-kills scan-sim-stream ci-eco
+ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
+  $(if $(ECO_PATCHES),ci-eco)
 	@echo "continuous integration passed"
 
 ci-tests:
@@ -226,10 +227,10 @@ ci-function:
 ci-top: $(TOP_BUILD)/synth.v stream-views
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out build/signoff/$(TOP).early
 
-# release 1.1 sources: the ECO's bench, its fault runs on both RTLs, and its loop checks and mutants
+# while eco/ holds a patch: the ECO's bench, and its loop checks and mutants on the patched sources
 ci-eco: $(ECO_BUILD)/sources.txt
 	signoff run signoff/$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO)
-	$(MAKE) --no-print-directory fault-runs fault-runs-1.0 eco-loop-checks eco-xprop-sim eco-mutant-kills
+	$(MAKE) --no-print-directory eco-loop-checks eco-xprop-sim eco-mutant-kills
 
 # sign-off of both levels and the project's own checks
 .PHONY: signoff top-signoff top-hold-buffers
@@ -239,17 +240,19 @@ top-hold-buffers: $(TOP_BUILD)/final.odb
 top-signoff: $(TOP_BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)
 
-# Release 1.1: the partition and the 1.0 top are built as before, the ECO starts from the routed
-# top, and sign-off judges the partition and the ECO's top.
-signoff: stream-signoff stream-clock-checks top-final eco-signoff eco-checks scan-sim-stream fault-runs fault-runs-1.0 \
-  mutant-equivalence mutant-equivalence-control
-	@echo "sign-off of the partition and the ECO top, and the project's checks, ran"
+# Both levels are built from rtl/ and signed off with the project's checks. The ECO stage runs
+# only while eco/ holds a patch: it starts from the routed top, and sign-off then judges the
+# ECO's top as well (mk/eco.mk).
+signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
+  scan-sim xprop-sim loop-checks fault-runs mutant-equivalence mutant-equivalence-control \
+  $(if $(ECO_PATCHES),eco-signoff eco-checks)
+	@echo "sign-off of both levels$(if $(ECO_PATCHES), and of the ECO top), and the project's checks, ran"
 
 # pictures for the documents, made from the routed layouts and committed
 .PHONY: doc-images
 doc-images: doc/images/asrc_top.png doc/images/asrc_stream.png
 
-doc/images/asrc_top.png: $(ECO_BUILD)/final.png
+doc/images/asrc_top.png: $(TOP_BUILD)/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x -strip -colors 64 PNG8:$@
 

@@ -57,6 +57,7 @@
       "rtl/asrc_output_align.sv",
       "rtl/asrc_reg_port.sv",
       "rtl/asrc_regs.sv",
+      "rtl/asrc_stream_use.sv",
       "rtl/asrc_top.sv",
       "tb/asrc_tb.sv"
     ],

@@ -4,21 +4,30 @@ set kit_platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 # sign-off reads the flow platform's LEF files, so the layout takes them too
 set tech_lef $kit_platform/lef/sg13g2_tech.lef
 set cell_lef $kit_platform/lef/sg13g2_stdcell.lef
-set slow_cell_lib $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set fast_cell_lib $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# and its Liberty files, where it has them, so that the layout times and
+# measures with the views that sign-off reads
+set slow_cell_lib $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_cell_lib $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set typ_cell_lib $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 set sram_cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set sram_lefs {}
 set slow_sram_libs {}
 set fast_sram_libs {}
+set typ_sram_libs {}
 foreach cell $sram_cells {
   if {[file exists $kit_platform/lef/$cell.lef]} {
     lappend sram_lefs $kit_platform/lef/$cell.lef
   } else {
     lappend sram_lefs $kit_root/sg13g2_sram/lef/$cell.lef
   }
-  lappend slow_sram_libs $kit_root/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
-  lappend fast_sram_libs $kit_root/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} {
+    if {[file exists $kit_platform/lib/${cell}_$name.lib]} {
+      lappend ${corner}_sram_libs $kit_platform/lib/${cell}_$name.lib
+    } else {
+      lappend ${corner}_sram_libs $kit_root/sg13g2_sram/lib/${cell}_$name.lib
+    }
+  }
 }
 
 set layer_rc_script $kit_platform/setRC.tcl

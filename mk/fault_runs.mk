@@ -1,12 +1,10 @@
-# converter fault runs of release 1.1, on patched copies of rtl/ and tb/
+# converter fault runs of the specification's section Streams in use, with the
+# loop checks' period, on copies of rtl/ and tb/ with any patches applied
 FAULT_BUILD := build/fault_runs
 FAULT_RUNS := +test=faults,+stream=0,+start=22000,+first=fast +test=faults,+stream=2,+start=23311,+first=stop \
   +test=faults,+stream=1,+start=24777,+first=slow +test=faults,+case=slips
-FAULT_NEW_RTL := rtl/asrc_stream_use.sv
-FAULT_RTL := $(shell python3 -c "import json; f = json.load(open('designs/$(TOP).json'))['files']; \
-  i = f.index('rtl/asrc_lock_detector.sv') + 1; print(' '.join(f[:i] + ['$(FAULT_NEW_RTL)'] + f[i:]))")
 
-.PHONY: fault-runs fault-runs-1.0
+.PHONY: fault-runs
 
 # patched copies: $(call fault_sources,folder,patches)
 define fault_sources
@@ -53,10 +51,5 @@ define fault_simulate
 endef
 
 fault-runs:
-	$(call fault_sources,$(FAULT_BUILD)/1.1,eco/rtl.patch eco/tb.patch)
-	$(call fault_simulate,$(FAULT_BUILD)/1.1,$(FAULT_RTL),pass)
-
-# the release 1.0 RTL with the same runs, every one of which must fail
-fault-runs-1.0:
-	$(call fault_sources,$(FAULT_BUILD)/1.0,eco/tb.patch)
-	$(call fault_simulate,$(FAULT_BUILD)/1.0,$(TOP_RTL),fail)
+	$(call fault_sources,$(FAULT_BUILD)/rtl,)
+	$(call fault_simulate,$(FAULT_BUILD)/rtl,$(TOP_RTL),pass)

@@ -5,10 +5,16 @@ HANDOFF_TOP := $(HANDOFF)/$(TOP)
 HANDOFF_LOGS := $(HANDOFF)/logs
 SIGNOFF_BUILD := build/signoff
 HANDOFF_CORNERS := slow typ fast
-# release 1.1 hands over the ECO's top, signed off in its own configuration
+# the top as built; after an ECO, the ECO's top, signed off in its own configuration
+ifneq ($(ECO_PATCHES),)
 HANDOFF_TOP_BUILD := $(ECO_BUILD)
 HANDOFF_TOP_SIGNOFF := $(SIGNOFF_BUILD)/$(ECO)
 HANDOFF_CLOCK_REPORT := eco-clock-report
+else
+HANDOFF_TOP_BUILD := $(TOP_BUILD)
+HANDOFF_TOP_SIGNOFF := $(SIGNOFF_BUILD)/$(TOP)
+HANDOFF_CLOCK_REPORT := top-clock-report
+endif
 signoff_corner.slow := slow_1p08V_125C
 signoff_corner.typ := typ_1p20V_25C
 signoff_corner.fast := fast_1p32V_m40C

@@ -5,6 +5,7 @@ module asrc_loop_filter #(
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      input_valid,
+  input  logic                      integrate,
   input  logic signed [WIDTH-1:0]   error,
   input  logic [8:0]                gain_proportional,
   input  logic [8:0]                gain_integral,
@@ -54,8 +55,8 @@ module asrc_loop_filter #(
     end
   end
 
-  // integrator at full width, rounded only at its output
-  assign accumulator_next = accumulator + integral_shifted;
+  // integrator at full width, rounded only at its output, held while integrate is low
+  assign accumulator_next = integrate ? accumulator + integral_shifted : accumulator;
 
   asrc_clock_gate u_update_gate (
     .clk       (clk),

@@ -14,6 +14,7 @@ module asrc_output_align (
   input  logic [3:0]  stream_enable,
   input  logic        auto_enable,
   input  logic [3:0]  locked,
+  input  logic [3:0]  faulted,
   input  logic [11:0] base_delay,
   output logic [11:0] delay,
   output logic [23:0] eq_data0,
@@ -35,7 +36,9 @@ module asrc_output_align (
   logic [2:0]  delay_in_use [4];
 
   logic        all_locked;
+  logic        held;
   logic        measure;
+  logic        keep;
   logic [5:0]  window_count;
   logic        window_done;
   logic [14:0] level_sum [4];
@@ -58,8 +61,13 @@ module asrc_output_align (
   assign fifo_level[3] = fifo_level3;
 
   // symbol correction
-  assign all_locked = (|stream_enable) && (&(locked | ~stream_enable));
+  // A decision needs every enabled stream locked and none faulted. It then
+  // holds while each enabled stream is locked or faulted, because a faulted
+  // stream comes back at the latency it had.
+  assign all_locked = (|stream_enable) && (&((locked & ~faulted) | ~stream_enable));
+  assign held = (|stream_enable) && (&(locked | faulted | ~stream_enable));
   assign measure = all_locked && auto_enable;
+  assign keep = held && auto_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,11 +75,15 @@ module asrc_output_align (
       window_done <= 1'b0;
       settle <= '0;
       decided <= 1'b0;
-    end else if (!measure) begin
+    end else if (!keep) begin
       window_count <= '0;
       window_done <= 1'b0;
       settle <= '0;
       decided <= 1'b0;
+    end else if (!measure && !decided) begin
+      window_count <= '0;
+      window_done <= 1'b0;
+      settle <= '0;
     end else begin
       if (!window_done) begin
         window_count <= window_count + 6'd1;
@@ -144,7 +156,7 @@ module asrc_output_align (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         late[stream] <= 2'd0;
-      end else if (!measure || !stream_enable[stream]) begin
+      end else if (!keep || !stream_enable[stream]) begin
         late[stream] <= 2'd0;
       end else if (settle[1] && !decided) begin
         if (scaled_deviation > TWO_AND_HALF_SYMBOLS) begin

@@ -21,6 +21,17 @@ package asrc_pkg;
   localparam int FIFO_START_LEVEL = 128;
   localparam int FIFO_DEPTH = 256;
 
+  // recovery, levels in 1/16 word: a faulted stream is steered back to its home
+  // level when more than STEER_START from it, until it is within STEER_STOP
+  localparam int LEVEL_FRACTION = 4;
+  localparam int LEVEL_AVERAGE_SHIFT = 4;
+  localparam int HOME_AVERAGE_SHIFT = 13;
+  localparam int STEER_START = 18;
+  localparam int STEER_STOP = 4;
+  localparam int ACQUIRED_CYCLES = 4096;
+  localparam int SETTLED_CYCLES = 512;
+  localparam int LOCK_SETTLED_CYCLES = 4096;
+
   // scan chains
   localparam int STREAM_SCAN_CHAINS = 8;
   localparam int TOP_SCAN_CHAINS = 47;

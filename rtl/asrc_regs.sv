@@ -15,6 +15,7 @@ module asrc_regs
 
   output logic [3:0]  stream_enable,
   output logic        auto_enable,
+  output logic        manual_recovery,
   output logic [8:0]  gain_kp_common,
   output logic [8:0]  gain_ki_common,
   output logic [8:0]  gain_kp_diff,
@@ -25,6 +26,7 @@ module asrc_regs
 
   input  logic [3:0]  running,
   input  logic [3:0]  locked,
+  input  logic [3:0]  in_use,
   input  logic [3:0]  slip_empty,
   input  logic [3:0]  slip_full,
   input  logic [8:0]  fifo_level0,
@@ -195,6 +197,7 @@ module asrc_regs
     if (!rst_n) begin
       stream_enable <= 4'hF;
       auto_enable <= 1'b1;
+      manual_recovery <= 1'b0;
       gain_kp_common <= KP_COMMON_RESET;
       gain_ki_common <= KI_COMMON_RESET;
       gain_kp_diff <= KP_DIFF_RESET;
@@ -208,6 +211,7 @@ module asrc_regs
         12'h001: begin
           stream_enable <= command_wdata[3:0];
           auto_enable <= command_wdata[4];
+          manual_recovery <= command_wdata[5];
         end
         12'h004: gain_kp_common <= command_wdata[8:0];
         12'h005: gain_ki_common <= command_wdata[8:0];
@@ -240,8 +244,8 @@ module asrc_regs
   always_comb begin
     case (command_addr)
       12'h000: register_value = BLOCK_ID;
-      12'h001: register_value = {27'd0, auto_enable, stream_enable};
-      12'h002: register_value = {23'd0, all_locked, locked, running};
+      12'h001: register_value = {26'd0, manual_recovery, auto_enable, stream_enable};
+      12'h002: register_value = {19'd0, in_use, all_locked, locked, running};
       12'h003: register_value = {24'd0, slip_seen};
       12'h004: register_value = {23'd0, gain_kp_common};
       12'h005: register_value = {23'd0, gain_ki_common};

@@ -112,6 +112,14 @@ module asrc_top
   logic        strobe_symbol_next;
   logic [15:0] strobe_offset_next;
   logic [3:0]  locked;
+  logic [3:0]  in_use;
+  logic [3:0]  tracking;
+  logic [7:0]  others_in_use;
+  logic [3:0]  integrate;
+  logic [3:0]  steer_down;
+  logic [3:0]  steer_up;
+  logic [3:0]  lock_allowed;
+  logic [3:0]  faulted;
 
   // configuration
   logic        request;
@@ -122,6 +130,7 @@ module asrc_top
   logic [31:0] reply_data;
   logic [3:0]  stream_enable;
   logic        auto_enable;
+  logic        manual_recovery;
   logic [8:0]  gain_kp_common;
   logic [8:0]  gain_ki_common;
   logic [8:0]  gain_kp_diff;
@@ -356,11 +365,35 @@ module asrc_top
       .rst_n       (core_reset_n),
       .error_valid (timing_error_valid[stream]),
       .error       (timing_error[stream]),
-      .running     (running[stream]),
+      .running     (running[stream] && lock_allowed[stream]),
       .threshold   (lock_threshold),
       .locked      (locked[stream])
     );
   end
+
+  // streams in use by the joint estimate
+  asrc_stream_use u_stream_use (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .manual_recovery (manual_recovery),
+    .stream_enable   (stream_enable),
+    .running         (running),
+    .locked          (locked),
+    .slip_empty      (slip_empty),
+    .slip_full       (slip_full),
+    .fifo_level0     (fifo_level[0]),
+    .fifo_level1     (fifo_level[1]),
+    .fifo_level2     (fifo_level[2]),
+    .fifo_level3     (fifo_level[3]),
+    .in_use          (in_use),
+    .tracking        (tracking),
+    .integrate       (integrate),
+    .others_in_use   (others_in_use),
+    .steer_down      (steer_down),
+    .steer_up        (steer_up),
+    .lock_allowed    (lock_allowed),
+    .faulted         (faulted)
+  );
 
   asrc_joint_estimator u_estimator (
     .clk            (core_clk),
@@ -370,6 +403,9 @@ module asrc_top
     .error1         (timing_error[1]),
     .error2         (timing_error[2]),
     .error3         (timing_error[3]),
+    .in_use         (in_use),
+    .tracking       (tracking),
+    .others_in_use  (others_in_use),
     .estimate_valid (estimate_valid),
     .common         (common_error),
     .differential0  (differential_error[0]),
@@ -386,6 +422,7 @@ module asrc_top
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .input_valid       (estimate_valid),
+    .integrate         (1'b1),
     .error             (common_error),
     .gain_proportional (gain_kp_common),
     .gain_integral     (gain_ki_common),
@@ -424,6 +461,7 @@ module asrc_top
       .rst_n             (core_reset_n),
       .scan_en           (scan_en),
       .input_valid       (estimate_valid),
+      .integrate         (integrate[stream]),
       .error             (differential_error[stream]),
       .gain_proportional (gain_kp_diff),
       .gain_integral     (gain_ki_diff),
@@ -441,9 +479,14 @@ module asrc_top
       .rate_step    (rate_step_sum[stream])
     );
 
+    // a steered stream reads at a clamp until its level is back home
     always_ff @(posedge core_clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
         rate_step[stream] <= RATE_NOMINAL;
+      end else if (steer_down[stream]) begin
+        rate_step[stream] <= RATE_MAX;
+      end else if (steer_up[stream]) begin
+        rate_step[stream] <= RATE_MIN;
       end else begin
         rate_step[stream] <= rate_step_sum[stream];
       end
@@ -467,6 +510,7 @@ module asrc_top
     .stream_enable (stream_enable),
     .auto_enable   (auto_enable),
     .locked        (locked),
+    .faulted       (faulted),
     .base_delay    (base_delay),
     .delay         (delay),
     .eq_data0      (eq_data0),
@@ -508,6 +552,7 @@ module asrc_top
     .reply_data     (reply_data),
     .stream_enable  (stream_enable),
     .auto_enable    (auto_enable),
+    .manual_recovery (manual_recovery),
     .gain_kp_common (gain_kp_common),
     .gain_ki_common (gain_ki_common),
     .gain_kp_diff   (gain_kp_diff),
@@ -517,6 +562,7 @@ module asrc_top
     .base_delay     (base_delay),
     .running        (running),
     .locked         (locked),
+    .in_use         (in_use),
     .slip_empty     (slip_empty),
     .slip_full      (slip_full),
     .fifo_level0    (fifo_level[0]),

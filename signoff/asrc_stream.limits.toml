@@ -33,3 +33,7 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "die_area_um2"
 max = 812300
+
+[[goal]]
+figure = "power_mw"
+max = 37.0

@@ -102,6 +102,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
+# the fault runs of the specification's section Streams in use, one converter
+# faulted at a time, and the replay of the wake timing, as a bench of their own
+[[extra_bench]]
+top = "asrc_tb"
+files = ["rtl/asrc_strobe_gen.sv", "rtl/asrc_timing_detector.sv", "rtl/asrc_joint_estimator.sv", "rtl/asrc_loop_filter.sv", "rtl/asrc_fill_control.sv", "rtl/asrc_lock_detector.sv", "rtl/asrc_output_align.sv", "rtl/asrc_reg_port.sv", "rtl/asrc_regs.sv", "rtl/asrc_stream_use.sv", "rtl/asrc_top.sv", "tb/asrc_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=faults +stream=0 +start=22000 +first=fast", "+test=faults +stream=2 +start=23311 +first=stop",
+  "+test=faults +stream=1 +start=24777 +first=slow", "+test=faults +case=slips"]
+
 [power]
 workload = "test=workload"
 # the steady window, after the coefficients are loaded at a faster cfg_clk

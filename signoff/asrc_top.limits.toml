@@ -79,3 +79,7 @@ max = 112.1
 [[goal]]
 figure = "die_area_um2"
 max = 4274000
+
+[[goal]]
+figure = "power_mw"
+max = 190.0

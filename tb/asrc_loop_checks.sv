@@ -22,6 +22,14 @@ module asrc_loop_checks (
   input logic             estimate_valid,
   input logic [17:0]      common,
   input logic [3:0][18:0] differential,
+  // streams in use, streams whose own error enters their differential part, integrators that run,
+  // and steered streams, as the estimator, the loop filters and the rate-step output registers
+  // take them
+  input logic [3:0]       in_use,
+  input logic [3:0]       own_error,
+  input logic [3:0]       integrate,
+  input logic [3:0]       steer_down,
+  input logic [3:0]       steer_up,
   // partition output registers, and the top's output registers at the partition ports
   input logic [3:0][11:0] part_out_i,
   input logic [3:0][11:0] part_out_q,
@@ -139,6 +147,8 @@ module asrc_loop_checks (
   logic [3:0]       last_out_symbol;
   logic [3:0][31:0] last_fill_rate_step;
   logic [3:0][31:0] last_part_rate_step;
+  logic [3:0]       last_steer_down;
+  logic [3:0]       last_steer_up;
   logic             last_gen_strobe;
   logic             last_gen_strobe_symbol;
   logic [15:0]      last_gen_strobe_offset;
@@ -158,6 +168,12 @@ module asrc_loop_checks (
   bit     est_valid;
   longint est_common;
   longint est_differential [STREAMS];
+  logic [3:0] est_in_use;
+  bit     est_full;
+  bit     diff_full;
+  bit     shifted_full;
+  bit     rebase;
+  longint integrator_sum;
   // loop filters, 0 to 3 differential and 4 common: shifted products (stage 1), outputs (stage 2)
   longint filter_p_shifted [STREAMS + 1];
   longint filter_i_shifted [STREAMS + 1];
@@ -196,6 +212,12 @@ module asrc_loop_checks (
     end
     est_valid = 1'b0;
     est_common = 0;
+    est_in_use = 4'hF;
+    est_full = 1'b1;
+    diff_full = 1'b1;
+    shifted_full = 1'b1;
+    rebase = 1'b0;
+    integrator_sum = 0;
     for (int filter = 0; filter <= STREAMS; filter++) begin
       filter_p_shifted[filter] = 0;
       filter_i_shifted[filter] = 0;
@@ -215,10 +237,11 @@ module asrc_loop_checks (
 
   // a loop filter: gain is mantissa[3:0] times 2^(shift[8:4] - 16)
   task automatic advance_filter(input int filter, input int width, input longint error, input logic [8:0] gain_p,
-                                input logic [8:0] gain_i, input bit input_valid);
+                                input logic [8:0] gain_i, input bit input_valid, input bit integrating);
     if (filter_shifted_valid[filter]) begin
       filter_proportional[filter] = sx(64'(filter_p_shifted[filter] >>> 16), width + 20);
-      filter_accumulator[filter] = sx(64'(filter_accumulator[filter] + filter_i_shifted[filter]), 48);
+      if (integrating)
+        filter_accumulator[filter] = sx(64'(filter_accumulator[filter] + filter_i_shifted[filter]), 48);
       filter_integral[filter] = filter_accumulator[filter] >>> 16;
     end
     filter_shifted_valid[filter] = input_valid;
@@ -257,24 +280,30 @@ module asrc_loop_checks (
     end else if (armed) begin
       cycles++;
 
-      // S2: the differential parts are formed as four times each error minus the sum
+      // S2: the differential parts of the streams in use sum to zero
       if (!$isunknown(differential)) begin
         sum = 0;
         for (int stream = 0; stream < STREAMS; stream++)
-          sum += sx(64'(differential[stream]), 19);
+          if (est_in_use[stream])
+            sum += sx(64'(differential[stream]), 19);
         if (sum != 0)
-          fail(S2, $sformatf("the differential parts %0d, %0d, %0d, %0d sum to %0d", sx(64'(differential[0]), 19),
-                             sx(64'(differential[1]), 19), sx(64'(differential[2]), 19), sx(64'(differential[3]), 19), sum));
+          fail(S2, $sformatf("the differential parts %0d, %0d, %0d, %0d of streams %b in use sum to %0d", sx(64'(differential[0]), 19),
+                             sx(64'(differential[1]), 19), sx(64'(differential[2]), 19), sx(64'(differential[3]), 19),
+                             est_in_use, sum));
       end
 
-      // L3: one integral gain for the four full-width integrators
+      // L3: one integral gain for the four full-width integrators, so their sum holds while every
+      // stream is in use and integrates
       if (!$isunknown(diff_accumulator)) begin
         sum = 0;
         for (int stream = 0; stream < STREAMS; stream++)
           sum += sx(64'(diff_accumulator[stream]), 48);
-        if (sum != 0)
-          fail(L3, $sformatf("the differential integrators %0d, %0d, %0d, %0d sum to %0d", sx(64'(diff_accumulator[0]), 48),
-                             sx(64'(diff_accumulator[1]), 48), sx(64'(diff_accumulator[2]), 48), sx(64'(diff_accumulator[3]), 48), sum));
+        if (rebase)
+          integrator_sum = sum;
+        else if (sum != integrator_sum)
+          fail(L3, $sformatf("the differential integrators %0d, %0d, %0d, %0d sum to %0d, and to %0d before with every stream in use",
+                             sx(64'(diff_accumulator[0]), 48), sx(64'(diff_accumulator[1]), 48), sx(64'(diff_accumulator[2]), 48),
+                             sx(64'(diff_accumulator[3]), 48), sum, integrator_sum));
       end
 
       // S3: the clamp's output and the top's output register
@@ -337,11 +366,18 @@ module asrc_loop_checks (
                                       gen_model_offset));
         end
 
-        // R9, top output registers: one cycle from the clamp and the strobe generator
+        // R9, top output registers: one cycle from the clamp and the strobe generator, or a clamp while steered
         for (int stream = 0; stream < STREAMS; stream++) begin
-          if (!$isunknown({last_fill_rate_step[stream], part_rate_step[stream]}) && part_rate_step[stream] !== last_fill_rate_step[stream])
+          if (last_steer_down[stream] === 1'b1 || last_steer_up[stream] === 1'b1) begin
+            rate = last_steer_down[stream] === 1'b1 ? RATE_MAX : RATE_MIN;
+            if (longint'(part_rate_step[stream]) != rate)
+              fail(R9_RATE, $sformatf("stream %0d: the partition receives rate step %0d, %0d is due while the stream is steered %s",
+                                      stream, part_rate_step[stream], rate, rate == RATE_MAX ? "down" : "up"));
+          end else if (!$isunknown({last_fill_rate_step[stream], part_rate_step[stream]})
+                       && part_rate_step[stream] !== last_fill_rate_step[stream]) begin
             fail(R9_RATE, $sformatf("stream %0d: the partition receives rate step %0d, the clamp gave %0d one cycle earlier", stream,
                                     part_rate_step[stream], last_fill_rate_step[stream]));
+          end
           if (!$isunknown({last_gen_strobe, last_gen_strobe_symbol, last_gen_strobe_offset, part_strobe[stream],
                            part_strobe_symbol[stream], part_strobe_offset[stream]})
               && {part_strobe[stream], part_strobe_symbol[stream], part_strobe_offset[stream]}
@@ -362,7 +398,7 @@ module asrc_loop_checks (
       known = !$isunknown({det_sample_valid, det_sample_symbol, det_sample_i, det_sample_q, det_active, det_error,
                            det_error_valid, estimate_valid, common, differential, diff_gain_p, diff_gain_i,
                            diff_proportional, diff_integral, fill_level, fill_gain, common_gain_p, common_gain_i,
-                           common_proportional, common_integral});
+                           common_proportional, common_integral, in_use, own_error, integrate});
       if (!known)
         models_ok = 1'b0;
       if (models_ok) begin
@@ -385,21 +421,38 @@ module asrc_loop_checks (
           end
         end
 
-        // estimator: ec = e0 + e1 + e2 + e3, di = 4 ei - ec
+        // estimator: ec is the sum of ej over the streams in use, and di = ni ei less the others' ej,
+        // ni the count of the others in use and ni ei zero while stream i is steered
         est_valid = det_error_valid[0];
+        diff_full = est_full;
         if (det_error_valid[0]) begin
           sum = 0;
           for (int stream = 0; stream < STREAMS; stream++)
-            sum += sx(64'(det_error[stream]), 16);
+            if (in_use[stream])
+              sum += sx(64'(det_error[stream]), 16);
           est_common = sum;
-          for (int stream = 0; stream < STREAMS; stream++)
-            est_differential[stream] = 4 * sx(64'(det_error[stream]), 16) - sum;
+          for (int stream = 0; stream < STREAMS; stream++) begin
+            longint others_in_use;
+            others_in_use = 0;
+            for (int other = 0; other < STREAMS; other++)
+              if (other != stream && in_use[other])
+                others_in_use++;
+            est_differential[stream] = (own_error[stream] ? others_in_use * sx(64'(det_error[stream]), 16) : 0)
+                                       - (sum - (in_use[stream] ? sx(64'(det_error[stream]), 16) : 0));
+          end
+          est_in_use = in_use;
+          est_full = in_use == 4'hF && own_error == 4'hF;
         end
 
-        // loop filters of the estimator's outputs
+        // loop filters of the estimator's outputs; an update from an estimate with a stream out of
+        // use moves the integrators' sum
+        rebase = filter_shifted_valid[0] && (!shifted_full || integrate != 4'hF);
+        if (estimate_valid)
+          shifted_full = diff_full;
         for (int stream = 0; stream < STREAMS; stream++)
-          advance_filter(stream, 19, sx(64'(differential[stream]), 19), diff_gain_p[stream], diff_gain_i[stream], estimate_valid);
-        advance_filter(STREAMS, 18, sx(64'(common), 18), common_gain_p, common_gain_i, estimate_valid);
+          advance_filter(stream, 19, sx(64'(differential[stream]), 19), diff_gain_p[stream], diff_gain_i[stream], estimate_valid,
+                         integrate[stream]);
+        advance_filter(STREAMS, 18, sx(64'(common), 18), common_gain_p, common_gain_i, estimate_valid, 1'b1);
 
         // rate_step_i = clamp(RATE_NOMINAL + Fi - Pi - Ii, RATE_MIN, RATE_MAX), the fill term two stages from the level
         for (int stream = 0; stream < STREAMS; stream++) begin
@@ -432,6 +485,8 @@ module asrc_loop_checks (
     last_out_symbol = part_out_symbol;
     last_fill_rate_step = fill_rate_step;
     last_part_rate_step = part_rate_step;
+    last_steer_down = steer_down;
+    last_steer_up = steer_up;
     last_gen_strobe = gen_strobe;
     last_gen_strobe_symbol = gen_strobe_symbol;
     last_gen_strobe_offset = gen_strobe_offset;
@@ -655,6 +710,11 @@ module asrc_loop_checks_taps (
   logic             raw_rst_n;
   logic [3:0]       part_coef_req;
   logic             coef_access_pending;
+  logic [3:0]       in_use;
+  logic [3:0]       own_error;
+  logic [3:0]       integrate;
+  logic [3:0]       steer_down;
+  logic [3:0]       steer_up;
 
   // partition ports: the output registers, and the top's output registers as the partitions see them
   assign part_out_i[0] = u_stream0.out_i;
@@ -697,6 +757,13 @@ module asrc_loop_checks_taps (
   assign part_coef_req[2] = u_stream2.coef_req;
   assign part_coef_req[3] = u_stream3.coef_req;
   assign coef_access_pending = u_reg_port.request & ~u_reg_port.acknowledge & u_reg_port.access_addr[11];
+
+  // streams in use
+  assign in_use = u_stream_use.in_use;
+  assign own_error = u_stream_use.tracking;
+  assign integrate = u_stream_use.integrate;
+  assign steer_down = u_stream_use.steer_down;
+  assign steer_up = u_stream_use.steer_up;
 
   // timing-error detectors: the top's input registers at their inputs, and their outputs
   assign det_sample_valid[0] = g_detect[0].u_detector.sample_valid;
@@ -768,6 +835,11 @@ module asrc_loop_checks_taps (
     .estimate_valid      (estimate_valid),
     .common              (common),
     .differential        ({differential3, differential2, differential1, differential0}),
+    .in_use              (in_use),
+    .own_error           (own_error),
+    .integrate           (integrate),
+    .steer_down          (steer_down),
+    .steer_up            (steer_up),
     .part_out_i          (part_out_i),
     .part_out_q          (part_out_q),
     .part_out_valid      (part_out_valid),

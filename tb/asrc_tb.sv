@@ -47,6 +47,7 @@ module asrc_tb;
   localparam logic [11:0] ADDR_DELAY = 12'h010;
   localparam logic [11:0] ADDR_COEF = 12'h800;
   localparam logic [31:0] ID_VALUE = 32'h41535243;
+  localparam logic [31:0] MANUAL_RECOVERY = 32'h20;
 
   // clocks and resets
   real core_period_ns = 7.272;
@@ -347,6 +348,7 @@ module asrc_tb;
   // per-stream source: the symbol signal, random samples, zero, or a ramp on I and Q
   typedef enum int {SOURCE_SYMBOLS, SOURCE_RANDOM, SOURCE_ZERO, SOURCE_RAMP} source_t;
   source_t source_mode [STREAMS] = '{SOURCE_SYMBOLS, SOURCE_SYMBOLS, SOURCE_SYMBOLS, SOURCE_SYMBOLS};
+  real adc_hold_ns [STREAMS] = '{0.0, 0.0, 0.0, 0.0};
   int ramp_value [STREAMS] = '{0, 0, 0, 0};
   int ramp_step [STREAMS] = '{0, 0, 0, 0};
   int delivered [STREAMS] = '{0, 0, 0, 0};
@@ -420,6 +422,11 @@ module asrc_tb;
         #(edge_ns - $realtime);
         adc_clk[s] = 1'b0;
         edge_ns += adc_period_ns[s] / 2.0;
+        // a stopped clock holds low, and its next sample is taken at the edge that ends the stop
+        if (adc_hold_ns[s] > 0.0) begin
+          edge_ns += adc_hold_ns[s];
+          adc_hold_ns[s] = 0.0;
+        end
         drive_sample(s, edge_ns);
       end
     end
@@ -800,6 +807,8 @@ module asrc_tb;
   logic [3:0] timing_mask;
   bit timing_bounded;
   string timing_label;
+  real timing_window_spread;
+  real timing_output_spread;
 
   task automatic check_timing(input real from_ns, input real to_ns, input logic [3:0] mask,
                               input bit bounded, input string label);
@@ -1044,6 +1053,8 @@ module asrc_tb;
         $display("TIMING %s: stream %0d mean %0.4f, window %0.4f, output %0.4f input samples, %0d windows from %0.0f ns",
                  label, s, error_sum[s] / windows, worst_window[s], worst_sample[s], windows, output_time_ns[first]);
     $display("TIMING %s: spread %0.4f per window, %0.4f per output", label, worst_window_spread, worst_sample_spread);
+    timing_window_spread = worst_window_spread;
+    timing_output_spread = worst_sample_spread;
   endtask
 
   // from lock, but never before the loops have had the settling time of the lock budget
@@ -1170,7 +1181,15 @@ module asrc_tb;
   task automatic check_register_map();
     logic [31:0] status;
     logic [11:0] unlisted [5];
-    check_writable(ADDR_CONTROL, 32'h0000_001F, "CONTROL");
+    check_writable(ADDR_CONTROL, 32'h0000_003F, "CONTROL");
+
+    // IN_USE holds no stream while no reader runs, and every stream with MANUAL_RECOVERY set
+    expect_register(ADDR_STATUS, 32'h0, "STATUS with no reader running");
+    reg_write32(ADDR_CONTROL, MANUAL_RECOVERY | 32'h1F);
+    expect_register(ADDR_STATUS, 32'h0000_1E00, "STATUS with MANUAL_RECOVERY set");
+    reg_write32(ADDR_CONTROL, 32'h1F);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS with MANUAL_RECOVERY cleared");
+
     check_writable(ADDR_KP_COMMON, 32'h0000_01FF, "KP_COMMON");
     check_writable(ADDR_KI_COMMON, 32'h0000_01FF, "KI_COMMON");
     check_writable(ADDR_KP_DIFF, 32'h0000_01FF, "KP_DIFF");
@@ -1228,12 +1247,14 @@ module asrc_tb;
 
   // a stream of traffic from power-up to lock
   task automatic bring_up(input int unsigned seed, input real traffic_cfg_period_ns, input string label,
-                          output real locked_ns);
+                          output real locked_ns, input bit manual = 1'b0);
     make_symbols(seed);
     power_up();
     load_coefficients(0, COEFS);
     cfg_period_ns = traffic_cfg_period_ns;
     start_converters(3000.0);
+    if (manual)
+      reg_write32(ADDR_CONTROL, MANUAL_RECOVERY | 32'h1F);
     wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, label);
     check_levels(4'hF, label);
     wait_lock(4'hF, 4'h0, core_release_ns, label, locked_ns);
@@ -1767,7 +1788,7 @@ module asrc_tb;
     symbol_ns = NOMINAL_SYMBOL_NS;
     set_converters(30.0, -50.0, 80.0, -20.0);
     set_paths(0.0, 0.15, -0.1, 0.05);
-    bring_up(32'h51_1905, 8.0, "slips", locked_ns);
+    bring_up(32'h51_1905, 8.0, "slips", locked_ns, 1'b1);
     watch_lock(1000.0, locked_ns > 0.0 ? 4'hF : 4'h0, "before the slips");
 
     // converter 2 stops for 200 samples: empty slip and restart
@@ -1959,7 +1980,7 @@ module asrc_tb;
     reg_write32(ADDR_KP_DIFF, 32'h0);
     reg_write32(ADDR_KI_DIFF, 32'h0);
     reg_write32(ADDR_K_FILL, 32'h0);
-    reg_write32(ADDR_CONTROL, 32'h0F);
+    reg_write32(ADDR_CONTROL, MANUAL_RECOVERY | 32'h0F);
     for (int s = 0; s < STREAMS; s++)
       expect_register(ADDR_DELAY + 12'(s), 32'h0, "datapath");
     if (delivered[0] != 0)
@@ -2144,6 +2165,7 @@ module asrc_tb;
   endtask
 
   `include "asrc_tb_clamps.svh"
+  `include "asrc_tb_faults.svh"
 
   initial begin
     core_release_ns = 0.0;
@@ -2173,6 +2195,7 @@ module asrc_tb;
       "datapath": run_datapath();
       "short_resets": run_short_resets();
       "clamps": run_clamps();
+      "faults": run_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

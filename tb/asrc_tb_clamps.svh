@@ -187,7 +187,7 @@
   // therefore runs with the detectors on and returns with them off.
   task automatic ramp_pass(input logic [3:0] mask, input int from_value, input int to_value, input int step,
                           input string label);
-    quiet_write(ADDR_CONTROL, 32'(4'hF & ~mask), label);
+    quiet_write(ADDR_CONTROL, MANUAL_RECOVERY | 32'(4'hF & ~mask), label);
     for (int s = 0; s < STREAMS; s++) begin
       if (mask[s]) begin
         ramp_hold[s] = 1'b0;
@@ -197,7 +197,7 @@
       end
     end
     wait_outputs(mask, from_value, label);
-    quiet_write(ADDR_CONTROL, 32'h0F, label);
+    quiet_write(ADDR_CONTROL, MANUAL_RECOVERY | 32'h0F, label);
     for (int s = 0; s < STREAMS; s++) begin
       if (mask[s]) begin
         ramp_end[s] = to_value;
@@ -756,7 +756,7 @@
     quiet_write(ADDR_KP_DIFF, 32'(KP_DIFF_RESET), "relock");
     quiet_write(ADDR_KI_DIFF, 32'(KI_DIFF_RESET), "relock");
     quiet_write(ADDR_K_FILL, 32'(K_FILL_RESET), "relock");
-    reg_write32(ADDR_CONTROL, 32'h1F);
+    reg_write32(ADDR_CONTROL, MANUAL_RECOVERY | 32'h1F);
     loop_model = 1'b0;
     set_converters(3.0, -4.0, 6.0, 5.0);
     set_paths(0.0, 0.1, 0.2, 0.3);
@@ -814,7 +814,7 @@
     quiet_write(ADDR_KP_DIFF, 32'h0, "clamps");
     quiet_write(ADDR_KI_DIFF, 32'h0, "clamps");
     quiet_write(ADDR_K_FILL, 32'h0, "clamps");
-    quiet_write(ADDR_CONTROL, 32'h0F, "clamps");
+    quiet_write(ADDR_CONTROL, MANUAL_RECOVERY | 32'h0F, "clamps");
     if (delivered[0] != 0)
       fail($sformatf("%0d samples delivered before the loops were opened", delivered[0]));
     wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "clamps");
