@@ -210,6 +210,7 @@ include flow/top/top.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/fault_runs.mk
+include mk/bitexact.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top ci-eco

@@ -1,0 +1,82 @@
+# output ports of every bench run, reference RTL against rtl/
+# The reference is rtl/ of a revision, taken out with git archive, and both sides run the bench
+# and probe of the working tree. BITEXACT_ROOT names another tree whose rtl/ is checked instead.
+BITEXACT_BUILD := build/bitexact
+BITEXACT_REF ?= de4356d4e1923ecd980b13823715b6f74ab2bae0
+BITEXACT_ROOT ?= .
+BITEXACT_BENCH := tb/asrc_tb.sv tests/bitexact/output_probe.sv
+
+# the sign-off bench's runs and its extra bench's
+BITEXACT_RUNS := $(shell python3 -c "import json, tomllib; \
+  runs = json.load(open('designs/$(TOP).json'))['bench']['plusargs']; \
+  runs += [run for bench in tomllib.load(open('signoff/$(TOP).toml', 'rb'))['extra_bench'] for run in bench['plusargs']]; \
+  print(' '.join(run.replace(' ', ',') for run in runs))")
+bitexact_name = $(subst $(comma),_,$(subst =,-,$(subst +,,$(1))))
+BITEXACT_NAMES := $(foreach run,$(BITEXACT_RUNS),$(call bitexact_name,$(run)))
+BITEXACT_STATUS := $(foreach side,ref current,$(foreach name,$(BITEXACT_NAMES),$(BITEXACT_BUILD)/$(side)/$(name).status))
+
+$(foreach run,$(BITEXACT_RUNS),$(eval $(foreach side,ref current,$(BITEXACT_BUILD)/$(side)/$(call bitexact_name,$(run)).status): \
+  BITEXACT_PLUSARGS := $(subst $(comma),$(space),$(run))))
+
+.PHONY: bit-exact bitexact-compare bitexact-sources
+
+# The runs gain little from threads of their own, so they run single-threaded side by side,
+# as many at a time as THREADS allows, and three at most.
+BITEXACT_JOBS ?= $(shell echo $$(( $(THREADS) < 3 ? $(THREADS) : 3 )))
+bit-exact:
+	@$(MAKE) --no-print-directory -j $(BITEXACT_JOBS) bitexact-compare
+
+bitexact-sources:
+	@$(sim_present)
+	@test -n "$(BITEXACT_RUNS)" || { echo "bit-exact check: no bench runs found"; exit 1; }
+	@rm -rf $(BITEXACT_BUILD) && mkdir -p $(BITEXACT_BUILD)/ref $(BITEXACT_BUILD)/current
+	@git archive -o $(BITEXACT_BUILD)/ref.tar $(BITEXACT_REF) rtl || { echo "bit-exact check: no rtl/ at $(BITEXACT_REF)"; exit 1; }
+	@tar -xf $(BITEXACT_BUILD)/ref.tar -C $(BITEXACT_BUILD)/ref
+	@$(call need_files,bit-exact check,$(addprefix $(BITEXACT_BUILD)/ref/,$(TOP_RTL)) $(addprefix $(BITEXACT_ROOT)/,$(TOP_RTL)) \
+	  $(KIT_MODELS) $(BITEXACT_BENCH) tests/cases/coefficients.hex tests/cases/phase_table.hex)
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_BUILD)/ref/,$(TOP_RTL)) $(BITEXACT_BENCH) > $(BITEXACT_BUILD)/ref/files.f
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_ROOT)/,$(TOP_RTL)) $(BITEXACT_BENCH) > $(BITEXACT_BUILD)/current/files.f
+	@echo "bit-exact check: rtl/ of $$(git rev-parse --short $(BITEXACT_REF)) against $(BITEXACT_ROOT)/rtl, $(words $(BITEXACT_RUNS)) runs"
+
+# one run of one side, which records its exit status and never stops make
+$(BITEXACT_STATUS): override THREADS = 1
+$(BITEXACT_STATUS): bitexact-sources
+	@$(call simulate,$(@D)/files.f,asrc_tb,$(SIM_SEED),$(@:.status=.log),$(call sim_include,tb) $(BITEXACT_PLUSARGS) \
+	  +period_ns=$(LOOP_PERIOD_NS) +bitexact_out=$(@:.status=.out)); echo $$? > $@
+
+# every side must finish with BENCH PASS and a final line, and every output file must match
+# the output files of identical runs are removed, as together they take some 400 MB
+bitexact-compare: $(BITEXACT_STATUS)
+	@failed=0; \
+	for name in $(BITEXACT_NAMES); do \
+	  problems=; \
+	  for side in ref current; do \
+	    run=$(BITEXACT_BUILD)/$$side/$$name; status=$$(cat $$run.status 2>/dev/null); \
+	    if [ "$$status" = 124 ]; then problems="$$problems, $$side stopped after $(SIM_TIMEOUT_S) s"; \
+	    elif [ "$$status" != 0 ]; then problems="$$problems, $$side exit $${status:-unknown}"; fi; \
+	    if ! grep -q '^BENCH PASS' $$run.log 2>/dev/null || grep -q 'BENCH FAIL' $$run.log; then \
+	      problems="$$problems, $$side without BENCH PASS"; fi; \
+	    if ! grep -q '^final ' $$run.out 2>/dev/null; then problems="$$problems, $$side wrote no final outputs"; fi; \
+	  done; \
+	  files=$$(cd $(BITEXACT_BUILD) && ls ref/$$name.out* current/$$name.out* 2>/dev/null | sed 's|^[a-z]*/||' | sort -u); \
+	  differing=; \
+	  for file in $$files; do \
+	    cmp -s $(BITEXACT_BUILD)/ref/$$file $(BITEXACT_BUILD)/current/$$file 2>/dev/null || differing="$$differing $$file"; \
+	  done; \
+	  if [ -z "$$problems" ] && [ -z "$$differing" ]; then \
+	    echo "bit-exact $$name: identical, $$(echo $$files | wc -w) files, $$(cat $(BITEXACT_BUILD)/ref/$$name.out* | wc -l) lines"; \
+	    rm -f $(BITEXACT_BUILD)/ref/$$name.out* $(BITEXACT_BUILD)/current/$$name.out*; \
+	    continue; \
+	  fi; \
+	  failed=1; \
+	  echo "bit-exact $$name: FAILED$${problems:+$$problems}$${differing:+, differing:$$differing}"; \
+	  for side in ref current; do \
+	    grep -m 3 'rror\|BENCH FAIL' $(BITEXACT_BUILD)/$$side/$$name.log 2>/dev/null | cut -c1-160 | sed "s/^/  $$side: /"; \
+	  done; \
+	  for file in $$differing; do \
+	    diff $(BITEXACT_BUILD)/ref/$$file $(BITEXACT_BUILD)/current/$$file 2>&1 | head -n 8 | cut -c1-200 | sed 's/^/  /'; \
+	    break; \
+	  done; \
+	done; \
+	test $$failed -eq 0 || { echo "bit-exact check FAILED"; exit 1; }
+	@echo "bit-exact check passed: $(words $(BITEXACT_NAMES)) runs identical on the output ports"
