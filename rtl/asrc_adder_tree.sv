@@ -1,28 +1,44 @@
 module asrc_adder_tree
   import asrc_pkg::*;
 (
-  input  logic                            core_clk,
-  input  logic [TAPS-1:0][COEF_BITS+5:0]  low_product,
-  input  logic [TAPS-1:0][COEF_BITS+5:0]  high_product,
-  output logic [26:0]                     total
+  input  logic                                       pair_clk,
+  input  logic                                       half_clk,
+  input  logic                                       total_clk,
+  input  logic [TAPS-1:0][COEF_BITS+SAMPLE_BITS-1:0] product,
+  output logic [26:0]                                total
 );
 
   localparam int PRODUCT_BITS = COEF_BITS + SAMPLE_BITS;
   localparam int GROUPS = (TAPS + 1) / 2;
+  localparam int HALVES = (GROUPS + 1) / 2;
 
-  logic [GROUPS-1:0][PRODUCT_BITS:0] group_next;
-  logic [GROUPS-1:0][PRODUCT_BITS:0] group_sum;
-  logic [26:0]                       total_next;
+  logic [GROUPS-1:0][PRODUCT_BITS:0]   pair_next;
+  logic [GROUPS-1:0][PRODUCT_BITS:0]   pair_sum;
+  logic [HALVES-1:0][PRODUCT_BITS+1:0] half_next;
+  logic [HALVES-1:0][PRODUCT_BITS+1:0] half_sum;
+  logic [26:0]                         total_next;
 
-  // pairs of taps, both halves of each product
+  // products of two taps
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_next[group] = '0;
+      pair_next[group] = '0;
       for (int member = 0; member < 2; member++) begin
         if (2 * group + member < TAPS) begin
-          group_next[group] = group_next[group]
-              + {{7{low_product[2*group+member][COEF_BITS+5]}}, low_product[2*group+member]}
-              + {high_product[2*group+member][COEF_BITS+5], high_product[2*group+member], 6'd0};
+          pair_next[group] = pair_next[group]
+              + {product[2*group+member][PRODUCT_BITS-1], product[2*group+member]};
+        end
+      end
+    end
+  end
+
+  // pairs of pairs
+  always_comb begin
+    for (int half = 0; half < HALVES; half++) begin
+      half_next[half] = '0;
+      for (int member = 0; member < 2; member++) begin
+        if (2 * half + member < GROUPS) begin
+          half_next[half] = half_next[half]
+              + {pair_sum[2*half+member][PRODUCT_BITS], pair_sum[2*half+member]};
         end
       end
     end
@@ -30,13 +46,20 @@ module asrc_adder_tree
 
   always_comb begin
     total_next = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      total_next = total_next + {{(26-PRODUCT_BITS){group_sum[group][PRODUCT_BITS]}}, group_sum[group]};
+    for (int half = 0; half < HALVES; half++) begin
+      total_next = total_next + {{(25-PRODUCT_BITS){half_sum[half][PRODUCT_BITS+1]}}, half_sum[half]};
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    group_sum <= group_next;
+  always_ff @(posedge pair_clk) begin
+    pair_sum <= pair_next;
+  end
+
+  always_ff @(posedge half_clk) begin
+    half_sum <= half_next;
+  end
+
+  always_ff @(posedge total_clk) begin
     total <= total_next;
   end
 

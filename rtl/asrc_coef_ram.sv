@@ -10,6 +10,8 @@ module asrc_coef_ram (
 );
 
   logic [47:0] port_data;
+  logic        accessed;
+  logic        read_clk;
 
   // memory enable stays low during scan shift
   RM_IHPSG13_1P_256x48_c2_bm_bist u_ram (
@@ -32,8 +34,20 @@ module asrc_coef_ram (
     .A_BIST_BM(48'd0)
   );
 
-  // read data register at the macro
+  // read data register at the macro, clocked only after an access, since
+  // the macro's output holds otherwise
   always_ff @(posedge clk) begin
+    accessed <= enable;
+  end
+
+  asrc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(accessed),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= port_data;
   end
 

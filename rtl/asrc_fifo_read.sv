@@ -58,12 +58,10 @@ module asrc_fifo_read
       write_pointer <= '0;
       read_pointer <= '0;
       running <= 1'b0;
-      ram_read_enable <= 1'b0;
       full_seen <= 1'b0;
     end else begin
       write_pointer <= write_pointer_binary;
       read_pointer <= read_pointer + {8'd0, consume};
-      ram_read_enable <= 1'b1;
       full_seen <= level_full;
       if (running) begin
         running <= ~empty_slip;
@@ -73,7 +71,8 @@ module asrc_fifo_read
     end
   end
 
-  // port B reads every cycle at the read pointer
+  // port B reads at the read pointer on each consume only
+  assign ram_read_enable = consume;
   assign ram_read_address = read_pointer[7:0];
 
   always_ff @(posedge core_clk or negedge read_rst_n) begin

@@ -3,6 +3,7 @@ module asrc_interpolator
 (
   input  logic                   core_clk,
   input  logic                   read_clear,
+  input  logic                   scan_en,
   input  logic                   strobe,
   input  logic                   strobe_symbol,
   input  logic [15:0]            strobe_offset,
@@ -33,15 +34,20 @@ module asrc_interpolator
   logic [4:2]                    borrow_pipe;
   logic [TAPS-1:0][COEF_BITS-1:0]     coefficients;
   logic [TAPS-1:0][2*SAMPLE_BITS-1:0] window;
-  logic [TAPS-1:0][COEF_BITS+5:0]     low_i;
-  logic [TAPS-1:0][COEF_BITS+5:0]     high_i;
-  logic [TAPS-1:0][COEF_BITS+5:0]     low_q;
-  logic [TAPS-1:0][COEF_BITS+5:0]     high_q;
+  logic [TAPS-1:0][COEF_BITS+SAMPLE_BITS-1:0] product_i;
+  logic [TAPS-1:0][COEF_BITS+SAMPLE_BITS-1:0] product_q;
+  logic                          pair_clk;
+  logic                          half_clk;
+  logic                          total_clk;
 
   // strobe registers at the partition input
   always_ff @(posedge core_clk) begin
-    offset_reg <= strobe_offset;
-    offset_hold <= offset_reg;
+    if (strobe) begin
+      offset_reg <= strobe_offset;
+    end
+    if (valid_pipe[0]) begin
+      offset_hold <= offset_reg;
+    end
     symbol_pipe <= {symbol_pipe[6:0], strobe_symbol};
     if (read_clear) begin
       valid_pipe <= '0;
@@ -77,35 +83,56 @@ module asrc_interpolator
     end
   end
 
+  // Sums of two products, of four, and the totals load only on the cycles
+  // that carry a strobe, five, six and seven cycles after it, and hold otherwise.
+  asrc_clock_gate u_pair_gate (
+    .clk(core_clk),
+    .enable(valid_pipe[4] | read_clear),
+    .scan_en(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  asrc_clock_gate u_half_gate (
+    .clk(core_clk),
+    .enable(valid_pipe[5] | read_clear),
+    .scan_en(scan_en),
+    .gated_clk(half_clk)
+  );
+
+  asrc_clock_gate u_total_gate (
+    .clk(core_clk),
+    .enable(valid_pipe[6] | read_clear),
+    .scan_en(scan_en),
+    .gated_clk(total_clk)
+  );
+
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
     asrc_multiply u_multiply_i (
-      .core_clk(core_clk),
       .coefficient(coefficients[tap]),
       .sample(window[tap][SAMPLE_BITS-1:0]),
-      .low_product(low_i[tap]),
-      .high_product(high_i[tap])
+      .product(product_i[tap])
     );
 
     asrc_multiply u_multiply_q (
-      .core_clk(core_clk),
       .coefficient(coefficients[tap]),
       .sample(window[tap][2*SAMPLE_BITS-1:SAMPLE_BITS]),
-      .low_product(low_q[tap]),
-      .high_product(high_q[tap])
+      .product(product_q[tap])
     );
   end
 
   asrc_adder_tree u_adder_tree_i (
-    .core_clk(core_clk),
-    .low_product(low_i),
-    .high_product(high_i),
+    .pair_clk(pair_clk),
+    .half_clk(half_clk),
+    .total_clk(total_clk),
+    .product(product_i),
     .total(sum_i)
   );
 
   asrc_adder_tree u_adder_tree_q (
-    .core_clk(core_clk),
-    .low_product(low_q),
-    .high_product(high_q),
+    .pair_clk(pair_clk),
+    .half_clk(half_clk),
+    .total_clk(total_clk),
+    .product(product_q),
     .total(sum_q)
   );
 

@@ -206,6 +206,7 @@ module asrc_stream
   asrc_interpolator u_interpolator (
     .core_clk(core_clk),
     .read_clear(read_clear),
+    .scan_en(scan_en),
     .strobe(strobe),
     .strobe_symbol(strobe_symbol),
     .strobe_offset(strobe_offset),
