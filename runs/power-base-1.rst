@@ -208,3 +208,161 @@ which holds the partition's worst path (0.57 ns at sign-off), so it is
 judged at routing before it is kept. Every change keeps each bench run's
 outputs bit-exact, which ``make bit-exact`` compares port by port against
 commit de4356d.
+
+Top
+---
+
+Sign-off of ``asrc_top`` on the baseline failed four checks. ``goals``
+failed on power, 209.1 mW against 190.0 mW, and on the outline: the
+floorplan sized the strip by its utilization, and release 1.1's logic,
+now synthesized with the rest, took the strip from 56 rows to 62 and the
+die to 4,359,622 um2 against the goal of 4,274,000 um2. ``electrical``
+failed on the slew of the net that carries ``scan_en`` into the four
+partitions, 3.85 ns against 2.51 ns: synthesis drove it from one
+``sg13g2_inv_1`` across the strip, and the repair leaves the net alone
+because both modes hold ``scan_en`` constant. ``levels`` failed because
+the partition's run failed, and ``record`` because the figures moved.
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 447 s
+           fail slew/func/slow_1p08V_125C: 9 pins over; worst u_stream3/scan_en 3.853 ns (at most 2.507)
+   FAIL  goals        2 of 4 items passed, 0 s
+           fail die_area_um2: 4.3596e+06 (at most 4.274e+06)
+           fail power_mw: 209.12 (at most 190)
+   SIGNOFF FAIL asrc_top (not signed off): 27 passed; failed: electrical, levels, goals, record
+
+Setup slack is 0.831 ns and hold slack 0.115 ns (the flow's final stage:
+0.840 and 0.121 ns). Each partition counts with its own run's 40.90 mW.
+
+.. table:: Power by class
+
+   ==========================  =====  =======  =======
+   Class                       Cells       mW  Share %
+   ==========================  =====  =======  =======
+   clock network                 776    8.834      4.2
+   sequential                   4102   25.792     12.3
+   macros                          4  163.589     78.2
+   combinational logic         27213    7.292      3.5
+   repair buffers               5828    3.263      1.6
+   hold buffers                  505    0.345      0.2
+   reset tree                     20    0.000      0.0
+   spare cells                     0    0.000      0.0
+   tie, fill, tap and antenna  38561    0.000      0.0
+   total                       77009  209.115    100.0
+   ==========================  =====  =======  =======
+
+The top's own cells draw 45.53 mW: clock network 8.83, flops 25.79, logic
+7.29, repair buffers 3.26 and hold buffers 0.35 mW.
+
+.. table:: Power by unit
+
+   =====================  =====  ========  =============  =======  =======
+   Unit                   Cells  Named mW  Attributed mW       mW  Share %
+   =====================  =====  ========  =============  =======  =======
+   ``u_stream1``            115    40.897          0.278   41.175     19.7
+   ``u_stream2``             97    40.897          0.163   41.060     19.6
+   ``u_stream3``             86    40.897          0.133   41.031     19.6
+   ``u_stream0``             89    40.897          0.129   41.027     19.6
+   ``u_align``             3583     7.382          0.480    7.862      3.8
+   ``top level``           1446     3.533          0.667    4.200      2.0
+   ``g_detect[3]``         2384     2.159          0.255    2.413      1.2
+   ``g_detect[1]``         2411     2.105          0.308    2.413      1.2
+   ``g_detect[2]``         2434     2.109          0.294    2.403      1.1
+   ``g_detect[0]``         2362     2.098          0.285    2.383      1.1
+   ``g_rate[0]``           3499     1.715          0.182    1.897      0.9
+   ``g_rate[1]``           3321     1.747          0.085    1.832      0.9
+   ``g_rate[2]``           3294     1.711          0.113    1.824      0.9
+   ``u_stream_use``        2605     1.642          0.154    1.796      0.9
+   ``g_rate[3]``           3263     1.650          0.120    1.770      0.8
+   ``u_regs``              1262     1.344          0.037    1.381      0.7
+   ``u_estimator``         1914     1.126          0.248    1.373      0.7
+   ``u_strobe_gen``        1372     1.081          0.130    1.211      0.6
+   ``u_common_filter``     1838     1.113          0.041    1.154      0.6
+   ``u_reg_port``           279     0.162          0.002    0.165      0.1
+   ``u_core_reset``           9     0.013          0.000    0.013      0.0
+   clock network                                            8.731      4.2
+   reset tree                                               0.000      0.0
+   cells without outputs                                    0.000      0.0
+   unattributed                                             0.000      0.0
+   total                                                  209.115    100.0
+   =====================  =====  ========  =============  =======  =======
+
+.. table:: Flops by unit
+
+   ===================  =====  ======  =======
+   Unit                 Flops      mW  Mean uW
+   ===================  =====  ======  =======
+   ``u_align``            934   7.177     7.68
+   ``top level``          450   3.533     7.85
+   ``u_stream_use``       262   1.642     6.27
+   ``u_regs``             223   1.339     6.00
+   ``g_rate[0]``          301   1.311     4.35
+   ``g_rate[1]``          301   1.301     4.32
+   ``g_rate[2]``          301   1.268     4.21
+   ``g_rate[3]``          301   1.258     4.18
+   ``g_detect[3]``        146   1.196     8.19
+   ``g_detect[1]``        146   1.191     8.16
+   ``g_detect[2]``        146   1.178     8.07
+   ``g_detect[0]``        146   1.176     8.05
+   ``u_common_filter``    221   0.823     3.72
+   ``u_estimator``         95   0.683     7.19
+   ``u_strobe_gen``        53   0.542    10.23
+   ``u_reg_port``          74   0.161     2.18
+   ``u_core_reset``         2   0.013     6.62
+   total                 4102  25.792     6.29
+   ===================  =====  ======  =======
+
+.. table:: Clock tree by root
+
+   ============  =======  =========  ============  ================  =====  =======
+   Root          Buffers  Buffer mW  Leaf buffers  Mean leaf fanout  Gates  Gate mW
+   ============  =======  =========  ============  ================  =====  =======
+   ``adc_clk0``        9      0.102             6               4.2      0    0.000
+   ``adc_clk1``        9      0.116             5               5.0      0    0.000
+   ``adc_clk2``        9      0.129             5               5.0      0    0.000
+   ``adc_clk3``        9      0.115             5               5.0      0    0.000
+   ``cfg_clk``        14      0.091            10               7.4      0    0.000
+   ``core_clk``      712      8.178           563               7.0     14    0.103
+   ============  =======  =========  ============  ================  =====  =======
+
+Plan for the top
+----------------
+
+The top's own cells are a fifth of the level's power. The four
+partitions at their goal of 37.0 mW leave 42.0 mW for them, so the top
+needs about 3.5 mW of its own as well as the partitions' savings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contributor
+     - Cause
+     - Fix
+     - Expected saving (mW)
+   * - Flops, 4,102, 25.8 mW; the alignment block's 934 take 7.2 mW
+     - about 1,600 registers in the register block, stream use,
+       alignment sums and outputs, lock detectors, estimator, timing
+       detectors, fill control, rate steps and the captured read data are
+       clocked on every cycle, though each loads only on its own enable
+       (many once a symbol, or on a register write)
+     - clock gates on each group, enabled by its load condition; the fill
+       and rate-step stages load only when an input moved in the previous
+       cycle
+     - 3.5 to 4
+   * - Clock network, 712 ``core_clk`` buffers, 8.2 mW
+     - 563 leaves of ``buf_4`` and larger
+     - ``buf_2`` leaves, as in the partition
+     - 1 to 1.5
+   * - Repair buffers, 5,828 cells, 3.3 mW
+     - setup repair of the strip's long nets
+     - none now; the gates take cells off no path
+     - none
+
+The loop filters and the alignment history were gated in release 1.0
+already, which is why their flops draw 3.7 to 4.4 uW each, about their
+duty of 41% and 81%. Gating loop registers is an architecture change, so
+the top's change goes through the one-reviewer design review. The outline
+is held by capping the strip at the 56 rows that the goal leaves, and
+the ``scan_en`` net into the partitions gets a strong buffer after its
+driver.
