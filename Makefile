@@ -19,9 +19,10 @@ STREAM_SDC := constraints/$(STREAM).func.sdc
 STREAM_SDC_ALL := constraints/$(STREAM).sdc constraints/$(STREAM).func.sdc constraints/$(STREAM).shift.sdc
 STREAM_CLOCKS := core_clk adc_clk
 LAYOUT_COMMON := flow/load.tcl $(KIT_SETTINGS)
-ROUTE_COMMON := flow/load_corners.tcl flow/modes.tcl flow/skew.tcl flow/report_stage.tcl $(KIT_SETTINGS)
+ROUTE_COMMON := flow/load_corners.tcl flow/modes.tcl flow/skew.tcl flow/report_stage.tcl flow/spares.tcl $(KIT_SETTINGS)
 KIT_PLATFORM := $(shell echo 'source $(KIT_SETTINGS); puts $$kit_platform' | tclsh)
 SRAM_LEFS := $(shell echo 'source $(KIT_SETTINGS); puts $$sram_lefs' | tclsh)
+TIE_CELLS := $(shell echo 'source $(KIT_SETTINGS); puts "[lindex $$tie_low 0] [lindex $$tie_high 0]"' | tclsh)
 CELL_LEFS := $(shell echo 'source $(KIT_SETTINGS); puts "$$tech_lef $$cell_lef"' | tclsh) $(SRAM_LEFS)
 CELL_GDS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach lef,$(SRAM_LEFS),$(subst /lef/,/gds/,$(lef:.lef=.gds)))
 
@@ -73,10 +74,11 @@ $(STREAM_BUILD)/global_place.stamp: $(STREAM_BUILD)/floorplan.stamp FORCE
 	$(call content_stamp,$< flow/global_place.tcl flow/constraints.tcl $(STREAM_SDC_ALL) $(LAYOUT_COMMON),routing placement)
 
 $(STREAM_BUILD)/scan.stamp: $(STREAM_BUILD)/global_place.stamp FORCE
-	$(call content_stamp,$< flow/scan.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON),scan)
+	$(call content_stamp,$< flow/scan.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_COMMON),scan spares)
 
 $(STREAM_BUILD)/place.stamp: $(STREAM_BUILD)/scan.stamp FORCE
-	$(call content_stamp,$< flow/detail_place.tcl flow/report_timing.tcl flow/constraints.tcl $(STREAM_SDC_ALL) $(LAYOUT_COMMON),routing placement)
+	$(call content_stamp,$< flow/detail_place.tcl flow/report_timing.tcl flow/spares.tcl flow/constraints.tcl \
+	  $(STREAM_SDC_ALL) $(LAYOUT_COMMON),routing placement)
 
 $(STREAM_BUILD)/cts.stamp: $(STREAM_BUILD)/place.stamp FORCE
 	$(call content_stamp,$< flow/cts.tcl flow/skew_schedule.csv $(STREAM_SDC_ALL) $(ROUTE_COMMON),routing clocks)
@@ -117,7 +119,8 @@ $(STREAM_BUILD)/global_place.odb: $(STREAM_BUILD)/global_place.stamp $(STREAM_BU
 $(STREAM_BUILD)/scan.odb: $(STREAM_BUILD)/scan.stamp $(STREAM_BUILD)/global_place.odb
 	@echo "scan stitch of $(STREAM)"
 	$(call layout,flow/scan.tcl,$(STREAM_BUILD)/scan.log)
-	@grep "^scan" $(STREAM_BUILD)/scan.log
+	@grep "^scan\|^spares" $(STREAM_BUILD)/scan.log
+	python3 scripts/spare_cells.py $(STREAM_BUILD)/scan.def --lef $(CELL_LEFS) --tie-cells $(TIE_CELLS)
 
 $(STREAM_BUILD)/place.odb: $(STREAM_BUILD)/place.stamp $(STREAM_BUILD)/scan.odb
 	@echo "detailed placement of $(STREAM)"
@@ -182,6 +185,7 @@ stream-check: $(STREAM_BUILD)/place.odb
 	CHECK_DB=$< CHECK_LEGAL=1 $(call layout,flow/check_stream.tcl,$(STREAM_BUILD)/check.log)
 	python3 scripts/check_floorplan.py --settings $(KIT_SETTINGS) $(STREAM_SETTINGS) \
 	  --def $(STREAM_BUILD)/place.def --netlist $(STREAM_BUILD)/synth.v --legal
+	python3 scripts/spare_cells.py $(STREAM_BUILD)/place.def --lef $(CELL_LEFS) --tie-cells $(TIE_CELLS)
 
 stream-early: $(STREAM_BUILD)/scan.odb
 	signoff run signoff/$(STREAM).toml --early $(STREAM_BUILD)/scan.def
@@ -211,10 +215,12 @@ include mk/checks.mk
 include mk/eco.mk
 include mk/fault_runs.mk
 include mk/bitexact.mk
+include mk/gating.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top ci-eco
 ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
+  gating-checks gating-mutants \
   $(if $(ECO_PATCHES),ci-eco)
 	@echo "continuous integration passed"
 
@@ -245,7 +251,7 @@ top-signoff: $(TOP_BUILD)/final.gds
 # only while eco/ holds a patch: it starts from the routed top, and sign-off then judges the
 # ECO's top as well (mk/eco.mk).
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
-  scan-sim xprop-sim loop-checks fault-runs mutant-equivalence mutant-equivalence-control \
+  scan-sim xprop-sim loop-checks fault-runs gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
   $(if $(ECO_PATCHES),eco-signoff eco-checks)
 	@echo "sign-off of both levels$(if $(ECO_PATCHES), and of the ECO top), and the project's checks, ran"
 

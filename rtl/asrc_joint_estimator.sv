@@ -1,6 +1,7 @@
 module asrc_joint_estimator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               error_valid,
   input  logic signed [15:0] error0,
   input  logic signed [15:0] error1,
@@ -22,6 +23,7 @@ module asrc_joint_estimator (
   logic signed [16:0] own_twice [4];
   logic signed [15:0] own_once [4];
   logic signed [17:0] error_sum;
+  logic               estimate_clk;
 
   assign error[0] = error0;
   assign error[1] = error1;
@@ -44,13 +46,26 @@ module asrc_joint_estimator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_valid <= 1'b0;
+    end else begin
+      estimate_valid <= error_valid;
+    end
+  end
+
+  asrc_clock_gate u_estimate_gate (
+    .clk       (clk),
+    .enable    (error_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       common <= '0;
       differential0 <= '0;
       differential1 <= '0;
       differential2 <= '0;
       differential3 <= '0;
     end else begin
-      estimate_valid <= error_valid;
       if (error_valid) begin
         common <= error_sum;
         differential0 <= 19'(own_twice[0]) + 19'(own_once[0]) - 19'(used[1]) - 19'(used[2]) - 19'(used[3]);

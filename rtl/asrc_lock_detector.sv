@@ -1,6 +1,7 @@
 module asrc_lock_detector (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               error_valid,
   input  logic signed [15:0] error,
   input  logic               running,
@@ -16,19 +17,34 @@ module asrc_lock_detector (
   logic               below;
   logic               beyond;
   logic [7:0]         quiet_count;
+  logic               average_clk;
 
   // running average of the error
   assign step = (21'(error) <<< 4) - 21'(average);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      average <= '0;
       average_valid <= 1'b0;
     end else begin
       average_valid <= error_valid;
-      if (error_valid) begin
-        average <= average + 20'(step >>> 4);
-      end
+    end
+  end
+
+  // A stream that stays locked with a full quiet count and a level below the
+  // threshold loads nothing on a new average, so the clock runs only for the
+  // error, the average that follows it otherwise, and a stream that is not running.
+  asrc_clock_gate u_average_gate (
+    .clk       (clk),
+    .enable    (error_valid || !running || (average_valid && !(below && quiet_count == 8'hFF && locked))),
+    .scan_en   (scan_en),
+    .gated_clk (average_clk)
+  );
+
+  always_ff @(posedge average_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      average <= '0;
+    end else if (error_valid) begin
+      average <= average + 20'(step >>> 4);
     end
   end
 
@@ -38,7 +54,7 @@ module asrc_lock_detector (
   assign below = level < threshold;
   assign beyond = 17'(level) >= (17'(threshold) << 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge average_clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= '0;
       locked <= 1'b0;

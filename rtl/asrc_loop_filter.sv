@@ -10,7 +10,8 @@ module asrc_loop_filter #(
   input  logic [8:0]                gain_proportional,
   input  logic [8:0]                gain_integral,
   output logic signed [WIDTH+19:0]  proportional,
-  output logic signed [47:0]        integral
+  output logic signed [47:0]        integral,
+  output logic                      output_moved
 );
 
   localparam int PRODUCT = WIDTH + 4;
@@ -47,11 +48,14 @@ module asrc_loop_filter #(
     end
   end
 
+  // the outputs may have moved in the cycle after an update, and after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shifted_valid <= 1'b0;
+      output_moved <= 1'b1;
     end else begin
       shifted_valid <= input_valid;
+      output_moved <= shifted_valid;
     end
   end
 

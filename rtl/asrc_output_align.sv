@@ -50,6 +50,13 @@ module asrc_output_align (
   logic        decided;
   logic [1:0]  late [4];
   logic [1:0]  latest;
+  logic        sum_load;
+  logic        sum_load_before;
+  logic [3:0]  enable_before;
+  logic        lowest_load;
+  logic        lowest_load_before;
+  logic        measure_clk;
+  logic        output_clk;
 
   assign sample[0] = sample0;
   assign sample[1] = sample1;
@@ -99,6 +106,32 @@ module asrc_output_align (
     end
   end
 
+  // measurement clock
+  // The sums load only while a window runs or is cleared, and the lowest sum
+  // and the deviations follow them and the enables one and two cycles later,
+  // so the clock runs only in those cycles and while a decision is taken.
+  assign sum_load = !measure || !window_done;
+  assign lowest_load = sum_load_before || stream_enable != enable_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_load_before <= 1'b1;
+      enable_before <= 4'hF;
+      lowest_load_before <= 1'b1;
+    end else begin
+      sum_load_before <= sum_load;
+      enable_before <= stream_enable;
+      lowest_load_before <= lowest_load;
+    end
+  end
+
+  asrc_clock_gate u_measure_gate (
+    .clk       (clk),
+    .enable    (sum_load || lowest_load || lowest_load_before || (settle[1] && !decided) || !(&stream_enable)),
+    .scan_en   (scan_en),
+    .gated_clk (measure_clk)
+  );
+
   // lowest enabled level is the reference
   for (genvar stream = 0; stream < 4; stream++) begin : g_mask
     assign masked_sum[stream] = stream_enable[stream] ? level_sum[stream] : 15'h7fff;
@@ -107,7 +140,7 @@ module asrc_output_align (
   assign lower_pair[0] = masked_sum[0] < masked_sum[1] ? masked_sum[0] : masked_sum[1];
   assign lower_pair[1] = masked_sum[2] < masked_sum[3] ? masked_sum[2] : masked_sum[3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge measure_clk or negedge rst_n) begin
     if (!rst_n) begin
       lowest_sum <= '0;
     end else begin
@@ -130,7 +163,7 @@ module asrc_output_align (
     logic [23:0]        candidate [8];
 
     // level sum over the window
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge measure_clk or negedge rst_n) begin
       if (!rst_n) begin
         level_sum[stream] <= '0;
       end else if (!measure) begin
@@ -140,7 +173,7 @@ module asrc_output_align (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge measure_clk or negedge rst_n) begin
       if (!rst_n) begin
         deviation[stream] <= '0;
       end else begin
@@ -153,7 +186,7 @@ module asrc_output_align (
 
     assign scaled_deviation = 18'(deviation[stream]) * 18'd7;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge measure_clk or negedge rst_n) begin
       if (!rst_n) begin
         late[stream] <= 2'd0;
       end else if (!keep || !stream_enable[stream]) begin
@@ -218,19 +251,30 @@ module asrc_output_align (
   // equalizer outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      eq_valid <= 1'b0;
+    end else begin
+      eq_valid <= sample_valid;
+    end
+  end
+
+  asrc_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (sample_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       eq_data0 <= '0;
       eq_data1 <= '0;
       eq_data2 <= '0;
       eq_data3 <= '0;
-      eq_valid <= 1'b0;
-    end else begin
-      eq_valid <= sample_valid;
-      if (sample_valid) begin
-        eq_data0 <= selected[0];
-        eq_data1 <= selected[1];
-        eq_data2 <= selected[2];
-        eq_data3 <= selected[3];
-      end
+    end else if (sample_valid) begin
+      eq_data0 <= selected[0];
+      eq_data1 <= selected[1];
+      eq_data2 <= selected[2];
+      eq_data3 <= selected[3];
     end
   end
 

@@ -5,6 +5,7 @@ module asrc_regs
   input  logic        rst_n,
   input  logic        cfg_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        request,
   input  logic        access_write,
@@ -23,6 +24,7 @@ module asrc_regs
   output logic [8:0]  gain_fill,
   output logic [15:0] lock_threshold,
   output logic [11:0] base_delay,
+  output logic        config_moved,
 
   input  logic [3:0]  running,
   input  logic [3:0]  locked,
@@ -75,6 +77,8 @@ module asrc_regs
   logic        all_locked;
   logic        finish;
   logic        write_strobe;
+  logic        access_clk;
+  logic        config_clk;
 
   // handshake side, cleared by the cfg reset alone
   asrc_reset_sync u_handshake_reset (
@@ -98,12 +102,16 @@ module asrc_regs
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       acknowledge <= 1'b0;
-      reply_data <= '0;
     end else begin
       acknowledge <= request_sync && (acknowledge || finish);
-      if (finish) begin
-        reply_data <= read_value;
-      end
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      reply_data <= '0;
+    end else if (finish) begin
+      reply_data <= read_value;
     end
   end
 
@@ -114,8 +122,17 @@ module asrc_regs
     clear_n <= rst_n;
   end
 
-  // sequencer
-  always_ff @(posedge clk) begin
+  // sequencer and reply, clocked only through an access
+  // The gate also runs while the wake count rises and through the clear,
+  // because those load the sequencer outside an access.
+  asrc_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (!clear_n || !wake_count[2] || state != IDLE || (request_sync && !acknowledge)),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (!clear_n) begin
       wake_count <= '0;
       state <= IDLE;
@@ -193,7 +210,16 @@ module asrc_regs
   // configuration registers
   assign write_strobe = state == ACCESS && command_write && !command_addr[11];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate also opens in reset, so that a simulation that starts in reset
+  // with no reset edge still loads the reset values
+  asrc_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (write_strobe || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_enable <= 4'hF;
       auto_enable <= 1'b1;
@@ -224,6 +250,15 @@ module asrc_regs
         default: begin
         end
       endcase
+    end
+  end
+
+  // high after a configuration write and after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_moved <= 1'b1;
+    end else begin
+      config_moved <= write_strobe;
     end
   end
 

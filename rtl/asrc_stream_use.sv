@@ -3,6 +3,7 @@ module asrc_stream_use
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       manual_recovery,
   input  logic [3:0] stream_enable,
   input  logic [3:0] running,
@@ -45,15 +46,29 @@ module asrc_stream_use
   logic                    restart;
   logic [3:0]              use_next;
   logic [2:0]              use_count;
+  logic                    acquire_load;
+  logic [3:0]              settle_load;
+  logic                    count_clk;
 
   assign fifo_level[0] = fifo_level0;
   assign fifo_level[1] = fifo_level1;
   assign fifo_level[2] = fifo_level2;
   assign fifo_level[3] = fifo_level3;
 
+  // the counters hold once full, so their clock stops there
+  assign acquire_load = restart || !((|stream_enable) && (&(locked | ~stream_enable)))
+                        || acquire_count != 13'(ACQUIRED_CYCLES) || !acquired;
+
+  asrc_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (acquire_load || (|settle_load)),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
   // acquisition ends once every enabled stream has held lock together for a while,
   // so that locks lost while the common loop settles fault no stream
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       acquire_count <= '0;
       acquired <= 1'b0;
@@ -169,7 +184,9 @@ module asrc_stream_use
     assign steering[stream] = steer_down[stream] || steer_up[stream];
 
     // cycles since the last steering
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign settle_load[stream] = steering[stream] || !running[stream] || settle_count != 13'(LOCK_SETTLED_CYCLES);
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         settle_count <= '0;
       end else if (steering[stream] || !running[stream]) begin

@@ -94,6 +94,8 @@ module asrc_top
   logic [3:0]  running;
   logic [3:0]  slip_empty;
   logic [3:0]  slip_full;
+  logic [3:0]  coef_rdata_moved;
+  logic        coef_rdata_clk;
 
   // loops
   logic        sample_valid;
@@ -139,6 +141,11 @@ module asrc_top
   logic [15:0] lock_threshold;
   logic [11:0] base_delay;
   logic [11:0] delay;
+  logic        config_moved;
+  logic [3:0]  level_moved;
+  logic [3:0]  loop_moved;
+  logic [3:0]  step_moved;
+  logic [3:0]  steered_before;
 
   logic [PARTITION_CHAINS-1:0] partition_scan_out;
 
@@ -313,27 +320,46 @@ module asrc_top
   assign scan_out = {{(TOP_SCAN_CHAINS - PARTITION_CHAINS){1'b0}}, partition_scan_out};
 
   // partition output capture
+  // The read data moves only on a coefficient read, so its clock runs only
+  // in cycles where a partition's read data differs from the captured word.
+  asrc_clock_gate u_coef_rdata_gate (
+    .clk       (core_clk),
+    .enable    ((|coef_rdata_moved) || !core_reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (coef_rdata_clk)
+  );
+
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_return
+    assign coef_rdata_moved[stream] = coef_rdata_out[stream] != coef_rdata[stream];
+
+    always_ff @(posedge coef_rdata_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        coef_rdata[stream] <= '0;
+      end else begin
+        coef_rdata[stream] <= coef_rdata_out[stream];
+      end
+    end
+
     always_ff @(posedge core_clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
         coef_ack[stream] <= 1'b0;
-        coef_rdata[stream] <= '0;
         out_i[stream] <= '0;
         out_q[stream] <= '0;
         out_valid[stream] <= 1'b0;
         out_symbol[stream] <= 1'b0;
         fifo_level[stream] <= '0;
+        level_moved[stream] <= 1'b1;
         running[stream] <= 1'b0;
         slip_empty[stream] <= 1'b0;
         slip_full[stream] <= 1'b0;
       end else begin
         coef_ack[stream] <= coef_ack_out[stream];
-        coef_rdata[stream] <= coef_rdata_out[stream];
         out_i[stream] <= out_i_out[stream];
         out_q[stream] <= out_q_out[stream];
         out_valid[stream] <= out_valid_out[stream];
         out_symbol[stream] <= out_symbol_out[stream];
         fifo_level[stream] <= fifo_level_out[stream];
+        level_moved[stream] <= fifo_level_out[stream] != fifo_level[stream];
         running[stream] <= running_out[stream];
         slip_empty[stream] <= slip_empty_out[stream];
         slip_full[stream] <= slip_full_out[stream];
@@ -351,6 +377,7 @@ module asrc_top
     asrc_timing_detector u_detector (
       .clk           (core_clk),
       .rst_n         (core_reset_n),
+      .scan_en       (scan_en),
       .sample_valid  (sample_valid),
       .sample_symbol (sample_symbol),
       .sample_i      (out_i[stream]),
@@ -363,6 +390,7 @@ module asrc_top
     asrc_lock_detector u_lock (
       .clk         (core_clk),
       .rst_n       (core_reset_n),
+      .scan_en     (scan_en),
       .error_valid (timing_error_valid[stream]),
       .error       (timing_error[stream]),
       .running     (running[stream] && lock_allowed[stream]),
@@ -375,6 +403,7 @@ module asrc_top
   asrc_stream_use u_stream_use (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .manual_recovery (manual_recovery),
     .stream_enable   (stream_enable),
     .running         (running),
@@ -398,6 +427,7 @@ module asrc_top
   asrc_joint_estimator u_estimator (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .error_valid    (timing_error_valid[0]),
     .error0         (timing_error[0]),
     .error1         (timing_error[1]),
@@ -427,7 +457,8 @@ module asrc_top
     .gain_proportional (gain_kp_common),
     .gain_integral     (gain_ki_common),
     .proportional      (common_proportional),
-    .integral          (common_integral)
+    .integral          (common_integral),
+    .output_moved      ()
   );
 
   asrc_strobe_gen u_strobe_gen (
@@ -454,6 +485,8 @@ module asrc_top
 
   // differential loops and rate steps
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_rate
+    logic step_clk;
+
     asrc_loop_filter #(
       .WIDTH (19)
     ) u_filter (
@@ -466,21 +499,43 @@ module asrc_top
       .gain_proportional (gain_kp_diff),
       .gain_integral     (gain_ki_diff),
       .proportional      (differential_proportional[stream]),
-      .integral          (differential_integral[stream])
+      .integral          (differential_integral[stream]),
+      .output_moved      (loop_moved[stream])
     );
 
     asrc_fill_control u_fill (
       .clk          (core_clk),
       .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
       .fifo_level   (fifo_level[stream]),
+      .level_moved  (level_moved[stream]),
       .gain_fill    (gain_fill),
+      .gain_moved   (config_moved),
       .proportional (differential_proportional[stream]),
       .integral     (differential_integral[stream]),
-      .rate_step    (rate_step_sum[stream])
+      .loop_moved   (loop_moved[stream]),
+      .rate_step    (rate_step_sum[stream]),
+      .step_moved   (step_moved[stream])
+    );
+
+    // rate-step clock, on a new sum and around steering
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        steered_before[stream] <= 1'b1;
+      end else begin
+        steered_before[stream] <= steer_down[stream] || steer_up[stream];
+      end
+    end
+
+    asrc_clock_gate u_rate_step_gate (
+      .clk       (core_clk),
+      .enable    (step_moved[stream] || steer_down[stream] || steer_up[stream] || steered_before[stream]),
+      .scan_en   (scan_en),
+      .gated_clk (step_clk)
     );
 
     // a steered stream reads at a clamp until its level is back home
-    always_ff @(posedge core_clk or negedge core_reset_n) begin
+    always_ff @(posedge step_clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
         rate_step[stream] <= RATE_NOMINAL;
       end else if (steer_down[stream]) begin
@@ -544,6 +599,7 @@ module asrc_top
     .rst_n          (core_reset_n),
     .cfg_rst_n      (cfg_rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .request        (request),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -560,6 +616,7 @@ module asrc_top
     .gain_fill      (gain_fill),
     .lock_threshold (lock_threshold),
     .base_delay     (base_delay),
+    .config_moved   (config_moved),
     .running        (running),
     .locked         (locked),
     .in_use         (in_use),
