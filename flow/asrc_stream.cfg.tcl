@@ -62,9 +62,17 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 
+# spares
+# a share of the logic cells at global placement, in clusters of six: 174 cells in 29 clusters
+# for 14,993 logic cells
+set spare_fraction 0.01
+
 # clocks
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# Leaves of eight flops are driven by the smallest buffer that keeps their
+# slew, since the leaves take most of the tree's power.
+set cts_sink_buffer sg13g2_buf_2
 set skew_schedule flow/skew_schedule.csv
 # early branches run from the clock pin to each early macro in repeaters this far apart
 set early_branch_cell sg13g2_buf_8

@@ -8,9 +8,22 @@ set faults {}
 
 # constraints
 set report $build/check_setup_[file rootname [file tail [lindex $env(SDC_FILES) end]]].rpt
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks > $report
+check_setup -verbose -unconstrained_endpoints -loops -multiple_clock -generated_clocks > $report
 if {[file size $report] > 0} {
   lappend faults "check_setup: see $report"
+}
+
+# unclocked registers
+# A register with its clock pin tied is a spare flop, and needs no clock.
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0 && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+    puts "unclocked register pin [get_full_name $pin]"
+    incr unclocked
+  }
+}
+if {$unclocked > 0} {
+  lappend faults "$unclocked register clock pins have no clock"
 }
 check_setup -verbose -no_input_delay -no_output_delay
 

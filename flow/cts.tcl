@@ -30,7 +30,8 @@ foreach entry $entries {
 
 # tree
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_sink_buffer \
+  -max_skew $cts_max_skew
 file mkdir $build/reports
 report_cts -out_file $build/reports/cts_tree.rpt
 

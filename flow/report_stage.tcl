@@ -52,3 +52,7 @@ foreach clock [all_clocks] {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
 report_design_area
 report_design_area >> $summary
+source [file join [file dirname [info script]] spares.tcl]
+set stream [open $summary a]
+puts $stream [spare_summary]
+close $stream

@@ -13,6 +13,10 @@ report_tns -digits 3 >> $reports/place_summary.rpt
 report_worst_slack -min -digits 3 >> $reports/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_summary.rpt
 report_design_area >> $reports/place_summary.rpt
+source [file join [file dirname [info script]] spares.tcl]
+set summary [open $reports/place_summary.rpt a]
+puts $summary [spare_summary]
+close $summary
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set paths [find_timing_paths -path_delay max -path_group $name -group_path_count 1]

@@ -313,6 +313,7 @@ def check_chains(design, library, settings):
     scan_cells = set(floorplan.tcl_list(settings["scan_twins"])[1::2])
     gate_cell = settings["clock_gate_cell"]
     tie_high = floorplan.tcl_list(settings["tie_high"])[0]
+    tie_low = floorplan.tcl_list(settings["tie_low"])[0]
 
     def driver(net):
         for component, pin in nets.get(net, []):
@@ -345,7 +346,12 @@ def check_chains(design, library, settings):
             pin = inputs[0]
         return None
 
-    flops = {name for name, c in components.items() if c["master"] in scan_cells}
+    # a spare flop has its clock on a tie cell, and stays off the chains
+    def clock_tied(name):
+        source = driver(net_of.get((name, "CLK")))
+        return source is not None and source[0] != "PIN" and components[source[0]]["master"] in (tie_low, tie_high)
+
+    flops = {name for name, c in components.items() if c["master"] in scan_cells and not clock_tied(name)}
     domain = {name: clock_port(name) for name in flops}
 
     def first_stage(name):

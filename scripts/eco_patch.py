@@ -351,8 +351,10 @@ class Netlist:
     def kind(self, name):
         return self.library.kind(self.cells[name])
 
+    # spare flops have their clock tied and stay out of every comparison
     def sequential(self):
-        return {name for name in self.cells if self.kind(name) in ("register", "gate")}
+        return {name for name in self.cells
+                if self.kind(name) in ("register", "gate") and not plain(name).startswith("spare_")}
 
     # clock port behind a clock pin, through buffers, inverters and clock gates
     def clock_port(self, name):

@@ -257,7 +257,11 @@ def main():
         faults.append(f"chains are not numbered 0 to {len(numbers) - 1}: {sorted(numbers)}")
     chained = [flop for chain in chains for flop in chain["flops"]]
     listed = set(chained)
-    unchained = sorted(name for name, cell in module.cells.items() if SCAN_FLOP.match(cell) and name not in listed)
+    # spare flops have their clocks tied, and shift in no chain
+    tied = {name for name in module.cells
+            if module.driver.get(module.pins[name].get("CLK"), ("", ""))[1] in ("L_HI", "L_LO")}
+    unchained = sorted(name for name, cell in module.cells.items()
+                       if SCAN_FLOP.match(cell) and name not in listed | tied)
     if unchained:
         faults.append(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
     if len(chained) != len(set(chained)):

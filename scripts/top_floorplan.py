@@ -129,7 +129,8 @@ def main():
     strip_bottom = round(margin_y + up(block_top + float(settings["block_halo_y"]) - margin_y, row_height), 3)
 
     utilization = float(settings["strip_utilization"])
-    strip_height = up(own_area / utilization / core_width, row_height)
+    strip_height = round(min(up(own_area / utilization / core_width, row_height),
+                             int(settings["strip_rows"]) * row_height), 3)
     core_top = round(strip_bottom + strip_height, 3)
     die_height = round(core_top + margin_y, 3)
     strip_area = core_width * strip_height
@@ -158,6 +159,16 @@ def main():
     for (left, _), (right, _) in zip(origins, origins[1:]):
         channels.append((round(left + block_width, 3), block_y, right, strip_bottom))
 
+    # the band under the partitions keeps rows only beneath each partition's converter pins
+    window = float(settings["band_window"])
+    band = []
+    band_left = margin_x
+    for left, _ in origins:
+        if left - band_left > 0:
+            band.append((band_left, margin_y, round(left, 3), block_y))
+        band_left = round(left + window, 3)
+    band.append((band_left, margin_y, round(margin_x + core_width, 3), block_y))
+
     def box_text(box):
         return "{" + " ".join(f"{value:g}" for value in box) + "}"
 
@@ -172,6 +183,7 @@ def main():
             out.write(f"  {{{region['name']} {box_text(region['box'])} {{{prefixes}}}}}\n")
         out.write("}\n")
         out.write("set channels {" + " ".join(box_text(box) for box in channels) + "}\n")
+        out.write("set band_blockages {" + " ".join(box_text(box) for box in band) + "}\n")
 
     summary = {
         "block": [block_width, block_height],

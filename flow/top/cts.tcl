@@ -32,7 +32,7 @@ foreach partition $partitions {
   [[$block findInst [lindex $partition 0]] findITerm core_clk] disconnect
 }
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_buffer $clock_sink_buffer
 set tree_roots {}
 foreach iterm [$core_net getITerms] {
   lappend tree_roots [sta_pin $iterm]

@@ -33,10 +33,12 @@ foreach name $partitions origin $block_origins {
 }
 cut_rows -halo_width_x $block_halo_x -halo_width_y $block_halo_y
 
-# Soft blockages keep logic out of the channels, where it would sink deep
-# between the partitions, far from its loads. Buffers may still use them.
-foreach box $channels {
-  create_blockage -region $box -soft
+# The channels and the band under the partitions are left to routes, but for
+# the band beneath each partition's converter pins, which holds their input
+# registers and hold cells. With the strip at its outline's 56 rows, logic
+# and buffers that spilled into them crowded the channels beyond repair.
+foreach box [concat $channels $band_blockages] {
+  create_blockage -region $box
 }
 
 source [file join [file dirname [info script]] .. scan_swap.tcl]

@@ -21,6 +21,10 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# spares, after the stitch so that they join no chain, and outside the lifted fence
+source [file join [file dirname [info script]] .. spares.tcl]
+insert_spares $spare_fraction
+
 write_db $build/global_place.odb
 write_def $build/global_place.def
 write_verilog $build/global_place.v

@@ -35,6 +35,10 @@ close $summary
 report_clock_latency -digits 3 >> $reports/${stage}_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow >> $reports/${stage}_summary.rpt
 report_design_area >> $reports/${stage}_summary.rpt
+source [file join [file dirname [info script]] .. spares.tcl]
+set summary [open $reports/${stage}_summary.rpt a]
+puts $summary [spare_summary]
+close $summary
 foreach scene $scenes {
   set_mode [expr {[string match shift* $scene] ? "shift" : "func"}]
   report_checks -path_delay max -scenes $scene -group_path_count 3 -fields {slew cap fanout} -digits 3 \

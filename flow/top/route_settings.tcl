@@ -1,5 +1,7 @@
 # clocks
 set clock_cluster_size 8
+# leaves of eight flops take the smallest buffer that keeps their slew, as in the partition
+set clock_sink_buffer sg13g2_buf_2
 # The core_clk trunk is an H-tree along the middle of the strip, from the pin
 # to a leaf above each partition's clock pin.
 set trunk_cell sg13g2_buf_16

@@ -15,9 +15,13 @@ set keep_modules {
 # registers and hold cells.
 set block_inset 24.0
 # Narrow channels leave the outline's area to a strip 56 rows tall, which the
-# global route needs: at 53 rows it overflowed.
+# global route needs: at 53 rows it overflowed. The strip takes the rows that
+# its utilization asks for, and at most the 56 that the outline goal leaves.
 set block_channel 20.16
 set strip_utilization 0.535
+set strip_rows 56
+# width of the band kept beneath each partition's converter pins, from its west edge
+set band_window 240.0
 set core_margin_y 3.78
 set block_halo_x 4.8
 # A rail closer to a partition than this gets no via stack to TopMetal1
@@ -85,5 +89,13 @@ set scan_domains {
 }
 set scan_chain_limit 400
 set scan_enable_port scan_en
+# ports that both modes hold by case analysis, and the buffer that drives them into the partitions
+set test_ports {scan_en test_mode}
+set test_port_buffer sg13g2_buf_16
 set scan_in_port scan_in
 set scan_out_port scan_out
+
+# spares
+# a share of the top's own logic cells at global placement, in clusters of six: 336 cells in
+# 56 clusters for 31,233 logic cells
+set spare_fraction 0.01

@@ -46,11 +46,11 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp FORCE
 	  flow/top/regions.tcl flow/scan_swap.tcl $(TOP_BLOCK_LEF) $(TOP_LAYOUT_COMMON))
 
 $(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/floorplan.stamp FORCE
-	$(call top_stamp,$< flow/top/global_place.tcl flow/constraints.tcl flow/scan_stitch.tcl $(TOP_SDC_ALL) \
+	$(call top_stamp,$< flow/top/global_place.tcl flow/constraints.tcl flow/scan_stitch.tcl flow/spares.tcl $(TOP_SDC_ALL) \
 	  $(TOP_LAYOUT_COMMON))
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/global_place.stamp FORCE
-	$(call top_stamp,$< flow/top/place.tcl flow/constraints.tcl flow/report_timing.tcl $(TOP_SDC_ALL) \
+	$(call top_stamp,$< flow/top/place.tcl flow/constraints.tcl flow/report_timing.tcl flow/spares.tcl $(TOP_SDC_ALL) \
 	  $(TOP_LAYOUT_COMMON))
 
 # partition views, one corner a session
@@ -86,7 +86,8 @@ $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.stamp $(TOP_BUILD)/floo
 	@echo "global placement and scan stitch of $(TOP)"
 	$(call top_layout,flow/top/global_place.tcl,$(TOP_BUILD)/global_place.log)
 	@$(call unmatched_sdc,$(TOP_BUILD)/global_place.log)
-	@grep "^scan" $(TOP_BUILD)/global_place.log
+	@grep "^scan\|^spares" $(TOP_BUILD)/global_place.log
+	python3 scripts/spare_cells.py $(TOP_BUILD)/global_place.def --lef $(CELL_LEFS) $(TOP_BLOCK_LEF) --tie-cells $(TIE_CELLS)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/global_place.odb
 	@echo "detailed placement of $(TOP)"
@@ -105,7 +106,7 @@ clean-top:
 TOP_BLOCK_LIB_FAST ?= $(STREAM_VIEWS)/$(STREAM)_fast.lib
 TOP_BLOCK_GDS ?= $(STREAM_BUILD)/final.gds
 TOP_ROUTE_SETTINGS := flow/top/route_settings.tcl
-TOP_ROUTE_COMMON := flow/top/load_corners.tcl flow/top/procs.tcl flow/top/report_stage.tcl $(TOP_SETTINGS) \
+TOP_ROUTE_COMMON := flow/top/load_corners.tcl flow/top/procs.tcl flow/top/report_stage.tcl flow/spares.tcl $(TOP_SETTINGS) \
   $(KIT_SETTINGS) $(TOP_SDC_ALL) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) $(TOP_BLOCK_LIB_FAST)
 TOP_KIT_PLATFORM := $(shell echo 'source $(KIT_SETTINGS); puts $$kit_platform' | tclsh)
 TOP_TECH_LEF := $(shell echo 'source $(KIT_SETTINGS); puts $$tech_lef' | tclsh)

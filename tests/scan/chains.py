@@ -373,7 +373,11 @@ def main():
         traced[cell].update(flop for name, flop in inner["flops"] if name == cell)
     for name, flops in traced.items():
         module = modules[name]
-        missing = sorted({flop for flop in module.cells if "SCD" in module.pins[flop]} - flops)
+        # spare flops have their clocks tied, and shift in no chain
+        tied = {module.pins[cell].get(pin) for cell, kind in module.cells.items()
+                if kind.startswith("sg13g2_tie") for pin in ("L_HI", "L_LO")}
+        missing = sorted({flop for flop in module.cells
+                          if "SCD" in module.pins[flop] and module.pins[flop].get("CLK") not in tied} - flops)
         if missing:
             faults.append(f"{len(missing)} scan flops of {name} are on no chain, first {missing[0]}")
 
