@@ -5,12 +5,16 @@ import csv
 import re
 import sys
 
-# Beyond the model's own 20 ps, the bound covers two effects. Sign-off times
-# the top's cells with the flow platform's copy of the kit's Liberty, up to
-# 0.09 ns from the kit's own on a port path at the slow corner, and credits an
-# output budget with the clock path that its reference register shares with
-# the launching one, which a view cannot do.
-BOUND_NS = 0.100
+# The layout, the views and sign-off time the top's cells with the same
+# Liberty files since release 1.2, so an input group differs by the model's
+# own error (20 ps at most; release 1.2's clean build: 5 ps). An output
+# group differs by more: sign-off credits an output budget with the clock
+# path that its reference register shares with the launching one, which a
+# view cannot do. That credit was measured at up to 0.113 ns at the slow
+# corner (run top-views-1, scan_out[41], with sign-off's Liberty), and
+# read 0.101 ns on the scan outputs in release 1.2's clean build, so the
+# output bound is that credit and the model's error.
+BOUND_NS = {"input": 0.050, "output": 0.130}
 
 GROUPS = [
     ("converter inputs", "input", r"adc\d_(i|q|valid)\b", True),
@@ -205,12 +209,12 @@ def compare(corner, signoff, view, ports, bound, faults, rows):
             difference = worst_view - worst_signoff
             result = "not bounded"
             if bounded:
-                result = "met" if abs(difference) <= bound else "exceeded"
+                result = "met" if abs(difference) <= bound[direction] else "exceeded"
                 if result == "exceeded":
                     faults.append(f"{corner}: {name} {check} {worst_view:.3f} ns through the view, "
                                   f"{worst_signoff:.3f} ns at sign-off")
             rows.append([corner, name, check, len(both), f"{worst_signoff:.3f}", f"{worst_view:.3f}",
-                         f"{difference:+.3f}", f"{bound:.3f}" if bounded else "", result])
+                         f"{difference:+.3f}", f"{bound[direction]:.3f}" if bounded else "", result])
 
 
 def main():
@@ -231,7 +235,8 @@ def main():
     parser.add_argument("--corner", nargs=4, action="append", required=True,
                         metavar=("CORNER", "LIBERTY", "VIEW_SLACKS", "SIGNOFF_TIMING"),
                         help="sign-off corner, the view of it, the wrapper's slacks and sign-off's timing table")
-    parser.add_argument("--bound", type=float, default=BOUND_NS)
+    parser.add_argument("--bound-input", type=float, default=BOUND_NS["input"])
+    parser.add_argument("--bound-output", type=float, default=BOUND_NS["output"])
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
@@ -244,7 +249,8 @@ def main():
     rows = []
     for corner, liberty, view_table, signoff_table in args.corner:
         check_liberty(corner, liberty, args.top, ports, faults)
-        compare(corner, signoff_slacks(signoff_table, ports), view_slacks(view_table), ports, args.bound, faults, rows)
+        compare(corner, signoff_slacks(signoff_table, ports), view_slacks(view_table), ports,
+                {"input": args.bound_input, "output": args.bound_output}, faults, rows)
 
     header = ["corner", "group", "check", "ports", "signoff_ns", "view_ns", "difference_ns", "bound_ns", "result"]
     with open(args.table, "w", newline="") as stream:
@@ -260,7 +266,8 @@ def main():
         print(f"FAULT and {len(faults) - 40} more")
     if faults:
         sys.exit(1)
-    print(f"views agree with sign-off within {args.bound:.3f} ns")
+    print(f"views agree with sign-off within {args.bound_input:.3f} ns on inputs and "
+          f"{args.bound_output:.3f} ns on outputs")
 
 
 if __name__ == "__main__":
