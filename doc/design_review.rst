@@ -389,3 +389,97 @@ faulted stream to an empty slip and restarted it at 128.
        home. The lock detector is unchanged from release 1.0, as stated.
      - None in the bench.
      - open: documented; a stream enabled after acquisition is faulted until it locks at home, which no run exercises
+
+Release 1.2 review
+------------------
+
+The power changes of both levels were reviewed by a reviewer with no part
+in them, given the specification and the RTL change against the rolled-in
+release 1.1. The reviewer worked each gate and load enable through the
+RTL cycle by cycle, and ran no simulation. No case was found in which a
+gated register misses a load. The cases that hold include strobes back
+to back and gapped, ``read_clear`` with a strobe in flight, register-port
+coefficient reads next to interpolator reads, the first consume after a
+start, empty slips, steering and its end, ``MANUAL_RECOVERY``, restarts,
+``LOCK_THRESHOLD`` and gain writes, and scan shift through every new gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The FIFO read enable is now decoded from ``consume``, through the
+       carry of the 32-bit phase add, into ``B_MEN``, whose setup is
+       positive, while ``u_phase.phase`` launches 0.3 ns late and the
+       memory clock captures 1.0 ns early by the skew schedule. The path
+       met with 0.478 ns in the first layout, third in the partition.
+     - medium
+     - Kept for its 0.33 mW. The specification names the path, and the
+       run records give its slack.
+     - Sign-off timing of the partition, slow corner.
+     - closed: met in the release build
+   * - P2
+     - Bit-exactness is shown against one reference commit only. A later
+       change that gives the fill or rate-step stage a new input outside
+       its flags would leave ``rate_step`` stale with no check failing,
+       and the bench writes ``K_FILL`` while a stream runs only once.
+     - medium
+     - Checkers bound to every new gate assert that a closed gate holds
+       the value that the ungated logic would load, and the
+       interpolator's stages match an ungated copy of its pipeline
+       (``make gating-checks``, on all 16 bench runs, in CI). Three
+       mutants that drop an enable term are caught, two of which pass
+       the bench (``make gating-mutants``).
+     - Gating checks and gating mutants.
+     - closed
+   * - P3
+     - The top's ``coef_rdata`` gate compares each partition's 48-bit
+       read data with the captured word. A partition's read data changes
+       only with its ``coef_ack`` or under its coefficient clear, so a
+       per-stream enable from ``coef_ack`` would do without the
+       comparators.
+     - low
+     - Kept: the comparison is exact without any property of the
+       partition, and its inputs move only on a coefficient read.
+     - Gating checks.
+     - closed: kept as is
+   * - P4
+     - The top's gates had not been through synthesis, layout or
+       sign-off: enables that depend on their own flops, the reset terms
+       in enables, and the 96 ``eq_data`` registers behind one gate while
+       ``eq_valid`` stays ungated.
+     - low
+     - None beyond the release build.
+     - Sign-off of the top: timing, clocks and port budgets.
+     - closed: met in the release build
+   * - P5
+     - The partition's worst paths are now in the gated stages, with
+       about 0.18 ns of skew between two gated branches on the worst one.
+     - low
+     - Recorded in the run records.
+     - Sign-off timing of the partition.
+     - closed: met in the release build
+   * - P6
+     - The specification does not yet state the power rules: stage
+       outputs valid only with the strobe pipeline, the offset taken with
+       the strobe, FIFO reads on consume, the memory property that the
+       coefficient read registers rely on, the moved-flag rule, and which
+       gates open during reset.
+     - low
+     - The specification's section Power states them.
+     - None; documented.
+     - closed: documented
+   * - P7
+     - A loop in the borrow stages read ``borrow_pipe[1]``, outside the
+       vector, in a branch never taken.
+     - low
+     - The borrow stages are back to their release 1.1 form, since
+       holding them gave no measurable saving.
+     - Bit-exact check.
+     - closed: removed

@@ -10,7 +10,47 @@ Interface document, and the arithmetic, clocks and floorplan in the
 Specification.
 
 Figures in this document come from the clean build clean-build-1 at
-commit 309850f and its layout, unless the text names another run.
+commit 309850f and its layout, unless the text names another run. The
+section Release 1.2 gives what release 1.2 changes.
+
+Release 1.2
+-----------
+
+Release 1.2 is a full rebuild of both levels with release 1.1's function
+in the RTL, and a power recovery. The ports, their order, their pin
+layers and the register map are those of release 1.1, and the outline
+stays at 3,781.44 by 1,130.22 um with the partitions in the same places.
+Pins keep their edges and order, but the rebuild places them afresh, so
+the LEF abstract, the GDS, the netlist, the SPEF and the timing views all
+change and must be taken from the 1.2 hand-off (clean-build-4). For the
+chip team:
+
+- Power on the workload at the typical corner falls from 208.2 mW to
+  178.4 mW in clean-build-4: each partition
+  from 40.6 to 35.0 mW, and the top's own cells from about 46 to 38 mW.
+  The SRAMs' share, about 16 mW a partition, is what the function needs.
+  The IR-drop figures of Supply are to be read from the README.
+- Both levels carry spare cells for metal-only changes, about 1% of
+  their logic cells: clusters of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+  ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and
+  ``sg13g2_sdfrbpq_1`` named ``spare_<cluster>_<kind>``, with their own
+  tie cells, inputs tied, outputs open, and no clock or scan connection
+  (the Specification, section Spare cells). They appear in the netlist
+  and draw only leakage. A change that uses them keeps the block's ports.
+- Many register groups are now clocked through clock gates with their
+  test enable on ``scan_en``. Scan shift still clocks every flop, and the
+  chains were stitched anew and balanced. The chain count and the scan
+  ports are unchanged.
+- Nothing changes at the ports: budgets, clocks, resets, the register
+  port and the interface's edges are as in release 1.1.
+- Output paths timed through the hand-off views read up to 0.101 ns more
+  slack at the slow corner than sign-off gives the same ports in
+  clean-build-4 (the scan outputs; the equalizer outputs 0.075 ns),
+  because sign-off credits each output budget with the clock path that
+  its reference register shares with the launching one. Keep 0.13 ns of
+  margin on the block's outputs when timing the chip with the views;
+  inputs agree within 5 ps. The hand-off's ``view_check.csv`` lists
+  every group and corner.
 
 Release 1.1
 -----------

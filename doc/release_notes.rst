@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Coelacanth-ASRC recovers power at both levels on a full
+rebuild. Release 1.1's function is rolled into ``rtl/``, ``tb/`` and
+``tests/``, and ``eco/`` holds no patch, so ``make signoff`` builds and
+signs off both levels from the RTL and does not run the ECO stage. The
+ECO stage, its scripts and the release 1.1 configuration stay for the next
+ECO, which will start from the routed 1.2 top. The clean build
+clean-build-4 gives the release figures (``runs/clean-build-4.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+- The baseline power-base-1 built the rolled-in design with no power
+  change: 40.90 mW a partition and 209.1 mW at the top, with the top's
+  outline and the slew of ``scan_en`` into the partitions missed
+  (``runs/power-base-1.rst``). The layout now times with the Liberty
+  files that sign-off reads. In the release build the partition's final
+  setup slack in the flow (0.315 ns) lies 34 ps from sign-off's (0.281
+  ns); at the top the flow reads 0.793 ns and sign-off 0.676 ns, whose
+  worst check is the recovery of the core reset synchronizer from the
+  ``core_rst_n`` port.
+- Partition: the interpolator's three stages hold the sums of two
+  products, of four and the totals in place of the products, pair sums
+  and totals (384 fewer flops, same depth), and are clocked only in the
+  cycles that carry a strobe; the FIFO reads only a consumed word; the
+  coefficient read registers load only after an access; the clock tree's
+  leaves are ``sg13g2_buf_2`` (``runs/power-stream-1.rst``).
+- Top: every register group that loads on an enable is clocked through a
+  clock gate, and the fill and rate-step stages load only when an input
+  moved; the leaves are ``buf_2`` as well (``runs/power-top-1.rst``).
+- Every bench run's output ports were compared, cycle by cycle, with the
+  rolled-in 1.1 RTL (``make bit-exact``), and checkers bound to every new
+  clock gate run on all bench runs in CI (``make gating-checks``), with
+  three mutants that they catch (``make gating-mutants``).
+- Both levels carry spare cells, about 1% of their logic cells, in
+  clusters of five gates and a scan flop with their own tie cells.
+- The top's strip is held at the 56 rows that the outline goal leaves,
+  and the channels and the band outside the converter pins are blocked
+  for cells. The nets of ``scan_en`` and ``test_mode`` into the partitions
+  get a strong buffer.
+- The four fault runs are an extra bench in both levels' sign-off
+  configurations. The scan chains were stitched anew: each partition's
+  seven ``core_clk`` chains hold 142 to 147 flops, and the top's ten
+  ``core_clk`` chains 395 to 396, where release 1.1's ECO had left up to
+  400 on some and fewer on others.
+- The view check of the top's hand-off now bounds inputs at 0.050 ns and
+  outputs at 0.130 ns. With one Liberty for layout, views and sign-off,
+  the inputs agree within 5 ps, and the outputs keep sign-off's
+  common-clock credit, which a view cannot model: the scan outputs read
+  0.101 ns more slack through the slow view than at sign-off.
+- The partition's floorplan check accepts a fixed outline that the
+  netlist fills below the planned 56%: release 1.2 starts at 51.5%.
+- The power changes went through the one-reviewer design review; no case
+  was found in which a gated register misses a load, and its seven
+  findings are closed (``doc/design_review.rst``, release 1.2 rows).
+
+Releases 1.0 and 1.1 rebuild from their own commits: tag ``v1.0``
+(commit 309850f) and tag ``v1.1`` (commit ee7926b), each with
+``make signoff SIGNOFF_RECORD=--record`` in a fresh clone, as their notes
+below say.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+Every target of release 1.1 stays met at both levels, and both power
+goals are met. The README's targets table gives the clean build's
+figures.
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The reference model's relock of 20,371 cycles in one case of 144
+  single faults stays listed (``signoff/pending``); the recovery rule is
+  unchanged.
+- The 16 tracks over capacity that release 1.1's ECO routes showed when
+  read back in a new session stay unexplained, since no ECO ran in this
+  release. The next ECO will run its stage again on the 1.2 top.
+- The ECO patcher now leaves spare flops out of its register pairing,
+  but no ECO has run on a layout with spares.
+- The top's strip starts at 59% utilization, above release 1.0's 53.5%;
+  its global route closes, with the channels and most of the band kept
+  for routes.
+- A new mutant survives at the top: ``u_align.measure`` stuck at 1 in a
+  clock gate's enable, which opens the gate on every cycle, the ungated
+  behaviour, and changes only power (``doc/verification.rst``).
+- The FIFO read enable is now a path from the phase add into the
+  memory's enable, among the partition's longest.
+- Output paths through the top's timing views read up to 0.101 ns more
+  slack at the slow corner than sign-off gives the same ports; the chip
+  team should keep that margin on them (``doc/integration.rst``).
+- The carried-over items of release 1.1 below remain.
+
 Release 1.1
 -----------
 

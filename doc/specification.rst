@@ -800,6 +800,8 @@ feed an SRAM macro, or a register outside their own reset, take their
 reset synchronously: the synchronized reset is registered once more and
 applied as a synchronous clear, and the memory enable is cleared in the
 same edge, so that an access in flight completes with its address held.
+The FIFO's read enable follows ``consume``, which the same clear takes low
+through ``running``.
 
 The top passes ``core_rst_n`` and ``adc_rstN_n`` raw to the partitions,
 so the five core-domain synchronizers release within one cycle of each
@@ -854,6 +856,177 @@ Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
 declared in the RTL of both levels, with the outputs tied low until the
 chains are stitched.
 
+Spare cells
+-----------
+
+Each level carries spare cells for metal-only changes, about 1% of its
+logic cells at global placement (``spare_fraction`` in the level's
+settings). They are added after the scan stitch, in clusters of six cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+   * - ``inv``
+     - ``sg13g2_inv_2``
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+
+The clusters lie on a regular grid over the core. A grid point takes a
+cluster only where it falls on a row with room for the whole cluster, so
+none lies on a macro, a partition or their halos, and the pitch shrinks
+until enough points are taken. Detailed placement then legalizes the
+cells near their points.
+
+Every cluster has tie cells of its own. The flop's ``RESET_B`` is tied
+high, and every other input is tied low, through ``sg13g2_tielo`` cells
+of at most eight loads each (the library's default fanout limit). The
+outputs are left open. The flop's clock, data and scan pins are tied low,
+so it never toggles and belongs to no scan chain. The floorplan check and
+the constraint check leave out flops whose clock pin is tied.
+
+Instances are named ``spare_<cluster>_<kind>``, the tie cells
+``spare_<cluster>_tie_high`` and ``spare_<cluster>_tie_lowN``. The gates
+and tie cells are dont_touch, so repairs neither size nor remove them.
+The flops are left free, because the tree builder stops on a dont_touch
+flop. Every stage summary lists the spare and tie cells apart from the
+other cells, and the spare check in the build fails a layout without
+spares or with a spare that reaches any other net.
+
+The first layouts with spares gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells at global placement
+     - Clusters
+     - Spare cells
+     - Tie cells
+     - Pitch, um
+   * - ``asrc_stream``
+     - 14,993
+     - 29
+     - 174
+     - 87
+     - 130.1 by 146.2
+   * - ``asrc_top``
+     - 31,233
+     - 56
+     - 336
+     - 168
+     - 133.7 by 140.3
+
+At the top, two lines of 28 clusters fall on the strip above the
+partitions. The band under the partitions lies between grid lines, and
+the channels between partitions are narrower than a cluster (35.5 um).
+
+Power
+-----
+
+Each level has a goal on its power at the typical corner, on the
+workload run's steady window, as sign-off measures it: 37.0 mW for
+``asrc_stream`` and 190.0 mW for ``asrc_top``, the four partitions
+included. Activity comes from the workload run of the routed netlist
+without cell delays, so glitch power is not counted.
+
+Budget
+~~~~~~
+
+The memories' share follows from the access counts that the function
+needs. Each output reads both coefficient macros once (112 per us, 37.8 pJ
+a read), each converter sample is written to the FIFO once and read once
+when it is consumed (125 per us each, 33.4 and 26.0 pJ), so a partition's
+memories take about 16.1 mW. The rest of the budget is the logic's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - ``asrc_stream``
+     - ``asrc_top`` (own cells)
+   * - Memories
+     - 16.1 mW
+     -
+   * - Flops and their clock tree
+     - 12.0 mW
+     - 30.0 mW
+   * - Logic and buffers
+     - 8.9 mW
+     - 12.0 mW
+   * - Level
+     - 37.0 mW
+     - 42.0 mW, and 190.0 mW with four partitions at their goal
+
+The release figures against these shares are in the README.
+
+Partition
+~~~~~~~~~
+
+The interpolator's three register stages hold the sums of two products,
+the sums of four and the totals. Each is clocked only in the cycle that
+carries a strobe, by a clock gate on ``valid_pipe[4]``, ``valid_pipe[5]``
+and ``valid_pipe[6]`` (or ``read_clear``), and holds its last value
+otherwise. ``sum_i`` and ``sum_q`` are therefore valid only with
+``sum_valid``, and no logic may read them in other cycles. The strobe
+offset is taken only with ``strobe``, and held one more stage with its
+first valid stage.
+
+Port B of the FIFO reads only on a consuming cycle: its enable is
+``consume`` itself, decoded from the carry of the phase add and the FIFO
+level. The path from ``u_phase.phase`` to ``u_fifo.u_ram/B_MEN`` is one of
+the partition's longest, since the schedule launches the phase 0.3 ns
+late and clocks the macro 1.0 ns early.
+
+The coefficient macros' read registers are clocked only in the cycle
+after an access. This relies on the macro holding ``A_DOUT`` while
+``A_MEN`` is low, and on a write showing through to ``A_DOUT`` because
+``A_REN`` is tied high, as the kit's model and datasheet give.
+
+Top
+~~~
+
+Register groups that load on an enable are clocked through clock gates:
+the register block's sequencer and configuration, the stream-use
+counters, the alignment's sums, deviations and ``eq_data`` registers, the
+lock detectors, the joint estimator, the timing detectors, the loop
+filters and history (since release 1.0), and the captured coefficient
+read data. Each gate's enable is the group's load condition.
+
+The fill term and the rate step load only when one of their inputs moved
+in the previous cycle. Flags registered beside them mark a new FIFO level,
+a configuration write, a new loop-filter output and the steering states,
+and reset high so that each stage loads once after reset. Any new input
+to these stages must join the flags. Gates that may be closed during
+reset also open on the reset, so that a simulation that starts every
+register at a known value still sees each asynchronous reset reach its
+registers.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees' leaf buffers at both levels are ``sg13g2_buf_2``, which drive
+up to eight flops within the slew limits. The tree builder's own choice of
+``buf_4`` to ``buf_16`` cost up to 1 mW a partition.
+
+Checks
+~~~~~~
+
+Checkers bound to every clock gate added for power assert that a closed
+gate holds the value that its group's ungated logic would load, and the
+interpolator's stages are compared with an ungated copy of its pipeline,
+on all bench runs. The power changes were also compared port by port,
+cycle by cycle, with the rolled-in release 1.1 RTL on every bench run.
+
 Floorplan
 ---------
 
@@ -861,7 +1034,10 @@ Partitions are rectangles at a starting utilization of 56%, counted as
 standard cells and macros over the core and taken from the first
 synthesized netlist. Channels between partitions are at most 40 um wide.
 The plan's estimates are derived first, and the figures measured from
-the first synthesis follow them.
+the first synthesis follow them. The partition's outline stays as that
+first synthesis set it, so that the top's floorplan and the outline goal
+stand: a later netlist may fill it less, never more than 56%. Release
+1.2's netlist starts at 51.5%.
 
 Partition
 ~~~~~~~~~

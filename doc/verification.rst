@@ -432,6 +432,39 @@ matter.
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
 
+Release 1.2
+-----------
+
+Release 1.2 changes no function and keeps release 1.1's testbench, which
+is now ``tb/`` itself: ``eco/tb.patch`` was applied and removed, and the
+lock compares ``tb/`` with the locked copy. The four fault runs are an
+extra bench in both levels' sign-off configurations. The power changes
+add three kinds of evidence; each ran in clean-build-4.
+
+- ``make bit-exact`` runs all 16 bench runs on the release RTL and on
+  the rolled-in release 1.1 RTL of commit de4356d, and compares every
+  output port cycle by cycle: all 16 identical. It was seen to fail on a
+  mutated output rounding. It needs the repository's history, so CI
+  does not run it.
+- ``make gating-checks`` binds 29 checkers to the new clock gates: each
+  compares the register group behind a gate with the value that its
+  ungated logic would load, and the interpolator's three gated stages
+  with an ungated copy of its pipeline. All 16 bench runs passed, with
+  2 to 6 million checks a run on the long runs.
+- ``make gating-mutants`` applies three mutants that gate too early or
+  miss a load (``fill_gain_unseen``, ``rate_step_steer_unseen``,
+  ``pair_gate_early``); the checkers catch all three, and the bench
+  alone catches only ``pair_gate_early``.
+
+Sign-off's mutants in clean-build-4 catch 96.7% (control 90%) in the
+partition and 90% (control 70%) at the top. One survivor is new at the
+top: survivor 102 (control), ``u_align.measure`` stuck at 1 in the
+enable of the alignment sums' clock gate. It opens the gate on every
+cycle, which is the ungated behaviour, so no output changes and only
+power does; no bench run can see it, and the gating checks hold only
+that a closed gate misses no load. The other survivors are those of
+release 1.1 with their verdicts unchanged.
+
 Release 1.1
 -----------
 

@@ -102,3 +102,8 @@ stays the partition's worst path, at 0.315 ns in the flow.
 Holding the borrow stages and the coefficient addresses on unused
 cycles changed nothing measurable (within 0.1 mW of step 3), so both
 were taken back out.
+
+Step 6 is the release design. With its clock gates renamed and the spare
+cells added, the clean build clean-build-4 measured 34.99 mW (clock
+2.40, sequential 8.72, macros 16.08, combinational 7.79 mW) and a
+sign-off setup slack of 0.281 ns (``runs/clean-build-4.rst``).
