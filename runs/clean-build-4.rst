@@ -76,7 +76,7 @@ Figures against power-base-1
      - 0.831
      - 0.676
    * - Hold slack, fast corner (ns)
-     - 0.086
+     - 0.088
      - 0.086
      - 0.115
      - 0.109

@@ -23,7 +23,7 @@ clean-build-2,sign-off of both levels from a clean checkout of release 1.0.1 (as
 eco-1,ECO on the routed 1.0 top to GDS and its sign-off in the working build,0.295,0.000,0.078,none in session (16 tracks over on read-back),0,610860
 clean-build-3,sign-off of the partition from a clean checkout of release 1.1 (asrc_stream),0.881,0.000,0.086,none,0,249162
 clean-build-3,sign-off of the ECO top from a clean checkout of release 1.1 (asrc_top_eco),0.295,0.000,0.078,none in session,0,610860
-power-base-1,sign-off of the rolled-in release 1.1 RTL without power changes (asrc_stream),0.602,0.000,0.086,none,0,
+power-base-1,sign-off of the rolled-in release 1.1 RTL without power changes (asrc_stream),0.574,0.000,0.088,none,0,
 power-base-1,sign-off of the rolled-in release 1.1 RTL without power changes (asrc_top),0.831,0.000,0.115,none,0,
 power-stream-1,partition power steps to GDS with power measured by sign-off alone,0.315,0.000,,none,,
 power-top-1,top power step to GDS with power measured by sign-off alone,0.793,0.000,0.119,none after hard blockages over the channels,,
