@@ -5,8 +5,9 @@ set design asrc_stream
 set start_utilization 0.56
 set core_aspect 0.96
 set core_margin 3.78
-# core {width height}, fixed from the first synthesis (207,348 um2 of cells and 237,966 of macros)
-set core_outline {910.56 876.96}
+# core {width height}, fixed from release 1.2's synthesis (410,937 um2 of cells and macros at 56%):
+# 30 TopMetal1 strap pitches wide, and 214 rows, which end within half a Metal5 pitch of a strap of each net
+set core_outline {907.2 808.92}
 set macro_halo 20.0
 # instance pattern, edge, side that its pins face
 set macro_plan {

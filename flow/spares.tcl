@@ -23,11 +23,12 @@ proc spare_low_pins {master} {
   return $pins
 }
 
-# Clusters of spare cells, a share of the logic cells, on a regular grid over the rows. Each
+# Clusters of spare cells, a share of the logic cells, on a regular grid over the rows, and one
+# more at the centre of each box given in um, for logic that the grid leaves out of reach. Each
 # cluster has tie cells of its own, and its flop takes neither clock nor scan. The gates and
 # ties are dont_touch. The flop stays free, because the tree builder stops on a dont_touch flop
 # (ODB-0370).
-proc insert_spares {fraction} {
+proc insert_spares {fraction {boxes {}}} {
   global spare_mix spare_tie_loads tie_low tie_high
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -108,6 +109,31 @@ proc insert_spares {fraction} {
     set pitch [expr {$pitch * 0.97}]
   }
 
+  # a cluster on the row with room nearest each box's centre
+  set extra 0
+  foreach box $boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    set centre_x [expr {round(($box_x0 + $box_x1) / 2.0 * $units)}]
+    set centre_y [expr {round(($box_y0 + $box_y1) / 2.0 * $units)}]
+    set best {}
+    foreach row $rows {
+      lassign $row x_min x_max y_min y_max orient site
+      set left [expr {$x_min + int(($centre_x - $width / 2 - $x_min) / $site) * $site}]
+      if {$left < $x_min || $left + $width > $x_max || $y_max <= $box_y0 * $units || $y_min >= $box_y1 * $units} {
+        continue
+      }
+      set distance [expr {abs(($y_min + $y_max) / 2 - $centre_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $left $y_min $orient]
+      }
+    }
+    if {$best eq {}} {
+      error "no row with room for a spare cluster in {$box}"
+    }
+    lappend spots [lrange $best 1 end]
+    incr extra
+  }
+
   # cells and ties, side by side from the grid point
   set cluster 0
   set ties 0
@@ -145,9 +171,9 @@ proc insert_spares {fraction} {
   set_dont_touch [get_cells $held]
   global_connect
 
-  puts [format "spares: %d cells in %d clusters of %s, %d tie cells, for %d logic cells, pitch %.1f by %.1f um" \
+  puts [format "spares: %d cells in %d clusters of %s, %d tie cells, for %d logic cells, pitch %.1f by %.1f um, %d clusters placed by box" \
     [expr {$cluster * $kinds}] $cluster [join [dict keys $spare_mix] " "] $ties $logic \
-    [expr {$step_x / $units}] [expr {$step_y / $units}]]
+    [expr {$step_x / $units}] [expr {$step_y / $units}] $extra]
 }
 
 # spare and tie cells by count and area, for the stage summaries

@@ -171,16 +171,9 @@ def main():
     target = float(settings["start_utilization"])
     print(f"outline: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
           f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
-    if floorplan.tcl_list(settings.get("core_outline", "")):
-        # The outline was fixed at the target from the first synthesis; a later netlist may
-        # fill it less, never more.
-        print(f"starting utilization {start * 100:.1f}% in the fixed outline (at most {target * 100:.0f}%)")
-        if start > target + TOLERANCE:
-            faults.append(f"starting utilization {start * 100:.1f}% is over {target * 100:.0f}% in the fixed outline")
-    else:
-        print(f"starting utilization {start * 100:.1f}% (target {target * 100:.0f}%)")
-        if abs(start - target) > TOLERANCE:
-            faults.append(f"starting utilization {start * 100:.1f}% is not {target * 100:.0f}%")
+    print(f"starting utilization {start * 100:.1f}% (target {target * 100:.0f}%)")
+    if abs(start - target) > TOLERANCE:
+        faults.append(f"starting utilization {start * 100:.1f}% is not {target * 100:.0f}%")
     placed_area = sum(library[c["master"]]["size"][0] * library[c["master"]]["size"][1]
                       for c in design["components"].values()
                       if c["master"] in library and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))

@@ -9,9 +9,9 @@ import subprocess
 import sys
 
 
-def read_settings(path):
-    script = (f"source {{{path}}}\n"
-              "foreach name [lsort [info globals]] {\n"
+def read_settings(paths):
+    script = "".join(f"source {{{path}}}\n" for path in paths)
+    script += ("foreach name [lsort [info globals]] {\n"
               "  if {[array exists $name] || [string match tcl* $name] || $name in {env argv argv0 argc auto_path"
               " auto_index errorInfo errorCode}} continue\n"
               "  puts \"$name\\t[string map {\\n { }} [set $name]]\"\n}\n")
@@ -43,6 +43,32 @@ def macro_sizes(path):
         elif words[0] == "END" and len(words) > 1 and words[1] == name:
             name = None
     return sizes
+
+
+def pin_spans(path, macro, pattern):
+    """Count and x extent of the pins of a macro whose names match a pattern."""
+    inside = pin = None
+    xs = []
+    names = set()
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[:2] == ["MACRO", macro]:
+            inside = True
+        elif inside and words[0] == "PIN":
+            pin = words[1]
+        elif inside and pin and words[0] == "RECT" and re.fullmatch(pattern, pin):
+            xs += [float(words[1]), float(words[3])]
+            names.add(pin)
+        elif inside and words[0] == "END" and len(words) > 1:
+            if words[1] == pin:
+                pin = None
+            elif words[1] == macro:
+                break
+    if not xs:
+        sys.exit(f"no pins of {macro} match {pattern} in {path}")
+    return len(names), min(xs), max(xs)
 
 
 def site_size(path, site):
@@ -88,7 +114,7 @@ def down(value, step):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="kit and design settings")
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--block-lef", help="abstract of the partition")
     parser.add_argument("--block-def", help="placed partition, whose DIEAREA is its outline")
@@ -159,13 +185,36 @@ def main():
     for (left, _), (right, _) in zip(origins, origins[1:]):
         channels.append((round(left + block_width, 3), block_y, right, strip_bottom))
 
-    # the band under the partitions keeps rows only beneath each partition's converter pins
-    window = float(settings["band_window"])
+    # The band under the partitions keeps rows only beneath each partition's converter pins, from
+    # the partition's west edge to past its last converter pin by the row length that the stream's
+    # input registers, their hold cells, the diodes of the partition's converter pins and a spare
+    # cluster take at the band's utilization.
+    band_rows = int((block_y - float(settings["block_halo_y"]) - margin_y) / row_height + 1e-9)
+    pins, _, pins_east = pin_spans(args.block_lef, block, settings["band_pin_pattern"])
+    stream_registers = {}
+    twin_list = tcl_list(settings["scan_twins"])
+    scan_twins = dict(zip(twin_list[0::2], twin_list[1::2]))
+    for cell, name in own:
+        match = re.match(settings["band_register_pattern"], name)
+        if match:
+            # at the size of its scan twin, which replaces it in the floorplan
+            twin = scan_twins.get(cell, cell)
+            stream_registers.setdefault(match.group(1), []).append(sizes[twin][0] * sizes[twin][1])
+    if len(stream_registers) != count:
+        sys.exit(f"converter input registers of {len(stream_registers)} streams for {count} partitions")
+    spare_area = float(settings["band_spare_area"])
+    diode_area = pins * sizes[settings["band_diode_cell"]][0] * sizes[settings["band_diode_cell"]][1]
+    band_load = max(sum(areas) * (1 + float(settings["band_hold_share"])) + diode_area + spare_area
+                    for areas in stream_registers.values())
+    reach = band_load / float(settings["band_utilization"]) / (band_rows * row_height)
+    window = up(pins_east + reach, site_width)
     band = []
+    windows = []
     band_left = margin_x
     for left, _ in origins:
         if left - band_left > 0:
             band.append((band_left, margin_y, round(left, 3), block_y))
+        windows.append((round(left, 3), margin_y, round(left + window, 3), block_y))
         band_left = round(left + window, 3)
     band.append((band_left, margin_y, round(margin_x + core_width, 3), block_y))
 
@@ -184,6 +233,7 @@ def main():
         out.write("}\n")
         out.write("set channels {" + " ".join(box_text(box) for box in channels) + "}\n")
         out.write("set band_blockages {" + " ".join(box_text(box) for box in band) + "}\n")
+        out.write("set band_windows {" + " ".join(box_text(box) for box in windows) + "}\n")
 
     summary = {
         "block": [block_width, block_height],
@@ -197,6 +247,10 @@ def main():
         "block_origins": origins,
         "strip_height_um": strip_height,
         "strip_utilization": round(own_area / strip_area, 4),
+        "band_rows": band_rows,
+        "band_window_um": window,
+        "band_load_um2": round(band_load, 1),
+        "band_registers": {stream: len(areas) for stream, areas in sorted(stream_registers.items())},
         "regions": regions,
     }
     with open(args.summary, "w") as out:
@@ -205,6 +259,8 @@ def main():
     print(f"own cells {len(own)}, area {own_area:.0f} um2")
     print(f"die {die_width} x {die_height} um ({summary['die_area_mm2']} mm2), strip {strip_height} um "
           f"at {summary['strip_utilization'] * 100:.1f}%")
+    print(f"band of {band_rows} rows, windows of {window} um from each partition's west edge "
+          f"(converter pins end at {pins_east} um, {band_load:.0f} um2 a stream)")
     for region in regions:
         print(f"region {region['name']}: {region['cells']} cells, {region['area_um2']:.0f} um2, "
               f"{region['utilization'] * 100:.1f}% of {box_text(region['box'])}")

@@ -32,7 +32,7 @@ top_supply_layer = "TopMetal1"
 
 [[goal]]
 figure = "die_area_um2"
-max = 812300
+max = 752000
 
 [[goal]]
 figure = "power_mw"

@@ -78,7 +78,7 @@ max = 112.1
 
 [[goal]]
 figure = "die_area_um2"
-max = 4274000
+max = 4050000
 
 [[goal]]
 figure = "power_mw"

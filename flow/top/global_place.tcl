@@ -22,8 +22,11 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # spares, after the stitch so that they join no chain, and outside the lifted fence
+# The converter input registers in the band are a partition's height from the strip, so each
+# band window gets a cluster of its own.
+source $build/floorplan_plan.tcl
 source [file join [file dirname [info script]] .. spares.tcl]
-insert_spares $spare_fraction
+insert_spares $spare_fraction $band_windows
 
 write_db $build/global_place.odb
 write_def $build/global_place.def

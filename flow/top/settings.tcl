@@ -14,14 +14,23 @@ set keep_modules {
 # The band under the partitions holds four rows, for the converter inputs'
 # registers and hold cells.
 set block_inset 24.0
-# Narrow channels leave the outline's area to a strip 56 rows tall, which the
-# global route needs: at 53 rows it overflowed. The strip takes the rows that
-# its utilization asks for, and at most the 56 that the outline goal leaves.
+# Narrow channels leave the outline's area to the strip. The strip takes the
+# rows for the utilization at which release 1.2's strip started and routed
+# without overflow, and at most the 61 rows that the outline goal leaves.
 set block_channel 20.16
-set strip_utilization 0.535
-set strip_rows 56
-# width of the band kept beneath each partition's converter pins, from its west edge
-set band_window 240.0
+set strip_utilization 0.59
+set strip_rows 61
+# The band keeps rows beneath each partition's converter pins for the input
+# registers, their hold cells, a diode at each converter pin and a spare
+# cluster (135 um2 with its ties). Release 1.2 put hold cells of converter
+# 2's inputs there, release 1.3's first layout none, so the hold cells are
+# allowed half the registers' area.
+set band_pin_pattern {adc_.*}
+set band_register_pattern {adc(\d)_(?:i|q|valid)_reg}
+set band_diode_cell sg13g2_antennanp
+set band_hold_share 0.5
+set band_spare_area 135.0
+set band_utilization 0.5
 set core_margin_y 3.78
 set block_halo_x 4.8
 # A rail closer to a partition than this gets no via stack to TopMetal1

@@ -77,7 +77,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp $(TOP_BUILD)/synth.v
 	@echo "floorplan of $(TOP)"
-	python3 scripts/top_floorplan.py --settings $(TOP_SETTINGS) --cell-lef $(TOP_CELL_LEF) \
+	python3 scripts/top_floorplan.py --settings $(KIT_SETTINGS) $(TOP_SETTINGS) --cell-lef $(TOP_CELL_LEF) \
 	  --block-lef $(TOP_BLOCK_LEF) --netlist $(TOP_BUILD)/synth.v \
 	  --tcl $(TOP_BUILD)/floorplan_plan.tcl --summary $(TOP_BUILD)/floorplan.json
 	NETLIST=$(TOP_BUILD)/synth.v $(call top_layout,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
