@@ -1022,10 +1022,13 @@ Checks
 ~~~~~~
 
 Checkers bound to every clock gate added for power assert that a closed
-gate holds the value that its group's ungated logic would load, and the
-interpolator's stages are compared with an ungated copy of its pipeline,
-on all bench runs. The power changes were also compared port by port,
-cycle by cycle, with the rolled-in release 1.1 RTL on every bench run.
+gate holds the value that its group's ungated logic would load, and that
+the gate is closed in the cycles in which its group holds by the load
+conditions of this section and of the block's own section. The
+interpolator's stages are also compared with an ungated copy of its
+pipeline. The checkers run on all bench runs. The power changes were
+also compared port by port, cycle by cycle, with the rolled-in release
+1.1 RTL on every bench run.
 
 Floorplan
 ---------

@@ -465,6 +465,74 @@ power does; no bench run can see it, and the gating checks hold only
 that a closed gate misses no load. The other survivors are those of
 release 1.1 with their verdicts unchanged.
 
+The gating checks were then extended the other way. Each checker also
+asserts that its gate is closed in the cycles in which its group holds,
+by the load conditions in the specification's Power section and in the
+block's own section, and prints a ``GATING HOLD CHECKS`` line beside its
+``GATING CHECKS`` line. ``make gating-checks`` needs both lines from all
+29 checkers. On the release RTL all 16 bench runs pass, with 0.05 to 3.7
+million hold checks a run. Each hold check was seen to fail on its own
+gate with the enable tied high. ``make gating-mutants`` adds
+``align_measure_open``, which holds the alignment's measurement gate open
+in every cycle as survivor 102 does. The bench passes it, and the hold
+checks catch it in 14 of the 16 runs, among them the handshake run that
+the target uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Checked closed while
+   * - Fill term (fill control)
+     - neither the FIFO level (through the product stage) nor the
+       configuration moved in the previous cycle
+   * - Rate-step sum (fill control)
+     - the fill term did not load in the previous cycle and the loop
+       filter's output did not move
+   * - Rate step (top)
+     - the sum did not load in the previous cycle, and the stream is not
+       steered in this or the previous cycle
+   * - Captured coefficient read data (top)
+     - no partition presents ``coef_ack``
+   * - Alignment sums, deviations and lateness
+     - a decision stands: every enabled stream locked and none faulted,
+       with automatic alignment on, for 72 cycles or more, and all four
+       streams enabled
+   * - ``eq_data``
+     - no sample is delivered
+   * - Lock detector
+     - the stream runs, and no timing error arrived in this or the
+       previous cycle
+   * - Stream-use counters
+     - acquired is set with its count at 4,096 while every enabled stream
+       stays locked, and every stream runs unsteered with its settle count
+       at 4,096
+   * - Register sequencer and reply
+     - the sequencer is idle with no request waiting, from the eighth edge
+       after the clear
+   * - Configuration registers
+     - no register write outside the coefficients
+   * - Joint estimator
+     - no errors arrive
+   * - Timing detector samples and products
+     - no output sample in this cycle (samples) or the previous one
+       (products)
+   * - Coefficient read registers
+     - no macro access in the previous cycle
+   * - Interpolator stages
+     - the stage's input carries no strobe (``valid_pipe[4]``, ``[5]``,
+       ``[6]``) and ``read_clear`` is low
+
+Every input counts as moved in the first cycle out of reset, as the
+specification's flags reset high. Two rules are wider than the
+specification's words, because the RTL opens the gate there. The
+configuration gate also opens on writes that the register map ignores,
+and the measurement gate opens in every cycle while a stream is
+disabled. The specification does not state when the alignment sums load
+outside a standing decision, nor when the top captures the coefficient
+read data, for which the interface's ``coef_rdata`` (valid with
+``coef_ack``) is used.
+
 Release 1.1
 -----------
 

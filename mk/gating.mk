@@ -1,7 +1,8 @@
 # bench runs with the gating checks bound in
 # Behind each clock gate, registers whose gate is closed must already hold their ungated next
-# value. The checks reach inside the design, so they run here, on the bench runs of the top and
-# its fault runs, in the simulator.
+# value, and a gate must be closed in the cycles in which the specification has its group hold.
+# The checks reach inside the design, so they run here, on the bench runs of the top and its
+# fault runs, in the simulator. Each checker reports both kinds on lines of their own.
 GATING_BUILD := $(CHECKS_BUILD)/gating
 GATING_RTL ?= $(TOP_RTL)
 GATING_BENCH := tb/asrc_tb.sv tests/gating/gating_checks.sv
@@ -16,10 +17,14 @@ log=$(1)/$$(echo $(3) | tr '+=,' '_-_').log; \
 $(call simulate,$(2),asrc_tb,$(SIM_SEED),$$log,$(call sim_include,tb) $$(echo $(3) | tr ',' ' ') +period_ns=$(LOOP_PERIOD_NS)); \
 status=$$?; \
 checkers=$$(grep -c '^GATING CHECKS .*: [0-9]* checks, [0-9]* failed$$' $$log); \
+holders=$$(grep -c '^GATING HOLD CHECKS .*: [0-9]* checks, [0-9]* failed$$' $$log); \
 misses=$$(grep '^GATING CHECKS' $$log | grep -vc ', 0 failed$$'); \
+opens=$$(grep '^GATING HOLD CHECKS' $$log | grep -vc ', 0 failed$$'); \
 checks=$$(grep '^GATING CHECKS' $$log | awk '{ total += $$(NF-3) } END { print total + 0 }'); \
+holds=$$(grep '^GATING HOLD CHECKS' $$log | awk '{ total += $$(NF-3) } END { print total + 0 }'); \
 if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
-  && [ $$checkers -eq $(GATING_CHECKERS) ] && [ $$misses -eq 0 ]; then verdict=pass; else verdict=fail; fi
+  && [ $$checkers -eq $(GATING_CHECKERS) ] && [ $$holders -eq $(GATING_CHECKERS) ] \
+  && [ $$misses -eq 0 ] && [ $$opens -eq 0 ]; then verdict=pass; else verdict=fail; fi
 endef
 
 .PHONY: gating-checks gating-mutants
@@ -32,20 +37,23 @@ gating-checks:
 	for run in $(GATING_RUNS); do \
 	  $(call gating_run,$(GATING_BUILD)/rtl,$(GATING_BUILD)/rtl/files.f,$$run); \
 	  if [ $$verdict = pass ]; then \
-	    echo "gating checks $$run: passed, $$checkers checkers, $$checks checks"; \
+	    echo "gating checks $$run: passed, $$checkers checkers, $$checks load checks, $$holds hold checks"; \
 	  else \
-	    echo "gating checks $$run: FAILED (exit $$status, $$checkers checkers, $$misses with misses)"; \
-	    grep -m 5 -i 'error\|GATING CHECKS.*[1-9][0-9]* failed\|BENCH' $$log | cut -c1-200; failed=1; \
+	    echo "gating checks $$run: FAILED (exit $$status, $$checkers and $$holders checkers," \
+	      "$$misses with misses, $$opens with open gates)"; \
+	    grep -m 5 -i 'error\|GATING.*CHECKS.*[1-9][0-9]* failed\|BENCH' $$log | cut -c1-200; failed=1; \
 	  fi; \
 	done; \
 	test $$failed -eq 0 || { echo "gating checks FAILED"; exit 1; }
 
 # mutants of the gate enables: patch:runs, the runs joined by @
 # Each patched copy of the RTL runs its chosen runs, and the target passes only when the gating
-# checks miss on at least one of them.
+# checks fail on at least one of them. The first three gate too early or miss a load, and
+# align_measure_open holds the alignment's measurement gate open in every cycle.
 GATING_MUTANTS := fill_gain_unseen:+test=handshake \
   rate_step_steer_unseen:+test=faults,+stream=0,+start=22000,+first=fast \
-  pair_gate_early:+test=datapath
+  pair_gate_early:+test=datapath \
+  align_measure_open:+test=handshake
 GATING_MUTANT_BUILD := $(GATING_BUILD)/mutants
 
 gating-mutants:
@@ -63,9 +71,10 @@ gating-mutants:
 	  for run in $$(echo $$runs | tr '@' ' '); do \
 	    $(call gating_run,$$folder,$$folder/files.f,$$run); \
 	    bench=$$(grep -m 1 '^BENCH' $$log | cut -c1-60); \
-	    if [ $$misses -gt 0 ]; then \
+	    if [ $$misses -gt 0 ] || [ $$opens -gt 0 ]; then \
 	      caught=1; \
-	      echo "gating mutant $$patch: caught by run $$run, $$misses checkers with misses, $${bench:-no bench verdict}"; \
+	      echo "gating mutant $$patch: caught by run $$run, $$misses checkers with misses," \
+	        "$$opens with open gates, $${bench:-no bench verdict}"; \
 	      grep -m 1 'gating check' $$log | cut -c1-200; \
 	    else \
 	      echo "gating mutant $$patch: not caught by run $$run ($$checkers checkers, exit $$status, $${bench:-no bench verdict})"; \

@@ -4,6 +4,8 @@
 // At every core_clk edge outside reset and scan shift where the gate's enable is low, the copy's
 // next value must equal the value the registers hold. The copies reuse the module's own
 // combinational nets where the gating left them unchanged.
+// The other way round, each checker also works out from the specification's load conditions the
+// cycles in which its groups hold, and in those cycles the gate's enable must be low.
 
 // one register group behind a gate
 module asrc_gating_group #(
@@ -39,6 +41,37 @@ module asrc_gating_group #(
 
 endmodule
 
+// one gate whose group holds: the enable must be low
+module asrc_gating_hold (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        hold,
+  output int unsigned checks,
+  output int unsigned failures
+);
+
+  localparam int REPORTS = 5;
+
+  initial begin
+    checks = 0;
+    failures = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && scan_en === 1'b0 && hold === 1'b1) begin
+      checks++;
+      if (enable !== 1'b0) begin
+        failures++;
+        if (failures <= REPORTS)
+          $error("%0.3f ns, gating check %m: gate open while its group holds, enable %b", $realtime, enable);
+      end
+    end
+  end
+
+endmodule
+
 // fill control: fill term and rate-step sum
 module asrc_gating_fill
   import asrc_pkg::*;
@@ -48,6 +81,9 @@ module asrc_gating_fill
   input logic               scan_en,
   input logic               fill_enable,
   input logic               step_enable,
+  input logic [8:0]         fifo_level,
+  input logic               config_written,
+  input logic               loop_moved,
   input logic signed [13:0] fill_product,
   input logic [8:0]         gain_fill,
   input logic signed [31:0] fill,
@@ -59,11 +95,44 @@ module asrc_gating_fill
 
   logic signed [31:0] fill_next;
   logic [31:0]        step_next;
+  logic               started;
+  logic [8:0]         level_before;
+  logic               level_new;
+  logic               product_new;
+  logic               fill_new;
   int unsigned        checks [2];
   int unsigned        failures [2];
+  int unsigned        hold_checks [2];
+  int unsigned        hold_failures [2];
 
   assign fill_next = 32'((46'(fill_product) <<< gain_fill[8:4]) >>> 16);
   assign step_next = below ? RATE_MIN : above ? RATE_MAX : step_sum;
+
+  // inputs that moved in the previous cycle, all taken as moved after reset
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      product_new <= 1'b1;
+      fill_new <= 1'b1;
+    end else begin
+      started <= 1'b1;
+      level_before <= fifo_level;
+      product_new <= level_new || config_written;
+      fill_new <= fill_enable;
+    end
+  end
+
+  assign level_new = !started || fifo_level != level_before;
+
+  asrc_gating_hold u_fill_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(fill_enable),
+    .hold(!product_new && !config_written), .checks(hold_checks[0]), .failures(hold_failures[0])
+  );
+
+  asrc_gating_hold u_step_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(step_enable),
+    .hold(!fill_new && !loop_moved), .checks(hold_checks[1]), .failures(hold_failures[1])
+  );
 
   asrc_gating_group #(.WIDTH(32)) u_fill_group (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(fill_enable),
@@ -75,8 +144,10 @@ module asrc_gating_fill
     .current(rate_step), .next(step_next), .checks(checks[1]), .failures(failures[1])
   );
 
-  final
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks[0] + checks[1], failures[0] + failures[1]);
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks.sum(), hold_failures.sum());
+  end
 
 endmodule
 
@@ -88,21 +159,44 @@ module asrc_gating_top
   input logic             rst_n,
   input logic             scan_en,
   input logic [3:0]       rate_enable,
+  input logic [3:0]       sum_enable,
   input logic [3:0]       steer_down,
   input logic [3:0]       steer_up,
   input logic [3:0][31:0] rate_step_sum,
   input logic [3:0][31:0] rate_step,
   input logic             rdata_enable,
+  input logic [3:0]       coef_ack_out,
   input logic [3:0][11:0] coef_rdata_out,
   input logic [3:0][11:0] coef_rdata
 );
 
   logic [3:0][31:0] rate_next;
+  logic [3:0]       sum_new;
+  logic [3:0]       steered_before;
   int unsigned      checks [5];
   int unsigned      failures [5];
+  int unsigned      hold_checks [5];
+  int unsigned      hold_failures [5];
+
+  // a new rate-step sum and the steering of the previous cycle, both high after reset
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_new <= '1;
+      steered_before <= '1;
+    end else begin
+      sum_new <= sum_enable;
+      steered_before <= steer_down | steer_up;
+    end
+  end
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_rate
     assign rate_next[stream] = steer_down[stream] ? RATE_MAX : steer_up[stream] ? RATE_MIN : rate_step_sum[stream];
+
+    asrc_gating_hold u_rate_hold (
+      .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(rate_enable[stream]),
+      .hold(!sum_new[stream] && !steer_down[stream] && !steer_up[stream] && !steered_before[stream]),
+      .checks(hold_checks[stream]), .failures(hold_failures[stream])
+    );
 
     asrc_gating_group #(.WIDTH(32)) u_rate_group (
       .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(rate_enable[stream]),
@@ -116,8 +210,16 @@ module asrc_gating_top
     .current(coef_rdata), .next(coef_rdata_out), .checks(checks[4]), .failures(failures[4])
   );
 
-  final
+  // read data moves only with a partition's coef_ack
+  asrc_gating_hold u_rdata_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(rdata_enable),
+    .hold(coef_ack_out == 4'd0), .checks(hold_checks[4]), .failures(hold_failures[4])
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks.sum(), failures.sum());
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks.sum(), hold_failures.sum());
+  end
 
 endmodule
 
@@ -130,6 +232,9 @@ module asrc_gating_align (
   input logic             output_enable,
   input logic             measure,
   input logic             keep,
+  input logic             auto_enable,
+  input logic [3:0]       locked,
+  input logic [3:0]       faulted,
   input logic             window_done,
   input logic [1:0]       settle,
   input logic             decided,
@@ -151,8 +256,12 @@ module asrc_gating_align (
   logic [3:0][14:0] deviation_next;
   logic [3:0][1:0]  late_next;
   logic [17:0]      scaled;
+  logic             measuring;
+  int unsigned      measured;
   int unsigned      checks [2];
   int unsigned      failures [2];
+  int unsigned      hold_checks [2];
+  int unsigned      hold_failures [2];
 
   always_comb begin
     for (int stream = 0; stream < 4; stream++)
@@ -194,8 +303,39 @@ module asrc_gating_align (
     .checks(checks[1]), .failures(failures[1])
   );
 
-  final
+  // decision taken and standing
+  // The decision follows the 64-cycle window by a few stages (total, deviations, decision), so
+  // the sums count as holding from 72 cycles of measurement on. Only cycles with all four
+  // streams enabled are checked, because the gate also runs while any stream is disabled.
+  localparam int DECIDED = 72;
+
+  assign measuring = auto_enable && (|stream_enable) && (&((locked & ~faulted) | ~stream_enable));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      measured <= 0;
+    else if (!measuring || stream_enable != 4'hF)
+      measured <= 0;
+    else if (measured < DECIDED)
+      measured <= measured + 1;
+  end
+
+  asrc_gating_hold u_measure_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(measure_enable),
+    .hold(measuring && stream_enable == 4'hF && measured == DECIDED),
+    .checks(hold_checks[0]), .failures(hold_failures[0])
+  );
+
+  asrc_gating_hold u_output_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(output_enable),
+    .hold(!sample_valid), .checks(hold_checks[1]), .failures(hold_failures[1])
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks[0] + checks[1], failures[0] + failures[1]);
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks[0] + hold_checks[1],
+             hold_failures[0] + hold_failures[1]);
+  end
 
 endmodule
 
@@ -219,8 +359,11 @@ module asrc_gating_lock (
   logic signed [19:0] average_next;
   logic [7:0]         quiet_next;
   logic               locked_next;
+  logic               error_before;
   int unsigned        checks;
   int unsigned        failures;
+  int unsigned        hold_checks;
+  int unsigned        hold_failures;
 
   always_comb begin
     average_next = error_valid ? average + 20'(step >>> 4) : average;
@@ -244,8 +387,23 @@ module asrc_gating_lock (
     .checks(checks), .failures(failures)
   );
 
-  final
+  // a new error, the judgement of the average that follows it, and the clear while not running
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      error_before <= 1'b0;
+    else
+      error_before <= error_valid;
+  end
+
+  asrc_gating_hold u_average_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(enable),
+    .hold(running && !error_valid && !error_before), .checks(hold_checks), .failures(hold_failures)
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks, failures);
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks, hold_failures);
+  end
 
 endmodule
 
@@ -270,8 +428,12 @@ module asrc_gating_use
   logic [12:0]      acquire_next;
   logic             acquired_next;
   logic [3:0][12:0] settle_next;
+  logic             acquire_full;
+  logic [3:0]       settle_full;
   int unsigned      checks;
   int unsigned      failures;
+  int unsigned      hold_checks;
+  int unsigned      hold_failures;
 
   always_comb begin
     acquire_next = acquire_count;
@@ -306,8 +468,24 @@ module asrc_gating_use
     .checks(checks), .failures(failures)
   );
 
-  final
+  // counts at their end while what they count goes on
+  assign acquire_full = !restart && acquired && acquire_count == 13'(ACQUIRED_CYCLES)
+                        && (|stream_enable) && (&(locked | ~stream_enable));
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_settle
+    assign settle_full[stream] = running[stream] && !steering[stream]
+                                 && settle_count[stream] == 13'(LOCK_SETTLED_CYCLES);
+  end
+
+  asrc_gating_hold u_count_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(enable),
+    .hold(acquire_full && (&settle_full)), .checks(hold_checks), .failures(hold_failures)
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks, failures);
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks, hold_failures);
+  end
 
 endmodule
 
@@ -391,8 +569,12 @@ module asrc_gating_regs (
   logic [15:0] next_threshold;
   logic [11:0] next_delay;
   logic [1:0]  next_select;
+  logic        config_write;
+  int unsigned awake;
   int unsigned checks [3];
   int unsigned failures [3];
+  int unsigned hold_checks [2];
+  int unsigned hold_failures [2];
 
   // sequencer, outside its synchronous clear
   always_comb begin
@@ -496,8 +678,36 @@ module asrc_gating_regs (
     .current(config_now), .next(config_next), .checks(checks[2]), .failures(failures[2])
   );
 
-  final
+  // sequencer: idle with no request waiting, once the wake-up after the clear is over
+  // No command reaches the partitions before the eighth edge after the core reset, so the
+  // wake-up is taken as over from the eighth edge after the clear.
+  always @(posedge clk) begin
+    if (clear_n !== 1'b1)
+      awake <= 0;
+    else if (awake < 8)
+      awake <= awake + 1;
+  end
+
+  asrc_gating_hold u_access_hold (
+    .clk(clk), .rst_n(clear_n), .scan_en(scan_en), .enable(access_enable),
+    .hold(awake == 8 && state == IDLE && !(request_sync && !acknowledge)),
+    .checks(hold_checks[0]), .failures(hold_failures[0])
+  );
+
+  // configuration: a register write outside the coefficients
+  // Writes that the register map ignores (ID, STATUS, SLIP, LEVEL, DELAY, unlisted) also open
+  // the gate and load the registers with their own values, so they count as writes here.
+  assign config_write = state == ACCESS && command_write && !command_addr[11];
+
+  asrc_gating_hold u_config_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(config_enable),
+    .hold(!config_write), .checks(hold_checks[1]), .failures(hold_failures[1])
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks.sum(), failures.sum());
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks.sum(), hold_failures.sum());
+  end
 
 endmodule
 
@@ -520,6 +730,8 @@ module asrc_gating_estimator (
   logic [3:0][18:0] differential_next;
   int unsigned      checks;
   int unsigned      failures;
+  int unsigned      hold_checks;
+  int unsigned      hold_failures;
 
   always_comb begin
     common_next = error_valid ? error_sum : common;
@@ -539,8 +751,15 @@ module asrc_gating_estimator (
     .checks(checks), .failures(failures)
   );
 
-  final
+  asrc_gating_hold u_estimate_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(enable),
+    .hold(!error_valid), .checks(hold_checks), .failures(hold_failures)
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks, failures);
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks, hold_failures);
+  end
 
 endmodule
 
@@ -573,8 +792,11 @@ module asrc_gating_detector (
   logic [71:0]        sample_next;
   logic [24:0]        pair_next;
   logic [15:0]        error_next;
+  logic               sample_before;
   int unsigned        checks [2];
   int unsigned        failures [2];
+  int unsigned        hold_checks [2];
+  int unsigned        hold_failures [2];
 
   assign product_i_next = sample_i * previous_i;
   assign product_q_next = sample_q * previous_q;
@@ -594,8 +816,29 @@ module asrc_gating_detector (
     .checks(checks[1]), .failures(failures[1])
   );
 
-  final
+  // samples load with the partition's output, the products one cycle later
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sample_before <= 1'b0;
+    else
+      sample_before <= sample_valid;
+  end
+
+  asrc_gating_hold u_sample_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(sample_enable),
+    .hold(!sample_valid), .checks(hold_checks[0]), .failures(hold_failures[0])
+  );
+
+  asrc_gating_hold u_product_hold (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(product_enable),
+    .hold(!sample_before), .checks(hold_checks[1]), .failures(hold_failures[1])
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks[0] + checks[1], failures[0] + failures[1]);
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks[0] + hold_checks[1],
+             hold_failures[0] + hold_failures[1]);
+  end
 
 endmodule
 
@@ -604,12 +847,16 @@ module asrc_gating_coef_ram (
   input logic        clk,
   input logic        scan_en,
   input logic        enable,
+  input logic        memory_enable,
   input logic [47:0] port_data,
   input logic [47:0] read_data
 );
 
+  logic        accessed_before;
   int unsigned checks;
   int unsigned failures;
+  int unsigned hold_checks;
+  int unsigned hold_failures;
 
   // the macro's output is unknown until its first read, and the register with it
   asrc_gating_group #(.WIDTH(48)) u_read_group (
@@ -617,8 +864,19 @@ module asrc_gating_coef_ram (
     .current(read_data), .next(port_data), .checks(checks), .failures(failures)
   );
 
-  final
+  // clocked only in the cycle after an access
+  always @(posedge clk)
+    accessed_before <= memory_enable;
+
+  asrc_gating_hold u_read_hold (
+    .clk(clk), .rst_n(1'b1), .scan_en(scan_en), .enable(enable),
+    .hold(!accessed_before), .checks(hold_checks), .failures(hold_failures)
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks, failures);
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks, hold_failures);
+  end
 
 endmodule
 
@@ -627,6 +885,11 @@ module asrc_gating_interpolator
   import asrc_pkg::*;
 (
   input logic                                         clk,
+  input logic                                         scan_en,
+  input logic                                         read_clear,
+  input logic                                         pair_enable,
+  input logic                                         half_enable,
+  input logic                                         total_enable,
   input logic [7:0]                                   valid_pipe,
   input logic [TAPS-1:0][COEF_BITS-1:0]               coefficients,
   input logic [TAPS-1:0][2*SAMPLE_BITS-1:0]           window,
@@ -654,6 +917,8 @@ module asrc_gating_interpolator
   logic [26:0] copy_sum_q;
   int unsigned checks = 0;
   int unsigned failures = 0;
+  int unsigned hold_checks [3];
+  int unsigned hold_failures [3];
 
   function automatic pairs_t pair(input logic [TAPS-1:0][COEF_BITS-1:0] coefficient,
                                   input logic [TAPS-1:0][2*SAMPLE_BITS-1:0] sample, input bit upper);
@@ -715,24 +980,45 @@ module asrc_gating_interpolator
     copy_sum_q <= total(copy_half_q);
   end
 
-  final
+  // each stage clocked only in the cycle that carries a strobe, or on the clear
+  asrc_gating_hold u_pair_hold (
+    .clk(clk), .rst_n(1'b1), .scan_en(scan_en), .enable(pair_enable),
+    .hold(!valid_pipe[4] && !read_clear), .checks(hold_checks[0]), .failures(hold_failures[0])
+  );
+
+  asrc_gating_hold u_half_hold (
+    .clk(clk), .rst_n(1'b1), .scan_en(scan_en), .enable(half_enable),
+    .hold(!valid_pipe[5] && !read_clear), .checks(hold_checks[1]), .failures(hold_failures[1])
+  );
+
+  asrc_gating_hold u_total_hold (
+    .clk(clk), .rst_n(1'b1), .scan_en(scan_en), .enable(total_enable),
+    .hold(!valid_pipe[6] && !read_clear), .checks(hold_checks[2]), .failures(hold_failures[2])
+  );
+
+  final begin
     $display("GATING CHECKS %m: %0d checks, %0d failed", checks, failures);
+    $display("GATING HOLD CHECKS %m: %0d checks, %0d failed", hold_checks.sum(), hold_failures.sum());
+  end
 
 endmodule
 
 bind asrc_fill_control asrc_gating_fill u_gating_checks (
-  .clk          (clk),
-  .rst_n        (rst_n),
-  .scan_en      (scan_en),
-  .fill_enable  (u_fill_gate.enable),
-  .step_enable  (u_step_gate.enable),
-  .fill_product (fill_product),
-  .gain_fill    (gain_fill),
-  .fill         (fill),
-  .below        (below),
-  .above        (above),
-  .step_sum     (step_sum),
-  .rate_step    (rate_step)
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .scan_en        (scan_en),
+  .fill_enable    (u_fill_gate.enable),
+  .step_enable    (u_step_gate.enable),
+  .fifo_level     (fifo_level),
+  .config_written (gain_moved),
+  .loop_moved     (loop_moved),
+  .fill_product   (fill_product),
+  .gain_fill      (gain_fill),
+  .fill           (fill),
+  .below          (below),
+  .above          (above),
+  .step_sum       (step_sum),
+  .rate_step      (rate_step)
 );
 
 bind asrc_top asrc_gating_top u_gating_checks (
@@ -741,11 +1027,14 @@ bind asrc_top asrc_gating_top u_gating_checks (
   .scan_en        (scan_en),
   .rate_enable    ({g_rate[3].u_rate_step_gate.enable, g_rate[2].u_rate_step_gate.enable,
                     g_rate[1].u_rate_step_gate.enable, g_rate[0].u_rate_step_gate.enable}),
+  .sum_enable     ({g_rate[3].u_fill.u_step_gate.enable, g_rate[2].u_fill.u_step_gate.enable,
+                    g_rate[1].u_fill.u_step_gate.enable, g_rate[0].u_fill.u_step_gate.enable}),
   .steer_down     (steer_down),
   .steer_up       (steer_up),
   .rate_step_sum  ({rate_step_sum[3], rate_step_sum[2], rate_step_sum[1], rate_step_sum[0]}),
   .rate_step      ({rate_step[3], rate_step[2], rate_step[1], rate_step[0]}),
   .rdata_enable   (u_coef_rdata_gate.enable),
+  .coef_ack_out   ({coef_ack_out[3], coef_ack_out[2], coef_ack_out[1], coef_ack_out[0]}),
   .coef_rdata_out ({coef_rdata_out[3], coef_rdata_out[2], coef_rdata_out[1], coef_rdata_out[0]}),
   .coef_rdata     ({coef_rdata[3], coef_rdata[2], coef_rdata[1], coef_rdata[0]})
 );
@@ -758,6 +1047,9 @@ bind asrc_output_align asrc_gating_align u_gating_checks (
   .output_enable  (u_output_gate.enable),
   .measure        (measure),
   .keep           (keep),
+  .auto_enable    (auto_enable),
+  .locked         (locked),
+  .faulted        (faulted),
   .window_done    (window_done),
   .settle         (settle),
   .decided        (decided),
@@ -887,15 +1179,21 @@ bind asrc_timing_detector asrc_gating_detector u_gating_checks (
 );
 
 bind asrc_coef_ram asrc_gating_coef_ram u_gating_checks (
-  .clk       (clk),
-  .scan_en   (scan_en),
-  .enable    (u_read_gate.enable),
-  .port_data (port_data),
-  .read_data (read_data)
+  .clk           (clk),
+  .scan_en       (scan_en),
+  .enable        (u_read_gate.enable),
+  .memory_enable (u_ram.A_MEN),
+  .port_data     (port_data),
+  .read_data     (read_data)
 );
 
 bind asrc_interpolator asrc_gating_interpolator u_gating_checks (
   .clk          (core_clk),
+  .scan_en      (scan_en),
+  .read_clear   (read_clear),
+  .pair_enable  (u_pair_gate.enable),
+  .half_enable  (u_half_gate.enable),
+  .total_enable (u_total_gate.enable),
   .valid_pipe   (valid_pipe),
   .coefficients (coefficients),
   .window       (window),
