@@ -902,7 +902,7 @@ flop. Every stage summary lists the spare and tie cells apart from the
 other cells, and the spare check in the build fails a layout without
 spares or with a spare that reaches any other net.
 
-The first layouts with spares gave these counts.
+The layouts of release 1.3's outlines give these counts.
 
 .. list-table::
    :header-rows: 1
@@ -914,21 +914,28 @@ The first layouts with spares gave these counts.
      - Tie cells
      - Pitch, um
    * - ``asrc_stream``
-     - 14,993
-     - 29
-     - 174
-     - 87
-     - 130.1 by 146.2
+     - 13,513
+     - 25
+     - 150
+     - 75
+     - 129.6 by 134.8
    * - ``asrc_top``
-     - 31,233
-     - 56
-     - 336
-     - 168
-     - 133.7 by 140.3
+     - 35,412
+     - 60 on the grid and 4 in the band
+     - 384
+     - 192
+     - 124.3 by 132.3
 
-At the top, two lines of 28 clusters fall on the strip above the
+At the top, the grid's clusters all fall on the strip above the
 partitions. The band under the partitions lies between grid lines, and
 the channels between partitions are narrower than a cluster (35.5 um).
+The converter input registers in the band would then be a partition's
+height (816 um) and more from the nearest spare, and a metal-only change
+there would add over 1.6 mm of wire to a converter input path. Each band
+window therefore gets a cluster of its own, at the row nearest the
+window's centre, within about 200 um of every converter input register
+of its stream. The partition's grid covers its whole core, so every cell
+there has a cluster within about one pitch.
 
 Power
 -----
@@ -1034,13 +1041,10 @@ Floorplan
 ---------
 
 Partitions are rectangles at a starting utilization of 56%, counted as
-standard cells and macros over the core and taken from the first
-synthesized netlist. Channels between partitions are at most 40 um wide.
-The plan's estimates are derived first, and the figures measured from
-the first synthesis follow them. The partition's outline stays as that
-first synthesis set it, so that the top's floorplan and the outline goal
-stand: a later netlist may fill it less, never more than 56%. Release
-1.2's netlist starts at 51.5%.
+standard cells and macros over the core and taken from the synthesized
+netlist. Channels between partitions are at most 40 um wide. Release 1.3
+derives both outlines anew from release 1.2's netlist, whose power
+changes took about 8% out of the first synthesis's cells.
 
 Partition
 ~~~~~~~~~
@@ -1052,8 +1056,8 @@ Partition
      - Area (um2)
      - Basis
    * - Standard cells
-     - 300,000
-     - 18,000 cells at about 16.7 um2 (estimate)
+     - 173,030
+     - 13,513 cells of release 1.2's synthesized netlist
    * - ``u_fifo``
      - 96,267
      - 702.83 x 136.97
@@ -1061,51 +1065,71 @@ Partition
      - 141,700
      - 2 x 596.48 x 118.78
    * - Total
-     - 538,000
+     - 410,937
      -
    * - Core at 56%
-     - 960,700
-     - 538,000 / 0.56
+     - 733,816
+     - 410,937 / 0.56
 
-The partition is therefore about 1,000 um wide and 960 um tall. Seen from
-above:
+The aspect follows from the macro stack. The FIFO sits on the south edge
+and a turned coefficient macro above it on each side, so the core must be
+at least 136.97 + 20 + 596.48 + 20 = 773.45 um tall, and the FIFO with its
+halos takes 743 um of the width. Above the coefficient macros' halos, a
+north band holds the output registers and the port buffers, which need
+little area (59 outputs and 146 ports to the top), so the core is made
+only as tall as the band needs and as wide as the area then asks.
 
-- ``u_fifo`` sits on the south edge, centred and mirrored so that its
-  pins face north.
+Both dimensions are set to suit the power grid:
+
+- The width is 30 pitches of the TopMetal1 straps, 30 x 30.24 =
+  907.2 um, so that the strap pattern ends at the east edge as it starts
+  at the west edge.
+- The height is 214 rows, 808.92 um. A Metal5 strap of each net lies on
+  every sixteenth rail of its net from the core's second rail, so the
+  topmost rail of each net lies four rows from the last strap of its net,
+  within half a strap pitch (eight rows). The 221 rows that a core 29
+  TopMetal1 pitches wide would take left the top rails ten and twelve
+  rows from a strap, and the floorplan check failed on them.
+
+The core is therefore 907.2 x 808.92 um (733,857 um2, 56.0% at the
+start), and the die, with 3.84 um and 3.78 um margins rounded to the
+placement grid, 914.88 x 816.48 um (746,981 um2, against the goal of
+752,000 um2). The arrangement follows the data flow:
+
+- ``u_fifo`` sits on the south edge, centred (x = 106.08 um) and mirrored
+  so that its pins face north.
 - ``u_coef_lo`` sits on the west edge and ``u_coef_hi`` on the east edge,
-  above the FIFO, rotated so that their pins face the centre.
+  from y = 162.54 um, turned so that their pins face the centre. Their
+  tops stand at 759.02 um, which leaves a north band of 53.7 um to the
+  core's top edge.
 - The accumulator sits at the centre, equidistant from the three address
   groups. The delay line sits along the FIFO's pin edge, and the
-  multipliers between the coefficient macros.
-- The converter pins and ``adc_clk`` are in the south-west corner, beside
-  the FIFO. The ports to and from the top are in the middle of the north
-  edge.
+  multipliers between the coefficient macros, which leave 629.4 um
+  between their halos.
+- The converter pins and ``adc_clk`` are in the south-west corner, west
+  of the FIFO's halo, from x = 20.16 to 70.08 um. The ports to and from
+  the top are in the middle of the north edge, from x = 318.24 to
+  596.64 um, at a pitch of 1.92 um on Metal4.
 - Macro halos are 20 um.
 
-The macros fit with room to spare. The FIFO with its halos takes 743 um
-of the 1,000 um width. The FIFO and a rotated coefficient macro with
-their halos stack to about 790 um of the 960 um height, which leaves the
-north band for the output registers and the ports.
-
-The first synthesis of the partition gave 15,164 cells with 207,348 um2
-of standard cells, against the estimated 300,000 um2. With the macros that
-is 445,300 um2, so at 56% the core is 910.56 by 876.96 um (55.8% at the
-start) and the die 918.24 by 884.52 um, rounded to the placement grid.
-The routed partition holds 17,222 placed cells (clean-build-1).
+The derivation gave no reason to change this arrangement. Against
+release 1.2's core (910.56 x 876.96 um) the macros keep their heights,
+the coefficient macros stand 3.36 um closer together, and the north band
+shrinks from 121.7 to 53.7 um. The north ports stay centred on the die,
+and the converter pins stay west of the FIFO's halo.
 
 Top
 ~~~
 
 The four partitions sit in a row along the south edge, stream 0
-westmost, 20 um apart and 24 um inside the die. A north strip holds the
+westmost, 20.16 um apart and 24 um inside the die. A north strip holds the
 top's own cells. Each stream's detector and rate-step logic sits above its
 partition, the strobe generator and joint estimator at the centre, the
 alignment and equalizer outputs along the north edge, and the register
-block in the north-east corner. Only each stream's error, rate step,
-strobe and configuration cross the strip. The register port is on the
-east edge beside the strip. The top's converter input registers have only
-the 24 um band between the south edge and the partitions near their
-pins, so they are placed there.
+block in the north-east corner. The register port is on the east edge
+beside the strip. The register block is gathered in the north-east corner
+during global placement and is free afterwards, so that the buffers of its
+ports and nets can stand beside them.
 
 .. list-table::
    :header-rows: 1
@@ -1114,40 +1138,46 @@ pins, so they are placed there.
      - Derivation
      - Value
    * - Die width
-     - 4 x 1,000 + 3 x 40 + 2 x 20
-     - 4,160 um
+     - 4 x 914.88 + 3 x 20.16 + 2 x 24.0
+     - 3,768.0 um
+   * - Core width
+     - the die less 19.2 um on each side (inset less the 4.8 um halo)
+     - 3,729.6 um
+   * - Strip bottom
+     - partitions' top at 24.36 + 816.48 = 840.84 um, their 2.52 um
+       halo, rounded up to a row
+     - 846.72 um
    * - Top cells
-     - 15,000 cells at about 16.7 um2 (estimate)
-     - 250,500 um2
-   * - North strip at 56%
-     - 250,500 / 0.56 / 4,160
-     - 107.5 um, taken as 110 um
+     - 32,677 cells of the top's synthesized netlist
+     - 470,303 um2
+   * - Strip at 59%
+     - 470,303 / 0.59 / 3,729.6 = 213.7 um, rounded up to rows
+     - 57 rows, 215.46 um
    * - Die height
-     - 20 + 960 + 110
-     - 1,090 um
+     - 846.72 + 215.46 + 3.78
+     - 1,065.96 um
 
-The die is therefore about 4,160 um by 1,090 um. The strip is made taller
-only if global routing of the top overflows there.
+The strip takes the rows that the utilization of release 1.2's strip asks
+for, since that strip started at 59% and routed without overflow. With 57
+rows it starts at 58.5%. The die is 3,768.0 x 1,065.96 um, 4,016,537 um2,
+against the goal of 4,050,000 um2, which leaves room for two more rows of
+strip.
 
-The first synthesis of the top gave 28,976 cells of its own with
-421,037 um2, against the estimated 250,500 um2, most of it in the four
-detectors, the five loop filters and the alignment's sample history. With
-the measured partition outline the die is 4 x 918.24 + 3 x 39.84 + 2 x
-20.16 = 3,832.8 um wide, the channels rounded to the 0.48 um pitch. The
-strip at 56% of that area is 200.34 um (53 rows), and the die is
-1,115.1 um tall, 4.274 mm2.
-
-The global route of that strip overflowed, so the strip was made taller
-within the same area. The channels were narrowed to 20.16 um, and the
-halo above and below the partitions to 2.52 um, the least that still gives
-the nearest rail its via stack. The partitions stand 24 um inside the die,
-so that the band under them holds four rows for the converter inputs'
-registers and hold cells. The die is now 4 x 918.24 + 3 x 20.16 + 2 x 24.0
-= 3,781.44 um wide and 1,130.22 um tall (4,273,823 um2), with a strip of
-211.68 um (56 rows) that the top's cells fill to 53.3% at the start. The
-register block is gathered in the north-east corner during global
-placement and is free afterwards, so that the buffers of its ports and
-nets can stand beside them.
+The channels between the partitions are covered by hard placement
+blockages from the partitions' bottom edge to the strip, and so is the
+band under the partitions, except for a window beneath each partition's
+converter pins. The band has four rows (3.78 to 24.36 um, less the
+halo). A window runs from the partition's west edge to 422.88 um east of
+it. That is the converter pins' east end (70.18 um) and the row length
+that the stream's input registers and their cells take at 50% utilization
+in four rows: 25 registers at the size of their scan twins (1,589 um2),
+hold cells at half that area, the 27 diodes beside the partition's
+converter pins (147 um2) and a spare cluster (135 um2), 2,663 um2 in all.
+The first layout of this outline put the registers, the diodes and the
+spare cluster in each window, and no hold cell, 1,871 um2. Release 1.2's
+band had held hold cells of converter 2's inputs.
+The windows are computed by ``scripts/top_floorplan.py`` from the
+partition's abstract and the top's netlist.
 
 Power grid
 ----------
@@ -1175,14 +1205,18 @@ joins that rail and the TopMetal1 straps through the via stacks where the
 rail crosses a TopMetal1 strap of its net. Over the FIFO, Metal5 straps of
 its own cross the FIFO's vertical Metal4 stripes directly. The partition's
 TopMetal1 straps stand 30.24 um apart, so that a strap of each net lies
-over each supply region of a turned memory. The top's own TopMetal1
+over each supply region of a turned memory. The core is 30 of these
+pitches wide and 214 rows tall (section Floorplan), so the partition has
+30 TopMetal1 supply pins of each net, and its topmost rails lie four rows
+from a Metal5 strap of their net. The top's own TopMetal1
 straps stand 151.2 um apart for each net, because each one stacks vias
 down to every rail of its net and takes horizontal tracks from the strip.
 Its TopMetal2 straps, 5 um wide, stand 20 um apart for each net. No layer
 lies above them, so the chip feeds them at their ends only, and sign-off
 feeds them there. The rotated coefficient macros' stripes run east to west, so
-the TopMetal1 straps over them reach the stripes through stacked vias,
-which the first grid check must confirm. The macros' ``VDD!`` and
+the TopMetal1 straps over them reach the stripes through stacked vias.
+The grid check at the floorplan stage finds every shape of both nets
+connected, the macros' supply pins among them. The macros' ``VDD!`` and
 ``VDDARRAY!`` pins connect to ``VDD`` and ``VSS!`` to ``VSS``.
 
 Static IR drop stays within 3% on each rail, which is 36 mV of the

@@ -366,3 +366,23 @@ the top's change goes through the one-reviewer design review. The outline
 is held by capping the strip at the 56 rows that the goal leaves, and
 the ``scan_en`` net into the partitions gets a strong buffer after its
 driver.
+
+Standard-cell area
+------------------
+
+The run did not record the standard-cell area of either level. It was
+read on 2026-12-22 from a rebuild of commit de4356d to GDS at both
+levels, in a fresh clone with an empty build folder and the layout
+targets alone. The layout is deterministic at its fixed thread counts,
+and the rebuild gave the flow's final figures above again: 0.602 ns
+setup and 0.108 ns hold on ``core_clk``, 2.873 ns setup on ``adc_clk``
+and 17,038 cells placed in the partition, and 0.840 ns setup and 0.121
+ns hold at the top. Sign-off was not run again, so its slacks in the
+run table stand as recorded. The area is that of ``final.def`` without
+the macros, fill and decap cells, as ``scripts/hold_buffer_area.py``
+prints it for each level.
+
+.. code-block:: text
+
+   hold buffers: 116, 1355.4 um2 of 249284.0 um2 of standard cells, 0.54% (limit under 8%)
+   hold buffers: 478, 5214.6 um2 of 594905.5 um2 of standard cells, 0.88% (limit under 8%)

@@ -107,3 +107,18 @@ Step 6 is the release design. With its clock gates renamed and the spare
 cells added, the clean build clean-build-4 measured 34.99 mW (clock
 2.40, sequential 8.72, macros 16.08, combinational 7.79 mW) and a
 sign-off setup slack of 0.281 ns (``runs/clean-build-4.rst``).
+
+Figures not measured
+--------------------
+
+The hold slack and the detailed-route violations of step 6 were not
+recorded, and a rebuild on 2026-12-22 could not supply them, because no
+commit gives step 6's layout again. Commit 51c3427 holds step 6's RTL
+but not the ``sg13g2_buf_2`` leaf setting, which came in with commit
+33cba5a. Its rebuild lets the tree builder choose its own leaves (114
+``buf_4``, 47 ``buf_8`` and 6 ``buf_16``) and ends at 0.519 ns setup in
+the flow. The rebuild of 33cba5a, which adds the leaf setting and the
+spare cells, ends at 0.331 ns, and 51c3427 with the leaf setting alone
+applied ends at 0.326 ns. None of them reproduces the 0.315 ns of step
+6, so the run table says that these two cells and the area were not
+measured.

@@ -78,3 +78,21 @@ accounted path by path; the rebuild's register paths keep 0.900 ns. Release 1.1'
 0.295 ns with the ECO's stream-use logic placed in the space left over;
 synthesized with the rest, that logic no longer binds. Hold slack is
 0.109 ns at the fast corner.
+
+Route violations and area
+-------------------------
+
+The run did not record its detailed-route violations or standard-cell
+area. Both were read on 2026-12-22 from a rebuild of commit 33cba5a to
+GDS at both levels, in a fresh clone with an empty build folder and the
+layout targets alone. The layout is deterministic at its fixed thread
+counts, and the rebuild gave the run's flow figures again: 0.793 ns
+setup at the slow corner, 0.119 ns hold at the fast corner, no global
+route overflow after repair and the tightest tile at 104%. The detailed
+route ended with no violation, and the standard-cell area, without the
+partitions, fill and decap cells, equals that of clean-build-4.
+
+.. code-block:: text
+
+   detailed_route: 0 markers, 0 tracks over capacity
+   hold buffers: 628, 6508.3 um2 of 607261.5 um2 of standard cells, 1.07% (limit under 8%)

@@ -1,21 +1,21 @@
 run,stage reached,worst setup slack (ns),total negative setup slack (ns),worst hold slack (ns),global route overflow after repair,detailed route violations,standard-cell area without macros (um2)
-stream-grid-1,floorplan (three SRAMs only),,,,,,
-stream-place-1,detailed placement,-0.147,-0.520,-0.499,,,240405
-stream-ci-1,scan stitch (CI),,,,,,
-stream-cts-1,clock tree (SRAM clocks in the balanced tree),-0.230,-1.630,-0.480,,,
+stream-grid-1,floorplan (three SRAMs only),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+stream-place-1,detailed placement,-0.147,-0.520,-0.499,stage not reached,stage not reached,240405
+stream-ci-1,scan stitch (CI),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+stream-cts-1,clock tree (SRAM clocks in the balanced tree),-0.230,-1.630,-0.480,stage not reached,stage not reached,not recorded
 stream-route-1,detailed route (timed without the extracted wires),1.388,0.000,-0.123,0,0,249865
 stream-signoff-1,sign-off (first routed layout),0.802,0.000,0.071,0,0,249865
 stream-signoff-2,sign-off (port buffers and diode names),0.904,0.000,0.069,0,0,249380
 stream-signoff-3,sign-off (hold margin 0.14 ns),0.920,0.000,0.101,0,0,250099
 stream-signoff-4,sign-off (full slip at 240; SIGNOFF PASS),0.724,0.000,0.085,0,0,249948
-top-cts-1,clock tree and repair (kept structure),0.299,0.000,0.051,,,
-top-route-1,GDS (first route),0.437,0.000,0.052,39 tracks on 38 edges,0,
+top-cts-1,clock tree and repair (kept structure),0.299,0.000,0.051,stage not reached,stage not reached,not recorded
+top-route-1,GDS (first route),0.437,0.000,0.052,39 tracks on 38 edges,0,not recorded
 top-route-2,GDS (reset trunk; flat timing met),0.453,0.000,0.081,61 tracks on 60 edges,0,527213
 top-route-3,GDS (port buffers and repair margins),0.476,0.000,0.093,106 tracks on 98 edges,0,536425
 top-route-4,GDS (registered alignment delay; corner wires and slew limit),0.979,0.000,0.115,60 tracks on 54 gcells,0,557628
 top-signoff-1,sign-off (SIGNOFF PASS),0.772,0.000,0.120,60 tracks on 54 gcells,0,557643
 stream-grid-2,GDS (Metal5 straps over the core; sign-off stream-signoff-5),0.881,0.000,0.086,none,0,249162
-top-route-5,GDS (strip 56 rows; no global route overflow),0.914,0.000,0.109,none,0,
+top-route-5,GDS (strip 56 rows; no global route overflow),0.914,0.000,0.109,none,0,not recorded
 clean-build-1,sign-off of both levels from a clean checkout (asrc_stream),0.881,0.000,0.086,none,0,249162
 clean-build-1,sign-off of both levels from a clean checkout (asrc_top),0.931,0.000,0.122,none,0,539035
 clean-build-2,sign-off of both levels from a clean checkout of release 1.0.1 (asrc_stream),0.881,0.000,0.086,none,0,249162
@@ -23,9 +23,9 @@ clean-build-2,sign-off of both levels from a clean checkout of release 1.0.1 (as
 eco-1,ECO on the routed 1.0 top to GDS and its sign-off in the working build,0.295,0.000,0.078,none in session (16 tracks over on read-back),0,610860
 clean-build-3,sign-off of the partition from a clean checkout of release 1.1 (asrc_stream),0.881,0.000,0.086,none,0,249162
 clean-build-3,sign-off of the ECO top from a clean checkout of release 1.1 (asrc_top_eco),0.295,0.000,0.078,none in session,0,610860
-power-base-1,sign-off of the rolled-in release 1.1 RTL without power changes (asrc_stream),0.574,0.000,0.088,none,0,
-power-base-1,sign-off of the rolled-in release 1.1 RTL without power changes (asrc_top),0.831,0.000,0.115,none,0,
-power-stream-1,partition power steps to GDS with power measured by sign-off alone,0.315,0.000,,none,,
-power-top-1,top power step to GDS with power measured by sign-off alone,0.793,0.000,0.119,none after hard blockages over the channels,,
+power-base-1,sign-off of the rolled-in release 1.1 RTL without power changes (asrc_stream),0.574,0.000,0.088,none,0,249284
+power-base-1,sign-off of the rolled-in release 1.1 RTL without power changes (asrc_top),0.831,0.000,0.115,none,0,594905
+power-stream-1,partition power steps to GDS with power measured by sign-off alone,0.315,0.000,not measured (see record),none,not measured (see record),not measured (see record)
+power-top-1,top power step to GDS with power measured by sign-off alone,0.793,0.000,0.119,none after hard blockages over the channels,0,607262
 clean-build-4,sign-off of the partition from a clean checkout of release 1.2 (asrc_stream),0.281,0.000,0.086,none,0,213798
 clean-build-4,sign-off of the top from a clean checkout of release 1.2 (asrc_top),0.676,0.000,0.109,none,0,607262
