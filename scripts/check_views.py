@@ -2,29 +2,29 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
 
-# The layout, the views and sign-off time the top's cells with the same
-# Liberty files since release 1.2, so an input group differs by the model's
-# own error (20 ps at most; release 1.2's clean build: 5 ps). An output
-# group differs by more: sign-off credits an output budget with the clock
-# path that its reference register shares with the launching one, which a
-# view cannot do. That credit was measured at up to 0.113 ns at the slow
-# corner (run top-views-1, scan_out[41], with sign-off's Liberty), and
-# read 0.101 ns on the scan outputs in release 1.2's clean build, so the
-# output bound is that credit and the model's error.
-BOUND_NS = {"input": 0.050, "output": 0.130}
+# The view writer leaves the 5% derates out of clock-to-output arcs, and
+# sign-off counts an output budget from the reference register's late (setup)
+# or early (hold) arrival. A wrapper that timed the views without derates and
+# from the mean arrival read release 1.2's scan outputs 0.101 ns optimistic.
+# A view may read less slack than sign-off by the bound of its side, and more
+# only by the model's own error, 13 ps at most port by port in release 1.2.
+BOUND_NS = {"input": 0.050, "output": 0.100}
+OPTIMISM_NS = 0.020
 
 GROUPS = [
-    ("converter inputs", "input", r"adc\d_(i|q|valid)\b", True),
-    ("equalizer outputs", "output", r"eq_", True),
-    ("register inputs", "input", r"reg_(req|write|addr|wdata)\b", True),
-    ("register outputs", "output", r"reg_(ack|rdata)\b", True),
-    ("scan inputs", "input", r"scan_in\[", True),
-    ("scan outputs", "output", r"scan_out\[", True),
-    # the reset bound ignores clock latency, which the view folds into its setup time
-    ("raw resets", "input", r"\w+rst\w*_n$", False),
+    ("converter inputs", "input", r"adc\d_(i|q|valid)\b", True, ("setup", "hold")),
+    ("equalizer outputs", "output", r"eq_", True, ("setup", "hold")),
+    ("register inputs", "input", r"reg_(req|write|addr|wdata)\b", True, ("setup", "hold")),
+    ("register outputs", "output", r"reg_(ack|rdata)\b", True, ("setup", "hold")),
+    ("scan inputs", "input", r"scan_in\[", True, ("setup", "hold")),
+    ("scan outputs", "output", r"scan_out\[", True, ("setup", "hold")),
+    # The reset bound ignores clock latency, which the view folds into its
+    # setup time, and the resets have no hold check.
+    ("raw resets", "input", r"\w+rst\w*_n$", False, ("setup",)),
 ]
 
 
@@ -172,49 +172,79 @@ def check_gds(args, faults):
           f"{len(masters)} masters of its netlist")
 
 
-def signoff_slacks(path, ports):
+def signoff_slacks(path, ports, faults):
     slacks = {}
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         if fields[0] != "slack":
+            continue
+        if len(fields) < 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1"):
+            faults.append(f"{path}:{number}: unread slack line")
+            continue
+        try:
+            slack = float(fields[4])
+        except ValueError:
+            faults.append(f"{path}:{number}: unread slack line")
             continue
         check = "setup" if fields[1] == "max" else "hold"
         port = fields[5] if fields[3] == "1" else fields[6]
         if port not in ports:
             continue
         key = (check, port)
-        slacks[key] = min(slacks.get(key, float("inf")), float(fields[4]))
+        slacks[key] = min(slacks.get(key, float("inf")), slack)
     return slacks
 
 
-def view_slacks(path):
+def view_slacks(path, faults):
+    slacks = {}
     with open(path, newline="") as stream:
-        return {(row["check"], row["port"]): float(row["slack_ns"]) for row in csv.DictReader(stream, delimiter="\t")}
+        for number, row in enumerate(csv.DictReader(stream, delimiter="\t"), 2):
+            try:
+                slacks[row["check"], row["port"]] = float(row["slack_ns"])
+            except (KeyError, TypeError, ValueError):
+                faults.append(f"{path}:{number}: unread line")
+    return slacks
+
+
+def signoff_corners(tables):
+    corners = set()
+    for table in tables:
+        mode = os.path.dirname(os.path.dirname(os.path.abspath(table)))
+        if os.path.isdir(mode):
+            corners.update(name for name in os.listdir(mode) if os.path.isfile(os.path.join(mode, name, "sta.tsv")))
+    return corners
 
 
 def compare(corner, signoff, view, ports, bound, faults, rows):
+    for name, direction, pattern, bounded, checks in GROUPS:
+        members = [port for port, kind in ports.items() if kind == direction and re.match(pattern, port)]
+        if not members:
+            faults.append(f"{corner}: no {direction} of the netlist is among the {name}")
+            continue
+        for check in checks:
+            both = [port for port in members if (check, port) in signoff and (check, port) in view]
+            if not both:
+                faults.append(f"{corner}: {name} have no {check} slack both at sign-off and through the view")
+                continue
+            worst_signoff = min(signoff[check, port] for port in both)
+            worst_view = min(view[check, port] for port in both)
+            difference = round(worst_view - worst_signoff, 4) or 0.0
+            reading = "optimistic" if difference > 0 else "pessimistic" if difference < 0 else "equal"
+            limit = OPTIMISM_NS if difference > 0 else bound[direction]
+            result = "not bounded"
+            if bounded:
+                result = "met" if abs(difference) <= limit else "exceeded"
+                if result == "exceeded":
+                    faults.append(f"{corner}: {name} {check} {worst_view:.4f} ns through the view, "
+                                  f"{worst_signoff:.4f} ns at sign-off, {difference:+.4f} ns {reading} "
+                                  f"beyond {limit:.3f} ns")
+            rows.append([corner, name, check, len(both), f"{worst_signoff:.4f}", f"{worst_view:.4f}",
+                         f"{difference:+.4f}", reading, f"{limit:.3f}" if bounded else "", result])
     for port in sorted(set(signoff) | set(view)):
         if port not in view:
             faults.append(f"{corner}: {port[1]} has {port[0]} slack at sign-off and no path through the view")
         elif port not in signoff:
             faults.append(f"{corner}: {port[1]} has a {port[0]} path through the view and none at sign-off")
-    for name, direction, pattern, bounded in GROUPS:
-        members = [port for port, kind in ports.items() if kind == direction and re.match(pattern, port)]
-        for check in ("setup", "hold"):
-            both = [port for port in members if (check, port) in signoff and (check, port) in view]
-            if not both:
-                continue
-            worst_signoff = min(signoff[check, port] for port in both)
-            worst_view = min(view[check, port] for port in both)
-            difference = worst_view - worst_signoff
-            result = "not bounded"
-            if bounded:
-                result = "met" if abs(difference) <= bound[direction] else "exceeded"
-                if result == "exceeded":
-                    faults.append(f"{corner}: {name} {check} {worst_view:.3f} ns through the view, "
-                                  f"{worst_signoff:.3f} ns at sign-off")
-            rows.append([corner, name, check, len(both), f"{worst_signoff:.3f}", f"{worst_view:.3f}",
-                         f"{difference:+.3f}", f"{bound[direction]:.3f}" if bounded else "", result])
 
 
 def main():
@@ -235,8 +265,10 @@ def main():
     parser.add_argument("--corner", nargs=4, action="append", required=True,
                         metavar=("CORNER", "LIBERTY", "VIEW_SLACKS", "SIGNOFF_TIMING"),
                         help="sign-off corner, the view of it, the wrapper's slacks and sign-off's timing table")
-    parser.add_argument("--bound-input", type=float, default=BOUND_NS["input"])
-    parser.add_argument("--bound-output", type=float, default=BOUND_NS["output"])
+    parser.add_argument("--bound-input", type=float, default=BOUND_NS["input"],
+                        help="most that an input group may read below sign-off, ns")
+    parser.add_argument("--bound-output", type=float, default=BOUND_NS["output"],
+                        help="most that an output group may read below sign-off, ns")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
@@ -248,17 +280,27 @@ def main():
 
     rows = []
     for corner, liberty, view_table, signoff_table in args.corner:
+        missing = [path for path in (liberty, view_table, signoff_table) if not os.path.isfile(path)]
+        for path in missing:
+            faults.append(f"{corner}: no file {path}")
+        if missing:
+            continue
         check_liberty(corner, liberty, args.top, ports, faults)
-        compare(corner, signoff_slacks(signoff_table, ports), view_slacks(view_table), ports,
+        compare(corner, signoff_slacks(signoff_table, ports, faults), view_slacks(view_table, faults), ports,
                 {"input": args.bound_input, "output": args.bound_output}, faults, rows)
+    given = [corner for corner, *_ in args.corner]
+    for corner in sorted(signoff_corners(table for *_, table in args.corner) - set(given)):
+        faults.append(f"{corner}: timed by sign-off, but no view of it is checked")
 
-    header = ["corner", "group", "check", "ports", "signoff_ns", "view_ns", "difference_ns", "bound_ns", "result"]
+    header = ["corner", "group", "check", "ports", "signoff_ns", "view_ns", "view_minus_signoff_ns", "reading",
+              "bound_ns", "result"]
     with open(args.table, "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(header)
         writer.writerows(rows)
     for row in rows:
-        print(f"{row[0]:16} {row[1]:18} {row[2]:5} {row[3]:4} sign-off {row[4]:>7}  view {row[5]:>7}  {row[6]:>7}  {row[8]}")
+        print(f"{row[0]:16} {row[1]:18} {row[2]:5} {row[3]:4} sign-off {row[4]:>8}  view {row[5]:>8}  "
+              f"{row[6]:>8} {row[7]:11} {row[9]}")
 
     for fault in faults[:40]:
         print(f"FAULT {fault}")
@@ -266,8 +308,8 @@ def main():
         print(f"FAULT and {len(faults) - 40} more")
     if faults:
         sys.exit(1)
-    print(f"views agree with sign-off within {args.bound_input:.3f} ns on inputs and "
-          f"{args.bound_output:.3f} ns on outputs")
+    print(f"views read at most {OPTIMISM_NS:.3f} ns more slack than sign-off, and at most {args.bound_input:.3f} ns "
+          f"less on inputs and {args.bound_output:.3f} ns less on outputs")
 
 
 if __name__ == "__main__":

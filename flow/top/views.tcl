@@ -39,6 +39,9 @@ foreach sdc $env(SDC_FILES) {
   read_sdc $sdc
 }
 
+# The SDC's derates reach only the view's port checks. Its clock-to-output
+# arcs and clock tree delays are written nominal, so whoever times the view
+# derates its cell delays, as the top's SDC does for the partitions.
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # The port budgets count from the mean clock arrival at the top's own

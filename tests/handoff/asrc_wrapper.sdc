@@ -19,25 +19,31 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# on-chip variation, as sign-off applies it
+# The views hold it in their port checks but give clock-to-output arcs and
+# clock tree delays at nominal, so the chip derates their cell delays, as
+# the top's sign-off derates the partitions' views.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
 # chip-side drive and load
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
 # clock arrivals inside the block
 # The block's budgets count from a reference register near the mean clock
-# arrival, which the wrapper cannot see through the view. Sign-off times an
-# input budget from that register's late arrival for setup and its early
-# arrival for hold, and an output budget with credit for the clock path that
-# the register shares with the launching one, which comes to about the mean.
-# The views measure all three at their corner.
-set mean {}
+# arrival, which the wrapper cannot see through the view. Sign-off counts
+# every budget from that register's late arrival for setup and its early
+# arrival for hold, with no credit for a shared clock path, and the views
+# measure both at their corner.
 set early {}
 set late {}
 set table [open $::view_arrivals]
 gets $table
 while {[gets $table line] >= 0} {
     lassign [split $line ,] clock arrival reference reference_early reference_late
-    dict set mean $clock $arrival
     dict set early $clock $reference_early
     dict set late $clock $reference_late
 }
@@ -49,8 +55,8 @@ proc budget_inputs {ports clock budget} {
 }
 
 proc budget_outputs {ports clock budget} {
-    set_output_delay -clock $clock -max [expr {$budget - [dict get $::mean $clock]}] $ports
-    set_output_delay -clock $clock -min [expr {-[dict get $::mean $clock]}] $ports
+    set_output_delay -clock $clock -max [expr {$budget - [dict get $::late $clock]}] $ports
+    set_output_delay -clock $clock -min [expr {-[dict get $::early $clock]}] $ports
 }
 
 # converter inputs, from the clock at the pin

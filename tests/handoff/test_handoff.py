@@ -74,3 +74,104 @@ def test_manifest(tmp_path):
     result = run(SCRIPTS / "handoff_manifest.py", "check", folder)
     assert result.returncode == 1
     assert "notes.txt: not in the manifest" in result.stdout
+
+
+# one port of each group of the view check, with its setup and hold slack at sign-off
+VIEW_PORTS = {
+    "adc0_i[0]": ("input", 2.7, 0.35),
+    "eq_valid": ("output", 2.1, 0.65),
+    "reg_req": ("input", 10.7, 0.37),
+    "reg_ack": ("output", 10.6, 0.48),
+    "scan_in[0]": ("input", 2.9, 0.38),
+    "scan_out[0]": ("output", 2.8, 0.75),
+    "core_rst_n": ("input", 0.7, None),
+}
+VIEW_CORNERS = {"slow_1p08V_125C": (1.08, 125), "typ_1p20V_25C": (1.2, 25), "fast_1p32V_m40C": (1.32, -40)}
+
+
+def view_check(tmp_path, offsets={}, corners=VIEW_CORNERS, drop=(), unreported=()):
+    """Check a level whose view reads sign-off's slack plus offsets[(corner, check, port)]."""
+    tmp_path.mkdir(parents=True, exist_ok=True)
+    ports = ["core_clk"] + list(VIEW_PORTS)
+    directions = {port: VIEW_PORTS.get(port, ("input",))[0] for port in ports}
+    (tmp_path / "level.v").write_text(
+        "module level (" + ", ".join(ports) + ");\n"
+        + "".join(f" {directions[port]} {port.replace('[0]', '')};\n" if "[" not in port
+                  else f" {directions[port]} [0:0] {port.replace('[0]', '')};\n" for port in ports)
+        + "endmodule\n")
+    (tmp_path / "level.def").write_text("UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 100000 50000 ) ;\n"
+                                        "COMPONENTS 0 ;\nEND COMPONENTS\n")
+    pins = "".join(f"  PIN {port}\n    DIRECTION {directions[port].upper()} ;\n    PORT\n      LAYER Metal4 ;\n"
+                   f"        RECT 0 0 1 1 ;\n    END\n  END {port}\n" for port in ports)
+    supplies = "".join(f"  PIN {name}\n    DIRECTION INOUT ;\n    USE {use} ;\n    PORT\n      LAYER TopMetal2 ;\n"
+                       f"        RECT 0 0 100 2 ;\n    END\n  END {name}\n" for name, use in (("VDD", "POWER"), ("VSS", "GROUND")))
+    obstructions = "".join(f"    LAYER Metal{layer} ;\n      RECT 0 0 100 50 ;\n" for layer in range(1, 6))
+    (tmp_path / "level.lef").write_text(f"MACRO level\n  SIZE 100 BY 50 ;\n{pins}{supplies}  OBS\n{obstructions}"
+                                        "  END\nEND level\n")
+    arguments = []
+    for corner, (voltage, temperature) in VIEW_CORNERS.items():
+        folder = tmp_path / "signoff" / "timing" / "func" / corner
+        folder.mkdir(parents=True)
+        liberty = tmp_path / f"level_{corner}.lib"
+        liberty.write_text(f"library (level_{corner}) {{\n  nom_voltage : {voltage};\n  nom_temperature : {temperature};\n"
+                           "  cell (level) {\n" + "".join(f"    pin ({port}) {{ direction : {directions[port]}; }}\n"
+                                                          for port in ports) + "  }\n}\n")
+        signoff = ["sdc\tset_timing_derate\t-late\t1.050000"]
+        view = ["corner\tcheck\tport\tslack_ns"]
+        for port, (direction, setup, hold) in VIEW_PORTS.items():
+            for check, delay, slack in (("setup", "max", setup), ("hold", "min", hold)):
+                if slack is None or (corner, check, port) in drop:
+                    continue
+                if direction == "output":
+                    signoff.append(f"slack\t{delay}\toutput {check}\t1\t{slack:.6f}\t{port}\tlaunch/Q")
+                else:
+                    signoff.append(f"slack\t{delay}\t{check}\t0\t{slack:.6f}\tcapture/D\t{port}")
+                view.append(f"{corner}\t{check}\t{port}\t{slack + offsets.get((corner, check, port), 0.0):.4f}")
+        if corner not in unreported:
+            (folder / "sta.tsv").write_text("\n".join(signoff) + "\n")
+        (tmp_path / f"wrapper_{corner}.tsv").write_text("\n".join(view) + "\n")
+        if corner in corners:
+            arguments += ["--corner", corner, liberty, tmp_path / f"wrapper_{corner}.tsv", folder / "sta.tsv"]
+    return run(SCRIPTS / "check_views.py", "--top", "level", "--netlist", tmp_path / "level.v",
+               "--def", tmp_path / "level.def", "--lef", tmp_path / "level.lef", *arguments,
+               "--table", tmp_path / "view_check.csv")
+
+
+def test_view_check_is_signed(tmp_path):
+    result = view_check(tmp_path, {("slow_1p08V_125C", "setup", "scan_out[0]"): -0.080,
+                                   ("fast_1p32V_m40C", "hold", "scan_in[0]"): -0.040,
+                                   ("typ_1p20V_25C", "setup", "eq_valid"): 0.015})
+    assert result.returncode == 0, result.stdout
+    table = (tmp_path / "view_check.csv").read_text().splitlines()
+    assert table[0] == "corner,group,check,ports,signoff_ns,view_ns,view_minus_signoff_ns,reading,bound_ns,result"
+    assert "slow_1p08V_125C,scan outputs,setup,1,2.8000,2.7200,-0.0800,pessimistic,0.100,met" in table
+    assert "typ_1p20V_25C,equalizer outputs,setup,1,2.1000,2.1150,+0.0150,optimistic,0.020,met" in table
+    assert len(table) == 1 + 3 * 13
+
+
+def test_view_check_fails_an_optimistic_view(tmp_path):
+    result = view_check(tmp_path, {("slow_1p08V_125C", "setup", "scan_out[0]"): 0.030})
+    assert result.returncode == 1
+    assert "scan outputs setup 2.8300 ns through the view, 2.8000 ns at sign-off, +0.0300 ns optimistic" in result.stdout
+
+
+def test_view_check_bounds_the_pessimistic_side(tmp_path):
+    result = view_check(tmp_path, {("fast_1p32V_m40C", "hold", "reg_ack"): -0.110,
+                                   ("typ_1p20V_25C", "setup", "adc0_i[0]"): -0.060})
+    assert result.returncode == 1
+    assert "register outputs hold" in result.stdout and "pessimistic beyond 0.100 ns" in result.stdout
+    assert "converter inputs setup" in result.stdout and "pessimistic beyond 0.050 ns" in result.stdout
+
+
+def test_view_check_fails_what_is_missing(tmp_path):
+    result = view_check(tmp_path / "corner", corners=["slow_1p08V_125C", "fast_1p32V_m40C"])
+    assert result.returncode == 1
+    assert "typ_1p20V_25C: timed by sign-off, but no view of it is checked" in result.stdout
+
+    result = view_check(tmp_path / "group", drop=[("fast_1p32V_m40C", "hold", "scan_out[0]")])
+    assert result.returncode == 1
+    assert "fast_1p32V_m40C: scan outputs have no hold slack both at sign-off and through the view" in result.stdout
+
+    result = view_check(tmp_path / "report", unreported=["typ_1p20V_25C"])
+    assert result.returncode == 1
+    assert "typ_1p20V_25C: no file" in result.stdout
