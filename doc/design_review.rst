@@ -390,6 +390,91 @@ faulted stream to an empty slip and restarted it at 128.
      - None in the bench.
      - open: documented; a stream enabled after acquisition is faulted until it locks at home, which no run exercises
 
+Findings on release 1.2
+-----------------------
+
+Six findings on release 1.2 were taken up in release 1.3. They concern
+the project's own checks and records, not the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Two project checks were loosened after they failed in the release
+       run. The partition's floorplan check accepted any starting
+       utilization below 56%, and the view check's output bound went
+       from 0.100 to 0.130 ns, because the top's slow view read 0.101 ns
+       more slack than sign-off on the scan outputs. A view that reads
+       more slack than sign-off is optimistic, and the reason given
+       (sign-off's common-clock credit) has the wrong sign.
+     - high
+     - The floorplan check again requires 56% within its 1% tolerance,
+       above or below, and fails on release 1.2's outline (51.5%). The
+       views' clock-to-output arcs are nominal, since the writer derates
+       only their port checks, and the wrapper counted output budgets
+       from the mean clock arrival where sign-off counts from the
+       reference register's late and early arrivals. The wrapper now
+       derates cell and net delays by 5% and uses those arrivals. The
+       view check is signed: a view may read at most 0.020 ns more slack
+       than sign-off, and 0.050 ns (inputs) or 0.100 ns (outputs) less.
+     - Floorplan check in CI; view check in ``make handoff``, seen to
+       fail on release 1.2's views and on a doctored sign-off table;
+       tests in ``tests/handoff``.
+     - closed
+   * - F2
+     - Survivor 102 holds the alignment's measurement gate open. The
+       gating checks held only that a closed gate misses no load, so a
+       gate stuck open passed.
+     - medium
+     - Each gating checker also asserts that its gate is closed on the
+       cycles on which the specification says its group holds. A new
+       gating mutant holds the measurement gate open.
+     - ``make gating-checks`` and ``make gating-mutants`` (caught in 14
+       of 16 runs).
+     - closed
+   * - F3
+     - The top's 0.155 ns of setup given back in release 1.2 was not
+       accounted path by path, because the baseline's path list was
+       lost with its build.
+     - low
+     - The ten worst setup and hold paths of each level and mode, of
+       release 1.2 (rebuilt from commit 33cba5a) and of release 1.3, are
+       kept in the run record and compared endpoint by endpoint.
+     - ``runs/clean-build-5.rst``
+     - closed
+   * - F4
+     - ``runs/runs.csv`` had blank cells for power-base-1, power-stream-1
+       and power-top-1.
+     - low
+     - Filled from rebuilds of their commits, which gave the runs' flow
+       figures again, or marked as not measured where no commit rebuilds
+       the run (power-stream-1's last step); the records say which.
+     - ``runs/power-*.rst``
+     - closed
+   * - F5
+     - The README gave synthesized cells but not placed cells.
+     - low
+     - The README gives the placed logic cells of each level and of the
+       whole block, with spare, tie, fill and antenna cells apart
+       (``scripts/layout_figures.py``).
+     - README
+     - closed
+   * - F6
+     - The specification's top floorplan still said that the strip
+       starts at 53.3%.
+     - low
+     - The specification's Floorplan section derives both outlines
+       anew.
+     - Specification
+     - closed
+
 Release 1.2 review
 ------------------
 

@@ -9,9 +9,61 @@ equalizer on ``core_clk``. The ports and registers are specified in the
 Interface document, and the arithmetic, clocks and floorplan in the
 Specification.
 
-Figures in this document come from the clean build clean-build-1 at
-commit 309850f and its layout, unless the text names another run. The
-section Release 1.2 gives what release 1.2 changes.
+Figures in this document come from the clean build clean-build-5 at
+commit 4fe427a and its layout (release 1.3), unless the text names
+another run. The sections Release 1.3 and Release 1.2 give what those
+releases change.
+
+Release 1.3
+-----------
+
+Release 1.3 gives area back: both outlines are derived anew from release
+1.2's netlists, and nothing changes in function, port budgets, clocks,
+resets, the register map or the scan ports. Power, timing and IR drop
+change only by the measured figures below. The block's footprint and
+every pin position change, so the chip floorplan must take up the new
+LEF abstract, and the GDS, netlist, SPEF and timing views of the 1.3
+hand-off (clean-build-5).
+
+- The block is 3,768.0 um by 1,065.96 um (4.017 mm2), against 3,781.44
+  by 1,130.22 um in release 1.2. The pins keep their edges, layers and
+  order. The tables under Pins give their new positions.
+- Each partition is 914.88 um by 816.48 um, against 918.24 by 884.52 um,
+  with its lower-left corners at x = 24.00, 959.04, 1,894.08 and
+  2,829.12 um, all at y = 24.36 um. The strip of the top's own cells runs
+  from y = 846.72 um to 1,062.18 um.
+- FIGURES_1_3
+- The timing views give clock-to-output arcs and clock-tree delays at
+  their nominal values, and derate only their port checks. The chip must
+  time them with 5% on-chip variation on cell and net delays, early 0.95
+  and late 1.05, as the block's own SDC and the hand-off's wrapper do.
+  Timed so, every port group of the views reads within 0.020 ns of
+  sign-off's slack on the same ports or below it (``view_check.csv`` of
+  the hand-off). Release 1.2's advice to keep 0.13 ns on the outputs
+  came from timing the views without those derates, and is withdrawn.
+
+The partition's pins, for a team that places ``asrc_stream`` itself,
+are all on Metal4 at a pitch of 1.92 um, positions from its lower-left
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``adc_clk``, ``adc_rst_n``, ``adc_i[11:0]``, ``adc_q[11:0]``,
+       ``adc_valid``
+     - south
+     - 20.16 to 70.08
+   * - ``core_rst_n``, ``rate_step[31:0]``, ``strobe``,
+       ``strobe_symbol``, ``strobe_offset[15:0]``, the coefficient port
+       (``coef_*``), ``out_i[11:0]``, ``out_q[11:0]``, ``out_valid``,
+       ``out_symbol``, ``fifo_level[8:0]``, ``running``, ``slip_empty``,
+       ``slip_full``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - north
+     - 318.24 to 596.64, with ``core_clk`` at 456.48
 
 Release 1.2
 -----------
@@ -88,15 +140,15 @@ check holds all of this). For the chip team:
 Outline and layers
 ------------------
 
-The block is a rectangle of 3,781.44 um by 1,130.22 um (4.274 mm2). Its
+The block is a rectangle of 3,768.0 um by 1,065.96 um (4.017 mm2). Its
 origin is the lower-left corner, and every position in this document is
-measured from it. The partitions, 918.24 um by 884.52 um each, sit in a row
+measured from it. The partitions, 914.88 um by 816.48 um each, sit in a row
 along the south edge with stream 0 westmost. Their lower-left corners are
-at x = 24.00, 962.40, 1,900.80 and 2,839.20 um, all at y = 24.36 um. The
-top's cells fill a strip from y = 914.76 um to 1,126.44 um along the
+at x = 24.00, 959.04, 1,894.08 and 2,829.12 um, all at y = 24.36 um. The
+top's cells fill a strip from y = 846.72 um to 1,062.18 um along the
 north edge, with the register block in its north-east corner, and a band
 of four rows between the partitions and the south edge holds the converter
-inputs' registers.
+inputs' registers beneath each partition's converter pins.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +184,7 @@ Pins
 
 Every signal pin sits on the north, south or east edge, and none on the
 west. The tables below were written by ``scripts/pin_map.py`` from the
-routed DEF of clean-build-1, with the layer names checked against the
+routed DEF of clean-build-5, with the layer names checked against the
 kit's technology LEF. A position is the pin's centre along its edge, x on
 the north and south edges and y on the east edge. The same script writes a
 CSV with one row per pin.
@@ -160,102 +212,102 @@ equalizer is expected to abut the north edge.
      - south
      - Metal4
      - 1
-     - 44.64
+     - 44.16
    * - ``adc_rst0_n``
      - south
      - Metal4
      - 1
-     - 46.56
+     - 46.08
    * - ``adc0_i[11:0]``
      - south
      - Metal4
      - 12
-     - 48.48 to 69.60
+     - 48.00 to 69.12
    * - ``adc0_q[11:0]``
      - south
      - Metal4
      - 12
-     - 71.52 to 92.64
+     - 71.04 to 92.16
    * - ``adc0_valid``
      - south
      - Metal4
      - 1
-     - 94.56
+     - 94.08
    * - ``adc_clk1``
      - south
      - Metal4
      - 1
-     - 983.04
+     - 979.20
    * - ``adc_rst1_n``
      - south
      - Metal4
      - 1
-     - 984.96
+     - 981.12
    * - ``adc1_i[11:0]``
      - south
      - Metal4
      - 12
-     - 986.88 to 1008.00
+     - 983.04 to 1004.16
    * - ``adc1_q[11:0]``
      - south
      - Metal4
      - 12
-     - 1009.92 to 1031.04
+     - 1006.08 to 1027.20
    * - ``adc1_valid``
      - south
      - Metal4
      - 1
-     - 1032.96
+     - 1029.12
    * - ``adc_clk2``
      - south
      - Metal4
      - 1
-     - 1921.44
+     - 1914.24
    * - ``adc_rst2_n``
      - south
      - Metal4
      - 1
-     - 1923.36
+     - 1916.16
    * - ``adc2_i[11:0]``
      - south
      - Metal4
      - 12
-     - 1925.28 to 1946.40
+     - 1918.08 to 1939.20
    * - ``adc2_q[11:0]``
      - south
      - Metal4
      - 12
-     - 1948.32 to 1969.44
+     - 1941.12 to 1962.24
    * - ``adc2_valid``
      - south
      - Metal4
      - 1
-     - 1971.36
+     - 1964.16
    * - ``adc_clk3``
      - south
      - Metal4
      - 1
-     - 2859.84
+     - 2849.28
    * - ``adc_rst3_n``
      - south
      - Metal4
      - 1
-     - 2861.76
+     - 2851.20
    * - ``adc3_i[11:0]``
      - south
      - Metal4
      - 12
-     - 2863.68 to 2884.80
+     - 2853.12 to 2874.24
    * - ``adc3_q[11:0]``
      - south
      - Metal4
      - 12
-     - 2886.72 to 2907.84
+     - 2876.16 to 2897.28
    * - ``adc3_valid``
      - south
      - Metal4
      - 1
-     - 2909.76
+     - 2899.20
 
 .. list-table:: Equalizer outputs
    :header-rows: 1
@@ -269,27 +321,27 @@ equalizer is expected to abut the north edge.
      - north
      - Metal4
      - 24
-     - 516.48 to 560.64
+     - 515.04 to 559.20
    * - ``eq_data1[23:0]``
      - north
      - Metal4
      - 24
-     - 1454.88 to 1499.04
+     - 1450.08 to 1494.24
    * - ``eq_valid``
      - north
      - Metal4
      - 1
-     - 1894.56
+     - 1887.84
    * - ``eq_data2[23:0]``
      - north
      - Metal4
      - 24
-     - 2393.28 to 2437.44
+     - 2385.12 to 2429.28
    * - ``eq_data3[23:0]``
      - north
      - Metal4
      - 24
-     - 3331.68 to 3375.84
+     - 3320.16 to 3364.32
 
 .. list-table:: Core clock and reset
    :header-rows: 1
@@ -303,12 +355,12 @@ equalizer is expected to abut the north edge.
      - north
      - Metal4
      - 1
-     - 1886.88
+     - 1880.16
    * - ``core_clk``
      - north
      - Metal4
      - 1
-     - 1890.72
+     - 1884.00
 
 .. list-table:: Register port
    :header-rows: 1
@@ -322,42 +374,42 @@ equalizer is expected to abut the north edge.
      - east
      - Metal3
      - 32
-     - 943.74 to 1003.38
+     - 877.80 to 937.02
    * - ``reg_ack``
      - east
      - Metal3
      - 1
-     - 1005.06
+     - 939.12
    * - ``cfg_rst_n``
      - east
      - Metal3
      - 1
-     - 1007.16
+     - 941.22
    * - ``cfg_clk``
      - east
      - Metal3
      - 1
-     - 1009.26
+     - 942.90
    * - ``reg_wdata[31:0]``
      - east
      - Metal3
      - 32
-     - 1010.94 to 1070.58
+     - 945.00 to 1004.22
    * - ``reg_addr[11:0]``
      - east
      - Metal3
      - 12
-     - 1072.26 to 1093.68
+     - 1006.32 to 1027.32
    * - ``reg_write``
      - east
      - Metal3
      - 1
-     - 1095.36
+     - 1029.42
    * - ``reg_req``
      - east
      - Metal3
      - 1
-     - 1097.46
+     - 1031.10
 
 .. list-table:: Test
    :header-rows: 1
@@ -371,62 +423,62 @@ equalizer is expected to abut the north edge.
      - north
      - Metal4
      - 8
-     - 593.28 to 607.20
+     - 591.84 to 605.28
    * - ``scan_out[7:0]``
      - north
      - Metal4
      - 8
-     - 608.64 to 622.08
+     - 607.20 to 620.64
    * - ``scan_in[15:8]``
      - north
      - Metal4
      - 8
-     - 1531.68 to 1545.60
+     - 1526.88 to 1540.32
    * - ``scan_out[15:8]``
      - north
      - Metal4
      - 8
-     - 1547.04 to 1560.48
+     - 1542.24 to 1555.68
    * - ``scan_in[46:32]``
      - north
      - Metal4
      - 15
-     - 1858.08 to 1884.96
+     - 1851.36 to 1878.24
    * - ``scan_en``
      - north
      - Metal4
      - 1
-     - 1888.80
+     - 1882.08
    * - ``test_mode``
      - north
      - Metal4
      - 1
-     - 1892.64
+     - 1885.92
    * - ``scan_out[46:32]``
      - north
      - Metal4
      - 15
-     - 1896.48 to 1923.36
+     - 1889.76 to 1916.64
    * - ``scan_in[23:16]``
      - north
      - Metal4
      - 8
-     - 2470.08 to 2484.00
+     - 2461.92 to 2475.36
    * - ``scan_out[23:16]``
      - north
      - Metal4
      - 8
-     - 2485.44 to 2498.88
+     - 2477.28 to 2490.72
    * - ``scan_in[31:24]``
      - north
      - Metal4
      - 8
-     - 3408.48 to 3422.40
+     - 3396.96 to 3410.40
    * - ``scan_out[31:24]``
      - north
      - Metal4
      - 8
-     - 3423.84 to 3437.28
+     - 3412.32 to 3425.76
 
 The pins of ``reg_wdata[31:16]`` have no load, because no register has a
 writable bit above bit 15.
@@ -435,7 +487,7 @@ Supply
 ------
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. The pins of
-both are TopMetal2 straps, 56 of ``VDD`` and 57 of ``VSS``, running east to
+both are TopMetal2 straps, 53 of ``VDD`` and 53 of ``VSS``, running east to
 west across the core with each ``VSS`` strap 10 um below a ``VDD`` strap. The SRAMs' array
 supply is tied to ``VDD`` inside the block.
 
@@ -450,16 +502,16 @@ supply is tied to ``VDD`` inside the block.
      - Straps at
    * - ``VDD``
      - TopMetal2
-     - 56
+     - 53
      - 5.00
-     - x 19.20 to 3762.24
-     - y 14.38 to 1114.38, every 20.00
+     - x 19.20 to 3748.80
+     - y 14.38 to 1054.38, every 20.00
    * - ``VSS``
      - TopMetal2
-     - 57
+     - 53
      - 5.00
-     - x 19.20 to 3762.24
-     - y 4.38 to 1124.38, every 20.00
+     - x 19.20 to 3748.80
+     - y 4.38 to 1044.38, every 20.00
 
 The straps stop 19.2 um inside the west and east edges. TopMetal2 is the
 kit's top metal and every layer below it is taken inside the outline, so
@@ -469,7 +521,7 @@ The chip must join every strap at both ends.
 The static IR-drop budget is 3% (36 mV) of the 1.2 V supply on each rail.
 Sign-off holds each of the block's two levels to 1.5% from that level's
 supply pins, and at the top it feeds the straps at their ends alone, at
-the 226 points of the strap ends, as the chip will. The drop along the
+the 212 points of the strap ends, as the chip will. The drop along the
 straps is therefore part of the top's figure.
 
 .. list-table::

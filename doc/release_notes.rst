@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Coelacanth-ASRC gives area back. Both outlines are derived
+anew from release 1.2's synthesized netlists, so that the partition again
+starts at the specification's 56% utilization, and the top shrinks with
+it. Function, RTL and testbench are those of release 1.2, and ``eco/``
+holds no patch. The clean build clean-build-5 gives the release figures
+(``runs/clean-build-5.rst``), and the runs that decided the outlines are
+in ``runs/outline-1.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- The partition's core is 907.2 x 808.92 um: 30 TopMetal1 strap
+  pitches wide, and 214 rows, whose top rails lie within half a Metal5
+  strap pitch of a strap of their net. It starts at 56.0%, and the die
+  is 914.88 x 816.48 um (746,981 um2, goal 752,000). The macros keep
+  their arrangement (specification, Floorplan).
+- The top is 3,768.0 x 1,065.96 um (4,016,537 um2, goal 4,050,000), with
+  the partitions 20.16 um apart and a strip of 57 rows that the top's
+  cells fill to 58.5% at the start. The hard blockages over the channels
+  and the band, and the windows under each partition's converter pins,
+  are computed from the new geometry: a window runs 422.88 um from the
+  partition's west edge, the converter pins' end plus the rows for the
+  stream's input registers, their hold cells, diodes and a spare
+  cluster.
+- Spare cells are placed anew on both outlines, 150 in the partition and
+  384 at the top (1.1% of the logic cells). Each band window has a
+  cluster of its own, since the strip's clusters lie a partition's
+  height from the converter input registers.
+- The partition's floorplan check again requires 56% within its 1%
+  tolerance, above or below; release 1.2's outline (51.5%) fails it.
+- The view check is signed. The wrapper that times the top's views now
+  applies the 5% derates, which the views leave out of their
+  clock-to-output arcs, and counts output budgets from the reference
+  register's late and early arrivals as sign-off does. Release 1.2's
+  0.101 ns of optimism on the scan outputs came from these two terms and
+  is gone; the 0.13 ns output bound is withdrawn.
+- The gating checks also hold each gate closed on the cycles on which
+  its group holds, and a fourth gating mutant holds the alignment's
+  measurement gate open, as survivor 102 does.
+- The run table's blank cells are filled from rebuilds of their commits,
+  or say why they were not measured.
+
+Release 1.2 rebuilds from commit 33cba5a with ``make signoff
+SIGNOFF_RECORD=--record`` in a fresh clone; its hand-off then needs the
+view check of that commit's successor 7c95971, as its notes say.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+Both outline goals are met, and every target of release 1.2 stays met at
+both levels, both power goals among them. The README's targets table
+gives the clean build's figures, and ``runs/clean-build-5.rst`` compares
+them with release 1.2's.
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The reference model's relock of 20,371 cycles in one case of 144
+  single faults stays listed (``signoff/pending``).
+- The 16 tracks over capacity that release 1.1's ECO routes showed when
+  read back stay unexplained until the next ECO runs its stage, and no
+  ECO has yet run on a layout with spares.
+- Survivor 102 still survives sign-off's mutant run, whose bench cannot
+  see power. The gating checks, which run outside that bench, catch it.
+- The hold-closed rules of two gates are wider than the specification's
+  words, because the RTL opens them in more cycles (ignored register
+  writes, and the measurement gate while a stream is disabled), and the
+  specification does not say when the alignment sums load outside a
+  standing decision (``doc/verification.rst``).
+- The raw reset inputs are timed by sign-off with a maximum delay alone,
+  and the views fold the clock latency into their recovery checks, so
+  the view check reports that group without a bound; it reads up to
+  1.5 ns more slack through the views.
+- The FIFO read enable stays the partition's worst setup path.
+- The carried-over items of release 1.1 below remain.
+
 Release 1.2
 -----------
 
@@ -20,8 +99,9 @@ What changed
   outline and the slew of ``scan_en`` into the partitions missed
   (``runs/power-base-1.rst``). The layout now times with the Liberty
   files that sign-off reads. In the release build the partition's final
-  setup slack in the flow (0.315 ns) lies 34 ps from sign-off's (0.281
-  ns); at the top the flow reads 0.793 ns and sign-off 0.676 ns, whose
+  setup slack in the flow (0.331 ns, read on a rebuild of commit 33cba5a
+  in release 1.3; 0.315 ns was the last power step's) lies 50 ps from
+  sign-off's (0.281 ns); at the top the flow reads 0.793 ns and sign-off 0.676 ns, whose
   worst check is the recovery of the core reset synchronizer from the
   ``core_rst_n`` port.
 - Partition: the interpolator's three stages hold the sums of two

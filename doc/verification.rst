@@ -432,40 +432,15 @@ matter.
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes no function and keeps release 1.1's testbench, which
-is now ``tb/`` itself: ``eco/tb.patch`` was applied and removed, and the
-lock compares ``tb/`` with the locked copy. The four fault runs are an
-extra bench in both levels' sign-off configurations. The power changes
-add three kinds of evidence; each ran in clean-build-4.
+Release 1.3 changes neither the RTL nor the testbench, which stays
+release 1.1's, locked. Its bench runs, coverage and mutants are those of
+release 1.2 on the new layouts, and clean-build-5 ran them all.
 
-- ``make bit-exact`` runs all 16 bench runs on the release RTL and on
-  the rolled-in release 1.1 RTL of commit de4356d, and compares every
-  output port cycle by cycle: all 16 identical. It was seen to fail on a
-  mutated output rounding. It needs the repository's history, so CI
-  does not run it.
-- ``make gating-checks`` binds 29 checkers to the new clock gates: each
-  compares the register group behind a gate with the value that its
-  ungated logic would load, and the interpolator's three gated stages
-  with an ungated copy of its pipeline. All 16 bench runs passed, with
-  2 to 6 million checks a run on the long runs.
-- ``make gating-mutants`` applies three mutants that gate too early or
-  miss a load (``fill_gain_unseen``, ``rate_step_steer_unseen``,
-  ``pair_gate_early``); the checkers catch all three, and the bench
-  alone catches only ``pair_gate_early``.
-
-Sign-off's mutants in clean-build-4 catch 96.7% (control 90%) in the
-partition and 90% (control 70%) at the top. One survivor is new at the
-top: survivor 102 (control), ``u_align.measure`` stuck at 1 in the
-enable of the alignment sums' clock gate. It opens the gate on every
-cycle, which is the ungated behaviour, so no output changes and only
-power does; no bench run can see it, and the gating checks hold only
-that a closed gate misses no load. The other survivors are those of
-release 1.1 with their verdicts unchanged.
-
-The gating checks were then extended the other way. Each checker also
+The gating checks are extended the other way, so that a gate held open
+fails them as a gate closed too early does. Each checker also
 asserts that its gate is closed in the cycles in which its group holds,
 by the load conditions in the specification's Power section and in the
 block's own section, and prints a ``GATING HOLD CHECKS`` line beside its
@@ -532,6 +507,39 @@ disabled. The specification does not state when the alignment sums load
 outside a standing decision, nor when the top captures the coefficient
 read data, for which the interface's ``coef_rdata`` (valid with
 ``coef_ack``) is used.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function and keeps release 1.1's testbench, which
+is now ``tb/`` itself: ``eco/tb.patch`` was applied and removed, and the
+lock compares ``tb/`` with the locked copy. The four fault runs are an
+extra bench in both levels' sign-off configurations. The power changes
+add three kinds of evidence; each ran in clean-build-4.
+
+- ``make bit-exact`` runs all 16 bench runs on the release RTL and on
+  the rolled-in release 1.1 RTL of commit de4356d, and compares every
+  output port cycle by cycle: all 16 identical. It was seen to fail on a
+  mutated output rounding. It needs the repository's history, so CI
+  does not run it.
+- ``make gating-checks`` binds 29 checkers to the new clock gates: each
+  compares the register group behind a gate with the value that its
+  ungated logic would load, and the interpolator's three gated stages
+  with an ungated copy of its pipeline. All 16 bench runs passed, with
+  2 to 6 million checks a run on the long runs.
+- ``make gating-mutants`` applies three mutants that gate too early or
+  miss a load (``fill_gain_unseen``, ``rate_step_steer_unseen``,
+  ``pair_gate_early``); the checkers catch all three, and the bench
+  alone catches only ``pair_gate_early``.
+
+Sign-off's mutants in clean-build-4 catch 96.7% (control 90%) in the
+partition and 90% (control 70%) at the top. One survivor is new at the
+top: survivor 102 (control), ``u_align.measure`` stuck at 1 in the
+enable of the alignment sums' clock gate. It opens the gate on every
+cycle, which is the ungated behaviour, so no output changes and only
+power does; no bench run can see it, and the gating checks hold only
+that a closed gate misses no load. The other survivors are those of
+release 1.1 with their verdicts unchanged.
 
 Release 1.1
 -----------
