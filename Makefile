@@ -245,6 +245,7 @@ top-hold-buffers: $(TOP_BUILD)/final.odb
 	python3 scripts/hold_buffer_area.py --def $(TOP_BUILD)/final.def --lef $(CELL_LEFS) $(STREAM_VIEWS)/$(STREAM).lef
 
 top-signoff: $(TOP_BUILD)/final.gds
+	python3 scripts/power_sources.py --def $(TOP_BUILD)/final.def --toml signoff/$(TOP).toml
 	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)
 
 # Both levels are built from rtl/ and signed off with the project's checks. The ECO stage runs

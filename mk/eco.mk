@@ -175,6 +175,7 @@ eco-frozen-except:
 	@python3 scripts/eco_patch.py except --removed $(ECO_BUILD)/reports/eco_edit_swept.txt --summary $(ECO_BUILD)/edits.json
 
 eco-signoff: $(ECO_BUILD)/final.gds
+	python3 scripts/power_sources.py --def $(ECO_BUILD)/final.def --toml signoff/$(ECO).toml
 	signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/$(ECO)
 
 # The routed netlist of the ECO must have no point that differs from the patched netlist.

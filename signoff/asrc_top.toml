@@ -136,123 +136,118 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 # The chip can reach the TopMetal2 straps only at their ends, 19.2 um inside
-# the west and east edges, because no layer lies above them.
+# the west and east edges, because no layer lies above them. The list is
+# written by scripts/power_sources.py from the top's DEF, and compared with
+# the layout before each sign-off of the top.
 sources.VDD = [
-  ["TopMetal2", 21.0, 14.38], ["TopMetal2", 3760.0, 14.38],
-  ["TopMetal2", 21.0, 34.38], ["TopMetal2", 3760.0, 34.38],
-  ["TopMetal2", 21.0, 54.38], ["TopMetal2", 3760.0, 54.38],
-  ["TopMetal2", 21.0, 74.38], ["TopMetal2", 3760.0, 74.38],
-  ["TopMetal2", 21.0, 94.38], ["TopMetal2", 3760.0, 94.38],
-  ["TopMetal2", 21.0, 114.38], ["TopMetal2", 3760.0, 114.38],
-  ["TopMetal2", 21.0, 134.38], ["TopMetal2", 3760.0, 134.38],
-  ["TopMetal2", 21.0, 154.38], ["TopMetal2", 3760.0, 154.38],
-  ["TopMetal2", 21.0, 174.38], ["TopMetal2", 3760.0, 174.38],
-  ["TopMetal2", 21.0, 194.38], ["TopMetal2", 3760.0, 194.38],
-  ["TopMetal2", 21.0, 214.38], ["TopMetal2", 3760.0, 214.38],
-  ["TopMetal2", 21.0, 234.38], ["TopMetal2", 3760.0, 234.38],
-  ["TopMetal2", 21.0, 254.38], ["TopMetal2", 3760.0, 254.38],
-  ["TopMetal2", 21.0, 274.38], ["TopMetal2", 3760.0, 274.38],
-  ["TopMetal2", 21.0, 294.38], ["TopMetal2", 3760.0, 294.38],
-  ["TopMetal2", 21.0, 314.38], ["TopMetal2", 3760.0, 314.38],
-  ["TopMetal2", 21.0, 334.38], ["TopMetal2", 3760.0, 334.38],
-  ["TopMetal2", 21.0, 354.38], ["TopMetal2", 3760.0, 354.38],
-  ["TopMetal2", 21.0, 374.38], ["TopMetal2", 3760.0, 374.38],
-  ["TopMetal2", 21.0, 394.38], ["TopMetal2", 3760.0, 394.38],
-  ["TopMetal2", 21.0, 414.38], ["TopMetal2", 3760.0, 414.38],
-  ["TopMetal2", 21.0, 434.38], ["TopMetal2", 3760.0, 434.38],
-  ["TopMetal2", 21.0, 454.38], ["TopMetal2", 3760.0, 454.38],
-  ["TopMetal2", 21.0, 474.38], ["TopMetal2", 3760.0, 474.38],
-  ["TopMetal2", 21.0, 494.38], ["TopMetal2", 3760.0, 494.38],
-  ["TopMetal2", 21.0, 514.38], ["TopMetal2", 3760.0, 514.38],
-  ["TopMetal2", 21.0, 534.38], ["TopMetal2", 3760.0, 534.38],
-  ["TopMetal2", 21.0, 554.38], ["TopMetal2", 3760.0, 554.38],
-  ["TopMetal2", 21.0, 574.38], ["TopMetal2", 3760.0, 574.38],
-  ["TopMetal2", 21.0, 594.38], ["TopMetal2", 3760.0, 594.38],
-  ["TopMetal2", 21.0, 614.38], ["TopMetal2", 3760.0, 614.38],
-  ["TopMetal2", 21.0, 634.38], ["TopMetal2", 3760.0, 634.38],
-  ["TopMetal2", 21.0, 654.38], ["TopMetal2", 3760.0, 654.38],
-  ["TopMetal2", 21.0, 674.38], ["TopMetal2", 3760.0, 674.38],
-  ["TopMetal2", 21.0, 694.38], ["TopMetal2", 3760.0, 694.38],
-  ["TopMetal2", 21.0, 714.38], ["TopMetal2", 3760.0, 714.38],
-  ["TopMetal2", 21.0, 734.38], ["TopMetal2", 3760.0, 734.38],
-  ["TopMetal2", 21.0, 754.38], ["TopMetal2", 3760.0, 754.38],
-  ["TopMetal2", 21.0, 774.38], ["TopMetal2", 3760.0, 774.38],
-  ["TopMetal2", 21.0, 794.38], ["TopMetal2", 3760.0, 794.38],
-  ["TopMetal2", 21.0, 814.38], ["TopMetal2", 3760.0, 814.38],
-  ["TopMetal2", 21.0, 834.38], ["TopMetal2", 3760.0, 834.38],
-  ["TopMetal2", 21.0, 854.38], ["TopMetal2", 3760.0, 854.38],
-  ["TopMetal2", 21.0, 874.38], ["TopMetal2", 3760.0, 874.38],
-  ["TopMetal2", 21.0, 894.38], ["TopMetal2", 3760.0, 894.38],
-  ["TopMetal2", 21.0, 914.38], ["TopMetal2", 3760.0, 914.38],
-  ["TopMetal2", 21.0, 934.38], ["TopMetal2", 3760.0, 934.38],
-  ["TopMetal2", 21.0, 954.38], ["TopMetal2", 3760.0, 954.38],
-  ["TopMetal2", 21.0, 974.38], ["TopMetal2", 3760.0, 974.38],
-  ["TopMetal2", 21.0, 994.38], ["TopMetal2", 3760.0, 994.38],
-  ["TopMetal2", 21.0, 1014.38], ["TopMetal2", 3760.0, 1014.38],
-  ["TopMetal2", 21.0, 1034.38], ["TopMetal2", 3760.0, 1034.38],
-  ["TopMetal2", 21.0, 1054.38], ["TopMetal2", 3760.0, 1054.38],
-  ["TopMetal2", 21.0, 1074.38], ["TopMetal2", 3760.0, 1074.38],
-  ["TopMetal2", 21.0, 1094.38], ["TopMetal2", 3760.0, 1094.38],
-  ["TopMetal2", 21.0, 1114.38], ["TopMetal2", 3760.0, 1114.38],
+  ["TopMetal2", 21, 14.38], ["TopMetal2", 3747, 14.38],
+  ["TopMetal2", 21, 34.38], ["TopMetal2", 3747, 34.38],
+  ["TopMetal2", 21, 54.38], ["TopMetal2", 3747, 54.38],
+  ["TopMetal2", 21, 74.38], ["TopMetal2", 3747, 74.38],
+  ["TopMetal2", 21, 94.38], ["TopMetal2", 3747, 94.38],
+  ["TopMetal2", 21, 114.38], ["TopMetal2", 3747, 114.38],
+  ["TopMetal2", 21, 134.38], ["TopMetal2", 3747, 134.38],
+  ["TopMetal2", 21, 154.38], ["TopMetal2", 3747, 154.38],
+  ["TopMetal2", 21, 174.38], ["TopMetal2", 3747, 174.38],
+  ["TopMetal2", 21, 194.38], ["TopMetal2", 3747, 194.38],
+  ["TopMetal2", 21, 214.38], ["TopMetal2", 3747, 214.38],
+  ["TopMetal2", 21, 234.38], ["TopMetal2", 3747, 234.38],
+  ["TopMetal2", 21, 254.38], ["TopMetal2", 3747, 254.38],
+  ["TopMetal2", 21, 274.38], ["TopMetal2", 3747, 274.38],
+  ["TopMetal2", 21, 294.38], ["TopMetal2", 3747, 294.38],
+  ["TopMetal2", 21, 314.38], ["TopMetal2", 3747, 314.38],
+  ["TopMetal2", 21, 334.38], ["TopMetal2", 3747, 334.38],
+  ["TopMetal2", 21, 354.38], ["TopMetal2", 3747, 354.38],
+  ["TopMetal2", 21, 374.38], ["TopMetal2", 3747, 374.38],
+  ["TopMetal2", 21, 394.38], ["TopMetal2", 3747, 394.38],
+  ["TopMetal2", 21, 414.38], ["TopMetal2", 3747, 414.38],
+  ["TopMetal2", 21, 434.38], ["TopMetal2", 3747, 434.38],
+  ["TopMetal2", 21, 454.38], ["TopMetal2", 3747, 454.38],
+  ["TopMetal2", 21, 474.38], ["TopMetal2", 3747, 474.38],
+  ["TopMetal2", 21, 494.38], ["TopMetal2", 3747, 494.38],
+  ["TopMetal2", 21, 514.38], ["TopMetal2", 3747, 514.38],
+  ["TopMetal2", 21, 534.38], ["TopMetal2", 3747, 534.38],
+  ["TopMetal2", 21, 554.38], ["TopMetal2", 3747, 554.38],
+  ["TopMetal2", 21, 574.38], ["TopMetal2", 3747, 574.38],
+  ["TopMetal2", 21, 594.38], ["TopMetal2", 3747, 594.38],
+  ["TopMetal2", 21, 614.38], ["TopMetal2", 3747, 614.38],
+  ["TopMetal2", 21, 634.38], ["TopMetal2", 3747, 634.38],
+  ["TopMetal2", 21, 654.38], ["TopMetal2", 3747, 654.38],
+  ["TopMetal2", 21, 674.38], ["TopMetal2", 3747, 674.38],
+  ["TopMetal2", 21, 694.38], ["TopMetal2", 3747, 694.38],
+  ["TopMetal2", 21, 714.38], ["TopMetal2", 3747, 714.38],
+  ["TopMetal2", 21, 734.38], ["TopMetal2", 3747, 734.38],
+  ["TopMetal2", 21, 754.38], ["TopMetal2", 3747, 754.38],
+  ["TopMetal2", 21, 774.38], ["TopMetal2", 3747, 774.38],
+  ["TopMetal2", 21, 794.38], ["TopMetal2", 3747, 794.38],
+  ["TopMetal2", 21, 814.38], ["TopMetal2", 3747, 814.38],
+  ["TopMetal2", 21, 834.38], ["TopMetal2", 3747, 834.38],
+  ["TopMetal2", 21, 854.38], ["TopMetal2", 3747, 854.38],
+  ["TopMetal2", 21, 874.38], ["TopMetal2", 3747, 874.38],
+  ["TopMetal2", 21, 894.38], ["TopMetal2", 3747, 894.38],
+  ["TopMetal2", 21, 914.38], ["TopMetal2", 3747, 914.38],
+  ["TopMetal2", 21, 934.38], ["TopMetal2", 3747, 934.38],
+  ["TopMetal2", 21, 954.38], ["TopMetal2", 3747, 954.38],
+  ["TopMetal2", 21, 974.38], ["TopMetal2", 3747, 974.38],
+  ["TopMetal2", 21, 994.38], ["TopMetal2", 3747, 994.38],
+  ["TopMetal2", 21, 1014.38], ["TopMetal2", 3747, 1014.38],
+  ["TopMetal2", 21, 1034.38], ["TopMetal2", 3747, 1034.38],
+  ["TopMetal2", 21, 1054.38], ["TopMetal2", 3747, 1054.38],
 ]
 sources.VSS = [
-  ["TopMetal2", 21.0, 4.38], ["TopMetal2", 3760.0, 4.38],
-  ["TopMetal2", 21.0, 24.38], ["TopMetal2", 3760.0, 24.38],
-  ["TopMetal2", 21.0, 44.38], ["TopMetal2", 3760.0, 44.38],
-  ["TopMetal2", 21.0, 64.38], ["TopMetal2", 3760.0, 64.38],
-  ["TopMetal2", 21.0, 84.38], ["TopMetal2", 3760.0, 84.38],
-  ["TopMetal2", 21.0, 104.38], ["TopMetal2", 3760.0, 104.38],
-  ["TopMetal2", 21.0, 124.38], ["TopMetal2", 3760.0, 124.38],
-  ["TopMetal2", 21.0, 144.38], ["TopMetal2", 3760.0, 144.38],
-  ["TopMetal2", 21.0, 164.38], ["TopMetal2", 3760.0, 164.38],
-  ["TopMetal2", 21.0, 184.38], ["TopMetal2", 3760.0, 184.38],
-  ["TopMetal2", 21.0, 204.38], ["TopMetal2", 3760.0, 204.38],
-  ["TopMetal2", 21.0, 224.38], ["TopMetal2", 3760.0, 224.38],
-  ["TopMetal2", 21.0, 244.38], ["TopMetal2", 3760.0, 244.38],
-  ["TopMetal2", 21.0, 264.38], ["TopMetal2", 3760.0, 264.38],
-  ["TopMetal2", 21.0, 284.38], ["TopMetal2", 3760.0, 284.38],
-  ["TopMetal2", 21.0, 304.38], ["TopMetal2", 3760.0, 304.38],
-  ["TopMetal2", 21.0, 324.38], ["TopMetal2", 3760.0, 324.38],
-  ["TopMetal2", 21.0, 344.38], ["TopMetal2", 3760.0, 344.38],
-  ["TopMetal2", 21.0, 364.38], ["TopMetal2", 3760.0, 364.38],
-  ["TopMetal2", 21.0, 384.38], ["TopMetal2", 3760.0, 384.38],
-  ["TopMetal2", 21.0, 404.38], ["TopMetal2", 3760.0, 404.38],
-  ["TopMetal2", 21.0, 424.38], ["TopMetal2", 3760.0, 424.38],
-  ["TopMetal2", 21.0, 444.38], ["TopMetal2", 3760.0, 444.38],
-  ["TopMetal2", 21.0, 464.38], ["TopMetal2", 3760.0, 464.38],
-  ["TopMetal2", 21.0, 484.38], ["TopMetal2", 3760.0, 484.38],
-  ["TopMetal2", 21.0, 504.38], ["TopMetal2", 3760.0, 504.38],
-  ["TopMetal2", 21.0, 524.38], ["TopMetal2", 3760.0, 524.38],
-  ["TopMetal2", 21.0, 544.38], ["TopMetal2", 3760.0, 544.38],
-  ["TopMetal2", 21.0, 564.38], ["TopMetal2", 3760.0, 564.38],
-  ["TopMetal2", 21.0, 584.38], ["TopMetal2", 3760.0, 584.38],
-  ["TopMetal2", 21.0, 604.38], ["TopMetal2", 3760.0, 604.38],
-  ["TopMetal2", 21.0, 624.38], ["TopMetal2", 3760.0, 624.38],
-  ["TopMetal2", 21.0, 644.38], ["TopMetal2", 3760.0, 644.38],
-  ["TopMetal2", 21.0, 664.38], ["TopMetal2", 3760.0, 664.38],
-  ["TopMetal2", 21.0, 684.38], ["TopMetal2", 3760.0, 684.38],
-  ["TopMetal2", 21.0, 704.38], ["TopMetal2", 3760.0, 704.38],
-  ["TopMetal2", 21.0, 724.38], ["TopMetal2", 3760.0, 724.38],
-  ["TopMetal2", 21.0, 744.38], ["TopMetal2", 3760.0, 744.38],
-  ["TopMetal2", 21.0, 764.38], ["TopMetal2", 3760.0, 764.38],
-  ["TopMetal2", 21.0, 784.38], ["TopMetal2", 3760.0, 784.38],
-  ["TopMetal2", 21.0, 804.38], ["TopMetal2", 3760.0, 804.38],
-  ["TopMetal2", 21.0, 824.38], ["TopMetal2", 3760.0, 824.38],
-  ["TopMetal2", 21.0, 844.38], ["TopMetal2", 3760.0, 844.38],
-  ["TopMetal2", 21.0, 864.38], ["TopMetal2", 3760.0, 864.38],
-  ["TopMetal2", 21.0, 884.38], ["TopMetal2", 3760.0, 884.38],
-  ["TopMetal2", 21.0, 904.38], ["TopMetal2", 3760.0, 904.38],
-  ["TopMetal2", 21.0, 924.38], ["TopMetal2", 3760.0, 924.38],
-  ["TopMetal2", 21.0, 944.38], ["TopMetal2", 3760.0, 944.38],
-  ["TopMetal2", 21.0, 964.38], ["TopMetal2", 3760.0, 964.38],
-  ["TopMetal2", 21.0, 984.38], ["TopMetal2", 3760.0, 984.38],
-  ["TopMetal2", 21.0, 1004.38], ["TopMetal2", 3760.0, 1004.38],
-  ["TopMetal2", 21.0, 1024.38], ["TopMetal2", 3760.0, 1024.38],
-  ["TopMetal2", 21.0, 1044.38], ["TopMetal2", 3760.0, 1044.38],
-  ["TopMetal2", 21.0, 1064.38], ["TopMetal2", 3760.0, 1064.38],
-  ["TopMetal2", 21.0, 1084.38], ["TopMetal2", 3760.0, 1084.38],
-  ["TopMetal2", 21.0, 1104.38], ["TopMetal2", 3760.0, 1104.38],
-  ["TopMetal2", 21.0, 1124.38], ["TopMetal2", 3760.0, 1124.38],
+  ["TopMetal2", 21, 4.38], ["TopMetal2", 3747, 4.38],
+  ["TopMetal2", 21, 24.38], ["TopMetal2", 3747, 24.38],
+  ["TopMetal2", 21, 44.38], ["TopMetal2", 3747, 44.38],
+  ["TopMetal2", 21, 64.38], ["TopMetal2", 3747, 64.38],
+  ["TopMetal2", 21, 84.38], ["TopMetal2", 3747, 84.38],
+  ["TopMetal2", 21, 104.38], ["TopMetal2", 3747, 104.38],
+  ["TopMetal2", 21, 124.38], ["TopMetal2", 3747, 124.38],
+  ["TopMetal2", 21, 144.38], ["TopMetal2", 3747, 144.38],
+  ["TopMetal2", 21, 164.38], ["TopMetal2", 3747, 164.38],
+  ["TopMetal2", 21, 184.38], ["TopMetal2", 3747, 184.38],
+  ["TopMetal2", 21, 204.38], ["TopMetal2", 3747, 204.38],
+  ["TopMetal2", 21, 224.38], ["TopMetal2", 3747, 224.38],
+  ["TopMetal2", 21, 244.38], ["TopMetal2", 3747, 244.38],
+  ["TopMetal2", 21, 264.38], ["TopMetal2", 3747, 264.38],
+  ["TopMetal2", 21, 284.38], ["TopMetal2", 3747, 284.38],
+  ["TopMetal2", 21, 304.38], ["TopMetal2", 3747, 304.38],
+  ["TopMetal2", 21, 324.38], ["TopMetal2", 3747, 324.38],
+  ["TopMetal2", 21, 344.38], ["TopMetal2", 3747, 344.38],
+  ["TopMetal2", 21, 364.38], ["TopMetal2", 3747, 364.38],
+  ["TopMetal2", 21, 384.38], ["TopMetal2", 3747, 384.38],
+  ["TopMetal2", 21, 404.38], ["TopMetal2", 3747, 404.38],
+  ["TopMetal2", 21, 424.38], ["TopMetal2", 3747, 424.38],
+  ["TopMetal2", 21, 444.38], ["TopMetal2", 3747, 444.38],
+  ["TopMetal2", 21, 464.38], ["TopMetal2", 3747, 464.38],
+  ["TopMetal2", 21, 484.38], ["TopMetal2", 3747, 484.38],
+  ["TopMetal2", 21, 504.38], ["TopMetal2", 3747, 504.38],
+  ["TopMetal2", 21, 524.38], ["TopMetal2", 3747, 524.38],
+  ["TopMetal2", 21, 544.38], ["TopMetal2", 3747, 544.38],
+  ["TopMetal2", 21, 564.38], ["TopMetal2", 3747, 564.38],
+  ["TopMetal2", 21, 584.38], ["TopMetal2", 3747, 584.38],
+  ["TopMetal2", 21, 604.38], ["TopMetal2", 3747, 604.38],
+  ["TopMetal2", 21, 624.38], ["TopMetal2", 3747, 624.38],
+  ["TopMetal2", 21, 644.38], ["TopMetal2", 3747, 644.38],
+  ["TopMetal2", 21, 664.38], ["TopMetal2", 3747, 664.38],
+  ["TopMetal2", 21, 684.38], ["TopMetal2", 3747, 684.38],
+  ["TopMetal2", 21, 704.38], ["TopMetal2", 3747, 704.38],
+  ["TopMetal2", 21, 724.38], ["TopMetal2", 3747, 724.38],
+  ["TopMetal2", 21, 744.38], ["TopMetal2", 3747, 744.38],
+  ["TopMetal2", 21, 764.38], ["TopMetal2", 3747, 764.38],
+  ["TopMetal2", 21, 784.38], ["TopMetal2", 3747, 784.38],
+  ["TopMetal2", 21, 804.38], ["TopMetal2", 3747, 804.38],
+  ["TopMetal2", 21, 824.38], ["TopMetal2", 3747, 824.38],
+  ["TopMetal2", 21, 844.38], ["TopMetal2", 3747, 844.38],
+  ["TopMetal2", 21, 864.38], ["TopMetal2", 3747, 864.38],
+  ["TopMetal2", 21, 884.38], ["TopMetal2", 3747, 884.38],
+  ["TopMetal2", 21, 904.38], ["TopMetal2", 3747, 904.38],
+  ["TopMetal2", 21, 924.38], ["TopMetal2", 3747, 924.38],
+  ["TopMetal2", 21, 944.38], ["TopMetal2", 3747, 944.38],
+  ["TopMetal2", 21, 964.38], ["TopMetal2", 3747, 964.38],
+  ["TopMetal2", 21, 984.38], ["TopMetal2", 3747, 984.38],
+  ["TopMetal2", 21, 1004.38], ["TopMetal2", 3747, 1004.38],
+  ["TopMetal2", 21, 1024.38], ["TopMetal2", 3747, 1024.38],
+  ["TopMetal2", 21, 1044.38], ["TopMetal2", 3747, 1044.38],
 ]
 
 [[allow]]
