@@ -429,15 +429,17 @@ the project's own checks and records, not the design.
        tests in ``tests/handoff``.
      - closed
    * - F2
-     - Survivor 102 holds the alignment's measurement gate open. The
-       gating checks held only that a closed gate misses no load, so a
-       gate stuck open passed.
+     - Survivor 102 was said to hold the alignment's measurement gate
+       open. The gating checks held only that a closed gate misses no
+       load, so a gate stuck open passed.
      - medium
      - Each gating checker also asserts that its gate is closed on the
        cycles on which the specification says its group holds. A new
-       gating mutant holds the measurement gate open.
-     - ``make gating-checks`` and ``make gating-mutants`` (caught in 14
-       of 16 runs).
+       gating mutant holds the measurement gate open. Sign-off's own
+       survivor 102 turned out to close the gate too early, which the
+       load checks catch in 7 of 16 runs; it is a gating mutant too.
+     - ``make gating-checks`` and ``make gating-mutants`` (held open:
+       caught in 14 of 16 runs; survivor 102: 7 of 16).
      - closed
    * - F3
      - The top's 0.155 ns of setup given back in release 1.2 was not

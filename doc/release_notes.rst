@@ -41,8 +41,11 @@ What changed
   0.101 ns of optimism on the scan outputs came from these two terms and
   is gone; the 0.13 ns output bound is withdrawn.
 - The gating checks also hold each gate closed on the cycles on which
-  its group holds, and a fourth gating mutant holds the alignment's
-  measurement gate open, as survivor 102 does.
+  its group holds, and a gating mutant holds the alignment's measurement
+  gate open. Survivor 102 itself, ``measure`` stuck at 1 in
+  ``!measure``, closes that gate too early rather than holding it open,
+  as release 1.2's notes had it; the load checks catch it in 7 of the
+  16 runs, and a fifth gating mutant holds it (``doc/verification.rst``).
 - The run table's blank cells are filled from rebuilds of their commits,
   or say why they were not measured.
 
@@ -66,8 +69,9 @@ Known misses and weaknesses
 - The 16 tracks over capacity that release 1.1's ECO routes showed when
   read back stay unexplained until the next ECO runs its stage, and no
   ECO has yet run on a layout with spares.
-- Survivor 102 still survives sign-off's mutant run, whose bench cannot
-  see power. The gating checks, which run outside that bench, catch it.
+- Survivor 102 still survives sign-off's mutant run, whose bench sees no
+  output change. The gating checks, which run outside that bench, catch
+  it.
 - The hold-closed rules of two gates are wider than the specification's
   words, because the RTL opens them in more cycles (ignored register
   writes, and the measurement gate while a stream is disabled), and the

@@ -449,7 +449,7 @@ block's own section, and prints a ``GATING HOLD CHECKS`` line beside its
 million hold checks a run. Each hold check was seen to fail on its own
 gate with the enable tied high. ``make gating-mutants`` adds
 ``align_measure_open``, which holds the alignment's measurement gate open
-in every cycle as survivor 102 does. The bench passes it, and the hold
+in every cycle, as release 1.2's notes said survivor 102 does. The bench passes it, and the hold
 checks catch it in 14 of the 16 runs, among them the handshake run that
 the target uses.
 
@@ -507,6 +507,17 @@ disabled. The specification does not state when the alignment sums load
 outside a standing decision, nor when the top captures the coefficient
 read data, for which the interface's ``coef_rdata`` (valid with
 ``coef_ack``) is used.
+
+Sign-off names survivor 102 exactly: ``u_align.measure`` stuck at 1 in
+``!measure``, in the logic of ``u_align.sum_load``. That makes the sums'
+load ``!window_done`` alone, so the gate closes once a window is done
+even while ``measure`` is low and the sums should clear. It is a gate
+closed too early, not one held open as release 1.2's notes said, and the
+load checks catch it. ``make gating-mutants`` holds it as
+``align_measure_stuck``: the bench passes it in all 16 runs, and the
+load checks catch it in 7 (workload, reset_stream, slips and the four
+fault runs), among them the reset_stream run that the target uses. Both
+readings are now caught, and the gating mutants number five.
 
 Release 1.2
 -----------

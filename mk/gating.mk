@@ -53,7 +53,8 @@ gating-checks:
 GATING_MUTANTS := fill_gain_unseen:+test=handshake \
   rate_step_steer_unseen:+test=faults,+stream=0,+start=22000,+first=fast \
   pair_gate_early:+test=datapath \
-  align_measure_open:+test=handshake
+  align_measure_open:+test=handshake \
+  align_measure_stuck:+test=reset_stream
 GATING_MUTANT_BUILD := $(GATING_BUILD)/mutants
 
 gating-mutants:
