@@ -10,7 +10,7 @@ Interface document, and the arithmetic, clocks and floorplan in the
 Specification.
 
 Figures in this document come from the clean build clean-build-5 at
-commit 4fe427a and its layout (release 1.3), unless the text names
+commit 92c70ee and its layout (release 1.3), unless the text names
 another run. The sections Release 1.3 and Release 1.2 give what those
 releases change.
 
@@ -32,7 +32,14 @@ hand-off (clean-build-5).
   with its lower-left corners at x = 24.00, 959.04, 1,894.08 and
   2,829.12 um, all at y = 24.36 um. The strip of the top's own cells runs
   from y = 846.72 um to 1,062.18 um.
-- FIGURES_1_3
+- Power on the workload at the typical corner is 179.2 mW against
+  178.4 mW in release 1.2: 35.1 mW a partition and 38.9 mW in the top's
+  own cells. The top's static IR drop is 0.48% (5.76 mV), and a
+  partition's 0.037%, from their supply pins (Supply).
+- ``core_clk`` reaches the port registers 2.557 ns after its pin at the
+  slow corner (release 1.2: 2.678 ns in clean-build-1's table), and the
+  converter clocks 0.629 to 0.650 ns (Clocks). The port budgets are
+  unchanged and count from these figures.
 - The timing views give clock-to-output arcs and clock-tree delays at
   their nominal values, and derate only their port checks. The chip must
   time them with 5% on-chip variation on cell and net delays, early 0.95
@@ -531,18 +538,18 @@ straps is therefore part of the top's figure.
      - Worst drop
      - Source
    * - ``asrc_top``, from the ends of its TopMetal2 straps
-     - 0.48% (5.78 mV)
-     - clean-build-1
+     - 0.48% (5.76 mV)
+     - clean-build-5
    * - ``asrc_stream``, from its TopMetal1 pins
-     - 0.038% (0.46 mV)
-     - clean-build-1
+     - 0.037% (0.45 mV)
+     - clean-build-5
    * - The block, both levels added
      - 0.52% (6.2 mV)
      -
 
 Both levels together take 0.52% of the 3%, so the chip keeps at
 least 1.5% (18 mV) for its own grid up to the ends of the straps. The
-block draws 204.4 mW on the workload at the typical corner (clean-build-1).
+block draws 179.2 mW on the workload at the typical corner (clean-build-5).
 
 Clocks
 ------
@@ -561,45 +568,45 @@ need not relate them. Each enters on one pin. The corners are slow
      - Latest register, slow (ns)
      - Skew, slow (ns)
    * - ``core_clk``
-     - north, x = 1,890.72
+     - north, x = 1,884.00
      - 7.272
-     - 2.678, 1.681, 1.131
-     - 3.024
-     - 0.171
+     - 2.557, 1.605, 1.076
+     - 2.935
+     - 0.263
    * - ``adc_clk0``
-     - south, x = 44.64
+     - south, x = 44.16
      - 7.998
-     - 0.528, 0.327, 0.211
-     - 0.560
-     - 0.082
+     - 0.637, 0.394, 0.257
+     - 0.663
+     - 0.084
    * - ``adc_clk1``
-     - south, x = 983.04
+     - south, x = 979.20
      - 7.998
-     - 0.513, 0.318, 0.208
-     - 0.541
-     - 0.065
+     - 0.629, 0.390, 0.260
+     - 0.656
+     - 0.069
    * - ``adc_clk2``
-     - south, x = 1,921.44
+     - south, x = 1,914.24
      - 7.998
-     - 0.529, 0.329, 0.213
-     - 0.561
-     - 0.083
+     - 0.650, 0.402, 0.265
+     - 0.676
+     - 0.090
    * - ``adc_clk3``
-     - south, x = 2,859.84
+     - south, x = 2,849.28
      - 7.998
-     - 0.523, 0.323, 0.211
-     - 0.549
-     - 0.070
+     - 0.638, 0.391, 0.256
+     - 0.669
+     - 0.091
    * - ``cfg_clk``
-     - east, y = 1,009.26
+     - east, y = 942.90
      - 20.0
-     - 0.428, 0.270, 0.176
-     - 0.451
-     - 0.005
+     - 0.376, 0.240, 0.162
+     - not reported
+     - not reported
 
 The insertion delay is the mean arrival of the clock at the block's port
 registers, measured from its pin by the sign-off's clock check in
-clean-build-1. It is the figure to use in chip timing, and the equalizer
+clean-build-5. It is the figure to use in chip timing, and the equalizer
 and register budgets count from it. The chip's clock tree should take the
 ``core_clk`` and ``cfg_clk`` pins as sinks with this insertion delay, so
 that the equalizer's and the register master's registers are clocked
@@ -712,7 +719,7 @@ Test
 ----
 
 The block has full scan with 47 chains, each in one clock domain. The chain
-lengths below were measured on the stitched layout of clean-build-1 and
+lengths below were measured on the stitched layout of clean-build-5 and
 its partitions, and a scan shift simulation through every chain checks
 them. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 
@@ -726,11 +733,11 @@ them. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - 0 to 5, 8 to 13, 16 to 21, 24 to 29
      - chains 0 to 5 of ``u_streamN``, N = chain / 8
      - ``core_clk``
-     - 214
+     - 147
    * - 6, 14, 22, 30
      - chain 6 of ``u_stream0`` to ``u_stream3``
      - ``core_clk``
-     - 211
+     - 142
    * - 7, 15, 23, 31
      - chain 7 of ``u_stream0`` to ``u_stream3``
      - ``adc_clk0`` to ``adc_clk3``
@@ -738,11 +745,11 @@ them. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - 32 to 40
      - the top
      - ``core_clk``
-     - 367
+     - 396
    * - 41
      - the top
      - ``core_clk``
-     - 362
+     - 395
    * - 42
      - the top
      - ``cfg_clk``
@@ -849,9 +856,9 @@ Metal fill and density
    The block holds no fill, and its density was checked at neither level.
    The chip fills the block's area with the rest of the die and checks
    density over the whole. The block was timed without fill, and fill
-   takes from its margins, which flat over both levels are 0.621 ns of
-   setup at the slow corner and 0.046 ns of hold at the fast corner
-   (clean-build-1).
+   takes from its margins, which flat over both levels are 0.563 ns of
+   setup at the slow corner and 0.091 ns of hold at the fast corner
+   (clean-build-5).
 
 DRC, antenna and LVS
    The block passed the kit's 862 DRC rules, its antenna rules and a

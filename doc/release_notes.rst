@@ -79,8 +79,9 @@ Known misses and weaknesses
   standing decision (``doc/verification.rst``).
 - The raw reset inputs are timed by sign-off with a maximum delay alone,
   and the views fold the clock latency into their recovery checks, so
-  the view check reports that group without a bound; it reads up to
-  1.5 ns more slack through the views.
+  the view check reports that group without a bound; in clean-build-5 it
+  reads 0.139 ns more slack through the slow view (release 1.2's views,
+  timed without derates, read up to 1.5 ns).
 - The FIFO read enable stays the partition's worst setup path.
 - The carried-over items of release 1.1 below remain.
 

@@ -29,3 +29,10 @@ power-stream-1,partition power steps to GDS with power measured by sign-off alon
 power-top-1,top power step to GDS with power measured by sign-off alone,0.793,0.000,0.119,none after hard blockages over the channels,0,607262
 clean-build-4,sign-off of the partition from a clean checkout of release 1.2 (asrc_stream),0.281,0.000,0.086,none,0,213798
 clean-build-4,sign-off of the top from a clean checkout of release 1.2 (asrc_top),0.676,0.000,0.109,none,0,607262
+outline-1,GDS of partition outline A (876.96 x 835.38 um core; floorplan check failed),0.448,0.000,0.096,none,0,not recorded
+outline-1,GDS of partition outline B (907.2 x 808.92 um core; kept),0.563,0.000,0.091,none,0,214139
+outline-1,GDS of top run T1 (band windows 412.32 um),0.790,0.000,0.114,none,0,not recorded
+outline-1,GDS of top run T2 (band windows 350.88 um),0.998,0.000,0.112,none,0,not recorded
+outline-1,GDS of top run T3 (band windows 422.88 um; kept),0.965,0.000,0.115,none,0,605892
+clean-build-5,sign-off of both levels from a clean checkout of release 1.3 (asrc_stream),0.506,0.000,0.085,none,0,214139
+clean-build-5,sign-off of both levels from a clean checkout of release 1.3 (asrc_top),0.920,0.000,0.091,none,0,605892

@@ -2,35 +2,35 @@ name,figure,value
 asrc_stream,bench_output_msps,112.01
 asrc_stream,bench_steady_end_ns,911582
 asrc_stream,bench_steady_start_ns,802502
-asrc_stream,cell_area_um2,213798
-asrc_stream,core_area_um2,798525
-asrc_stream,die_area_um2,812202
+asrc_stream,cell_area_um2,214139
+asrc_stream,core_area_um2,733852
+asrc_stream,die_area_um2,746981
 asrc_stream,excepted_endpoints,98
 asrc_stream,exceptions,11
-asrc_stream,hold_slack_ns,0.086009
+asrc_stream,hold_slack_ns,0.085166
 asrc_stream,max_delays_ns,4
 asrc_stream,period_ns,7.272
-asrc_stream,power_mw,34.9859
-asrc_stream,setup_slack_ns,0.280862
+asrc_stream,power_mw,35.0863
+asrc_stream,setup_slack_ns,0.5063
 asrc_stream,synth_cells,13513
 asrc_stream,timed_endpoints,4896
-asrc_stream,wire_length_um,572256
+asrc_stream,wire_length_um,560450
 asrc_top,bench_output_msps,112.01
 asrc_top,bench_steady_end_ns,911582
 asrc_top,bench_steady_start_ns,802502
-asrc_top,cell_area_um2,607262
-asrc_top,core_area_um2,4.20216e+06
-asrc_top,die_area_um2,4.27386e+06
+asrc_top,cell_area_um2,605892
+asrc_top,core_area_um2,3.94741e+06
+asrc_top,die_area_um2,4.01654e+06
 asrc_top,excepted_endpoints,302
 asrc_top,exceptions,15
-asrc_top,hold_slack_ns,0.109397
+asrc_top,hold_slack_ns,0.090883
 asrc_top,max_delays_ns,4
 asrc_top,period_ns,7.272
-asrc_top,power_mw,178.38
-asrc_top,setup_slack_ns,0.676375
-asrc_top,synth_cells,32455
+asrc_top,power_mw,179.218
+asrc_top,setup_slack_ns,0.919638
+asrc_top,synth_cells,32677
 asrc_top,timed_endpoints,21759
-asrc_top,wire_length_um,1.98993e+06
+asrc_top,wire_length_um,2.01737e+06
 asrc_top_eco,bench_output_msps,112.01
 asrc_top_eco,bench_steady_end_ns,911582
 asrc_top_eco,bench_steady_start_ns,802502

@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="sign-off output folder of one level")
     parser.add_argument("--baseline", help="another run's sign-off folder of the same level, for comparison")
+    parser.add_argument("--baseline-label", default="before", help="heading of the baseline's column")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     args = parser.parse_args()
@@ -47,7 +48,7 @@ def main():
             print(f"{mode} {label}: {len(slacks)} endpoints")
             header = f"  {'slack':>7}"
             if baseline is not None:
-                header += f" {'before':>7}"
+                header += f" {args.baseline_label:>7}"
             print(header + f"  {'check':<13} {'startpoint':<48} endpoint")
             for endpoint, (slack, check, startpoint) in sorted(slacks.items(), key=lambda item: item[1][0])[:args.count]:
                 line = f"  {slack:7.3f}"
@@ -56,7 +57,7 @@ def main():
                 print(line + f"  {check:<13} {short(startpoint, 48):<48} {short(endpoint, 60)}")
             if baseline is not None:
                 worst_before = min(baseline.values())[0]
-                print(f"  worst before {worst_before:.3f}, now {min(slacks.values())[0]:.3f}")
+                print(f"  worst {args.baseline_label} {worst_before:.3f}, here {min(slacks.values())[0]:.3f}")
             print()
 
 
