@@ -123,6 +123,8 @@ with them.
 
 .. image:: images/outline-1-top-place.png
 
-What was not run here: sign-off of these runs. The working build's
-sign-off of T3 and the clean build that gives the release figures are
-recorded in ``runs/clean-build-5.rst``.
+What was not run here: sign-off of these runs. A sign-off of outline B
+in the working build passed the partition but for its record check,
+whose figures were release 1.2's; it was stopped before the top. The
+kept outlines were signed off by the clean build that gives the release
+figures (``runs/clean-build-5.rst``).
