@@ -46,7 +46,8 @@ hand-off (clean-build-5).
   and late 1.05, as the block's own SDC and the hand-off's wrapper do.
   Timed so, every port group of the views reads within 0.020 ns of
   sign-off's slack on the same ports or below it (``view_check.csv`` of
-  the hand-off). Release 1.2's advice to keep 0.13 ns on the outputs
+  the hand-off), except the raw resets of clean-build-5's views (Hand-off
+  views). Release 1.2's advice to keep 0.13 ns on the outputs
   came from timing the views without those derates, and is withdrawn.
 
 The partition's pins, for a team that places ``asrc_stream`` itself,
@@ -845,6 +846,45 @@ every port group (top-views-1). The SDC files source the sign-off
 command's arrival helper (``sdc.tcl``) for their reference registers,
 which the chip must provide or replace with the figures of the arrivals
 files.
+
+The raw resets (``core_rst_n``, ``cfg_rst_n`` and ``adc_rstN_n``) are
+asynchronous, and the block's SDC bounds them with ``set_max_delay 4.0
+-ignore_clock_latency`` and no hold check. A Liberty check counts from the
+clock pin, so a model takes the block's clock tree delay off the reset
+path, and the chip's bound cannot ignore that delay. The reset pins'
+checks are therefore written from a second model with ideal clocks, each
+at the least slew that its tree gives the clock pins of those checks. The
+chip must time the reset pins with the same bound as the block's SDC, and
+then reads at most 0.020 ns more slack than sign-off and at most 0.055 ns
+less. Written so from clean-build-5's layout, the views read every reset
+pin at most 0.007 ns below sign-off. Timed against a propagated clock
+instead, the reset pins read pessimistic by the block's clock insertion
+delay.
+
+The views handed off with clean-build-5 keep the clock tree delay in the
+reset pins' checks, and read the raw resets optimistic by up to the
+figures below. A chip that times its reset tree with those views must take
+these figures off the reset pins' slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_rst_n``
+     - ``cfg_rst_n``
+     - ``adc_rstN_n``
+   * - ``slow_1p08V_125C``
+     - 0.140 ns
+     - 0.290 ns
+     - 0.147 ns
+   * - ``typ_1p20V_25C``
+     - 0.088 ns
+     - 0.185 ns
+     - 0.093 ns
+   * - ``fast_1p32V_m40C``
+     - 0.059 ns
+     - 0.127 ns
+     - 0.063 ns
 
 Left to the chip
 ----------------

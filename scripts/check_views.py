@@ -15,16 +15,22 @@ import sys
 BOUND_NS = {"input": 0.050, "output": 0.100}
 OPTIMISM_NS = 0.020
 
+# The views model the raw resets' checks with ideal clocks, each at the least
+# slew that its tree gives the clock pins of those checks. A reset check falls
+# by at most 0.55 ns per ns of clock slew (the partitions' reset pins at the
+# slow corner), and core_clk's reset checks see 0.041 to 0.110 ns, so a reset
+# may read 0.038 ns less than sign-off, or 0.051 ns with the model's own error.
+RESET_BOUND_NS = 0.055
+
 GROUPS = [
-    ("converter inputs", "input", r"adc\d_(i|q|valid)\b", True, ("setup", "hold")),
-    ("equalizer outputs", "output", r"eq_", True, ("setup", "hold")),
-    ("register inputs", "input", r"reg_(req|write|addr|wdata)\b", True, ("setup", "hold")),
-    ("register outputs", "output", r"reg_(ack|rdata)\b", True, ("setup", "hold")),
-    ("scan inputs", "input", r"scan_in\[", True, ("setup", "hold")),
-    ("scan outputs", "output", r"scan_out\[", True, ("setup", "hold")),
-    # The reset bound ignores clock latency, which the view folds into its
-    # setup time, and the resets have no hold check.
-    ("raw resets", "input", r"\w+rst\w*_n$", False, ("setup",)),
+    ("converter inputs", "input", r"adc\d_(i|q|valid)\b", ("setup", "hold")),
+    ("equalizer outputs", "output", r"eq_", ("setup", "hold")),
+    ("register inputs", "input", r"reg_(req|write|addr|wdata)\b", ("setup", "hold")),
+    ("register outputs", "output", r"reg_(ack|rdata)\b", ("setup", "hold")),
+    ("scan inputs", "input", r"scan_in\[", ("setup", "hold")),
+    ("scan outputs", "output", r"scan_out\[", ("setup", "hold")),
+    # The raw resets have no hold check.
+    ("raw resets", "input", r"\w+rst\w*_n$", ("setup",)),
 ]
 
 
@@ -216,7 +222,7 @@ def signoff_corners(tables):
 
 
 def compare(corner, signoff, view, ports, bound, faults, rows):
-    for name, direction, pattern, bounded, checks in GROUPS:
+    for name, direction, pattern, checks in GROUPS:
         members = [port for port, kind in ports.items() if kind == direction and re.match(pattern, port)]
         if not members:
             faults.append(f"{corner}: no {direction} of the netlist is among the {name}")
@@ -230,16 +236,14 @@ def compare(corner, signoff, view, ports, bound, faults, rows):
             worst_view = min(view[check, port] for port in both)
             difference = round(worst_view - worst_signoff, 4) or 0.0
             reading = "optimistic" if difference > 0 else "pessimistic" if difference < 0 else "equal"
-            limit = OPTIMISM_NS if difference > 0 else bound[direction]
-            result = "not bounded"
-            if bounded:
-                result = "met" if abs(difference) <= limit else "exceeded"
-                if result == "exceeded":
-                    faults.append(f"{corner}: {name} {check} {worst_view:.4f} ns through the view, "
-                                  f"{worst_signoff:.4f} ns at sign-off, {difference:+.4f} ns {reading} "
-                                  f"beyond {limit:.3f} ns")
+            limit = OPTIMISM_NS if difference > 0 else bound.get(name, bound[direction])
+            result = "met" if abs(difference) <= limit else "exceeded"
+            if result == "exceeded":
+                faults.append(f"{corner}: {name} {check} {worst_view:.4f} ns through the view, "
+                              f"{worst_signoff:.4f} ns at sign-off, {difference:+.4f} ns {reading} "
+                              f"beyond {limit:.3f} ns")
             rows.append([corner, name, check, len(both), f"{worst_signoff:.4f}", f"{worst_view:.4f}",
-                         f"{difference:+.4f}", reading, f"{limit:.3f}" if bounded else "", result])
+                         f"{difference:+.4f}", reading, f"{limit:.3f}", result])
     for port in sorted(set(signoff) | set(view)):
         if port not in view:
             faults.append(f"{corner}: {port[1]} has {port[0]} slack at sign-off and no path through the view")
@@ -269,6 +273,8 @@ def main():
                         help="most that an input group may read below sign-off, ns")
     parser.add_argument("--bound-output", type=float, default=BOUND_NS["output"],
                         help="most that an output group may read below sign-off, ns")
+    parser.add_argument("--bound-reset", type=float, default=RESET_BOUND_NS,
+                        help="most that the raw resets may read below sign-off, ns")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
@@ -287,7 +293,8 @@ def main():
             continue
         check_liberty(corner, liberty, args.top, ports, faults)
         compare(corner, signoff_slacks(signoff_table, ports, faults), view_slacks(view_table, faults), ports,
-                {"input": args.bound_input, "output": args.bound_output}, faults, rows)
+                {"input": args.bound_input, "output": args.bound_output, "raw resets": args.bound_reset},
+                faults, rows)
     given = [corner for corner, *_ in args.corner]
     for corner in sorted(signoff_corners(table for *_, table in args.corner) - set(given)):
         faults.append(f"{corner}: timed by sign-off, but no view of it is checked")
@@ -309,7 +316,8 @@ def main():
     if faults:
         sys.exit(1)
     print(f"views read at most {OPTIMISM_NS:.3f} ns more slack than sign-off, and at most {args.bound_input:.3f} ns "
-          f"less on inputs and {args.bound_output:.3f} ns less on outputs")
+          f"less on inputs, {args.bound_output:.3f} ns less on outputs and {args.bound_reset:.3f} ns less on the "
+          f"raw resets")
 
 
 if __name__ == "__main__":

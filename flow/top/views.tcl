@@ -44,6 +44,98 @@ foreach sdc $env(SDC_FILES) {
 # derates its cell delays, as the top's SDC does for the partitions.
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# The raw resets are bounded with -ignore_clock_latency, which a model cannot
+# carry, because its checks count from the clock pins and take the tree's
+# delay off the data path. Their pins are copied from a second model with
+# ideal clocks, so that a chip that ignores the latency reads what sign-off
+# reads.
+set raw_resets {core_rst_n cfg_rst_n adc_rst0_n adc_rst1_n adc_rst2_n adc_rst3_n}
+
+# An ideal clock reaches every pin with one slew, and the reset checks grow
+# as the clock's slew falls. Each clock takes the least slew that the tree
+# gives the clock pins of the reset checks, so that the copied checks can
+# only err on the pessimistic side.
+set reset_slews {}
+foreach path [find_timing_paths -from [get_ports $raw_resets] -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 100] {
+  set clock_pin [get_property $path endpoint_clock_pin]
+  if {$clock_pin ne ""} {
+    dict lappend reset_slews [get_name [get_property $path endpoint_clock]] [get_property $clock_pin slew_min_rise]
+  }
+}
+unset_propagated_clock [all_clocks]
+dict for {clock slews} $reset_slews {
+  set slews [lsort -real $slews]
+  set_clock_transition [lindex $slews 0] [get_clocks $clock]
+  puts [format "reset checks of %s at clock slews of %.4f to %.4f ns, modelled at the least" \
+          $clock [lindex $slews 0] [lindex $slews end]]
+}
+set ideal_model $views/${design}_${corner}_ideal.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $ideal_model
+unset_clock_transition [all_clocks]
+set_propagated_clock [all_clocks]
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# first and last index of the group whose header starts at the given index
+proc group_range {text start} {
+  set depth 0
+  for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {
+        incr depth
+      }
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return [list $start $index]
+        }
+      }
+    }
+  }
+  error "unclosed group at $start"
+}
+
+proc find_group {text header} {
+  set start [string first "$header \{" $text]
+  if {$start < 0} {
+    error "no $header in the model"
+  }
+  return [group_range $text $start]
+}
+
+# reset pins from the ideal model
+set model [read_text $views/${design}_$corner.lib]
+set ideal [read_text $ideal_model]
+set templates {}
+foreach port $raw_resets {
+  set pin [string range $ideal {*}[find_group $ideal "pin(\"$port\")"]]
+  if {![regexp {timing_type : (setup|recovery)_rising} $pin]} {
+    error "no setup or recovery arc on $port in the ideal model"
+  }
+  foreach name [regexp -all -inline {template_\d+} $pin] {
+    dict set templates $name [string range $ideal {*}[find_group $ideal "lu_table_template($name)"]]
+  }
+  set pin [regsub -all {\m(template_\d+)\M} $pin {reset_\1}]
+  set model [string replace $model {*}[find_group $model "pin(\"$port\")"] $pin]
+}
+file delete $ideal_model
+
+# their table templates, renamed, ahead of the cell
+set definitions ""
+dict for {name template} $templates {
+  append definitions "  [regsub "\\m$name\\M" $template reset_$name]\n"
+}
+set cell [lindex [find_group $model "cell (\"$design\")"] 0]
+set cell [expr {[string last "\n" $model $cell] + 1}]
+set file [open $views/${design}_$corner.lib w]
+puts -nonewline $file "[string range $model 0 [expr {$cell - 1}]]$definitions[string range $model $cell end]"
+close $file
+
 # The port budgets count from the mean clock arrival at the top's own
 # registers, which is measured as sign-off measures it, with the ports' drivers.
 set ::views_without_drivers 0

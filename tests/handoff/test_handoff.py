@@ -163,6 +163,21 @@ def test_view_check_bounds_the_pessimistic_side(tmp_path):
     assert "converter inputs setup" in result.stdout and "pessimistic beyond 0.050 ns" in result.stdout
 
 
+def test_view_check_bounds_the_raw_resets(tmp_path):
+    result = view_check(tmp_path / "optimistic", {("slow_1p08V_125C", "setup", "core_rst_n"): 0.030})
+    assert result.returncode == 1
+    assert "raw resets setup 0.7300 ns through the view, 0.7000 ns at sign-off, +0.0300 ns optimistic" in result.stdout
+
+    result = view_check(tmp_path / "within", {("slow_1p08V_125C", "setup", "core_rst_n"): -0.052})
+    assert result.returncode == 0, result.stdout
+    table = (tmp_path / "within" / "view_check.csv").read_text().splitlines()
+    assert "slow_1p08V_125C,raw resets,setup,1,0.7000,0.6480,-0.0520,pessimistic,0.055,met" in table
+
+    result = view_check(tmp_path / "pessimistic", {("fast_1p32V_m40C", "setup", "core_rst_n"): -0.060})
+    assert result.returncode == 1
+    assert "raw resets setup" in result.stdout and "pessimistic beyond 0.055 ns" in result.stdout
+
+
 def test_view_check_fails_what_is_missing(tmp_path):
     result = view_check(tmp_path / "corner", corners=["slow_1p08V_125C", "fast_1p32V_m40C"])
     assert result.returncode == 1
