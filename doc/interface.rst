@@ -208,7 +208,8 @@ register output on one side and a register input on the other.
      - out
      - 12
      - ``core_clk``
-     - with ``coef_ack`` after a read: the coefficient
+     - with ``coef_ack`` after a read: the coefficient, changing only with
+       ``coef_ack`` or in the core reset
    * - ``out_i``, ``out_q``
      - out
      - 12

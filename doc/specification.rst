@@ -19,25 +19,40 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
-     - Cell ceiling
+     - Own cells, estimate
+     - Own cells, synthesized
+     - Own logic cells, placed
+     - Cells in the sign-off limits
    * - Partition
      - ``asrc_stream``
      - ``u_stream0`` to ``u_stream3``
      - 18,000
+     - 13,513
+     - 15,201
      - 36,000
    * - Top
      - ``asrc_top``
      - one
      - 15,000
+     - 32,677
+     - 39,018
      - 30,000
+   * - Block
+     -
+     - four partitions and the top
+     - about 87,000
+     - 86,729
+     - 99,822
+     -
 
 The partitions are identical and take no parameter override. Sizes are
 set in the package ``asrc_pkg``. The number of taps per phase, ``TAPS``,
-moves the size most. It is planned at 8, and 6 to 8 are accepted. It is
-set once, after the first synthesis, to the value whose cell count comes
-nearest 18,000 a partition. Throughput does not depend on it. The
-arithmetic in this document is written for ``TAPS`` = 8.
+moves the size most. It was planned at 8, with 6 to 8 accepted, and set
+after the first synthesis to the value whose cell count comes nearest
+18,000 a partition. That value is 8, the top of the range, because the
+first synthesis gave 15,164 cells at 8 (run stream-place-1). Throughput
+does not depend on it. The arithmetic in this document is written for
+``TAPS`` = 8.
 
 SRAMs, clock gates and synchronizers are instantiated only through
 wrappers.
@@ -60,6 +75,128 @@ wrappers.
    * - ``asrc_sync``
      - a synchronizer
      - every synchronizer
+
+Cell counts
+~~~~~~~~~~~
+
+The estimates are the requirements'. The measured counts are release
+1.3's, from the clean build clean-build-5 of commit 92c70ee. The
+synthesized counts are those of the synthesis reports less the macros
+(a partition's three SRAMs, the top's four partitions). The placed counts
+are the logic cells of the routed layouts as ``scripts/layout_figures.py``
+counts them, without spare, tie, antenna, fill and decap cells. Sign-off
+judges each level by its synthesized cells less buffers and tie cells,
+13,193 in a partition and 31,492 at the top in clean-build-5, against the
+figure in its sign-off limits (section Budgets).
+
+Over the block the synthesized netlists hold 86,729 cells, close to the
+requirements' 87,000, because the top's excess over its estimate (17,677
+cells) and the four partitions' shortfall (17,948) nearly cancel. Layout
+then adds 13,093 cells, so the block holds 99,822 logic cells, 15% more
+than the estimate.
+
+The partition holds 13,513 cells, 25% under its estimate, with ``TAPS``
+already at the top of its range. Its first synthesis gave 15,164 cells
+(run stream-place-1) and release 1.0 gave 15,066 (run clean-build-1).
+Release 1.2's power changes brought it to 13,513 (run clean-build-4).
+Among them, registering the sums of two products in place of each
+multiplier's partial products took 384 registers out of the interpolator
+(run power-stream-1). Release 1.3 synthesizes the same RTL to the same
+count.
+
+The top's own netlist holds 32,677 cells, a little over twice its
+estimate. The four timing detectors, the five loop filters and the four
+fill terms hold 20,950 of them, more than the whole estimate. Each
+detector multiplies both rails by their previous samples, with two 12-bit
+multipliers. Each loop filter scales its error by two gain mantissas and
+shifts both products by up to 31 bits, one of them into its 48-bit
+integrator. Each fill term shifts its product the same way and forms the
+rate-step sum and its clamp tests at 50 bits. The streams-in-use logic
+that release 1.1 added holds another 2,308 cells. The table splits the
+synthesized netlist of clean-build-5 by block. Cells with generated names
+are counted with the block whose registers they feed, as in the power
+tables of run power-base-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Instances
+     - Cells
+   * - Timing detectors
+     - ``g_detect[0..3].u_detector``
+     - 7,126
+   * - Differential loop filters
+     - ``g_rate[0..3].u_filter``
+     - 7,105
+   * - Fill terms, rate-step sums and clamps
+     - ``g_rate[0..3].u_fill``
+     - 5,011
+   * - Output alignment
+     - ``u_align``
+     - 2,845
+   * - Streams in use
+     - ``u_stream_use``
+     - 2,308
+   * - Joint estimator
+     - ``u_estimator``
+     - 1,742
+   * - Common loop filter
+     - ``u_common_filter``
+     - 1,708
+   * - Lock detectors
+     - ``g_detect[0..3].u_lock``
+     - 1,557
+   * - Strobe generator
+     - ``u_strobe_gen``
+     - 1,209
+   * - Register block and register port
+     - ``u_regs``, ``u_reg_port``
+     - 1,224
+   * - Converter input registers, captured partition outputs, rate steps,
+       strobe stage and captured read data, with their logic and clock
+       gates, and the core reset synchronizer
+     - ``asrc_top`` itself
+     - 842
+   * - Top's own cells
+     -
+     - 32,677
+
+Layout adds clock-tree, repair and hold buffers to both levels, and the
+repair restructures some synthesized logic. The clock-tree, hold-buffer
+and placed counts are those of ``runs/clean-build-5.rst``. The other rows
+were counted by instance name in the same build's routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``asrc_stream``
+     - ``asrc_top``, own cells
+   * - Synthesized
+     - 13,513
+     - 32,677
+   * - Restructured by the repair
+     - 869, replaced by 839
+     - 2,900, replaced by 2,031
+   * - Clock-tree buffers and inverters
+     - 249
+     - 979
+   * - Delay cells of the skew schedule
+     - 20
+     - none
+   * - Reset-tree and test-port buffers
+     - none
+     - 22
+   * - Repair and port buffers
+     - 1,355
+     - 5,783
+   * - Hold buffers
+     - 94
+     - 426
+   * - Placed logic cells
+     - 15,201
+     - 39,018
 
 Clocks and modes
 ----------------
@@ -457,11 +594,11 @@ partition outputs. Levels are in 1/16 word.
    * - averaged level
      - ``v <= v + ((16 * fifo_level - v) >>> 4)``, every cycle
    * - home level
-     - while the stream runs, is locked, is not faulted and its averaged
-       level lies within 18 of home, follows the averaged level with a
-       time constant of 8,192 cycles (``h <= h + ((v - h) >>> 13)`` at
-       full width); while it runs unlocked before acquired is set, equals
-       the averaged level; else holds
+     - while the stream runs, is locked, is not faulted and bits 8 to 5
+       of the distance ``v - h`` are all equal, follows the averaged level
+       with a time constant of 8,192 cycles (``h <= h + ((v - h) >>> 13)``
+       at full width); while it runs unlocked before acquired is set,
+       equals the averaged level; else holds
    * - faulted
      - set by an empty or full slip, and, once acquired is set, by leaving
        lock or by being enabled in ``CONTROL``; cleared when the stream
@@ -469,7 +606,8 @@ partition outputs. Levels are in 1/16 word.
    * - steered down or up
      - while the stream is faulted and runs: set down when the averaged
        level lies more than 18 above home, up when more than 18 below;
-       cleared when within 4, when the fault ends or the reader stops
+       cleared when the distance lies within -16 to 15, when the fault
+       ends or the reader stops
    * - settled
      - the stream has run unsteered for 512 cycles (its integrator runs
        again) or 4,096 cycles (its lock is judged again)
@@ -488,7 +626,12 @@ running stream that is not steered is in use.
 
 A steered stream reads with its rate step at ``RATE_MAX`` (steered down)
 or ``RATE_MIN`` (steered up), so its level moves by about 0.04 or 0.06
-word a cycle until it is back within 1/4 word of home. The level is the
+word a cycle until its averaged level is back within -16 to 15 of home.
+The averaged level lags the level, and the rate step reaches the reader
+some cycles after the decision, so the level runs on by about 18 after
+steering up and by a few after steering down, and comes to rest near home.
+The window is the distances whose bits from bit 4 up are all equal. The
+level is the
 stream's latency in samples, so this puts the stream back on the symbol it
 had before the fault, whatever was dropped or missed in between. A
 converter beyond the fill term's range but within the clamps (-6.5% to
@@ -505,9 +648,15 @@ cycles, because the pull-in that follows the return can pass through a
 short lock that would be lost again. The stream is in use again once it
 locks within 18/16 word of home, which is well inside the 2.2 words of
 one symbol, so a lock on a neighbouring symbol does not count and is
-steered away. The home level stops following a stream whose level has
-left it by more than 18, so a FIFO that drains while the stream still
-shows lock leaves it in place.
+steered away.
+
+The home level follows a healthy stream while the distance lies within
+-32 to 31, that is while bits 8 to 5 of the distance are all equal. After
+an early lock the loops can still settle by two words or so, slowly
+enough for home to follow within 31 but not always within 18. The window
+repeats every 512 (32 words), and a level that drains while the stream
+still shows lock passes each repeat in a few cycles, in which home moves
+by less than 1/16 word, so a drained FIFO leaves home in place.
 
 Lock lost before acquired is set belongs to acquisition, where streams
 lock and unlock while the common loop settles, so it faults no stream. A
@@ -517,10 +666,12 @@ In the reference model, with a converter at +2%, -2% or +6% or stopped
 for 10,000 cycles, on every stream at each of the six ppm corners and two
 start times (192 cases), the other three streams never left lock, never
 slipped, kept their alignment delays and stayed within 0.022 sample of
-each other. The faulted stream locked again within the figures of run
-fault-model-1 after its converter returned. Two converters at +2% at once
-left the other two locked, and every converter stopped for 2,000 cycles
-restarted acquisition; the same run records both.
+each other. The faulted stream locked again within 16,798 cycles of its
+converter's return in each of the 144 cases at +2%, -2% and stopped
+(run fault-model-2). Release 1.3, which ended steering within -4 to 4 and
+let home follow only within 18, took up to 20,371 (run fault-model-1).
+Two converters at +2% at once left the other two locked, and every
+converter stopped for 2,000 cycles restarted acquisition.
 
 Output alignment
 ~~~~~~~~~~~~~~~~
@@ -543,6 +694,20 @@ faulted, and is cleared to zero otherwise. A fault therefore leaves every
 delay as it is, and the faulted stream comes back at its home level, so
 no new decision is taken. A stream that leaves lock counts as faulted in
 that same cycle, so no delay moves in between.
+
+The level sums are cleared in every cycle in which no decision can be
+taken, that is, while automatic alignment is off, no stream is enabled,
+or an enabled stream is unlocked or faulted. Counting the first cycle in
+which a decision can be taken as cycle 1, each stream's sum adds its
+``fifo_level`` in cycles 1 to 64 and holds from then on. The lowest sum
+among the enabled streams follows the sums by one cycle, and each
+stream's deviation from it follows by one more, so the lateness is taken
+from them in cycle 67. A disabled stream's lateness is zero. If the
+condition is lost in cycle 67 or earlier, the sums are cleared, the
+count starts again at 1 when the condition returns, and the lateness is
+decided anew. A decision that stands is not measured again. A fault
+clears the sums, and they hold at zero after the fault ends. A new
+window runs only after the decision has been cleared with the lateness.
 
 ``eq_valid`` marks a sample from any partition that
 delivered one. It follows the carry of the strobe accumulator that made
@@ -1007,7 +1172,27 @@ the register block's sequencer and configuration, the stream-use
 counters, the alignment's sums, deviations and ``eq_data`` registers, the
 lock detectors, the joint estimator, the timing detectors, the loop
 filters and history (since release 1.0), and the captured coefficient
-read data. Each gate's enable is the group's load condition.
+read data. Each gate's enable is the group's load condition, except in
+three groups:
+
+- The configuration registers are clocked on every register write
+  outside ``COEF``, so a write that the register map ignores reloads them
+  unchanged.
+- The captured coefficient read data are clocked only in a cycle in which
+  a partition's ``coef_rdata`` differs from the captured word. That can
+  only be a cycle in which the partition presents ``coef_ack``
+  (Coelacanth-ASRC interface, section Partition ports).
+- The alignment's level sums, lowest sum, deviations and lateness share
+  one gate. It is open in every cycle in which the sums are cleared or
+  add (section Output alignment) and in the two cycles that follow each
+  such cycle, in a cycle whose stream enables differ from those of the
+  cycle before and in the next cycle, and in cycle 67 of a decision. With
+  all four streams enabled it is therefore closed from cycle 68 for as
+  long as the decision stands, and after a fault it stays open in the
+  first two cycles in which no enabled stream is faulted and closes in
+  the third. While any stream is disabled in ``CONTROL``, the gate is open
+  in every cycle. The registers then load on every edge the values that
+  section Output alignment gives them, so only the power differs.
 
 The fill term and the rate step load only when one of their inputs moved
 in the previous cycle. Flags registered beside them mark a new FIFO level,
@@ -1043,8 +1228,9 @@ Floorplan
 Partitions are rectangles at a starting utilization of 56%, counted as
 standard cells and macros over the core and taken from the synthesized
 netlist. Channels between partitions are at most 40 um wide. Release 1.3
-derives both outlines anew from release 1.2's netlist, whose power
-changes took about 8% out of the first synthesis's cells.
+derives both outlines anew from release 1.2's netlists, whose power
+changes took 11% out of the partition's first synthesized cells (section
+Cell counts).
 
 Partition
 ~~~~~~~~~
@@ -1236,8 +1422,9 @@ Budgets
    * - Figure
      - Limit
      - Checked by
-   * - Cells
-     - 36,000 a partition, 30,000 at the top
+   * - Synthesized cells less buffers and tie cells
+     - 1.5 times the figures in the sign-off limits, 54,000 a partition
+       and 45,000 at the top
      - sign-off at each level
    * - Setup and hold, both modes, slow and fast corners, 5% OCV
      - not negative

@@ -453,60 +453,82 @@ in every cycle, as release 1.2's notes said survivor 102 does. The bench passes 
 checks catch it in 14 of the 16 runs, among them the handshake run that
 the target uses.
 
+The table gives each hold rule with the sections that state it, in the
+specification unless the interface is named.
+
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Checked closed while
+     - Stated in
    * - Fill term (fill control)
      - neither the FIFO level (through the product stage) nor the
        configuration moved in the previous cycle
+     - Power, Top
    * - Rate-step sum (fill control)
      - the fill term did not load in the previous cycle and the loop
        filter's output did not move
+     - Power, Top
    * - Rate step (top)
      - the sum did not load in the previous cycle, and the stream is not
        steered in this or the previous cycle
+     - Power, Top, and Streams in use
    * - Captured coefficient read data (top)
      - no partition presents ``coef_ack``
+     - Power, Top, and Partition ports (interface)
    * - Alignment sums, deviations and lateness
      - a decision stands: every enabled stream locked and none faulted,
        with automatic alignment on, for 72 cycles or more, and all four
        streams enabled
+     - Output alignment, and Power, Top
    * - ``eq_data``
      - no sample is delivered
+     - Output alignment, and Top-level ports (interface)
    * - Lock detector
      - the stream runs, and no timing error arrived in this or the
        previous cycle
+     - Lock, and Power, Top
    * - Stream-use counters
      - acquired is set with its count at 4,096 while every enabled stream
        stays locked, and every stream runs unsteered with its settle count
        at 4,096
+     - Streams in use, and Power, Top
    * - Register sequencer and reply
      - the sequencer is idle with no request waiting, from the eighth edge
        after the clear
+     - Resets, Power, Top, and The register port (interface)
    * - Configuration registers
      - no register write outside the coefficients
+     - Power, Top, and Registers (interface)
    * - Joint estimator
      - no errors arrive
+     - Joint estimator and loop filters, and Power, Top
    * - Timing detector samples and products
      - no output sample in this cycle (samples) or the previous one
        (products)
+     - Timing-error detectors, and Power, Top
    * - Coefficient read registers
      - no macro access in the previous cycle
+     - Power, Partition
    * - Interpolator stages
      - the stage's input carries no strobe (``valid_pipe[4]``, ``[5]``,
        ``[6]``) and ``read_clear`` is low
+     - Power, Partition
 
 Every input counts as moved in the first cycle out of reset, as the
-specification's flags reset high. Two rules are wider than the
-specification's words, because the RTL opens the gate there. The
-configuration gate also opens on writes that the register map ignores,
-and the measurement gate opens in every cycle while a stream is
-disabled. The specification does not state when the alignment sums load
-outside a standing decision, nor when the top captures the coefficient
-read data, for which the interface's ``coef_rdata`` (valid with
-``coef_ack``) is used.
+specification's flags reset high. The configuration rule counts a write
+that the register map ignores as a write, because the specification's
+Power section has the configuration gate open on every register write
+outside ``COEF``. The captured read data rest on the interface's
+``coef_rdata``, which changes only with ``coef_ack``. The alignment's
+load checks hold the sums, the lowest sum, the deviations and the
+lateness to section Output alignment in every cycle in which the gate is
+closed, whether a decision stands or not. The alignment's hold check
+takes only cycles with all four streams enabled, because the specification has the
+gate open in every cycle while a stream is disabled. It starts in cycle
+73 of a decision, five cycles after the specification closes the gate,
+so cycles 68 to 72 are not checked.
 
 Sign-off names survivor 102 exactly: ``u_align.measure`` stuck at 1 in
 ``!measure``, in the logic of ``u_align.sum_load``. That makes the sums'

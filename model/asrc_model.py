@@ -35,12 +35,26 @@ LEVEL_AVERAGE_CYCLES = 64
 LOCK_SYMBOLS = 256
 
 # recovery, levels in 1/16 word: a faulted stream is steered back to its home level once its
-# averaged level is more than STEER_START from it, until it is within STEER_STOP
+# averaged level is more than STEER_START from it, until its distance from home lies within
+# STEER_STOP_LOW..STEER_STOP_HIGH (release 1.4; release 1.3 stopped within -4..4, which left
+# the level about 18 beyond the window after steering up, by the average's lag)
 LEVEL_FRACTION = 4
 LEVEL_AVERAGE_SHIFT = 4
 HOME_AVERAGE_SHIFT = 13
 STEER_START = 18
-STEER_STOP = 4
+STEER_STOP_LOW = -16
+STEER_STOP_HIGH = 15
+# A healthy locked stream's home level follows its averaged level while bits HOME_FOLLOW_LOW
+# to HOME_FOLLOW_HIGH of their distance are all equal, that is within -32..31 for any distance
+# of less than 128 words (release 1.4; release 1.3 followed within the steering start of 18,
+# which the settling of the loops after an early lock can outrun).
+HOME_FOLLOW_LOW = 5
+HOME_FOLLOW_HIGH = 8
+
+
+def home_follows(distance):
+    bits = (distance >> HOME_FOLLOW_LOW) & ((1 << (HOME_FOLLOW_HIGH - HOME_FOLLOW_LOW + 1)) - 1)
+    return bits in (0, (1 << (HOME_FOLLOW_HIGH - HOME_FOLLOW_LOW + 1)) - 1)
 ACQUIRED_CYCLES = 4096
 # a faulted stream integrates again once it has not been steered for this many cycles
 SETTLED_CYCLES = 512
@@ -366,7 +380,7 @@ class Top:
                 continue
             # the home level follows a healthy stream, slowly once it is locked, and holds through a fault
             distance = self.level_average[stream] - (self.home[stream] >> HOME_AVERAGE_SHIFT)
-            if running[stream] and locked and not self.fault[stream] and abs(distance) <= STEER_START:
+            if running[stream] and locked and not self.fault[stream] and home_follows(distance):
                 self.home[stream] += ((self.level_average[stream] << HOME_AVERAGE_SHIFT) - self.home[stream]) >> HOME_AVERAGE_SHIFT
             elif running[stream] and not locked and not self.acquired:
                 self.home[stream] = self.level_average[stream] << HOME_AVERAGE_SHIFT
@@ -385,7 +399,7 @@ class Top:
                 self.steer[stream] = 1
             elif distance < -STEER_START:
                 self.steer[stream] = -1
-            elif abs(distance) <= STEER_STOP:
+            elif STEER_STOP_LOW <= distance <= STEER_STOP_HIGH:
                 self.steer[stream] = 0
         if manual:
             self.in_use = [True] * STREAMS

@@ -130,8 +130,17 @@ def main():
     parser.add_argument("--corners", action="store_true", help="every fault at each of the six ppm corners")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--json", type=Path)
+    parser.add_argument("--home-follow", help="LOW,HIGH: home follows while the distance lies within LOW..HIGH "
+                        "(release 1.3: -18,18); by default while its bits 5 to 11 are all equal")
+    parser.add_argument("--steer-stop", help="LOW,HIGH: the window that ends steering, in 1/16 word "
+                        "(the model's rule by default; release 1.3's was -4,4)")
     args = parser.parse_args()
     start_ns = tuple(float(v) for v in args.start_ns.split(","))
+    if args.home_follow:
+        low, high = (int(v) for v in args.home_follow.split(","))
+        model.home_follows = lambda distance: low <= distance <= high
+    if args.steer_stop:
+        model.STEER_STOP_LOW, model.STEER_STOP_HIGH = (int(v) for v in args.steer_stop.split(","))
     corners = [((200.0, -200.0, 200.0, -200.0), 100.0)]
     if args.corners:
         corners = [(adc, symbol) for adc in ((200.0, -200.0, 200.0, -200.0), (200.0,) * 4, (-200.0,) * 4)
