@@ -1,15 +1,19 @@
 # output ports of every bench run, reference RTL against rtl/
-# The reference is rtl/ of a revision, taken out with git archive, and both sides run the bench
-# and probe of the working tree. BITEXACT_ROOT names another tree whose rtl/ is checked instead.
+# The reference is rtl/ of a revision, taken out with git archive, and runs the bench of the
+# working tree. BITEXACT_ROOT names another tree whose rtl/ and tb/ are checked instead, and
+# the probe is the working tree's on both sides.
 BITEXACT_BUILD := build/bitexact
 BITEXACT_REF ?= de4356d4e1923ecd980b13823715b6f74ab2bae0
 BITEXACT_ROOT ?= .
 BITEXACT_BENCH := tb/asrc_tb.sv tests/bitexact/output_probe.sv
+BITEXACT_ROOT_BENCH := $(BITEXACT_ROOT)/tb/asrc_tb.sv tests/bitexact/output_probe.sv
 
-# the sign-off bench's runs and its extra bench's
+# the sign-off bench's runs and, unless BITEXACT_EXTRA is no, its extra bench's
+BITEXACT_EXTRA ?= yes
 BITEXACT_RUNS := $(shell python3 -c "import json, tomllib; \
   runs = json.load(open('designs/$(TOP).json'))['bench']['plusargs']; \
-  runs += [run for bench in tomllib.load(open('signoff/$(TOP).toml', 'rb'))['extra_bench'] for run in bench['plusargs']]; \
+  runs += [run for bench in tomllib.load(open('signoff/$(TOP).toml', 'rb'))['extra_bench'] for run in bench['plusargs']] \
+    if '$(BITEXACT_EXTRA)' != 'no' else []; \
   print(' '.join(run.replace(' ', ',') for run in runs))")
 bitexact_name = $(subst $(comma),_,$(subst =,-,$(subst +,,$(1))))
 BITEXACT_NAMES := $(foreach run,$(BITEXACT_RUNS),$(call bitexact_name,$(run)))
@@ -17,6 +21,8 @@ BITEXACT_STATUS := $(foreach side,ref current,$(foreach name,$(BITEXACT_NAMES),$
 
 $(foreach run,$(BITEXACT_RUNS),$(eval $(foreach side,ref current,$(BITEXACT_BUILD)/$(side)/$(call bitexact_name,$(run)).status): \
   BITEXACT_PLUSARGS := $(subst $(comma),$(space),$(run))))
+$(filter $(BITEXACT_BUILD)/ref/%,$(BITEXACT_STATUS)): BITEXACT_INCLUDE := tb
+$(filter $(BITEXACT_BUILD)/current/%,$(BITEXACT_STATUS)): BITEXACT_INCLUDE := $(BITEXACT_ROOT)/tb
 
 .PHONY: bit-exact bitexact-compare bitexact-sources
 
@@ -33,15 +39,15 @@ bitexact-sources:
 	@git archive -o $(BITEXACT_BUILD)/ref.tar $(BITEXACT_REF) rtl || { echo "bit-exact check: no rtl/ at $(BITEXACT_REF)"; exit 1; }
 	@tar -xf $(BITEXACT_BUILD)/ref.tar -C $(BITEXACT_BUILD)/ref
 	@$(call need_files,bit-exact check,$(addprefix $(BITEXACT_BUILD)/ref/,$(TOP_RTL)) $(addprefix $(BITEXACT_ROOT)/,$(TOP_RTL)) \
-	  $(KIT_MODELS) $(BITEXACT_BENCH) tests/cases/coefficients.hex tests/cases/phase_table.hex)
+	  $(KIT_MODELS) $(BITEXACT_BENCH) $(BITEXACT_ROOT_BENCH) tests/cases/coefficients.hex tests/cases/phase_table.hex)
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_BUILD)/ref/,$(TOP_RTL)) $(BITEXACT_BENCH) > $(BITEXACT_BUILD)/ref/files.f
-	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_ROOT)/,$(TOP_RTL)) $(BITEXACT_BENCH) > $(BITEXACT_BUILD)/current/files.f
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_ROOT)/,$(TOP_RTL)) $(BITEXACT_ROOT_BENCH) > $(BITEXACT_BUILD)/current/files.f
 	@echo "bit-exact check: rtl/ of $$(git rev-parse --short $(BITEXACT_REF)) against $(BITEXACT_ROOT)/rtl, $(words $(BITEXACT_RUNS)) runs"
 
 # one run of one side, which records its exit status and never stops make
 $(BITEXACT_STATUS): override THREADS = 1
 $(BITEXACT_STATUS): bitexact-sources
-	@$(call simulate,$(@D)/files.f,asrc_tb,$(SIM_SEED),$(@:.status=.log),$(call sim_include,tb) $(BITEXACT_PLUSARGS) \
+	@$(call simulate,$(@D)/files.f,asrc_tb,$(SIM_SEED),$(@:.status=.log),$(call sim_include,$(BITEXACT_INCLUDE)) $(BITEXACT_PLUSARGS) \
 	  +period_ns=$(LOOP_PERIOD_NS) +bitexact_out=$(@:.status=.out)); echo $$? > $@
 
 # every side must finish with BENCH PASS and a final line, and every output file must match

@@ -26,16 +26,14 @@ eco_layout = BUILD_DIR=$(ECO_BUILD) FUNC_SDC=constraints/$(TOP).func.sdc SHIFT_S
   ECO_START=$(TOP_BUILD)/final.odb ECO_CHAINS=$(TOP_BUILD)/scan_chains.txt ECO_EDITS=$(ECO_BUILD)/edits.tcl \
   taskset -c $(ECO_CPUS) $(call layout,$(1),$(2))
 
-.PHONY: eco eco-sources eco-synth eco-edits eco-place eco-global-route eco-route eco-final eco-signoff \
+.PHONY: eco eco-sources eco-synth eco-edits eco-route eco-final eco-signoff eco-readback \
   eco-equivalence eco-scan-sim eco-xprop-sim eco-flat-timing eco-clock-report eco-hold-buffers eco-checks clean-eco \
-  eco-loop-checks eco-mutant-kills
+  eco-loop-checks eco-mutant-kills eco-gating-checks eco-bit-exact
 
 eco: $(ECO_BUILD)/final.gds
 eco-sources: $(ECO_BUILD)/sources.txt
 eco-synth: $(ECO_BUILD)/synth.v
 eco-edits: $(ECO_BUILD)/edits.tcl
-eco-place: $(ECO_BUILD)/edit.odb
-eco-global-route: $(ECO_BUILD)/global_route.odb
 eco-route: $(ECO_BUILD)/route.odb
 eco-final: $(ECO_BUILD)/final.odb
 
@@ -52,18 +50,11 @@ $(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/sources.txt FORCE
 
 $(ECO_BUILD)/edits.stamp: $(ECO_BUILD)/synth.stamp FORCE
 	@$(call need_files,ECO edits,$(ECO_INPUTS))
-	$(call top_stamp,$< scripts/eco_patch.py scripts/drop_ports.py tools/eco.mk tools/eco_points.py $(TOP_BUILD)/final.v \
-	  $(ECO_LEFS) $(ECO_LIBS))
+	$(call top_stamp,$< scripts/eco_rewire.py scripts/eco_patch.py scripts/drop_ports.py tools/eco.mk tools/eco_points.py \
+	  $(TOP_BUILD)/final.v $(TOP_BUILD)/final.def $(ECO_LEFS) $(ECO_LIBS))
 
-$(ECO_BUILD)/edit.stamp: $(ECO_BUILD)/edits.stamp FORCE
-	$(call top_route_stamp,$< flow/eco/edit.tcl flow/eco/procs.tcl flow/eco/settings.tcl $(TOP_ROUTE_COMMON) \
-	  $(ECO_INPUTS),wires)
-
-$(ECO_BUILD)/global_route.stamp: $(ECO_BUILD)/edit.stamp FORCE
-	$(call top_route_stamp,$< flow/eco/repair.tcl flow/eco/procs.tcl flow/eco/settings.tcl $(TOP_ROUTE_COMMON),wires repair antennas)
-
-$(ECO_BUILD)/route.stamp: $(ECO_BUILD)/global_route.stamp FORCE
-	$(call top_route_stamp,$< flow/top/route.tcl $(TOP_ROUTE_COMMON),wires fill)
+$(ECO_BUILD)/route.stamp: $(ECO_BUILD)/edits.stamp FORCE
+	$(call top_route_stamp,$< flow/eco/rewire.tcl flow/eco/settings.tcl $(TOP_ROUTE_COMMON) $(ECO_INPUTS),wires)
 
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/route.stamp FORCE
 	$(call top_route_stamp,$< flow/top/final.tcl $(TOP_ROUTE_COMMON),wires)
@@ -102,11 +93,10 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 # compare points and edits
 # The equivalence checker compares the routed netlist with the patched one
 # register by register, with scan held off and without the scan outputs.
-# Registers new to the patch, or gone from it, are first copied into the
-# other netlist with every input held low, so that all registers pair and
-# every point that reads one of them differs too. The checker's points that
-# differ are then exactly the registers, outputs and partition pins whose
-# logic the patch changes.
+# The points that differ are the registers whose next state the patch
+# changes. The edits only move pins, of the routed cells and of the spare
+# cells, and the routed netlist with them must then have no point that
+# differs from the patched one.
 # points that differ between a routed and a synthesized netlist: $(call eco_compare,folder,routed,synthesized)
 eco_compare = rm -rf $(1) && mkdir -p $(1)/in && \
   python3 scripts/eco_patch.py pair --old $(2) --new $(3) --lef $(ECO_LEFS) --liberty $(ECO_LIBS) \
@@ -115,42 +105,26 @@ eco_compare = rm -rf $(1) && mkdir -p $(1)/in && \
   python3 scripts/drop_ports.py $(1)/new.v $(1)/in/new.v $(ECO_SCAN_OUT) && \
   $(call eco_points,$(1),$(TOP),$(ECO_LIBS),$(ECO_CLOCKS),$(ECO_SCAN_ENABLE))
 
-# The edit list is proved before the layout takes it: the routed netlist with
-# the edits applied must have no point that differs from the patched one.
-# Nets taken by their signatures can be wrong where two functions differ
-# only on rare inputs, so the cones of any point that still differs are
-# rebuilt gate by gate, and the proof runs again.
-$(ECO_BUILD)/edits.tcl $(ECO_BUILD)/edits.json &: $(ECO_BUILD)/edits.stamp $(ECO_BUILD)/synth.v
+$(ECO_BUILD)/edits.tcl $(ECO_BUILD)/edits.json $(ECO_BUILD)/patched.v &: $(ECO_BUILD)/edits.stamp $(ECO_BUILD)/synth.v
 	@echo "compare points and edits of the ECO"
 	$(call eco_compare,$(ECO_BUILD)/points,$(TOP_BUILD)/final.v,$(ECO_BUILD)/synth.v)
-	rm -f $(ECO_BUILD)/exact.txt && touch $(ECO_BUILD)/exact.txt
-	for round in 1 2 3; do \
-	  python3 scripts/eco_patch.py edits --old $(TOP_BUILD)/final.v --new $(ECO_BUILD)/synth.v --lef $(ECO_LEFS) \
-	    --liberty $(ECO_LIBS) --points $(ECO_BUILD)/points/points.txt --signal $(ECO_SCAN_ENABLE) \
-	    --exact $(ECO_BUILD)/exact.txt --proof $(ECO_BUILD)/patched.v \
-	    --summary $(ECO_BUILD)/edits.json --out $(ECO_BUILD)/edits.tcl || exit 1; \
-	  $(call eco_compare,$(ECO_BUILD)/proof,$(ECO_BUILD)/patched.v,$(ECO_BUILD)/synth.v) || exit 1; \
-	  test -s $(ECO_BUILD)/proof/points.txt || exit 0; \
-	  echo "ECO edits: $$(wc -l < $(ECO_BUILD)/proof/points.txt) points still differ, rebuilt gate by gate"; \
-	  cat $(ECO_BUILD)/proof/points.txt >> $(ECO_BUILD)/exact.txt; \
-	done; \
-	echo "ECO edits: points still differ after three rounds"; exit 1
+	python3 scripts/eco_rewire.py --old $(TOP_BUILD)/final.v --new $(ECO_BUILD)/synth.v --def $(TOP_BUILD)/final.def \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBS) --points $(ECO_BUILD)/points/points.txt \
+	  --json $(ECO_BUILD)/edits.json --tcl $(ECO_BUILD)/edits.tcl --patched $(ECO_BUILD)/patched.v \
+	  > $(ECO_BUILD)/edits.log 2>&1 || { tail -5 $(ECO_BUILD)/edits.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/edits.log
+	$(call eco_compare,$(ECO_BUILD)/proof,$(ECO_BUILD)/patched.v,$(ECO_BUILD)/synth.v)
+	@test ! -s $(ECO_BUILD)/proof/points.txt || { head -5 $(ECO_BUILD)/proof/points.txt; echo "ECO edits: not proved"; exit 1; }
 
 # layout
-$(ECO_BUILD)/edit.odb $(ECO_BUILD)/scan_chains.txt &: $(ECO_BUILD)/edit.stamp $(ECO_BUILD)/edits.tcl
-	@echo "netlist edits, scan and placement of the ECO"
-	$(call eco_layout,flow/eco/edit.tcl,$(ECO_BUILD)/edit.log)
-	@grep -h "^eco \|^eco_edit \(slow\|fast\) *all" $(ECO_BUILD)/edit.log
-
-$(ECO_BUILD)/global_route.odb: $(ECO_BUILD)/global_route.stamp $(ECO_BUILD)/edit.odb
-	@echo "timing repair and global route of the ECO"
-	$(call eco_layout,flow/eco/repair.tcl,$(ECO_BUILD)/global_route.log)
-	@grep -h "^eco \|^global_route \(slow\|fast\) *all" $(ECO_BUILD)/global_route.log
-
-$(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.stamp $(ECO_BUILD)/global_route.odb
-	@echo "fill and detailed route of the ECO"
-	$(call eco_layout,flow/top/route.tcl,$(ECO_BUILD)/route.log)
-	@grep -h "^detailed_route" $(ECO_BUILD)/route.log
+# The start's cells stay where they are and keep their sizes; only the nets
+# whose pins the edits move are routed again. The scan chains do not change.
+$(ECO_BUILD)/route.odb $(ECO_BUILD)/scan_chains.txt &: $(ECO_BUILD)/route.stamp $(ECO_BUILD)/edits.tcl
+	@echo "pin moves and routes of the ECO"
+	@mkdir -p $(ECO_BUILD)/reports
+	$(call eco_layout,flow/eco/rewire.tcl,$(ECO_BUILD)/route.log)
+	@grep -h "^eco\|^detailed_route" $(ECO_BUILD)/route.log
+	cp $(TOP_BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef &: \
   $(ECO_BUILD)/final.stamp $(ECO_BUILD)/route.odb
@@ -164,16 +138,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp $(ECO_BUILD)/final.def
 	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_BLOCK_LEF) --gds $(TOP_KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
 	  --block $(STREAM) --block-gds $(TOP_BLOCK_GDS) --out $@
 
+# The routed ECO read back in a new session and routed globally afresh, beside the start read
+# the same way, so that any overflow is seen to belong to the edit or to the reading.
+eco-readback: $(ECO_BUILD)/final.odb
+	READBACK_ODB=$(TOP_BUILD)/final.odb READBACK_NAME=start $(call eco_layout,flow/eco/readback.tcl,$(ECO_BUILD)/readback_start.log)
+	READBACK_ODB=$(ECO_BUILD)/final.odb READBACK_NAME=eco $(call eco_layout,flow/eco/readback.tcl,$(ECO_BUILD)/readback_eco.log)
+	@grep -h "^readback" $(ECO_BUILD)/readback_start.log $(ECO_BUILD)/readback_eco.log
+
 # sign-off and the project's own checks on the ECO
-# goals of the configuration from the patch's synthesized size, and the removed cells as [frozen] except lists them
-.PHONY: eco-goals eco-frozen-except
-eco-goals: $(ECO_BUILD)/edits.json
-	@python3 scripts/eco_patch.py goals --summary $(ECO_BUILD)/edits.json
-
-eco-frozen-except:
-	@$(call need_files,ECO frozen exceptions,$(ECO_BUILD)/reports/eco_edit_swept.txt $(ECO_BUILD)/edits.json)
-	@python3 scripts/eco_patch.py except --removed $(ECO_BUILD)/reports/eco_edit_swept.txt --summary $(ECO_BUILD)/edits.json
-
 eco-signoff: $(ECO_BUILD)/final.gds
 	python3 scripts/power_sources.py --def $(ECO_BUILD)/final.def --toml signoff/$(ECO).toml
 	signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/$(ECO)
@@ -219,8 +191,19 @@ eco-mutant-kills: $(ECO_BUILD)/sources.txt
 	$(MAKE) --no-print-directory mutant-kills CHECKS_BUILD=$(ECO_BUILD)/checks KILL_ROOT=$(ECO_SOURCES) \
 	  KILL_RTL="$(patsubst $(ECO_SOURCES)/%,%,$(ECO_RTL))"
 
+eco-gating-checks: $(ECO_BUILD)/sources.txt
+	$(MAKE) --no-print-directory gating-checks CHECKS_BUILD=$(ECO_BUILD)/checks GATING_RTL="$(ECO_RTL)" \
+	  GATING_BENCH="$(ECO_SOURCES)/tb/asrc_tb.sv tests/gating/gating_checks.sv"
+
+# The bench runs fault no stream, so the steering rule never acts in them and the patched
+# sources must give release 1.3's output ports on every one. The fault runs are left out.
+ECO_BITEXACT_REF ?= 92c70ee
+eco-bit-exact: $(ECO_BUILD)/sources.txt
+	$(MAKE) --no-print-directory bit-exact BITEXACT_REF=$(ECO_BITEXACT_REF) BITEXACT_ROOT=$(ECO_SOURCES) \
+	  BITEXACT_EXTRA=no BITEXACT_BUILD=$(ECO_BUILD)/bitexact
+
 eco-checks: eco-equivalence eco-scan-sim eco-xprop-sim eco-flat-timing eco-clock-report eco-hold-buffers \
-  eco-loop-checks eco-mutant-kills
+  eco-loop-checks eco-mutant-kills eco-gating-checks eco-bit-exact eco-readback
 	@echo "the project's checks ran on the ECO"
 
 clean-eco:

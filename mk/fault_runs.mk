@@ -4,7 +4,16 @@ FAULT_BUILD := build/fault_runs
 FAULT_RUNS := +test=faults,+stream=0,+start=22000,+first=fast +test=faults,+stream=2,+start=23311,+first=stop \
   +test=faults,+stream=1,+start=24777,+first=slow +test=faults,+case=slips
 
-.PHONY: fault-runs
+.PHONY: fault-runs fault-model
+
+# The reference model's single faults: +2%, -2% and a stopped clock for 10,000 cycles on each
+# stream, at the six ppm corners and two start times (144 cases), against the relock bound.
+FAULT_MODEL_JOBS ?= 8
+fault-model:
+	@mkdir -p $(FAULT_BUILD)
+	python3 model/fault_runs.py --jobs $(FAULT_MODEL_JOBS) --rules auto --corners --streams 0,1,2,3 --offsets 0,1311 \
+	  --kinds ppm:20000,ppm:-20000,stop:0 --fault-cycles 10000 --bound 20000 --json $(FAULT_BUILD)/model.json \
+	  $(FAULT_MODEL_ARGS) > $(FAULT_BUILD)/model.log
 
 # patched copies: $(call fault_sources,folder,patches)
 define fault_sources

@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--corners", action="store_true", help="every fault at each of the six ppm corners")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--json", type=Path)
+    parser.add_argument("--bound", type=int, help="fail unless every faulted stream relocks within this many "
+                        "cycles of its return and the others keep lock, slip-free, at their delays and within 1/32")
     parser.add_argument("--home-follow", help="LOW,HIGH: home follows while the distance lies within LOW..HIGH "
                         "(release 1.3: -18,18); by default while its bits 5 to 11 are all equal")
     parser.add_argument("--steer-stop", help="LOW,HIGH: the window that ends steering, in 1/16 word "
@@ -165,6 +167,17 @@ def main():
         print(json.dumps(result))
     if args.json:
         args.json.write_text(json.dumps(results, indent=1) + "\n")
+    if args.bound is not None:
+        misses = [r for r in results if r["relock_after_fault_end"] is None or r["relock_after_fault_end"] > args.bound
+                  or r["others_left_lock"] or r["others_slips"] or r["others_delay_moves"]
+                  or r["others_spread_max"] >= TOLERANCE or r["final_offset"] >= TOLERANCE]
+        worst = max((r["relock_after_fault_end"] for r in results if r["relock_after_fault_end"] is not None), default=None)
+        print(f"fault model: {len(results)} cases, worst relock {worst} cycles, {len(misses)} beyond the bound of "
+              f"{args.bound} or the others' figures", file=sys.stderr)
+        for r in misses[:5]:
+            print(f"  {r['name']}: relock {r['relock_after_fault_end']}", file=sys.stderr)
+        if misses or not results:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -9,56 +9,16 @@ synth = "build/eco/synth.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
-# The ECO starts from the routed top of release 1.0 and keeps its ports, pin
-# shapes, outline and every cell in place, but for the cells of the changed
-# cones that the edit sweeps, and the registers that keep their place under
-# the patched netlist's name. A module that lost ten cells or more is named
-# by a pattern, the others cell by cell (make eco-frozen-except lists them).
+# The ECO starts from the routed top of release 1.3 as taped out. It keeps
+# every cell of the start where it is, at its size, fill, taps and antenna
+# diodes among them, and changes only wires: pins of routed and spare cells
+# move between nets, and the nets that they leave or join are routed again.
+# The top metals and their vias, which carry the grid, stay as they were.
 [frozen]
 start = "build/asrc_top/final.def"
-keep = ["ports", "pins", "outline", "placement"]
-except = ["g_detect[0].u_lock.*", "g_detect[1].u_lock.*", "g_detect[2].u_lock.*", "g_detect[3].u_lock.*",
-  "u_align.*", "u_estimator.*", "u_regs.*", "g_rate[0].u_filter.accumulator*$_DFF_PN0_",
-  "g_rate[1].u_filter.accumulator*$_DFF_PN0_", "g_rate[2].u_filter.accumulator*$_DFF_PN0_",
-  "g_rate[3].u_filter.accumulator*$_DFF_PN0_", "_1880_", "_1884_", "_1885_", "_1886_", "_1887_", "_1888_",
-  "_1889_", "_1890_", "_1891_", "_1893_", "_1894_", "_1895_", "_1896_", "_1897_", "_1898_", "_1899_", "_1900_",
-  "_1901_", "_1902_", "_1903_", "fanout11778", "fanout11786", "fanout11899", "fanout11954", "fanout11974",
-  "fanout11981", "fanout11982", "fanout12013", "fanout3814", "fanout6297", "fanout6298", "fanout9239",
-  "fanout9264", "fanout9274", "fanout9287", "g_detect[3].u_detector._3289_", "rebuffer1025", "rebuffer1026",
-  "rebuffer1028", "rebuffer1029", "rebuffer1030", "rebuffer1031", "rebuffer1033", "rebuffer1034",
-  "rebuffer1035", "rebuffer1037", "rebuffer1157", "rebuffer1273", "rebuffer1274", "rebuffer1275",
-  "rebuffer1276", "rebuffer2552", "rebuffer2589", "rebuffer2590", "rebuffer2612", "rebuffer2613",
-  "rebuffer2626", "rebuffer2627", "rebuffer2629", "rebuffer2631", "rebuffer2632", "rebuffer2633",
-  "rebuffer2661", "rebuffer2676", "rebuffer3540", "rebuffer3588", "rebuffer3589", "rebuffer3768",
-  "rebuffer3771", "rebuffer3776", "rebuffer5341", "rebuffer6540", "rebuffer6564", "rebuffer6583",
-  "rebuffer6584", "rebuffer6589", "rebuffer6590", "rebuffer6591", "rebuffer6592", "rebuffer6656",
-  "rebuffer6657", "rebuffer6658", "rebuffer6659", "rebuffer6839", "rebuffer6842", "rebuffer6843",
-  "rebuffer6844", "rebuffer6845", "rebuffer7005", "rebuffer7006", "rebuffer7007", "rebuffer7008",
-  "rebuffer7009", "rebuffer7053", "rebuffer7054", "rebuffer7089", "rebuffer7090", "rebuffer7114",
-  "rebuffer7138", "rebuffer7149", "rebuffer7159", "rebuffer7165", "rebuffer7166", "rebuffer7182",
-  "rebuffer7190", "rebuffer7194", "rebuffer7195", "rebuffer7196", "rebuffer7198", "rebuffer7203",
-  "rebuffer7204", "rebuffer7213", "rebuffer8480", "rebuffer8485", "rebuffer8538", "rebuffer8549",
-  "rebuffer8578", "rebuffer8582", "rebuffer8583", "rebuffer8612", "rebuffer8649", "rebuffer8650",
-  "rebuffer8660", "rebuffer8661", "rebuffer8668", "rebuffer8681", "rebuffer8682", "rebuffer8785",
-  "rebuffer8812", "rebuffer8859", "rebuffer8866", "rebuffer8877", "rebuffer8909", "rebuffer8911",
-  "rebuffer8918", "rebuffer9352", "rebuffer944", "rebuffer9459", "rebuffer947", "rebuffer9474", "rebuffer949",
-  "rebuffer951", "rebuffer954", "rebuffer956", "rebuffer959", "rebuffer961", "rebuffer963", "rebuffer964",
-  "rebuffer965", "rebuffer968", "rebuffer969", "rebuffer970", "rebuffer971", "rebuffer9727", "rebuffer973",
-  "rebuffer975", "rebuffer979", "rebuffer980", "rebuffer981", "rebuffer982", "rebuffer983", "rebuffer985",
-  "rebuffer9907", "rebuffer9949", "rebuffer9970", "remap4254", "remap4255", "remap4256", "remap4257",
-  "remap4258", "remap4259", "remap4264", "remap4265", "remap4266", "remap4267", "remap4344", "remap4345",
-  "remap4346", "remap4463", "remap4464", "remap4465", "remap4551", "remap4552", "remap4553", "remap4554",
-  "remap4570", "remap4603", "remap4604", "remap4605", "remap4606", "remap4607", "remap4608", "remap4680",
-  "remap4681", "remap4722", "remap4723", "remap4724", "remap4725", "remap4726", "remap4746", "remap4747",
-  "remap4748", "remap4780", "remap4781", "remap4782", "remap4783", "remap4784", "remap4785", "remap4786",
-  "remap4787", "remap4790", "remap4791", "remap4792", "remap4816", "remap4817", "remap4818", "remap4837",
-  "remap4838", "remap4839", "remap4840", "remap4841", "remap4842", "remap4843", "remap4871", "remap4872",
-  "remap4934", "remap5003", "remap5004", "remap5005", "remap5006", "remap5047", "remap5048", "remap5049",
-  "remap5050", "remap5066", "remap5067", "remap5068", "remap5069", "remap5070", "remap5071", "remap5072",
-  "remap5073", "remap5074", "remap5075", "remap5109", "remap5110", "remap5111", "remap5112", "remap5113",
-  "remap5114", "remap5115", "remap5116", "remap5117", "remap5118", "remap5119", "remap5120", "remap5143",
-  "remap5144", "remap5146", "remap5182", "remap5183"]
-reason = "the cells of the changed registers' cones, the start's repair buffers among them, are swept once nothing reads them; registers whose cell now has an enable take the patched netlist's name in place"
+keep = ["ports", "pins", "outline", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO on the routed release 1.3 top: no cell is added, removed, moved or resized"
 
 [[mode]]
 name = "func"
@@ -297,30 +257,40 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a writable bit above bit 15, so the port's capture registers for these bits are removed"
 
-# Set from the patch's synthesized size before the first ECO run, as make
-# eco-goals prints them from build/eco/edits.json: the patched netlist holds
-# 6,576 cells in the cones of the points that differ, and 263 new registers,
-# and the routed netlist 3,772 cells in the cones of the same points. Repair
-# about doubles a cone that synthesis built for ideal wires, so at most twice
-# 6,839 cells are added. The sweep removes no cell outside the routed cones.
-# A net is rerouted for each new cell, for each of its repair buffers and for
-# each rewired input, so at most three times 6,839.
+# No cell is added, removed, moved or resized. The patch changes the next
+# state of 112 registers, the home levels and steering flags of the four
+# streams, which the edits meet with 38 pin moves (make eco-edits). Each
+# move leaves one net and joins another, so at most 76 nets are routed
+# again. A neighbour whose wire the router moves aside counts as well; the
+# moves share nets, which leaves room for such neighbours in the same bound.
 [[goal]]
 figure = "cells_added"
-max = 13678
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 3772
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20517
+max = 76
 
-# The converter fault runs of the release 1.1 bench, beside its twelve runs.
+# The converter fault runs of the bench, beside its twelve runs, and the
+# relock case of the reference model's worst fault: stream 2 with every
+# converter at -200 ppm and the symbols at -100 ppm, a +2% and a -2% fault.
 [[extra_bench]]
 top = "asrc_tb"
 files = ["build/eco/src/tb/asrc_tb.sv"]
 inc = ["build/eco/src/tb"]
 plusargs = ["+test=faults +stream=0 +start=22000 +first=fast", "+test=faults +stream=2 +start=23311 +first=stop",
-  "+test=faults +stream=1 +start=24777 +first=slow", "+test=faults +case=slips"]
+  "+test=faults +stream=1 +start=24777 +first=slow", "+test=faults +case=slips",
+  "+test=faults +case=relock +stream=2 +start=26000 +first=fast",
+  "+test=faults +case=relock +stream=2 +start=26000 +first=slow"]
