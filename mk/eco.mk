@@ -26,7 +26,7 @@ eco_layout = BUILD_DIR=$(ECO_BUILD) FUNC_SDC=constraints/$(TOP).func.sdc SHIFT_S
   ECO_START=$(TOP_BUILD)/final.odb ECO_CHAINS=$(TOP_BUILD)/scan_chains.txt ECO_EDITS=$(ECO_BUILD)/edits.tcl \
   taskset -c $(ECO_CPUS) $(call layout,$(1),$(2))
 
-.PHONY: eco eco-sources eco-synth eco-edits eco-route eco-final eco-signoff eco-readback \
+.PHONY: eco eco-sources eco-synth eco-edits eco-route eco-final eco-signoff eco-readback eco-spares eco-layers \
   eco-equivalence eco-scan-sim eco-xprop-sim eco-flat-timing eco-clock-report eco-hold-buffers eco-checks clean-eco \
   eco-loop-checks eco-mutant-kills eco-gating-checks eco-bit-exact
 
@@ -138,6 +138,19 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp $(ECO_BUILD)/final.def
 	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_BLOCK_LEF) --gds $(TOP_KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
 	  --block $(STREAM) --block-gds $(TOP_BLOCK_GDS) --out $@
 
+# the spares that the edits rewired, their slack and the spares left in each cluster
+eco-spares: $(ECO_BUILD)/final.odb
+	python3 scripts/eco_spares.py --edits $(ECO_BUILD)/edits.json --def $(ECO_BUILD)/final.def \
+	  --names $(ECO_BUILD)/reports/eco_spares.txt
+	ECO_SPARES=$(ECO_BUILD)/reports/eco_spares.txt $(call eco_layout,flow/eco/spares.tcl,$(ECO_BUILD)/spares.log)
+	python3 scripts/eco_spares.py --edits $(ECO_BUILD)/edits.json --def $(ECO_BUILD)/final.def \
+	  --slack $(ECO_BUILD)/reports/eco_spares.tsv --report $(ECO_BUILD)/reports/eco_spares_table.txt
+
+# nets and masks that the ECO changed, against the start
+eco-layers: $(ECO_BUILD)/final.def
+	python3 scripts/eco_layers.py --start $(TOP_BUILD)/final.def --final $(ECO_BUILD)/final.def \
+	  --lef $(TOP_TECH_LEF) --report $(ECO_BUILD)/reports/eco_layers.txt
+
 # The routed ECO read back in a new session and routed globally afresh, beside the start read
 # the same way, so that any overflow is seen to belong to the edit or to the reading.
 eco-readback: $(ECO_BUILD)/final.odb
@@ -203,7 +216,7 @@ eco-bit-exact: $(ECO_BUILD)/sources.txt
 	  BITEXACT_EXTRA=no BITEXACT_BUILD=$(ECO_BUILD)/bitexact
 
 eco-checks: eco-equivalence eco-scan-sim eco-xprop-sim eco-flat-timing eco-clock-report eco-hold-buffers \
-  eco-loop-checks eco-mutant-kills eco-gating-checks eco-bit-exact eco-readback
+  eco-loop-checks eco-mutant-kills eco-gating-checks eco-bit-exact eco-readback eco-spares eco-layers
 	@echo "the project's checks ran on the ECO"
 
 clean-eco:

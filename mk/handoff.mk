@@ -10,10 +10,14 @@ ifneq ($(ECO_PATCHES),)
 HANDOFF_TOP_BUILD := $(ECO_BUILD)
 HANDOFF_TOP_SIGNOFF := $(SIGNOFF_BUILD)/$(ECO)
 HANDOFF_CLOCK_REPORT := eco-clock-report
+# each file that differs from the release's hand-off, with its reason, in changes.csv
+handoff_compare = python3 scripts/handoff_manifest.py compare $(1) --previous tests/handoff/release_1.3/$(2).csv \
+  --reasons tests/handoff/changes_$(2).csv
 else
 HANDOFF_TOP_BUILD := $(TOP_BUILD)
 HANDOFF_TOP_SIGNOFF := $(SIGNOFF_BUILD)/$(TOP)
 HANDOFF_CLOCK_REPORT := top-clock-report
+handoff_compare = true
 endif
 signoff_corner.slow := slow_1p08V_125C
 signoff_corner.typ := typ_1p20V_25C
@@ -47,6 +51,7 @@ handoff-stream: stream-views $(STREAM_BUILD)/final.gds
 	  --arrivals $(STREAM_BUILD)/reports/clock_arrivals.csv --report $(HANDOFF_STREAM)/skew_schedule_measured.csv
 	python3 scripts/scan_chain_list.py --netlist $(STREAM_BUILD)/final.v --top $(STREAM) \
 	  --chains $(STREAM_BUILD)/scan_chains.txt --out $(HANDOFF_STREAM)/scan_chains.csv
+	$(call handoff_compare,$(HANDOFF_STREAM),$(STREAM))
 	python3 scripts/handoff_manifest.py write $(HANDOFF_STREAM)
 	python3 scripts/handoff_manifest.py check $(HANDOFF_STREAM)
 
@@ -90,5 +95,6 @@ handoff-top: stream-views $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/fi
 	  --chains $(HANDOFF_TOP_BUILD)/scan_chains.txt \
 	  --block $(STREAM_BUILD)/final.v $(STREAM) $(STREAM_BUILD)/scan_chains.txt core_clk,adc_clk \
 	  --out $(HANDOFF_TOP)/scan_chains.csv
+	$(call handoff_compare,$(HANDOFF_TOP),$(TOP))
 	python3 scripts/handoff_manifest.py write $(HANDOFF_TOP)
 	python3 scripts/handoff_manifest.py check $(HANDOFF_TOP)

@@ -47,9 +47,25 @@ def def_vias(path):
     return vias
 
 
+def path_length(points):
+    length = 0
+    previous = None
+    for point in points:
+        x, y = point.strip("()").split()[:2]
+        if previous is not None:
+            x = previous[0] if x == "*" else int(x)
+            y = previous[1] if y == "*" else int(y)
+            length += abs(x - previous[0]) + abs(y - previous[1])
+        else:
+            x, y = int(x), int(y)
+        previous = (x, y)
+    return length
+
+
 def wiring(path, vias):
-    """Per net, the set of (layer, shape) of its regular wiring, and per layer the special wiring."""
+    """Per net, the set of (layer, shape) of its regular wiring and its length, and per layer the special wiring."""
     nets = {}
+    lengths = defaultdict(int)
     special = defaultdict(set)
     section = None
     current = None
@@ -74,6 +90,8 @@ def wiring(path, vias):
                 shapes[layer].add("rect " + body)
             elif len(points) > 1 or not names:
                 shapes[layer].add(body)
+                if section == "NETS":
+                    lengths[current] += path_length(points)
             for via in names:
                 for via_layer in vias.get(via, {via}):
                     shapes[via_layer].add(f"{via} {points[-1] if points else ''}")
@@ -102,7 +120,7 @@ def wiring(path, vias):
                 text = [line.strip()]
             else:
                 text.append(line.strip())
-    return nets, special
+    return nets, special, lengths
 
 
 def main():
@@ -120,8 +138,8 @@ def main():
     vias_start.update(def_vias(args.start))
     vias_final = dict(vias)
     vias_final.update(def_vias(args.final))
-    start, start_special = wiring(args.start, vias_start)
-    final, final_special = wiring(args.final, vias_final)
+    start, start_special, start_length = wiring(args.start, vias_start)
+    final, final_special, final_length = wiring(args.final, vias_final)
     if not start or not final:
         sys.exit("eco layers: no NETS section read")
 
@@ -138,13 +156,17 @@ def main():
     special_changed = sorted(layer for layer in set(start_special) | set(final_special)
                              if start_special.get(layer) != final_special.get(layer))
     with open(args.report, "w") as out:
-        out.write(f"nets whose wiring differs: {len(rerouted)}\n")
+        before = sum(start_length[net] for net, _ in rerouted) / 1000
+        after = sum(final_length[net] for net, _ in rerouted) / 1000
+        out.write(f"nets whose wiring differs: {len(rerouted)}, {before:.1f} um of wire before and {after:.1f} um after\n")
         for layer in sorted(changed):
             out.write(f"layer {layer}: {len(changed[layer])} nets\n")
         out.write(f"special wiring differs on: {', '.join(special_changed) or 'none'}\n")
         for net, layers in rerouted:
             out.write(f"net {net} {' '.join(layers)}\n")
-    print(f"eco layers: {len(rerouted)} nets rerouted, on {', '.join(sorted(changed)) or 'no layer'}; "
+    before = sum(start_length[net] for net, _ in rerouted) / 1000
+    after = sum(final_length[net] for net, _ in rerouted) / 1000
+    print(f"eco layers: {len(rerouted)} nets rerouted ({before:.0f} um of wire before, {after:.0f} um after), on {', '.join(sorted(changed)) or 'no layer'}; "
           f"special wiring differs on {', '.join(special_changed) or 'no layer'}")
 
 

@@ -8,6 +8,7 @@ import os
 import sys
 
 MANIFEST = "manifest.csv"
+CHANGES = "changes.csv"
 
 
 def digest(path):
@@ -87,6 +88,33 @@ def check(args):
     print(f"{args.folder}: {len(listed)} files match the manifest")
 
 
+def read_table(path):
+    with open(path, newline="") as stream:
+        return list(csv.DictReader(line for line in stream if not line.startswith("#")))
+
+
+def compare(args):
+    """Every file that differs from the previous release's hand-off, with its reason."""
+    previous = {row["file"]: row["sha256"] for row in read_table(args.previous)}
+    reasons = {row["file"]: row["reason"] for row in read_table(args.reasons)}
+    current = {name: digest(os.path.join(args.folder, name)) for name in files(args.folder) if name != CHANGES}
+    differing = sorted(name for name in set(previous) | set(current) if previous.get(name) != current.get(name))
+    faults = [f"{name}: differs from the previous release, and no reason is given" for name in differing
+              if not reasons.get(name, "").strip()]
+    faults += [f"{name}: a reason is given, but the file equals the previous release's" for name in reasons
+               if name not in differing]
+    for fault in faults:
+        print(f"FAULT {fault}")
+    if faults:
+        sys.exit(1)
+    with open(os.path.join(args.folder, CHANGES), "w", newline="") as stream:
+        table = csv.writer(stream)
+        table.writerow(["file", "previous_sha256", "sha256", "reason"])
+        for name in differing:
+            table.writerow([name, previous.get(name, "none"), current.get(name, "none"), reasons[name]])
+    print(f"{args.folder}: {len(differing)} of {len(current)} files differ from the previous release, each with its reason")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write or check the manifest of a hand-off folder, "
                                      "or check that its sources are the signed-off ones.")
@@ -98,12 +126,19 @@ def main():
     writer.add_argument("folder")
     checker = modes.add_parser("check", help="verify the folder against its manifest")
     checker.add_argument("folder")
+    comparer = modes.add_parser("compare", help="list the files that differ from the previous release's, "
+                                "each with its reason, in changes.csv")
+    comparer.add_argument("folder")
+    comparer.add_argument("--previous", required=True, help="the previous release's manifest")
+    comparer.add_argument("--reasons", required=True, help="file,reason for each file expected to differ")
     args = parser.parse_args()
 
     if args.mode == "signed-off":
         signed_off(args)
     elif args.mode == "write":
         write(args)
+    elif args.mode == "compare":
+        compare(args)
     else:
         check(args)
 
