@@ -48,9 +48,13 @@ $(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/sources.txt FORCE
 	$(call top_stamp,tools/synth_top.tcl $(TOP_SETTINGS) $(KIT_SETTINGS) $(ECO_RTL) \
 	  $(TOP_SDC_ALL) $(TOP_BLOCK_LIB) $(TOP_BLOCK_LEF))
 
+# The released edit list in eco/ is taken as it is, and proved again; without one, the search
+# finds the edits.
+ECO_EDIT_LIST ?= $(wildcard eco/edits.json)
+
 $(ECO_BUILD)/edits.stamp: $(ECO_BUILD)/synth.stamp FORCE
 	@$(call need_files,ECO edits,$(ECO_INPUTS))
-	$(call top_stamp,$< scripts/eco_rewire.py scripts/eco_patch.py scripts/drop_ports.py tools/eco.mk tools/eco_points.py \
+	$(call top_stamp,$< $(ECO_EDIT_LIST) scripts/eco_rewire.py scripts/eco_patch.py scripts/drop_ports.py tools/eco.mk tools/eco_points.py \
 	  $(TOP_BUILD)/final.v $(TOP_BUILD)/final.def $(ECO_LEFS) $(ECO_LIBS))
 
 $(ECO_BUILD)/route.stamp: $(ECO_BUILD)/edits.stamp FORCE
@@ -111,7 +115,7 @@ $(ECO_BUILD)/edits.tcl $(ECO_BUILD)/edits.json $(ECO_BUILD)/patched.v &: $(ECO_B
 	python3 scripts/eco_rewire.py --old $(TOP_BUILD)/final.v --new $(ECO_BUILD)/synth.v --def $(TOP_BUILD)/final.def \
 	  --lef $(ECO_LEFS) --liberty $(ECO_LIBS) --points $(ECO_BUILD)/points/points.txt \
 	  --json $(ECO_BUILD)/edits.json --tcl $(ECO_BUILD)/edits.tcl --patched $(ECO_BUILD)/patched.v \
-	  > $(ECO_BUILD)/edits.log 2>&1 || { tail -5 $(ECO_BUILD)/edits.log; exit 1; }
+	  $(if $(ECO_EDIT_LIST),--apply $(ECO_EDIT_LIST)) > $(ECO_BUILD)/edits.log 2>&1 || { tail -5 $(ECO_BUILD)/edits.log; exit 1; }
 	@tail -1 $(ECO_BUILD)/edits.log
 	$(call eco_compare,$(ECO_BUILD)/proof,$(ECO_BUILD)/patched.v,$(ECO_BUILD)/synth.v)
 	@test ! -s $(ECO_BUILD)/proof/points.txt || { head -5 $(ECO_BUILD)/proof/points.txt; echo "ECO edits: not proved"; exit 1; }

@@ -447,7 +447,7 @@ class Rectifier:
             stack += list(circuit.inputs(gate).values())
         guarded = set(guards)
         points = []
-        for point in cone - {net}:
+        for point in sorted(cone - {net}):
             reaching = [(gate, pin) for gate in circuit.order for pin, source in circuit.inputs(gate).items()
                         if source == point and net in circuit.downstream(circuit.output(gate))]
             apart = [(gate, pin) for gate, pin in reaching if not guarded & circuit.downstream(circuit.output(gate))]
@@ -534,6 +534,43 @@ class Rectifier:
             yield moves
 
 
+def write_outputs(args, old, registers, resolved, spares_used):
+    """The edit list as JSON and Tcl, and the routed netlist with the moves, for the equivalence proof."""
+    Path(args.json).write_text(json.dumps({"registers": registers, "moves": resolved, "spares": spares_used},
+                                          indent=1) + "\n")
+    with open(args.tcl, "w") as out:
+        for spare in spares_used:
+            out.write(f"eco_new_net {{{spare['net']}}}\n")
+        for move in resolved:
+            out.write(f"eco_move_pin {{{move['instance']}}} {move['pin']} {{{move['old_net']}}} {{{move['new_net']}}}\n")
+
+    # the routed netlist with the moves, for the equivalence proof
+    def verilog(name):
+        return "\\" + plain(name) + " " if "\\" in name or not re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name) else name
+
+    text = old.text
+    for move in resolved:
+        escaped = verilog(move["instance"]).rstrip()
+        start = text.find(" " + escaped + " (")
+        if start < 0:
+            sys.exit(f"eco rewire: instance {move['instance']} not found in {args.old}")
+        end = text.find(";", start)
+        body = text[start:end]
+        written = verilog(move["new_net"])
+        changed, count = re.subn(r"(\.%s\()[^()]*(\))" % re.escape(move["pin"]),
+                                 lambda m: m.group(1) + written + m.group(2), body)
+        if count == 0 and not move["old_net"]:
+            changed, count = body.replace("(", f"(.{move['pin']}({written}),\n    ", 1), 1
+        if count != 1:
+            sys.exit(f"eco rewire: pin {move['pin']} of {move['instance']} not found once")
+        text = text[:start] + changed + text[end:]
+    declarations = "".join(f" wire {verilog(spare['net'])};\n" for spare in spares_used)
+    first_wire = text.find("\n wire ")
+    text = text[:first_wire + 1] + declarations + text[first_wire + 1:]
+    Path(args.patched).write_text(text)
+    print(f"eco rewire: {len(resolved)} pin moves for {len(registers)} registers")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True, help="routed netlist")
@@ -546,10 +583,19 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--patched", required=True, help="the routed netlist with the moves, for the proof")
+    parser.add_argument("--apply", help="take the edits of this edit list (edits.json) in place of the search")
     args = parser.parse_args()
 
     library = Library(args.lef, args.liberty)
     old = Netlist(args.old, library)
+    if args.apply:
+        edits = json.load(open(args.apply))
+        missing = [move["instance"] for move in edits["moves"] if move["instance"] not in old.cells]
+        if missing:
+            sys.exit(f"eco rewire: {args.apply} moves pins of {missing[0]}, which {args.old} lacks")
+        write_outputs(args, old, edits["registers"], edits["moves"], edits["spares"])
+        print(f"eco rewire: {len(edits['moves'])} pin moves for {len(edits['registers'])} registers, from {args.apply}")
+        return
     new = Netlist(args.new, library)
     by_plain = {plain(name): name for name in old.cells}
     new_by_plain = {plain(name): name for name in new.cells}
@@ -585,7 +631,7 @@ def main():
     # search rewires nets that they share.
     prefix = registers[0].split(".")[0] + "."
     guards = {}
-    for name in old.sequential():
+    for name in sorted(old.sequential()):
         if plain(name).startswith(prefix) and plain(name) not in data and "D" in old.pins[name]:
             guards[plain(name)] = old.pins[name]["D"]
     targets = Circuit(old, old_signatures, [net for net, _ in data.values()])
@@ -646,39 +692,7 @@ def main():
                          "cell": old.cells[gate]})
     spares_used = [{"spare": spare, "cell": cell, "net": out, "x_um": spares[spare][0] / 1000,
                     "y_um": spares[spare][1] / 1000} for _, spare, cell, out in created]
-    Path(args.json).write_text(json.dumps({"registers": registers, "moves": resolved, "spares": spares_used},
-                                          indent=1) + "\n")
-    with open(args.tcl, "w") as out:
-        for spare in spares_used:
-            out.write(f"eco_new_net {{{spare['net']}}}\n")
-        for move in resolved:
-            out.write(f"eco_move_pin {{{move['instance']}}} {move['pin']} {{{move['old_net']}}} {{{move['new_net']}}}\n")
-
-    # the routed netlist with the moves, for the equivalence proof
-    def verilog(name):
-        return "\\" + plain(name) + " " if "\\" in name or not re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name) else name
-
-    text = old.text
-    for move in resolved:
-        escaped = verilog(move["instance"]).rstrip()
-        start = text.find(" " + escaped + " (")
-        if start < 0:
-            sys.exit(f"eco rewire: instance {move['instance']} not found in {args.old}")
-        end = text.find(";", start)
-        body = text[start:end]
-        written = verilog(move["new_net"])
-        changed, count = re.subn(r"(\.%s\()[^()]*(\))" % re.escape(move["pin"]),
-                                 lambda m: m.group(1) + written + m.group(2), body)
-        if count == 0 and not move["old_net"]:
-            changed, count = body.replace("(", f"(.{move['pin']}({written}),\n    ", 1), 1
-        if count != 1:
-            sys.exit(f"eco rewire: pin {move['pin']} of {move['instance']} not found once")
-        text = text[:start] + changed + text[end:]
-    declarations = "".join(f" wire {verilog(spare['net'])};\n" for spare in spares_used)
-    first_wire = text.find("\n wire ")
-    text = text[:first_wire + 1] + declarations + text[first_wire + 1:]
-    Path(args.patched).write_text(text)
-    print(f"eco rewire: {len(resolved)} pin moves for {len(registers)} registers")
+    write_outputs(args, old, registers, resolved, spares_used)
 
 
 if __name__ == "__main__":
