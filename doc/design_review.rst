@@ -570,3 +570,60 @@ start, empty slips, steering and its end, ``MANUAL_RECOVERY``, restarts,
        holding them gave no measurable saving.
      - Bit-exact check.
      - closed: removed
+
+Findings on release 1.3
+-----------------------
+
+Three findings on release 1.3 were taken up in release 1.4, beside its
+change to the recovery rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The view check reported the raw reset inputs without a bound, and
+       the slow view read 0.139 ns more slack than sign-off on
+       ``core_rst_n`` (0.290 ns on ``cfg_rst_n``). A chip team times its
+       reset tree against these views.
+     - high
+     - Sign-off bounds the raw resets with ``set_max_delay
+       -ignore_clock_latency``, while a Liberty check counts from the
+       clock pin, so the views' recovery checks took the block's clock
+       tree delay off the path. The reset pins' checks now come from a
+       second model with ideal clocks, at the least slew that each tree
+       gives the checks' clock pins, and the view check bounds the group
+       like the others (at most 0.020 ns optimistic, 0.055 ns
+       pessimistic). The integration notes give clean-build-5's
+       optimism per pin and corner.
+     - ``make handoff-check``; the bound fails on clean-build-5's views
+       (+0.139, +0.088 and +0.058 ns at the three corners)
+     - closed
+   * - G2
+     - The specification's size table gave the first estimates (18,000
+       cells a partition, 15,000 at the top), although the sizing
+       parameter is at the top of its range.
+     - low
+     - The table gives the estimate, the synthesized and the placed
+       counts of each level with their runs, and says why each differs:
+       the top's loop filters, detectors and fill terms alone exceed its
+       estimate, and layout adds clock-tree, repair and hold buffers.
+     - specification, section Cell counts
+     - closed
+   * - G3
+     - Two gate-closed rules of the gating checks were wider than the
+       specification's words: when the alignment sums load outside a
+       standing decision, and what the measurement gate does while a
+       stream is disabled.
+     - low
+     - The specification now says both (sections Output alignment and
+       Power), and the verification document cites the section for each
+       rule. The RTL does not change.
+     - ``make gating-checks``
+     - closed

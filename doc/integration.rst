@@ -11,8 +11,39 @@ Specification.
 
 Figures in this document come from the clean build clean-build-5 at
 commit 92c70ee and its layout (release 1.3), unless the text names
-another run. The sections Release 1.3 and Release 1.2 give what those
-releases change.
+another run. The sections Release 1.4, Release 1.3 and Release 1.2 give
+what those releases change.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the top's GDS in metal only. Its base layers, its
+cells and their places, the partitions' layout and the top metals are
+release 1.3's, so the chip's floorplan, power grid and pin positions stay
+as they are, and the LEF abstract is unchanged. Ports, port budgets,
+clocks, resets and the scan chains do not change, nor does the register
+map: the only functional change is the recovery rule of the
+specification's section Streams in use (steering ends within -16 to 15 of
+home, and home follows within bits 8 to 5 of the distance), which
+``CONTROL.MANUAL_RECOVERY`` still turns off.
+
+- The hand-off views, netlist, SPEF and GDS of the top come from the
+  ECO's database (clean build clean-build-6). ``changes.csv`` in the
+  top's hand-off lists each file that differs from release 1.3's and
+  why; the partition's hand-off is release 1.3's.
+- The ECO moves 38 pins and rewires seven spare cells. The nets that it
+  touches lie inside the strip and carry no port budget, and every path
+  through a rewired spare keeps at least 2.05 ns of setup and 0.68 ns of
+  hold slack (``runs/eco-2.rst``).
+- Timing, clocks, power and IR drop at every port and corner are release
+  1.3's: setup 0.920 ns and hold 0.091 ns at sign-off, ``core_clk``
+  insertion 2.935 ns with 0.263 ns of skew, and 179.22 mW on the
+  workload (clean-build-6). The timing views' port arcs change only by
+  the extraction of the rerouted nets, and the port budgets stay.
+- The raw reset pins' checks in the timing views now come from a model
+  with ideal clocks (Hand-off views). A chip that times its reset tree
+  with release 1.3's views must take the optimism of the table under
+  Hand-off views off the reset pins' slack.
 
 Release 1.3
 -----------

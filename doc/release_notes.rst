@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Coelacanth-ASRC meets the relock bound of the
+specification's section Streams in use in every single fault of the
+reference model, as a metal-only ECO on the routed top of release 1.3.
+The base layers of release 1.3, its partitions and its top metals stay as
+taped out. ``rtl/`` and ``tb/`` stay release 1.3's, and the change is the
+patch ``eco/recovery.patch``, with the bench's relock case in
+``eco/relock-corner.patch``. The clean build clean-build-6 builds release
+1.3, runs the ECO and gives the release figures (``runs/clean-build-6.rst``);
+the runs that decided the rule and the ECO are ``runs/fault-model-2.rst``
+and ``runs/eco-2.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- Steering ends once a faulted stream's averaged level lies within -16 to
+  15 (1/16 word) of its home level, in place of -4 to 4. The averaged
+  level lags the level, so a stream steered up came to rest about 18
+  beyond the window, near the timing detector's half-symbol point, where
+  its integrator could wind the wrong way. In the model's 144 single
+  faults the worst relock falls from 20,371 to 16,798 cycles (run
+  fault-model-2).
+- A healthy stream's home level follows its averaged level while bits 8
+  to 5 of their distance are all equal (within -32 to 31), in place of
+  within 18. The bench's relock case showed the loops settling by two
+  words after an early lock, which left home behind, so that the stream
+  came back a symbol late; release 1.3 fails that case in the same way.
+- The ECO moves 38 pins of routed and spare cells, rewires seven spare
+  cells (four multiplexers, two NAND and one NOR gate) and routes 47
+  touched nets again, and the router moved one neighbour's wire. No cell is added, removed, moved or resized. Metal1
+  to Metal5 and Via1 to Via4 change; TopMetal1, TopMetal2 and their vias
+  do not (``runs/eco-2.rst``).
+- The edit list is released with the patch (``eco/edits.json``, written
+  by the search in clean-build-6). ``make eco`` takes it, proves it again
+  and rebuilds the released layout from it byte for byte.
+- ``fault-relock-model`` leaves ``signoff/pending``: ``make fault-model``
+  runs the model's 144 single faults against the bound in every sign-off,
+  and fails on release 1.3's rule.
+- The top's timing views take the raw resets' checks from a model with
+  ideal clocks, and the view check bounds that group like the others.
+- The specification gives the planned cell counts beside the estimates,
+  and says when the alignment sums load and what the measurement gate does
+  while a stream is disabled, so that every rule of the gating checks is
+  its own.
+
+Release 1.3 rebuilds from commit 92c70ee with ``make signoff
+SIGNOFF_RECORD=--record`` in a fresh clone; ``make signoff`` of this
+release builds the same 1.3 layout from ``rtl/`` before the ECO.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+SIGNOFF PASS for ``asrc_stream``, ``asrc_top`` (release 1.3) and the
+ECO's configuration ``asrc_top_eco`` with its base layers frozen, every
+project check passing, and the model's 144 single faults within the bound
+with ``signoff/pending`` empty. The README's targets table gives the clean
+build's figures.
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench locks its streams at cycle 5,623, where the model locks them
+  at 14,147, so the bench's relock case misses release 1.3 differently
+  from the model (a symbol late, not too slowly); the cause of the earlier
+  lock was not isolated.
+- Two converters at +2% at once relock 20,139 cycles after their return
+  at one corner, and every converter stopped at once restarts acquisition
+  and relocks within 20,541; the bound is the specification's for one
+  faulted stream.
+- The ECO reroutes each touched net in full, so the Metal4 and Metal5
+  wires of those nets change with them; holding those masks would need
+  routes that keep the nets' own unchanged wires.
+- The remaining worst +2% case still spends 14,689 cycles, most of them in
+  a pull-in from near the half-symbol point after steering down ends.
+- The FIFO read enable stays the partition's worst setup path.
+- Survivor 102 still survives sign-off's mutant run; the gating checks
+  catch it.
+- The carried-over items of release 1.1 below remain.
+
 Release 1.3
 -----------
 
@@ -65,10 +146,11 @@ Known misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The reference model's relock of 20,371 cycles in one case of 144
-  single faults stays listed (``signoff/pending``).
+  single faults stays listed (``signoff/pending``); release 1.4 meets it.
 - The 16 tracks over capacity that release 1.1's ECO routes showed when
   read back stay unexplained until the next ECO runs its stage, and no
-  ECO has yet run on a layout with spares.
+  ECO has yet run on a layout with spares; release 1.4's ECO reads back
+  with none.
 - Survivor 102 still survives sign-off's mutant run, whose bench sees no
   output change. The gating checks, which run outside that bench, catch
   it.

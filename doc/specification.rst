@@ -1102,6 +1102,13 @@ window's centre, within about 200 um of every converter input register
 of its stream. The partition's grid covers its whole core, so every cell
 there has a cluster within about one pitch.
 
+Release 1.4's ECO uses seven of the top's spares: a multiplexer from
+clusters 11, 50 and 51, and a NAND gate, a NOR gate and a multiplexer from
+cluster 25 with a NAND gate from cluster 55, each within 130 um of the
+cells that it drives. The search for the edits takes the nearest spare of
+the kind it needs. The rewired spares keep their place and stay
+dont_touch, and 377 spares are left (``runs/eco-2.rst``).
+
 Power
 -----
 

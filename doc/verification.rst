@@ -432,6 +432,50 @@ matter.
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
 
+Release 1.4
+-----------
+
+Release 1.4 changes the recovery rule (the specification, section
+Streams in use) as a metal-only ECO on the routed 1.3 top. Its bench change
+is the patch ``eco/relock-corner.patch``, which make applies with
+``eco/recovery.patch`` to copies of ``tb/`` and ``rtl/``; ``tb/`` stays
+the locked bench.
+
+The patch adds the relock case of the reference model's worst fault to the
+fault test (``+test=faults +case=relock +stream=2 +start=26000`` with
+``+first=fast`` for +2% and ``+first=slow`` for -2%): every converter at
+-200 ppm, symbols at -100 ppm, the paths of the model, and one fault of
+10,000 cycles on stream 2 that starts 26,000 cycles after the core's reset.
+It checks what the other fault runs check, that every stream has been
+locked for 4,096 cycles when the fault starts, and prints the relock in
+its ``LOCK`` and ``FAULTS`` lines. A relock beyond 20,000 cycles prints its
+figure and fails. The case joins the ECO's sign-off as two more extra bench
+runs, beside the four fault runs; the existing runs' logs are unchanged by
+the patch. The relock check was seen to fail on a copy of the RTL with the
+lock threshold lowered to 32 (20,421 cycles).
+
+On release 1.3's RTL both runs fail: stream 2 locks again 7,582 (+2%) and
+10,201 (-2%) cycles after the return, but one symbol late, because its
+home level had stopped following before the fault (run fault-model-2).
+On the patched RTL they pass, at 8,261 and 5,074 cycles.
+
+``make fault-model`` runs the reference model's 144 single faults (+2%,
+-2% and a stopped clock on each stream, six ppm corners, two start times)
+and fails when a faulted stream does not lock again within 20,000 cycles
+of its converter's return, or another stream leaves lock, slips, changes
+its delay or drifts 1/32 sample from the rest. It was seen to fail on
+release 1.3's rule (two cases at 20,371), and runs in ``make signoff``.
+
+``make eco-bit-exact`` runs every bench run without a fault, the design's
+twelve, on release 1.3's RTL (commit 92c70ee) and on the patched sources,
+and compares their output ports cycle by cycle. No stream is faulted or
+steered in those runs, so the rule never acts there, and they must match.
+It was seen to fail on a patch that changed the lock detector. The gating
+checks, the loop checks, the four-state reset simulation and the mutant
+patches that the bench must catch run on the patched sources as well
+(``make eco-checks``); the gating mutants, which patch release 1.3's
+files, run on ``rtl/``.
+
 Release 1.3
 -----------
 

@@ -36,3 +36,5 @@ outline-1,GDS of top run T2 (band windows 350.88 um),0.998,0.000,0.112,none,0,no
 outline-1,GDS of top run T3 (band windows 422.88 um; kept),0.965,0.000,0.115,none,0,605892
 clean-build-5,sign-off of both levels from a clean checkout of release 1.3 (asrc_stream),0.506,0.000,0.085,none,0,214139
 clean-build-5,sign-off of both levels from a clean checkout of release 1.3 (asrc_top),0.920,0.000,0.091,none,0,605892
+eco-2,GDS of the release 1.4 ECO on the routed release 1.3 top (working build),0.965,0.000,0.115,none,0,605892
+clean-build-6,sign-off of release 1.3 and its ECO from a clean checkout of release 1.4 (asrc_top_eco),0.920,0.000,0.091,none,0,605892

@@ -34,16 +34,16 @@ asrc_top,wire_length_um,2.01737e+06
 asrc_top_eco,bench_output_msps,112.01
 asrc_top_eco,bench_steady_end_ns,911582
 asrc_top_eco,bench_steady_start_ns,802502
-asrc_top_eco,cell_area_um2,610859
-asrc_top_eco,core_area_um2,4.20216e+06
-asrc_top_eco,die_area_um2,4.27386e+06
+asrc_top_eco,cell_area_um2,605892
+asrc_top_eco,core_area_um2,3.94741e+06
+asrc_top_eco,die_area_um2,4.01654e+06
 asrc_top_eco,excepted_endpoints,302
 asrc_top_eco,exceptions,15
-asrc_top_eco,hold_slack_ns,0.078377
+asrc_top_eco,hold_slack_ns,0.090875
 asrc_top_eco,max_delays_ns,4
 asrc_top_eco,period_ns,7.272
-asrc_top_eco,power_mw,208.249
-asrc_top_eco,setup_slack_ns,0.294561
-asrc_top_eco,synth_cells,32394
-asrc_top_eco,timed_endpoints,21542
-asrc_top_eco,wire_length_um,2.12504e+06
+asrc_top_eco,power_mw,179.219
+asrc_top_eco,setup_slack_ns,0.919638
+asrc_top_eco,synth_cells,32581
+asrc_top_eco,timed_endpoints,21759
+asrc_top_eco,wire_length_um,2.01874e+06
