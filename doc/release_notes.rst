@@ -226,8 +226,8 @@ What changed
   was found in which a gated register misses a load, and its seven
   findings are closed (``doc/design_review.rst``, release 1.2 rows).
 
-Releases 1.0 and 1.1 rebuild from their own commits: tag ``v1.0``
-(commit 309850f) and tag ``v1.1`` (commit ee7926b), each with
+Releases 1.0 and 1.1 rebuild from their own commits, 309850f and
+ee7926b, each with
 ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone, as their notes
 below say.
 

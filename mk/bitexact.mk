@@ -1,9 +1,11 @@
 # output ports of every bench run, reference RTL against rtl/
-# The reference is rtl/ of a revision, taken out with git archive, and runs the bench of the
-# working tree. BITEXACT_ROOT names another tree whose rtl/ and tb/ are checked instead, and
+# The reference is rtl/ of a revision, taken out with git archive, with the revision's own
+# patches from BITEXACT_REF_PATCHES applied, and runs the bench of the working tree. Release
+# 1.4's function is rtl/ of its records' commit with that commit's ECO patch. BITEXACT_ROOT names another tree whose rtl/ and tb/ are checked instead, and
 # the probe is the working tree's on both sides.
 BITEXACT_BUILD := build/bitexact
-BITEXACT_REF ?= de4356d4e1923ecd980b13823715b6f74ab2bae0
+BITEXACT_REF ?= 0f41347f6769221e50ff4be934424c0025766088
+BITEXACT_REF_PATCHES ?= eco/recovery.patch
 BITEXACT_ROOT ?= .
 BITEXACT_BENCH := tb/asrc_tb.sv tests/bitexact/output_probe.sv
 BITEXACT_ROOT_BENCH := $(BITEXACT_ROOT)/tb/asrc_tb.sv tests/bitexact/output_probe.sv
@@ -38,11 +40,15 @@ bitexact-sources:
 	@rm -rf $(BITEXACT_BUILD) && mkdir -p $(BITEXACT_BUILD)/ref $(BITEXACT_BUILD)/current
 	@git archive -o $(BITEXACT_BUILD)/ref.tar $(BITEXACT_REF) rtl || { echo "bit-exact check: no rtl/ at $(BITEXACT_REF)"; exit 1; }
 	@tar -xf $(BITEXACT_BUILD)/ref.tar -C $(BITEXACT_BUILD)/ref
+	@for patch in $(BITEXACT_REF_PATCHES); do \
+	  git show $(BITEXACT_REF):$$patch > $(BITEXACT_BUILD)/ref.patch || { echo "bit-exact check: no $$patch at $(BITEXACT_REF)"; exit 1; }; \
+	  patch --batch --quiet -p1 -d $(BITEXACT_BUILD)/ref < $(BITEXACT_BUILD)/ref.patch || { echo "bit-exact check: $$patch does not apply"; exit 1; }; \
+	done
 	@$(call need_files,bit-exact check,$(addprefix $(BITEXACT_BUILD)/ref/,$(TOP_RTL)) $(addprefix $(BITEXACT_ROOT)/,$(TOP_RTL)) \
 	  $(KIT_MODELS) $(BITEXACT_BENCH) $(BITEXACT_ROOT_BENCH) tests/cases/coefficients.hex tests/cases/phase_table.hex)
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_BUILD)/ref/,$(TOP_RTL)) $(BITEXACT_BENCH) > $(BITEXACT_BUILD)/ref/files.f
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_ROOT)/,$(TOP_RTL)) $(BITEXACT_ROOT_BENCH) > $(BITEXACT_BUILD)/current/files.f
-	@echo "bit-exact check: rtl/ of $$(git rev-parse --short $(BITEXACT_REF)) against $(BITEXACT_ROOT)/rtl, $(words $(BITEXACT_RUNS)) runs"
+	@echo "bit-exact check: rtl/ of $$(git rev-parse --short $(BITEXACT_REF))$(if $(BITEXACT_REF_PATCHES), with $(BITEXACT_REF_PATCHES),) against $(BITEXACT_ROOT)/rtl, $(words $(BITEXACT_RUNS)) runs"
 
 # one run of one side, which records its exit status and never stops make
 $(BITEXACT_STATUS): override THREADS = 1

@@ -212,11 +212,11 @@ eco-gating-checks: $(ECO_BUILD)/sources.txt
 	$(MAKE) --no-print-directory gating-checks CHECKS_BUILD=$(ECO_BUILD)/checks GATING_RTL="$(ECO_RTL)" \
 	  GATING_BENCH="$(ECO_SOURCES)/tb/asrc_tb.sv tests/gating/gating_checks.sv"
 
-# The bench runs fault no stream, so the steering rule never acts in them and the patched
-# sources must give release 1.3's output ports on every one. The fault runs are left out.
-ECO_BITEXACT_REF ?= 92c70ee
+# The patched sources against rtl/ as released, on every bench run that faults no stream. The
+# fault runs are left out, since a functional ECO may change what a fault does.
+ECO_BITEXACT_REF ?= HEAD
 eco-bit-exact: $(ECO_BUILD)/sources.txt
-	$(MAKE) --no-print-directory bit-exact BITEXACT_REF=$(ECO_BITEXACT_REF) BITEXACT_ROOT=$(ECO_SOURCES) \
+	$(MAKE) --no-print-directory bit-exact BITEXACT_REF=$(ECO_BITEXACT_REF) BITEXACT_REF_PATCHES= BITEXACT_ROOT=$(ECO_SOURCES) \
 	  BITEXACT_EXTRA=no BITEXACT_BUILD=$(ECO_BUILD)/bitexact
 
 eco-checks: eco-equivalence eco-scan-sim eco-xprop-sim eco-flat-timing eco-clock-report eco-hold-buffers \

@@ -2,7 +2,8 @@
 # loop checks' period, on copies of rtl/ and tb/ with any patches applied
 FAULT_BUILD := build/fault_runs
 FAULT_RUNS := +test=faults,+stream=0,+start=22000,+first=fast +test=faults,+stream=2,+start=23311,+first=stop \
-  +test=faults,+stream=1,+start=24777,+first=slow +test=faults,+case=slips
+  +test=faults,+stream=1,+start=24777,+first=slow +test=faults,+case=slips \
+  +test=faults,+case=relock,+stream=2,+start=26000,+first=fast +test=faults,+case=relock,+stream=2,+start=26000,+first=slow
 
 .PHONY: fault-runs fault-model
 

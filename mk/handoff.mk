@@ -10,15 +10,15 @@ ifneq ($(ECO_PATCHES),)
 HANDOFF_TOP_BUILD := $(ECO_BUILD)
 HANDOFF_TOP_SIGNOFF := $(SIGNOFF_BUILD)/$(ECO)
 HANDOFF_CLOCK_REPORT := eco-clock-report
-# each file that differs from the release's hand-off, with its reason, in changes.csv
-handoff_compare = python3 scripts/handoff_manifest.py compare $(1) --previous tests/handoff/release_1.3/$(2).csv \
-  --reasons tests/handoff/changes_$(2).csv
 else
 HANDOFF_TOP_BUILD := $(TOP_BUILD)
 HANDOFF_TOP_SIGNOFF := $(SIGNOFF_BUILD)/$(TOP)
 HANDOFF_CLOCK_REPORT := top-clock-report
-handoff_compare = true
 endif
+# each file that differs from the last release's hand-off, with its reason, in changes.csv
+HANDOFF_PREVIOUS ?= tests/handoff/release_1.4
+handoff_compare = python3 scripts/handoff_manifest.py compare $(1) --previous $(HANDOFF_PREVIOUS)/$(2).csv \
+  --reasons tests/handoff/changes_$(2).csv
 signoff_corner.slow := slow_1p08V_125C
 signoff_corner.typ := typ_1p20V_25C
 signoff_corner.fast := fast_1p32V_m40C

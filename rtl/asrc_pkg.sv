@@ -28,6 +28,13 @@ package asrc_pkg;
   localparam int HOME_AVERAGE_SHIFT = 13;
   localparam int STEER_START = 18;
   localparam int STEER_STOP = 4;
+  // Steering ends once the distance lies within -16..15, since the averaged level lags the
+  // level by about 18 when steered up. Home follows while bits 8 to 5 of the distance are all
+  // equal, so that the loops' settling after an early lock cannot leave it behind.
+  localparam int STEER_STOP_LOW = -16;
+  localparam int STEER_STOP_HIGH = 15;
+  localparam int HOME_FOLLOW_LOW = 5;
+  localparam int HOME_FOLLOW_HIGH = 8;
   localparam int ACQUIRED_CYCLES = 4096;
   localparam int SETTLED_CYCLES = 512;
   localparam int LOCK_SETTLED_CYCLES = 4096;
