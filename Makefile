@@ -11,12 +11,17 @@ KIT_SETTINGS := flow/kit.tcl
 SLOW_CELL_LIB := $(shell echo 'source $(KIT_SETTINGS); puts $$slow_cell_lib' | tclsh)
 SLOW_SRAM_LIBS := $(shell echo 'source $(KIT_SETTINGS); puts $$slow_sram_libs' | tclsh)
 
+# speed grade: standard, or fast for grade F, whose builds and sign-off configurations end in _fast
+GRADE ?= standard
+GRADE_SUFFIX := $(if $(filter-out standard,$(GRADE)),_$(GRADE))
+export ASRC_GRADE := $(GRADE)
+
 STREAM := asrc_stream
-STREAM_BUILD := build/$(STREAM)
+STREAM_BUILD := build/$(STREAM)$(GRADE_SUFFIX)
 STREAM_SETTINGS := flow/$(STREAM).cfg.tcl
 STREAM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(STREAM).json'))['files']))")
 STREAM_SDC := constraints/$(STREAM).func.sdc
-STREAM_SDC_ALL := constraints/$(STREAM).sdc constraints/$(STREAM).func.sdc constraints/$(STREAM).shift.sdc
+STREAM_SDC_ALL := constraints/speed_grades.tcl constraints/$(STREAM).sdc constraints/$(STREAM).func.sdc constraints/$(STREAM).shift.sdc
 STREAM_CLOCKS := core_clk adc_clk
 LAYOUT_COMMON := flow/load.tcl $(KIT_SETTINGS)
 ROUTE_COMMON := flow/load_corners.tcl flow/modes.tcl flow/skew.tcl flow/report_stage.tcl flow/spares.tcl $(KIT_SETTINGS)
@@ -59,7 +64,7 @@ stream-gds: $(STREAM_BUILD)/final.gds
 settings_section = sed -n '/^\# $(1)$$/,/^$$/p' $(STREAM_SETTINGS)
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) $(THREADS)"; cat $(1); $(foreach section,$(2),$(call settings_section,$(section));) } \
+	@{ echo "$(TOOL_VERSIONS) $(THREADS) $(GRADE)"; cat $(1); $(foreach section,$(2),$(call settings_section,$(section));) } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
@@ -179,7 +184,7 @@ stream-clock-checks: $(STREAM_BUILD)/final.odb
 SIGNOFF_RECORD ?=
 
 stream-signoff: $(STREAM_BUILD)/final.gds stream-views
-	signoff run signoff/$(STREAM).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(STREAM)
+	signoff run signoff/$(STREAM)$(GRADE_SUFFIX).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(STREAM)$(GRADE_SUFFIX)
 
 stream-check: $(STREAM_BUILD)/place.odb
 	CHECK_DB=$< CHECK_LEGAL=1 $(call layout,flow/check_stream.tcl,$(STREAM_BUILD)/check.log)
@@ -188,7 +193,7 @@ stream-check: $(STREAM_BUILD)/place.odb
 	python3 scripts/spare_cells.py $(STREAM_BUILD)/place.def --lef $(CELL_LEFS) --tie-cells $(TIE_CELLS)
 
 stream-early: $(STREAM_BUILD)/scan.odb
-	signoff run signoff/$(STREAM).toml --early $(STREAM_BUILD)/scan.def
+	signoff run signoff/$(STREAM)$(GRADE_SUFFIX).toml --early $(STREAM_BUILD)/scan.def --out build/signoff/$(STREAM)$(GRADE_SUFFIX).early
 
 stream-equivalence: $(STREAM_BUILD)/synth.v
 	$(call equivalence,$(STREAM),$(STREAM_BUILD)/synth.v,$(STREAM_BUILD)/equivalence_synth,$(STREAM_RTL),$(STREAM_CLOCKS),)
@@ -240,13 +245,17 @@ ci-eco: $(ECO_BUILD)/sources.txt
 	$(MAKE) --no-print-directory eco-loop-checks eco-xprop-sim eco-mutant-kills
 
 # sign-off of both levels and the project's own checks
-.PHONY: signoff top-signoff top-hold-buffers
+.PHONY: signoff top-signoff top-early top-hold-buffers
 top-hold-buffers: $(TOP_BUILD)/final.odb
 	python3 scripts/hold_buffer_area.py --def $(TOP_BUILD)/final.def --lef $(CELL_LEFS) $(STREAM_VIEWS)/$(STREAM).lef
 
 top-signoff: $(TOP_BUILD)/final.gds
-	python3 scripts/power_sources.py --def $(TOP_BUILD)/final.def --toml signoff/$(TOP).toml
-	signoff run signoff/$(TOP).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)
+	python3 scripts/power_sources.py --def $(TOP_BUILD)/final.def --toml signoff/$(TOP)$(GRADE_SUFFIX).toml
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)$(GRADE_SUFFIX)
+
+# constraints and taps of the placed top, before the tree
+top-early: $(TOP_BUILD)/place.odb
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/place.def --out build/signoff/$(TOP)$(GRADE_SUFFIX).early
 
 # Both levels are built from rtl/ and signed off with the project's checks. The ECO stage runs
 # only while eco/ holds a patch: it starts from the routed top, and sign-off then judges the

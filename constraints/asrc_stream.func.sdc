@@ -1,10 +1,12 @@
+source [file join [file dirname [info script]] speed_grades.tcl]
+
 # clocks
-create_clock -name core_clk -period 7.272 [get_ports core_clk]
-set_clock_uncertainty -setup 0.218 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
-create_clock -name adc_clk -period 7.998 [get_ports adc_clk]
-set_clock_uncertainty -setup 0.24 [get_clocks adc_clk]
+create_clock -name adc_clk -period $adc_period [get_ports adc_clk]
+set_clock_uncertainty -setup $adc_setup_uncertainty [get_clocks adc_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks adc_clk]
 
 # test controls

@@ -20,23 +20,22 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 set adc_arrival [at_mean_arrival adc_clk]
 
-# Every data port is registered on both sides of the boundary, so one cycle
-# less setup uncertainty is split evenly between the top and the partition:
-# 7.054 ns on core_clk and 7.758 ns on adc_clk, rounded down to 3.5 and 3.8 ns.
+# The port budgets are half a cycle less setup uncertainty (speed_grades.tcl):
+# 3.5 ns on core_clk and 3.8 ns on adc_clk at the standard grade.
 
 # converter samples on adc_clk
 set converter_inputs [get_ports {adc_i* adc_q* adc_valid}]
-set_input_delay {*}$adc_arrival -max 3.8 $converter_inputs
+set_input_delay {*}$adc_arrival -max $adc_port_budget $converter_inputs
 set_input_delay {*}$adc_arrival -min 0.0 $converter_inputs
 
 # rate, strobe and coefficient commands on core_clk
 set core_inputs [get_ports {rate_step* strobe strobe_symbol strobe_offset* coef_req coef_write coef_phase* coef_tap* coef_wdata*}]
-set_input_delay {*}$core_arrival -max 3.5 $core_inputs
+set_input_delay {*}$core_arrival -max $core_port_budget $core_inputs
 set_input_delay {*}$core_arrival -min 0.0 $core_inputs
 
 # samples and status on core_clk
 set core_outputs [get_ports {out_i* out_q* out_valid out_symbol coef_ack coef_rdata* fifo_level* running slip_empty slip_full}]
-set_output_delay {*}$core_arrival -max 3.5 $core_outputs
+set_output_delay {*}$core_arrival -max $core_port_budget $core_outputs
 set_output_delay {*}$core_arrival -min 0.0 $core_outputs
 
 # raw resets
@@ -76,13 +75,13 @@ set_false_path -hold -from $read_gray -to $read_gray_sync
 # Chains 0 to 6 are on core_clk and chain 7 on adc_clk. They keep the data
 # ports' budgets in both modes, so that they need no exception.
 set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_arrival -max 3.5 $core_chain_in
+set_input_delay {*}$core_arrival -max $core_port_budget $core_chain_in
 set_input_delay {*}$core_arrival -min 0.0 $core_chain_in
 set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_arrival -max 3.5 $core_chain_out
+set_output_delay {*}$core_arrival -max $core_port_budget $core_chain_out
 set_output_delay {*}$core_arrival -min 0.0 $core_chain_out
 
-set_input_delay {*}$adc_arrival -max 3.8 [get_ports {scan_in[7]}]
+set_input_delay {*}$adc_arrival -max $adc_port_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$adc_arrival -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$adc_arrival -max 3.8 [get_ports {scan_out[7]}]
+set_output_delay {*}$adc_arrival -max $adc_port_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$adc_arrival -min 0.0 [get_ports {scan_out[7]}]

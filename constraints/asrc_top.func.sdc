@@ -1,11 +1,13 @@
+source [file join [file dirname [info script]] speed_grades.tcl]
+
 # clocks
-create_clock -name core_clk -period 7.272 [get_ports core_clk]
-set_clock_uncertainty -setup 0.218 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 foreach stream {0 1 2 3} {
-    create_clock -name adc_clk$stream -period 7.998 [get_ports adc_clk$stream]
-    set_clock_uncertainty -setup 0.24 [get_clocks adc_clk$stream]
+    create_clock -name adc_clk$stream -period $adc_period [get_ports adc_clk$stream]
+    set_clock_uncertainty -setup $adc_setup_uncertainty [get_clocks adc_clk$stream]
     set_clock_uncertainty -hold 0.05 [get_clocks adc_clk$stream]
 }
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] speed_grades.tcl]
+
 # clocks
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.5 [get_clocks core_clk]

@@ -1,9 +1,9 @@
 TOP := asrc_top
-TOP_BUILD := build/$(TOP)
+TOP_BUILD := build/$(TOP)$(GRADE_SUFFIX)
 TOP_SETTINGS := flow/top/settings.tcl
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP).json'))['files']))")
 TOP_SDC := constraints/$(TOP).func.sdc
-TOP_SDC_ALL := constraints/$(TOP).sdc constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+TOP_SDC_ALL := constraints/speed_grades.tcl constraints/$(TOP).sdc constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 TOP_KEEP := $(shell echo 'source $(TOP_SETTINGS); puts $$keep_modules' | tclsh)
 TOP_LAYOUT_COMMON := flow/top/load.tcl $(TOP_SETTINGS) $(KIT_SETTINGS)
 TOP_CELL_LEF := $(shell echo 'source $(KIT_SETTINGS); puts $$cell_lef' | tclsh)
@@ -31,7 +31,7 @@ top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
 # content stamps, as for the partition, of the whole settings file
 define top_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) $(THREADS)"; cat $(1); } | sha256sum > $@.new
+	@{ echo "$(TOOL_VERSIONS) $(THREADS) $(GRADE)"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
