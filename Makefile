@@ -250,7 +250,7 @@ top-hold-buffers: $(TOP_BUILD)/final.odb
 	python3 scripts/hold_buffer_area.py --def $(TOP_BUILD)/final.def --lef $(CELL_LEFS) $(STREAM_VIEWS)/$(STREAM).lef
 
 top-signoff: $(TOP_BUILD)/final.gds
-	python3 scripts/power_sources.py --def $(TOP_BUILD)/final.def --toml signoff/$(TOP)$(GRADE_SUFFIX).toml
+	python3 scripts/power_sources.py --def $(TOP_BUILD)/final.def --toml signoff/$(TOP).common.toml
 	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)$(GRADE_SUFFIX)
 
 # constraints and taps of the placed top, before the tree
