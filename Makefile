@@ -193,7 +193,8 @@ stream-check: $(STREAM_BUILD)/place.odb
 	python3 scripts/spare_cells.py $(STREAM_BUILD)/place.def --lef $(CELL_LEFS) --tie-cells $(TIE_CELLS)
 
 stream-early: $(STREAM_BUILD)/scan.odb
-	signoff run signoff/$(STREAM)$(GRADE_SUFFIX).toml --early $(STREAM_BUILD)/scan.def --out build/signoff/$(STREAM)$(GRADE_SUFFIX).early
+	signoff run signoff/$(STREAM)$(GRADE_SUFFIX).toml --early $(STREAM_BUILD)/scan.def $(EARLY_ARGS) \
+	  --out build/signoff/$(STREAM)$(GRADE_SUFFIX).early
 
 stream-equivalence: $(STREAM_BUILD)/synth.v
 	$(call equivalence,$(STREAM),$(STREAM_BUILD)/synth.v,$(STREAM_BUILD)/equivalence_synth,$(STREAM_RTL),$(STREAM_CLOCKS),)
@@ -253,9 +254,11 @@ top-signoff: $(TOP_BUILD)/final.gds
 	python3 scripts/power_sources.py --def $(TOP_BUILD)/final.def --toml signoff/$(TOP).common.toml
 	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)$(GRADE_SUFFIX)
 
-# constraints and taps of the placed top, before the tree
+# constraints and taps of the placed top, before the tree; EARLY_ARGS may give the
+# partition's views by -D stream_views=... before the partition is routed at the grade
 top-early: $(TOP_BUILD)/place.odb
-	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/place.def --out build/signoff/$(TOP)$(GRADE_SUFFIX).early
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/place.def $(EARLY_ARGS) \
+	  --out build/signoff/$(TOP)$(GRADE_SUFFIX).early
 
 # Both levels are built from rtl/ and signed off with the project's checks. The ECO stage runs
 # only while eco/ holds a patch: it starts from the routed top, and sign-off then judges the

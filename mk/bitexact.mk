@@ -14,7 +14,7 @@ BITEXACT_ROOT_BENCH := $(BITEXACT_ROOT)/tb/asrc_tb.sv tests/bitexact/output_prob
 BITEXACT_EXTRA ?= yes
 BITEXACT_RUNS := $(shell python3 -c "import json, tomllib; \
   runs = json.load(open('designs/$(TOP).json'))['bench']['plusargs']; \
-  runs += [run for bench in tomllib.load(open('signoff/$(TOP).toml', 'rb'))['extra_bench'] for run in bench['plusargs']] \
+  runs += [run for bench in tomllib.load(open('signoff/$(TOP).common.toml', 'rb'))['extra_bench'] for run in bench['plusargs']] \
     if '$(BITEXACT_EXTRA)' != 'no' else []; \
   print(' '.join(run.replace(' ', ',') for run in runs))")
 bitexact_name = $(subst $(comma),_,$(subst =,-,$(subst +,,$(1))))

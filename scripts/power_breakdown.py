@@ -87,6 +87,16 @@ def read_activity(path):
     return activity
 
 
+def load_config(path):
+    """The configuration with its included files, whose keys add up as sign-off reads them."""
+    config = tomllib.loads(need(path).read_text())
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in load_config(ROOT / name).items():
+            config.setdefault(key, value)
+    return config
+
+
 def read_window(run, config):
     power = config.get("power")
     if not power or "workload" not in power:
@@ -360,7 +370,7 @@ def main():
 
     run = Path(args.run)
     config_path = Path(args.config) if args.config else ROOT / "signoff" / f"{run.name}.toml"
-    config = tomllib.loads(need(config_path).read_text())
+    config = load_config(config_path)
     report, figures, notes = read_report(run)
     rows = read_instances(run / "power" / "instances.tsv")
     activity = read_activity(run / "activity" / "activity.tcl")
