@@ -155,8 +155,7 @@ def main():
     strip_bottom = round(margin_y + up(block_top + float(settings["block_halo_y"]) - margin_y, row_height), 3)
 
     utilization = float(settings["strip_utilization"])
-    strip_height = round(min(up(own_area / utilization / core_width, row_height),
-                             int(settings["strip_rows"]) * row_height), 3)
+    strip_height = round(int(settings["strip_rows"]) * row_height, 3)
     core_top = round(strip_bottom + strip_height, 3)
     die_height = round(core_top + margin_y, 3)
     strip_area = core_width * strip_height
