@@ -14,13 +14,13 @@ set keep_modules {
 # The band under the partitions holds four rows, for the converter inputs'
 # registers and hold cells.
 set block_inset 24.0
-# Narrow channels leave the outline's area to the strip. The strip has the 60
+# Narrow channels leave the outline's area to the strip. The strip has the 57
 # rows of release 1.3's outline, which every speed grade keeps as a drop-in;
 # they came from the utilization at which release 1.2's strip started and
 # routed without overflow, which still sizes the register block's fence.
 set block_channel 20.16
 set strip_utilization 0.59
-set strip_rows 60
+set strip_rows 57
 # The band keeps rows beneath each partition's converter pins for the input
 # registers, their hold cells, a diode at each converter pin and a spare
 # cluster (135 um2 with its ties). Release 1.2 put hold cells of converter
