@@ -15,7 +15,8 @@ HANDOFF_TOP_BUILD := $(TOP_BUILD)
 HANDOFF_TOP_SIGNOFF := $(SIGNOFF_BUILD)/$(TOP)
 HANDOFF_CLOCK_REPORT := top-clock-report
 endif
-# each file that differs from the last release's hand-off, with its reason, in changes.csv
+# each file that differs from the last release's hand-off, with its reason, in changes.csv, and
+# each level's LEF held to the last release's outline, pins and pin layers
 HANDOFF_PREVIOUS ?= tests/handoff/release_1.4
 handoff_compare = python3 scripts/handoff_manifest.py compare $(1) --previous $(HANDOFF_PREVIOUS)/$(2).csv \
   --reasons tests/handoff/changes_$(2).csv
@@ -51,6 +52,7 @@ handoff-stream: stream-views $(STREAM_BUILD)/final.gds
 	  --arrivals $(STREAM_BUILD)/reports/clock_arrivals.csv --report $(HANDOFF_STREAM)/skew_schedule_measured.csv
 	python3 scripts/scan_chain_list.py --netlist $(STREAM_BUILD)/final.v --top $(STREAM) \
 	  --chains $(STREAM_BUILD)/scan_chains.txt --out $(HANDOFF_STREAM)/scan_chains.csv
+	python3 scripts/lef_pins.py compare $(HANDOFF_STREAM)/$(STREAM).lef --table $(HANDOFF_PREVIOUS)/$(STREAM)_lef.csv
 	$(call handoff_compare,$(HANDOFF_STREAM),$(STREAM))
 	python3 scripts/handoff_manifest.py write $(HANDOFF_STREAM)
 	python3 scripts/handoff_manifest.py check $(HANDOFF_STREAM)
@@ -95,6 +97,7 @@ handoff-top: stream-views $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/fi
 	  --chains $(HANDOFF_TOP_BUILD)/scan_chains.txt \
 	  --block $(STREAM_BUILD)/final.v $(STREAM) $(STREAM_BUILD)/scan_chains.txt core_clk,adc_clk \
 	  --out $(HANDOFF_TOP)/scan_chains.csv
+	python3 scripts/lef_pins.py compare $(HANDOFF_TOP)/$(TOP).lef --table $(HANDOFF_PREVIOUS)/$(TOP)_lef.csv
 	$(call handoff_compare,$(HANDOFF_TOP),$(TOP))
 	python3 scripts/handoff_manifest.py write $(HANDOFF_TOP)
 	python3 scripts/handoff_manifest.py check $(HANDOFF_TOP)

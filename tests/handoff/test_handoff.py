@@ -190,3 +190,37 @@ def test_view_check_fails_what_is_missing(tmp_path):
     result = view_check(tmp_path / "report", unreported=["typ_1p20V_25C"])
     assert result.returncode == 1
     assert "typ_1p20V_25C: no file" in result.stdout
+
+
+LEF = """MACRO block
+  CLASS BLOCK ;
+  SIZE 10.0 BY 20.0 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  1.0 0 1.2 0.72 ;
+    END
+  END clk
+END block
+"""
+
+
+def lef_pins(tmp_path, command, lef_text, table):
+    lef = tmp_path / "block.lef"
+    lef.write_text(lef_text)
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "lef_pins.py"), command, str(lef), "--table", str(table)],
+                          capture_output=True, text=True)
+
+
+def test_lef_pins_hold_outline_and_shapes(tmp_path):
+    table = tmp_path / "pins.csv"
+    assert lef_pins(tmp_path, "write", LEF, table).returncode == 0
+    assert lef_pins(tmp_path, "compare", LEF, table).returncode == 0
+    moved = lef_pins(tmp_path, "compare", LEF.replace("RECT  1.0 0 1.2", "RECT  1.4 0 1.6"), table)
+    assert moved.returncode != 0 and "lacks clk INPUT SIGNAL Metal4 1.000" in moved.stdout
+    layer = lef_pins(tmp_path, "compare", LEF.replace("LAYER Metal4", "LAYER Metal3"), table)
+    assert layer.returncode != 0
+    taller = lef_pins(tmp_path, "compare", LEF.replace("SIZE 10.0 BY 20.0", "SIZE 10.0 BY 21.0"), table)
+    assert taller.returncode != 0 and "outline" in taller.stdout
