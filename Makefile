@@ -224,8 +224,8 @@ include mk/bitexact.mk
 include mk/gating.mk
 
 # continuous integration
-.PHONY: ci ci-tests ci-function ci-top ci-eco
-ci: ci-tests ci-function ci-stream ci-top xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
+.PHONY: ci ci-tests ci-function ci-top ci-eco ci-fast
+ci: ci-tests ci-function ci-stream ci-top ci-fast xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
   gating-checks gating-mutants \
   $(if $(ECO_PATCHES),ci-eco)
 	@echo "continuous integration passed"
@@ -239,6 +239,14 @@ ci-function:
 
 ci-top: $(TOP_BUILD)/synth.v stream-views
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out build/signoff/$(TOP).early
+
+# grade F: both levels synthesized and placed at its clocks and judged early; the top takes
+# the standard grade's partition views until the partition is routed at grade F
+ci-fast: stream-views
+	$(MAKE) --no-print-directory GRADE=fast stream-early
+	$(MAKE) --no-print-directory GRADE=fast top-early TOP_BLOCK_LEF=$(STREAM_VIEWS)/$(STREAM).lef \
+	  TOP_BLOCK_LIB=$(STREAM_VIEWS)/$(STREAM)_slow.lib TOP_BLOCK_LIB_FAST=$(STREAM_VIEWS)/$(STREAM)_fast.lib \
+	  EARLY_ARGS="-D stream_views=$(STREAM_VIEWS) -D stream_gds=$(STREAM_VIEWS)/$(STREAM).gds"
 
 # while eco/ holds a patch: the ECO's bench, and its loop checks and mutants on the patched sources
 ci-eco: $(ECO_BUILD)/sources.txt
