@@ -221,11 +221,12 @@ include mk/checks.mk
 include mk/eco.mk
 include mk/fault_runs.mk
 include mk/bitexact.mk
+include mk/clock_runs.mk
 include mk/gating.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top ci-eco ci-fast
-ci: ci-tests ci-function ci-stream ci-top ci-fast xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
+ci: ci-tests ci-function ci-stream ci-top ci-fast grade-runs scaled-runs xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
   gating-checks gating-mutants \
   $(if $(ECO_PATCHES),ci-eco)
 	@echo "continuous integration passed"
@@ -273,6 +274,7 @@ top-early: $(TOP_BUILD)/place.odb
 # ECO's top as well (mk/eco.mk).
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
   scan-sim xprop-sim loop-checks fault-runs fault-model gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
+  grade-runs scaled-runs \
   $(if $(ECO_PATCHES),eco-signoff eco-checks)
 	@echo "sign-off of both levels$(if $(ECO_PATCHES), and of the ECO top), and the project's checks, ran"
 

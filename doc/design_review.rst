@@ -627,3 +627,58 @@ change to the recovery rule.
        rule. The RTL does not change.
      - ``make gating-checks``
      - closed
+
+Speed grade F review
+--------------------
+
+The review of grade F's plan (budgets and limits, one reviewer) gave
+three findings. Release 1.5 takes up the first two; the trial at
+placement is ``runs/fast-trial-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The plan's outline figures were those of the RTL freeze (812,202
+       and 4,273,955 um2), which cannot meet the locked outline goals
+       as a drop-in, and a goal with only a maximum would pass a grade F
+       outline smaller than the standard grade's.
+     - medium
+     - The plan gives release 1.3's outlines, and both grade F
+       configurations freeze ports, pins and outline against the
+       standard grade's routed layout. The top's floorplan now keeps
+       release 1.3's 57 rows of strip at every grade, since grade F's
+       larger logic asked for 58 rows and a taller outline.
+     - sign-off's frozen check on ``asrc_stream_fast`` and
+       ``asrc_top_fast`` (from grade F's first routed layout); the
+       hand-off's LEF check against release 1.4's pin tables
+     - open until grade F is routed
+   * - F2
+     - "Cycle for cycle" does not hold across the register port:
+       ``cfg_clk`` stays at 50 MHz, so coefficient loading ends about
+       1,690 core cycles later at grade F, a lock deadline counted from
+       reset moves, and a test aimed at the first cycle after a reset
+       lands on another core cycle.
+     - medium
+     - The claim is limited to the core and converter domains. The
+       bench counts lock from the end of programming, and runs the
+       reset and register cases at both grades' ratios.
+     - the bench runs at grade F's clocks and the scaled runs
+       (``make grade-runs``, ``make scaled-runs``)
+     - closed
+   * - F3
+     - The partition's cell setting of 36,000 is loose, since sign-off's
+       bar is 1.5 times the setting.
+     - low
+     - Not taken, as at the standard grade: synthesis settings alone move
+       the count by half, and the outline and power goals bound any
+       growth long before the bar.
+     - sign-off's size check
+     - not taken

@@ -240,6 +240,66 @@ A converter may run up to 200 ppm fast. Its clock is therefore timed at
 7.998 ns. The nominal 8.000 ns would pass a path that fails on a
 converter at its allowed limit.
 
+Speed grade F
+~~~~~~~~~~~~~
+
+Grade F is a derivative for a faster modem, with converters at
+137.5 MHz and symbols at 61.6 MBd. Every clock but ``cfg_clk`` runs 1.1
+times the standard grade's. The ratio of core to converter clocks stays
+1.1, so the core and converter domains behave cycle for cycle as at the
+standard grade, with the same RTL, loop gains and 14-cycle loop bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Standard grade
+     - Grade F
+   * - ``core_clk``
+     - 7.272 ns, setup uncertainty 0.218 ns
+     - 6.611 ns (151.25 MHz), 0.199 ns
+   * - ``adc_clk0`` to ``adc_clk3``
+     - 7.998 ns, 0.240 ns
+     - 7.271 ns (137.5 MHz + 200 ppm), 0.219 ns
+   * - ``cfg_clk``
+     - 20.0 ns, 0.6 ns
+     - 20.0 ns, 0.6 ns
+   * - every clock in mode ``shift``
+     - 50.0 ns, 1.5 ns
+     - 50.0 ns, 1.5 ns
+   * - partition port budgets, ``core_clk`` and ``adc_clk``
+     - 3.5 ns and 3.8 ns
+     - 3.2 ns and 3.5 ns
+
+The chip's external budgets (converter input 4.0 ns, equalizer output
+3.3 ns, register port 8.0 ns) and the crossings' 4.0 ns do not change
+with the grade. A partition port's budget is half a cycle less setup
+uncertainty, rounded down to 0.1 ns, at either grade. Both grades share
+one set of constraints per level and mode, which take the periods,
+uncertainties and port budgets from one table by grade
+(``constraints/speed_grades.tcl``).
+
+Grade F is a drop-in for the standard grade in the same chip floorplan:
+the same outlines, pin positions, pin layers and supply pins, so its LEF
+equals the standard grade's. Its sign-off configurations
+(``asrc_stream_fast`` and ``asrc_top_fast``) hold ports, pins and
+outline to the standard grade's routed layout. Throughput is 123.2 MS/s
+a stream, two samples a symbol at 61.6 MBd. Power is held to 40.7 mW a
+partition and 209.0 mW at the top, 1.1 times the standard grade's goals.
+
+Because ``cfg_clk`` stays at 50 MHz, a ``cfg_clk`` cycle is 3.025 core
+cycles in place of 2.75. The handshake responds to synchronized events
+and counts no cycles, so its function is the same, but everything that
+follows register traffic moves in core cycles. An access takes 44 core
+cycles (16 ``cfg_clk`` cycles) at the standard grade and 42 to 43 core
+cycles (14 ``cfg_clk`` cycles) at grade F, since the core side of the
+handshake answers sooner. Loading the 2,048 coefficient words at the
+chip's ``cfg_clk`` therefore ends about 3,075 core cycles earlier at
+grade F, and about 1,858 core cycles later at the bench's 8 ns
+``cfg_clk``, where the ``cfg_clk`` side sets the pace. The lock bound
+counts from the end of programming (section Lock), so it does not move
+with either.
+
 I/O budgets
 -----------
 
@@ -569,6 +629,13 @@ reaches twice the threshold. A steered stream counts as not running, and
 so does a faulted stream until it has gone 4,096 cycles unsteered.
 The lock detector does not look at the stream enable, so a disabled
 stream that runs can show as locked, as in release 1.0.
+
+The lock bound of 20,000 cycles counts from the event that starts
+acquisition: the release of ``core_rst_n``, the release of a converter's
+reset, or the slip. When the coefficient memories are loaded before
+acquisition, the count starts at the acknowledge of the last coefficient
+write or at that event, whichever is later. Register accesses during
+acquisition do not delay the count.
 
 Streams in use
 ~~~~~~~~~~~~~~

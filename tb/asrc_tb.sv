@@ -14,8 +14,6 @@ module asrc_tb;
   localparam real PI = 3.14159265358979;
   localparam real ROLL_OFF = 0.35;
   localparam real AMPLITUDE = 700.0;
-  localparam real SAMPLE_NS = 8.0;
-  localparam real NOMINAL_SYMBOL_NS = 1000.0 / 56.0;
 
   // checks
   localparam real TOLERANCE = 1.0 / 32.0;
@@ -50,8 +48,15 @@ module asrc_tb;
   localparam logic [31:0] MANUAL_RECOVERY = 32'h20;
 
   // clocks and resets
-  real core_period_ns = 7.272;
-  real cfg_period_ns = 20.0;
+  localparam real STANDARD_CORE_NS = 7.272;
+  real core_period_ns = STANDARD_CORE_NS;
+  real time_scale = 1.0;
+  real sample_ns = 8.0;
+  real nominal_symbol_ns = 1000.0 / 56.0;
+  real cfg_default_ns = 20.0;
+  real cfg_scale = 1.0;
+  real cfg_period_ns = cfg_ns(cfg_default_ns);
+  bit clocks_set = 1'b0;
   real adc_period_ns [STREAMS];
   real adc_first_edge_ns [STREAMS];
   bit adc_started [STREAMS];
@@ -157,10 +162,40 @@ module asrc_tb;
     $finish;
   endtask
 
+  // bench times in ns at the standard clocks, and cfg_clk periods
+  function automatic real bench_ns(input real standard_ns);
+    return standard_ns * time_scale;
+  endfunction
+
+  function automatic real cfg_ns(input real period_ns);
+    return period_ns * cfg_scale;
+  endfunction
+
+  // Every edge and wait lands on the standard clocks' 1 ps grid, scaled, and edges are summed
+  // at the standard clocks. A run with every clock scaled then keeps the standard run's order
+  // of events at a finer time precision, where a plain scaled time would round to a different
+  // picosecond and could swap two edges at a synchronizer.
+  function automatic real grid_time(input real standard_ns);
+    return $floor(standard_ns * 1000.0 + 0.5) / 1000.0 * time_scale;
+  endfunction
+
+  // a time at the standard clocks, as the standard run's own clock would show it
+  function automatic real standard_time(input real time_ns);
+    return $floor(time_ns / time_scale * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  task automatic delay_until(input real time_ns);
+    #(grid_time(time_ns / time_scale) - $realtime);
+  endtask
+
+  task automatic pause(input real standard_ns);
+    delay_until($realtime + bench_ns(standard_ns));
+  endtask
+
   initial begin : watchdog
     #1;
-    #(watchdog_ns);
-    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    #(bench_ns(watchdog_ns));
+    fail($sformatf("watchdog after %0.0f ns", bench_ns(watchdog_ns)));
     end_run();
   end
 
@@ -170,25 +205,28 @@ module asrc_tb;
   // a hold set by a run stretches the next low phase, and the edges that follow keep their period
   initial begin : core_clock
     real edge_ns;
+    wait (clocks_set);
     edge_ns = 0.0;
     forever begin
-      edge_ns += core_period_ns / 2.0;
+      edge_ns += core_period_ns / time_scale / 2.0;
       if (core_clk == 1'b0 && core_hold_ns > 0.0) begin
-        edge_ns += core_hold_ns;
+        edge_ns += core_hold_ns / time_scale;
         core_hold_ns = 0.0;
       end
-      #(edge_ns - $realtime);
+      #(grid_time(edge_ns) - $realtime);
       core_clk = ~core_clk;
     end
   end
 
+  // the clock starts before a run sets its own period, so the first half period is the default's
   initial begin : cfg_clock
     real edge_ns;
-    edge_ns = 1.3;
+    wait (clocks_set);
+    edge_ns = 1.3 + cfg_ns(cfg_default_ns) / time_scale / 2.0;
     forever begin
-      edge_ns += cfg_period_ns / 2.0;
-      #(edge_ns - $realtime);
+      #(grid_time(edge_ns) - $realtime);
       cfg_clk = ~cfg_clk;
+      edge_ns += cfg_period_ns / time_scale / 2.0;
     end
   end
 
@@ -294,8 +332,8 @@ module asrc_tb;
         slope_q += symbol_q[k - n] * pulse_slope[n + PULSE_SPAN];
       end
     end
-    slope_i = slope_i * AMPLITUDE * SAMPLE_NS / symbol_ns;
-    slope_q = slope_q * AMPLITUDE * SAMPLE_NS / symbol_ns;
+    slope_i = slope_i * AMPLITUDE * sample_ns / symbol_ns;
+    slope_q = slope_q * AMPLITUDE * sample_ns / symbol_ns;
   endfunction
 
   // ideal value and slope at symbol k, or half a symbol after it
@@ -321,8 +359,8 @@ module asrc_tb;
     end
     value_i = value_i * AMPLITUDE;
     value_q = value_q * AMPLITUDE;
-    slope_i = slope_i * AMPLITUDE * SAMPLE_NS / symbol_ns;
-    slope_q = slope_q * AMPLITUDE * SAMPLE_NS / symbol_ns;
+    slope_i = slope_i * AMPLITUDE * sample_ns / symbol_ns;
+    slope_q = slope_q * AMPLITUDE * sample_ns / symbol_ns;
   endfunction
 
   function automatic real magnitude(input real value);
@@ -412,22 +450,22 @@ module asrc_tb;
       adc_valid[s] = 1'b0;
       valid_gap[s] = 0;
       wait (adc_started[s]);
-      edge_ns = adc_first_edge_ns[s];
-      drive_sample(s, edge_ns);
+      edge_ns = adc_first_edge_ns[s] / time_scale;
+      drive_sample(s, bench_ns(edge_ns));
       forever begin
-        if (edge_ns > $realtime)
-          #(edge_ns - $realtime);
+        if (bench_ns(edge_ns) > $realtime)
+          #(grid_time(edge_ns) - $realtime);
         adc_clk[s] = 1'b1;
-        edge_ns += adc_period_ns[s] / 2.0;
-        #(edge_ns - $realtime);
+        edge_ns += adc_period_ns[s] / time_scale / 2.0;
+        #(grid_time(edge_ns) - $realtime);
         adc_clk[s] = 1'b0;
-        edge_ns += adc_period_ns[s] / 2.0;
+        edge_ns += adc_period_ns[s] / time_scale / 2.0;
         // a stopped clock holds low, and its next sample is taken at the edge that ends the stop
         if (adc_hold_ns[s] > 0.0) begin
-          edge_ns += adc_hold_ns[s];
+          edge_ns += adc_hold_ns[s] / time_scale;
           adc_hold_ns[s] = 0.0;
         end
-        drive_sample(s, edge_ns);
+        drive_sample(s, bench_ns(edge_ns));
       end
     end
   end
@@ -442,7 +480,7 @@ module asrc_tb;
   bit expect_no_valid = 1'b0;
 
   always @(negedge core_clk) begin
-    if (core_rst_n === 1'b1 && $realtime > core_release_ns + 50.0 && $isunknown(eq_valid))
+    if (core_rst_n === 1'b1 && $realtime > core_release_ns + bench_ns(50.0) && $isunknown(eq_valid))
       fail("eq_valid unknown after core reset");
     if (eq_valid === 1'b1) begin
       valid_count++;
@@ -572,6 +610,33 @@ module asrc_tb;
   function automatic real latency_bound_ns();
     return 6.0 * cfg_period_ns + 20.0 * core_period_ns;
   endfunction
+
+  // Accesses aimed at a reset: where one that starts at a release is taken, and where a reset
+  // falls in an access. Both are printed, so that a run at other clocks shows the same aim.
+  string aim_label = "";
+  real aim_ns;
+  int aim_cfg_edges;
+
+  task automatic aim_at_release(input string label);
+    aim_label = label;
+    aim_ns = $realtime;
+    aim_cfg_edges = 0;
+  endtask
+
+  always @(posedge cfg_clk)
+    if (aim_label != "") begin
+      aim_cfg_edges++;
+      if (reg_req === 1'b1) begin
+        $display("AIM %s: request taken at cfg_clk edge %0d after the release, %0.2f core cycles after it", aim_label,
+                 aim_cfg_edges, cycles_since(aim_ns));
+        aim_label = "";
+      end
+    end
+
+  task automatic aim_in_access(input string label);
+    $display("AIM %s: reset %0.2f core cycles and %0.2f cfg_clk cycles after the request, reg_ack %b", label,
+             cycles_since(request_ns), ($realtime - request_ns) / cfg_period_ns, reg_ack);
+  endtask
 
   task automatic reg_start(input bit write, input logic [11:0] address, input logic [31:0] data);
     reg_write = write;
@@ -940,7 +1005,7 @@ module asrc_tb;
                            label, s, offset[s], note, reference, offset[reference],
                            output_time_ns[base],
                            (path_delay_ns[s] - path_delay_ns[reference] + (offset[s] - offset[reference]) * symbol_ns
-                            + (parity[reference] - parity[s]) * symbol_ns / 2.0) / SAMPLE_NS));
+                            + (parity[reference] - parity[s]) * symbol_ns / 2.0) / sample_ns));
         end
       end
 
@@ -1082,14 +1147,14 @@ module asrc_tb;
     adc_ppm[2] = ppm2;
     adc_ppm[3] = ppm3;
     for (int s = 0; s < STREAMS; s++)
-      adc_period_ns[s] = SAMPLE_NS / (1.0 + adc_ppm[s] * 1.0e-6);
+      adc_period_ns[s] = sample_ns / (1.0 + adc_ppm[s] * 1.0e-6);
   endtask
 
   task automatic set_paths(input real path0, input real path1, input real path2, input real path3);
-    path_delay_ns[0] = path0 * SAMPLE_NS;
-    path_delay_ns[1] = path1 * SAMPLE_NS;
-    path_delay_ns[2] = path2 * SAMPLE_NS;
-    path_delay_ns[3] = path3 * SAMPLE_NS;
+    path_delay_ns[0] = path0 * sample_ns;
+    path_delay_ns[1] = path1 * sample_ns;
+    path_delay_ns[2] = path2 * sample_ns;
+    path_delay_ns[3] = path3 * sample_ns;
   endtask
 
   task automatic power_up();
@@ -1115,7 +1180,7 @@ module asrc_tb;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     expect_no_valid = 1'b0;
-    start_ns = $realtime + 20.0;
+    start_ns = $realtime + bench_ns(20.0);
     signal_origin_ns = start_ns;
     for (int s = 0; s < STREAMS; s++) begin
       adc_first_edge_ns[s] = start_ns + adc_phase_ns[s];
@@ -1129,13 +1194,14 @@ module asrc_tb;
           earliest = s;
       next_ns = start_ns + adc_release_ns[earliest];
       if (next_ns > $realtime)
-        #(next_ns - $realtime);
+        delay_until(next_ns);
       adc_rst_n[earliest] = 1'b1;
     end
-    #(core_delay_ns);
+    pause(core_delay_ns);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     core_release_ns = $realtime;
+    aim_at_release("core release after the converters");
     reg_start(1'b0, ADDR_ID, 32'h0);
     reg_finish(data);
     if (data !== ID_VALUE)
@@ -1245,19 +1311,30 @@ module asrc_tb;
       @(negedge core_clk);
   endtask
 
+  // lock against the end of the coefficient load that precedes acquisition
+  real programmed_ns = -1.0;
+
+  task automatic report_programming(input string label, input real locked_ns);
+    if (locked_ns > 0.0 && programmed_ns > 0.0)
+      $display("LOCK %s: %0.0f cycles after the end of programming at %0.0f ns, %0.0f cycles from it to the core release",
+               label, (locked_ns - programmed_ns) / core_period_ns, programmed_ns, (core_release_ns - programmed_ns) / core_period_ns);
+  endtask
+
   // a stream of traffic from power-up to lock
   task automatic bring_up(input int unsigned seed, input real traffic_cfg_period_ns, input string label,
                           output real locked_ns, input bit manual = 1'b0);
     make_symbols(seed);
     power_up();
     load_coefficients(0, COEFS);
-    cfg_period_ns = traffic_cfg_period_ns;
+    programmed_ns = $realtime;
+    cfg_period_ns = cfg_ns(traffic_cfg_period_ns);
     start_converters(3000.0);
     if (manual)
       reg_write32(ADDR_CONTROL, MANUAL_RECOVERY | 32'h1F);
     wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, label);
     check_levels(4'hF, label);
     wait_lock(4'hF, 4'h0, core_release_ns, label, locked_ns);
+    report_programming(label, locked_ns);
   endtask
 
   task automatic run_workload();
@@ -1269,10 +1346,10 @@ module asrc_tb;
     logic [3:0] hold;
     // the whole run at the specified cfg_clk, since it gives the activity for power
     watchdog_ns = 2.5e6;
-    cfg_period_ns = 20.0;
+    cfg_period_ns = cfg_ns(cfg_default_ns);
     set_converters(40.0, -25.0, 10.0, -60.0);
     set_paths(0.0, 0.3, -0.2, 0.6);
-    bring_up(32'h1234_5678, 20.0, "workload", locked_ns);
+    bring_up(32'h1234_5678, cfg_default_ns, "workload", locked_ns);
     hold = locked_ns > 0.0 ? 4'hF : 4'h0;
     settle();
 
@@ -1297,8 +1374,8 @@ module asrc_tb;
     msps = (valid_count - window_start_count) * 1000.0 / (window_end_ns - window_start_ns);
     $display("FIGURE steady_end_ns %0.0f", window_end_ns);
     $display("FIGURE output_msps %0.3f", msps);
-    if (msps < 111.9 || msps > 112.1)
-      fail($sformatf("output rate %0.3f MS/s, expected 112.0", msps));
+    if (msps < 2000.0 / nominal_symbol_ns - 0.1 || msps > 2000.0 / nominal_symbol_ns + 0.1)
+      fail($sformatf("output rate %0.3f MS/s, expected %0.1f", msps, 2000.0 / nominal_symbol_ns));
     report_alignment("workload");
     check_timing(window_start_ns, window_end_ns, 4'hF, 1'b1, "workload");
     check_slip(32'h0, "workload");
@@ -1308,8 +1385,8 @@ module asrc_tb;
     real locked_ns;
     real end_ns;
     watchdog_ns = 2.0e6;
-    cfg_period_ns = 8.0;
-    symbol_ns = NOMINAL_SYMBOL_NS / (1.0 + 35.0e-6);
+    cfg_period_ns = cfg_ns(8.0);
+    symbol_ns = nominal_symbol_ns / (1.0 + 35.0e-6);
     set_converters(200.0, -200.0, 120.0, -80.0);
     set_paths(0.1, 0.35, 0.6, 0.85);
     bring_up(32'h2468_ACE1, 8.0, "ppm", locked_ns);
@@ -1329,8 +1406,8 @@ module asrc_tb;
     logic [31:0] data;
     logic [31:0] configuration [12];
     watchdog_ns = 2.5e6;
-    cfg_period_ns = 8.0;
-    symbol_ns = NOMINAL_SYMBOL_NS / (1.0 - 15.0e-6);
+    cfg_period_ns = cfg_ns(8.0);
+    symbol_ns = nominal_symbol_ns / (1.0 - 15.0e-6);
     set_converters(60.0, -40.0, 100.0, -150.0);
     set_paths(0.0, 0.25, -0.3, 0.15);
     bring_up(32'h0BAD_CAFE, 8.0, "reset_stream", locked_ns);
@@ -1346,13 +1423,14 @@ module asrc_tb;
     read_status(4'b1101, "converter 1 in reset");
     if (last_status[1] !== 1'b0 || last_status[5] !== 1'b0)
       fail($sformatf("STATUS %h while converter 1 is in reset", last_status));
-    wait_until(reset_ns + 1000.0, 4'b1101, "converter 1 in reset");
+    wait_until(reset_ns + bench_ns(1000.0), 4'b1101, "converter 1 in reset");
 
     // release, with a write in the first cfg cycle after it
     @(negedge adc_clk[1]);
     adc_rst_n[1] = 1'b1;
     release_ns = $realtime;
     expect_zero[1] = 1'b0;
+    aim_at_release("converter 1 release");
     reg_start(1'b1, ADDR_COEF_SELECT, 32'h2);
     reg_finish(data);
     expect_register(ADDR_COEF_SELECT, 32'h2, "write in the first cycle after the converter reset");
@@ -1369,12 +1447,15 @@ module asrc_tb;
       if (a != ADDR_STATUS && a != ADDR_SLIP)
         reg_read32(12'(a), configuration[a]);
     @(negedge cfg_clk);
-    #(3.1);
+    cfg_reset_ns = $realtime;
+    pause(3.1);
     cfg_rst_n = 1'b0;
+    $display("AIM cfg reset: asserted %0.3f cfg_clk cycles after a falling edge", ($realtime - cfg_reset_ns) / cfg_period_ns);
     cfg_reset_ns = $realtime;
     repeat (3)
       @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
+    aim_at_release("cfg release");
     reg_start(1'b0, ADDR_ID, 32'h0);
     reg_finish(data);
     if (data !== ID_VALUE)
@@ -1383,7 +1464,7 @@ module asrc_tb;
       if (a != ADDR_STATUS && a != ADDR_SLIP)
         expect_register(12'(a), configuration[a], "configuration after the cfg reset");
     wait_until(cfg_reset_ns + 2500.0 * core_period_ns, 4'hF, "after the cfg reset");
-    check_timing(cfg_reset_ns - 1000.0, $realtime, 4'hF, 1'b1, "across the cfg reset");
+    check_timing(cfg_reset_ns - bench_ns(1000.0), $realtime, 4'hF, 1'b1, "across the cfg reset");
     check_slip(32'h0, "after the cfg reset");
   endtask
 
@@ -1394,8 +1475,8 @@ module asrc_tb;
     logic [31:0] data;
     int probe;
     watchdog_ns = 2.5e6;
-    cfg_period_ns = 8.0;
-    symbol_ns = NOMINAL_SYMBOL_NS / (1.0 + 20.0e-6);
+    cfg_period_ns = cfg_ns(8.0);
+    symbol_ns = nominal_symbol_ns / (1.0 + 20.0e-6);
     set_converters(-120.0, 150.0, -30.0, 70.0);
     set_paths(0.0, -0.2, 0.35, 0.1);
     bring_up(32'h5EED_0003, 8.0, "reset_core", locked_ns);
@@ -1412,7 +1493,7 @@ module asrc_tb;
     expect_no_valid = 1'b1;
     for (int s = 0; s < STREAMS; s++)
       expect_zero[s] = 1'b1;
-    #(500.0);
+    pause(500.0);
 
     // release, with a coefficient read in the first cfg cycle after it
     probe = 1234;
@@ -1420,6 +1501,7 @@ module asrc_tb;
     core_rst_n = 1'b1;
     core_release_ns = $realtime;
     expect_no_valid = 1'b0;
+    aim_at_release("core release in traffic");
     reg_start(1'b0, ADDR_COEF + 12'(probe), 32'h0);
     reg_finish(data);
     if (data !== coef_word(coef_table[probe]))
@@ -1448,7 +1530,7 @@ module asrc_tb;
     int first;
     int second;
     watchdog_ns = 2.0e6;
-    cfg_period_ns = 20.0;
+    cfg_period_ns = cfg_ns(cfg_default_ns);
     make_symbols(32'h0F0F_1357);
     set_converters(90.0, -110.0, 30.0, -10.0);
     set_paths(0.0, 0.0, 0.0, 0.0);
@@ -1470,12 +1552,14 @@ module asrc_tb;
       second = (trial + 5) % 16;
       @(negedge cfg_clk);
       reg_start(1'b0, ADDR_COEF + 12'(index[first]), 32'h0);
-      #(10.3 + 31.0 * trial);
+      pause(10.3 + 31.0 * trial);
+      aim_in_access($sformatf("cfg reset in a read, trial %0d", trial));
       cfg_rst_n = 1'b0;
       reg_req = 1'b0;
       repeat (2)
         @(negedge cfg_clk);
       cfg_rst_n = 1'b1;
+      aim_at_release($sformatf("cfg release after a read, trial %0d", trial));
       if (trial % 2 == 0) begin
         reg_start(1'b0, ADDR_COEF + 12'(index[second]), 32'h0);
         reg_finish(data);
@@ -1495,14 +1579,18 @@ module asrc_tb;
       second = (trial + 9) % 16;
       @(negedge cfg_clk);
       reg_start(1'b0, ADDR_COEF + 12'(index[first]), 32'h0);
-      #(20.3 + 23.0 * trial);
+      pause(20.3 + 23.0 * trial);
+      aim_in_access($sformatf("core reset in a read, cfg reset after it, trial %0d", trial));
       core_reset_pulse(4);
-      #(5.1 + 7.0 * (trial % 4));
+      pause(5.1 + 7.0 * (trial % 4));
+      $display("AIM core and cfg reset, trial %0d: cfg reset %0.2f core cycles after the core release", trial,
+               cycles_since(core_release_ns));
       cfg_rst_n = 1'b0;
       reg_req = 1'b0;
       repeat (2)
         @(negedge cfg_clk);
       cfg_rst_n = 1'b1;
+      aim_at_release($sformatf("cfg release after a core reset, trial %0d", trial));
       value[second] = value[second] ^ 12'h5A5;
       reg_start(1'b1, ADDR_COEF + 12'(index[second]), coef_word(value[second]));
       reg_finish(data);
@@ -1519,7 +1607,8 @@ module asrc_tb;
         reg_start(1'b0, ADDR_ID, 32'h0);
       else
         reg_start(1'b0, ADDR_COEF + 12'(index[first]), 32'h0);
-      #(4.3 + 19.0 * trial);
+      pause(4.3 + 19.0 * trial);
+      aim_in_access($sformatf("core reset in a read, trial %0d", trial));
       core_reset_pulse(3);
       reg_finish(data);
       if (acknowledges != previous + 1)
@@ -1536,7 +1625,8 @@ module asrc_tb;
       value[first] = value[first] + 12'h123;
       @(negedge cfg_clk);
       reg_start(1'b1, ADDR_COEF + 12'(index[first]), coef_word(value[first]));
-      #(6.3 + 29.0 * trial);
+      pause(6.3 + 29.0 * trial);
+      aim_in_access($sformatf("core reset in a write, trial %0d", trial));
       core_reset_pulse(3);
       reg_finish(data);
       expect_register(ADDR_COEF + 12'(index[first]), coef_word(value[first]), "write across a core reset");
@@ -1549,7 +1639,7 @@ module asrc_tb;
       @(negedge cfg_clk);
     hold_acknowledge = 1'b1;
     reg_start(1'b0, ADDR_COEF + 12'(index[2]), 32'h0);
-    #(1000.0);
+    pause(1000.0);
     @(negedge core_clk);
     hold_acknowledge = 1'b0;
     core_rst_n = 1'b1;
@@ -1569,7 +1659,7 @@ module asrc_tb;
 
   task automatic run_coefficients();
     watchdog_ns = 4.0e6;
-    cfg_period_ns = 8.0;
+    cfg_period_ns = cfg_ns(8.0);
     make_symbols(32'hC0EF_F1C1);
     set_converters(25.0, -75.0, 140.0, -190.0);
     set_paths(0.0, 0.1, 0.2, 0.3);
@@ -1784,8 +1874,8 @@ module asrc_tb;
     real match;
     int behind;
     watchdog_ns = 4.0e6;
-    cfg_period_ns = 8.0;
-    symbol_ns = NOMINAL_SYMBOL_NS;
+    cfg_period_ns = cfg_ns(8.0);
+    symbol_ns = nominal_symbol_ns;
     set_converters(30.0, -50.0, 80.0, -20.0);
     set_paths(0.0, 0.15, -0.1, 0.05);
     bring_up(32'h51_1905, 8.0, "slips", locked_ns, 1'b1);
@@ -1817,7 +1907,7 @@ module asrc_tb;
     // view, so the reader's level stays a few words short of it while the reader consumes, and
     // the full slip is reported from 240 on.
     full_ns = $realtime;
-    adc_period_ns[3] = 7.0;
+    adc_period_ns[3] = bench_ns(7.0);
     level = 32'h0;
     while (level < FULL_LEVEL && cycles_since(full_ns) < LOCK_CYCLES) begin
       reg_read32(ADDR_LEVEL + 12'd3, level);
@@ -1833,7 +1923,7 @@ module asrc_tb;
     $display("SLIP %h with the FIFO of stream 3 full", slip);
     if (slip !== 32'h80)
       fail($sformatf("SLIP %h with converter 3 fast, expected the full slip of stream 3 alone", slip));
-    adc_period_ns[3] = SAMPLE_NS / (1.0 + adc_ppm[3] * 1.0e-6);
+    adc_period_ns[3] = sample_ns / (1.0 + adc_ppm[3] * 1.0e-6);
     full_ns = $realtime;
     wait_lock(4'hF, 4'h0, full_ns, "after the full FIFO", relocked_ns);
     report_alignment("after the full FIFO");
@@ -1872,7 +1962,7 @@ module asrc_tb;
       behind = expected_symbol_shift(s, 0) - (symbol[s] - symbol[0]);
       if (s == 3)
         $display("ALIGN after the full slip: stream 3 shows symbol %0d against %0d in stream 0, %0d symbols (%0.2f input samples) behind",
-                 symbol[3], symbol[0], behind, behind * symbol_ns / SAMPLE_NS);
+                 symbol[3], symbol[0], behind, behind * symbol_ns / sample_ns);
       if (parity[s] != parity[0])
         fail($sformatf("after the full slip stream %0d is off by half a symbol", s));
       else if (s == 3 && behind <= 0)
@@ -1917,8 +2007,8 @@ module asrc_tb;
     logic [31:0] delay;
     int gap;
     watchdog_ns = 2.5e6;
-    cfg_period_ns = 8.0;
-    symbol_ns = NOMINAL_SYMBOL_NS;
+    cfg_period_ns = cfg_ns(8.0);
+    symbol_ns = nominal_symbol_ns;
     set_converters(15.0, -10.0, 25.0, 0.0);
     set_paths(0.1, 0.2, 125.0 / 56.0, 0.0);
     adc_release_ns[2] = adc_release_ns[0] + symbol_ns;
@@ -1927,12 +2017,14 @@ module asrc_tb;
     make_symbols(32'hA11_6E0D);
     power_up();
     load_coefficients(0, COEFS);
+    programmed_ns = $realtime;
     start_converters(3000.0);
     wait_running(4'hF, 4'h0, core_release_ns, LOCK_CYCLES, "align");
 
     // missing samples move stream 2 ahead of the others before lock
     valid_gap[2] = gap;
     wait_lock(4'hF, 4'h0, core_release_ns, "align", locked_ns);
+    report_programming("align", locked_ns);
     wait_until(settled_from(locked_ns, core_release_ns) + 3000.0 * core_period_ns, locked_ns > 0.0 ? 4'hF : 4'h0, "align");
     report_alignment("align");
     for (int s = 0; s < STREAMS; s++) begin
@@ -1954,10 +2046,10 @@ module asrc_tb;
     int judged [STREAMS];
     real restart_ns;
     watchdog_ns = 2.0e6;
-    cfg_period_ns = 8.0;
+    cfg_period_ns = cfg_ns(8.0);
     set_converters(60.0, 60.0, 60.0, 60.0);
     for (int s = 0; s < STREAMS; s++) begin
-      adc_phase_ns[s] = 0.7;
+      adc_phase_ns[s] = bench_ns(0.7);
       adc_release_ns[s] = 0.0;
       source_state[s] = 32'h5A17_0001 + 32'h0101_9E37 * s;
     end
@@ -2010,14 +2102,14 @@ module asrc_tb;
     // converter 3 runs at 7.0 ns until its writer drops samples at full, then returns. The
     // reader keeps running, and the reference knows which samples were lost.
     fast_ns = $realtime;
-    adc_period_ns[3] = 7.0;
+    adc_period_ns[3] = bench_ns(7.0);
     level = 32'h0;
     while ((level < FULL_LEVEL || reference_dropped[3] == 0) && cycles_since(fast_ns) < LOCK_CYCLES)
       reference_check_level(3, "datapath full FIFO", level);
     if (level < FULL_LEVEL || reference_dropped[3] == 0)
       fail($sformatf("LEVEL3 reached %0d with converter 3 fast and %0d samples were dropped", level, reference_dropped[3]));
     wait_valid(500);
-    adc_period_ns[3] = SAMPLE_NS / (1.0 + adc_ppm[3] * 1.0e-6);
+    adc_period_ns[3] = sample_ns / (1.0 + adc_ppm[3] * 1.0e-6);
     $display("FULL converter 3 fast for %0.0f cycles, %0d samples dropped", cycles_since(fast_ns), reference_dropped[3]);
     if (reference_slips !== 8'h80)
       fail($sformatf("the reference expects SLIP %h with converter 3 fast, not the full slip of stream 3 alone", reference_slips));
@@ -2031,7 +2123,7 @@ module asrc_tb;
     // a converter reset restarts stream 3
     @(negedge adc_clk[3]);
     adc_rst_n[3] = 1'b0;
-    #(100.0);
+    pause(100.0);
     @(negedge adc_clk[3]);
     adc_rst_n[3] = 1'b1;
     gap_ns = $realtime;
@@ -2060,8 +2152,8 @@ module asrc_tb;
                      reference_running, reference_slips));
     for (int s = 0; s < STREAMS; s++)
       judged[s] = reference_exact[s];
-    core_hold_ns = CORE_HOLD_NS;
-    #(CORE_HOLD_NS);
+    core_hold_ns = bench_ns(CORE_HOLD_NS);
+    pause(CORE_HOLD_NS);
     @(negedge core_clk);
     restart_ns = $realtime;
     for (int s = 0; s < STREAMS; s++) begin
@@ -2108,7 +2200,7 @@ module asrc_tb;
     int second;
     real pulse_ns;
     watchdog_ns = 1.0e6;
-    cfg_period_ns = 8.0;
+    cfg_period_ns = cfg_ns(8.0);
     make_symbols(32'h5407_2E5E);
     set_converters(50.0, -70.0, 20.0, -90.0);
     set_paths(0.0, 0.1, 0.2, 0.3);
@@ -2123,10 +2215,13 @@ module asrc_tb;
 
     // converter 0 reset with no converter edge inside it
     @(posedge adc_clk[0]);
-    #(1.0);
+    pulse_ns = $realtime;
+    pause(1.0);
     adc_rst_n[0] = 1'b0;
-    #(3.0);
+    pause(3.0);
     adc_rst_n[0] = 1'b1;
+    $display("AIM short converter reset: from %0.3f to %0.3f converter periods after a rising edge",
+             bench_ns(1.0) / adc_period_ns[0], ($realtime - pulse_ns) / adc_period_ns[0]);
     pulse_ns = $realtime;
     read_status(4'h0, "short converter reset");
     if (last_status[3:0] !== 4'b1110)
@@ -2140,25 +2235,27 @@ module asrc_tb;
 
     // The next request reaches the core while the access that the cfg reset cut off is
     // still waiting for its coefficient cycle, and must not be answered by it.
-    cfg_period_ns = 2.0;
+    cfg_period_ns = cfg_ns(2.0);
     for (int trial = 0; trial < 24; trial++) begin
       first = trial % 16;
       second = (trial + 7) % 16;
       @(negedge cfg_clk);
       reg_start(1'b0, ADDR_COEF + 12'(index[first]), 32'h0);
-      #(5.0 + 1.7 * trial);
+      pause(5.0 + 1.7 * trial);
+      aim_in_access($sformatf("cfg reset in a read at a 2 ns cfg_clk, trial %0d", trial));
       cfg_rst_n = 1'b0;
       reg_req = 1'b0;
       repeat (2)
         @(negedge cfg_clk);
       cfg_rst_n = 1'b1;
+      aim_at_release($sformatf("cfg release at a 2 ns cfg_clk, trial %0d", trial));
       value[second] = value[second] ^ 12'h3C3;
       reg_start(1'b1, ADDR_COEF + 12'(index[second]), coef_word(value[second]));
       reg_finish(data);
       expect_register(ADDR_COEF + 12'(index[second]), coef_word(value[second]),
                       $sformatf("write after a cfg reset at a 2 ns cfg_clk (trial %0d)", trial));
     end
-    cfg_period_ns = 8.0;
+    cfg_period_ns = cfg_ns(8.0);
     for (int t = 0; t < 16; t++)
       expect_register(ADDR_COEF + 12'(index[t]), coef_word(value[t]), "coefficients after the short resets");
     check_slip(32'h0, "short_resets");
@@ -2168,14 +2265,26 @@ module asrc_tb;
   `include "asrc_tb_faults.svh"
 
   initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      time_scale = core_period_ns / STANDARD_CORE_NS;
+    if (!$value$plusargs("sample_period_ns=%f", sample_ns))
+      sample_ns = bench_ns(8.0);
+    void'($value$plusargs("cfg_period_ns=%f", cfg_default_ns));
+    void'($value$plusargs("cfg_scale=%f", cfg_scale));
+    nominal_symbol_ns = bench_ns(1000.0 / 56.0);
+    cfg_period_ns = cfg_ns(cfg_default_ns);
+    clocks_set = 1'b1;
+    $display("CLOCKS core_clk %0.4f ns, converters %0.4f ns, cfg_clk %0.4f ns, symbols %0.3f MBd, bench times x%0.6f",
+             core_period_ns, sample_ns, cfg_period_ns, 1000.0 / nominal_symbol_ns, time_scale);
+
     core_release_ns = 0.0;
     signal_origin_ns = 0.0;
-    symbol_ns = NOMINAL_SYMBOL_NS;
+    symbol_ns = nominal_symbol_ns;
     for (int s = 0; s < STREAMS; s++) begin
       adc_started[s] = 1'b0;
-      adc_period_ns[s] = SAMPLE_NS;
-      adc_phase_ns[s] = 0.7 + 2.3 * s;
-      adc_release_ns[s] = 30.0 * s;
+      adc_period_ns[s] = sample_ns;
+      adc_phase_ns[s] = bench_ns(0.7 + 2.3 * s);
+      adc_release_ns[s] = bench_ns(30.0 * s);
       path_delay_ns[s] = 0.0;
       expect_zero[s] = 1'b0;
     end

@@ -121,7 +121,8 @@
     real start_ns;
     real error_ns;
     start_ns = $realtime;
-    while ($realtime - last_error_ns < QUIET_CYCLES * core_period_ns) begin
+    // compared at the standard clocks, where the tie at exactly QUIET_CYCLES falls the same way in every run
+    while (standard_time($realtime) - standard_time(last_error_ns) < QUIET_CYCLES * STANDARD_CORE_NS) begin
       @(negedge core_clk);
       if (cycles_since(start_ns) > 20000.0) begin
         fail($sformatf("%s: the timing errors never settled to zero", label));
@@ -475,7 +476,7 @@
     int slip_level;
     int peak_level;
     source_mode[3] = SOURCE_RANDOM;
-    adc_period_ns[3] = 7.0;
+    adc_period_ns[3] = bench_ns(7.0);
     reference_rate_step[3] = 32'(SPEC_RATE_MAX);
     reference_rate_known[3] = 1'b1;
     restart_stream(3);
@@ -514,7 +515,7 @@
       end
       if (slip === 32'h0 && level >= FULL_SLIP + 2)
         fail($sformatf("upper rate clamp: no full slip at LEVEL3 %0d", level));
-      if (slip_level >= 0 && predicted > FULL_SLIP + 9000.0 * slope)
+      if (slip_level >= 0 && predicted > FULL_SLIP + bench_ns(9000.0) * slope)
         break;
     end
     read_status(4'h0, "upper rate clamp");
@@ -546,7 +547,7 @@
     int anchor_level;
     int slips;
     source_mode[3] = SOURCE_RANDOM;
-    adc_period_ns[3] = 9.0;
+    adc_period_ns[3] = bench_ns(9.0);
     reference_rate_step[3] = 32'(SPEC_RATE_MIN);
     reference_rate_known[3] = 1'b1;
     restart_stream(3);
@@ -764,7 +765,7 @@
       source_mode[s] = SOURCE_SYMBOLS;
       adc_rst_n[s] = 1'b0;
     end
-    #(500.0);
+    pause(500.0);
     for (int s = 0; s < STREAMS; s++) begin
       @(negedge adc_clk[s]);
       adc_rst_n[s] = 1'b1;
@@ -781,12 +782,12 @@
   task automatic run_clamps();
     longint first_output;
     watchdog_ns = 3.0e6;
-    cfg_period_ns = 8.0;
+    cfg_period_ns = cfg_ns(8.0);
     make_symbols(32'hC1A3_5000);
     set_converters(0.0, 0.0, 0.0, 0.0);
     set_paths(0.0, 0.0, 0.0, 0.0);
     for (int s = 0; s < STREAMS; s++) begin
-      adc_phase_ns[s] = 0.7;
+      adc_phase_ns[s] = bench_ns(0.7);
       adc_release_ns[s] = 0.0;
       source_mode[s] = SOURCE_RANDOM;
       source_state[s] = 32'h7C1A_0001 + 32'h0101_9E37 * s;

@@ -9,7 +9,6 @@
   localparam int JUDGED_CYCLES = 2500;
   localparam int SLIP_POLLS = 16;
   localparam int GAP_SAMPLES = 200;
-  localparam real BEYOND_PERIOD_NS = 7.0;
 
   typedef enum int {FAULT_FAST, FAULT_SLOW, FAULT_STOP, FAULT_GAP, FAULT_BEYOND} fault_kind_t;
   typedef enum int {MISS_UNLOCKED, MISS_OUT_OF_USE, MISS_IN_USE, MISS_SLIP, MISSES} miss_t;
@@ -91,10 +90,10 @@
   endtask
 
   task automatic fault_watch(input real until_ns, input string label);
-    while ($realtime < until_ns - 200.0)
+    while ($realtime < until_ns - bench_ns(200.0))
       fault_poll(label);
     if ($realtime < until_ns)
-      #(until_ns - $realtime);
+      delay_until(until_ns);
   endtask
 
   function automatic string fault_name(input fault_kind_t kind);
@@ -103,7 +102,7 @@
       FAULT_SLOW: return "-2%";
       FAULT_STOP: return "stopped clock";
       FAULT_GAP: return "missing samples";
-      default: return "7.0 ns period";
+      default: return $sformatf("%0.1f ns period", bench_ns(7.0));
     endcase
   endfunction
 
@@ -136,11 +135,11 @@
     ever_faulted[s] = 1'b1;
     out_ns = -1.0;
     case (kind)
-      FAULT_FAST: adc_period_ns[s] = SAMPLE_NS / (1.0 + FAULT_STEP);
-      FAULT_SLOW: adc_period_ns[s] = SAMPLE_NS / (1.0 - FAULT_STEP);
+      FAULT_FAST: adc_period_ns[s] = sample_ns / (1.0 + FAULT_STEP);
+      FAULT_SLOW: adc_period_ns[s] = sample_ns / (1.0 - FAULT_STEP);
       FAULT_STOP: adc_hold_ns[s] = end_ns - start_ns;
       FAULT_GAP: valid_gap[s] = GAP_SAMPLES;
-      default: adc_period_ns[s] = BEYOND_PERIOD_NS;
+      default: adc_period_ns[s] = bench_ns(7.0);
     endcase
     if (kind == FAULT_GAP) begin
       while (valid_gap[s] > 0) begin
@@ -149,18 +148,18 @@
           out_ns = $realtime;
       end
     end else begin
-      while ($realtime < end_ns - 200.0) begin
+      while ($realtime < end_ns - bench_ns(200.0)) begin
         fault_poll(label);
         if (shown_out[s] && out_ns < 0.0)
           out_ns = $realtime;
       end
       if ($realtime < end_ns)
-        #(end_ns - $realtime);
+        delay_until(end_ns);
     end
 
     // back within its range: the converter's own ppm, or its clock running again
     if (kind != FAULT_STOP && kind != FAULT_GAP)
-      adc_period_ns[s] = SAMPLE_NS / (1.0 + adc_ppm[s] * 1.0e-6);
+      adc_period_ns[s] = sample_ns / (1.0 + adc_ppm[s] * 1.0e-6);
     return_ns = $realtime;
     relocked_ns = -1.0;
     late = 1'b0;
@@ -245,11 +244,11 @@
       first_kind = "fast";
     first = first_kind == "fast" ? FAULT_FAST : first_kind == "slow" ? FAULT_SLOW : first_kind == "stop" ? FAULT_STOP : -1;
     watchdog_ns = 3.0e6;
-    cfg_period_ns = 8.0;
+    cfg_period_ns = cfg_ns(8.0);
 
     if (fault_case == "slips") begin
       label = "faults +case=slips";
-      symbol_ns = NOMINAL_SYMBOL_NS;
+      symbol_ns = nominal_symbol_ns;
       set_converters(30.0, -50.0, 80.0, -20.0);
       set_paths(0.0, 0.15, -0.1, 0.05);
       bring_up(32'h51_1905, 8.0, label, locked_ns);
@@ -257,19 +256,19 @@
       // Instants from the core release, as the wake-count mutant moved them in the slips run. The
       // run goes on to 36,000 cycles after the return, because release 1.0.1 lost all four locks
       // about 30,000 cycles after it.
-      first_ns = core_release_ns + 95879.348;
-      run_fault(2, FAULT_GAP, first_ns, first_ns, core_release_ns + 259595.348, settled_ns, done_ns);
-      run_fault(3, FAULT_BEYOND, core_release_ns + 260095.348, core_release_ns + 268967.348,
-                core_release_ns + 268967.348 + 36000.0 * core_period_ns, settled_ns, done_ns);
+      first_ns = core_release_ns + bench_ns(95879.348);
+      run_fault(2, FAULT_GAP, first_ns, first_ns, core_release_ns + bench_ns(259595.348), settled_ns, done_ns);
+      run_fault(3, FAULT_BEYOND, core_release_ns + bench_ns(260095.348), core_release_ns + bench_ns(268967.348),
+                core_release_ns + bench_ns(268967.348) + 36000.0 * core_period_ns, settled_ns, done_ns);
     end else if (fault_case == "steps" && s >= 0 && s < STREAMS && first >= 0) begin
       label = $sformatf("faults +case=steps +stream=%0d +start=%0d +first=%s", s, start_cycles, first_kind);
-      symbol_ns = NOMINAL_SYMBOL_NS / (1.0 + 35.0e-6);
+      symbol_ns = nominal_symbol_ns / (1.0 + 35.0e-6);
       set_converters(200.0, -200.0, 200.0, -200.0);
       set_paths(0.1, 0.35, 0.6, 0.85);
       bring_up(32'hFA17_0000 + 32'(s), 8.0, label, locked_ns);
       settled_ns = settled_from(locked_ns, core_release_ns);
       first_ns = core_release_ns + start_cycles * core_period_ns;
-      fault_watch(first_ns - 1000.0, label);
+      fault_watch(first_ns - bench_ns(1000.0), label);
       report_alignment(label);
       fault_watch(first_ns, label);
       check_timing(settled_ns, first_ns, 4'hF, 1'b1, {label, ", before the faults"});
@@ -278,13 +277,13 @@
                   done_ns);
     end else if (fault_case == "relock" && s >= 0 && s < STREAMS && (first == FAULT_FAST || first == FAULT_SLOW)) begin
       label = $sformatf("faults +case=relock +stream=%0d +start=%0d +first=%s", s, start_cycles, first_kind);
-      symbol_ns = NOMINAL_SYMBOL_NS / (1.0 - 100.0e-6);
+      symbol_ns = nominal_symbol_ns / (1.0 - 100.0e-6);
       set_converters(-200.0, -200.0, -200.0, -200.0);
       set_paths(0.1, 0.35, 0.6, 0.85);
       bring_up(32'hFA17_0000 + 32'(s), 8.0, label, locked_ns);
       settled_ns = settled_from(locked_ns, core_release_ns);
       first_ns = core_release_ns + start_cycles * core_period_ns;
-      fault_watch(first_ns - 1000.0, label);
+      fault_watch(first_ns - bench_ns(1000.0), label);
       report_alignment(label);
       fault_watch(first_ns, label);
 

@@ -2,7 +2,8 @@
 
 // A probe writes a line at a rising core_clk edge when any port differs from
 // its last line, and once more at the end of the run, to the file that
-// +bitexact_out names.
+// +bitexact_out names. Lines are stamped with the count of rising core_clk
+// edges, so that runs at other clock periods compare cycle by cycle.
 
 module bitexact_top_probe
   import asrc_pkg::*;
@@ -20,10 +21,11 @@ module bitexact_top_probe
 
   int file;
   bit started;
+  longint cycle = 0;
   logic [$bits({eq_data0, eq_data1, eq_data2, eq_data3, eq_valid, reg_ack, reg_rdata, scan_out})-1:0] last;
 
   function automatic string line();
-    return $sformatf("%0.3f %h %h %h %h %b %b %h %h", $realtime, eq_data0, eq_data1, eq_data2, eq_data3,
+    return $sformatf("%0d %h %h %h %h %b %b %h %h", cycle, eq_data0, eq_data1, eq_data2, eq_data3,
                      eq_valid, reg_ack, reg_rdata, scan_out);
   endfunction
 
@@ -33,16 +35,18 @@ module bitexact_top_probe
       file = $fopen(name, "w");
       if (file == 0)
         $fatal(1, "output probe: cannot write %s", name);
-      $fdisplay(file, "time eq_data0 eq_data1 eq_data2 eq_data3 eq_valid reg_ack reg_rdata scan_out");
+      $fdisplay(file, "cycle eq_data0 eq_data1 eq_data2 eq_data3 eq_valid reg_ack reg_rdata scan_out");
     end
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
+    cycle++;
     if (file != 0 && (!started || {eq_data0, eq_data1, eq_data2, eq_data3, eq_valid, reg_ack, reg_rdata, scan_out} !== last)) begin
       $fdisplay(file, line());
       last = {eq_data0, eq_data1, eq_data2, eq_data3, eq_valid, reg_ack, reg_rdata, scan_out};
       started = 1'b1;
     end
+  end
 
   final
     if (file != 0) begin
@@ -71,11 +75,12 @@ module bitexact_stream_probe
 
   int file;
   bit started;
+  longint cycle = 0;
   logic [$bits({coef_ack, coef_rdata, out_i, out_q, out_valid, out_symbol, fifo_level, running, slip_empty,
                 slip_full, scan_out})-1:0] last;
 
   function automatic string line();
-    return $sformatf("%0.3f %b %h %h %h %b %b %h %b %b %b %h", $realtime, coef_ack, coef_rdata, out_i, out_q,
+    return $sformatf("%0d %b %h %h %h %b %b %h %b %b %b %h", cycle, coef_ack, coef_rdata, out_i, out_q,
                      out_valid, out_symbol, fifo_level, running, slip_empty, slip_full, scan_out);
   endfunction
 
@@ -93,11 +98,12 @@ module bitexact_stream_probe
       file = $fopen(name, "w");
       if (file == 0)
         $fatal(1, "output probe: cannot write %s", name);
-      $fdisplay(file, "time coef_ack coef_rdata out_i out_q out_valid out_symbol fifo_level running slip_empty slip_full scan_out");
+      $fdisplay(file, "cycle coef_ack coef_rdata out_i out_q out_valid out_symbol fifo_level running slip_empty slip_full scan_out");
     end
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
+    cycle++;
     if (file != 0 && (!started || {coef_ack, coef_rdata, out_i, out_q, out_valid, out_symbol, fifo_level, running,
                                    slip_empty, slip_full, scan_out} !== last)) begin
       $fdisplay(file, line());
@@ -105,6 +111,7 @@ module bitexact_stream_probe
               scan_out};
       started = 1'b1;
     end
+  end
 
   final
     if (file != 0) begin
