@@ -40,3 +40,4 @@ eco-2,GDS of the release 1.4 ECO on the routed release 1.3 top (working build),0
 clean-build-6,sign-off of release 1.3 and its ECO from a clean checkout of release 1.4 (asrc_top_eco),0.920,0.000,0.091,none,0,605892
 fast-trial-1,detailed placement at grade F (asrc_stream),-0.983,-30.374,-0.513,stage not reached,stage not reached,205033
 fast-trial-1,detailed placement at grade F on release 1.4's partition views (asrc_top),0.385,0.000,0.199,stage not reached,stage not reached,not recorded
+bench-clocks-1,bench runs at grade F clocks and scaled by 1/1.1 (18 runs pass; 4 fail at converters of exactly 137.5 MHz),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
