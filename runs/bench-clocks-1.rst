@@ -116,7 +116,7 @@ the coefficients ends 3,075 cycles earlier in the workload (20 ns
 amount, until a stimulus placed after register polls (a reset, a fault's
 end, a clamp's write) lands on another core cycle. The workload never
 departs over 35,189 output changes. Fewer polls fit into each wait, so
-``reg_ack`` and ``reg_rdata`` differ throughout. Seven runs depart by one
+``reg_ack`` and ``reg_rdata`` differ throughout. Six runs depart by one
 LSB in one sample in about 10,000, from the bench's converter edges: the
 converters' start moves by a whole number of cycles and the summed edge
 times then round a sample to the other side. The handshake counts no
