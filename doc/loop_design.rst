@@ -32,8 +32,11 @@ sample, against 0.035 with the scale.
 Latencies
 ---------
 
-The model counts core cycles from a partition output register, as in the
-specification's Timing loop budget.
+The model counts cycles from a partition output register to the model cycle
+that uses a value. That is one less than the specification's Timing loop
+budget, which counts every register up to and including the phase register.
+The values below are those at which the model runs cycle for cycle with the
+RTL (section Model and testbench).
 
 .. list-table::
    :header-rows: 1
@@ -42,24 +45,31 @@ specification's Timing loop budget.
      - Cycles
      - Meaning
    * - ``OUTPUT_TO_FILTER``
-     - 6
+     - 5
      - output register to the loop filter registers
    * - ``RATE_STEP_LATENCY``
-     - 10
+     - 9
      - output register to the phase add that uses the new rate step
    * - ``STROBE_LATENCY``
-     - 11
+     - 10
      - output register to the phase add that sees the new strobe
    * - ``INTERP_LATENCY``
      - 8
      - phase add of a strobe to its partition output
    * - ``FILL_LATENCY``
-     - 5
+     - 7
      - FIFO level to the phase add that uses its fill term
+   * - ``STEER_LATENCY``
+     - 2
+     - steering register to the phase add that reads at the clamp
 
-Together with one symbol of filter update, the loops see about 21 cycles
-(8.6 symbols) of delay. That is small against the loop time constants
-below.
+The recovery rule sees the levels and running flags two cycles after the
+partition gives them, and the estimator holds the streams in use two cycles
+longer than the rule decides them. Until release 1.4 the model ran each loop
+path one cycle long and put the fill term through the rate pipe as well,
+nine cycles in all. Together with one symbol of filter update, the loops see
+about 20 cycles (8.2 symbols) of delay. That is small against the loop time
+constants below.
 
 Detector gain and self-noise
 ----------------------------
@@ -280,15 +290,55 @@ and expected response of one partition, bit for bit, into
 ``build/model/``. Its docstring gives the file format and the model's
 timing of the pointer crossings and the reader start.
 
+Model and testbench
+-------------------
+
+``model/simulate.py --stimulus bench`` (and ``fault_runs.py --stimulus
+bench``) gives the model the testbench's stimulus. That is its symbol
+generator and seed, its pulse windowed to six symbols, its core period of
+7.272 ns, the converter phases and reset order of ``start_converters`` and
+the core release 3,092 ns after the signal starts. The write side's reset
+lets the third converter edge after the release take the first word, and a
+word's pointer is published four edges after the edge that took it. Core and
+converter edges lie on the simulator's 1 ps grid, and a word published on a
+core edge enters the level one cycle later.
+
+``make model-bench-lock`` runs the bench's two relock cases with a probe
+bound into the top (``tests/model_bench/lock_probe.sv``). The probe writes
+the words that enter each FIFO, the publication time of each, and the loop
+state. ``model/bench_lock.py`` runs the model on those words and again on the
+copied stimulus. The check fails when any stream's first lock or last entry
+into lock differs from the bench's by more than one cycle. The tolerance is
+derived as follows.
+
+- With these latencies the model has the RTL's every loop register, so a
+  difference can only come from the crossings.
+- Each pointer synchronizer adds two core cycles in the model. In the RTL a
+  Gray count that changes within the capture window can be seen one cycle
+  later. In a functional simulation this happens only when a publication
+  falls exactly on a core edge, and the simulator and the model then both
+  take the later cycle. That is one cycle for each such word, and a lock
+  instant moves with it by one cycle at most.
+- The probe reads the lock register at the edge after its load. That edge
+  is subtracted, so it adds nothing.
+
+STATUS shows the lock later than the probe does. The lock register reaches
+``reg_rdata`` within one access, and the bench polls without a pause, so the
+figure that the bench prints lies at most two accesses after the lock. By
+the bench's own bound of 6 cfg cycles and 20 core cycles an access, that is
+2 x (6 x 8 + 20 x 7.272) ns, or 53 core cycles. Run model-bench-1 saw 31.
+
 What the model leaves out
 -------------------------
 
-The pointer synchronizers are modelled with a fixed latency of two core
-cycles each way, with no metastability. Coefficient access, the register
-port, resets of one clock domain, stream enables and the base delays of
-``ALIGN`` are not exercised. The converters carry no noise unless
+The pointer synchronizers have no metastability. The register port is not
+modelled, and neither are resets of one clock domain, the stream enables or
+the base delays of ``ALIGN``. The converters carry no noise unless
 ``--snr-db`` is given, and the figures above were made without it.
 Because the detector gain depends on the signal level, other levels need
 the gains scaled by the square of the level ratio. The alignment threshold
 in the model is exact (64 x 125/112 level units over 64 cycles). The
-specification does not yet give that threshold as an integer.
+specification does not yet give that threshold as an integer. Around a slip
+or a stopped clock, the running flags and slips can reach the recovery rule
+a cycle apart from the RTL, so the model tracks a single stop or slip case
+only until the first steering after the refill.

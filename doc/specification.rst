@@ -657,7 +657,7 @@ partition outputs. Levels are in 1/16 word.
      - Rule
    * - acquired (one flag)
      - set once every enabled stream has been locked for 4,096 cycles in a
-       row; cleared by a core reset
+       row; cleared by a core reset and by a restart
    * - averaged level
      - ``v <= v + ((16 * fifo_level - v) >>> 4)``, every cycle
    * - home level
@@ -684,12 +684,25 @@ its write and holds them clear.
 
 A stream is in use when it is enabled, running and not faulted.
 ``STATUS.IN_USE`` shows the set. One healthy stream alone would carry the
-common loop at a quarter of its gain, so when fewer than two of two or
-more enabled, running streams are healthy once acquired is set,
-acquisition starts again: acquired, every fault and every steering are
-cleared, and every enabled, running stream is in use, as after a core
-reset. When fewer than two streams are healthy otherwise, every enabled,
-running stream that is not steered is in use.
+common loop at a quarter of its gain, so whenever fewer than two of two or
+more enabled, running streams are healthy, acquisition starts again (a
+restart): acquired, every fault and every steering are cleared, and every
+enabled, running stream is in use. When fewer than two streams are healthy
+otherwise, every enabled, running stream that is not steered is in use.
+
+The restart does not wait for acquired. When every converter stops, the
+locks are lost while the FIFOs still drain, and the restart that they cause
+comes before the empty slips. Those slips fault every stream again. If a
+restart needed acquired, no second restart could clear them, and the
+streams would come back faulted, with their locks judged only after 4,096
+unsteered cycles and only the first two to lock in use. Because the restart
+repeats once two readers run again, the block comes back in acquisition
+with no stream faulted. The restart guarantees that much and no more. It
+keeps the loop integrators, the averaged and home levels, the lock
+averages, the strobe generator and the alignment decision, which a core
+reset clears, so the new acquisition starts from the loops' last state. It
+ends within the first acquisition's bound of 20,000 cycles after the
+converters' return, but is not faster than an acquisition from reset.
 
 A steered stream reads with its rate step at ``RATE_MAX`` (steered down)
 or ``RATE_MIN`` (steered up), so its level moves by about 0.04 or 0.06
@@ -733,12 +746,16 @@ In the reference model, with a converter at +2%, -2% or +6% or stopped
 for 10,000 cycles, on every stream at each of the six ppm corners and two
 start times (192 cases), the other three streams never left lock, never
 slipped, kept their alignment delays and stayed within 0.022 sample of
-each other. The faulted stream locked again within 16,798 cycles of its
-converter's return in each of the 144 cases at +2%, -2% and stopped
-(run fault-model-2). Release 1.3, which ended steering within -4 to 4 and
-let home follow only within 18, took up to 20,371 (run fault-model-1).
-Two converters at +2% at once left the other two locked, and every
-converter stopped for 2,000 cycles restarted acquisition.
+each other. On the loop design's stimulus the faulted stream locked again
+within 16,798 cycles of its converter's return in each of the 144 cases at
++2%, -2% and stopped (run fault-model-2). Release 1.3, which ended steering
+within -4 to 4 and let home follow only within 18, took up to 20,371 (run
+fault-model-1). On the testbench's stimulus, with which the model and the
+RTL run cycle for cycle, 140 of the 144 cases relock within 13,895 cycles,
+and four cases of stream 0 at the -200 ppm converter corner with -100 ppm
+symbols settle 0.9 sample from the others and do not relock (run
+model-bench-1). Two converters at +2% at once left the other two locked, and
+every converter stopped for 2,000 cycles restarted acquisition.
 
 Output alignment
 ~~~~~~~~~~~~~~~~
@@ -835,7 +852,9 @@ stage.
 Three cycles remain on the longer path for wire pipelining found at
 placement. The loop design also counts the interpolator's latency from
 the accumulator to the output, which lies outside this bound. The
-reference model runs with these latencies and must show lock within
+reference model runs with these latencies, each counted to the model cycle
+that uses the value (the Loop design document, section Latencies), and must
+show lock within
 20,000 cycles and alignment within 1/32 sample at the ppm corners.
 
 Memories

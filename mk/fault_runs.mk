@@ -8,13 +8,15 @@ FAULT_RUNS := +test=faults,+stream=0,+start=22000,+first=fast +test=faults,+stre
 .PHONY: fault-runs fault-model
 
 # The reference model's single faults: +2%, -2% and a stopped clock for 10,000 cycles on each
-# stream, at the six ppm corners and two start times (144 cases), against the relock bound.
-FAULT_MODEL_JOBS ?= 8
+# stream, at the six ppm corners and two start times (144 cases), against the relock bound, on
+# the testbench's stimulus, with which the model and the bench lock alike (make model-bench-lock).
+FAULT_MODEL_JOBS ?= 4
+FAULT_MODEL_STIMULUS ?= bench
 fault-model:
 	@mkdir -p $(FAULT_BUILD)
 	python3 model/fault_runs.py --jobs $(FAULT_MODEL_JOBS) --rules auto --corners --streams 0,1,2,3 --offsets 0,1311 \
-	  --kinds ppm:20000,ppm:-20000,stop:0 --fault-cycles 10000 --bound 20000 --json $(FAULT_BUILD)/model.json \
-	  $(FAULT_MODEL_ARGS) > $(FAULT_BUILD)/model.log
+	  --kinds ppm:20000,ppm:-20000,stop:0 --fault-cycles 10000 --bound 20000 --stimulus $(FAULT_MODEL_STIMULUS) \
+	  --json $(FAULT_BUILD)/model.json $(FAULT_MODEL_ARGS) > $(FAULT_BUILD)/model.log
 
 # patched copies: $(call fault_sources,folder,patches)
 define fault_sources
@@ -63,3 +65,33 @@ endef
 fault-runs:
 	$(call fault_sources,$(FAULT_BUILD)/rtl,)
 	$(call fault_simulate,$(FAULT_BUILD)/rtl,$(TOP_RTL),pass)
+
+# The bench's relock cases and the reference model on the same stimulus: the model runs once on
+# the words that the bench wrote into the FIFOs (the probe's trace) and once on simulate.py's copy
+# of the bench's stimulus, and every stream's lock, and the faulted stream's relock, must agree
+# within MODEL_BENCH_TOLERANCE cycles (the Loop design document, section Model and testbench).
+MODEL_BENCH_BUILD := build/model_bench
+MODEL_BENCH_RUNS := +test=faults,+case=relock,+stream=2,+start=26000,+first=fast \
+  +test=faults,+case=relock,+stream=2,+start=26000,+first=slow
+MODEL_BENCH_TOLERANCE ?= 1
+MODEL_BENCH_ARGS ?=
+
+.PHONY: model-bench-lock
+model-bench-lock:
+	$(call fault_sources,$(MODEL_BENCH_BUILD)/rtl,)
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(MODEL_BENCH_BUILD)/rtl/src/,$(TOP_RTL)) $(MODEL_BENCH_BUILD)/rtl/src/tb/asrc_tb.sv \
+	  tests/model_bench/lock_probe.sv > $(MODEL_BENCH_BUILD)/files.f
+	@failed=0; \
+	for run in $(MODEL_BENCH_RUNS); do \
+	  name=$$(echo $$run | tr '+=,' '_-_'); log=$(MODEL_BENCH_BUILD)/$$name.log; \
+	  $(call simulate,$(MODEL_BENCH_BUILD)/files.f,asrc_tb,$(SIM_SEED),$$log,$(call sim_include,$(MODEL_BENCH_BUILD)/rtl/src/tb) \
+	    $$(echo $$run | tr ',' ' ') +period_ns=$(LOOP_PERIOD_NS) +lock_trace=$(MODEL_BENCH_BUILD)/$$name.trace); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "model-bench lock $$run: bench FAILED (exit $$status)"; grep -m 4 'rror\|BENCH' $$log | cut -c1-200; failed=1; continue; \
+	  fi; \
+	  python3 model/bench_lock.py $(MODEL_BENCH_BUILD)/$$name.trace --log $$log --tolerance $(MODEL_BENCH_TOLERANCE) \
+	    $(MODEL_BENCH_ARGS) || failed=1; \
+	done; \
+	test $$failed -eq 0 || { echo "model-bench lock check FAILED"; exit 1; }
+	@echo "model-bench lock check passed: $(words $(MODEL_BENCH_RUNS)) runs within $(MODEL_BENCH_TOLERANCE) cycles"

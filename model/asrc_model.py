@@ -23,12 +23,19 @@ CORE_MHZ = 137.5
 ADC_MHZ = 125.0
 SYMBOL_MBD = 56.0
 
-# loop latencies in core cycles
+# Loop latencies in model cycles, as the RTL runs them on the bench's FIFO words. A model
+# cycle that uses a value is one less than the count of registers up to and including the
+# phase register, which the specification's Timing loop budget gives (10 and 11).
 INTERP_LATENCY = 8
-OUTPUT_TO_FILTER = 6
-RATE_STEP_LATENCY = 10
-STROBE_LATENCY = 11
-FILL_LATENCY = 5
+OUTPUT_TO_FILTER = 5
+RATE_STEP_LATENCY = 9
+STROBE_LATENCY = 10
+FILL_LATENCY = 7
+STEER_LATENCY = 2
+# cycles by which the estimator's sets and the filters' integrate flags are older than the recovery rule's
+ESTIMATE_SET_AGE = 2
+DETECTOR_RUNNING_AGE = 1
+FILTER_SET_AGE = 1
 WRITE_SYNC_CYCLES = 2
 READ_SYNC_CYCLES = 2
 LEVEL_AVERAGE_CYCLES = 64
@@ -60,6 +67,12 @@ ACQUIRED_CYCLES = 4096
 SETTLED_CYCLES = 512
 # a faulted stream's lock detector starts once it has not been steered for this many cycles
 LOCK_SETTLED_CYCLES = 4096
+# cycles by which the recovery rule, and the lock detectors' running input, see the partitions' levels,
+# running flags and slips after System gives them, as the top captures them
+USE_LEVEL_DELAY = 2
+USE_RUNNING_DELAY = 2
+USE_SLIP_DELAY = 2
+LOCK_RUNNING_DELAY = 1
 
 # gains at reset, {shift[4:0], mantissa[3:0]}
 KP_COMMON_RESET = 0x18B
@@ -334,8 +347,9 @@ class Top:
         self.correction_decided = False
         self.strobe_pipe = deque([(False, False, 0)] * (STROBE_LATENCY - OUTPUT_TO_FILTER))
         self.rate_pipe = [deque([RATE_NOMINAL] * (RATE_STEP_LATENCY - OUTPUT_TO_FILTER)) for _ in range(STREAMS)]
-        # levels arrive one cycle old from System
-        self.level_pipe = [deque([0] * (FILL_LATENCY - 1)) for _ in range(STREAMS)]
+        # levels arrive one cycle old from System, and the fill term then shares the rate pipe
+        self.level_pipe = [deque([0] * (FILL_LATENCY - 1 - RATE_STEP_LATENCY + OUTPUT_TO_FILTER))
+                           for _ in range(STREAMS)]
         self.strobe_rate = STROBE_NOMINAL
         self.last_errors = [0] * STREAMS
         self.symbols = 0
@@ -350,76 +364,106 @@ class Top:
         self.acquired = False
         self.in_use = [True] * STREAMS
         self.tracking = [True] * STREAMS
+        self.integrate = [True] * STREAMS
+        self.lock_running = [False] * STREAMS
         self.others_in_use = [3] * STREAMS
+        self.steer_pipe = [deque([0] * STEER_LATENCY) for _ in range(STREAMS)]
+        self.estimate_sets = deque([([True] * STREAMS, [True] * STREAMS, [3] * STREAMS)] * ESTIMATE_SET_AGE,
+                                   maxlen=ESTIMATE_SET_AGE + 1)
+        self.filter_sets = deque([[True] * STREAMS] * FILTER_SET_AGE, maxlen=FILTER_SET_AGE + 1)
+        self.use_inputs = deque([([0] * STREAMS, [False] * STREAMS, [False] * STREAMS)] * 4, maxlen=4)
 
     def update_use(self, levels, running, slips):
-        """Fault, steering and in-use flags, once a cycle from the captured partition outputs."""
+        """Fault, steering and in-use registers, once a cycle, each from the values of the cycle
+        before and from the partition outputs as the top has captured them."""
+        self.use_inputs.appendleft((list(levels), list(running), list(slips)))
+        levels = self.use_inputs[USE_LEVEL_DELAY][0]
+        running = self.use_inputs[USE_RUNNING_DELAY][1]
+        lock_running = self.use_inputs[LOCK_RUNNING_DELAY][1]
+        slips = self.use_inputs[USE_SLIP_DELAY][2]
         manual = self.registers.manual_recovery
         enable = self.registers.enable
-        # acquisition ends once every enabled stream has held lock together for ACQUIRED_CYCLES
         enabled = [s for s in range(STREAMS) if enable[s]]
-        acquired_before = self.acquired
-        if enabled and all(self.lock[s].locked for s in enabled):
-            self.acquire_count = min(self.acquire_count + 1, ACQUIRED_CYCLES)
+        locked = [self.lock[s].locked for s in range(STREAMS)]
+        fault = list(self.fault)
+        steering = [bool(self.steer[s]) for s in range(STREAMS)]
+        settled = list(self.settled)
+        acquired = self.acquired
+        active = [enable[s] and running[s] for s in range(STREAMS)]
+        healthy = [active[s] and not fault[s] for s in range(STREAMS)]
+        # with fewer than two healthy streams of two or more, acquisition starts again, also when
+        # a restart has already cleared acquired and slips have faulted the streams since
+        restart = not manual and sum(active) >= 2 and sum(healthy) < 2
+        if manual:
+            use = [True] * STREAMS
+        elif restart:
+            use = active
+        elif sum(healthy) >= 2:
+            use = healthy
         else:
+            use = [active[s] and not steering[s] for s in range(STREAMS)]
+
+        # acquisition ends once every enabled stream has held lock together for ACQUIRED_CYCLES
+        if restart:
+            self.acquired = False
             self.acquire_count = 0
-        if self.acquire_count >= ACQUIRED_CYCLES:
-            self.acquired = True
-        for stream in range(STREAMS):
-            locked = self.lock[stream].locked
-            rise = locked and not self.locked_before[stream]
-            fall = self.locked_before[stream] and not locked
-            enabled_now = enable[stream] and not self.enable_before[stream]
-            self.locked_before[stream] = locked
-            self.enable_before[stream] = enable[stream]
-            level = levels[stream] << LEVEL_FRACTION
-            self.level_average[stream] += (level - self.level_average[stream]) >> LEVEL_AVERAGE_SHIFT
-            if manual:
-                self.fault[stream] = False
-                self.steer[stream] = 0
-                continue
-            # the home level follows a healthy stream, slowly once it is locked, and holds through a fault
-            distance = self.level_average[stream] - (self.home[stream] >> HOME_AVERAGE_SHIFT)
-            if running[stream] and locked and not self.fault[stream] and home_follows(distance):
-                self.home[stream] += ((self.level_average[stream] << HOME_AVERAGE_SHIFT) - self.home[stream]) >> HOME_AVERAGE_SHIFT
-            elif running[stream] and not locked and not self.acquired:
-                self.home[stream] = self.level_average[stream] << HOME_AVERAGE_SHIFT
-            distance = self.level_average[stream] - (self.home[stream] >> HOME_AVERAGE_SHIFT)
-            if slips[stream] or (acquired_before and (fall or enabled_now)):
-                self.fault[stream] = True
-            elif rise and abs(distance) <= STEER_START:
-                self.fault[stream] = False
-            if self.steer[stream] or not running[stream]:
-                self.settled[stream] = 0
+        else:
+            if self.acquire_count == ACQUIRED_CYCLES:
+                self.acquired = True
+            if enabled and all(locked[s] for s in enabled):
+                self.acquire_count = min(self.acquire_count + 1, ACQUIRED_CYCLES)
             else:
-                self.settled[stream] = min(self.settled[stream] + 1, LOCK_SETTLED_CYCLES)
-            if not running[stream] or not self.fault[stream]:
+                self.acquire_count = 0
+
+        for stream in range(STREAMS):
+            lost = self.locked_before[stream] and not locked[stream]
+            gained = locked[stream] and not self.locked_before[stream]
+            enabled_now = enable[stream] and not self.enable_before[stream]
+            average = self.level_average[stream]
+            home = self.home[stream]
+            distance = average - (home >> HOME_AVERAGE_SHIFT)
+            near = abs(distance) <= STEER_START
+            self.level_average[stream] = average + (((levels[stream] << LEVEL_FRACTION) - average) >> LEVEL_AVERAGE_SHIFT)
+
+            # the home level follows a healthy stream, slowly once it is locked, and holds through a fault
+            if running[stream] and locked[stream] and not fault[stream] and home_follows(distance):
+                self.home[stream] = home + (((average << HOME_AVERAGE_SHIFT) - home) >> HOME_AVERAGE_SHIFT)
+            elif running[stream] and not locked[stream] and not acquired:
+                self.home[stream] = average << HOME_AVERAGE_SHIFT
+
+            if manual or restart:
+                self.fault[stream] = False
+            elif slips[stream] or (acquired and (lost or enabled_now)):
+                self.fault[stream] = True
+            elif gained and near:
+                self.fault[stream] = False
+
+            if manual or restart or not running[stream] or not fault[stream]:
                 self.steer[stream] = 0
-            elif distance > STEER_START:
-                self.steer[stream] = 1
-            elif distance < -STEER_START:
-                self.steer[stream] = -1
+            elif not near:
+                self.steer[stream] = 1 if distance > 0 else -1
             elif STEER_STOP_LOW <= distance <= STEER_STOP_HIGH:
                 self.steer[stream] = 0
-        if manual:
-            self.in_use = [True] * STREAMS
-            self.tracking = [True] * STREAMS
-        else:
-            active = [enable[s] and running[s] for s in range(STREAMS)]
-            healthy = [active[s] and not self.fault[s] for s in range(STREAMS)]
-            # with fewer than two healthy streams of two or more, acquisition starts again
-            if acquired_before and sum(active) >= 2 and sum(healthy) < 2:
-                self.acquired = False
-                self.acquire_count = 0
-                self.fault = [False] * STREAMS
-                self.steer = [0] * STREAMS
-                healthy = list(active)
-            if sum(healthy) >= 2:
-                self.in_use = healthy
+
+            if steering[stream] or not running[stream]:
+                self.settled[stream] = 0
             else:
-                self.in_use = [active[s] and not self.steer[s] for s in range(STREAMS)]
-            self.tracking = [not self.steer[s] for s in range(STREAMS)]
-        self.others_in_use = [sum(self.in_use) - int(self.in_use[s]) for s in range(STREAMS)]
+                self.settled[stream] = min(settled[stream] + 1, LOCK_SETTLED_CYCLES)
+
+            # a steered stream, or a faulted one until it has settled, counts as not running for lock
+            allowed = not steering[stream] and (not fault[stream] or settled[stream] >= LOCK_SETTLED_CYCLES)
+            self.lock_running[stream] = lock_running[stream] and allowed
+            if not self.lock_running[stream]:
+                self.lock[stream].drop()
+
+        self.locked_before = locked
+        self.enable_before = list(enable)
+        self.in_use = use
+        self.tracking = [manual or not steering[s] for s in range(STREAMS)]
+        self.integrate = [manual or not fault[s] or settled[s] >= SETTLED_CYCLES for s in range(STREAMS)]
+        self.others_in_use = [sum(use) - int(use[s]) for s in range(STREAMS)]
+        self.estimate_sets.append((self.in_use, self.tracking, self.others_in_use))
+        self.filter_sets.append(self.integrate)
 
     def delay_in_use(self, stream):
         latest = max(self.correction)
@@ -446,19 +490,19 @@ class Top:
             _, errors, running = self.pending_errors.popleft()
             self.last_errors = errors
             self.symbols += 1
-            # each differential error is the stream's own error against the streams in use
-            common = sum(e for e, used in zip(errors, self.in_use) if used)
+            # each differential error is the stream's own error against the streams in use, with the
+            # sets that the estimator and the filters hold in their own stages
+            in_use, tracking, others_in_use = self.estimate_sets[0]
+            integrate = self.filter_sets[0]
+            common = sum(e for e, used in zip(errors, in_use) if used)
             self.common.update(common)
             for stream in range(STREAMS):
-                others = common - (errors[stream] if self.in_use[stream] else 0)
-                own = self.others_in_use[stream] * errors[stream] if self.tracking[stream] else 0
+                others = common - (errors[stream] if in_use[stream] else 0)
+                own = others_in_use[stream] * errors[stream] if tracking[stream] else 0
                 # a faulted stream's integrator holds while its converter still needs steering
-                integrate = not self.fault[stream] or self.settled[stream] >= SETTLED_CYCLES
-                self.differential[stream].update(own - others, integrate)
+                self.differential[stream].update(own - others, integrate[stream])
             for stream in range(STREAMS):
-                alive = (self.registers.enable[stream] and running[stream] and not self.steer[stream]
-                         and (not self.fault[stream] or self.settled[stream] >= LOCK_SETTLED_CYCLES))
-                self.lock[stream].update(errors[stream], alive)
+                self.lock[stream].update(errors[stream], self.lock_running[stream])
             self.update_alignment()
 
     def update_alignment(self):
@@ -515,13 +559,16 @@ class Top:
             fill = apply_gain(level - FIFO_START_LEVEL, self.registers.k_fill)
             loop = self.differential[stream]
             step = RATE_NOMINAL + fill - loop.proportional - loop.integral
-            step = max(RATE_MIN, min(RATE_MAX, step))
-            if self.steer[stream] > 0:
+            self.rate_pipe[stream].append(max(RATE_MIN, min(RATE_MAX, step)))
+            step = self.rate_pipe[stream].popleft()
+            # steering replaces the rate step at the top's output register, after the sum
+            self.steer_pipe[stream].append(self.steer[stream])
+            steer = self.steer_pipe[stream].popleft()
+            if steer > 0:
                 step = RATE_MAX
-            elif self.steer[stream] < 0:
+            elif steer < 0:
                 step = RATE_MIN
-            self.rate_pipe[stream].append(step)
-            rate_steps.append(self.rate_pipe[stream].popleft())
+            rate_steps.append(step)
         return rate_steps, strobe, symbol, offset
 
 
@@ -536,6 +583,7 @@ class System:
         self.converters = converters
         self.edge_index = [0] * STREAMS
         self.output_pipe = deque([None] * INTERP_LATENCY)
+        self.running_history = deque([[False] * STREAMS] * DETECTOR_RUNNING_AGE)
         self.levels = [0] * STREAMS
         self.running = [False] * STREAMS
         self.slips = [False] * STREAMS
@@ -567,10 +615,10 @@ class System:
             self.output_pipe.append([(r["output"][0], r["output"][1], r["output"][2], symbol) for r in results])
         else:
             self.output_pipe.append(None)
-        if emerging is not None:
-            self.top.observe(cycle, emerging, self.running)
-        else:
-            self.top.observe(cycle, [None] * STREAMS, self.running)
+        # the detectors see the running flags as the top has captured them
+        self.running_history.append(list(self.running))
+        running = self.running_history.popleft()
+        self.top.observe(cycle, emerging if emerging is not None else [None] * STREAMS, running)
 
         if probe is not None:
             probe.cycle(cycle, rate_steps, strobe, symbol, offset, results, emerging)

@@ -12,15 +12,19 @@ import asrc_model as model  # noqa: E402
 import simulate  # noqa: E402
 
 TOLERANCE = 1.0 / 32
+BENCH_SEED = 0xFA170000
 
 
 def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_ns, manual,
-        adc_ppm=(200.0, -200.0, 200.0, -200.0), symbol_ppm=100.0):
+        adc_ppm=(200.0, -200.0, 200.0, -200.0), symbol_ppm=100.0, stimulus="model", seed=None):
     cycles = fault_start + fault_cycles + after_cycles
     faulted = stream if isinstance(stream, tuple) else (stream,)
+    if seed is None:
+        # the testbench's fault runs seed their symbols with the faulted stream
+        seed = BENCH_SEED + faulted[0] if stimulus == "bench" else 1
     scenario = simulate.Scenario(name=name, cycles=cycles, start_ns=start_ns, adc_ppm=adc_ppm, symbol_ppm=symbol_ppm,
                                  faults=tuple((s, kind, fault_start, fault_cycles, ppm) for s in faulted),
-                                 manual_recovery=manual)
+                                 manual_recovery=manual, stimulus=stimulus, seed=seed)
     converters, source = simulate.build(scenario)
     registers = model.Registers()
     registers.manual_recovery = manual
@@ -128,6 +132,12 @@ def main():
     parser.add_argument("--start-ns", default="40,130,75,210")
     parser.add_argument("--rules", default="auto,manual")
     parser.add_argument("--corners", action="store_true", help="every fault at each of the six ppm corners")
+    parser.add_argument("--adc-ppm", default="200,-200,200,-200", help="converters without --corners")
+    parser.add_argument("--symbol-ppm", type=float, default=100.0, help="symbols without --corners")
+    parser.add_argument("--stimulus", choices=("model", "bench"), default="model",
+                        help="the loop design's converters and symbols, or the testbench's")
+    parser.add_argument("--seed", type=lambda text: int(text, 0),
+                        help="symbol seed; by default 1, or the testbench's seed of the faulted stream")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--json", type=Path)
     parser.add_argument("--bound", type=int, help="fail unless every faulted stream relocks within this many "
@@ -143,7 +153,7 @@ def main():
         model.home_follows = lambda distance: low <= distance <= high
     if args.steer_stop:
         model.STEER_STOP_LOW, model.STEER_STOP_HIGH = (int(v) for v in args.steer_stop.split(","))
-    corners = [((200.0, -200.0, 200.0, -200.0), 100.0)]
+    corners = [(tuple(float(v) for v in args.adc_ppm.split(",")), args.symbol_ppm)]
     if args.corners:
         corners = [(adc, symbol) for adc in ((200.0, -200.0, 200.0, -200.0), (200.0,) * 4, (-200.0,) * 4)
                    for symbol in (100.0, -100.0)]
@@ -153,14 +163,18 @@ def main():
             stream_sets = [int(v) for v in args.streams.split(",")]
             if args.together:
                 stream_sets = [tuple(stream_sets)]
-            for stream in stream_sets:
-                for kind_text in args.kinds.split(","):
-                    kind, ppm = kind_text.split(":")
+            for kind_text in args.kinds.split(","):
+                kind, ppm = kind_text.split(":")
+                # every converter stopped at once, in one run
+                streams = [tuple(range(model.STREAMS))] if kind == "all-stop" else stream_sets
+                kind = "stop" if kind == "all-stop" else kind
+                for stream in streams:
                     for offset in (int(v) for v in args.offsets.split(",")):
                         label = "".join(str(v) for v in stream) if isinstance(stream, tuple) else stream
                         name = f"{kind}{ppm}_s{label}_o{offset}_{adc_ppm[0]:+.0f}{adc_ppm[1]:+.0f}_{symbol_ppm:+.0f}"
                         jobs.append((name, stream, kind, float(ppm), args.fault_start + offset, args.fault_cycles,
-                                     args.after, start_ns, rule == "manual", adc_ppm, symbol_ppm))
+                                     args.after, start_ns, rule == "manual", adc_ppm, symbol_ppm, args.stimulus,
+                                     args.seed))
     with Pool(args.jobs) as pool:
         results = pool.starmap(run, jobs)
     for result in results:

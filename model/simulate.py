@@ -18,6 +18,20 @@ ROLL_OFF = 0.35
 PULSE_SPAN = 16
 TOLERANCE = 1.0 / 32
 
+# the testbench's stimulus (tb/asrc_tb.sv, start_converters and signal_at): its core period,
+# converter phases and reset order, and its symbols and windowed pulse
+BENCH_CORE_PERIOD_NS = 7.272
+BENCH_PULSE_SPAN = 6
+BENCH_SYMBOLS = 65536
+BENCH_PHASE_NS = (0.7, 3.0, 5.3, 7.6)
+BENCH_SAMPLE_NS = 8.0
+BENCH_START_NS = 20.0
+BENCH_RELEASE_NS = 3090.0
+# the write side's reset synchronizer and clear let the third converter edge after the core
+# release take the first word, and a word's pointer reaches the core side four edges later
+BENCH_FIRST_EDGE = 3
+PUBLISH_EDGES = 4
+
 
 @dataclass
 class Scenario:
@@ -37,12 +51,15 @@ class Scenario:
     # converter faults: (stream, "ppm" or "stop", first core cycle, core cycles, ppm while it lasts)
     faults: tuple = ()
     manual_recovery: bool = False
+    # "model": the loop design's converters and symbols; "bench": the testbench's, with seed
+    # as its symbol seed
+    stimulus: str = "model"
 
 
 class Converter:
-    def __init__(self, edge_seconds, valid, sample_i, sample_q, delay_seconds):
+    def __init__(self, edge_seconds, valid, sample_i, sample_q, delay_seconds, edge_cycle=None):
         self.edge_seconds = edge_seconds
-        self.edge_cycle = (edge_seconds / CORE_PERIOD).tolist()
+        self.edge_cycle = (edge_seconds / CORE_PERIOD).tolist() if edge_cycle is None else edge_cycle
         self.valid = valid.tolist()
         self.sample_i = sample_i.tolist()
         self.sample_q = sample_q.tolist()
@@ -76,20 +93,91 @@ class SymbolSource:
         return self.amplitude * (self.symbols[index] * pulse).sum(axis=1)
 
 
-def converter_edges(scenario, stream):
+class BenchSource:
+    def __init__(self, scenario):
+        self.period = 1.0 / (model.SYMBOL_MBD * 1e6 * (1.0 + scenario.symbol_ppm * 1e-6))
+        self.start = 0.0
+        self.amplitude = scenario.amplitude
+        state = scenario.seed & 0xFFFFFFFF
+        self.symbols = np.zeros(BENCH_SYMBOLS, dtype=complex)
+        for k in range(BENCH_SYMBOLS):
+            state ^= (state << 13) & 0xFFFFFFFF
+            state ^= state >> 17
+            state ^= (state << 5) & 0xFFFFFFFF
+            self.symbols[k] = complex(1 if state >> 7 & 1 else -1, 1 if state >> 19 & 1 else -1)
+
+    @staticmethod
+    def pulse(u):
+        small = np.abs(u) < 1e-12
+        safe = np.where(small, 1.0, u)
+        denominator = 1.0 - (2.0 * ROLL_OFF * safe) ** 2
+        singular = np.abs(denominator) < 1e-9
+        shape = np.where(singular, np.pi / 4.0, np.cos(np.pi * ROLL_OFF * safe) / np.where(singular, 1.0, denominator))
+        window = np.cos(np.pi * safe / (2.0 * BENCH_PULSE_SPAN))
+        value = np.sin(np.pi * safe) / (np.pi * safe) * shape * window * window
+        value = np.where(small, 1.0, value)
+        return np.where(np.abs(u) >= BENCH_PULSE_SPAN, 0.0, value)
+
+    def waveform(self, t):
+        u = (t - self.start) / self.period
+        centre = np.floor(u).astype(np.int64)
+        k = centre[:, None] + np.arange(1 - BENCH_PULSE_SPAN, BENCH_PULSE_SPAN + 1)[None, :]
+        inside = (k >= 0) & (k < BENCH_SYMBOLS)
+        weight = np.where(inside, self.pulse(u[:, None] - k), 0.0)
+        return self.amplitude * (weight * self.symbols[np.clip(k, 0, BENCH_SYMBOLS - 1)]).sum(axis=1)
+
+
+def bench_timing():
+    """Core period, the core release and the first core edge after it, in ns from the signal's start."""
+    period = BENCH_CORE_PERIOD_NS
+    # start_converters starts the signal 20 ns after a falling core edge and releases the core at
+    # the first falling edge 3,090 ns after that
+    release = math.ceil((BENCH_RELEASE_NS + BENCH_START_NS) / period) * period - BENCH_START_NS
+    return period, release, release + period / 2.0
+
+
+def bench_edges(scenario, stream, release, core_period, end):
+    """Rising converter edges in ns as the testbench's converter process computes them. A fault from
+    cycle c after the core release changes the period, or holds the clock low from the next falling
+    edge, until cycle c + length."""
+    normal = BENCH_SAMPLE_NS / (1.0 + scenario.adc_ppm[stream] * 1e-6)
+    faults = [(release + start * core_period, release + (start + length) * core_period, kind, ppm)
+              for fault_stream, kind, start, length, ppm in scenario.faults if fault_stream == stream]
+
+    def period_at(time):
+        for begin, stop, kind, ppm in faults:
+            if kind == "ppm" and begin <= time < stop:
+                return BENCH_SAMPLE_NS / (1.0 + ppm * 1e-6)
+        return normal
+
+    holds = sorted((begin, stop - begin) for begin, stop, kind, _ in faults if kind == "stop")
+    edges = []
+    edge = BENCH_PHASE_NS[stream]
+    while edge < end:
+        edges.append(edge)
+        edge += period_at(edge) / 2.0
+        falling = edge
+        edge += period_at(falling) / 2.0
+        while holds and holds[0][0] <= falling:
+            edge += holds.pop(0)[1]
+    return np.array(edges)
+
+
+def converter_edges(scenario, stream, first=None, origin=0.0, core_period=CORE_PERIOD, extra=0):
     period = ADC_PERIOD / (1.0 + scenario.adc_ppm[stream] * 1e-6)
-    # a small irrational offset keeps converter edges off core edges
-    first = scenario.start_ns[stream] * 1e-9 + 0.0137 * CORE_PERIOD * math.sqrt(2 + stream)
-    end = scenario.cycles * CORE_PERIOD + 4 * period
+    if first is None:
+        # a small irrational offset keeps converter edges off core edges
+        first = scenario.start_ns[stream] * 1e-9 + 0.0137 * CORE_PERIOD * math.sqrt(2 + stream)
+    end = origin + scenario.cycles * core_period + (4 + extra) * period
     faults = sorted((f for f in scenario.faults if f[0] == stream), key=lambda f: f[2])
     if not faults:
-        count = int(scenario.cycles * CORE_PERIOD / period) + 4
+        count = int((origin + scenario.cycles * core_period) / period) + 4 + extra
         return first + np.arange(count) * period
     pieces = []
     time = first
     for _, kind, start, length, ppm in faults:
-        begin = start * CORE_PERIOD
-        stop = (start + length) * CORE_PERIOD
+        begin = origin + start * core_period
+        stop = origin + (start + length) * core_period
         count = max(0, int(np.ceil((begin - time) / period)))
         pieces.append(time + np.arange(count) * period)
         time = time + count * period
@@ -109,7 +197,21 @@ def converter_edges(scenario, stream):
 def make_converters(scenario, source, rng):
     converters = []
     for stream in range(model.STREAMS):
-        edges = converter_edges(scenario, stream)
+        edge_cycle = None
+        if scenario.stimulus == "bench":
+            core_period, release, first_core_edge = bench_timing()
+            end = first_core_edge + (scenario.cycles + 8) * core_period + (PUBLISH_EDGES + 1) * BENCH_SAMPLE_NS
+            edges = bench_edges(scenario, stream, release, core_period, end)
+            edges = edges[np.flatnonzero(edges > release)[BENCH_FIRST_EDGE - 1]:]
+            # A word published between core edges a - 1 and a enters the level of cycle a + 2. Core
+            # edges lie on the same grid, and a word published on an edge misses it.
+            # the simulator puts every edge on its 1 ps grid
+            published = np.round(edges[PUBLISH_EDGES:] * 1000.0) / 1000.0
+            edges = edges[:len(published)]
+            edge_cycle = (np.round((published - first_core_edge) / core_period, 6) + 1.0).tolist()
+            edges = edges * 1e-9
+        else:
+            edges = converter_edges(scenario, stream)
         count = len(edges)
         delay = scenario.delay[stream] * ADC_PERIOD
         signal = source.waveform(edges - delay)
@@ -124,7 +226,7 @@ def make_converters(scenario, source, rng):
         for gap_stream, first, length in scenario.gaps:
             if gap_stream == stream:
                 valid[first:first + length] = False
-        converters.append(Converter(edges, valid, sample_i, sample_q, delay))
+        converters.append(Converter(edges, valid, sample_i, sample_q, delay, edge_cycle))
     return converters
 
 
@@ -135,7 +237,7 @@ def apply_gains(registers, gains):
 
 def build(scenario):
     rng = np.random.default_rng(scenario.seed)
-    source = SymbolSource(scenario, rng)
+    source = BenchSource(scenario) if scenario.stimulus == "bench" else SymbolSource(scenario, rng)
     return make_converters(scenario, source, rng), source
 
 

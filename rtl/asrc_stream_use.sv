@@ -205,12 +205,14 @@ module asrc_stream_use
   // streams in use
   // Fewer than two healthy streams of two or more active ones start acquisition
   // again; otherwise, with fewer than two, every active stream that is not
-  // steered is used.
+  // steered is used. The restart does not wait for acquired, because the slips
+  // of converters that stop together come after the restart that their lost
+  // locks started, and would otherwise leave every stream faulted.
   assign active = stream_enable & running;
   assign healthy = active & ~fault;
   assign healthy_count = 3'(healthy[0]) + 3'(healthy[1]) + 3'(healthy[2]) + 3'(healthy[3]);
   assign active_count = 3'(active[0]) + 3'(active[1]) + 3'(active[2]) + 3'(active[3]);
-  assign restart = acquired && !manual_recovery && active_count >= 3'd2 && healthy_count < 3'd2;
+  assign restart = !manual_recovery && active_count >= 3'd2 && healthy_count < 3'd2;
   assign use_next = manual_recovery ? 4'hF
                   : restart ? active
                   : (healthy_count >= 3'd2) ? healthy

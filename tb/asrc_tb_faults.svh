@@ -6,6 +6,8 @@
   localparam int RELOCK_FAULT_CYCLES = 10000;
   localparam int RELOCK_WATCH_CYCLES = 30000;
   localparam int ACQUIRE_CYCLES = 4096;
+  localparam int ALL_STOP_CYCLES = 2000;
+  localparam int RESTART_CYCLES = 20000;
   localparam int JUDGED_CYCLES = 2500;
   localparam int SLIP_POLLS = 16;
   localparam int GAP_SAMPLES = 200;
@@ -296,6 +298,15 @@
       relock_watch_cycles = RELOCK_WATCH_CYCLES;
       run_fault(s, fault_kind_t'(first), $realtime, $realtime + RELOCK_FAULT_CYCLES * core_period_ns, -1.0, settled_ns,
                 done_ns);
+    end else if (fault_case == "allstop") begin
+      label = $sformatf("faults +case=allstop +start=%0d", start_cycles);
+      symbol_ns = NOMINAL_SYMBOL_NS / (1.0 - 100.0e-6);
+      set_converters(200.0, 200.0, 200.0, 200.0);
+      set_paths(0.1, 0.35, 0.6, 0.85);
+      bring_up(32'hFA17_0004, 8.0, label, locked_ns);
+      settled_ns = settled_from(locked_ns, core_release_ns);
+      run_all_stop(label, core_release_ns + start_cycles * core_period_ns, settled_ns);
+      return;
     end else begin
       fail($sformatf("faults: no case %s with stream %0d and first fault %s", fault_case, s, first_kind));
       return;
@@ -322,4 +333,55 @@
     for (int s = 0; s < STREAMS; s++)
       if (mask[s] && (slip[s] || slip[4 + s]))
         count_miss(MISS_SLIP, s, slip, label);
+  endtask
+
+  // Every converter stops at once and comes back, after acquisition has ended. The block must
+  // start acquisition again and lock all four streams within the first acquisition's bound.
+  task automatic run_all_stop(input string label, input real first_ns, input real settled_ns);
+    real return_ns;
+    real relocked_ns;
+    real judged_ns;
+    fault_watch(first_ns - 1000.0, label);
+    report_alignment(label);
+    fault_watch(first_ns, label);
+    for (int t = 0; t < STREAMS; t++)
+      if (locked_since_ns[t] < 0.0 || cycles_since(locked_since_ns[t]) < ACQUIRE_CYCLES)
+        fail($sformatf("%s: stream %0d locked for only %0.0f cycles when the converters stop, acquisition needs %0d",
+                       label, t, locked_since_ns[t] < 0.0 ? 0.0 : cycles_since(locked_since_ns[t]), ACQUIRE_CYCLES));
+    check_timing(settled_ns, first_ns, 4'hF, 1'b1, {label, ", before the stop"});
+
+    // the stop, with no stream held to lock until all four are back
+    under_fault = 4'hF;
+    ever_faulted = 4'hF;
+    for (int t = 0; t < STREAMS; t++)
+      adc_hold_ns[t] = ALL_STOP_CYCLES * core_period_ns;
+    return_ns = $realtime + ALL_STOP_CYCLES * core_period_ns;
+    wait_until(return_ns, 4'h0, label);
+    return_ns = $realtime;
+    relocked_ns = -1.0;
+    while (relocked_ns < 0.0 && cycles_since(return_ns) <= RELOCK_WATCH_CYCLES) begin
+      read_status(4'h0, label);
+      if (last_status[7:4] == 4'hF)
+        relocked_ns = $realtime;
+    end
+    if (relocked_ns < 0.0) begin
+      fail($sformatf("%s: not every stream locked within %0d cycles of the converters' return (STATUS %h)", label,
+                     RELOCK_WATCH_CYCLES, last_status));
+      return;
+    end
+    $display("LOCK %s: all four locked %0.0f cycles after the converters' return", label, cycles_since(return_ns));
+    if (cycles_since(return_ns) > RESTART_CYCLES)
+      fail($sformatf("%s: all four locked %0.0f cycles after the converters' return, bound %0d", label,
+                     cycles_since(return_ns), RESTART_CYCLES));
+
+    // a new acquisition, in which locks may come and go until it has settled as after a core release
+    judged_ns = settled_from(relocked_ns, return_ns);
+    fault_watch(judged_ns, label);
+    under_fault = 4'h0;
+    fault_watch(judged_ns + JUDGED_CYCLES * core_period_ns, label);
+    report_alignment(label);
+    check_timing(judged_ns, $realtime, 4'hF, 1'b1, {label, ", all streams after the restart"});
+    report_misses();
+    $display("FAULTS %s: restart %0.0f cycles after the return; all four after it %0.4f per window and %0.4f per output",
+             label, (relocked_ns - return_ns) / core_period_ns, timing_window_spread, timing_output_spread);
   endtask
