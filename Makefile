@@ -273,7 +273,7 @@ top-early: $(TOP_BUILD)/place.odb
 # only while eco/ holds a patch: it starts from the routed top, and sign-off then judges the
 # ECO's top as well (mk/eco.mk).
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
-  scan-sim xprop-sim loop-checks fault-runs fault-model gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
+  scan-sim xprop-sim loop-checks fault-runs fault-model-signoff gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
   grade-runs scaled-runs \
   $(if $(ECO_PATCHES),eco-signoff eco-checks)
 	@echo "sign-off of both levels$(if $(ECO_PATCHES), and of the ECO top), and the project's checks, ran"

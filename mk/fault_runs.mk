@@ -3,9 +3,10 @@
 FAULT_BUILD := build/fault_runs
 FAULT_RUNS := +test=faults,+stream=0,+start=22000,+first=fast +test=faults,+stream=2,+start=23311,+first=stop \
   +test=faults,+stream=1,+start=24777,+first=slow +test=faults,+case=slips \
-  +test=faults,+case=relock,+stream=2,+start=26000,+first=fast +test=faults,+case=relock,+stream=2,+start=26000,+first=slow
+  +test=faults,+case=relock,+stream=2,+start=26000,+first=fast +test=faults,+case=relock,+stream=2,+start=26000,+first=slow \
+  +test=faults,+case=allstop
 
-.PHONY: fault-runs fault-model
+.PHONY: fault-runs fault-model fault-model-signoff fault-misses
 
 # The reference model's single faults: +2%, -2% and a stopped clock for 10,000 cycles on each
 # stream, at the six ppm corners and two start times (144 cases), against the relock bound, on
@@ -17,6 +18,18 @@ fault-model:
 	python3 model/fault_runs.py --jobs $(FAULT_MODEL_JOBS) --rules auto --corners --streams 0,1,2,3 --offsets 0,1311 \
 	  --kinds ppm:20000,ppm:-20000,stop:0 --fault-cycles 10000 --bound 20000 --stimulus $(FAULT_MODEL_STIMULUS) \
 	  --json $(FAULT_BUILD)/model.json $(FAULT_MODEL_ARGS) > $(FAULT_BUILD)/model.log
+
+# In a sign-off, a miss of the bound must stand as the row fault-relock-model of signoff/pending,
+# and the row must go once the bound is met.
+fault-model-signoff:
+	@if $(MAKE) --no-print-directory fault-model; then \
+	  if grep -q '^fault-relock-model ' signoff/pending 2>/dev/null; then \
+	    echo "fault model: the bound is met, but signoff/pending still lists fault-relock-model"; exit 1; fi; \
+	else \
+	  grep -q '^fault-relock-model ' signoff/pending 2>/dev/null \
+	    || { echo "fault model FAILED, and signoff/pending does not list fault-relock-model"; exit 1; }; \
+	  echo "fault model: the bound is missed, open as fault-relock-model in signoff/pending"; \
+	fi
 
 # patched copies: $(call fault_sources,folder,patches)
 define fault_sources
@@ -31,11 +44,11 @@ endef
 fault_reasons = grep '^ERROR' $(1) | grep -v 'output at .* ns (\|mean timing error' | sed 's/^ERROR [0-9.]* ns: //' \
   | awk '{ kind = $$0; gsub(/[0-9.]+/, "N", kind); if (!seen[kind]++) print }' | cut -c1-160 | head -n 6 | sed 's/^/  /'
 
-# every fault run: $(call fault_simulate,folder,rtl files,verdict), the verdict pass or fail
+# every fault run: $(call fault_simulate,folder,rtl files,verdict[,runs]), the verdict pass or fail
 define fault_simulate
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(1)/src/,$(2)) $(1)/src/tb/asrc_tb.sv > $(1)/files.f
 	@failed=0; \
-	for run in $(FAULT_RUNS); do \
+	for run in $(if $(4),$(4),$(FAULT_RUNS)); do \
 	  log=$(1)/$$(echo $$run | tr '+=,' '_-_').log; \
 	  $(call simulate,$(1)/files.f,asrc_tb,$(SIM_SEED),$$log,$(call sim_include,$(1)/src/tb) $$(echo $$run | tr ',' ' ') +period_ns=$(LOOP_PERIOD_NS)); \
 	  status=$$?; \
@@ -95,3 +108,12 @@ model-bench-lock:
 	done; \
 	test $$failed -eq 0 || { echo "model-bench lock check FAILED"; exit 1; }
 	@echo "model-bench lock check passed: $(words $(MODEL_BENCH_RUNS)) runs within $(MODEL_BENCH_TOLERANCE) cycles"
+
+# Listed misses: runs that fail on rtl/ as the verification document says, each a case of the
+# model's fault list that misses the relock bound. The target fails if one of them passes.
+FAULT_MISSES := +test=faults,+case=relock,+stream=0,+start=26000,+first=fast \
+  +test=faults,+case=relock,+stream=0,+start=26000,+first=slow
+
+fault-misses:
+	$(call fault_sources,$(FAULT_BUILD)/misses,)
+	$(call fault_simulate,$(FAULT_BUILD)/misses,$(TOP_RTL),fail,$(FAULT_MISSES))

@@ -300,7 +300,7 @@
                 done_ns);
     end else if (fault_case == "allstop") begin
       label = $sformatf("faults +case=allstop +start=%0d", start_cycles);
-      symbol_ns = NOMINAL_SYMBOL_NS / (1.0 - 100.0e-6);
+      symbol_ns = nominal_symbol_ns / (1.0 - 100.0e-6);
       set_converters(200.0, 200.0, 200.0, 200.0);
       set_paths(0.1, 0.35, 0.6, 0.85);
       bring_up(32'hFA17_0004, 8.0, label, locked_ns);
@@ -341,7 +341,7 @@
     real return_ns;
     real relocked_ns;
     real judged_ns;
-    fault_watch(first_ns - 1000.0, label);
+    fault_watch(first_ns - bench_ns(1000.0), label);
     report_alignment(label);
     fault_watch(first_ns, label);
     for (int t = 0; t < STREAMS; t++)
