@@ -628,6 +628,56 @@ change to the recovery rule.
      - ``make gating-checks``
      - closed
 
+Findings on release 1.4
+-----------------------
+
+Three findings on release 1.4 were taken up in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The model and the bench locked thousands of cycles apart in the
+       same case (14,147 against 5,623), unexplained, so the model's claim
+       on 144 single faults carried to the RTL only as far as the two
+       agreed.
+     - high
+     - Two causes: the stimulus (the bench's symbols, pulse, converter
+       start and pointer publication), which the model now has, and loop
+       latencies one cycle too long in the model, now those of the RTL's
+       stages. The model runs cycle for cycle with the RTL. Under the
+       bench's stimulus, 4 of the 144 single faults never relock, and the
+       RTL fails the same case on stream 0.
+     - ``make model-bench-lock`` (tolerance 1 cycle, fails on the model's
+       old stimulus by 10,965 cycles); ``make fault-model``;
+       ``make fault-misses``
+     - agreement closed; the relock bound open (signoff/pending)
+   * - H2
+     - The restart after every converter stops took 20,541 cycles in the
+       model, longer than a first acquisition, unexplained.
+     - medium
+     - The restart fired while the stopped FIFOs drained, the empty slips
+       that followed faulted every stream again, and a restart needed
+       acquired, so none followed. The restart no longer waits for
+       acquired (specification, Streams in use). Model worst 15,235 over
+       the six corners.
+     - bench case ``+test=faults +case=allstop`` in both levels' extra
+       benches; ``make bit-exact`` on every other run
+     - closed
+   * - H3
+     - The README cited release tags that a fresh clone does not hold.
+     - low
+     - Releases are cited by commit.
+     - README
+     - closed
+
 Speed grade F review
 --------------------
 
@@ -668,8 +718,12 @@ placement is ``runs/fast-trial-1.rst``.
        lands on another core cycle.
      - medium
      - The claim is limited to the core and converter domains. The
-       bench counts lock from the end of programming, and runs the
-       reset and register cases at both grades' ratios.
+       bench counts lock from the end of programming, as the
+       specification's section Lock now says, and runs every case at
+       both grades' ratios. The estimate itself was wrong in sign: an
+       access takes 42 to 43 core cycles at grade F against 44, so
+       loading at the chip's ``cfg_clk`` ends about 3,075 cycles
+       earlier (run bench-clocks-1).
      - the bench runs at grade F's clocks and the scaled runs
        (``make grade-runs``, ``make scaled-runs``)
      - closed

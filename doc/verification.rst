@@ -282,7 +282,9 @@ The whole coefficient table is written in every run that needs good
 interpolation. ``cfg_clk`` runs at its specified 20 ns in the handshake run and in the
 workload run's traffic, and at 8 ns elsewhere, where its period does not
 matter.
-``core_clk`` is 7.272 ns in every run.
+``core_clk`` is 7.272 ns and the converters' nominal period 8.0 ns by
+default; the bench takes its clocks as run options (section Release
+1.5).
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +433,97 @@ matter.
        gains return, every stream locks within 20,000 cycles and meets
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
+
+Release 1.5
+-----------
+
+Release 1.5 rolls release 1.4's patches into ``rtl/`` and ``tb/``, and
+``eco/`` holds none. The relock case joins the fault runs and both levels'
+extra benches.
+
+Clocks as run options
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench takes ``core_clk``'s period from ``+period_ns``, which sign-off
+and every make target pass, and scales the symbol rate and every time it
+states in nanoseconds by ``period_ns / 7.272``. ``+sample_period_ns``
+sets the converters' nominal period (default 8.0 ns times the scale, the
+standard ratio), ``+cfg_period_ns`` the ``cfg_clk`` of the runs that use
+the chip's 20 ns, and ``+cfg_scale`` multiplies every ``cfg_clk`` period.
+Edges and pauses lie on the standard run's picosecond grid, scaled, so
+that a scaled run keeps the order of events. The output probe counts
+``core_clk`` edges. ``runs/bench-clocks-1.rst`` gives the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Passes when
+   * - ``make bit-exact``
+     - the 12 bench runs and 6 of the 7 fault runs at the defaults, on
+       release 1.4's patched sources (commit 0f41347) and on ``rtl/``
+     - every output port is identical cycle by cycle (the all-stop case,
+       whose restart changed, is left out)
+   * - ``make grade-runs``
+     - all 19 runs at grade F's clocks (``+period_ns=6.611``, the
+       converters at 7.27283 ns, ``cfg_clk`` unscaled)
+     - every run passes and ``output_msps`` lies within 123.1 to 123.3
+   * - ``make scaled-runs``
+     - all 19 runs at the standard clocks, and with every clock and time
+       scaled by 1/1.1, ``cfg_clk`` included, at 1 fs
+     - the output ports of both are identical cycle by cycle
+   * - ``make grade-runs-nominal``
+     - all 19 runs with the converters at exactly 137.5 MHz
+     - a listed miss: four runs fail (below)
+
+``grade-runs`` was seen to fail on a wrong range of the output rate, and
+``scaled-runs`` on runs at 1 ps, where 16 of 18 runs differed. Both run in
+CI and in ``make signoff``.
+
+The lock bound counts from the end of programming (the specification,
+section Lock). The bench counts from the core release that follows it,
+428 to 429 cycles later at either grade, and prints both. Every access
+aimed at a reset's release is taken at the first ``cfg_clk`` edge after
+it at both grades. At grade F, three core-reset trials of the handshake
+run meet ``reg_ack`` low where they meet it high at the standard grade;
+that point of an access is swept only at the standard grade.
+
+Model and bench
+~~~~~~~~~~~~~~~
+
+``make model-bench-lock`` runs the two relock cases with a probe bound into
+the top (``tests/model_bench/lock_probe.sv``), which writes the words the
+FIFOs take and the loop state, and runs the reference model on those words
+and on its own copy of the bench's stimulus. Every stream's lock and the
+faulted stream's relock must agree within one cycle (the Loop design
+document, section Model and testbench). It was seen to fail on the model's
+old stimulus (10,965 cycles). ``make fault-model`` runs the 144 single
+faults on the bench's stimulus.
+
+The all-stop case (``+test=faults +case=allstop``) stops every converter
+for 2,000 cycles after acquisition and needs all four streams locked
+within 20,000 cycles of their return. Release 1.4's RTL passes it too, but
+its trace shows all four coming back faulted; on ``rtl/`` the restart
+clears them once the readers run.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- ``make fault-misses``: the relock case on stream 0 (``+test=faults
+  +case=relock +stream=0 +start=26000``, ``+first=fast`` and
+  ``+first=slow``) fails on ``rtl/``: stream 0 is not locked 30,000 cycles
+  after its converter's return and samples about 0.09 input sample off.
+  The model's four cases that never relock are at the same corner. The
+  target fails if either run passes.
+- ``make grade-runs-nominal``: with the converters at exactly 137.5 MHz
+  against 6.611 ns, 17.5 ppm faster against ``core_clk`` than in the
+  standard run, both relock runs fail (stream 1 leaves lock during
+  acquisition, which the specification allows and the run does not), the
+  fault run with slips fails (stream 2's gap during acquisition brings it
+  back a symbol off, and the alignment then moves the other three), and
+  the slips run fails (the check rests on a one-symbol margin). The first
+  three fail at the standard grade with the same shift as well.
 
 Release 1.4
 -----------
