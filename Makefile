@@ -226,7 +226,7 @@ include mk/gating.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top ci-eco ci-fast
-ci: ci-tests ci-function ci-stream ci-top ci-fast grade-runs scaled-runs model-bench-lock fault-misses xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
+ci: ci-tests ci-function ci-stream ci-top ci-fast grade-runs scaled-runs model-bench-lock xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
   gating-checks gating-mutants \
   $(if $(ECO_PATCHES),ci-eco)
 	@echo "continuous integration passed"
@@ -274,7 +274,7 @@ top-early: $(TOP_BUILD)/place.odb
 # ECO's top as well (mk/eco.mk).
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
   scan-sim xprop-sim loop-checks fault-runs fault-model-signoff gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
-  grade-runs scaled-runs model-bench-lock fault-misses \
+  grade-runs scaled-runs model-bench-lock \
   $(if $(ECO_PATCHES),eco-signoff eco-checks)
 	@echo "sign-off of both levels$(if $(ECO_PATCHES), and of the ECO top), and the project's checks, ran"
 

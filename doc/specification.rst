@@ -659,7 +659,8 @@ partition outputs. Levels are in 1/16 word.
      - set once every enabled stream has been locked for 4,096 cycles in a
        row; cleared by a core reset and by a restart
    * - averaged level
-     - ``v <= v + ((16 * fifo_level - v) >>> 4)``, every cycle
+     - ``w <= w + ((256 * fifo_level - w) >>> 4)``, every cycle, and
+       ``v = w >>> 4``
    * - home level
      - while the stream runs, is locked, is not faulted and bits 8 to 5
        of the distance ``v - h`` are all equal, follows the averaged level
@@ -730,6 +731,14 @@ locks within 18/16 word of home, which is well inside the 2.2 words of
 one symbol, so a lock on a neighbouring symbol does not count and is
 steered away.
 
+The averaged level is kept in 1/256 word because the shift floors each
+step. At 1/16 word the step would be -1 in every cycle at the lower of two
+alternating levels and zero at the higher one, so ``v`` would settle near
+the lower level and not at the mean, anywhere up to a word below it. Where
+it settled would then jump by up to a word when the stream's latency moved
+by a fraction of one, so a faulted stream whose home is held could come
+back a word away from it even at its old place among the streams.
+
 The home level follows a healthy stream while the distance lies within
 -32 to 31, that is while bits 8 to 5 of the distance are all equal. After
 an early lock the loops can still settle by two words or so, slowly
@@ -745,17 +754,18 @@ slip always does.
 In the reference model, with a converter at +2%, -2% or +6% or stopped
 for 10,000 cycles, on every stream at each of the six ppm corners and two
 start times (192 cases), the other three streams never left lock, never
-slipped, kept their alignment delays and stayed within 0.022 sample of
-each other. On the loop design's stimulus the faulted stream locked again
-within 16,798 cycles of its converter's return in each of the 144 cases at
-+2%, -2% and stopped (run fault-model-2). Release 1.3, which ended steering
-within -4 to 4 and let home follow only within 18, took up to 20,371 (run
-fault-model-1). On the testbench's stimulus, with which the model and the
-RTL run cycle for cycle, 140 of the 144 cases relock within 13,895 cycles,
-and four cases of stream 0 at the -200 ppm converter corner with -100 ppm
-symbols settle 0.9 sample from the others and do not relock (run
-model-bench-1). Two converters at +2% at once left the other two locked, and
-every converter stopped for 2,000 cycles restarted acquisition.
+slipped, kept their alignment delays and stayed within 0.024 sample of
+each other. In the 144 cases at +2%, -2% and stopped, the faulted stream
+locks again within 14,711 cycles of its converter's return on the
+testbench's stimulus, with which the model and the RTL run cycle for
+cycle, and within 16,789 on the loop design's stimulus (run
+fault-model-3). With the averaged level at 1/16 word, four cases of
+stream 0 at the -200 ppm converter corner with -100 ppm symbols did not
+relock (run model-bench-1). Release 1.3, which ended steering within -4
+to 4 and let home follow only within 18, took up to 20,371 on the loop
+design's stimulus (run fault-model-1). Two converters at +2% at once left
+the other two locked, and every converter stopped for 2,000 cycles
+restarted acquisition.
 
 Output alignment
 ~~~~~~~~~~~~~~~~

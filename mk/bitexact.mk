@@ -10,17 +10,14 @@ BITEXACT_ROOT ?= .
 BITEXACT_BENCH := tb/asrc_tb.sv tests/bitexact/output_probe.sv
 BITEXACT_ROOT_BENCH := $(BITEXACT_ROOT)/tb/asrc_tb.sv tests/bitexact/output_probe.sv
 
-# the sign-off bench's runs and, unless BITEXACT_EXTRA is no, its extra bench's, less the runs
-# whose function the reference does not share (every converter stopped at once, where the
-# restart of release 1.5 acts)
-BITEXACT_EXTRA ?= yes
-BITEXACT_CHANGED ?= +test=faults,+case=allstop
+# the sign-off bench's runs and, if BITEXACT_EXTRA is yes, its extra bench's fault runs, whose
+# recovery a change of the rule may change
+BITEXACT_EXTRA ?= no
 BITEXACT_RUNS := $(shell python3 -c "import json, tomllib; \
   runs = json.load(open('designs/$(TOP).json'))['bench']['plusargs']; \
   runs += [run for bench in tomllib.load(open('signoff/$(TOP).common.toml', 'rb'))['extra_bench'] for run in bench['plusargs']] \
-    if '$(BITEXACT_EXTRA)' != 'no' else []; \
+    if '$(BITEXACT_EXTRA)' == 'yes' else []; \
   print(' '.join(run.replace(' ', ',') for run in runs))")
-BITEXACT_RUNS := $(filter-out $(BITEXACT_CHANGED),$(BITEXACT_RUNS))
 bitexact_name = $(subst $(comma),_,$(subst =,-,$(subst +,,$(1))))
 BITEXACT_NAMES := $(foreach run,$(BITEXACT_RUNS),$(call bitexact_name,$(run)))
 BITEXACT_STATUS := $(foreach side,ref current,$(foreach name,$(BITEXACT_NAMES),$(BITEXACT_BUILD)/$(side)/$(name).status))

@@ -4,9 +4,10 @@ FAULT_BUILD := build/fault_runs
 FAULT_RUNS := +test=faults,+stream=0,+start=22000,+first=fast +test=faults,+stream=2,+start=23311,+first=stop \
   +test=faults,+stream=1,+start=24777,+first=slow +test=faults,+case=slips \
   +test=faults,+case=relock,+stream=2,+start=26000,+first=fast +test=faults,+case=relock,+stream=2,+start=26000,+first=slow \
+  +test=faults,+case=relock,+stream=0,+start=26000,+first=fast +test=faults,+case=relock,+stream=0,+start=26000,+first=slow \
   +test=faults,+case=allstop
 
-.PHONY: fault-runs fault-model fault-model-signoff fault-misses
+.PHONY: fault-runs fault-model fault-model-signoff
 
 # The reference model's single faults: +2%, -2% and a stopped clock for 10,000 cycles on each
 # stream, at the six ppm corners and two start times (144 cases), against the relock bound, on
@@ -108,12 +109,3 @@ model-bench-lock:
 	done; \
 	test $$failed -eq 0 || { echo "model-bench lock check FAILED"; exit 1; }
 	@echo "model-bench lock check passed: $(words $(MODEL_BENCH_RUNS)) runs within $(MODEL_BENCH_TOLERANCE) cycles"
-
-# Listed misses: runs that fail on rtl/ as the verification document says, each a case of the
-# model's fault list that misses the relock bound. The target fails if one of them passes.
-FAULT_MISSES := +test=faults,+case=relock,+stream=0,+start=26000,+first=fast \
-  +test=faults,+case=relock,+stream=0,+start=26000,+first=slow
-
-fault-misses:
-	$(call fault_sources,$(FAULT_BUILD)/misses,)
-	$(call fault_simulate,$(FAULT_BUILD)/misses,$(TOP_RTL),fail,$(FAULT_MISSES))

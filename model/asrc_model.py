@@ -47,6 +47,11 @@ LOCK_SYMBOLS = 256
 # the level about 18 beyond the window after steering up, by the average's lag)
 LEVEL_FRACTION = 4
 LEVEL_AVERAGE_SHIFT = 4
+# The averaged level is kept with LEVEL_GUARD bits below 1/16 word, so that its floored step
+# stalls within 1/16 word of the mean. Without them (release 1.4, LEVEL_GUARD = 0) it settles
+# near the lower of two alternating levels, up to a word below the mean, and where it settles
+# jumps when the stream's latency moves by a fraction of a word.
+LEVEL_GUARD = 4
 HOME_AVERAGE_SHIFT = 13
 STEER_START = 18
 STEER_STOP_LOW = -16
@@ -356,6 +361,7 @@ class Top:
         self.fault = [False] * STREAMS
         self.steer = [0] * STREAMS
         self.level_average = [0] * STREAMS
+        self.level_fine = [0] * STREAMS
         self.settled = [0] * STREAMS
         self.home = [FIFO_START_LEVEL << (LEVEL_FRACTION + HOME_AVERAGE_SHIFT)] * STREAMS
         self.locked_before = [False] * STREAMS
@@ -423,7 +429,9 @@ class Top:
             home = self.home[stream]
             distance = average - (home >> HOME_AVERAGE_SHIFT)
             near = abs(distance) <= STEER_START
-            self.level_average[stream] = average + (((levels[stream] << LEVEL_FRACTION) - average) >> LEVEL_AVERAGE_SHIFT)
+            fine = self.level_fine[stream]
+            self.level_fine[stream] = fine + (((levels[stream] << (LEVEL_FRACTION + LEVEL_GUARD)) - fine) >> LEVEL_AVERAGE_SHIFT)
+            self.level_average[stream] = self.level_fine[stream] >> LEVEL_GUARD
 
             # the home level follows a healthy stream, slowly once it is locked, and holds through a fault
             if running[stream] and locked[stream] and not fault[stream] and home_follows(distance):

@@ -146,7 +146,11 @@ def main():
                         "(release 1.3: -18,18); by default while its bits 5 to 11 are all equal")
     parser.add_argument("--steer-stop", help="LOW,HIGH: the window that ends steering, in 1/16 word "
                         "(the model's rule by default; release 1.3's was -4,4)")
+    parser.add_argument("--level-guard", type=int, help="bits kept below 1/16 word in the averaged level "
+                        "(release 1.4: 0); by default the model's")
     args = parser.parse_args()
+    if args.level_guard is not None:
+        model.LEVEL_GUARD = args.level_guard
     start_ns = tuple(float(v) for v in args.start_ns.split(","))
     if args.home_follow:
         low, high = (int(v) for v in args.home_follow.split(","))

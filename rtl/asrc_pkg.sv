@@ -25,6 +25,9 @@ package asrc_pkg;
   // level when more than STEER_START from it, until it is within STEER_STOP
   localparam int LEVEL_FRACTION = 4;
   localparam int LEVEL_AVERAGE_SHIFT = 4;
+  // The averaged level keeps LEVEL_GUARD bits below 1/16 word. With none its floored step
+  // stalls within a word, and it settles near the lowest recent level instead of the mean.
+  localparam int LEVEL_GUARD = 4;
   localparam int HOME_AVERAGE_SHIFT = 13;
   localparam int STEER_START = 18;
   localparam int STEER_STOP = 4;

@@ -111,8 +111,9 @@ module asrc_stream_use
   assign lock_allowed = ~steering & (~fault | lock_settled);
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+    logic [AVERAGE_BITS+LEVEL_GUARD-1:0] level_fine;
+    logic signed [AVERAGE_BITS+LEVEL_GUARD:0] level_step;
     logic [AVERAGE_BITS-1:0]   level_average;
-    logic signed [AVERAGE_BITS:0] level_step;
     logic [HOME_BITS-1:0]      home;
     logic signed [HOME_BITS:0] home_step;
     logic signed [AVERAGE_BITS:0] distance;
@@ -122,15 +123,17 @@ module asrc_stream_use
     logic [12:0]               settle_count;
 
     // level averaged over about 16 cycles, in 1/16 word
-    assign level_step = $signed({1'b0, fifo_level[stream], {LEVEL_FRACTION{1'b0}}}) - $signed({1'b0, level_average});
+    assign level_step = $signed({1'b0, fifo_level[stream], {(LEVEL_FRACTION+LEVEL_GUARD){1'b0}}}) - $signed({1'b0, level_fine});
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        level_average <= '0;
+        level_fine <= '0;
       end else begin
-        level_average <= AVERAGE_BITS'($signed({1'b0, level_average}) + (level_step >>> LEVEL_AVERAGE_SHIFT));
+        level_fine <= (AVERAGE_BITS+LEVEL_GUARD)'($signed({1'b0, level_fine}) + (level_step >>> LEVEL_AVERAGE_SHIFT));
       end
     end
+
+    assign level_average = level_fine[AVERAGE_BITS+LEVEL_GUARD-1 -: AVERAGE_BITS];
 
     // home level: the averaged level of the healthy stream, followed slowly once it is
     // locked and within the follow window, directly while it acquires, and held through a fault

@@ -40,8 +40,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # the fault runs of the specification's section Streams in use, one converter
 # faulted at a time, the replay of the wake timing, and the relock case of the
 # reference model's worst fault (stream 2 with every converter at -200 ppm and
-# the symbols at -100 ppm, a +2% and a -2% fault), and every converter stopped
-# at once, as a bench of their own
+# the symbols at -100 ppm, a +2% and a -2% fault, on stream 2 and on stream 0),
+# and every converter stopped at once, as a bench of their own
 [[extra_bench]]
 top = "asrc_tb"
 files = ["rtl/asrc_strobe_gen.sv", "rtl/asrc_timing_detector.sv", "rtl/asrc_joint_estimator.sv", "rtl/asrc_loop_filter.sv", "rtl/asrc_fill_control.sv", "rtl/asrc_lock_detector.sv", "rtl/asrc_output_align.sv", "rtl/asrc_reg_port.sv", "rtl/asrc_regs.sv", "rtl/asrc_stream_use.sv", "rtl/asrc_top.sv", "tb/asrc_tb.sv"]
@@ -49,7 +49,9 @@ inc = ["tb"]
 plusargs = ["+test=faults +stream=0 +start=22000 +first=fast", "+test=faults +stream=2 +start=23311 +first=stop",
   "+test=faults +stream=1 +start=24777 +first=slow", "+test=faults +case=slips",
   "+test=faults +case=relock +stream=2 +start=26000 +first=fast",
-  "+test=faults +case=relock +stream=2 +start=26000 +first=slow", "+test=faults +case=allstop"]
+  "+test=faults +case=relock +stream=2 +start=26000 +first=slow",
+  "+test=faults +case=relock +stream=0 +start=26000 +first=fast",
+  "+test=faults +case=relock +stream=0 +start=26000 +first=slow", "+test=faults +case=allstop"]
 
 [power]
 workload = "test=workload"
