@@ -631,7 +631,9 @@ change to the recovery rule.
 Findings on release 1.4
 -----------------------
 
-Three findings on release 1.4 were taken up in release 1.5.
+Three findings on release 1.4 were taken up in release 1.5, and the first
+led to a fourth change, the averaged level's guard bits (run
+fault-model-3).
 
 .. list-table::
    :header-rows: 1
@@ -653,12 +655,15 @@ Three findings on release 1.4 were taken up in release 1.5.
        start and pointer publication), which the model now has, and loop
        latencies one cycle too long in the model, now those of the RTL's
        stages. The model runs cycle for cycle with the RTL. Under the
-       bench's stimulus, 4 of the 144 single faults never relock, and the
-       RTL fails the same case on stream 0.
+       bench's stimulus, 4 of the 144 single faults then never relocked,
+       and the RTL failed the same case on stream 0: the averaged level's
+       floored step left it a word below the mean. Four guard bits
+       remove that, and all 144 relock within 14,711 cycles (16,789 on
+       the model's own stimulus).
      - ``make model-bench-lock`` (tolerance 1 cycle, fails on the model's
-       old stimulus by 10,965 cycles); ``make fault-model``;
-       ``make fault-misses``
-     - agreement closed; the relock bound open (signoff/pending)
+       old stimulus by 10,965 cycles); ``make fault-model``; the relock
+       case on stream 0 in both levels' extra benches
+     - closed
    * - H2
      - The restart after every converter stops took 20,541 cycles in the
        model, longer than a first acquisition, unexplained.

@@ -507,23 +507,31 @@ within 20,000 cycles of their return. Release 1.4's RTL passes it too, but
 its trace shows all four coming back faulted; on ``rtl/`` the restart
 clears them once the readers run.
 
-Listed misses
-~~~~~~~~~~~~~
+Relock on stream 0
+~~~~~~~~~~~~~~~~~~
 
-- ``make fault-misses``: the relock case on stream 0 (``+test=faults
-  +case=relock +stream=0 +start=26000``, ``+first=fast`` and
-  ``+first=slow``) fails on ``rtl/``: stream 0 is not locked 30,000 cycles
-  after its converter's return and samples about 0.09 input sample off.
-  The model's four cases that never relock are at the same corner. The
-  target fails if either run passes.
-- ``make grade-runs-nominal``: with the converters at exactly 137.5 MHz
-  against 6.611 ns, 17.5 ppm faster against ``core_clk`` than in the
-  standard run, both relock runs fail (stream 1 leaves lock during
-  acquisition, which the specification allows and the run does not), the
-  fault run with slips fails (stream 2's gap during acquisition brings it
-  back a symbol off, and the alignment then moves the other three), and
-  the slips run fails (the check rests on a one-symbol margin). The first
-  three fail at the standard grade with the same shift as well.
+The relock case on stream 0 (``+test=faults +case=relock +stream=0
++start=26000``, ``+first=fast`` and ``+first=slow``) failed on release
+1.4's RTL: stream 0 was not locked 30,000 cycles after its converter's
+return, as in the model's four cases at that corner. Its averaged level
+had settled a word below the mean, so it was steered again and again and
+never judged (run fault-model-3). With the averaged level's guard bits it
+passes at 12,601 and 4,725 cycles, and both runs join the fault runs and
+the extra benches of both levels.
+
+Listed miss
+~~~~~~~~~~~
+
+``make grade-runs-nominal`` runs every run with the converters at exactly
+137.5 MHz against 6.611 ns, 17.5 ppm faster against ``core_clk`` than in
+the standard run. Four runs fail so: both relock runs on stream 2
+(stream 1 leaves lock during acquisition, which the specification allows
+and the run does not), the fault run with slips (stream 2's gap during
+acquisition brings it back a symbol off, and the alignment then moves the
+other three), and the slips run (its check rests on a one-symbol margin).
+The first three fail at the standard grade with the same shift as well.
+This was seen on the RTL before the guard bits (run bench-clocks-1) and
+was not run again on them.
 
 Release 1.4
 -----------
