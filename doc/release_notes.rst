@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Coelacanth-ASRC rolls release 1.4's function into
+``rtl/`` and ``tb/`` and lays the standard grade out again from them, a
+full respin of the top. The partition's RTL did not change, and its
+layout and views are release 1.4's byte for byte. The bench takes its
+clocks as run options and passes at speed grade F's clocks, the model now
+runs cycle for cycle with the RTL, and two rules of the recovery changed
+where that model found them wanting. Grade F was synthesized and placed
+as a trial; it is not signed off. The clean build clean-build-7 gives the
+release figures (``runs/clean-build-7.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+- ``eco/recovery.patch`` and ``eco/relock-corner.patch`` are applied to
+  ``rtl/`` and ``tb/``, and ``eco/`` is empty, so the ECO stage rests
+  until the next patch. The relock case joins the fault runs and both
+  levels' extra benches.
+- The model's loop latencies were one cycle too long and its stimulus was
+  not the bench's. With both corrected it runs cycle for cycle with the
+  RTL, and ``make model-bench-lock`` holds the two to one cycle (run
+  model-bench-1). Release 1.4's fault figures rested on the old model.
+- The averaged level keeps four guard bits below 1/16 word. Its floored
+  step had left it up to a word below the mean after a fault, and four
+  single faults on stream 0 at the -200 ppm corner never relocked, in
+  the corrected model and in the bench. All 144 now relock within 14,711
+  cycles on the bench's stimulus (run fault-model-3).
+- The restart after every converter stops no longer waits for acquired.
+  The slips that follow the stop had left every stream faulted, so the
+  block came back through the slow fault path (model: 20,540 cycles
+  before, 15,235 after). A bench case stops all four converters.
+- The bench's clocks are run options, and the bench passes at grade F's
+  clocks and scaled by 1/1.1 cycle for cycle (run bench-clocks-1). The
+  lock bound counts from the end of programming (specification, section
+  Lock).
+- The constraints take periods, uncertainties and the partition's port
+  budgets from one table by grade, and both levels have grade F
+  configurations that freeze ports, pins and outline. The top's strip
+  keeps release 1.3's 57 rows at every grade.
+- The hand-off holds each LEF to release 1.4's outline, pins and pin
+  layers, and lists each file that differs from release 1.4's with its
+  reason.
+- The top is synthesized, placed and routed anew: every mask of the top
+  changes, with the same outline, pins, pin layers and partitions.
+
+Release 1.4 rebuilds from its records' commit 0f41347 with ``make
+signoff SIGNOFF_RECORD=--record`` in a fresh clone, which builds release
+1.3 and runs the ECO.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+SIGNOFF PASS for ``asrc_stream`` and ``asrc_top``, every project check
+passing, the bench passing at both grades' clocks with the scaled runs
+bit-exact, the model and the bench agreeing on lock, ``make fault-model``
+within the bound in all 144 cases, and grade F's gap measured at placement
+with both early sign-offs run (``runs/fast-trial-1.rst``).
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- With the converters at exactly 137.5 MHz against 6.611 ns (17.5 ppm
+  faster against ``core_clk`` than the standard run), five of 21 bench
+  runs fail (``make grade-runs-nominal``). Three of them fail at the
+  standard grade with the same shift too: lock lost during acquisition on
+  a stream that is not faulted (both relock runs), and a stream brought
+  back a symbol off by a gap during acquisition. The slips run's check
+  rests on a one-symbol margin, and in the stopped-clock fault run stream
+  2 leaves lock again after its relock.
+- Grade F is a trial only. At placement the partition misses by 0.983 ns
+  and the top keeps 0.385 ns on release 1.4's partition views, which fail
+  the top's period check at grade F (run fast-trial-1).
+- Multi-fault cases (two streams at once, +6%) were run in the model only
+  for +6%; two converters faulted at once were not run again.
+- The model stays exact around slips and stopped clocks only until the
+  first steering after a refill.
+- Survivor 102 still survives sign-off's mutant run; the gating checks
+  catch it.
+- The carried-over items of release 1.1 below remain.
+
 Release 1.4
 -----------
 

@@ -524,14 +524,16 @@ Listed miss
 
 ``make grade-runs-nominal`` runs every run with the converters at exactly
 137.5 MHz against 6.611 ns, 17.5 ppm faster against ``core_clk`` than in
-the standard run. Four runs fail so: both relock runs on stream 2
-(stream 1 leaves lock during acquisition, which the specification allows
-and the run does not), the fault run with slips (stream 2's gap during
-acquisition brings it back a symbol off, and the alignment then moves the
-other three), and the slips run (its check rests on a one-symbol margin).
-The first three fail at the standard grade with the same shift as well.
-This was seen on the RTL before the guard bits (run bench-clocks-1) and
-was not run again on them.
+the standard run. Five of 21 runs fail so on ``rtl/``: both relock runs on
+stream 2 (stream 1 leaves lock during acquisition, which the
+specification allows and the run does not), the fault run with slips
+(stream 2's gap during acquisition brings it back a symbol off, and the
+alignment then moves the other three), the slips run (its check rests on
+a one-symbol margin), and the stopped-clock fault run on stream 2 (stream
+2 leaves lock again after its relock, in 343 of 4,980 reads). At the
+standard clocks with the same 17.5 ppm shift the first three fail as
+well, and the other two pass. Before the guard bits the stopped-clock run
+passed at 137.5 MHz (run bench-clocks-1).
 
 Release 1.4
 -----------

@@ -43,7 +43,7 @@ scaled-runs:
 	@$(MAKE) --no-print-directory -j $(CLOCK_JOBS) scaled-compare
 
 # The converters at exactly 137.5 MHz against 6.611 ns run 17.5 ppm faster against core_clk
-# than in the standard run. Four runs fail so, three of them at the standard clocks as well
+# than in the standard run. Five runs fail so, three of them at the standard clocks as well
 # with the same shift (the verification document lists them), so this is not in CI.
 grade-runs-nominal:
 	@$(MAKE) --no-print-directory grade-runs GRADE_PLUSARGS="+period_ns=6.611 +sample_period_ns=7.2727" \
