@@ -95,7 +95,8 @@ def read_table(path):
 
 def compare(args):
     """Every file that differs from the previous release's hand-off, with its reason."""
-    previous = {row["file"]: row["sha256"] for row in read_table(args.previous)}
+    # the previous release's own list of changes is no file of the hand-off to compare
+    previous = {row["file"]: row["sha256"] for row in read_table(args.previous) if row["file"] != CHANGES}
     reasons = {row["file"]: row["reason"] for row in read_table(args.reasons)}
     current = {name: digest(os.path.join(args.folder, name)) for name in files(args.folder) if name != CHANGES}
     differing = sorted(name for name in set(previous) | set(current) if previous.get(name) != current.get(name))

@@ -224,3 +224,27 @@ def test_lef_pins_hold_outline_and_shapes(tmp_path):
     assert layer.returncode != 0
     taller = lef_pins(tmp_path, "compare", LEF.replace("SIZE 10.0 BY 20.0", "SIZE 10.0 BY 21.0"), table)
     assert taller.returncode != 0 and "outline" in taller.stdout
+
+
+def manifest_compare(tmp_path, reasons):
+    import hashlib
+    folder = tmp_path / "handoff"
+    folder.mkdir(exist_ok=True)
+    (folder / "same.v").write_text("same\n")
+    (folder / "moved.gds").write_text("new\n")
+    sha = hashlib.sha256(b"same\n").hexdigest()
+    previous = tmp_path / "previous.csv"
+    previous.write_text(f"# an earlier hand-off\nfile,bytes,sha256\nsame.v,5,{sha}\nmoved.gds,4,{'0' * 64}\n"
+                        f"changes.csv,10,{'1' * 64}\n")
+    table = tmp_path / "reasons.csv"
+    table.write_text("file,reason\n" + "".join(f"{name},{reason}\n" for name, reason in reasons.items()))
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "handoff_manifest.py"), "compare", str(folder),
+                           "--previous", str(previous), "--reasons", str(table)], capture_output=True, text=True)
+
+
+def test_manifest_compare_needs_a_reason_for_each_difference(tmp_path):
+    assert manifest_compare(tmp_path, {"moved.gds": "routed anew"}).returncode == 0
+    missing = manifest_compare(tmp_path, {})
+    assert missing.returncode != 0 and "moved.gds: differs" in missing.stdout
+    spare = manifest_compare(tmp_path, {"moved.gds": "routed anew", "same.v": "no change"})
+    assert spare.returncode != 0 and "same.v: a reason is given" in spare.stdout
