@@ -18,19 +18,19 @@ asrc_stream,wire_length_um,560450
 asrc_top,bench_output_msps,112.01
 asrc_top,bench_steady_end_ns,911582
 asrc_top,bench_steady_start_ns,802502
-asrc_top,cell_area_um2,605892
+asrc_top,cell_area_um2,605645
 asrc_top,core_area_um2,3.94741e+06
 asrc_top,die_area_um2,4.01654e+06
 asrc_top,excepted_endpoints,302
 asrc_top,exceptions,15
-asrc_top,hold_slack_ns,0.090883
+asrc_top,hold_slack_ns,0.073531
 asrc_top,max_delays_ns,4
 asrc_top,period_ns,7.272
-asrc_top,power_mw,179.218
-asrc_top,setup_slack_ns,0.919638
-asrc_top,synth_cells,32677
-asrc_top,timed_endpoints,21759
-asrc_top,wire_length_um,2.01737e+06
+asrc_top,power_mw,179.338
+asrc_top,setup_slack_ns,0.919163
+asrc_top,synth_cells,32684
+asrc_top,timed_endpoints,21839
+asrc_top,wire_length_um,2.02712e+06
 asrc_top_eco,bench_output_msps,112.01
 asrc_top_eco,bench_steady_end_ns,911582
 asrc_top_eco,bench_steady_start_ns,802502
