@@ -199,9 +199,10 @@ were counted by instance name in the same build's routed layouts.
      - 39,018
 
 Release 1.5 synthesizes the partition to the same 13,513 cells and
-layout gives it the same 15,201. The top's own netlist holds 32,684 cells
-(the averaged level's guard bits add 16 registers and widen four adders,
-and the restart term loses one gate), and its respin places 39,166 logic
+layout gives it the same 15,201. The top's own netlist holds 32,684 cells,
+7 more than release 1.3's, although the averaged level's guard bits add
+16 registers and widen four adders; the split by block was not counted
+again. Its respin places 39,166 logic
 cells, so the block holds 99,970 (clean build clean-build-7). The tables
 above stay release 1.3's split.
 
