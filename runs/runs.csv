@@ -41,3 +41,7 @@ clean-build-6,sign-off of release 1.3 and its ECO from a clean checkout of relea
 fast-trial-1,detailed placement at grade F (asrc_stream),-0.983,-30.374,-0.513,stage not reached,stage not reached,205033
 fast-trial-1,detailed placement at grade F on release 1.4's partition views (asrc_top),0.385,0.000,0.199,stage not reached,stage not reached,not recorded
 bench-clocks-1,bench runs at grade F clocks and scaled by 1/1.1 (18 runs pass; 4 fail at converters of exactly 137.5 MHz),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+clean-build-7,sign-off of both levels from a clean checkout of release 1.5 (asrc_stream),0.506,0.000,0.085,none,0,214139
+clean-build-7,sign-off of both levels from a clean checkout of release 1.5 (asrc_top),0.919,0.000,0.074,none,0,605645
+model-bench-1,reference model against the bench on the bench stimulus (relock cases cycle-exact; 4 of 144 single faults never relock),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+fault-model-3,reference model 144 single faults with the averaged level's guard bits (bench stimulus 14711 worst; model stimulus 16789),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
