@@ -11,8 +11,41 @@ Specification.
 
 Figures in this document come from the clean build clean-build-5 at
 commit 92c70ee and its layout (release 1.3), unless the text names
-another run. The sections Release 1.4, Release 1.3 and Release 1.2 give
-what those releases change.
+another run. The sections Release 1.5, Release 1.4, Release 1.3 and
+Release 1.2 give what those releases change.
+
+Release 1.5
+-----------
+
+Release 1.5 is a full respin of the top with release 1.4's function and
+two further rule changes in the streams-in-use logic: the averaged level
+keeps four guard bits, and the restart after every converter stops no
+longer waits for acquired (specification, section Streams in use). Both
+act only after converter faults, and every bench run without a fault
+gives release 1.4's output ports cycle by cycle. The register map, ports,
+port budgets, clocks, resets and scan ports do not change.
+
+- The partition (``asrc_stream``) is release 1.4's byte for byte: GDS,
+  netlist, LEF and the three timing views. Its hand-off differs only in
+  the SDC files, which now read the speed grades' table
+  (``speed_grades.tcl``, handed over beside them) and which the timer
+  writes back as before, and in the SPEF files' date lines.
+- Every mask of the top changes. Its outline (3,768.0 x 1,065.96 um),
+  pin positions, pin layers and supply pins are release 1.4's, and the
+  LEF check of the hand-off holds its pins and outline to release 1.4's
+  shape by shape, so the chip floorplan stays. The LEF's obstructions and
+  antenna figures, the netlist, the SPEF and the timing views change;
+  ``changes.csv`` of the hand-off gives each file's reason.
+- Timing at sign-off: setup 0.919 ns and hold 0.074 ns (release 1.4:
+  0.920 and 0.091). The views read within 0.0053 ns of sign-off's slack at
+  every port group and corner. ``core_clk`` insertion is 2.908 ns with
+  0.283 ns of skew, the converter clocks 0.582 to 0.783 ns. Power on the
+  workload is 179.34 mW at the typical corner, and the static IR drop
+  0.51% (6.13 mV) from the supply pins (clean-build-7).
+- The chip team must take up the new GDS, netlist, SPEF and Liberty views
+  of the top. The budgets and the LEF's pins do not change.
+- Speed grade F is planned as a drop-in with the same LEF. It is not
+  released; its trial is in ``runs/fast-trial-1.rst``.
 
 Release 1.4
 -----------

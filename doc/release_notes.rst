@@ -75,8 +75,12 @@ Known misses and weaknesses
 - Grade F is a trial only. At placement the partition misses by 0.983 ns
   and the top keeps 0.385 ns on release 1.4's partition views, which fail
   the top's period check at grade F (run fast-trial-1).
-- Multi-fault cases (two streams at once, +6%) were run in the model only
-  for +6%; two converters faulted at once were not run again.
+- Two converters faulted at once were not run again on the corrected
+  model; +6% faults relock within 14,688 cycles there (12,594 on the
+  bench's stimulus).
+- The top's hold slack fell from 0.091 to 0.074 ns and its ``core_clk``
+  skew rose from 0.263 to 0.283 ns with the respin; the FIFO read enable
+  stays the partition's worst setup path.
 - The model stays exact around slips and stopped clocks only until the
   first steering after a refill.
 - Survivor 102 still survives sign-off's mutant run; the gating checks
