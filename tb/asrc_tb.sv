@@ -1141,14 +1141,27 @@ module asrc_tb;
   real adc_phase_ns [STREAMS];
   real adc_release_ns [STREAMS];
 
+  // +adc_ppm=a,b,c,d and +symbol_ppm=x replace every run's own offsets
+  bit adc_ppm_given = 1'b0;
+  bit symbol_ppm_given = 1'b0;
+  real adc_ppm_option [STREAMS];
+  real symbol_ppm_option = 0.0;
+  string adc_ppm_text;
+
   task automatic set_converters(input real ppm0, input real ppm1, input real ppm2, input real ppm3);
     adc_ppm[0] = ppm0;
     adc_ppm[1] = ppm1;
     adc_ppm[2] = ppm2;
     adc_ppm[3] = ppm3;
+    if (adc_ppm_given)
+      adc_ppm = adc_ppm_option;
     for (int s = 0; s < STREAMS; s++)
       adc_period_ns[s] = sample_ns / (1.0 + adc_ppm[s] * 1.0e-6);
   endtask
+
+  function automatic real symbol_period(input real ppm);
+    return nominal_symbol_ns / (1.0 + (symbol_ppm_given ? symbol_ppm_option : ppm) * 1.0e-6);
+  endfunction
 
   task automatic set_paths(input real path0, input real path1, input real path2, input real path3);
     path_delay_ns[0] = path0 * sample_ns;
@@ -1386,7 +1399,7 @@ module asrc_tb;
     real end_ns;
     watchdog_ns = 2.0e6;
     cfg_period_ns = cfg_ns(8.0);
-    symbol_ns = nominal_symbol_ns / (1.0 + 35.0e-6);
+    symbol_ns = symbol_period(35.0);
     set_converters(200.0, -200.0, 120.0, -80.0);
     set_paths(0.1, 0.35, 0.6, 0.85);
     bring_up(32'h2468_ACE1, 8.0, "ppm", locked_ns);
@@ -1407,7 +1420,7 @@ module asrc_tb;
     logic [31:0] configuration [12];
     watchdog_ns = 2.5e6;
     cfg_period_ns = cfg_ns(8.0);
-    symbol_ns = nominal_symbol_ns / (1.0 - 15.0e-6);
+    symbol_ns = symbol_period(-15.0);
     set_converters(60.0, -40.0, 100.0, -150.0);
     set_paths(0.0, 0.25, -0.3, 0.15);
     bring_up(32'h0BAD_CAFE, 8.0, "reset_stream", locked_ns);
@@ -1476,7 +1489,7 @@ module asrc_tb;
     int probe;
     watchdog_ns = 2.5e6;
     cfg_period_ns = cfg_ns(8.0);
-    symbol_ns = nominal_symbol_ns / (1.0 + 20.0e-6);
+    symbol_ns = symbol_period(20.0);
     set_converters(-120.0, 150.0, -30.0, 70.0);
     set_paths(0.0, -0.2, 0.35, 0.1);
     bring_up(32'h5EED_0003, 8.0, "reset_core", locked_ns);
@@ -1875,7 +1888,7 @@ module asrc_tb;
     int behind;
     watchdog_ns = 4.0e6;
     cfg_period_ns = cfg_ns(8.0);
-    symbol_ns = nominal_symbol_ns;
+    symbol_ns = symbol_period(0.0);
     set_converters(30.0, -50.0, 80.0, -20.0);
     set_paths(0.0, 0.15, -0.1, 0.05);
     bring_up(32'h51_1905, 8.0, "slips", locked_ns, 1'b1);
@@ -2008,7 +2021,7 @@ module asrc_tb;
     int gap;
     watchdog_ns = 2.5e6;
     cfg_period_ns = cfg_ns(8.0);
-    symbol_ns = nominal_symbol_ns;
+    symbol_ns = symbol_period(0.0);
     set_converters(15.0, -10.0, 25.0, 0.0);
     set_paths(0.1, 0.2, 125.0 / 56.0, 0.0);
     adc_release_ns[2] = adc_release_ns[0] + symbol_ns;
@@ -2272,6 +2285,13 @@ module asrc_tb;
     void'($value$plusargs("cfg_period_ns=%f", cfg_default_ns));
     void'($value$plusargs("cfg_scale=%f", cfg_scale));
     nominal_symbol_ns = bench_ns(1000.0 / 56.0);
+    if ($value$plusargs("adc_ppm=%s", adc_ppm_text)) begin
+      if ($sscanf(adc_ppm_text, "%f,%f,%f,%f", adc_ppm_option[0], adc_ppm_option[1], adc_ppm_option[2], adc_ppm_option[3]) != 4)
+        $fatal(1, "+adc_ppm=%s: four offsets in ppm, separated by commas", adc_ppm_text);
+      adc_ppm_given = 1'b1;
+    end
+    if ($value$plusargs("symbol_ppm=%f", symbol_ppm_option))
+      symbol_ppm_given = 1'b1;
     cfg_period_ns = cfg_ns(cfg_default_ns);
     clocks_set = 1'b1;
     $display("CLOCKS core_clk %0.4f ns, converters %0.4f ns, cfg_clk %0.4f ns, symbols %0.3f MBd, bench times x%0.6f",
@@ -2279,7 +2299,6 @@ module asrc_tb;
 
     core_release_ns = 0.0;
     signal_origin_ns = 0.0;
-    symbol_ns = nominal_symbol_ns;
     for (int s = 0; s < STREAMS; s++) begin
       adc_started[s] = 1'b0;
       adc_period_ns[s] = sample_ns;
@@ -2288,6 +2307,12 @@ module asrc_tb;
       path_delay_ns[s] = 0.0;
       expect_zero[s] = 1'b0;
     end
+    symbol_ns = symbol_period(0.0);
+    if (adc_ppm_given)
+      set_converters(0.0, 0.0, 0.0, 0.0);
+    if (adc_ppm_given || symbol_ppm_given)
+      $display("OFFSETS converters %0.3f, %0.3f, %0.3f, %0.3f ppm, symbols %0.3f ppm", adc_ppm[0], adc_ppm[1], adc_ppm[2],
+               adc_ppm[3], 1.0e6 * (nominal_symbol_ns / symbol_ns - 1.0));
     $readmemh("tests/cases/coefficients.hex", coef_table);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -250,7 +250,7 @@
 
     if (fault_case == "slips") begin
       label = "faults +case=slips";
-      symbol_ns = nominal_symbol_ns;
+      symbol_ns = symbol_period(0.0);
       set_converters(30.0, -50.0, 80.0, -20.0);
       set_paths(0.0, 0.15, -0.1, 0.05);
       bring_up(32'h51_1905, 8.0, label, locked_ns);
@@ -264,7 +264,7 @@
                 core_release_ns + bench_ns(268967.348) + 36000.0 * core_period_ns, settled_ns, done_ns);
     end else if (fault_case == "steps" && s >= 0 && s < STREAMS && first >= 0) begin
       label = $sformatf("faults +case=steps +stream=%0d +start=%0d +first=%s", s, start_cycles, first_kind);
-      symbol_ns = nominal_symbol_ns / (1.0 + 35.0e-6);
+      symbol_ns = symbol_period(35.0);
       set_converters(200.0, -200.0, 200.0, -200.0);
       set_paths(0.1, 0.35, 0.6, 0.85);
       bring_up(32'hFA17_0000 + 32'(s), 8.0, label, locked_ns);
@@ -279,7 +279,7 @@
                   done_ns);
     end else if (fault_case == "relock" && s >= 0 && s < STREAMS && (first == FAULT_FAST || first == FAULT_SLOW)) begin
       label = $sformatf("faults +case=relock +stream=%0d +start=%0d +first=%s", s, start_cycles, first_kind);
-      symbol_ns = nominal_symbol_ns / (1.0 - 100.0e-6);
+      symbol_ns = symbol_period(-100.0);
       set_converters(-200.0, -200.0, -200.0, -200.0);
       set_paths(0.1, 0.35, 0.6, 0.85);
       bring_up(32'hFA17_0000 + 32'(s), 8.0, label, locked_ns);
@@ -300,7 +300,7 @@
                 done_ns);
     end else if (fault_case == "allstop") begin
       label = $sformatf("faults +case=allstop +start=%0d", start_cycles);
-      symbol_ns = nominal_symbol_ns / (1.0 - 100.0e-6);
+      symbol_ns = symbol_period(-100.0);
       set_converters(200.0, 200.0, 200.0, 200.0);
       set_paths(0.1, 0.35, 0.6, 0.85);
       bring_up(32'hFA17_0004, 8.0, label, locked_ns);
