@@ -62,10 +62,13 @@ stream-gds: $(STREAM_BUILD)/final.gds
 # a stage runs again when the content of its inputs changes, whatever the dates, because the
 # checkout is laid anew: the stamp holds a hash of the inputs and is rewritten only when it changes
 settings_section = sed -n '/^\# $(1)$$/,/^$$/p' $(STREAM_SETTINGS)
+# the skew schedule counts by its header and the grade's rows, so that one grade's entries leave the other's stamps
+SKEW_SCHEDULE := flow/skew_schedule.csv
+schedule_rows = sed -n '1p;/^$(GRADE),/p' $(SKEW_SCHEDULE)
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) $(THREADS) $(GRADE)"; cat $(1); $(foreach section,$(2),$(call settings_section,$(section));) } \
-	  | sha256sum > $@.new
+	@{ echo "$(TOOL_VERSIONS) $(THREADS) $(GRADE)"; cat $(1); $(foreach section,$(2),$(call settings_section,$(section));) \
+	  $(if $(3),$(3);) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
@@ -86,7 +89,7 @@ $(STREAM_BUILD)/place.stamp: $(STREAM_BUILD)/scan.stamp FORCE
 	  $(STREAM_SDC_ALL) $(LAYOUT_COMMON),routing placement)
 
 $(STREAM_BUILD)/cts.stamp: $(STREAM_BUILD)/place.stamp FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/skew_schedule.csv $(STREAM_SDC_ALL) $(ROUTE_COMMON),routing clocks)
+	$(call content_stamp,$< flow/cts.tcl $(STREAM_SDC_ALL) $(ROUTE_COMMON),routing clocks,$(schedule_rows))
 
 $(STREAM_BUILD)/repair.stamp: $(STREAM_BUILD)/cts.stamp FORCE
 	$(call content_stamp,$< flow/repair.tcl $(STREAM_SDC_ALL) $(ROUTE_COMMON),routing clocks repair)
@@ -174,9 +177,9 @@ $(STREAM_BUILD)/%.png: $(STREAM_BUILD)/%.odb
 # clock, insertion and skew in ns: the partition takes about half of the core_clk insertion from the top's pin
 STREAM_TREE_LIMITS := core_clk:2.5:0.7 adc_clk:4.6:0.5
 stream-clock-checks: $(STREAM_BUILD)/final.odb
-	python3 scripts/check_schedule.py --schedule flow/skew_schedule.csv \
+	python3 scripts/check_schedule.py --schedule $(SKEW_SCHEDULE) --grade $(GRADE) \
 	  --arrivals $(STREAM_BUILD)/reports/clock_arrivals.csv --report $(STREAM_BUILD)/reports/schedule.csv
-	python3 scripts/check_clock_tree.py --schedule flow/skew_schedule.csv \
+	python3 scripts/check_clock_tree.py --schedule $(SKEW_SCHEDULE) --grade $(GRADE) \
 	  --arrivals $(STREAM_BUILD)/reports/clock_arrivals.csv $(foreach limit,$(STREAM_TREE_LIMITS),--limit $(limit))
 	python3 scripts/hold_buffer_area.py --def $(STREAM_BUILD)/final.def --lef $(CELL_LEFS)
 

@@ -78,14 +78,21 @@ estimate_parasitics -placement
 
 # root delay
 # Cells go in between the clock pin and the root of the tree, the largest
-# that fits first, until the unscheduled registers trail the early macros by
-# the offset.
+# that fits first, until the unscheduled registers trail the earliest
+# sinks by their offset.
+set earliest [dict create]
+foreach early $early_pins {
+  lassign $early name clock offset
+  if {![dict exists $earliest $clock] || $offset < [dict get $earliest $clock]} {
+    dict set earliest $clock $offset
+  }
+}
 foreach clock [dict keys $tree_loads] {
   set arrivals {}
   set offsets {}
   foreach early $early_pins {
     lassign $early name early_clock offset
-    if {$early_clock eq $clock} {
+    if {$early_clock eq $clock && $offset == [dict get $earliest $clock]} {
       lappend arrivals [clock_arrival [get_pins $name] $clock]
       lappend offsets $offset
     }
@@ -105,6 +112,44 @@ foreach clock [dict keys $tree_loads] {
     }
   }
   puts [format "root delay of %s: unscheduled mean %.3f ns, aim %.3f ns" $clock [mean_arrival $registers $clock] $target]
+}
+
+# early sinks after the earliest
+# A branch whose offset lies after its clock's earliest gets delay cells next
+# to its sink until it comes within the aim. Each time the slowest cell that
+# passes the offset by no more than the aim is kept, or failing that the nearest,
+# since one delay cell alone can miss by more than the tolerance.
+foreach early $early_pins {
+  lassign $early name clock offset
+  if {$offset == [dict get $earliest $clock]} {
+    continue
+  }
+  set pin [get_pins $name]
+  set target [expr {[mean_arrival [unscheduled_pins $clock $entries] $clock] + $offset}]
+  for {set count 0} {$count < 4 && $target - [clock_arrival $pin $clock] >= $schedule_aim} {incr count} {
+    set cell [insert_buffer -buffer_cell [lindex $late_delay_cells 0] -load_pins $pin \
+      -buffer_name early_delay -net_name early_delay]
+    set best ""
+    set best_arrival 0.0
+    set nearest ""
+    set nearest_error 0.0
+    foreach master $late_delay_cells {
+      replace_cell $cell $master
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin $clock]
+      if {$arrival <= $target + $schedule_aim && ($best eq "" || $arrival > $best_arrival)} {
+        set best $master
+        set best_arrival $arrival
+      }
+      set error [expr {abs($arrival - $target)}]
+      if {$nearest eq "" || $error < $nearest_error} {
+        set nearest $master
+        set nearest_error $error
+      }
+    }
+    replace_cell $cell [expr {$best ne "" ? $best : $nearest}]
+    estimate_parasitics -placement
+  }
 }
 
 # late registers
@@ -138,7 +183,7 @@ foreach entry $entries {
   }
 }
 
-set schedule_cells [get_cells -quiet {early_clock* root_delay* late_clock*}]
+set schedule_cells [get_cells -quiet {early_clock* early_delay* root_delay* late_clock*}]
 detailed_placement
 set_dont_touch $schedule_cells
 

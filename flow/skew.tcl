@@ -1,14 +1,43 @@
-# entries of the schedule: {pattern clock offset reason}
-proc read_schedule {path} {
-  set entries {}
+# entries of one speed grade's schedule: {pattern clock offset reason}
+# The grade defaults to the constraints' own (ASRC_GRADE). A row that does not
+# parse stops the run, so that no entry is dropped unseen.
+proc read_schedule {path {grade ""}} {
+  if {$grade eq ""} {
+    set grade standard
+    if {[info exists ::env(ASRC_GRADE)] && $::env(ASRC_GRADE) ne ""} {
+      set grade $::env(ASRC_GRADE)
+    }
+  }
   set stream [open $path]
-  gets $stream
+  set header [gets $stream]
+  set columns grade,sinks,clock,offset_ns,reason
+  if {$header ne $columns} {
+    close $stream
+    error "$path: header \"$header\", not $columns"
+  }
+  set entries {}
+  set seen {}
+  set number 1
   while {[gets $stream line] >= 0} {
-    if {[regexp {^([^,]+),([^,]+),([^,]+),(.*)$} $line -> pattern clock offset reason]} {
+    incr number
+    if {![regexp {^([^,]+),([^,]+),([^,]+),([^,]+),(.+)$} $line -> row_grade pattern clock offset reason]
+        || ![string is double -strict $offset]} {
+      close $stream
+      error "$path line $number: \"$line\" is not $columns"
+    }
+    if {[list $row_grade $pattern $clock] in $seen} {
+      close $stream
+      error "$path line $number: $pattern on $clock is scheduled twice for grade $row_grade"
+    }
+    lappend seen [list $row_grade $pattern $clock]
+    if {$row_grade eq $grade} {
       lappend entries [list $pattern $clock $offset $reason]
     }
   }
   close $stream
+  if {![llength $entries]} {
+    error "$path: no entry for speed grade $grade"
+  }
   return $entries
 }
 

@@ -193,7 +193,8 @@ eco-flat-timing: $(ECO_BUILD)/final.odb
 
 eco-clock-report: $(ECO_BUILD)/final.odb
 	ARRIVALS=$(ECO_BUILD)/reports/clock_arrivals.csv $(call eco_flat,scripts/clock_arrivals.tcl,$(ECO_BUILD)/clock_arrivals.log)
-	python3 scripts/clock_report.py --arrivals $(ECO_BUILD)/reports/clock_arrivals.csv --schedule flow/skew_schedule.csv \
+	python3 scripts/clock_report.py --arrivals $(ECO_BUILD)/reports/clock_arrivals.csv \
+	  --schedule $(SKEW_SCHEDULE) --grade $(GRADE) \
 	  $(foreach limit,$(TOP_TREE_LIMITS),--limit '$(limit)') --report $(ECO_BUILD)/reports/clock_report.txt
 
 eco-hold-buffers: $(ECO_BUILD)/final.odb

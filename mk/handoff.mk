@@ -47,8 +47,9 @@ handoff-stream: stream-views $(STREAM_BUILD)/final.gds
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_BUILD)/$(STREAM)/parasitics/$(signoff_corner.$(corner)).spef \
 	  $(HANDOFF_STREAM)/$(STREAM)_$(corner).spef &&) true
 	cp $(STREAM_VIEWS)/$(STREAM).lef $(foreach corner,$(STREAM_CORNERS),$(STREAM_VIEWS)/$(STREAM)_$(corner).lib) \
-	  $(STREAM_SDC_ALL) flow/skew_schedule.csv $(HANDOFF_STREAM)/
-	python3 scripts/check_schedule.py --schedule flow/skew_schedule.csv \
+	  $(STREAM_SDC_ALL) $(HANDOFF_STREAM)/
+	python3 scripts/check_schedule.py --schedule $(SKEW_SCHEDULE) --grade $(GRADE) \
+	  --grade-table $(HANDOFF_STREAM)/skew_schedule.csv \
 	  --arrivals $(STREAM_BUILD)/reports/clock_arrivals.csv --report $(HANDOFF_STREAM)/skew_schedule_measured.csv
 	python3 scripts/scan_chain_list.py --netlist $(STREAM_BUILD)/final.v --top $(STREAM) \
 	  --chains $(STREAM_BUILD)/scan_chains.txt --out $(HANDOFF_STREAM)/scan_chains.csv

@@ -45,3 +45,5 @@ clean-build-7,sign-off of both levels from a clean checkout of release 1.5 (asrc
 clean-build-7,sign-off of both levels from a clean checkout of release 1.5 (asrc_top),0.919,0.000,0.074,none,0,605645
 model-bench-1,reference model against the bench on the bench stimulus (relock cases cycle-exact; 4 of 144 single faults never relock),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 fault-model-3,reference model 144 single faults with the averaged level's guard bits (bench stimulus 14711 worst; model stimulus 16789),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+fast-trial-2,sign-off's timing checks at grade F on the routed partition with grade F's skew schedule (asrc_stream),0.337,0.000,0.094,none,0,216939
+fast-trial-2,detailed placement at grade F on grade F's partition views (asrc_top),0.532,0.000,0.199,stage not reached,stage not reached,not recorded

@@ -3,18 +3,22 @@
 import argparse
 import sys
 
-from check_schedule import matches, read_arrivals, read_schedule
+from check_schedule import ScheduleError, matches, read_arrivals, read_schedule
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold routed clock trees to their insertion and skew limits.")
     parser.add_argument("--schedule", required=True, help="schedule table; its sinks are left out of the skew")
+    parser.add_argument("--grade", required=True, help="speed grade whose entries apply")
     parser.add_argument("--arrivals", required=True, help="clock arrivals of the routed layout at the slow corner")
     parser.add_argument("--limit", action="append", required=True, metavar="CLOCK:INSERTION:SKEW",
                         help="limits in ns for one clock")
     args = parser.parse_args()
 
-    schedule = read_schedule(args.schedule)
+    try:
+        schedule = read_schedule(args.schedule, args.grade)
+    except ScheduleError as error:
+        sys.exit(f"FAULT {error}")
     arrivals = read_arrivals(args.arrivals)
     faults = []
     for limit in args.limit:

@@ -3,19 +3,67 @@
 import argparse
 import csv
 import fnmatch
+import math
 import statistics
 import sys
 
 TOLERANCE_NS = 0.150
 OFFSET_LIMIT_NS = 1.2
+COLUMNS = ["grade", "sinks", "clock", "offset_ns", "reason"]
+# the speed grades of constraints/speed_grades.tcl
+GRADES = ("standard", "fast")
 
 
-def read_schedule(path):
+class ScheduleError(Exception):
+    pass
+
+
+# every row of the table, each grade's entries complete and each row whole
+def read_table(path):
     with open(path, newline="") as stream:
-        return [
-            {"pattern": row["sinks"], "clock": row["clock"], "offset": float(row["offset_ns"]), "reason": row["reason"]}
-            for row in csv.DictReader(stream)
-        ]
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != COLUMNS:
+            raise ScheduleError(f"{path}: header {header}, not {','.join(COLUMNS)}")
+        rows = []
+        seen = set()
+        for fields in reader:
+            where = f"{path} line {reader.line_num}"
+            if len(fields) != len(COLUMNS) or not all(field.strip() for field in fields):
+                raise ScheduleError(f"{where}: {fields} is not {','.join(COLUMNS)}")
+            grade, pattern, clock, offset, reason = fields
+            if grade not in GRADES:
+                raise ScheduleError(f"{where}: grade {grade!r} is none of {', '.join(GRADES)}")
+            try:
+                value = float(offset)
+            except ValueError:
+                raise ScheduleError(f"{where}: offset {offset!r} is not a number") from None
+            if not math.isfinite(value):
+                raise ScheduleError(f"{where}: offset {offset!r} is not a number")
+            if (grade, pattern, clock) in seen:
+                raise ScheduleError(f"{where}: {pattern} on {clock} is scheduled twice for grade {grade}")
+            seen.add((grade, pattern, clock))
+            rows.append({"grade": grade, "pattern": pattern, "clock": clock, "offset": value,
+                         "offset_text": offset, "reason": reason})
+    for grade in GRADES:
+        if not any(row["grade"] == grade for row in rows):
+            raise ScheduleError(f"{path}: no entry for grade {grade}")
+    return rows
+
+
+def read_schedule(path, grade):
+    if grade not in GRADES:
+        raise ScheduleError(f"grade {grade!r} is none of {', '.join(GRADES)}")
+    return [row for row in read_table(path) if row["grade"] == grade]
+
+
+# one grade's entries as the hand-off gives them, without the grade column
+def write_grade_table(schedule, path):
+    with open(path, "w", newline="") as stream:
+        table = csv.writer(stream, lineterminator="\n")
+        table.writerow(COLUMNS[1:])
+        for entry in schedule:
+            table.writerow([entry["pattern"], entry["clock"], entry["offset_text"], entry["reason"]])
 
 
 def read_arrivals(path):
@@ -38,13 +86,20 @@ def matches(entry, sink):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare routed clock arrivals with the skew schedule.")
-    parser.add_argument("--schedule", required=True, help="schedule table (sinks, clock, offset_ns, reason)")
+    parser.add_argument("--schedule", required=True, help="schedule table (grade, sinks, clock, offset_ns, reason)")
+    parser.add_argument("--grade", required=True, help="speed grade whose entries are checked")
     parser.add_argument("--arrivals", required=True, help="clock arrivals of the routed layout at the slow corner")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_NS)
     parser.add_argument("--report", help="file for the table of scheduled sinks")
+    parser.add_argument("--grade-table", help="file for the grade's entries without the grade column")
     args = parser.parse_args()
 
-    schedule = read_schedule(args.schedule)
+    try:
+        schedule = read_schedule(args.schedule, args.grade)
+    except ScheduleError as error:
+        sys.exit(f"FAULT {error}")
+    if args.grade_table:
+        write_grade_table(schedule, args.grade_table)
     arrivals = read_arrivals(args.arrivals)
     faults = []
 

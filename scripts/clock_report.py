@@ -6,10 +6,7 @@ import csv
 import fnmatch
 import sys
 
-
-def read_schedule(path):
-    with open(path, newline="") as file:
-        return [(row["sinks"], row["clock"]) for row in csv.DictReader(file)]
+from check_schedule import ScheduleError, read_schedule
 
 
 def scheduled(pin, clock, schedule, partitions):
@@ -28,6 +25,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--arrivals", required=True, help="clock, pin, early and late arrival of every sink")
     parser.add_argument("--schedule", required=True, help="the partition's skew schedule")
+    parser.add_argument("--grade", required=True, help="speed grade of the partition")
     parser.add_argument("--partitions", default="u_stream*", help="instance pattern of the partition")
     parser.add_argument("--limit", action="append", required=True,
                         help="CLOCK_PATTERN:INSERTION_NS:SKEW_NS, the first that matches binds")
@@ -38,7 +36,10 @@ def main():
     for text in args.limit:
         pattern, insertion, skew = text.split(":")
         limits.append((pattern, float(insertion), float(skew)))
-    schedule = read_schedule(args.schedule)
+    try:
+        schedule = [(entry["pattern"], entry["clock"]) for entry in read_schedule(args.schedule, args.grade)]
+    except ScheduleError as error:
+        sys.exit(f"FAULT {error}")
 
     clocks = {}
     with open(args.arrivals, newline="") as file:

@@ -186,7 +186,8 @@ top_flat = TOP_BUILD=$(TOP_BUILD) STREAM_BUILD=$(STREAM_BUILD) FUNC_SDC=constrai
 
 top-clock-report: $(TOP_BUILD)/final.odb $(STREAM_BUILD)/final.odb
 	ARRIVALS=$(TOP_BUILD)/reports/clock_arrivals.csv $(call top_flat,scripts/clock_arrivals.tcl,$(TOP_BUILD)/clock_arrivals.log)
-	python3 scripts/clock_report.py --arrivals $(TOP_BUILD)/reports/clock_arrivals.csv --schedule flow/skew_schedule.csv \
+	python3 scripts/clock_report.py --arrivals $(TOP_BUILD)/reports/clock_arrivals.csv \
+	  --schedule $(SKEW_SCHEDULE) --grade $(GRADE) \
 	  $(foreach limit,$(TOP_TREE_LIMITS),--limit '$(limit)') --report $(TOP_BUILD)/reports/clock_report.txt
 
 top-flat-timing: $(TOP_BUILD)/final.odb $(STREAM_BUILD)/final.odb
