@@ -225,6 +225,7 @@ include mk/eco.mk
 include mk/fault_runs.mk
 include mk/bitexact.mk
 include mk/clock_runs.mk
+include mk/ppm_sweep.mk
 include mk/gating.mk
 
 # continuous integration
@@ -277,7 +278,7 @@ top-early: $(TOP_BUILD)/place.odb
 # ECO's top as well (mk/eco.mk).
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
   scan-sim xprop-sim loop-checks fault-runs fault-model-signoff gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
-  grade-runs scaled-runs model-bench-lock \
+  grade-runs scaled-runs model-bench-lock ppm-sweep-signoff \
   $(if $(ECO_PATCHES),eco-signoff eco-checks)
 	@echo "sign-off of both levels$(if $(ECO_PATCHES), and of the ECO top), and the project's checks, ran"
 

@@ -1147,12 +1147,17 @@ module asrc_tb;
   real adc_ppm_option [STREAMS];
   real symbol_ppm_option = 0.0;
   string adc_ppm_text;
+  real symbol_ppm_own = 0.0;
 
+  // with either option, the run's own offsets are printed beside those that replace them
   task automatic set_converters(input real ppm0, input real ppm1, input real ppm2, input real ppm3);
     adc_ppm[0] = ppm0;
     adc_ppm[1] = ppm1;
     adc_ppm[2] = ppm2;
     adc_ppm[3] = ppm3;
+    if (test_name != "" && (adc_ppm_given || symbol_ppm_given))
+      $display("OFFSETS run's own: converters %0.3f, %0.3f, %0.3f, %0.3f ppm, symbols %0.3f ppm", ppm0, ppm1, ppm2, ppm3,
+               symbol_ppm_own);
     if (adc_ppm_given)
       adc_ppm = adc_ppm_option;
     for (int s = 0; s < STREAMS; s++)
@@ -1160,6 +1165,7 @@ module asrc_tb;
   endtask
 
   function automatic real symbol_period(input real ppm);
+    symbol_ppm_own = ppm;
     return nominal_symbol_ns / (1.0 + (symbol_ppm_given ? symbol_ppm_option : ppm) * 1.0e-6);
   endfunction
 
