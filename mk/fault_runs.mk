@@ -84,28 +84,73 @@ fault-runs:
 # the words that the bench wrote into the FIFOs (the probe's trace) and once on simulate.py's copy
 # of the bench's stimulus, and every stream's lock, and the faulted stream's relock, must agree
 # within MODEL_BENCH_TOLERANCE cycles (the Loop design document, section Model and testbench).
+# On the probe's words every probed flag must agree within the same tolerance, and every timing
+# error and level line exactly.
 MODEL_BENCH_BUILD := build/model_bench
 MODEL_BENCH_RUNS := +test=faults,+case=relock,+stream=2,+start=26000,+first=fast \
   +test=faults,+case=relock,+stream=2,+start=26000,+first=slow
 MODEL_BENCH_TOLERANCE ?= 1
 MODEL_BENCH_ARGS ?=
+# The slip cases: an empty slip, a full slip beyond the fill range, and a stopped converter whose
+# FIFO empties. simulate.py has no copy of their stimulus, so they run on the probe's words alone.
+# There the model takes every word in the RTL's cycle, so their tolerance is 0, and a refill one
+# cycle late can move a relock by thousands of cycles.
+MODEL_BENCH_SLIP_RUNS := +test=faults,+case=slips +test=faults,+stream=2,+start=23311,+first=stop
+MODEL_BENCH_SLIP_TOLERANCE ?= 0
+MODEL_BENCH_TIMEOUT_S ?= 300
+
+# one bench run and the model beside it: $(call model_bench_run,run,bench_lock.py options)
+define model_bench_run
+name=$$(echo $(1) | tr '+=,' '_-_'); log=$(MODEL_BENCH_BUILD)/$$name.log; \
+$(call simulate,$(MODEL_BENCH_BUILD)/files.f,asrc_tb,$(SIM_SEED),$$log,$(call sim_include,$(MODEL_BENCH_BUILD)/rtl/src/tb) \
+  $$(echo $(1) | tr ',' ' ') +period_ns=$(LOOP_PERIOD_NS) +lock_trace=$(MODEL_BENCH_BUILD)/$$name.trace); \
+status=$$?; \
+if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+  echo "model-bench lock $(1): bench FAILED (exit $$status)"; grep -m 4 'rror\|BENCH' $$log | cut -c1-200; failed=1; \
+else \
+  python3 model/bench_lock.py $(MODEL_BENCH_BUILD)/$$name.trace --log $$log --every-flag $(2) || failed=1; \
+fi
+endef
 
 .PHONY: model-bench-lock
+model-bench-lock: SIM_TIMEOUT_S = $(MODEL_BENCH_TIMEOUT_S)
 model-bench-lock:
 	$(call fault_sources,$(MODEL_BENCH_BUILD)/rtl,)
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(MODEL_BENCH_BUILD)/rtl/src/,$(TOP_RTL)) $(MODEL_BENCH_BUILD)/rtl/src/tb/asrc_tb.sv \
 	  tests/model_bench/lock_probe.sv > $(MODEL_BENCH_BUILD)/files.f
 	@failed=0; \
 	for run in $(MODEL_BENCH_RUNS); do \
-	  name=$$(echo $$run | tr '+=,' '_-_'); log=$(MODEL_BENCH_BUILD)/$$name.log; \
-	  $(call simulate,$(MODEL_BENCH_BUILD)/files.f,asrc_tb,$(SIM_SEED),$$log,$(call sim_include,$(MODEL_BENCH_BUILD)/rtl/src/tb) \
-	    $$(echo $$run | tr ',' ' ') +period_ns=$(LOOP_PERIOD_NS) +lock_trace=$(MODEL_BENCH_BUILD)/$$name.trace); \
-	  status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
-	    echo "model-bench lock $$run: bench FAILED (exit $$status)"; grep -m 4 'rror\|BENCH' $$log | cut -c1-200; failed=1; continue; \
-	  fi; \
-	  python3 model/bench_lock.py $(MODEL_BENCH_BUILD)/$$name.trace --log $$log --tolerance $(MODEL_BENCH_TOLERANCE) \
-	    $(MODEL_BENCH_ARGS) || failed=1; \
+	  $(call model_bench_run,$$run,--tolerance $(MODEL_BENCH_TOLERANCE) $(MODEL_BENCH_ARGS)); \
+	done; \
+	for run in $(MODEL_BENCH_SLIP_RUNS); do \
+	  $(call model_bench_run,$$run,--tolerance $(MODEL_BENCH_SLIP_TOLERANCE) --stimulus trace); \
 	done; \
 	test $$failed -eq 0 || { echo "model-bench lock check FAILED"; exit 1; }
-	@echo "model-bench lock check passed: $(words $(MODEL_BENCH_RUNS)) runs within $(MODEL_BENCH_TOLERANCE) cycles"
+	@echo "model-bench lock check passed: $(words $(MODEL_BENCH_RUNS)) runs within $(MODEL_BENCH_TOLERANCE) cycles," \
+	  "$(words $(MODEL_BENCH_SLIP_RUNS)) slip runs within $(MODEL_BENCH_SLIP_TOLERANCE)"
+
+# The model's fault sets of run fault-model-4 on both stimuli: the 144 single faults of make
+# fault-model against the bound, and two converters at +2% together and every converter stopped,
+# which lie outside the bound and are reported only. One table gives each set's figures.
+FAULT_SETS_BUILD := $(FAULT_BUILD)/sets
+FAULT_SETS_STIMULI ?= bench model
+FAULT_PAIR_ARGS := --jobs $(FAULT_MODEL_JOBS) --rules auto --corners --together
+
+.PHONY: fault-model-sets
+fault-model-sets:
+	@rm -rf $(FAULT_SETS_BUILD) && mkdir -p $(FAULT_SETS_BUILD)
+	@failed=0; \
+	for stimulus in $(FAULT_SETS_STIMULI); do \
+	  rm -f $(FAULT_BUILD)/model.json; \
+	  $(MAKE) --no-print-directory fault-model FAULT_MODEL_STIMULUS=$$stimulus 2> $(FAULT_SETS_BUILD)/single_$$stimulus.err || failed=1; \
+	  grep -v -e RuntimeWarning -e ' = np\.' $(FAULT_SETS_BUILD)/single_$$stimulus.err; \
+	  cp $(FAULT_BUILD)/model.json $(FAULT_SETS_BUILD)/single_$$stimulus.json || failed=1; \
+	  python3 model/fault_runs.py $(FAULT_PAIR_ARGS) --streams 1,2 --kinds ppm:20000 --fault-cycles 10000 --stimulus $$stimulus \
+	    --json $(FAULT_SETS_BUILD)/two_fast_$$stimulus.json > $(FAULT_SETS_BUILD)/two_fast_$$stimulus.log 2>&1 || failed=1; \
+	  python3 model/fault_runs.py $(FAULT_PAIR_ARGS) --streams 0,1,2,3 --kinds stop:0 --fault-cycles 2000 --stimulus $$stimulus \
+	    --json $(FAULT_SETS_BUILD)/all_stop_$$stimulus.json > $(FAULT_SETS_BUILD)/all_stop_$$stimulus.log 2>&1 || failed=1; \
+	done; \
+	python3 model/fault_summary.py --bound 20000 $(foreach stimulus,$(FAULT_SETS_STIMULI),$(addprefix $(FAULT_SETS_BUILD)/,\
+	  single_$(stimulus).json two_fast_$(stimulus).json all_stop_$(stimulus).json)) > $(FAULT_SETS_BUILD)/summary.txt || failed=1; \
+	cat $(FAULT_SETS_BUILD)/summary.txt; \
+	test $$failed -eq 0 || { echo "fault model sets FAILED"; exit 1; }

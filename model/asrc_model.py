@@ -34,8 +34,7 @@ FILL_LATENCY = 7
 STEER_LATENCY = 2
 # cycles by which the estimator's sets and the filters' integrate flags are older than the recovery rule's
 ESTIMATE_SET_AGE = 2
-DETECTOR_RUNNING_AGE = 1
-FILTER_SET_AGE = 1
+FILTER_SET_AGE = 0
 WRITE_SYNC_CYCLES = 2
 READ_SYNC_CYCLES = 2
 LEVEL_AVERAGE_CYCLES = 64
@@ -73,11 +72,15 @@ SETTLED_CYCLES = 512
 # a faulted stream's lock detector starts once it has not been steered for this many cycles
 LOCK_SETTLED_CYCLES = 4096
 # cycles by which the recovery rule, and the lock detectors' running input, see the partitions' levels,
-# running flags and slips after System gives them, as the top captures them
+# running flags and slips after System gives them, as the top captures them. The running flag is the
+# reader's own register and the level passes one more, so the rule sees running a cycle sooner.
 USE_LEVEL_DELAY = 2
-USE_RUNNING_DELAY = 2
+USE_RUNNING_DELAY = 1
 USE_SLIP_DELAY = 2
 LOCK_RUNNING_DELAY = 1
+# The top's reset synchronizer holds its registers for two cycles after the model's cycle 0, so
+# the streams in use keep their reset value, all four, until then.
+TOP_RESET_CYCLES = 2
 
 # gains at reset, {shift[4:0], mantissa[3:0]}
 KP_COMMON_RESET = 0x18B
@@ -223,7 +226,9 @@ class StreamPartition:
         output = None
         window = None
         if strobe:
-            if self.running:
+            # the output follows the running register after this cycle, so the strobe of the
+            # cycle that reaches 128 interpolates the old delay line at phase zero
+            if self.running or self.start_next:
                 out_i, out_q, m, borrow = interpolate(self.coefficients, self.delay_line, self.phase, strobe_offset)
                 position = self.consumed - 6 - borrow + m / 65536.0
                 window = (m >> 8, borrow)
@@ -235,6 +240,7 @@ class StreamPartition:
         return {
             "level": level,
             "running": self.running,
+            "running_next": self.running or self.start_next,
             "slip_empty": slip_empty,
             "slip_full": slip_full,
             "consumed": consumed_now,
@@ -376,13 +382,17 @@ class Top:
         self.steer_pipe = [deque([0] * STEER_LATENCY) for _ in range(STREAMS)]
         self.estimate_sets = deque([([True] * STREAMS, [True] * STREAMS, [3] * STREAMS)] * ESTIMATE_SET_AGE,
                                    maxlen=ESTIMATE_SET_AGE + 1)
-        self.filter_sets = deque([[True] * STREAMS] * FILTER_SET_AGE, maxlen=FILTER_SET_AGE + 1)
+        self.filter_sets = deque([[True] * STREAMS] * (FILTER_SET_AGE + 1), maxlen=FILTER_SET_AGE + 1)
         self.use_inputs = deque([([0] * STREAMS, [False] * STREAMS, [False] * STREAMS)] * 4, maxlen=4)
 
-    def update_use(self, levels, running, slips):
+    def update_use(self, cycle, levels, running, slips):
         """Fault, steering and in-use registers, once a cycle, each from the values of the cycle
         before and from the partition outputs as the top has captured them."""
         self.use_inputs.appendleft((list(levels), list(running), list(slips)))
+        if cycle < TOP_RESET_CYCLES:
+            self.estimate_sets.append((self.in_use, self.tracking, self.others_in_use))
+            self.filter_sets.append(self.integrate)
+            return
         levels = self.use_inputs[USE_LEVEL_DELAY][0]
         running = self.use_inputs[USE_RUNNING_DELAY][1]
         lock_running = self.use_inputs[LOCK_RUNNING_DELAY][1]
@@ -546,7 +556,7 @@ class Top:
     def step(self, cycle, levels, running=None, slips=None):
         """Returns the partition inputs of this cycle: rate steps, strobe, symbol flag, offset."""
         if running is not None:
-            self.update_use(levels, running, slips)
+            self.update_use(cycle, levels, running, slips)
         self.update_filters(cycle)
 
         for stream in range(STREAMS):
@@ -591,7 +601,6 @@ class System:
         self.converters = converters
         self.edge_index = [0] * STREAMS
         self.output_pipe = deque([None] * INTERP_LATENCY)
-        self.running_history = deque([[False] * STREAMS] * DETECTOR_RUNNING_AGE)
         self.levels = [0] * STREAMS
         self.running = [False] * STREAMS
         self.slips = [False] * STREAMS
@@ -615,7 +624,8 @@ class System:
             results.append(partition.step(cycle, rate_steps[stream], strobe, offset))
 
         self.levels = [result["level"] for result in results]
-        self.running = [result["running"] for result in results]
+        # the top captures the reader's running register, which falls in the cycle after an empty slip
+        self.running = [result["running"] or result["slip_empty"] for result in results]
         self.slips = [result["slip_empty"] or result["slip_full"] for result in results]
 
         emerging = self.output_pipe.popleft()
@@ -623,10 +633,9 @@ class System:
             self.output_pipe.append([(r["output"][0], r["output"][1], r["output"][2], symbol) for r in results])
         else:
             self.output_pipe.append(None)
-        # the detectors see the running flags as the top has captured them
-        self.running_history.append(list(self.running))
-        running = self.running_history.popleft()
-        self.top.observe(cycle, emerging if emerging is not None else [None] * STREAMS, running)
+        # the detectors' error register loads with the running register of the cycle after this one
+        self.top.observe(cycle, emerging if emerging is not None else [None] * STREAMS,
+                         [result["running_next"] for result in results])
 
         if probe is not None:
             probe.cycle(cycle, rate_steps, strobe, symbol, offset, results, emerging)

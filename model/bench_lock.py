@@ -42,6 +42,21 @@ def read_trace(path):
     return first_edge, period, writes, published, states
 
 
+def read_samples(path):
+    """The probe's timing errors {cycle: errors} and level lines {cycle: values} after the last release."""
+    lines = Path(path).read_text().splitlines()
+    lines = lines[max(n for n, line in enumerate(lines) if line.startswith("release ")):]
+    errors = {}
+    levels = {}
+    for line in lines:
+        fields = line.split()
+        if fields[0] == "error":
+            errors[int(fields[1])] = tuple(int(value) for value in fields[2:])
+        elif fields[0] == "level":
+            levels[int(fields[1])] = tuple(int(value) for value in fields[2:])
+    return errors, levels
+
+
 def converters_from_trace(first_edge, period, writes, published):
     # model cycle n is core edge n after the release, and a word published between edges a - 1
     # and a enters the level of cycle a + 2, as in simulate.py's testbench stimulus
@@ -91,19 +106,137 @@ def summary(events, cycles):
     return {"first": first, "last": [l if locked[s] else None for s, l in enumerate(last)], "all": all_first}
 
 
-def run_model(converters, cycles):
+# A probe line of cycle c shows a register as the edge before c loaded it, that is the model's
+# value after cycle c - 1. The top captures the reader's running flag in one more register and
+# the FIFO level in two more. Each age is c less the model cycle, for the flags of the state
+# line, the timing errors, and the fields of a level line (FIFO levels, averaged and home
+# levels, integrals).
+FLAGS = ("running", "locked", "faulted", "steered down", "steered up", "in use", "acquired")
+STREAM_FLAGS = 6
+FLAG_AGE = (2, 1, 1, 1, 1, 1, 1)
+ERROR_AGE = -1
+LEVEL_AGES = ((0, 4, 3), (4, 8, 1), (8, 12, 1), (12, 17, 2))
+
+
+def flag_bits(system):
+    top = system.top
+    streams = range(model.STREAMS)
+    return (sum(int(system.running[s]) << s for s in streams),
+            sum(int(top.lock[s].locked) << s for s in streams),
+            sum(int(top.fault[s]) << s for s in streams),
+            sum(int(top.steer[s] > 0) << s for s in streams),
+            sum(int(top.steer[s] < 0) << s for s in streams),
+            sum(int(top.in_use[s]) << s for s in streams),
+            int(top.acquired))
+
+
+def level_values(system):
+    top = system.top
+    return (*system.levels, *top.level_average, *(home >> model.HOME_AVERAGE_SHIFT for home in top.home),
+            *(loop.integrator >> 16 for loop in top.differential), top.common.integrator >> 16)
+
+
+def run_model(converters, cycles, states, level_cycles=()):
+    """The model's flag rows (cycle, flags...) on change, its timing errors and the values of the
+    probe's level lines, with CONTROL.MANUAL_RECOVERY as the probe saw it."""
     system = model.System(converters)
     top = system.top
-    rows = []
-    before = None
+    manual = {row[0]: bool(row[8]) for row in states if len(row) > 8}
+    wanted = {cycle - age for cycle in level_cycles for _, _, age in LEVEL_AGES}
+    # the reset values, which the probe's first line shows
+    rows = [(-1, *flag_bits(system))]
+    errors = {}
+    values = {}
+    before = rows[0][1:]
+    symbols = 0
     for n in range(cycles):
+        if n in manual:
+            system.registers.manual_recovery = manual[n]
         system.step(n)
-        bits = (sum(int(system.running[s]) << s for s in range(model.STREAMS)),
-                sum(int(top.lock[s].locked) << s for s in range(model.STREAMS)))
+        bits = flag_bits(system)
         if bits != before:
             rows.append((n, *bits))
             before = bits
+        if top.symbols != symbols:
+            symbols = top.symbols
+            errors[n] = tuple(top.last_errors)
+        if n in wanted:
+            values[n] = level_values(system)
+    return rows, errors, values
+
+
+def bench_flag_rows(states, cycles):
+    """The probe's flag rows in model cycles, one row for every cycle in which a flag changes."""
+    changes = {}
+    for row in states:
+        for column, age in enumerate(FLAG_AGE):
+            changes.setdefault(row[0] - age, {})[column] = row[1 + column]
+    rows = []
+    bits = [0] * len(FLAGS)
+    for cycle in sorted(changes):
+        if cycle > cycles:
+            break
+        for column, value in changes[cycle].items():
+            bits[column] = value
+        if not rows or tuple(bits) != rows[-1][1:]:
+            rows.append((cycle, *bits))
     return rows
+
+
+def flag_events(rows, column, stream):
+    """(cycle, value) for every change of one stream's flag."""
+    events = []
+    before = 0
+    for row in rows:
+        value = row[1 + column] >> stream & 1 if column < STREAM_FLAGS else row[1 + column]
+        if value != before:
+            events.append((row[0], value))
+            before = value
+    return events
+
+
+def flag_differences(model_rows, bench_rows, cycles, tolerance):
+    """The largest distance between the model's and the bench's changes of every probed flag, and
+    the first change beyond the tolerance as (flag, stream, bench change, model change)."""
+    worst = 0
+    parted = False
+    first = None
+    for column, name in enumerate(FLAGS):
+        for stream in range(model.STREAMS if column < STREAM_FLAGS else 1):
+            ours = [e for e in flag_events(model_rows, column, stream) if e[0] <= cycles - 3]
+            theirs = [e for e in flag_events(bench_rows, column, stream) if e[0] <= cycles - 3]
+            for n in range(max(len(ours), len(theirs))):
+                mine = ours[n] if n < len(ours) else None
+                bench = theirs[n] if n < len(theirs) else None
+                distance = abs(mine[0] - bench[0]) if mine and bench and mine[1] == bench[1] else None
+                if distance is not None and distance <= tolerance:
+                    worst = max(worst, distance)
+                    continue
+                if first is None or (bench or mine)[0] < (first[2] or first[3])[0]:
+                    first = (name, stream, bench, mine)
+                if distance is None:
+                    parted = True
+                else:
+                    worst = max(worst, distance)
+                break
+    return None if parted else worst, first
+
+
+def value_differences(model_errors, model_values, bench_errors, bench_levels, cycles):
+    """Count of timing errors and level-line values that differ, with the first of each."""
+    errors = [(cycle, bench_errors.get(cycle + ERROR_AGE), mine) for cycle, mine in sorted(model_errors.items())
+              if cycle + ERROR_AGE < cycles - 2 and bench_errors.get(cycle + ERROR_AGE) != mine]
+    extra = [cycle for cycle in bench_errors if cycle < cycles - 2 and cycle - ERROR_AGE not in model_errors]
+    levels = []
+    for cycle, line in sorted(bench_levels.items()):
+        if cycle > cycles:
+            break
+        for low, high, age in LEVEL_AGES:
+            mine = model_values.get(cycle - age)
+            if mine is not None and line[low:high] != mine[low:high]:
+                levels.append((cycle, line, mine))
+                break
+    return errors, extra, levels
 
 
 def bench_figures(log):
@@ -129,12 +262,17 @@ def main():
     parser.add_argument("--adc-ppm", default="-200,-200,-200,-200")
     parser.add_argument("--symbol-ppm", type=float, default=-100.0)
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=0xFA170002)
+    parser.add_argument("--every-flag", action="store_true",
+                        help="on the trace stimulus, compare every flag of the probe within the tolerance, and every "
+                        "timing error and level line exactly")
     args = parser.parse_args()
     first_edge, period, writes, published, states = read_trace(args.trace)
     cycles = args.cycles or states[-1][0]
     # the probe reads a register at the edge that follows its load
     bench_rows = [(row[0] - 1, row[1], row[2]) for row in states]
     bench = summary(lock_events(bench_rows, 2), cycles)
+    bench_flags = bench_flag_rows(states, cycles)
+    bench_errors, bench_levels = read_samples(args.trace)
 
     fault = None
     if args.log:
@@ -161,7 +299,8 @@ def main():
                                          symbol_ppm=args.symbol_ppm, seed=args.seed if stimulus == "bench" else 1,
                                          stimulus=stimulus, faults=fault or ())
             converters, _ = simulate.build(scenario)
-        result = summary(lock_events(run_model(converters, cycles), 2), cycles)
+        rows, model_errors, model_values = run_model(converters, cycles, states, bench_levels)
+        result = summary(lock_events(rows, 2), cycles)
         differences = [abs(m - b) if m is not None and b is not None else None
                        for m, b in zip(result["first"] + result["last"], bench["first"] + bench["last"])]
         worst = None if None in differences else max(differences)
@@ -169,6 +308,31 @@ def main():
         failed = failed or verdict == "BEYOND"
         print(f"model on the {stimulus} stimulus: locked first {result['first']}, all four {result['all']}, "
               f"last entry {result['last']}; largest difference {worst} cycles, {verdict} the tolerance of {args.tolerance}")
+        if not args.every_flag or stimulus != "trace":
+            continue
+
+        # On the probe's own words, every flag within the tolerance and every timing error and
+        # level line exactly. The copy of the bench's stimulus times a fault from the instants
+        # that the bench prints, and its steering during a +2% fault drifts from the bench's by
+        # tens of cycles, so the copy is held to the lock instants alone.
+        flags_worst, first = flag_differences(rows, bench_flags, cycles, args.tolerance)
+        verdict = "within" if first is None else "BEYOND"
+        failed = failed or first is not None
+        print(f"model on the {stimulus} stimulus: every flag's changes {verdict} the tolerance of {args.tolerance} "
+              f"(largest difference {flags_worst} cycles)")
+        if first is not None:
+            name, stream, theirs, mine = first
+            print(f"  first parting: {name} of stream {stream}, bench {theirs}, model {mine} (cycle, value)")
+        errors, extra, levels = value_differences(model_errors, model_values, bench_errors, bench_levels, cycles)
+        failed = failed or bool(errors or extra or levels) or not bench_errors or not bench_levels
+        print(f"model on the trace stimulus: {len(errors) + len(extra)} of {len(bench_errors)} timing errors and "
+              f"{len(levels)} of {len(bench_levels)} level lines differ")
+        if errors:
+            print(f"  first timing error apart: model cycle {errors[0][0]}, bench {errors[0][1]}, model {errors[0][2]}")
+        if extra:
+            print(f"  first timing error of the bench alone: probe cycle {min(extra)}")
+        if levels:
+            print(f"  first level line apart: probe cycle {levels[0][0]}, bench {list(levels[0][1])}")
     if args.log and failed:
         sys.exit(1)
 

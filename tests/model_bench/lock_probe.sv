@@ -17,6 +17,7 @@ module model_bench_probe (
   input logic [3:0]  steer_down,
   input logic [3:0]  steer_up,
   input logic        acquired,
+  input logic        manual_recovery,
   input logic [3:0]  in_use,
   input logic [8:0]  fifo_level [4],
   input logic [12:0] level_average [4],
@@ -29,10 +30,12 @@ module model_bench_probe (
 
   int file;
   int cycle = -1;
+  int levels_from = -1;
+  int levels_to = -1;
   real release_ns = -1.0;
   real first_edge_ns;
-  logic [24:0] state;
-  logic [24:0] last_state;
+  logic [25:0] state;
+  logic [25:0] last_state;
 
   initial begin
     string name;
@@ -41,6 +44,8 @@ module model_bench_probe (
       if (file == 0)
         $fatal(1, "model bench probe: cannot write %s", name);
     end
+    if ($value$plusargs("lock_trace_from=%d", levels_from) && !$value$plusargs("lock_trace_to=%d", levels_to))
+      $fatal(1, "model bench probe: +lock_trace_from needs +lock_trace_to");
   end
 
   always @(posedge core_rst_n)
@@ -73,8 +78,9 @@ module model_bench_probe (
       end
   end
 
-  // loop state on change, and levels every 256 cycles
-  assign state = {running, locked, faulted, steer_down, steer_up, in_use, acquired};
+  // loop state on change, and levels every 256 cycles and in every cycle from
+  // +lock_trace_from to +lock_trace_to
+  assign state = {running, locked, faulted, steer_down, steer_up, in_use, acquired, manual_recovery};
 
   always @(posedge core_clk)
     if (file != 0 && release_ns >= 0.0) begin
@@ -84,9 +90,9 @@ module model_bench_probe (
       if (cycle == 1)
         $fdisplay(file, "clock %0.4f %0.4f", first_edge_ns, $realtime - first_edge_ns);
       if (state !== last_state || (cycle % 256) == 0)
-        $fdisplay(file, "state %0d %b %b %b %b %b %b %b", cycle, running, locked, faulted, steer_down, steer_up, in_use,
-                  acquired);
-      if ((cycle % 256) == 0)
+        $fdisplay(file, "state %0d %b %b %b %b %b %b %b %b", cycle, running, locked, faulted, steer_down, steer_up, in_use,
+                  acquired, manual_recovery);
+      if ((cycle % 256) == 0 || (cycle >= levels_from && cycle <= levels_to))
         $fdisplay(file, "level %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle,
                   fifo_level[0], fifo_level[1], fifo_level[2], fifo_level[3],
                   level_average[0], level_average[1], level_average[2], level_average[3],
@@ -120,6 +126,7 @@ bind asrc_top model_bench_probe u_model_bench_probe (
   .steer_down      (steer_down),
   .steer_up        (steer_up),
   .acquired        (u_stream_use.acquired),
+  .manual_recovery (manual_recovery),
   .in_use          (in_use),
   .fifo_level      (fifo_level),
   .level_average   ('{u_stream_use.g_stream[0].level_average, u_stream_use.g_stream[1].level_average,
