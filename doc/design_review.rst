@@ -726,9 +726,11 @@ placement is ``runs/fast-trial-1.rst``.
        bench counts lock from the end of programming, as the
        specification's section Lock now says, and runs every case at
        both grades' ratios. The estimate itself was wrong in sign: an
-       access takes 42 to 43 core cycles at grade F against 44, so
-       loading at the chip's ``cfg_clk`` ends about 3,075 cycles
-       earlier (run bench-clocks-1).
+       access takes 42 to 43 core cycles at grade F against 44, because
+       each of the core side's two answers is taken one ``cfg_clk`` edge
+       sooner, so loading at the chip's ``cfg_clk`` ends 3,076 cycles
+       earlier (run bench-clocks-1, counted again from the waveforms of
+       one access at both grades).
      - the bench runs at grade F's clocks and the scaled runs
        (``make grade-runs``, ``make scaled-runs``)
      - closed

@@ -300,11 +300,20 @@ cycles in place of 2.75. The handshake responds to synchronized events
 and counts no cycles, so its function is the same, but everything that
 follows register traffic moves in core cycles. An access takes 44 core
 cycles (16 ``cfg_clk`` cycles) at the standard grade and 42 to 43 core
-cycles (14 ``cfg_clk`` cycles) at grade F, since the core side of the
-handshake answers sooner. Loading the 2,048 coefficient words at the
-chip's ``cfg_clk`` therefore ends about 3,075 core cycles earlier at
-grade F, and about 1,858 core cycles later at the bench's 8 ns
-``cfg_clk``, where the ``cfg_clk`` side sets the pace. The lock bound
+cycles (14 ``cfg_clk`` cycles) at grade F. The access has a fixed part of
+nine ``cfg_clk`` cycles, which grows from 24.75 to 27.2 core cycles, and
+two answers from the core side, each taken at the next rising ``cfg_clk``
+edge. The acknowledge rises on the twelfth ``core_clk`` edge after the
+request register: 11 core periods are 79.992 ns at the standard grade,
+just after four ``cfg_clk`` cycles, so the answer waits for a fifth, and
+72.72 ns at grade F, which makes the fourth. The acknowledge falls on the
+third core edge after the request falls, which fits into one ``cfg_clk``
+cycle at grade F in every access and at the standard grade in few. Each
+answer is therefore taken one ``cfg_clk`` edge sooner at grade F, which
+saves more than the fixed part adds. Loading the 2,048 coefficient words
+at the chip's ``cfg_clk`` therefore ends 3,076 core cycles earlier at
+grade F, and 1,856 core cycles later at the bench's 8 ns ``cfg_clk``,
+where the fixed part sets the pace (run bench-clocks-1). The lock bound
 counts from the end of programming (section Lock), so it does not move
 with either.
 

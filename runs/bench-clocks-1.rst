@@ -109,20 +109,112 @@ Grade F against the standard run
 
 With core and converters at exactly 1/1.1 of the standard grade's and
 ``cfg_clk`` at its own periods (20 ns, and each run's 8 or 2 ns), all 18
-runs pass. An access takes 42 to 43 core cycles in place of 44. Loading
-the coefficients ends 3,075 cycles earlier in the workload (20 ns
-``cfg_clk``) and 1,858 cycles later in the runs at 8 ns. After that,
-``eq_data`` and ``eq_valid`` are the standard run's, shifted by that
-amount, until a stimulus placed after register polls (a reset, a fault's
-end, a clamp's write) lands on another core cycle. The workload never
-departs over 35,189 output changes. Fewer polls fit into each wait, so
-``reg_ack`` and ``reg_rdata`` differ throughout. Six runs depart by one
-LSB in one sample in about 10,000, from the bench's converter edges: the
-converters' start moves by a whole number of cycles and the summed edge
-times then round a sample to the other side. The handshake counts no
-cycles and the specification times nothing across the register port in
-core cycles (sections Crossings and Speed grade F), so none of this is
-outside it.
+runs pass. ``+cfg_scale`` stays at 1.0 here, since only the scaled runs
+set it. Measured from its edges, every ``cfg_clk`` period of the workload
+is 20.000 ns from power-up to the end, at grade F within 1 ps, where the
+edges lie on the scaled picosecond grid.
+
+An access at 20 ns takes fewer core cycles at grade F, although a
+``cfg_clk`` cycle is 3.025 core cycles there against 2.75. An access is a
+fixed part on the ``cfg_clk`` side and two answers from the core side,
+each of which is taken at the next rising ``cfg_clk`` edge. The fixed part
+is 9 ``cfg_clk`` cycles: the port's input and request registers, the
+acknowledge's two synchronizer flops and ``reg_ack`` on each of its two
+edges, and the bench's sampling on the falling edge and its wait for the
+next one. It grows from 24.75 to 27.2 core cycles at grade F. The core
+side raises its acknowledge on the 12th rising ``core_clk`` edge after the
+port's request register rises, and drops it on the 3rd after that register
+falls, at both grades. At the standard grade 11 core periods are
+79.992 ns, so the 12th edge always comes just after the fourth
+``cfg_clk`` edge that follows the request (81.8 to 87.2 ns after it), and
+the acknowledge is taken one ``cfg_clk`` cycle later. At grade F 11 periods are 72.721 ns,
+and the 12th edge always comes before the fourth (72.7 to 79.3 ns).
+Likewise the 3rd edge after the request falls comes within one
+``cfg_clk`` cycle at grade F (13.2 to 19.8 ns), but at the standard grade
+only when the first edge follows within 5.456 ns, in 108 of the 2,047
+accesses. An access therefore takes 16 ``cfg_clk`` cycles (15 in those
+108) at the standard grade and 14 at grade F. The first coefficient write
+of the workload counts so, with edges counted after ``reg_req`` rises, up
+to and including the event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Standard grade: ``cfg_clk`` edges, ``core_clk`` edges, time
+     - Grade F: ``cfg_clk`` edges, ``core_clk`` edges, time
+   * - ``reg_ack`` rises
+     - 9, 23, 170 ns
+     - 8, 23, 150 ns
+   * - ``reg_req`` falls
+     - 9, 24, 180 ns
+     - 8, 24, 160 ns
+   * - ``reg_ack`` falls
+     - 15, 40, 290 ns
+     - 13, 38, 250 ns
+   * - next ``reg_req`` rises
+     - 16, 44, 320 ns
+     - 14, 42, 280 ns
+
+At an 8 ns ``cfg_clk`` the two answers are taken at edges 8 ns apart, so
+grade F saves less on them than the fixed part grows in core cycles. The loading
+of the 2,048 coefficient words was measured in the workload (20 ns) and
+in the ppm run (8 ns), from the first coefficient request to the end of
+programming. An access is counted from one request to the next, over the
+first 2,047 writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Standard grade, 20 ns
+     - Grade F, 20 ns
+     - Standard grade, 8 ns
+     - Grade F, 8 ns
+   * - Access, ``cfg_clk`` cycles
+     - 16 (15 in 108)
+     - 14
+     - 22 to 23, mean 22.85
+     - 21 to 22, mean 21.52
+   * - Access, ``core_clk`` edges
+     - 44 (41 to 42 in 108)
+     - 42 to 43, mean 42.35
+     - 24 to 26, mean 25.14
+     - 25 to 27, mean 26.04
+   * - Loading, ns
+     - 653,180
+     - 573,420
+     - 374,400
+     - 352,608
+   * - Loading, core cycles
+     - 89,821
+     - 86,737
+     - 51,485
+     - 53,337
+   * - End of programming, core cycles from the start
+     - 89,926
+     - 86,849
+     - 51,531
+     - 53,387
+
+Loading therefore ends 3,076 core cycles earlier in the workload and 1,856
+later in the ppm run. The same counts were measured at commit d0420ea.
+After that, ``eq_valid`` is the standard run's shifted by that amount, but
+the samples are not. In the workload 935 of 28,645 outputs differ by 1 to
+5 LSB, from 332 cycles after all four streams lock to the end, and in the
+ppm run 1,376 of 32,611. The converters' samples are the standard run's.
+The grade runs keep the bench's 1 ps, where a converter edge 1 standard
+picosecond before a ``core_clk`` edge can fall into the same picosecond,
+as in the scaled runs above. At the standard grade's cycle 95,817 a
+converter edge of stream 0 is 1 ps before a ``core_clk`` edge, at grade F
+the two coincide, and stream 0's FIFO level is one word apart five cycles
+later. Run at 1 fs, the grade F workload gives the standard run's samples
+exactly, 3,076 cycles earlier. The other runs were not compared.
+
+Fewer polls fit into each wait, so ``reg_ack`` and ``reg_rdata`` differ
+throughout. The handshake counts no cycles and the specification times
+nothing across the register port in core cycles (sections Crossings and
+Speed grade F), so the access and the loading are within it.
 
 Failures at 137.5 MHz exactly
 -----------------------------
