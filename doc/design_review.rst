@@ -743,3 +743,199 @@ placement is ``runs/fast-trial-1.rst``.
        growth long before the bar.
      - sign-off's size check
      - not taken
+
+Findings on release 1.5
+-----------------------
+
+Three findings on release 1.5 were taken up in release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - With the converters at exactly 137.5 MHz against 6.611 ns, five of
+       21 bench runs failed, three of them at the standard grade with
+       every converter 17.5 ppm faster, within the +/-200 ppm range; the
+       bench held the offsets at a few fixed points.
+     - high
+     - The converters' and symbols' offsets are run options, and a sweep
+       of 1,568 cases over every kind of run at both grades found 245
+       failing cases on release 1.5 (run ppm-sweep-1). Their causes are
+       in run acquisition-1 and the review of the changed rules below:
+       locks left at twice the threshold during the loops' settling,
+       homes that followed a draining level or stood still while the fill
+       term moved every level, a window that repeated, a converter reset
+       that cleared the alignment, and a check that rested on a
+       one-symbol margin.
+     - ``make ppm-sweep``; ``make ppm-sweep-signoff`` (corners, release
+       1.5's offsets and every set that ever failed) in ``make signoff``;
+       the grade runs at 137.5 MHz converters
+     - closed
+   * - S2
+     - The register access took fewer core cycles at grade F although a
+       ``cfg_clk`` cycle is longer in core cycles, unexplained.
+     - medium
+     - Counted from the waveforms of one write at both grades: each of the
+       core side's two answers is taken one ``cfg_clk`` edge sooner at
+       grade F, which saves more than the fixed nine ``cfg_clk`` cycles
+       add; ``cfg_clk`` is 20 ns at both grades (run bench-clocks-1).
+     - the grade runs
+     - closed
+   * - S3
+     - Two-converter faults were not rerun on the corrected model, and the
+       model followed the RTL around slips only until the first steering
+       after a refill.
+     - medium
+     - Five latencies and conditions of the model corrected; the model is
+       exact through slips, refills, steering and relock on the bench's
+       words (runs fault-model-4 and fault-model-5); the two-converter sets
+       rerun on both stimuli.
+     - ``make model-bench-lock`` (slip cases at tolerance 0);
+       ``make fault-model-sets``
+     - closed
+
+Review of the acquisition rules
+-------------------------------
+
+The changed rules of sections Lock and Streams in use were reviewed
+against the requirements before the RTL changed, by one reviewer who had
+only the requirements and those sections. Twelve findings came back.
+Each was worked through the rules as written; the first five were shown in
+the bench or follow from the text, and the rules were changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - A converter at +/-2% from just after the first lock, before
+       acquired is set: the stream held lock, its home followed the
+       drifting level at 1/16 a cycle, nothing faulted it before the slip,
+       and it did not relock within 20,000 cycles of its return. Release
+       1.5 failed the same case (``+test=faults +stream=0 +start=4000``,
+       which starts the fault as the streams lock).
+     - serious
+     - The home's step is limited to 1/128 (1/16 word) a cycle before
+       acquired is set, and a locked stream whose level leaves the
+       -32..31 window of its home is faulted, which a fault at 2% does
+       within about 110 cycles; a locked stream leaves lock at five times
+       the threshold before acquired is set.
+     - bench runs ``+test=faults +stream=0 +start=4000 +first=fast`` and
+       ``+stream=2 ... +first=stop`` in both levels' extra benches and the
+       fault runs
+     - closed
+   * - A2
+     - An enabled converter that never runs keeps acquired clear and the
+       alignment undecided for the other three streams.
+     - medium
+     - Not changed: a decision needs a lateness for every enabled stream.
+       The specification says that software must disable such a stream
+       (section Streams in use). Release 1.5 behaved the same.
+     - none
+     - open
+   * - A3
+     - A stream enabled after acquired is set is steered to a home that
+       never followed it and reads with a lateness of zero, since a
+       standing decision is not measured again.
+     - medium
+     - Not changed; the specification states it and how software starts
+       a new decision (``CONTROL`` bit 4 cleared and set).
+     - none
+     - open
+   * - A4
+     - With the window no longer repeating, a home left outside it, for
+       example from before a restart, was never loaded again, so a later
+       fault brought the stream back a symbol off.
+     - high
+     - Homes are loaded from the averaged levels when a decision is taken
+       and when acquired is set, and a home equals its averaged level
+       until its stream has locked since the core reset or the last
+       restart, which judges every lock anew.
+     - the sweep's all-stop, slip and fault runs
+     - closed
+   * - A5
+     - Faults were set only by events, so a restart or the end of
+       ``MANUAL_RECOVERY`` lost the fault of a stream whose reader had
+       stopped, which then came back unsteered and cleared the others'
+       lateness.
+     - high
+     - Faults are also held by conditions: once a stream has locked since
+       the core reset or the last restart, while it is enabled and
+       unlocked, and at any time while it is locked with its level outside
+       its window.
+     - the sweep's reset and all-stop runs; the gating checks
+     - closed
+   * - A6
+     - With two streams enabled, a fault on either restarts acquisition
+       when its reader runs again, and the other stream's lateness may be
+       decided anew.
+     - medium
+     - Not changed (the restart keeps one stream from carrying the common
+       loop alone); the specification states the limitation.
+     - none
+     - open
+   * - A7
+     - The faulted home's mean of steps was undefined with no home
+       following, drifted when the set of following homes changed, and
+       its rounding was not given.
+     - medium
+     - A faulted home takes the step of the lowest-numbered home that
+       follows, or none; the step is at most 1/128 (1/16 word) a cycle
+       and fits eight bits; the rounding loses at most 1.2 (1/16 word) in
+       10,000 cycles, which the specification states.
+     - the sweep's fault runs during acquisition
+     - closed
+   * - A8
+     - The relock acceptance of 18 (1/16 word) is half a symbol, not well
+       inside one, and no home-error budget was given.
+     - low
+     - Wording corrected; the budget (fault drift at most 4, rounding 1.2,
+       lag after acquired about 12) against 17.7 is in the
+       specification. The thresholds stay release 1.4's.
+     - the sweep
+     - closed
+   * - A9
+     - A decision taken before acquired is set is kept, although the loops
+       still settle.
+     - low
+     - Not taken: no case of the sweep shows a decision that a later one
+       would change, and measuring again at acquired would itself move
+       the outputs.
+     - the sweep's alignment checks
+     - not taken
+   * - A10
+     - Acquired is set a fixed 4,096 cycles after the last first lock, and
+       no figure showed ``|a| >> 4`` below three times the threshold after
+       it.
+     - low
+     - The sweep's probe gives the largest ``|a| >> 4`` after acquired
+       (run ppm-sweep-2).
+     - ``make ppm-sweep``
+     - closed
+   * - A11
+     - "Running" meant both the reader and the lock detector's input, and
+       "healthy" was not defined in these sections.
+     - low
+     - The sections say "the reader runs" and define healthy.
+     - the specification
+     - closed
+   * - A12
+     - Disabling one stream moves the other streams' delays by two
+       samples for each symbol by which it was the latest.
+     - low
+     - Not changed; the interface document states it.
+     - none
+     - open

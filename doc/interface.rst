@@ -372,7 +372,14 @@ before the fault, and every stream is in use. Software that sets the bit
 while ``IN_USE`` lacks a running stream should restart that stream by a
 converter reset. With the bit set, software recovers a slip as in release
 1.0, by a converter reset after reading ``SLIP``. Clearing the bit starts
-from no fault.
+from no fault, except that at ``w + 2`` a stream whose reader has stopped
+after it ran, and once acquisition has ended an enabled stream that is
+unlocked, is faulted again and steered to its home.
+
+Disabling a stream in ``CONTROL`` keeps the alignment decision. The
+disabled stream's lateness becomes zero, and every other stream's delay is
+taken again against the latest stream still enabled, so it can move by two
+samples for each symbol by which the disabled stream was the latest.
 
 The register port
 -----------------

@@ -167,9 +167,14 @@ passed. At 491,520 the same 300,000-cycle run held every level between 126
 and 130.
 
 The lock average has a time constant of 16 symbols, and its self-noise is
-about 21 at zero offset. A threshold of 48 keeps twice the threshold well
-above the peaks of that noise, so a locked stream does not leave lock. At
-32 and below, streams drop out of lock again and many runs never hold it.
+about 21 at zero offset. A threshold of 48 lets a stream lock within a
+few thousand cycles of its pull-in, and at 32 and below many runs never
+hold lock. Releases up to 1.5 left lock at twice the threshold, which
+lies above the noise's peaks (about 70 over a run) but not above the
+loops' settling after a first lock, where ``|a| >> 4`` reached 196 over
+the sweep of converter and symbol offsets (run ppm-sweep-2). A locked
+stream therefore leaves lock at five times the threshold during
+acquisition and at three times after it (specification, section Lock).
 
 Results
 -------

@@ -471,9 +471,10 @@ at 245 to 249 in simulation with a fast converter), so a full slip is
 reported from 240 on: when ``fifo_level`` rises to 240 or more the
 partition pulses ``slip_full`` once, whether the reader runs or waits,
 and a running reader keeps running. Samples dropped at
-full are lost, so the stream stays a whole number of symbols behind the
-others, beyond what the symbol correction reaches, until its level is
-brought back. The top does so by steering the stream back to its home
+full are lost, so the stream comes back a whole number of symbols behind
+the others, by as many symbols as its level then lies above theirs. The
+next alignment decision takes up to three symbols of that lag, and the
+rest stays until its level is brought back. The top does so by steering the stream back to its home
 level (section Streams in use), or, with ``CONTROL.MANUAL_RECOVERY`` set,
 software does so by a converter reset when ``SLIP`` shows the slip. The
 output of a
@@ -639,13 +640,28 @@ Lock
 ~~~~
 
 Each stream keeps a running average ``a <= a + ((e << 4) - a) >>> 4`` of
-its timing error, updated once a symbol. A stream is locked when it is
-running and ``|a| >> 4`` has stayed below ``LOCK_THRESHOLD`` for 256
-symbols in a row; it leaves lock when it stops running or ``|a| >> 4``
-reaches twice the threshold. A steered stream counts as not running, and
-so does a faulted stream until it has gone 4,096 cycles unsteered.
-The lock detector does not look at the stream enable, so a disabled
-stream that runs can show as locked, as in release 1.0.
+its timing error, updated once a symbol. A stream is locked when its
+reader runs and ``|a| >> 4`` has stayed below ``LOCK_THRESHOLD`` for 256
+symbols in a row. It leaves lock in the cycle in which its reader stops,
+and when ``|a| >> 4`` reaches five times the threshold while acquired is
+clear (section Streams in use) or three times once acquired is set. For
+the lock detector a steered stream counts as stopped, and so does a
+faulted stream until it has gone 4,096 cycles unsteered. The lock
+detector does not look at the stream enable, so a disabled stream that
+runs can show as locked, as in release 1.0.
+
+A stream first locks while the loops still settle. The common loop and
+the differential loops reach lock near the zero crossing of their pull-in,
+and the fill term carries each converter's offset only after its own time
+constant of 8,738 cycles, which the timing loops follow with a lag. Over
+the converters' and symbols' offset range (run ppm-sweep-2) a stream's
+``|a| >> 4`` reached 196 after its first lock and before acquired was set,
+while every stream stayed on its symbol, so the exit lies at 240 during
+acquisition. Once every enabled stream has held lock for 4,096 cycles the
+loops have settled. The self-noise of ``a`` is about 21 at zero offset,
+and its peaks over a 40,000-cycle run reach about 70. Three times the
+threshold (144) lies well above both, and every converter fault of the
+sweep took ``|a| >> 4`` beyond it within 400 cycles of the fault's start.
 
 The lock bound of 20,000 cycles counts from the event that starts
 acquisition: the release of ``core_rst_n``, the release of a converter's
@@ -679,20 +695,32 @@ partition outputs. Levels are in 1/16 word.
      - ``w <= w + ((256 * fifo_level - w) >>> 4)``, every cycle, and
        ``v = w >>> 4``
    * - home level
-     - while the stream runs, is locked, is not faulted and bits 8 to 5
-       of the distance ``v - h`` are all equal, follows the averaged level
-       with a time constant of 8,192 cycles (``h <= h + ((v - h) >>> 13)``
-       at full width); while it runs unlocked before acquired is set,
-       equals the averaged level; else holds
+     - ``h``, in 1/16 word with 13 more bits below, reset to 128 words;
+       while the reader runs and the stream is not faulted, equals ``v``
+       until the stream has locked since the core reset or the last
+       restart, and is loaded with ``v`` when an alignment decision is
+       taken and when acquired is set; afterwards follows ``v`` while the
+       reader runs and the stream is locked, not faulted and ``v - h``
+       lies within -32 to 31 (every bit from bit 5 up equal), by
+       ``(v - h) >>> 4`` at full width limited to 1/128 of 1/16 word a
+       cycle before acquired is set, and by ``(v - h) >>> 13`` (a time
+       constant of 8,192 cycles) once it is set; while the stream is
+       faulted, takes the step of the home of the lowest-numbered stream
+       whose home follows, or none; else holds
    * - faulted
-     - set by an empty or full slip, and, once acquired is set, by leaving
-       lock or by being enabled in ``CONTROL``; cleared when the stream
-       enters lock with its averaged level within 18 of its home level
+     - once the stream has locked since the core reset or the last
+       restart: set by an empty or full slip and while the stream is
+       enabled and unlocked; at any time: while the stream is enabled and
+       locked and ``v - h`` lies outside -32 to 31, and, once acquired is
+       set, by leaving lock and by being enabled in ``CONTROL``; cleared
+       by a restart and when the stream enters lock with its averaged
+       level within 18 of its home level; a stream counts as faulted in
+       the cycle in which a setting condition arises
    * - steered down or up
-     - while the stream is faulted and runs: set down when the averaged
-       level lies more than 18 above home, up when more than 18 below;
-       cleared when the distance lies within -16 to 15, when the fault
-       ends or the reader stops
+     - while the stream is faulted and its reader runs: set down when the
+       averaged level lies more than 18 above home, up when more than 18
+       below; cleared when the distance lies within -16 to 15, when the
+       fault ends or the reader stops
    * - settled
      - the stream has run unsteered for 512 cycles (its integrator runs
        again) or 4,096 cycles (its lock is judged again)
@@ -700,27 +728,31 @@ partition outputs. Levels are in 1/16 word.
 ``MANUAL_RECOVERY`` clears every fault and steering in the cycle after
 its write and holds them clear.
 
-A stream is in use when it is enabled, running and not faulted.
-``STATUS.IN_USE`` shows the set. One healthy stream alone would carry the
-common loop at a quarter of its gain, so whenever fewer than two of two or
-more enabled, running streams are healthy, acquisition starts again (a
-restart): acquired, every fault and every steering are cleared, and every
-enabled, running stream is in use. When fewer than two streams are healthy
-otherwise, every enabled, running stream that is not steered is in use.
+A stream is healthy when it is enabled, its reader runs and it is not
+faulted, and the healthy streams are in use. ``STATUS.IN_USE`` shows the
+set. One healthy stream alone would carry the common loop at a quarter of
+its gain, so whenever fewer than two of two or more enabled streams whose
+readers run are healthy, acquisition starts again (a restart): acquired,
+every fault and every steering are cleared, and every enabled stream whose
+reader runs is in use. When fewer than two streams are healthy otherwise,
+every enabled stream whose reader runs and that is not steered is in use.
+With only two streams enabled, a fault on either therefore restarts
+acquisition, in which the other stream's lock is judged anew and its
+lateness may be decided anew.
 
 The restart does not wait for acquired. When every converter stops, the
-locks are lost while the FIFOs still drain, and the restart that they cause
-comes before the empty slips. Those slips fault every stream again. If a
-restart needed acquired, no second restart could clear them, and the
-streams would come back faulted, with their locks judged only after 4,096
-unsteered cycles and only the first two to lock in use. Because the restart
-repeats once two readers run again, the block comes back in acquisition
-with no stream faulted. The restart guarantees that much and no more. It
-keeps the loop integrators, the averaged and home levels, the lock
+levels drain out of their windows, which faults every stream, and the
+restart that follows clears the faults and the locks while the FIFOs
+still drain, so the empty slips that come next fault nothing.
+Had they faulted the streams, these would come back steered, with their
+locks judged only after 4,096 unsteered cycles. The block comes back in
+acquisition with no stream faulted. The restart guarantees that much and
+no more. It keeps the loop integrators, the averaged levels, the lock
 averages, the strobe generator and the alignment decision, which a core
-reset clears, so the new acquisition starts from the loops' last state. It
-ends within the first acquisition's bound of 20,000 cycles after the
-converters' return, but is not faster than an acquisition from reset.
+reset clears, so the new acquisition starts from the loops' last state,
+and it judges every lock anew. It ends within the
+first acquisition's bound of 20,000 cycles after the converters' return,
+but is not faster than an acquisition from reset.
 
 A steered stream reads with its rate step at ``RATE_MAX`` (steered down)
 or ``RATE_MIN`` (steered up), so its level moves by about 0.04 or 0.06
@@ -744,9 +776,13 @@ without steering, its converter is taken to be back in range, and its
 integrator runs again. Its lock detector starts only after 4,096 such
 cycles, because the pull-in that follows the return can pass through a
 short lock that would be lost again. The stream is in use again once it
-locks within 18/16 word of home, which is well inside the 2.2 words of
-one symbol, so a lock on a neighbouring symbol does not count and is
-steered away.
+locks within 18/16 word of home, a little over half of the 35.7 (1/16
+word) of one symbol, so a lock on a neighbouring symbol does not count and
+is steered away while home lies within 17.7 of the stream's latency. The
+home's errors stay inside that: its lag behind a fault's drift before the
+level leaves the window (at most 4), its rounding (1.2 in 10,000 cycles),
+and its lag behind the fill term's remaining motion after acquired is set
+(at most about 12, with time constants of 8,192 and 8,738 cycles).
 
 The averaged level is kept in 1/256 word because the shift floors each
 step. At 1/16 word the step would be -1 in every cycle at the lower of two
@@ -756,17 +792,64 @@ it settled would then jump by up to a word when the stream's latency moved
 by a fraction of one, so a faulted stream whose home is held could come
 back a word away from it even at its old place among the streams.
 
-The home level follows a healthy stream while the distance lies within
--32 to 31, that is while bits 8 to 5 of the distance are all equal. After
+The home level is the stream's latency among the streams in use. It
+follows a healthy stream while the distance lies within -32 to 31. After
 an early lock the loops can still settle by two words or so, slowly
-enough for home to follow within 31 but not always within 18. The window
-repeats every 512 (32 words), and a level that drains while the stream
-still shows lock passes each repeat in a few cycles, in which home moves
-by less than 1/16 word, so a drained FIFO leaves home in place.
+enough for home to follow within 31 but not always within 18. Before
+acquired is set, the fill term moves every level by up to two words, at
+a converter corner for 30,000 cycles and more, at about 0.003 (1/16 word)
+a cycle at most, and the homes follow within 16 cycles. Their step is
+limited to 1/128 (1/16 word) a cycle, about twice that motion, because a
+converter fault makes no other sign before acquired is set than its level
+drift (0.29 a cycle at 2%). A home drifts by at most ``32 r / (d - r)``
+behind a level that drifts by ``d`` a cycle before the level leaves the
+window, with ``r`` the limit: 1 (1/16 word) at 2%, 4 at 0.5%, and less
+than 1 when a FIFO drains or fills. Once acquired is set, the step of a
+distance below 32 is at most 1/256 (1/16 word) a cycle.
 
-Lock lost before acquired is set belongs to acquisition, where streams
-lock and unlock while the common loop settles, so it faults no stream. A
-slip always does.
+A home that lagged during acquisition, or that stood still while its
+stream was faulted, could end more than half a symbol from the latency
+that the other streams have by the time the stream comes back, so the
+stream would come back a symbol off and the next alignment decision would
+move the other streams. A faulted stream's home therefore takes the step
+of the first home that follows. The levels of streams on the same symbol
+move together, since the levels are their latencies, so the faulted stream
+keeps its place among them. The steps round down, so a faulted home can
+fall behind its reference by 1/8,192 (1/16 word) a cycle, about 1.2 in
+10,000 cycles. Homes are loaded from the averaged levels when a decision
+is taken and when acquired is set, so that no home kept from before a
+restart, or left outside the window, outlives the decision that it
+belongs to.
+
+A stream that has not locked since the core reset or the last restart
+has no latency that anything depends on: no decision includes it, and its
+home equals its averaged level. Nothing but its own lock changes that, so
+a slip or a converter reset during its own pull-in faults nothing, and it
+acquires again from the level at which its reader restarts. Once it has
+locked, its faults are held by conditions as well as set by events: a
+stream that is enabled but unlocked, or locked with its level outside the
+window, is faulted again in the cycle after ``MANUAL_RECOVERY`` is
+cleared. A stream whose reader stops while it is enabled, by a slip or by
+a converter reset, is therefore faulted before acquired is set as well. It
+comes back at its home level, so the alignment decision holds through it
+and no other stream moves.
+
+Before acquired is set, a converter fault shows first as the stream's
+level drift, since the stream holds lock until its error reaches five
+times the threshold. The limit holds its home in place, so the level
+leaves the window: within about 110 cycles at 2% and 500 cycles at 0.5%,
+and within a few cycles when the FIFO drains. A locked stream whose level
+lies outside the window is faulted, before and after acquired is set. The
+fill term moves a healthy level by less than 1 (1/16 word) from its home
+before acquired is set and by at most about 12 after, so it never does
+so. A restart begins acquisition again with every lock judged anew, and
+every home follows its level until its stream locks again. An enabled
+converter that never runs keeps acquired clear and the alignment
+undecided, so software must disable its stream (``CONTROL``). A stream
+enabled after acquired is set is faulted and steered to its home, which
+has not followed it, and reads with a lateness of zero until a new
+decision, which a core reset or clearing and setting ``CONTROL`` bit 4
+(automatic alignment) starts.
 
 In the reference model, with a converter at +2%, -2% or +6% or stopped
 for 10,000 cycles, on every stream at each of the six ppm corners and two
@@ -803,8 +886,10 @@ A decision needs every enabled stream locked and none faulted. The
 lateness of every stream then holds while each enabled stream is locked or
 faulted, and is cleared to zero otherwise. A fault therefore leaves every
 delay as it is, and the faulted stream comes back at its home level, so
-no new decision is taken. A stream that leaves lock counts as faulted in
-that same cycle, so no delay moves in between.
+no new decision is taken. A stream that leaves lock once acquired is set, or
+whose reader stops while it is enabled, counts as faulted in that same
+cycle, so no delay moves in between. A converter reset during
+acquisition therefore leaves the other streams' delays as they are.
 
 The level sums are cleared in every cycle in which no decision can be
 taken, that is, while automatic alignment is off, no stream is enabled,
