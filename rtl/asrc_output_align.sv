@@ -21,7 +21,8 @@ module asrc_output_align (
   output logic [23:0] eq_data1,
   output logic [23:0] eq_data2,
   output logic [23:0] eq_data3,
-  output logic        eq_valid
+  output logic        eq_valid,
+  output logic        decision
 );
 
   // a symbol is 125/56 input samples, or 1000/7 in a 64-cycle sum, so a
@@ -105,6 +106,9 @@ module asrc_output_align (
       end
     end
   end
+
+  // the cycle in which the lateness is taken
+  assign decision = keep && settle[1] && !decided;
 
   // measurement clock
   // The sums load only while a window runs or is cleared, and the lowest sum

@@ -29,15 +29,20 @@ package asrc_pkg;
   // stalls within a word, and it settles near the lowest recent level instead of the mean.
   localparam int LEVEL_GUARD = 4;
   localparam int HOME_AVERAGE_SHIFT = 13;
+  localparam int HOME_ACQUIRE_SHIFT = 4;
+  // While a stream acquires, its home moves by at most 1/128 of 1/16 word a cycle, about twice
+  // the fill term's fastest motion of the levels. Every step fits into HOME_MOVE_BITS.
+  localparam int HOME_ACQUIRE_LIMIT = 64;
+  localparam int HOME_MOVE_BITS = 8;
   localparam int STEER_START = 18;
   localparam int STEER_STOP = 4;
   // Steering ends once the distance lies within -16..15, since the averaged level lags the
-  // level by about 18 when steered up. Home follows while bits 8 to 5 of the distance are all
-  // equal, so that the loops' settling after an early lock cannot leave it behind.
+  // level by about 18 when steered up. Home follows while every bit of the distance from
+  // bit 5 up is equal (-32..31), so that the loops' settling after an early lock cannot leave
+  // it behind, and a level that drains or fills leaves the window within a few cycles.
   localparam int STEER_STOP_LOW = -16;
   localparam int STEER_STOP_HIGH = 15;
-  localparam int HOME_FOLLOW_LOW = 5;
-  localparam int HOME_FOLLOW_HIGH = 8;
+  localparam int HOME_WINDOW_LOW = 5;
   localparam int ACQUIRED_CYCLES = 4096;
   localparam int SETTLED_CYCLES = 512;
   localparam int LOCK_SETTLED_CYCLES = 4096;

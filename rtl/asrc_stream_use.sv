@@ -10,6 +10,7 @@ module asrc_stream_use
   input  logic [3:0] locked,
   input  logic [3:0] slip_empty,
   input  logic [3:0] slip_full,
+  input  logic       decision,
   input  logic [8:0] fifo_level0,
   input  logic [8:0] fifo_level1,
   input  logic [8:0] fifo_level2,
@@ -21,7 +22,8 @@ module asrc_stream_use
   output logic [3:0] steer_down,
   output logic [3:0] steer_up,
   output logic [3:0] lock_allowed,
-  output logic [3:0] faulted
+  output logic [3:0] faulted,
+  output logic       acquired
 );
 
   localparam int AVERAGE_BITS = 9 + LEVEL_FRACTION;
@@ -31,7 +33,6 @@ module asrc_stream_use
   logic [3:0]              locked_before;
   logic [3:0]              enable_before;
   logic [12:0]             acquire_count;
-  logic                    acquired;
   logic [3:0]              lock_lost;
   logic [3:0]              lock_gained;
   logic [3:0]              enabled_now;
@@ -49,6 +50,14 @@ module asrc_stream_use
   logic                    acquire_load;
   logic [3:0]              settle_load;
   logic                    count_clk;
+  logic [3:0]              has_locked;
+  logic [3:0]              outside;
+  logic [3:0]              fault_now;
+  logic                    acquired_before;
+  logic                    home_load;
+  logic [3:0]              home_follows;
+  logic signed [HOME_MOVE_BITS-1:0] home_move [4];
+  logic signed [HOME_MOVE_BITS-1:0] reference_move;
 
   assign fifo_level[0] = fifo_level0;
   assign fifo_level[1] = fifo_level1;
@@ -97,18 +106,45 @@ module asrc_stream_use
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked_before <= '0;
+      has_locked <= '0;
+      acquired_before <= 1'b0;
       enable_before <= 4'hF;
     end else begin
       locked_before <= locked;
+      has_locked <= restart ? 4'h0 : has_locked | locked;
+      acquired_before <= acquired;
       enable_before <= stream_enable;
     end
   end
 
-  assign faulted = fault | (lock_lost & {4{acquired && !manual_recovery}});
+  // Once a stream has locked, since the core reset or the last restart, a slip or its lock
+  // lost faults it, and it stays faulted while it is enabled and unlocked, so that a restart
+  // or the end of manual recovery cannot lose a fault. A locked stream whose level leaves the
+  // home window is faulted, which a converter fault makes before acquired is set as well.
+  // A stream counts as faulted in that same cycle, so that no alignment delay moves in between.
+  assign fault_now = (has_locked & (slip_empty | slip_full | (stream_enable & ~locked)))
+                     | (stream_enable & locked & outside) | ({4{acquired}} & (lock_lost | enabled_now));
+  assign faulted = fault | (fault_now & {4{!manual_recovery}});
+
+  // Homes are loaded from the averaged levels when an alignment decision is taken and when
+  // acquired is set, so that they describe the latencies that the decision assumes. A
+  // faulted stream's home takes the step of the first home that follows, and so keeps its
+  // place among the streams while the fill term moves every level.
+  assign home_load = decision || (acquired && !acquired_before);
+
+  always_comb begin
+    reference_move = '0;
+    for (int stream = 3; stream >= 0; stream--) begin
+      if (home_follows[stream]) begin
+        reference_move = home_move[stream];
+      end
+    end
+  end
 
   // a faulted stream's lock is judged only once it has gone unsteered for a while,
-  // so that the pull-in after a fault does not show as lock
-  assign lock_allowed = ~steering & (~fault | lock_settled);
+  // so that the pull-in after a fault does not show as lock; a restart judges every
+  // lock anew
+  assign lock_allowed = ~steering & (~fault | lock_settled) & {4{!restart}};
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_stream
     logic [AVERAGE_BITS+LEVEL_GUARD-1:0] level_fine;
@@ -116,10 +152,11 @@ module asrc_stream_use
     logic [AVERAGE_BITS-1:0]   level_average;
     logic [HOME_BITS-1:0]      home;
     logic signed [HOME_BITS:0] home_step;
+    logic signed [HOME_BITS:0] acquire_step;
     logic signed [AVERAGE_BITS:0] distance;
     logic                      near;
     logic                      close;
-    logic                      follow;
+    logic                      window;
     logic [12:0]               settle_count;
 
     // level averaged over about 16 cycles, in 1/16 word
@@ -135,34 +172,53 @@ module asrc_stream_use
 
     assign level_average = level_fine[AVERAGE_BITS+LEVEL_GUARD-1 -: AVERAGE_BITS];
 
-    // home level: the averaged level of the healthy stream, followed slowly once it is
-    // locked and within the follow window, directly while it acquires, and held through a fault
+    // home level: the averaged level of the running stream until it first locks, then
+    // followed within the window at a limited rate in acquisition and slowly after it
     assign home_step = $signed({1'b0, level_average, {HOME_AVERAGE_SHIFT{1'b0}}}) - $signed({1'b0, home});
+    assign acquire_step = home_step >>> HOME_ACQUIRE_SHIFT;
+    assign home_follows[stream] = running[stream] && !fault[stream] && window && locked[stream];
+
+    // A drift faster than the limit, which the fill term never makes, is a converter
+    // fault, and the home leaves it behind within a few cycles.
+    always_comb begin
+      if (!home_follows[stream]) begin
+        home_move[stream] = '0;
+      end else if (acquired) begin
+        home_move[stream] = HOME_MOVE_BITS'(home_step >>> HOME_AVERAGE_SHIFT);
+      end else if (acquire_step > (HOME_BITS+1)'(HOME_ACQUIRE_LIMIT)) begin
+        home_move[stream] = HOME_MOVE_BITS'(HOME_ACQUIRE_LIMIT);
+      end else if (acquire_step < -(HOME_BITS+1)'(HOME_ACQUIRE_LIMIT)) begin
+        home_move[stream] = -HOME_MOVE_BITS'(HOME_ACQUIRE_LIMIT);
+      end else begin
+        home_move[stream] = HOME_MOVE_BITS'(acquire_step);
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         home <= HOME_BITS'(FIFO_START_LEVEL) << (LEVEL_FRACTION + HOME_AVERAGE_SHIFT);
-      end else if (running[stream] && locked[stream] && !fault[stream] && follow) begin
-        home <= HOME_BITS'($signed({1'b0, home}) + (home_step >>> HOME_AVERAGE_SHIFT));
-      end else if (running[stream] && !locked[stream] && !acquired) begin
+      end else if (running[stream] && !fault[stream] && (home_load || !has_locked[stream])) begin
         home <= {level_average, {HOME_AVERAGE_SHIFT{1'b0}}};
+      end else if (home_follows[stream]) begin
+        home <= HOME_BITS'($signed({1'b0, home}) + home_move[stream]);
+      end else if (fault[stream]) begin
+        home <= HOME_BITS'($signed({1'b0, home}) + reference_move);
       end
     end
 
     assign distance = $signed({1'b0, level_average}) - $signed({1'b0, home[HOME_BITS-1 -: AVERAGE_BITS]});
     assign near = distance <= (AVERAGE_BITS+1)'(STEER_START) && distance >= -(AVERAGE_BITS+1)'(STEER_START);
     assign close = distance <= (AVERAGE_BITS+1)'(STEER_STOP_HIGH) && distance >= (AVERAGE_BITS+1)'(STEER_STOP_LOW);
-    assign follow = distance[HOME_FOLLOW_HIGH:HOME_FOLLOW_LOW] == '0 || distance[HOME_FOLLOW_HIGH:HOME_FOLLOW_LOW] == '1;
+    assign window = distance[AVERAGE_BITS:HOME_WINDOW_LOW] == '0 || distance[AVERAGE_BITS:HOME_WINDOW_LOW] == '1;
+    assign outside[stream] = !window;
 
-    // fault: a slip, or lock lost or the stream enabled once acquisition has ended;
-    // it ends when the stream locks at its home level
+    // fault: it ends when the stream locks at its home level
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fault[stream] <= 1'b0;
       end else if (manual_recovery || restart) begin
         fault[stream] <= 1'b0;
-      end else if (slip_empty[stream] || slip_full[stream]
-                   || (acquired && (lock_lost[stream] || enabled_now[stream]))) begin
+      end else if (fault_now[stream]) begin
         fault[stream] <= 1'b1;
       end else if (lock_gained[stream] && near) begin
         fault[stream] <= 1'b0;

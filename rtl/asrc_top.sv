@@ -114,6 +114,8 @@ module asrc_top
   logic        strobe_symbol_next;
   logic [15:0] strobe_offset_next;
   logic [3:0]  locked;
+  logic        acquired;
+  logic        align_decision;
   logic [3:0]  in_use;
   logic [3:0]  tracking;
   logic [7:0]  others_in_use;
@@ -395,6 +397,7 @@ module asrc_top
       .error       (timing_error[stream]),
       .running     (running[stream] && lock_allowed[stream]),
       .threshold   (lock_threshold),
+      .acquired    (acquired),
       .locked      (locked[stream])
     );
   end
@@ -410,6 +413,7 @@ module asrc_top
     .locked          (locked),
     .slip_empty      (slip_empty),
     .slip_full       (slip_full),
+    .decision        (align_decision),
     .fifo_level0     (fifo_level[0]),
     .fifo_level1     (fifo_level[1]),
     .fifo_level2     (fifo_level[2]),
@@ -421,7 +425,8 @@ module asrc_top
     .steer_down      (steer_down),
     .steer_up        (steer_up),
     .lock_allowed    (lock_allowed),
-    .faulted         (faulted)
+    .faulted         (faulted),
+    .acquired        (acquired)
   );
 
   asrc_joint_estimator u_estimator (
@@ -572,7 +577,8 @@ module asrc_top
     .eq_data1      (eq_data1),
     .eq_data2      (eq_data2),
     .eq_data3      (eq_data3),
-    .eq_valid      (eq_valid)
+    .eq_valid      (eq_valid),
+    .decision      (align_decision)
   );
 
   // register port

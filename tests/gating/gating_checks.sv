@@ -1077,7 +1077,7 @@ bind asrc_lock_detector asrc_gating_lock u_gating_checks (
   .below         (below),
   .beyond        (beyond),
   .quiet_count   (quiet_count),
-  .locked        (locked)
+  .locked        (lock_held)
 );
 
 bind asrc_stream_use asrc_gating_use u_gating_checks (
