@@ -6,6 +6,15 @@ FAULT_RUNS := +test=faults,+stream=0,+start=22000,+first=fast +test=faults,+stre
   +test=faults,+case=relock,+stream=2,+start=26000,+first=fast +test=faults,+case=relock,+stream=2,+start=26000,+first=slow \
   +test=faults,+case=relock,+stream=0,+start=26000,+first=fast +test=faults,+case=relock,+stream=0,+start=26000,+first=slow \
   +test=faults,+case=allstop
+# offsets of the ppm sweep, separated by underscores because the run lists split at commas
+# a stream that locked early left lock during acquisition
+FAULT_RUNS += +test=faults,+case=relock,+stream=2,+start=26000,+first=fast,+adc_ppm=-182.5_-182.5_-182.5_-182.5,+symbol_ppm=-100
+# a faulted stream's home left behind by the fill term's drift
+FAULT_RUNS += +test=faults,+case=slips,+adc_ppm=-200_-200_-200_-200,+symbol_ppm=100
+# the home followed a draining level during acquisition
+FAULT_RUNS += +test=faults,+case=slips,+adc_ppm=42.5_-13_-177_-87.4,+symbol_ppm=-53
+# faults that start as the streams lock, before acquired is set
+FAULT_RUNS += +test=faults,+stream=0,+start=4000,+first=fast +test=faults,+stream=2,+start=4000,+first=stop
 
 .PHONY: fault-runs fault-model fault-model-signoff
 

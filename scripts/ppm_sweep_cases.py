@@ -34,6 +34,8 @@ KINDS = {
     "steps_s2_stop": ("+test=faults +stream=2 +start=23311 +first=stop", (200.0, -200.0, 200.0, -200.0), 35.0),
     "steps_s1_slow": ("+test=faults +stream=1 +start=24777 +first=slow", (200.0, -200.0, 200.0, -200.0), 35.0),
     "fault_slips": ("+test=faults +case=slips", (30.0, -50.0, 80.0, -20.0), 0.0),
+    "acquiring_s0_fast": ("+test=faults +stream=0 +start=4000 +first=fast", (200.0, -200.0, 200.0, -200.0), 35.0),
+    "acquiring_s2_stop": ("+test=faults +stream=2 +start=4000 +first=stop", (200.0, -200.0, 200.0, -200.0), 35.0),
     "relock_s2_fast": ("+test=faults +case=relock +stream=2 +start=26000 +first=fast", (-200.0,) * 4, -100.0),
     "relock_s2_slow": ("+test=faults +case=relock +stream=2 +start=26000 +first=slow", (-200.0,) * 4, -100.0),
     "relock_s0_fast": ("+test=faults +case=relock +stream=0 +start=26000 +first=fast", (-200.0,) * 4, -100.0),

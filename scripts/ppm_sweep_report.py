@@ -14,6 +14,14 @@ OWN = re.compile(r"^OFFSETS run's own: converters (\S+), (\S+), (\S+), (\S+) ppm
 ERROR = re.compile(r"^ERROR [0-9.]+ ns: (.*)$")
 FIRST_ERRORS = 3
 
+# the lock-figure probe's lines (tests/ppm_sweep/lock_figures.sv)
+FIGURE_STREAM = re.compile(r"^LOCK FIGURES stream ([0-3]): locked peak (-?\d+) before acquired, (-?\d+) after$")
+FIGURE_FAULT = re.compile(r"^LOCK FIGURES fault (\d+) on stream ([0-3]) at cycle (\d+), threshold (\d+): "
+                          r"reaches 2x (\d+|never), 3x (\d+|never), 4x (\d+|never), peak (\d+)$")
+FIGURE_END = re.compile(r"^LOCK FIGURES end: (\d+) faults$")
+MULTIPLES = (2, 3, 4)
+WORST = 5
+
 
 # a message without the run's plusargs in its label, and with its times, figures, streams and values
 # replaced, so that like failures group
@@ -35,6 +43,33 @@ def close(values, expected):
     return all(abs(value - want) < 0.0015 for value, want in zip(values, expected))
 
 
+def read_figures(path):
+    """the probe's figures of one run, or an error"""
+    try:
+        lines = Path(path).read_text(errors="replace").splitlines()
+    except OSError as error:
+        return None, f"no lock figures ({error.strerror})"
+    streams = {}
+    faults = []
+    ends = []
+    for line in lines:
+        if match := FIGURE_STREAM.match(line):
+            streams[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+        elif match := FIGURE_FAULT.match(line):
+            reach = [None if value == "never" else int(value) for value in match.group(5, 6, 7)]
+            faults.append({"stream": int(match.group(2)), "cycle": int(match.group(3)),
+                           "threshold": int(match.group(4)), "reach": reach, "peak": int(match.group(8))})
+        elif match := FIGURE_END.match(line):
+            ends.append(int(match.group(1)))
+        else:
+            return None, f"lock figures: unparsed line '{line[:80]}'"
+    if sorted(streams) != [0, 1, 2, 3]:
+        return None, f"lock figures for streams {sorted(streams)}, expected 0 to 3"
+    if len(ends) != 1 or ends[0] != len(faults):
+        return None, f"lock figures: {len(faults)} fault lines against end lines {ends}"
+    return {"streams": streams, "faults": faults}, ""
+
+
 def judge(row, runs):
     """verdict (passed, failed or broken), a reason, and the case's ERROR messages"""
     base = Path(runs) / row["case"]
@@ -54,7 +89,13 @@ def judge(row, runs):
         if len(own) != 1 or not close(own[0], listed):
             return "broken", "the run's own offsets in the log differ from the case list's", errors
     verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
-    if status == "0" and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in verdicts:
+    passed = status == "0" and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in verdicts
+    if passed or (status in ("0", "1") and "BENCH FAIL" in verdicts):
+        figures, problem = read_figures(f"{base}.figures")
+        if figures is None:
+            return "broken", problem, errors
+        row["figures"] = figures
+    if passed:
         return "passed", "", errors
     if status in ("0", "1") and "BENCH FAIL" in verdicts:
         count = next((line for line in lines if line.endswith(" errors")), "errors uncounted")
@@ -62,6 +103,58 @@ def judge(row, runs):
     if not verdicts:
         return "broken", f"exit {status or 'unknown'}, no verdict", errors
     return "broken", f"exit {status or 'unknown'}, last line '{lines[-1][:80] if lines else ''}'", errors
+
+
+def worst(entries, key, reverse=True):
+    ranked = sorted(entries, key=key, reverse=reverse)[:WORST]
+    return ", ".join(f"{entry['case']} s{entry['stream']} {key(entry)}" for entry in ranked)
+
+
+def summarize_figures(results, runs):
+    """maxima of the lock figures over every run that has them, with the worst cases by name"""
+    locked = []
+    faults = []
+    for result in results:
+        figures = result.get("figures")
+        if not figures:
+            continue
+        for stream, (before, after) in figures["streams"].items():
+            locked.append({"case": result["case"], "stream": stream, "before": before, "after": after})
+        for fault in figures["faults"]:
+            faults.append({"case": result["case"], **fault})
+    print()
+    print(f"lock figures of {len({entry['case'] for entry in locked})} runs (|a| >> 4 of each lock detector):")
+    if not locked:
+        print("  none")
+        return
+    for phase in ("before", "after"):
+        print(f"  largest while locked, {phase} acquired: {max(entry[phase] for entry in locked)}; "
+              f"worst {worst(locked, lambda entry: entry[phase])}")
+    print(f"  {len(faults)} faults")
+    for index, multiple in enumerate(MULTIPLES):
+        reached = [fault for fault in faults if fault["reach"][index] is not None]
+        missed = [fault for fault in faults if fault["reach"][index] is None]
+        if reached:
+            slowest = max(fault["reach"][index] for fault in reached)
+            print(f"  {multiple}x the threshold: reached in {len(reached)}, within {slowest} cycles at most; "
+                  f"slowest {worst(reached, lambda fault: fault['reach'][index])}")
+        if missed:
+            names = ", ".join(f"{fault['case']} s{fault['stream']}" for fault in missed[:WORST])
+            print(f"  {multiple}x the threshold: not within the window in {len(missed)}: {names}"
+                  f"{', ...' if len(missed) > WORST else ''}")
+    if faults:
+        print(f"  peak within the window: smallest {min(fault['peak'] for fault in faults)}; "
+              f"lowest {worst(faults, lambda fault: fault['peak'], reverse=False)}")
+
+    with open(Path(runs) / "lock_figures.csv", "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["case", "stream", "fault_cycle", "threshold", "locked_before", "locked_after", "reach_2x",
+                         "reach_3x", "reach_4x", "peak"])
+        for entry in locked:
+            writer.writerow([entry["case"], entry["stream"], "", "", entry["before"], entry["after"], "", "", "", ""])
+        for fault in faults:
+            writer.writerow([fault["case"], fault["stream"], fault["cycle"], fault["threshold"], "", ""]
+                            + ["" if value is None else value for value in fault["reach"]] + [fault["peak"]])
 
 
 def main():
@@ -128,6 +221,8 @@ def main():
                            for key in {pattern(message) for message in result["errors"]})
         for key, count in anywhere.most_common():
             print(f"  {count} cases: {key[:160]}")
+
+    summarize_figures(results, args.runs)
 
     with open(Path(args.runs) / "results.csv", "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")

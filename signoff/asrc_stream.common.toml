@@ -51,7 +51,18 @@ plusargs = ["+test=faults +stream=0 +start=22000 +first=fast", "+test=faults +st
   "+test=faults +case=relock +stream=2 +start=26000 +first=fast",
   "+test=faults +case=relock +stream=2 +start=26000 +first=slow",
   "+test=faults +case=relock +stream=0 +start=26000 +first=fast",
-  "+test=faults +case=relock +stream=0 +start=26000 +first=slow", "+test=faults +case=allstop"]
+  "+test=faults +case=relock +stream=0 +start=26000 +first=slow", "+test=faults +case=allstop",
+  # offsets of the ppm sweep, separated by underscores because the run lists split at commas
+  # a stream that locked early left lock during acquisition
+  "+test=faults +case=relock +stream=2 +start=26000 +first=fast +adc_ppm=-182.5_-182.5_-182.5_-182.5 +symbol_ppm=-100",
+  # a faulted stream's home left behind by the fill term's drift
+  "+test=faults +case=slips +adc_ppm=-200_-200_-200_-200 +symbol_ppm=100",
+  # the home followed a draining level during acquisition
+  "+test=faults +case=slips +adc_ppm=42.5_-13_-177_-87.4 +symbol_ppm=-53",
+  # a converter reset during acquisition
+  "+test=reset_stream +adc_ppm=77.8_-35.2_-3.3_88.1 +symbol_ppm=52.1",
+  # faults that start as the streams lock, before acquired is set
+  "+test=faults +stream=0 +start=4000 +first=fast", "+test=faults +stream=2 +start=4000 +first=stop"]
 
 [power]
 workload = "test=workload"

@@ -1141,7 +1141,9 @@ module asrc_tb;
   real adc_phase_ns [STREAMS];
   real adc_release_ns [STREAMS];
 
-  // +adc_ppm=a,b,c,d and +symbol_ppm=x replace every run's own offsets
+  // +adc_ppm=a,b,c,d and +symbol_ppm=x replace every run's own offsets. The offsets may also be
+  // separated by underscores, for run lists that split a run's plusargs at commas and name
+  // make targets after them.
   bit adc_ppm_given = 1'b0;
   bit symbol_ppm_given = 1'b0;
   real adc_ppm_option [STREAMS];
@@ -1877,6 +1879,22 @@ module asrc_tb;
              settled, windows, settled == 0 ? "none" : last_reason);
   endtask
 
+  // every LEVEL read over a number of rounds, spaced unevenly so that the reads meet the
+  // converter edges at every phase
+  task automatic average_levels(input int rounds, output real mean [STREAMS]);
+    logic [31:0] level;
+    for (int s = 0; s < STREAMS; s++)
+      mean[s] = 0.0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        reg_read32(ADDR_LEVEL + 12'(s), level);
+        mean[s] += real'(level) / rounds;
+      end
+      repeat ((round * 7) % 11)
+        @(negedge core_clk);
+    end
+  endtask
+
   task automatic run_slips();
     real locked_ns;
     real gap_ns;
@@ -1892,6 +1910,16 @@ module asrc_tb;
     int parity [STREAMS];
     real match;
     int behind;
+    int expected_behind;
+    real level_mean [STREAMS];
+    real lag_exact;
+    int lag [STREAMS];
+    int lateness [STREAMS];
+    int lowest;
+    int latest;
+    int rule_delay;
+    logic [31:0] align;
+    logic [31:0] delay [STREAMS];
     watchdog_ns = 4.0e6;
     cfg_period_ns = cfg_ns(8.0);
     symbol_ns = symbol_period(0.0);
@@ -1971,6 +1999,41 @@ module asrc_tb;
     // the new levels
     check_timing(held_ns + 500.0 * core_period_ns, $realtime, 4'b0111, 1'b0, "others after the full slip");
     check_timing(held_ns + 500.0 * core_period_ns, $realtime, 4'b1000, 1'b0, "stream 3 after the full slip");
+
+    // Stream 3 lies whole symbols behind by the excess of its level, which the alignment
+    // decision takes up to three symbols of. The lags come from the averaged levels, the
+    // decision from the rule on those lags, and the expected shift from the delays in use.
+    average_levels(48, level_mean);
+    reg_read32(ADDR_ALIGN, align);
+    for (int s = 0; s < STREAMS; s++) begin
+      reg_read32(ADDR_DELAY + 12'(s), delay[s]);
+      lag_exact = (level_mean[s] * adc_period_ns[s] - level_mean[0] * adc_period_ns[0]) / symbol_ns;
+      lag[s] = $rtoi($floor(lag_exact + 0.5));
+      if (lag_exact - lag[s] > 0.3 || lag[s] - lag_exact > 0.3)
+        fail($sformatf("after the full slip the level of stream %0d lies %0.2f symbols from stream 0's, too far from a whole symbol to judge",
+                       s, lag_exact));
+    end
+    lowest = lag[0];
+    for (int s = 1; s < STREAMS; s++)
+      if (lag[s] < lowest)
+        lowest = lag[s];
+    latest = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      lateness[s] = lag[s] - lowest > 3 ? 3 : lag[s] - lowest;
+      if (lateness[s] > latest)
+        latest = lateness[s];
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      rule_delay = int'(align[4 * s +: 3]) + 2 * (latest - lateness[s]);
+      rule_delay = rule_delay > 7 ? 7 : rule_delay;
+      if (delay[s] != 32'(rule_delay))
+        fail($sformatf("after the full slip DELAY%0d reads %0d, the alignment rule gives %0d for lags %0d %0d %0d %0d", s, delay[s],
+                       rule_delay, lag[0], lag[1], lag[2], lag[3]));
+    end
+    $display("ALIGN after the full slip: averaged LEVEL %0.2f %0.2f %0.2f %0.2f, lags %0d %0d %0d %0d symbols, DELAY %0d %0d %0d %0d",
+             level_mean[0], level_mean[1], level_mean[2], level_mean[3], lag[0], lag[1], lag[2], lag[3],
+             delay[0], delay[1], delay[2], delay[3]);
+
     base = first_output_after($realtime - 1000.0 * core_period_ns);
     for (int s = 0; s < STREAMS; s++) begin
       find_symbol(s, base, -1, symbol[s], parity[s], match);
@@ -1979,15 +2042,15 @@ module asrc_tb;
     end
     for (int s = 1; s < STREAMS; s++) begin
       behind = expected_symbol_shift(s, 0) - (symbol[s] - symbol[0]);
+      expected_behind = lag[s] - lag[0] + (int'(delay[s]) - int'(delay[0])) / 2;
       if (s == 3)
         $display("ALIGN after the full slip: stream 3 shows symbol %0d against %0d in stream 0, %0d symbols (%0.2f input samples) behind",
                  symbol[3], symbol[0], behind, behind * symbol_ns / sample_ns);
       if (parity[s] != parity[0])
         fail($sformatf("after the full slip stream %0d is off by half a symbol", s));
-      else if (s == 3 && behind <= 0)
-        fail($sformatf("after the full slip stream 3 is %0d symbols behind, expected the dropped samples to hold it back", behind));
-      else if (s != 3 && behind != 0)
-        fail($sformatf("after the full slip stream %0d is %0d symbols off", s, behind));
+      else if (behind != expected_behind)
+        fail($sformatf("after the full slip stream %0d is %0d symbols behind stream 0, expected %0d from its lag of %0d and DELAY %0d against %0d",
+                       s, behind, expected_behind, lag[s] - lag[0], delay[s], delay[0]));
     end
 
     // recovery as software makes it: SLIP bit 7 asks for the converter reset of stream 3
@@ -2292,8 +2355,11 @@ module asrc_tb;
     void'($value$plusargs("cfg_scale=%f", cfg_scale));
     nominal_symbol_ns = bench_ns(1000.0 / 56.0);
     if ($value$plusargs("adc_ppm=%s", adc_ppm_text)) begin
+      for (int i = 0; i < adc_ppm_text.len(); i++)
+        if (adc_ppm_text.getc(i) == "_")
+          adc_ppm_text.putc(i, ",");
       if ($sscanf(adc_ppm_text, "%f,%f,%f,%f", adc_ppm_option[0], adc_ppm_option[1], adc_ppm_option[2], adc_ppm_option[3]) != 4)
-        $fatal(1, "+adc_ppm=%s: four offsets in ppm, separated by commas", adc_ppm_text);
+        $fatal(1, "+adc_ppm=%s: four offsets in ppm, separated by commas or underscores", adc_ppm_text);
       adc_ppm_given = 1'b1;
     end
     if ($value$plusargs("symbol_ppm=%f", symbol_ppm_option))

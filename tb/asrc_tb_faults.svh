@@ -273,7 +273,13 @@
       fault_watch(first_ns - bench_ns(1000.0), label);
       report_alignment(label);
       fault_watch(first_ns, label);
-      check_timing(settled_ns, first_ns, 4'hF, 1'b1, {label, ", before the faults"});
+      // a start before the settling point puts the first fault into acquisition, and no
+      // window before it is judged
+      if (first_ns > settled_ns)
+        check_timing(settled_ns, first_ns, 4'hF, 1'b1, {label, ", before the faults"});
+      else
+        $display("TIMING %s: the first fault starts %0.0f cycles before the settling point, during acquisition", label,
+                 (settled_ns - first_ns) / core_period_ns);
       for (int k = 0; k < 3; k++)
         run_fault(s, fault_kind_t'((first + k) % 3), $realtime, $realtime + FAULT_CYCLES * core_period_ns, -1.0, settled_ns,
                   done_ns);

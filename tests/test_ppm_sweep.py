@@ -22,7 +22,12 @@ def test_generator_gives_the_committed_list():
 def test_every_bench_run_has_a_kind_or_a_reason():
     runs = cases.bench_runs()
     kinds = {run for run, _, _ in cases.KINDS.values()}
-    assert len(runs) == 21
+    # a run at offsets of the sweep repeats a kind's run
+    swept = {" ".join(word for word in run.split() if not word.startswith(("+adc_ppm=", "+symbol_ppm=")))
+             for run in runs if "+adc_ppm=" in run}
+    runs = [run for run in runs if "+adc_ppm=" not in run]
+    assert swept <= kinds
+    assert len(runs) == 23
     assert kinds <= set(runs)
     assert set(runs) == kinds | set(cases.LEFT_OUT)
     assert not kinds & set(cases.LEFT_OUT)
@@ -100,8 +105,14 @@ def test_the_check_command_fails_on_a_changed_list(tmp_path):
                           capture_output=True).returncode == 1
 
 
+# the lock-figure probe's lines of a run with one fault
+FIGURES = [f"LOCK FIGURES stream {stream}: locked peak {40 + stream} before acquired, {30 + stream} after" for stream in range(4)] + [
+    "LOCK FIGURES fault 0 on stream 2 at cycle 26009, threshold 48: reaches 2x 228, 3x 398, 4x never, peak 190",
+    "LOCK FIGURES end: 1 faults"]
+
+
 # the report on made-up runs of two cases, one of the failed group
-def report(tmp_path, status, log, own="40.000, -25.000, 10.000, -60.000 ppm, symbols 0.000"):
+def report(tmp_path, status, log, own="40.000, -25.000, 10.000, -60.000 ppm, symbols 0.000", figures=FIGURES):
     rows = [row for row in cases.read_cases(CASES)
             if row["case"] in ("workload.fast.release-1.5", "workload.fast.draw-1")]
     runs = tmp_path / "runs"
@@ -114,9 +125,12 @@ def report(tmp_path, status, log, own="40.000, -25.000, 10.000, -60.000 ppm, sym
         if row["group"] == "draw":
             (runs / f"{row['case']}.status").write_text("0\n")
             (runs / f"{row['case']}.log").write_text("\n".join(lines + ["BENCH PASS"]) + "\n")
+            (runs / f"{row['case']}.figures").write_text("\n".join(FIGURES) + "\n")
         elif status is not None:
             (runs / f"{row['case']}.status").write_text(f"{status}\n")
             (runs / f"{row['case']}.log").write_text("\n".join(lines + log) + "\n")
+            if figures is not None:
+                (runs / f"{row['case']}.figures").write_text("\n".join(figures) + "\n")
     return subprocess.run([sys.executable, SCRIPTS / "ppm_sweep_report.py", runs], capture_output=True, text=True)
 
 
@@ -124,6 +138,9 @@ def test_report_passes_good_runs(tmp_path):
     result = report(tmp_path, 0, ["BENCH PASS"])
     assert result.returncode == 0, result.stdout
     assert "ppm sweep passed: 2 cases" in result.stdout
+    assert "largest while locked, before acquired: 43; worst" in result.stdout
+    assert "3x the threshold: reached in 2, within 398 cycles at most" in result.stdout
+    assert "4x the threshold: not within the window in 2" in result.stdout
 
 
 @pytest.mark.parametrize("status, log, verdict", [
@@ -145,3 +162,19 @@ def test_report_fails_a_run_on_other_offsets(tmp_path):
     result = report(tmp_path, 0, ["BENCH PASS"], own="41.000, -25.000, 10.000, -60.000 ppm, symbols 0.000")
     assert result.returncode == 1
     assert "the run's own offsets in the log differ" in result.stdout
+
+
+@pytest.mark.parametrize("figures, reason", [
+    (None, "no lock figures"),
+    (FIGURES[1:], "lock figures for streams [1, 2, 3], expected 0 to 3"),
+    (FIGURES[:-1], "lock figures: 1 fault lines against end lines []"),
+    (FIGURES[:4] + FIGURES[5:], "lock figures: 0 fault lines against end lines [1]"),
+    (FIGURES + ["LOCK FIGURES stream 0: locked peak"], "lock figures: unparsed line"),
+])
+def test_report_fails_a_run_without_its_lock_figures(tmp_path, figures, reason):
+    for log in (["BENCH PASS"], ["1 errors", "BENCH FAIL"]):
+        folder = tmp_path / str(len(log))
+        folder.mkdir()
+        result = report(folder, 0, log, figures=figures)
+        assert result.returncode == 1
+        assert f"ppm case workload.fast.release-1.5: BROKEN ({reason}" in result.stdout
