@@ -12,14 +12,14 @@ CLOCK_RUNS := $(shell python3 -c "import json, tomllib; \
 clock_name = $(subst $(comma),_,$(subst =,-,$(subst +,,$(1))))
 CLOCK_NAMES := $(foreach run,$(CLOCK_RUNS),$(call clock_name,$(run)))
 
-# speed grade F: every clock but cfg_clk 1.1 times faster, the converters at the standard
-# run's ratio to core_clk (7.27283 ns, 137.4986 MHz before each run's ppm)
-GRADE_PLUSARGS ?= +period_ns=6.611
+# speed grade F: every clock but cfg_clk 1.1 times faster, the converters at their nominal
+# 137.5 MHz before each run's ppm
+GRADE_PLUSARGS ?= +period_ns=6.611 +sample_period_ns=7.2727
 GRADE_MSPS ?= 123.1:123.3
 GRADE_WORKLOAD := test-workload
 
-# The converters follow core_clk at the standard ratio when no +sample_period_ns is given,
-# which keeps them an exact image of the standard run.
+# The converters follow core_clk at the standard ratio (7.27283 ns) when no +sample_period_ns
+# is given, which keeps the scaled runs an exact image of the standard run.
 SCALED_PLUSARGS ?= +period_ns=6.6109090909 +cfg_scale=0.9090909091
 
 GRADE_STATUS := $(foreach name,$(CLOCK_NAMES),$(CLOCK_BUILD)/grade/$(name).status)
@@ -31,7 +31,7 @@ $(CLOCK_BUILD)/grade/%.status: CLOCK_OPTIONS = $(GRADE_PLUSARGS)
 $(CLOCK_BUILD)/standard/%.status: CLOCK_OPTIONS = +period_ns=$(LOOP_PERIOD_NS)
 $(CLOCK_BUILD)/scaled/%.status: CLOCK_OPTIONS = $(SIM_FINE_TIME) $(SCALED_PLUSARGS)
 
-.PHONY: grade-runs grade-runs-nominal grade-check grade-sources scaled-runs scaled-compare scaled-sources
+.PHONY: grade-runs grade-check grade-sources scaled-runs scaled-compare scaled-sources
 
 # single-threaded runs side by side, as many as THREADS allows
 CLOCK_JOBS ?= $(THREADS)
@@ -41,13 +41,6 @@ grade-runs:
 
 scaled-runs:
 	@$(MAKE) --no-print-directory -j $(CLOCK_JOBS) scaled-compare
-
-# The converters at exactly 137.5 MHz against 6.611 ns run 17.5 ppm faster against core_clk
-# than in the standard run. Five runs fail so, three of them at the standard clocks as well
-# with the same shift (the verification document lists them), so this is not in CI.
-grade-runs-nominal:
-	@$(MAKE) --no-print-directory grade-runs GRADE_PLUSARGS="+period_ns=6.611 +sample_period_ns=7.2727" \
-	  CLOCK_BUILD=build/clock_runs_nominal
 
 # sources: $(call clock_sources,sides)
 define clock_sources
