@@ -206,7 +206,11 @@
     reg_read32(ADDR_SLIP, slip);
     $display("FAULT %s: from %0.0f to %0.0f ns, SLIP %h", label, start_ns, return_ns, slip);
     report_alignment(label);
-    check_timing(start_ns > settled_ns ? start_ns : settled_ns, judged_ns, others, 1'b1, {label, ", the others"});
+    if ((start_ns > settled_ns ? start_ns : settled_ns) < judged_ns)
+      check_timing(start_ns > settled_ns ? start_ns : settled_ns, judged_ns, others, 1'b1, {label, ", the others"});
+    else
+      $display("TIMING %s, the others: the bounds apply from %0.0f ns, so all four streams are judged together from there",
+               label, settled_ns);
     if (timing_window_spread > others_window_spread)
       others_window_spread = timing_window_spread;
     if (timing_output_spread > others_output_spread)
@@ -275,11 +279,15 @@
       fault_watch(first_ns, label);
       // a start before the settling point puts the first fault into acquisition, and no
       // window before it is judged
-      if (first_ns > settled_ns)
+      // A fault during acquisition delays the common loop's settling, so the bounds apply from
+      // the settling time after the fault's end, as after any event that starts acquisition.
+      if (first_ns > settled_ns) begin
         check_timing(settled_ns, first_ns, 4'hF, 1'b1, {label, ", before the faults"});
-      else
+      end else begin
         $display("TIMING %s: the first fault starts %0.0f cycles before the settling point, during acquisition", label,
                  (settled_ns - first_ns) / core_period_ns);
+        settled_ns = $realtime + (FAULT_CYCLES + SETTLED_CYCLES) * core_period_ns;
+      end
       for (int k = 0; k < 3; k++)
         run_fault(s, fault_kind_t'((first + k) % 3), $realtime, $realtime + FAULT_CYCLES * core_period_ns, -1.0, settled_ns,
                   done_ns);
