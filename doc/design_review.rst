@@ -831,7 +831,8 @@ the bench or follow from the text, and the rules were changed for them.
      - The home's step is limited to 1/128 (1/16 word) a cycle before
        acquired is set, and a locked stream whose level leaves the
        -32..31 window of its home is faulted, which a fault at 2% does
-       within about 110 cycles; a locked stream leaves lock at five times
+       by its drift within about 110 cycles (the sweep's faults were out
+       of use within 201); a locked stream leaves lock at five times
        the threshold before acquired is set.
      - bench runs ``+test=faults +stream=0 +start=4000 +first=fast`` and
        ``+stream=2 ... +first=stop`` in both levels' extra benches and the

@@ -171,7 +171,7 @@ about 21 at zero offset. A threshold of 48 lets a stream lock within a
 few thousand cycles of its pull-in, and at 32 and below many runs never
 hold lock. Releases up to 1.5 left lock at twice the threshold, which
 lies above the noise's peaks (about 70 over a run) but not above the
-loops' settling after a first lock, where ``|a| >> 4`` reached 196 over
+loops' settling after a first lock, where ``|a| >> 4`` reached 215 over
 the sweep of converter and symbol offsets (run ppm-sweep-2). A locked
 stream therefore leaves lock at five times the threshold during
 acquisition and at three times after it (specification, section Lock).

@@ -655,13 +655,19 @@ the differential loops reach lock near the zero crossing of their pull-in,
 and the fill term carries each converter's offset only after its own time
 constant of 8,738 cycles, which the timing loops follow with a lag. Over
 the converters' and symbols' offset range (run ppm-sweep-2) a stream's
-``|a| >> 4`` reached 196 after its first lock and before acquired was set,
-while every stream stayed on its symbol, so the exit lies at 240 during
-acquisition. Once every enabled stream has held lock for 4,096 cycles the
-loops have settled. The self-noise of ``a`` is about 21 at zero offset,
-and its peaks over a 40,000-cycle run reach about 70. Three times the
-threshold (144) lies well above both, and every converter fault of the
-sweep took ``|a| >> 4`` beyond it within 400 cycles of the fault's start.
+``|a| >> 4`` reached 215 after its first lock and before acquired was set,
+in the runs whose faults come after acquisition, while every stream stayed
+on its symbol, so the exit lies at 240 during acquisition. Once every
+enabled stream has held lock for 4,096 cycles the loops have settled, and
+``|a| >> 4`` of a locked stream stayed below 117 after acquired was set,
+faults included, in every run but the slips runs, whose faults manual
+recovery keeps in use. The self-noise of ``a`` is about 21 at zero
+offset, and its peaks over a 40,000-cycle run reach about 70. Three times
+the threshold (144) lies above all of these. A converter fault is found by
+whichever comes first of its lock exit, its level leaving the home's
+window and its reader stopping (section Streams in use): every fault of
+the sweep took its stream out of use within 405 cycles of its start (201
+at +/-2%, 58 for a stopped converter, 405 for the slips run's gap).
 
 The lock bound of 20,000 cycles counts from the event that starts
 acquisition: the release of ``core_rst_n``, the release of a converter's
@@ -837,7 +843,8 @@ and no other stream moves.
 Before acquired is set, a converter fault shows first as the stream's
 level drift, since the stream holds lock until its error reaches five
 times the threshold. The limit holds its home in place, so the level
-leaves the window: within about 110 cycles at 2% and 500 cycles at 0.5%,
+leaves the window: by its drift alone within about 110 cycles at 2% and
+500 cycles at 0.5%,
 and within a few cycles when the FIFO drains. A locked stream whose level
 lies outside the window is faulted, before and after acquired is set. The
 fill term moves a healthy level by less than 1 (1/16 word) from its home
