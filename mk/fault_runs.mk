@@ -138,12 +138,13 @@ model-bench-lock:
 	@echo "model-bench lock check passed: $(words $(MODEL_BENCH_RUNS)) runs within $(MODEL_BENCH_TOLERANCE) cycles," \
 	  "$(words $(MODEL_BENCH_SLIP_RUNS)) slip runs within $(MODEL_BENCH_SLIP_TOLERANCE)"
 
-# The model's fault sets of run fault-model-4 on both stimuli: the 144 single faults of make
+# The model's fault sets of run fault-model-5 on both stimuli: the 144 single faults of make
 # fault-model against the bound, and two converters at +2% together and every converter stopped,
 # which lie outside the bound and are reported only. One table gives each set's figures.
+# FAULT_MODEL_ARGS reaches every set, for example --release-1.5=lock,home,fault for the old rules.
 FAULT_SETS_BUILD := $(FAULT_BUILD)/sets
 FAULT_SETS_STIMULI ?= bench model
-FAULT_PAIR_ARGS := --jobs $(FAULT_MODEL_JOBS) --rules auto --corners --together
+FAULT_PAIR_ARGS = --jobs $(FAULT_MODEL_JOBS) --rules auto --corners --together $(FAULT_MODEL_ARGS)
 
 .PHONY: fault-model-sets
 fault-model-sets:

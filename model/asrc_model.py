@@ -52,20 +52,63 @@ LEVEL_AVERAGE_SHIFT = 4
 # jumps when the stream's latency moves by a fraction of a word.
 LEVEL_GUARD = 4
 HOME_AVERAGE_SHIFT = 13
+HOME_ACQUIRE_SHIFT = 4
+HOME_BITS = 9 + LEVEL_FRACTION + HOME_AVERAGE_SHIFT
+# Before acquired is set a home moves by at most HOME_ACQUIRE_LIMIT a cycle, in home LSBs
+# (1/2^13 of 1/16 word), and every move is held in HOME_MOVE_BITS signed bits.
+HOME_ACQUIRE_LIMIT = 64
+HOME_MOVE_BITS = 8
 STEER_START = 18
 STEER_STOP_LOW = -16
 STEER_STOP_HIGH = 15
-# A healthy locked stream's home level follows its averaged level while bits HOME_FOLLOW_LOW
-# to HOME_FOLLOW_HIGH of their distance are all equal, that is within -32..31 for any distance
-# of less than 128 words (release 1.4; release 1.3 followed within the steering start of 18,
-# which the settling of the loops after an early lock can outrun).
-HOME_FOLLOW_LOW = 5
-HOME_FOLLOW_HIGH = 8
+# A locked, healthy stream's home level follows its averaged level while their distance lies within
+# HOME_WINDOW_LOW..HIGH (release 1.3 followed within the steering start of 18, which the
+# settling of the loops after an early lock can outrun). Release 1.5 tested bits 8 to 5 of the
+# distance alone, a window that repeats every 512.
+HOME_WINDOW_LOW = -32
+HOME_WINDOW_HIGH = 31
+REPEATING_WINDOW_LOW = 5
+REPEATING_WINDOW_HIGH = 8
+
+# Rules that can be taken from release 1.5 instead, for comparison:
+#   lock   a locked stream leaves lock at twice the threshold at any time, its locked flag is
+#          the detector's register, which clears one cycle after the stream stops running,
+#          and a restart leaves the detectors' running inputs alone
+#   home   home equals the averaged level while a stream runs unlocked before acquired is set,
+#          follows at >>> 13 while it is locked and unfaulted within the repeating window, and
+#          holds through a fault
+#   fault  a slip faults a stream, and once acquired is set a lost lock or an enable, and the
+#          faulted output adds only a lock lost after acquired
+RELEASE_1_5_RULES = ("lock", "home", "fault")
+release_1_5 = set()
 
 
-def home_follows(distance):
-    bits = (distance >> HOME_FOLLOW_LOW) & ((1 << (HOME_FOLLOW_HIGH - HOME_FOLLOW_LOW + 1)) - 1)
-    return bits in (0, (1 << (HOME_FOLLOW_HIGH - HOME_FOLLOW_LOW + 1)) - 1)
+def use_release_1_5(names):
+    names = set(names)
+    unknown = names - set(RELEASE_1_5_RULES)
+    if unknown:
+        raise ValueError(f"no release 1.5 rule named {', '.join(sorted(unknown))}")
+    release_1_5.clear()
+    release_1_5.update(names)
+
+
+def home_window(distance):
+    if "home" in release_1_5:
+        width = REPEATING_WINDOW_HIGH - REPEATING_WINDOW_LOW + 1
+        bits = (distance >> REPEATING_WINDOW_LOW) & ((1 << width) - 1)
+        return bits in (0, (1 << width) - 1)
+    return HOME_WINDOW_LOW <= distance <= HOME_WINDOW_HIGH
+
+
+def home_move(step, acquired):
+    """A following home's move for a step of home_step, averaged level less home, in home LSBs."""
+    if acquired:
+        move = step >> HOME_AVERAGE_SHIFT
+    else:
+        move = max(-HOME_ACQUIRE_LIMIT, min(HOME_ACQUIRE_LIMIT, step >> HOME_ACQUIRE_SHIFT))
+    return signed(move, HOME_MOVE_BITS)
+
+
 ACQUIRED_CYCLES = 4096
 # a faulted stream integrates again once it has not been steered for this many cycles
 SETTLED_CYCLES = 512
@@ -89,6 +132,9 @@ KP_DIFF_RESET = 0x189
 KI_DIFF_RESET = 0x0DA
 K_FILL_RESET = 0x1FF
 LOCK_THRESHOLD_RESET = 48
+# a locked stream leaves lock at these multiples of the threshold, before and after acquired
+LOCK_ACQUIRE_EXIT_FACTOR = 5
+LOCK_EXIT_FACTOR = 3
 
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
@@ -297,27 +343,32 @@ class LockDetector:
         self.threshold = threshold
         self.average = 0
         self.quiet_symbols = 0
-        self.locked = False
+        self.held = False
 
-    def update(self, error, running):
+    def update(self, error, running, acquired=True):
         self.average = self.average + (((error << 4) - self.average) >> 4)
         magnitude = abs(self.average) >> 4
         if not running:
             self.quiet_symbols = 0
-            self.locked = False
+            self.held = False
             return
         if magnitude < self.threshold:
             self.quiet_symbols = min(self.quiet_symbols + 1, LOCK_SYMBOLS)
         else:
             self.quiet_symbols = 0
-        if self.locked and magnitude >= 2 * self.threshold:
-            self.locked = False
-        elif not self.locked and self.quiet_symbols >= LOCK_SYMBOLS:
-            self.locked = True
+        if "lock" in release_1_5:
+            factor = 2
+        else:
+            factor = LOCK_EXIT_FACTOR if acquired else LOCK_ACQUIRE_EXIT_FACTOR
+        beyond = magnitude >= factor * self.threshold
+        if self.held and beyond:
+            self.held = False
+        elif not self.held and self.quiet_symbols >= LOCK_SYMBOLS:
+            self.held = True
 
     def drop(self):
         self.quiet_symbols = 0
-        self.locked = False
+        self.held = False
 
 
 class Registers:
@@ -353,9 +404,18 @@ class Top:
         self.lock = [LockDetector(registers.lock_threshold) for _ in range(STREAMS)]
         self.history = [deque([(0, 0)] * 2, maxlen=2) for _ in range(STREAMS)]
         self.pending_errors = deque()
-        self.level_history = [deque(maxlen=LEVEL_AVERAGE_CYCLES) for _ in range(STREAMS)]
         self.correction = [0] * STREAMS
-        self.correction_decided = False
+        self.window_count = 0
+        self.window_done = False
+        self.align_settle = 0
+        self.align_decided = False
+        self.level_sum = [0] * STREAMS
+        self.lowest_sum = 0
+        self.deviation = [0] * STREAMS
+        self.sum_load_before = True
+        self.align_enable_before = [True] * STREAMS
+        self.lowest_load_before = True
+        self.decision = False
         self.strobe_pipe = deque([(False, False, 0)] * (STROBE_LATENCY - OUTPUT_TO_FILTER))
         self.rate_pipe = [deque([RATE_NOMINAL] * (RATE_STEP_LATENCY - OUTPUT_TO_FILTER)) for _ in range(STREAMS)]
         # levels arrive one cycle old from System, and the fill term then shares the rate pipe
@@ -378,6 +438,11 @@ class Top:
         self.tracking = [True] * STREAMS
         self.integrate = [True] * STREAMS
         self.lock_running = [False] * STREAMS
+        self.lock_running_next = [False] * STREAMS
+        self.lock_acquired = False
+        self.has_locked = [False] * STREAMS
+        self.acquired_before = False
+        self.faulted = [False] * STREAMS
         self.others_in_use = [3] * STREAMS
         self.steer_pipe = [deque([0] * STEER_LATENCY) for _ in range(STREAMS)]
         self.estimate_sets = deque([([True] * STREAMS, [True] * STREAMS, [3] * STREAMS)] * ESTIMATE_SET_AGE,
@@ -392,24 +457,26 @@ class Top:
         if cycle < TOP_RESET_CYCLES:
             self.estimate_sets.append((self.in_use, self.tracking, self.others_in_use))
             self.filter_sets.append(self.integrate)
+            self.lock_running_next = self.lock_allowed(self.use_inputs[LOCK_RUNNING_DELAY - 1][1],
+                                                       self.restart(self.use_inputs[USE_RUNNING_DELAY - 1][1]))
             return
         levels = self.use_inputs[USE_LEVEL_DELAY][0]
         running = self.use_inputs[USE_RUNNING_DELAY][1]
-        lock_running = self.use_inputs[LOCK_RUNNING_DELAY][1]
         slips = self.use_inputs[USE_SLIP_DELAY][2]
         manual = self.registers.manual_recovery
         enable = self.registers.enable
         enabled = [s for s in range(STREAMS) if enable[s]]
-        locked = [self.lock[s].locked for s in range(STREAMS)]
         fault = list(self.fault)
         steering = [bool(self.steer[s]) for s in range(STREAMS)]
         settled = list(self.settled)
+        has_locked = list(self.has_locked)
         acquired = self.acquired
+        self.lock_acquired = acquired
         active = [enable[s] and running[s] for s in range(STREAMS)]
         healthy = [active[s] and not fault[s] for s in range(STREAMS)]
         # with fewer than two healthy streams of two or more, acquisition starts again, also when
         # a restart has already cleared acquired and slips have faulted the streams since
-        restart = not manual and sum(active) >= 2 and sum(healthy) < 2
+        restart = self.restart(running)
         if manual:
             use = [True] * STREAMS
         elif restart:
@@ -418,6 +485,9 @@ class Top:
             use = healthy
         else:
             use = [active[s] and not steering[s] for s in range(STREAMS)]
+
+        lock_running = self.lock_allowed(self.use_inputs[LOCK_RUNNING_DELAY][1], restart)
+        locked = [self.lock[s].held and (lock_running[s] or "lock" in release_1_5) for s in range(STREAMS)]
 
         # acquisition ends once every enabled stream has held lock together for ACQUIRED_CYCLES
         if restart:
@@ -431,36 +501,62 @@ class Top:
             else:
                 self.acquire_count = 0
 
+        # faults of this cycle, which the alignment already sees
+        distance = [self.level_average[s] - (self.home[s] >> HOME_AVERAGE_SHIFT) for s in range(STREAMS)]
+        window = [home_window(distance[s]) for s in range(STREAMS)]
+        lost = [self.locked_before[s] and not locked[s] for s in range(STREAMS)]
+        gained = [locked[s] and not self.locked_before[s] for s in range(STREAMS)]
+        enabled_now = [enable[s] and not self.enable_before[s] for s in range(STREAMS)]
+        if "fault" in release_1_5:
+            fault_now = [slips[s] or (acquired and (lost[s] or enabled_now[s])) for s in range(STREAMS)]
+            faulted = [fault[s] or (acquired and lost[s] and not manual) for s in range(STREAMS)]
+        else:
+            fault_now = [(has_locked[s] and (slips[s] or (enable[s] and not locked[s])))
+                         or (enable[s] and locked[s] and not window[s])
+                         or (acquired and (lost[s] or enabled_now[s])) for s in range(STREAMS)]
+            faulted = [fault[s] or (fault_now[s] and not manual) for s in range(STREAMS)]
+        self.faulted = faulted
+        self.decision = self.update_alignment(levels, locked, faulted)
+
+        # moves of the homes that follow, and the first of them for the faulted homes
+        home_load = self.decision or (acquired and not self.acquired_before)
+        follows = [running[s] and not fault[s] and window[s] and locked[s] for s in range(STREAMS)]
+        moves = [home_move((self.level_average[s] << HOME_AVERAGE_SHIFT) - self.home[s], acquired) if follows[s] else 0
+                 for s in range(STREAMS)]
+        reference_move = next((moves[s] for s in range(STREAMS) if follows[s]), 0)
+
         for stream in range(STREAMS):
-            lost = self.locked_before[stream] and not locked[stream]
-            gained = locked[stream] and not self.locked_before[stream]
-            enabled_now = enable[stream] and not self.enable_before[stream]
             average = self.level_average[stream]
             home = self.home[stream]
-            distance = average - (home >> HOME_AVERAGE_SHIFT)
-            near = abs(distance) <= STEER_START
+            near = abs(distance[stream]) <= STEER_START
             fine = self.level_fine[stream]
             self.level_fine[stream] = fine + (((levels[stream] << (LEVEL_FRACTION + LEVEL_GUARD)) - fine) >> LEVEL_AVERAGE_SHIFT)
             self.level_average[stream] = self.level_fine[stream] >> LEVEL_GUARD
 
-            # the home level follows a healthy stream, slowly once it is locked, and holds through a fault
-            if running[stream] and locked[stream] and not fault[stream] and home_follows(distance):
-                self.home[stream] = home + (((average << HOME_AVERAGE_SHIFT) - home) >> HOME_AVERAGE_SHIFT)
-            elif running[stream] and not locked[stream] and not acquired:
+            if "home" in release_1_5:
+                if running[stream] and locked[stream] and not fault[stream] and window[stream]:
+                    self.home[stream] = home + (((average << HOME_AVERAGE_SHIFT) - home) >> HOME_AVERAGE_SHIFT)
+                elif running[stream] and not locked[stream] and not acquired:
+                    self.home[stream] = average << HOME_AVERAGE_SHIFT
+            elif running[stream] and not fault[stream] and (home_load or not has_locked[stream]):
                 self.home[stream] = average << HOME_AVERAGE_SHIFT
+            elif follows[stream]:
+                self.home[stream] = (home + moves[stream]) & ((1 << HOME_BITS) - 1)
+            elif fault[stream]:
+                self.home[stream] = (home + reference_move) & ((1 << HOME_BITS) - 1)
 
             if manual or restart:
                 self.fault[stream] = False
-            elif slips[stream] or (acquired and (lost or enabled_now)):
+            elif fault_now[stream]:
                 self.fault[stream] = True
-            elif gained and near:
+            elif gained[stream] and near:
                 self.fault[stream] = False
 
             if manual or restart or not running[stream] or not fault[stream]:
                 self.steer[stream] = 0
             elif not near:
-                self.steer[stream] = 1 if distance > 0 else -1
-            elif STEER_STOP_LOW <= distance <= STEER_STOP_HIGH:
+                self.steer[stream] = 1 if distance[stream] > 0 else -1
+            elif STEER_STOP_LOW <= distance[stream] <= STEER_STOP_HIGH:
                 self.steer[stream] = 0
 
             if steering[stream] or not running[stream]:
@@ -468,20 +564,91 @@ class Top:
             else:
                 self.settled[stream] = min(settled[stream] + 1, LOCK_SETTLED_CYCLES)
 
-            # a steered stream, or a faulted one until it has settled, counts as not running for lock
-            allowed = not steering[stream] and (not fault[stream] or settled[stream] >= LOCK_SETTLED_CYCLES)
-            self.lock_running[stream] = lock_running[stream] and allowed
-            if not self.lock_running[stream]:
+            self.has_locked[stream] = not restart and (has_locked[stream] or locked[stream])
+            self.lock_running[stream] = lock_running[stream]
+            if not lock_running[stream]:
                 self.lock[stream].drop()
 
+        self.lock_running_next = self.lock_allowed(self.use_inputs[LOCK_RUNNING_DELAY - 1][1],
+                                                   self.restart(self.use_inputs[USE_RUNNING_DELAY - 1][1]))
         self.locked_before = locked
         self.enable_before = list(enable)
+        self.acquired_before = acquired
         self.in_use = use
         self.tracking = [manual or not steering[s] for s in range(STREAMS)]
         self.integrate = [manual or not fault[s] or settled[s] >= SETTLED_CYCLES for s in range(STREAMS)]
         self.others_in_use = [sum(use) - int(use[s]) for s in range(STREAMS)]
         self.estimate_sets.append((self.in_use, self.tracking, self.others_in_use))
         self.filter_sets.append(self.integrate)
+
+    def restart(self, running):
+        """The restart strobe, from captured running flags and the registers as they stand."""
+        active = [self.registers.enable[s] and running[s] for s in range(STREAMS)]
+        healthy = [active[s] and not self.fault[s] for s in range(STREAMS)]
+        return not self.registers.manual_recovery and sum(active) >= 2 and sum(healthy) < 2
+
+    def lock_allowed(self, running, restart):
+        """The detectors' running inputs, from captured running flags and the registers as they stand."""
+        # a steered stream, or a faulted one until it has settled, counts as not running for lock,
+        # and a restart judges every lock anew
+        restart = restart and "lock" not in release_1_5
+        return [running[s] and not self.steer[s] and (not self.fault[s] or self.settled[s] >= LOCK_SETTLED_CYCLES)
+                and not restart for s in range(STREAMS)]
+
+    def locked(self, stream):
+        """The stream's locked flag in the cycle after the last update."""
+        return self.lock[stream].held and (self.lock_running_next[stream] or "lock" in release_1_5)
+
+    def update_alignment(self, levels, locked, faulted):
+        """The output alignment's registers for one cycle, returning whether it takes a decision."""
+        enable = self.registers.enable
+        auto = self.registers.auto_align
+        streams = range(STREAMS)
+        # a decision needs every enabled stream locked and none faulted, and then holds while each
+        # enabled stream is locked or faulted
+        all_locked = any(enable) and all(locked[s] and not faulted[s] or not enable[s] for s in streams)
+        held = any(enable) and all(locked[s] or faulted[s] or not enable[s] for s in streams)
+        measure = all_locked and auto
+        keep = held and auto
+        deciding = bool(self.align_settle >> 1) and not self.align_decided
+        decision = keep and deciding
+
+        # the sums, the lowest sum and the deviations load in turn on the measurement clock
+        sum_load = not measure or not self.window_done
+        lowest_load = self.sum_load_before or list(enable) != self.align_enable_before
+        if sum_load or lowest_load or self.lowest_load_before or deciding or not all(enable):
+            sums = list(self.level_sum)
+            for s in streams:
+                if not keep or not enable[s]:
+                    self.correction[s] = 0
+                elif deciding:
+                    # a symbol is 1000/7 in a 64-cycle sum, and a stream lies k symbols late past k - 1/2
+                    scaled = self.deviation[s] * 7
+                    self.correction[s] = sum(scaled > limit for limit in (500, 1500, 2500))
+                if not measure:
+                    self.level_sum[s] = 0
+                elif not self.window_done:
+                    self.level_sum[s] = (sums[s] + levels[s]) & 0x7FFF
+            self.deviation = [(sums[s] - self.lowest_sum) & 0x7FFF for s in streams]
+            self.lowest_sum = min(sums[s] if enable[s] else 0x7FFF for s in streams)
+
+        if not keep:
+            self.window_count, self.window_done, self.align_settle, self.align_decided = 0, False, 0, False
+        elif not measure and not self.align_decided:
+            self.window_count, self.window_done, self.align_settle = 0, False, 0
+        else:
+            done = self.window_done
+            if self.window_count == LEVEL_AVERAGE_CYCLES - 1:
+                self.window_done = True
+            if not done:
+                self.window_count = (self.window_count + 1) & (LEVEL_AVERAGE_CYCLES - 1)
+            self.align_settle = ((self.align_settle << 1) | done) & 3
+            if deciding:
+                self.align_decided = True
+        self.sum_load_before = sum_load
+        self.align_enable_before = list(enable)
+        self.lowest_load_before = lowest_load
+        return decision
 
     def delay_in_use(self, stream):
         latest = max(self.correction)
@@ -520,47 +687,13 @@ class Top:
                 # a faulted stream's integrator holds while its converter still needs steering
                 self.differential[stream].update(own - others, integrate[stream])
             for stream in range(STREAMS):
-                self.lock[stream].update(errors[stream], self.lock_running[stream])
-            self.update_alignment()
-
-    def update_alignment(self):
-        enabled = [s for s in range(STREAMS) if self.registers.enable[s]]
-        # a decision needs every enabled stream locked and none faulted, and then holds while each
-        # enabled stream is locked or faulted; a lock lost in this cycle already counts as a fault
-        fault = [self.fault[s] or (self.acquired and self.locked_before[s] and not self.lock[s].locked
-                                   and not self.registers.manual_recovery) for s in range(STREAMS)]
-        held = bool(enabled) and all(self.lock[s].locked or fault[s] for s in enabled)
-        all_locked = bool(enabled) and all(self.lock[s].locked and not fault[s] for s in enabled)
-        if not held:
-            self.correction = [0] * STREAMS
-            self.correction_decided = False
-            return
-        if not all_locked:
-            return
-        if self.correction_decided or not self.registers.auto_align:
-            return
-        if any(len(self.level_history[s]) < LEVEL_AVERAGE_CYCLES for s in enabled):
-            return
-        sums = {s: sum(self.level_history[s]) for s in enabled}
-        lowest = min(sums.values())
-        # a symbol is 64 * 125/56 level units in a 64-cycle sum; a stream lies k
-        # symbols late past k - 1/2 symbols, compared as exact ratios, k up to 3
-        for s in enabled:
-            late = 0
-            for symbols in (1, 2, 3):
-                if (sums[s] - lowest) * 112 > LEVEL_AVERAGE_CYCLES * 125 * (2 * symbols - 1):
-                    late = symbols
-            self.correction[s] = late
-        self.correction_decided = True
+                self.lock[stream].update(errors[stream], self.lock_running[stream], self.lock_acquired)
 
     def step(self, cycle, levels, running=None, slips=None):
         """Returns the partition inputs of this cycle: rate steps, strobe, symbol flag, offset."""
         if running is not None:
             self.update_use(cycle, levels, running, slips)
         self.update_filters(cycle)
-
-        for stream in range(STREAMS):
-            self.level_history[stream].append(levels[stream])
 
         rate = STROBE_NOMINAL + self.common.proportional + self.common.integral
         self.strobe_rate = max(STROBE_NOMINAL - STROBE_SPAN, min(STROBE_NOMINAL + STROBE_SPAN, rate))

@@ -38,6 +38,8 @@ def read_trace(path):
         elif fields[0] == "publish":
             published[int(fields[1])].append(float(fields[2]))
         elif fields[0] == "state":
+            if len(fields) != 2 + STATE_FIELDS:
+                raise ValueError(f"{path}: a state line of {len(fields) - 2} fields, not {STATE_FIELDS}: {line}")
             states.append((int(fields[1]), *(int(value, 2) for value in fields[2:])))
     return first_edge, period, writes, published, states
 
@@ -110,10 +112,12 @@ def summary(events, cycles):
 # value after cycle c - 1. The top captures the reader's running flag in one more register and
 # the FIFO level in two more. Each age is c less the model cycle, for the flags of the state
 # line, the timing errors, and the fields of a level line (FIFO levels, averaged and home
-# levels, integrals).
-FLAGS = ("running", "locked", "faulted", "steered down", "steered up", "in use", "acquired")
-STREAM_FLAGS = 6
-FLAG_AGE = (2, 1, 1, 1, 1, 1, 1)
+# levels, integrals). The alignment's decision is a strobe of the model's own cycle.
+# Each flag is (name, field of the state line, age, one bit a stream).
+FLAGS = (("running", 0, 2, True), ("locked", 1, 1, True), ("faulted", 2, 1, True), ("steered down", 3, 1, True),
+         ("steered up", 4, 1, True), ("in use", 5, 1, True), ("acquired", 6, 1, False),
+         ("has locked", 8, 1, True), ("decision", 9, 0, False))
+STATE_FIELDS = 10
 ERROR_AGE = -1
 LEVEL_AGES = ((0, 4, 3), (4, 8, 1), (8, 12, 1), (12, 17, 2))
 
@@ -122,12 +126,14 @@ def flag_bits(system):
     top = system.top
     streams = range(model.STREAMS)
     return (sum(int(system.running[s]) << s for s in streams),
-            sum(int(top.lock[s].locked) << s for s in streams),
+            sum(int(top.locked(s)) << s for s in streams),
             sum(int(top.fault[s]) << s for s in streams),
             sum(int(top.steer[s] > 0) << s for s in streams),
             sum(int(top.steer[s] < 0) << s for s in streams),
             sum(int(top.in_use[s]) << s for s in streams),
-            int(top.acquired))
+            int(top.acquired),
+            sum(int(top.has_locked[s]) << s for s in streams),
+            int(top.decision))
 
 
 def level_values(system):
@@ -169,8 +175,8 @@ def bench_flag_rows(states, cycles):
     """The probe's flag rows in model cycles, one row for every cycle in which a flag changes."""
     changes = {}
     for row in states:
-        for column, age in enumerate(FLAG_AGE):
-            changes.setdefault(row[0] - age, {})[column] = row[1 + column]
+        for column, (_, field, age, _) in enumerate(FLAGS):
+            changes.setdefault(row[0] - age, {})[column] = row[1 + field]
     rows = []
     bits = [0] * len(FLAGS)
     for cycle in sorted(changes):
@@ -188,7 +194,7 @@ def flag_events(rows, column, stream):
     events = []
     before = 0
     for row in rows:
-        value = row[1 + column] >> stream & 1 if column < STREAM_FLAGS else row[1 + column]
+        value = row[1 + column] >> stream & 1 if FLAGS[column][3] else row[1 + column]
         if value != before:
             events.append((row[0], value))
             before = value
@@ -201,8 +207,8 @@ def flag_differences(model_rows, bench_rows, cycles, tolerance):
     worst = 0
     parted = False
     first = None
-    for column, name in enumerate(FLAGS):
-        for stream in range(model.STREAMS if column < STREAM_FLAGS else 1):
+    for column, (name, _, _, per_stream) in enumerate(FLAGS):
+        for stream in range(model.STREAMS if per_stream else 1):
             ours = [e for e in flag_events(model_rows, column, stream) if e[0] <= cycles - 3]
             theirs = [e for e in flag_events(bench_rows, column, stream) if e[0] <= cycles - 3]
             for n in range(max(len(ours), len(theirs))):
@@ -265,7 +271,10 @@ def main():
     parser.add_argument("--every-flag", action="store_true",
                         help="on the trace stimulus, compare every flag of the probe within the tolerance, and every "
                         "timing error and level line exactly")
+    parser.add_argument("--release-1.5", dest="release_1_5", default="",
+                        help=f"rules to take from release 1.5, of {','.join(model.RELEASE_1_5_RULES)}")
     args = parser.parse_args()
+    model.use_release_1_5(name for name in args.release_1_5.split(",") if name)
     first_edge, period, writes, published, states = read_trace(args.trace)
     cycles = args.cycles or states[-1][0]
     # the probe reads a register at the edge that follows its load
@@ -295,9 +304,11 @@ def main():
         if stimulus == "trace":
             converters = converters_from_trace(first_edge, period, writes, published)
         else:
+            # the bench's edges are summed from its start of the signal, which lies before the release
+            origin = first_edge - period / 2.0 - simulate.bench_timing()[1]
             scenario = simulate.Scenario(name=stimulus, cycles=cycles + 8, adc_ppm=tuple(float(v) for v in args.adc_ppm.split(",")),
                                          symbol_ppm=args.symbol_ppm, seed=args.seed if stimulus == "bench" else 1,
-                                         stimulus=stimulus, faults=fault or ())
+                                         stimulus=stimulus, faults=fault or (), bench_origin_ns=origin)
             converters, _ = simulate.build(scenario)
         rows, model_errors, model_values = run_model(converters, cycles, states, bench_levels)
         result = summary(lock_events(rows, 2), cycles)

@@ -42,7 +42,7 @@ def run(name, stream, kind, ppm, fault_start, fault_cycles, after_cycles, start_
         for s, result in enumerate(results):
             if result["slip_empty"] or result["slip_full"]:
                 slips.append((cycle, s, "empty" if result["slip_empty"] else "full"))
-            locked[cycle, s] = top.lock[s].locked
+            locked[cycle, s] = top.locked(s)
             in_use[cycle, s] = top.in_use[s]
         if emerging is not None:
             output_cycles.append(cycle)
@@ -143,18 +143,21 @@ def main():
     parser.add_argument("--bound", type=int, help="fail unless every faulted stream relocks within this many "
                         "cycles of its return and the others keep lock, slip-free, at their delays and within 1/32")
     parser.add_argument("--home-follow", help="LOW,HIGH: home follows while the distance lies within LOW..HIGH "
-                        "(release 1.3: -18,18); by default while its bits 5 to 11 are all equal")
+                        "(release 1.3: -18,18); by default -32,31")
     parser.add_argument("--steer-stop", help="LOW,HIGH: the window that ends steering, in 1/16 word "
                         "(the model's rule by default; release 1.3's was -4,4)")
     parser.add_argument("--level-guard", type=int, help="bits kept below 1/16 word in the averaged level "
                         "(release 1.4: 0); by default the model's")
+    parser.add_argument("--release-1.5", dest="release_1_5", default="",
+                        help=f"rules to take from release 1.5, of {','.join(model.RELEASE_1_5_RULES)}")
     args = parser.parse_args()
+    model.use_release_1_5(name for name in args.release_1_5.split(",") if name)
     if args.level_guard is not None:
         model.LEVEL_GUARD = args.level_guard
     start_ns = tuple(float(v) for v in args.start_ns.split(","))
     if args.home_follow:
         low, high = (int(v) for v in args.home_follow.split(","))
-        model.home_follows = lambda distance: low <= distance <= high
+        model.home_window = lambda distance: low <= distance <= high
     if args.steer_stop:
         model.STEER_STOP_LOW, model.STEER_STOP_HIGH = (int(v) for v in args.steer_stop.split(","))
     corners = [(tuple(float(v) for v in args.adc_ppm.split(",")), args.symbol_ppm)]

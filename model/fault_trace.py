@@ -22,16 +22,18 @@ def main():
     parser.add_argument("--steer-stop", help="LOW,HIGH, as fault_runs.py")
     parser.add_argument("--home-follow", help="LOW,HIGH, as fault_runs.py")
     parser.add_argument("--level-guard", type=int, help="as fault_runs.py")
+    parser.add_argument("--release-1.5", dest="release_1_5", default="", help="as fault_runs.py")
     parser.add_argument("--stimulus", choices=("model", "bench"), default="model", help="as fault_runs.py")
     parser.add_argument("--every", type=int, default=0, help="also print every this many cycles")
     args = parser.parse_args()
+    model.use_release_1_5(name for name in args.release_1_5.split(",") if name)
     if args.level_guard is not None:
         model.LEVEL_GUARD = args.level_guard
     if args.steer_stop:
         model.STEER_STOP_LOW, model.STEER_STOP_HIGH = (int(v) for v in args.steer_stop.split(","))
     if args.home_follow:
         low, high = (int(v) for v in args.home_follow.split(","))
-        model.home_follows = lambda distance: low <= distance <= high
+        model.home_window = lambda distance: low <= distance <= high
     kind, ppm = args.kind.split(":")
     stream = args.stream
     fault_end = args.fault_start + args.fault_cycles
@@ -50,7 +52,7 @@ def main():
     for cycle in range(cycles):
         system.step(cycle)
         state = (top.fault[stream], top.steer[stream], top.settled[stream] >= model.SETTLED_CYCLES,
-                 top.settled[stream] >= model.LOCK_SETTLED_CYCLES, top.lock[stream].locked)
+                 top.settled[stream] >= model.LOCK_SETTLED_CYCLES, top.locked(stream))
         sample = args.every and cycle % args.every == 0
         if (state != before or sample) and cycle >= args.fault_start:
             home = top.home[stream] >> model.HOME_AVERAGE_SHIFT

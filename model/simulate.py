@@ -27,6 +27,10 @@ BENCH_PHASE_NS = (0.7, 3.0, 5.3, 7.6)
 BENCH_SAMPLE_NS = 8.0
 BENCH_START_NS = 20.0
 BENCH_RELEASE_NS = 3090.0
+# The fault runs start the signal at this simulation time, after their first run and a core reset.
+# The bench sums every converter edge from there, and so does the copy, because edges summed from
+# 0 round differently. That moved a few samples by 1 LSB and a relock by 3 cycles.
+BENCH_ORIGIN_NS = 374760.704
 # the write side's reset synchronizer and clear let the third converter edge after the core
 # release take the first word, and a word's pointer reaches the core side four edges later
 BENCH_FIRST_EDGE = 3
@@ -54,6 +58,8 @@ class Scenario:
     # "model": the loop design's converters and symbols; "bench": the testbench's, with seed
     # as its symbol seed
     stimulus: str = "model"
+    # the bench's start of the signal in simulation time, from which its edges are summed
+    bench_origin_ns: float = BENCH_ORIGIN_NS
 
 
 class Converter:
@@ -141,7 +147,8 @@ def bench_edges(scenario, stream, release, core_period, end):
     cycle c after the core release changes the period, or holds the clock low from the next falling
     edge, until cycle c + length."""
     normal = BENCH_SAMPLE_NS / (1.0 + scenario.adc_ppm[stream] * 1e-6)
-    faults = [(release + start * core_period, release + (start + length) * core_period, kind, ppm)
+    origin = scenario.bench_origin_ns
+    faults = [(origin + release + start * core_period, origin + release + (start + length) * core_period, kind, ppm)
               for fault_stream, kind, start, length, ppm in scenario.faults if fault_stream == stream]
 
     def period_at(time):
@@ -152,7 +159,8 @@ def bench_edges(scenario, stream, release, core_period, end):
 
     holds = sorted((begin, stop - begin) for begin, stop, kind, _ in faults if kind == "stop")
     edges = []
-    edge = BENCH_PHASE_NS[stream]
+    edge = origin + BENCH_PHASE_NS[stream]
+    end = origin + end
     while edge < end:
         edges.append(edge)
         edge += period_at(edge) / 2.0
@@ -160,7 +168,7 @@ def bench_edges(scenario, stream, release, core_period, end):
         edge += period_at(falling) / 2.0
         while holds and holds[0][0] <= falling:
             edge += holds.pop(0)[1]
-    return np.array(edges)
+    return np.array(edges) - origin
 
 
 def converter_edges(scenario, stream, first=None, origin=0.0, core_period=CORE_PERIOD, extra=0):
@@ -273,7 +281,7 @@ def run(scenario, keep_trace=False):
                 slip_full[stream] += 1
                 slip_cycles.append((cycle, stream, "full"))
             level_trace[cycle, stream] = result["level"]
-            locked[cycle, stream] = top.lock[stream].locked
+            locked[cycle, stream] = top.locked(stream)
         strobe_trace[cycle] = top.strobe_rate
         if emerging is not None:
             output_cycles.append(cycle)

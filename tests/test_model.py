@@ -119,6 +119,156 @@ def test_loop_filter_integrator_is_not_rounded():
     assert loop.proportional == -1
 
 
+def test_lock_exit_at_five_times_the_threshold_before_acquired():
+    detector = model.LockDetector(48)
+    for _ in range(model.LOCK_SYMBOLS):
+        detector.update(0, True, acquired=False)
+    assert detector.held
+
+    # |a| >> 4 settles at the error
+    for _ in range(200):
+        detector.update(5 * 48 - 1, True, acquired=False)
+    assert detector.held
+    for _ in range(200):
+        detector.update(5 * 48 + 1, True, acquired=False)
+    assert not detector.held
+
+
+def test_lock_exit_at_three_times_the_threshold():
+    detector = model.LockDetector(48)
+    for _ in range(model.LOCK_SYMBOLS):
+        detector.update(0, True)
+    for _ in range(200):
+        detector.update(3 * 48 - 1, True)
+    assert detector.held
+    for _ in range(200):
+        detector.update(3 * 48 + 1, True)
+    assert not detector.held
+
+
+def test_home_move():
+    shift = model.HOME_AVERAGE_SHIFT
+    assert model.home_move(5 << shift, acquired=True) == 5
+    assert model.home_move(-(3 << shift), acquired=True) == -3
+    assert model.home_move(16 * 40, acquired=False) == 40
+    assert model.home_move(-16 * 40 - 1, acquired=False) == -41
+    assert model.home_move(20 << shift, acquired=False) == 64
+    assert model.home_move(-(20 << shift), acquired=False) == -64
+
+
+def test_home_window():
+    assert model.home_window(-32) and model.home_window(31)
+    assert not model.home_window(-33) and not model.home_window(32)
+    # release 1.5's window repeats every 512
+    assert not model.home_window(512)
+    model.use_release_1_5(["home"])
+    try:
+        assert model.home_window(512) and model.home_window(-512 + 31)
+    finally:
+        model.use_release_1_5([])
+
+
+def use_top(level=2064, acquired=True):
+    """A top past reset with every stream running, locked and at its home level."""
+    top = model.Top(model.Registers())
+    for _ in range(4):
+        top.use_inputs.appendleft(([level >> model.LEVEL_FRACTION] * model.STREAMS, [True] * model.STREAMS,
+                                   [False] * model.STREAMS))
+    top.level_average = [level] * model.STREAMS
+    top.level_fine = [level << model.LEVEL_GUARD] * model.STREAMS
+    top.home = [level << model.HOME_AVERAGE_SHIFT] * model.STREAMS
+    top.acquired = top.acquired_before = acquired
+    top.acquire_count = model.ACQUIRED_CYCLES if acquired else 0
+    top.has_locked = [True] * model.STREAMS
+    top.locked_before = [True] * model.STREAMS
+    for detector in top.lock:
+        detector.held = True
+        detector.quiet_symbols = model.LOCK_SYMBOLS
+    top.settled = [model.LOCK_SETTLED_CYCLES] * model.STREAMS
+    return top
+
+
+def use_cycle(top):
+    inputs = top.use_inputs[0]
+    top.update_use(model.TOP_RESET_CYCLES + 10, *inputs)
+
+
+def test_faulted_home_takes_the_first_following_move():
+    top = use_top()
+    shift = model.HOME_AVERAGE_SHIFT
+    top.fault[0] = True
+    top.lock[0].held = False
+    top.locked_before[0] = False
+    top.home[1] -= 5 << shift
+    top.home[2] += 3 << shift
+    homes = list(top.home)
+    use_cycle(top)
+    assert [top.home[s] - homes[s] for s in range(4)] == [5, 5, -3, 0]
+
+    # with no home to follow, a faulted home holds
+    top = use_top()
+    top.fault = [True, False, False, False]
+    top.lock[0].held = False
+    top.home[1] += 40 << shift
+    top.home[2] += 40 << shift
+    top.home[3] += 40 << shift
+    homes = list(top.home)
+    use_cycle(top)
+    assert top.home[0] == homes[0] and top.fault[1] and top.fault[2] and top.fault[3]
+
+
+def test_home_is_the_level_until_the_stream_has_locked():
+    top = use_top()
+    top.has_locked[2] = False
+    top.lock[2].held = False
+    top.locked_before[2] = False
+    top.home[2] += 100 << model.HOME_AVERAGE_SHIFT
+    use_cycle(top)
+    assert top.home[2] == 2064 << model.HOME_AVERAGE_SHIFT
+    assert not top.fault[2]
+
+
+def test_an_unlocked_stream_faults_once_it_has_locked():
+    top = use_top(acquired=False)
+    top.lock[1].held = False
+    top.locked_before[1] = False
+    use_cycle(top)
+    assert top.fault[1] and top.faulted[1]
+
+    top = use_top(acquired=False)
+    top.lock[1].held = False
+    top.locked_before[1] = False
+    top.has_locked[1] = False
+    use_cycle(top)
+    assert not top.faulted[1] and not top.fault[1]
+
+
+def test_a_locked_stream_outside_the_window_faults_before_acquired():
+    top = use_top(acquired=False)
+    top.home[3] -= 32 << model.HOME_AVERAGE_SHIFT
+    use_cycle(top)
+    assert top.fault[3] and not any(top.fault[:3])
+
+
+def test_a_restart_judges_every_lock_anew():
+    top = use_top()
+    top.fault = [True, True, True, False]
+    use_cycle(top)
+    assert not top.lock[3].held and not top.lock_running[3]
+    assert top.has_locked == [False] * 4 and top.fault == [False] * 4 and not top.acquired
+
+
+def test_alignment_decides_three_cycles_after_its_window():
+    top = model.Top(model.Registers())
+    locked = [True] * model.STREAMS
+    faulted = [False] * model.STREAMS
+    decisions = [top.update_alignment([128, 130, 128, 135], locked, faulted) for _ in range(80)]
+    assert [n for n, decision in enumerate(decisions) if decision] == [66]
+    assert top.correction == [0, 1, 0, 3]
+    assert not top.update_alignment([128] * 4, [True, True, False, True], faulted)
+    assert top.correction == [0] * 4
+
+
 def test_short_closed_loop_locks():
     scenario = simulate.Scenario(name="short", cycles=16000, adc_ppm=(150.0, -150.0, 50.0, -50.0),
                                  symbol_ppm=50.0, seed=3)

@@ -18,6 +18,8 @@ module model_bench_probe (
   input logic [3:0]  steer_up,
   input logic        acquired,
   input logic        manual_recovery,
+  input logic [3:0]  has_locked,
+  input logic        decision,
   input logic [3:0]  in_use,
   input logic [8:0]  fifo_level [4],
   input logic [12:0] level_average [4],
@@ -34,8 +36,8 @@ module model_bench_probe (
   int levels_to = -1;
   real release_ns = -1.0;
   real first_edge_ns;
-  logic [25:0] state;
-  logic [25:0] last_state;
+  logic [30:0] state;
+  logic [30:0] last_state;
 
   initial begin
     string name;
@@ -80,7 +82,7 @@ module model_bench_probe (
 
   // loop state on change, and levels every 256 cycles and in every cycle from
   // +lock_trace_from to +lock_trace_to
-  assign state = {running, locked, faulted, steer_down, steer_up, in_use, acquired, manual_recovery};
+  assign state = {running, locked, faulted, steer_down, steer_up, in_use, acquired, manual_recovery, has_locked, decision};
 
   always @(posedge core_clk)
     if (file != 0 && release_ns >= 0.0) begin
@@ -90,8 +92,8 @@ module model_bench_probe (
       if (cycle == 1)
         $fdisplay(file, "clock %0.4f %0.4f", first_edge_ns, $realtime - first_edge_ns);
       if (state !== last_state || (cycle % 256) == 0)
-        $fdisplay(file, "state %0d %b %b %b %b %b %b %b %b", cycle, running, locked, faulted, steer_down, steer_up, in_use,
-                  acquired, manual_recovery);
+        $fdisplay(file, "state %0d %b %b %b %b %b %b %b %b %b %b", cycle, running, locked, faulted, steer_down, steer_up,
+                  in_use, acquired, manual_recovery, has_locked, decision);
       if ((cycle % 256) == 0 || (cycle >= levels_from && cycle <= levels_to))
         $fdisplay(file, "level %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle,
                   fifo_level[0], fifo_level[1], fifo_level[2], fifo_level[3],
@@ -127,6 +129,8 @@ bind asrc_top model_bench_probe u_model_bench_probe (
   .steer_up        (steer_up),
   .acquired        (u_stream_use.acquired),
   .manual_recovery (manual_recovery),
+  .has_locked      (u_stream_use.has_locked),
+  .decision        (align_decision),
   .in_use          (in_use),
   .fifo_level      (fifo_level),
   .level_average   ('{u_stream_use.g_stream[0].level_average, u_stream_use.g_stream[1].level_average,
