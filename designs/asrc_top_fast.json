@@ -121,7 +121,8 @@
       "+test=align +gap=4",
       "+test=datapath",
       "+test=short_resets",
-      "+test=clamps"
+      "+test=clamps",
+      "+test=faults +stream=3 +start=4000 +first=fast"
     ]
   },
   "spec": "doc/specification.rst",

@@ -667,7 +667,9 @@ the threshold (144) lies above all of these. A converter fault is found by
 whichever comes first of its lock exit, its level leaving the home's
 window and its reader stopping (section Streams in use): every fault of
 the sweep took its stream out of use within 405 cycles of its start (201
-at +/-2%, 58 for a stopped converter, 405 for the slips run's gap).
+at +/-2%, 58 for a stopped converter, 405 for the slips run's gap). A
+converter 2% off or stopped must be out of use within 512 cycles of its
+fault's start, before acquired is set as well.
 
 The lock bound of 20,000 cycles counts from the event that starts
 acquisition: the release of ``core_rst_n``, the release of a converter's

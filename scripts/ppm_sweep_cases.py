@@ -36,6 +36,7 @@ KINDS = {
     "fault_slips": ("+test=faults +case=slips", (30.0, -50.0, 80.0, -20.0), 0.0),
     "acquiring_s0_fast": ("+test=faults +stream=0 +start=4000 +first=fast", (200.0, -200.0, 200.0, -200.0), 35.0),
     "acquiring_s2_stop": ("+test=faults +stream=2 +start=4000 +first=stop", (200.0, -200.0, 200.0, -200.0), 35.0),
+    "acquiring_s3_fast": ("+test=faults +stream=3 +start=4000 +first=fast", (200.0, -200.0, 200.0, -200.0), 35.0),
     "relock_s2_fast": ("+test=faults +case=relock +stream=2 +start=26000 +first=fast", (-200.0,) * 4, -100.0),
     "relock_s2_slow": ("+test=faults +case=relock +stream=2 +start=26000 +first=slow", (-200.0,) * 4, -100.0),
     "relock_s0_fast": ("+test=faults +case=relock +stream=0 +start=26000 +first=fast", (-200.0,) * 4, -100.0),

@@ -2,6 +2,9 @@
 
   localparam real FAULT_STEP = 0.02;
   localparam int FAULT_CYCLES = 8000;
+  // a converter 2% off or stopped is out of use within this many cycles (specification,
+  // section Lock)
+  localparam int DETECT_CYCLES = 512;
   localparam int RELOCK_CYCLES = 20000;
   localparam int RELOCK_FAULT_CYCLES = 10000;
   localparam int RELOCK_WATCH_CYCLES = 30000;
@@ -175,6 +178,10 @@
     end
     if (out_ns < 0.0)
       fail($sformatf("%s: STATUS never showed stream %0d out of use", label, s));
+    else if ((kind == FAULT_FAST || kind == FAULT_SLOW || kind == FAULT_STOP) && cycles_since(start_ns) >= 0.0
+             && (out_ns - start_ns) / core_period_ns > DETECT_CYCLES)
+      fail($sformatf("%s: stream %0d out of use %0.0f cycles after the start, bound %0d", label, s,
+                     (out_ns - start_ns) / core_period_ns, DETECT_CYCLES));
     if (relocked_ns < 0.0) begin
       fail($sformatf("%s: stream %0d not locked within %0d cycles of its converter's return (STATUS %h)", label, s,
                      relock_watch_cycles, last_status));

@@ -27,7 +27,7 @@ def test_every_bench_run_has_a_kind_or_a_reason():
              for run in runs if "+adc_ppm=" in run}
     runs = [run for run in runs if "+adc_ppm=" not in run]
     assert swept <= kinds
-    assert len(runs) == 23
+    assert len(runs) == 24
     assert kinds <= set(runs)
     assert set(runs) == kinds | set(cases.LEFT_OUT)
     assert not kinds & set(cases.LEFT_OUT)
