@@ -1,11 +1,12 @@
 # output ports of every bench run, reference RTL against rtl/
 # The reference is rtl/ of a revision, taken out with git archive, with the revision's own
-# patches from BITEXACT_REF_PATCHES applied, and runs the bench of the working tree. Release
-# 1.4's function is rtl/ of its records' commit with that commit's ECO patch. BITEXACT_ROOT names another tree whose rtl/ and tb/ are checked instead, and
-# the probe is the working tree's on both sides.
+# patches from BITEXACT_REF_PATCHES applied, and runs the bench of the working tree. The
+# reference is release 1.5's rtl/ (commit 6839f14), which has no patches; release 1.4's function
+# is rtl/ of 0f41347 with BITEXACT_REF_PATCHES=eco/recovery.patch. BITEXACT_ROOT names another
+# tree whose rtl/ and tb/ are checked instead, and the probe is the working tree's on both sides.
 BITEXACT_BUILD := build/bitexact
-BITEXACT_REF ?= 0f41347f6769221e50ff4be934424c0025766088
-BITEXACT_REF_PATCHES ?= eco/recovery.patch
+BITEXACT_REF ?= 6839f146cf6d68b94ec3e59bcbe1faa14ddf2d8d
+BITEXACT_REF_PATCHES ?=
 BITEXACT_ROOT ?= .
 BITEXACT_BENCH := tb/asrc_tb.sv tests/bitexact/output_probe.sv
 BITEXACT_ROOT_BENCH := $(BITEXACT_ROOT)/tb/asrc_tb.sv tests/bitexact/output_probe.sv
