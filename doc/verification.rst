@@ -434,6 +434,131 @@ default; the bench takes its clocks as run options (section Release
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
 
+Release 1.6
+-----------
+
+Release 1.6 holds acquisition and fault handling over the whole offset
+range of the specification (section Clocks and the loop design's symbol
+corners), at both grades' nominal clocks, where release 1.5 ran them at a
+few fixed offsets. The rules of sections Lock and Streams in use changed
+(run acquisition-1), and the bench's checks follow the specification.
+
+Offsets as run options and the sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+adc_ppm=a,b,c,d`` (or with underscores, for run lists that split at
+commas) and ``+symbol_ppm=x`` replace every run's own converter and symbol
+offsets wherever the run sets them. Without them every run gives release
+1.5's output ports cycle by cycle. ``tests/cases/ppm_sweep.csv``, written
+by ``scripts/ppm_sweep_cases.py``, holds 1,764 cases: 18 kinds of run, two
+grades and 49 offset sets each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sets for each kind and grade
+     - Offsets
+   * - ``corner``
+     - 8
+     - converters all +200, all -200, +200 -200 +200 -200 and -200 +200
+       -200 +200 ppm, each with symbols at +100 and -100 ppm
+   * - ``failed``
+     - 1
+     - release 1.5's listed miss: at grade F the run's own offsets, at the
+       standard grade the run's own with 17.5 ppm added to every converter
+   * - ``draw``
+     - 40
+     - every converter within +/-200 ppm and the symbols within +/-100
+       ppm, drawn from a seed named in the list
+
+The standard grade runs at ``+period_ns=7.272`` with the converters at
+8.0 ns, grade F at ``+period_ns=6.611 +sample_period_ns=7.2727``, the
+converters at their nominal 137.5 MHz. The kinds are the workload, the ppm
+run, both reset runs, the slips run, both alignment runs, the three step
+fault runs, the fault run with slips, the two acquiring runs (the steps
+run with its first fault as the streams lock, before acquired is set),
+the four relock cases and the all-stop case. Each case runs the bench's
+own checks, unchanged by the offsets. The handshake, coefficient and
+short-reset runs check only the register port and the resets, the
+datapath run is judged bit for bit with every gain at zero, and the
+clamps run sets its converter periods itself, so none of them is swept.
+
+``make ppm-sweep`` runs every case (12 minutes at 13 runs at a time) and
+``make ppm-sweep-signoff``, in ``make signoff``, runs the corners,
+release 1.5's offsets and every case listed in
+``tests/cases/ppm_sweep_failed.txt``: the 245 that failed on release
+1.5 (run ppm-sweep-1) and the 111 that failed on the candidate rules of
+run acquisition-1. A probe bound into the top
+(``tests/ppm_sweep/lock_figures.sv``) writes each run's largest lock
+average while locked, before and after acquired is set, and the cycles
+that each fault takes to reach two, three and four times the threshold;
+the report fails on a run whose figures are missing. Both targets were
+seen to fail on a malformed row, an unknown kind, a failing case and a
+run that timed out.
+
+The sweep does not cover converter offsets that change during a run other
+than by the runs' faults, symbol offsets beyond +/-100 ppm, path delays and
+converter start phases other than the runs' own, or more than one offset
+set a kind beyond the 49 (the draws are uniform, not worst-case searches).
+
+Checks that follow the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slips run's check after the full slip rested on a one-symbol margin:
+it wanted stream 3 at least one symbol behind, which the offsets moved to
+zero. It now takes each stream's lag in whole symbols from 48 rounds of
+``LEVEL`` reads, applies the specification's alignment rule to those lags,
+requires every ``DELAY`` register to read what the rule gives, and each
+stream to show exactly its lag less the delay correction. It fails on an
+expected shift raised by one. A fault that starts during acquisition is
+judged from the settling time after its end, as after any event that
+starts acquisition (section Sampling-time analysis).
+
+The runs' held-lock checks (every read's lock bits after all four lock)
+were stricter than release 1.5's specification, which let a stream leave
+lock before acquired was set. The requirements want every enabled stream
+to stay locked once all are, so the specification changed, not the check.
+
+Bench cases
+~~~~~~~~~~~
+
+Each cause of run acquisition-1 has a case at the offsets that showed it,
+in the fault runs and in both levels' extra benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cause
+   * - ``+test=faults +case=relock +stream=2 +start=26000 +first=fast``
+       at -182.5 ppm converters and -100 ppm symbols
+     - a stream that locked early left lock during acquisition
+   * - ``+test=faults +case=slips`` at -200 ppm converters and +100 ppm
+       symbols
+     - a faulted stream's home left behind by the fill term's drift
+   * - ``+test=faults +case=slips`` at 42.5, -13, -177, -87.4 ppm and
+       -53 ppm symbols
+     - the home followed a draining level during acquisition
+   * - ``+test=reset_stream`` at 77.8, -35.2, -3.3, 88.1 ppm and 52.1 ppm
+       symbols
+     - a converter reset during acquisition
+   * - ``+test=faults +stream=0 +start=4000 +first=fast`` and
+       ``+stream=2 ... +first=stop``
+     - converter faults as the streams lock, before acquired is set
+
+The first four fail on release 1.5's RTL, as do the two acquiring runs
+(the +2% fault on stream 0 never faults its stream there, and when
+stream 2's converter stops the others lose their symbols).
+
+Grade runs
+~~~~~~~~~~
+
+``make grade-runs`` now runs grade F's converters at their nominal
+137.5 MHz (7.2727 ns), where release 1.5 used the standard run's exact
+ratio and listed the nominal clocks as a miss. The scaled runs keep the
+exact ratio, since they compare cycle by cycle with the standard run.
+
 Release 1.5
 -----------
 
