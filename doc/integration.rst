@@ -14,6 +14,36 @@ commit 92c70ee and its layout (release 1.3), unless the text names
 another run. The sections Release 1.5, Release 1.4, Release 1.3 and
 Release 1.2 give what those releases change.
 
+Release 1.6
+-----------
+
+Release 1.6 changes the top's rules of lock, home level and faults
+(specification, sections Lock and Streams in use). The register map,
+ports, port budgets, clocks, resets, scan ports and pins do not change;
+``STATUS`` reads the same fields, whose values follow the new rules: a
+stream holds lock through acquisition, and a stream whose converter fails
+leaves ``IN_USE`` sooner, before acquisition ends as well.
+
+- The partition (``asrc_stream``) is release 1.5's byte for byte: GDS,
+  netlist, LEF, SDCs and the three timing views. Its hand-off differs
+  only in the SPEF files' date lines.
+- Every mask of the top changes. Its outline (3,768.0 x 1,065.96 um),
+  pin positions, pin layers and supply pins are release 1.5's, and the
+  hand-off's LEF check holds them to release 1.5's shape by shape. The
+  LEF's obstructions and antenna figures, the netlist, the SPEF and the
+  timing views change; ``changes.csv`` of the hand-off gives each file's
+  reason.
+- The chip team must take up the new GDS, netlist, SPEF and Liberty views
+  of the top. The Liberty views' port budgets, the LEF's pins and the
+  partition's files do not change.
+- Software: a converter that is enabled but never runs keeps the
+  alignment undecided, so its stream must be disabled in ``CONTROL``; a
+  stream enabled after acquisition has ended reads with a lateness of
+  zero until bit 4 of ``CONTROL`` is cleared and set again (specification,
+  section Streams in use).
+- Speed grade F is planned as a drop-in with the same LEF. Its partition
+  is routed (``runs/fast-trial-2.rst``) but not released.
+
 Release 1.5
 -----------
 

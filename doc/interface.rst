@@ -376,6 +376,12 @@ from no fault, except that at ``w + 2`` a stream whose reader has stopped
 after it ran, and once acquisition has ended an enabled stream that is
 unlocked, is faulted again and steered to its home.
 
+An enabled stream whose converter never runs keeps acquisition from
+ending and the alignment undecided, so software disables it. A stream
+enabled after acquisition has ended is steered to its home and reads with
+a lateness of zero until a new decision, which software starts by
+clearing and setting bit 4.
+
 Disabling a stream in ``CONTROL`` keeps the alignment decision. The
 disabled stream's lateness becomes zero, and every other stream's delay is
 taken again against the latest stream still enabled, so it can move by two

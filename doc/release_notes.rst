@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of Coelacanth-ASRC holds acquisition and fault handling over
+the converters' whole +/-200 ppm range and symbol offsets of up to
++/-100 ppm, at the clocks of both speed grades, where release 1.5 showed
+them at a few fixed offsets. A sweep of drawn offsets over every kind of
+bench run found 245 failing cases on release 1.5; their causes lay in the
+rules of lock and of the home level, which changed in the specification,
+the model and the top's RTL. The top is laid out again; the partition's
+RTL did not change, and its layout and views are release 1.5's byte for
+byte. Speed grade F's partition is routed with its own skew schedule and
+the top placed on its views; grade F is not signed off. The clean build
+clean-build-8 gives the figures of the README.
+
+What changed
+~~~~~~~~~~~~
+
+- The bench takes every converter's offset and the symbols' offset as
+  run options (``+adc_ppm``, ``+symbol_ppm``). ``make ppm-sweep`` runs
+  1,862 cases at both grades' nominal clocks (run ppm-sweep-2), and
+  ``make signoff`` runs the corners and every set that ever failed.
+- Lock: a locked stream leaves lock at five times the threshold while
+  acquisition runs and at three times after it, and in the cycle its
+  reader stops (release 1.5: twice, at all times). The loops' settling
+  after a first lock took the lock average past twice the threshold.
+- Home level: it equals the averaged level until the stream locks, then
+  follows within a true -32..31 window (release 1.5's window repeated
+  every 32 words) at a step limited to 1/128 (1/16 word) a cycle before
+  acquired is set; a faulted stream's home takes the step of the first
+  home that follows, and homes are loaded at each alignment decision and
+  when acquired is set. A home had followed a draining level, or stood
+  still while the fill term moved every level, and brought a stream back
+  a symbol off, which moved the other streams' alignment.
+- Faults: once a stream has locked, a slip, a stopped reader or an
+  unlocked enabled stream faults it, before acquired as well, and a
+  locked stream whose level leaves its home's window is faulted, which
+  finds a converter fault before acquired is set. A stream counts as
+  faulted in the cycle a condition arises, and a restart judges every
+  lock anew. A converter 2% off or stopped is out of use within 512
+  cycles.
+- The reviewer's twelve findings on the changed rules are in the design
+  review; five changed the rules, four are stated as limitations.
+- The slips run computes its expectation after a full slip from the
+  specification. Bench cases at the offsets that showed each cause join
+  the fault runs and both levels' extra benches, and the design's own
+  bench gains a fault on stream 3 as the streams lock.
+- The model runs cycle for cycle with the RTL through slips, refills,
+  steering and relock (runs fault-model-4 and fault-model-5); its
+  stimulus copy sums the converter edges from the bench's origin.
+- The grade runs run grade F's converters at their nominal 137.5 MHz,
+  which release 1.5 listed as a miss.
+- The register access at grade F was counted again from the waveforms:
+  each of the core side's two answers is taken one ``cfg_clk`` edge
+  sooner, so an access takes 14 ``cfg_clk`` cycles against 16 (run
+  bench-clocks-1).
+- Grade F: one skew schedule table for both grades (grade F's FIFO read
+  clock at -0.6 ns and accumulator at 0), and the partition routed at
+  grade F (run fast-trial-2).
+
+Exit criteria
+~~~~~~~~~~~~~
+
+SIGNOFF PASS for ``asrc_stream`` and ``asrc_top`` with every project check
+passing in one clean build, the sweep passing at both grades' nominal
+clocks, ``make fault-model`` and the two-converter sets within the bound
+on the corrected model, and grade F's partition routed with the top
+placed on its views.
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Grade F is not signed off. Its partition is routed with sign-off's
+  timing checks met (setup 0.337 ns, hold 0.094 ns, a partial run), and
+  the top is only placed on its views.
+- An enabled converter that never runs keeps acquired clear and the
+  alignment undecided; software must disable its stream. A stream enabled
+  after acquired reads with a lateness of zero until a new decision.
+  With two streams enabled a fault on either restarts acquisition.
+  Disabling a stream can move the others' delays. (Design review A2, A3,
+  A6 and A12.)
+- A decision taken before acquired is set is kept (design review A9, not
+  taken).
+- The sweep covers the runs' own path delays and converter phases only,
+  and draws offsets uniformly rather than searching for worst cases.
+- The FIFO read enable stays the partition's worst setup path.
+- Survivors of sign-off's mutant run and the carried-over items of
+  release 1.1 remain (verification document).
+
 Release 1.5
 -----------
 

@@ -450,7 +450,7 @@ Offsets as run options and the sweep
 commas) and ``+symbol_ppm=x`` replace every run's own converter and symbol
 offsets wherever the run sets them. Without them every run gives release
 1.5's output ports cycle by cycle. ``tests/cases/ppm_sweep.csv``, written
-by ``scripts/ppm_sweep_cases.py``, holds 1,764 cases: 18 kinds of run, two
+by ``scripts/ppm_sweep_cases.py``, holds 1,862 cases: 19 kinds of run, two
 grades and 49 offset sets each.
 
 .. list-table::
@@ -476,7 +476,7 @@ The standard grade runs at ``+period_ns=7.272`` with the converters at
 8.0 ns, grade F at ``+period_ns=6.611 +sample_period_ns=7.2727``, the
 converters at their nominal 137.5 MHz. The kinds are the workload, the ppm
 run, both reset runs, the slips run, both alignment runs, the three step
-fault runs, the fault run with slips, the two acquiring runs (the steps
+fault runs, the fault run with slips, the three acquiring runs (the steps
 run with its first fault as the streams lock, before acquired is set),
 the four relock cases and the all-stop case. Each case runs the bench's
 own checks, unchanged by the offsets. The handshake, coefficient and
@@ -546,6 +546,14 @@ in the fault runs and in both levels' extra benches:
    * - ``+test=faults +stream=0 +start=4000 +first=fast`` and
        ``+stream=2 ... +first=stop``
      - converter faults as the streams lock, before acquired is set
+
+The design's own bench runs ``+test=faults +stream=3 +start=4000
++first=fast`` as well, because sign-off's mutant count binds on that bench
+alone at a release: it catches the mutant of stream 3's home window that
+survived the other runs (the stream comes out of use 3,975 cycles after
+its fault's start). Every fault run now needs a converter 2% off or
+stopped out of use within 512 cycles of the fault's start, the
+specification's bound.
 
 The first four fail on release 1.5's RTL, as do the two acquiring runs
 (the +2% fault on stream 0 never faults its stream there, and when
