@@ -639,6 +639,14 @@ delay bound into ``u_stream0/core_rst_n``, which now meets the
 partition's input buffer. The worst ``core_clk`` path is 0.556 ns, into
 ``u_strobe_gen.residue[25]``.
 
+The top's RTL then changed with release 1.6's rules of lock, home and
+faults (run acquisition-1); the partition's did not. On commit 9d7399f the
+partition at grade F was rebuilt from ``rtl/`` in a clone whose build held
+this trial's layouts (``make GRADE=fast stream-views top-place``); it read
+0.334 ns of ``core_clk`` setup and 0.125 ns of hold at the routed stage,
+as before, and the top synthesized at grade F to 33,986 cells and placed on its
+views with 0.398 ns of setup and 0.199 ns of hold (``place_summary.rpt``).
+
 Standard grade
 --------------
 
