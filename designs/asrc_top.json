@@ -121,8 +121,7 @@
       "+test=align +gap=4",
       "+test=datapath",
       "+test=short_resets",
-      "+test=clamps",
-      "+test=faults +stream=3 +start=4000 +first=fast"
+      "+test=clamps"
     ]
   },
   "spec": "doc/specification.rst",

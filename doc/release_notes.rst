@@ -46,8 +46,8 @@ What changed
   review; five changed the rules, four are stated as limitations.
 - The slips run computes its expectation after a full slip from the
   specification. Bench cases at the offsets that showed each cause join
-  the fault runs and both levels' extra benches, and the design's own
-  bench gains a fault on stream 3 as the streams lock.
+  the fault runs and both levels' extra benches, among them a fault on
+  stream 3 as the streams lock, which catches a surviving mutant.
 - The model runs cycle for cycle with the RTL through slips, refills,
   steering and relock (runs fault-model-4 and fault-model-5); its
   stimulus copy sums the converter edges from the bench's origin.

@@ -547,11 +547,12 @@ in the fault runs and in both levels' extra benches:
        ``+stream=2 ... +first=stop``
      - converter faults as the streams lock, before acquired is set
 
-The design's own bench runs ``+test=faults +stream=3 +start=4000
-+first=fast`` as well, because sign-off's mutant count binds on that bench
-alone at a release: it catches the mutant of stream 3's home window that
-survived the other runs (the stream comes out of use 3,975 cycles after
-its fault's start). Every fault run now needs a converter 2% off or
+``+test=faults +stream=3 +start=4000 +first=fast`` joins them: it
+catches the mutant of stream 3's home window that survived sign-off's
+mutant run (the stream comes out of use 3,975 cycles after its fault's
+start). Sign-off allows at most 12 runs in the design's own bench, so the
+case stands in the extra benches, which count for the mutants in ``make
+signoff`` but not at a release, where the design's own bench alone binds. Every fault run now needs a converter 2% off or
 stopped out of use within 512 cycles of the fault's start, the
 specification's bound.
 

@@ -14,7 +14,8 @@ FAULT_RUNS += +test=faults,+case=slips,+adc_ppm=-200_-200_-200_-200,+symbol_ppm=
 # the home followed a draining level during acquisition
 FAULT_RUNS += +test=faults,+case=slips,+adc_ppm=42.5_-13_-177_-87.4,+symbol_ppm=-53
 # faults that start as the streams lock, before acquired is set
-FAULT_RUNS += +test=faults,+stream=0,+start=4000,+first=fast +test=faults,+stream=2,+start=4000,+first=stop
+FAULT_RUNS += +test=faults,+stream=0,+start=4000,+first=fast +test=faults,+stream=2,+start=4000,+first=stop \
+  +test=faults,+stream=3,+start=4000,+first=fast
 
 .PHONY: fault-runs fault-model fault-model-signoff
 

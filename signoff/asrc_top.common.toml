@@ -127,7 +127,8 @@ plusargs = ["+test=faults +stream=0 +start=22000 +first=fast", "+test=faults +st
   # a converter reset during acquisition
   "+test=reset_stream +adc_ppm=77.8_-35.2_-3.3_88.1 +symbol_ppm=52.1",
   # faults that start as the streams lock, before acquired is set
-  "+test=faults +stream=0 +start=4000 +first=fast", "+test=faults +stream=2 +start=4000 +first=stop"]
+  "+test=faults +stream=0 +start=4000 +first=fast", "+test=faults +stream=2 +start=4000 +first=stop",
+  "+test=faults +stream=3 +start=4000 +first=fast"]
 
 [power]
 workload = "test=workload"
