@@ -556,9 +556,10 @@ signoff`` but not at a release, where the design's own bench alone binds. Every 
 stopped out of use within 512 cycles of the fault's start, the
 specification's bound.
 
-The first four fail on release 1.5's RTL, as do the two acquiring runs
-(the +2% fault on stream 0 never faults its stream there, and when
-stream 2's converter stops the others lose their symbols).
+The first four fail on release 1.5's RTL, as do the +2% acquiring runs on
+streams 0 and 3 (the fault never faults its stream there). The stopped
+converter on stream 2 passes on release 1.5's RTL with the bench's
+settling time after a fault during acquisition.
 
 Grade runs
 ~~~~~~~~~~
@@ -1071,6 +1072,12 @@ and the RTL passes the same runs. A surviving mutant makes it fail.
      - Bit 2 of the register sequencer's wake count inverted
      - ``handshake``, loop check wake: the first command reaches the
        partitions at cycle 5
+   * - ``home_window_stream3``
+     - Stream 3's home window always true for a distance of zero or more
+       (a survivor of release 1.6's draw)
+     - ``faults +stream=3 +start=4000 +first=fast``: the stream comes out
+       of use 3,975 cycles after its fault's start, beyond the bound of
+       512
 
 The run ``short_resets`` was added for two survivors of an earlier draw:
 

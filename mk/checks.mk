@@ -104,12 +104,14 @@ loop-checks:
 	done; \
 	test $$failed -eq 0 || { echo "loop checks FAILED"; exit 1; }
 
-# mutants that a bench run must catch: patch:run, with the loop checks bound for the wake check
+# mutants that a bench run must catch: patch:run, the run's options after its test separated by
+# commas, with the loop checks bound for the wake check
 # Each patched copy of the RTL runs its bench run in the simulator, and the target passes only
 # when every run fails and the RTL itself passes the same runs.
 KILL_CASES := phase_next_bit8:datapath fifo_write_enable_stuck:datapath coef_index_plus_one:datapath \
   coef_banks_swapped:datapath rate_max_bit12:clamps rate_min_bit12:clamps strobe_high_bit12:clamps \
-  write_reset_second_stage:short_resets regs_abandon_ignored:short_resets regs_wake_bit2:handshake
+  write_reset_second_stage:short_resets regs_abandon_ignored:short_resets regs_wake_bit2:handshake \
+  home_window_stream3:faults,+stream=3,+start=4000,+first=fast
 KILL_LOOP_CASES := regs_wake_bit2
 KILL_BUILD := $(CHECKS_BUILD)/kills
 # the tree whose rtl/ and tb/ the mutants go into, and its file list below it
@@ -137,7 +139,7 @@ mutant-kills:
 	        || { echo "$$patch: patch failed"; failed=1; continue; }; \
 	      root=$(KILL_BUILD)/$$patch/tree; fi; \
 	    printf '%s\n' $(KIT_MODELS) $(addprefix $$root/,$(KILL_RTL)) $$bench > $$folder/files.f; \
-	    $(call simulate,$$folder/files.f,asrc_tb,$(SIM_SEED),$$folder/run.log,$(call sim_include,$(KILL_ROOT)/tb) +test=$$run +period_ns=$(LOOP_PERIOD_NS)); \
+	    $(call simulate,$$folder/files.f,asrc_tb,$(SIM_SEED),$$folder/run.log,$(call sim_include,$(KILL_ROOT)/tb) +test=$$(echo $$run | tr ',' ' ') +period_ns=$(LOOP_PERIOD_NS)); \
 	    status=$$?; \
 	    misses=$$(grep '^LOOP CHECKS' $$folder/run.log | grep -c 'failed:.* [1-9]'); \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$folder/run.log && ! grep -q 'BENCH FAIL' $$folder/run.log && [ $$misses -eq 0 ]; then \

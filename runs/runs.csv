@@ -47,3 +47,9 @@ model-bench-1,reference model against the bench on the bench stimulus (relock ca
 fault-model-3,reference model 144 single faults with the averaged level's guard bits (bench stimulus 14711 worst; model stimulus 16789),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 fast-trial-2,sign-off's timing checks at grade F on the routed partition with grade F's skew schedule (asrc_stream),0.337,0.000,0.094,none,0,216939
 fast-trial-2,detailed placement at grade F on grade F's partition views (asrc_top),0.532,0.000,0.199,stage not reached,stage not reached,not recorded
+ppm-sweep-1,bench and fault runs over drawn converter and symbol offsets at both grades on release 1.5's RTL (245 of 1568 cases fail),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+fault-model-4,reference model exact through slips on the bench's words; 144 single faults (bench stimulus 14244 worst; model stimulus 16789) and two-converter sets,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+acquisition-1,causes of the sweep's failures traced in single cases and candidate rules swept (245 to 40 to 10 failing),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+fault-model-5,reference model on release 1.6's rules; 144 single faults (bench stimulus 12828 worst; model stimulus 14688) and two-converter sets within the bound,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+ppm-sweep-2,bench and fault runs over drawn converter and symbol offsets at both grades on release 1.6's rules (1862 of 1862 cases pass),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+fast-trial-2,detailed placement at grade F on grade F's partition views with release 1.6's top RTL (asrc_top),0.398,0.000,0.199,stage not reached,stage not reached,not recorded
