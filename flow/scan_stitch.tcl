@@ -79,7 +79,15 @@ foreach port [dict keys $flops_of] {
     if {$driver eq ""} {
       continue
     }
+    # Placement's repair may buffer a constant, so the source is found behind buffers.
     set source [$driver getInst]
+    while {[string match sg13g2_buf_* [[$source getMaster] getName]]} {
+      set input [[$source findITerm A] getNet]
+      if {$input eq "NULL" || [net_driver $input] eq ""} {
+        break
+      }
+      set source [[net_driver $input] getInst]
+    }
     set source_name [$source getName]
     if {[dict exists $domain_of $source_name] && [dict get $domain_of $source_name] ne $port} {
       dict set first_stages [$inst getName] 1
