@@ -561,6 +561,58 @@ streams 0 and 3 (the fault never faults its stream there). The stopped
 converter on stream 2 passes on release 1.5's RTL with the bench's
 settling time after a fault during acquisition.
 
+Mutants of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The changed RTL draws a new set of mutants at the top. With both benches,
+sign-off catches 27 of 30 over all modules and 16 of 20 in control logic
+(clean-build-8); the design's own bench alone catches 25 and 14, the bars
+that apply at a release. The home window of stream 3 survived the first
+draw and is now caught by the acquiring run on stream 3 (``make
+mutant-kills``). The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Mutant
+     - Effect
+     - Status
+   * - 1: ``fifo_level`` at the top without reset
+     - as in release 1.0 (above)
+     - outcome free
+   * - 12: bit 23 of the strobe clamp's test stuck at 0
+     - proved equal (``make mutant-equivalence``)
+     - equal
+   * - 3: bit 10 of stream 2's fill product stuck at 1
+     - the fill term of small positive distances gains about 1,000, so
+       stream 2's level settles about a word lower than the others'; the
+       timing loop and the alignment take the latency up, and no check
+       bounds a level that closely (worked out from the RTL, not
+       simulated)
+     - survives, open
+   * - 99: bit 2 of the register sequencer's wake count inverted
+     - as in release 1.0; the loop check wake catches it
+     - caught (``make mutant-kills``)
+   * - 101: ``measure`` stuck at 1 in ``!measure``
+     - the alignment's measurement gate closes too early; release 1.5's
+       survivor 102
+     - caught (gating checks)
+   * - 110: stream 0's lock detector ``below`` stuck at 1
+     - stream 0 locks 256 symbols after its reader starts, whatever its
+       error. Random samples keep ``|a| >> 4`` far above the threshold,
+       so a run that holds them for longer than 256 symbols and reads the
+       lock bits catches it (seen on a patched copy with the clamps run's
+       random phase made longer and read); that change moved the run's
+       rate-clamp checks, which rest on its exact timing, so the test is
+       not kept
+     - survives, open
+   * - 112: the acquired counter's load term stuck at 0
+     - the term is redundant once acquired is set, since the count then
+       holds at 4,096 (read from the RTL); sign-off's proof did not decide
+       it
+     - survives, not proved
+
 Grade runs
 ~~~~~~~~~~
 
