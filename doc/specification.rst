@@ -203,8 +203,13 @@ layout gives it the same 15,201. The top's own netlist holds 32,684 cells,
 7 more than release 1.3's, although the averaged level's guard bits add
 16 registers and widen four adders; the split by block was not counted
 again. Its respin places 39,166 logic
-cells, so the block holds 99,970 (clean build clean-build-7). The tables
-above stay release 1.3's split.
+cells, so the block holds 99,970 (clean build clean-build-7). Release 1.6
+keeps the partition's 13,513 and 15,201 cells. The top's own netlist
+holds 33,646 cells, 962 more, for the lock exit's second threshold, the
+homes' limited steps and the faulted home's reference step, the fault
+conditions and the alignment's decision output; its layout places 40,630
+logic cells, so the block holds 101,434 (clean build clean-build-8). The
+tables above stay release 1.3's split.
 
 Clocks and modes
 ----------------
