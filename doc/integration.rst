@@ -33,6 +33,12 @@ leaves ``IN_USE`` sooner, before acquisition ends as well.
   LEF's obstructions and antenna figures, the netlist, the SPEF and the
   timing views change; ``changes.csv`` of the hand-off gives each file's
   reason.
+- Timing at sign-off: setup 1.059 ns and hold 0.104 ns (release 1.5:
+  0.919 and 0.074). The views read within 0.0059 ns of sign-off's slack at
+  every port group and corner. ``core_clk`` insertion is 2.912 ns with
+  0.295 ns of skew, the converter clocks 0.650 to 0.720 ns. Power on the
+  workload is 179.95 mW at the typical corner, and the static IR drop
+  0.49% (5.82 mV) from the supply pins (clean-build-8).
 - The chip team must take up the new GDS, netlist, SPEF and Liberty views
   of the top. The Liberty views' port budgets, the LEF's pins and the
   partition's files do not change.

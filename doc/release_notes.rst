@@ -14,7 +14,10 @@ the model and the top's RTL. The top is laid out again; the partition's
 RTL did not change, and its layout and views are release 1.5's byte for
 byte. Speed grade F's partition is routed with its own skew schedule and
 the top placed on its views; grade F is not signed off. The clean build
-clean-build-8 gives the figures of the README.
+clean-build-8 of commit 744ba18 gives the figures of the README: SIGNOFF
+PASS for both levels, the top at 1.059 ns of setup, 0.104 ns of hold and
+179.95 mW, and every project check passing, the sweep's sign-off set of
+613 cases included.
 
 What changed
 ~~~~~~~~~~~~
