@@ -90,8 +90,13 @@ Known misses and weaknesses
 - The sweep covers the runs' own path delays and converter phases only,
   and draws offsets uniformly rather than searching for worst cases.
 - The FIFO read enable stays the partition's worst setup path.
-- Survivors of sign-off's mutant run and the carried-over items of
-  release 1.1 remain (verification document).
+- Survivors of sign-off's mutant run (verification document): bit 10 of
+  stream 2's fill product and stream 0's lock detector held below its
+  threshold have no test yet; the acquired counter's redundant load term
+  is not proved. The design's own bench alone catches 25 of 30 and 14 of
+  20, one short of the bar that applies at a release; with the extra
+  benches, as ``make signoff`` counts, 27 and 16.
+- The carried-over items of release 1.1 remain.
 
 Release 1.5
 -----------
