@@ -43,7 +43,7 @@ $(STREAM_BUILD)/%: override THREADS = $(STREAM_THREADS)
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE stream-synth stream-floorplan stream-global-place stream-scan stream-place \
-  stream-cts stream-repair stream-global-route stream-route stream-final stream-gds stream-clock-checks stream-signoff \
+  stream-cts stream-repair stream-global-route stream-route stream-final stream-gds stream-clock-checks stream-signoff stream-signoff-release \
   stream-check stream-early stream-equivalence stream-equivalence-scan stream-ci-checks ci-stream clean-stream
 
 stream-synth: $(STREAM_BUILD)/synth.v
@@ -185,9 +185,17 @@ stream-clock-checks: $(STREAM_BUILD)/final.odb
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv instead of comparing them
 SIGNOFF_RECORD ?=
+# SIGNOFF_RELEASE=yes signs each level off a second time at the release bars, after the ordinary
+# run: the release run leaves the extra DRC rules out at this size and counts only the design's
+# own bench for mutants, so both verdicts stand
+SIGNOFF_RELEASE ?=
 
 stream-signoff: $(STREAM_BUILD)/final.gds stream-views
 	signoff run signoff/$(STREAM)$(GRADE_SUFFIX).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(STREAM)$(GRADE_SUFFIX)
+
+stream-signoff-release: $(STREAM_BUILD)/final.gds stream-views
+	signoff run signoff/$(STREAM)$(GRADE_SUFFIX).toml -j $(STREAM_THREADS) --release \
+	  --out build/signoff/$(STREAM)$(GRADE_SUFFIX).release
 
 stream-check: $(STREAM_BUILD)/place.odb
 	CHECK_DB=$< CHECK_LEGAL=1 $(call layout,flow/check_stream.tcl,$(STREAM_BUILD)/check.log)
@@ -259,13 +267,17 @@ ci-eco: $(ECO_BUILD)/sources.txt
 	$(MAKE) --no-print-directory eco-loop-checks eco-xprop-sim eco-mutant-kills
 
 # sign-off of both levels and the project's own checks
-.PHONY: signoff top-signoff top-early top-hold-buffers
+.PHONY: signoff top-signoff top-signoff-release stream-signoff-release top-early top-hold-buffers
 top-hold-buffers: $(TOP_BUILD)/final.odb
 	python3 scripts/hold_buffer_area.py --def $(TOP_BUILD)/final.def --lef $(CELL_LEFS) $(STREAM_VIEWS)/$(STREAM).lef
 
 top-signoff: $(TOP_BUILD)/final.gds
 	python3 scripts/power_sources.py --def $(TOP_BUILD)/final.def --toml signoff/$(TOP).common.toml
 	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(STREAM_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)$(GRADE_SUFFIX)
+
+top-signoff-release: $(TOP_BUILD)/final.gds
+	python3 scripts/power_sources.py --def $(TOP_BUILD)/final.def --toml signoff/$(TOP).common.toml
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(STREAM_THREADS) --release --out build/signoff/$(TOP)$(GRADE_SUFFIX).release
 
 # constraints and taps of the placed top, before the tree; EARLY_ARGS may give the
 # partition's views by -D stream_views=... before the partition is routed at the grade
@@ -279,8 +291,9 @@ top-early: $(TOP_BUILD)/place.odb
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
   scan-sim xprop-sim loop-checks fault-runs fault-model-signoff gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
   grade-runs scaled-runs model-bench-lock ppm-sweep-signoff \
-  $(if $(ECO_PATCHES),eco-signoff eco-checks)
-	@echo "sign-off of both levels$(if $(ECO_PATCHES), and of the ECO top), and the project's checks, ran"
+  $(if $(ECO_PATCHES),eco-signoff eco-checks) \
+  $(if $(filter yes,$(SIGNOFF_RELEASE)),stream-signoff-release top-signoff-release)
+	@echo "sign-off of both levels$(if $(filter yes,$(SIGNOFF_RELEASE)), in the ordinary run and at the release bars,)$(if $(ECO_PATCHES), and of the ECO top), and the project's checks, ran"
 
 # pictures for the documents, made from the routed layouts and committed
 .PHONY: doc-images

@@ -54,3 +54,4 @@ fault-model-5,reference model on release 1.6's rules; 144 single faults (bench s
 ppm-sweep-2,bench and fault runs over drawn converter and symbol offsets at both grades on release 1.6's rules (1862 of 1862 cases pass),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 fast-trial-2,detailed placement at grade F on grade F's partition views with release 1.6's top RTL (asrc_top),0.398,0.000,0.199,stage not reached,stage not reached,not recorded
 clean-build-8,sign-off of both levels from a clean checkout of release 1.6 (asrc_top),1.059,0.000,0.104,none,0,625839
+release-1.6-rebuild,sign-off and hand-off of release 1.6 rebuilt from commit e4bbc65 (asrc_top),1.059,0.000,0.104,none,0,625839

@@ -130,7 +130,7 @@ define top_route_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(TOP_BLOCK_LIB_FAST) FORCE
 	$(call top_route_stamp,$< flow/top/cts.tcl $(TOP_ROUTE_COMMON),wires clocks repair)
 
 $(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/cts.stamp FORCE
