@@ -1,14 +1,18 @@
 # output ports of every bench run, reference RTL against rtl/
 # The reference is rtl/ of a revision, taken out with git archive, with the revision's own
 # patches from BITEXACT_REF_PATCHES applied, and runs the bench of the working tree. The
-# reference is release 1.5's rtl/ (commit 6839f14), which has no patches; release 1.4's function
-# is rtl/ of 0f41347 with BITEXACT_REF_PATCHES=eco/recovery.patch. BITEXACT_ROOT names another
-# tree whose rtl/ and tb/ are checked instead, and the probe is the working tree's on both sides.
+# reference is release 1.6's rtl/ (commit 744ba18), which has no patches; release 1.4's function
+# is rtl/ of 0f41347 with BITEXACT_REF_PATCHES=eco/recovery.patch. With BITEXACT_REF_BENCH=yes the
+# reference runs the revision's own tb/ as well, so that a changed bench shows where its runs
+# depart from the old bench's. BITEXACT_ROOT names another tree whose rtl/ and tb/ are checked
+# instead, and the probe is the working tree's on both sides.
 BITEXACT_BUILD := build/bitexact
-BITEXACT_REF ?= 6839f146cf6d68b94ec3e59bcbe1faa14ddf2d8d
+BITEXACT_REF ?= 744ba18f7b6b8bf1dec071b02f27e51a8274baa0
 BITEXACT_REF_PATCHES ?=
+BITEXACT_REF_BENCH ?= no
 BITEXACT_ROOT ?= .
-BITEXACT_BENCH := tb/asrc_tb.sv tests/bitexact/output_probe.sv
+BITEXACT_REF_TB := $(if $(filter yes,$(BITEXACT_REF_BENCH)),$(BITEXACT_BUILD)/ref/tb,tb)
+BITEXACT_BENCH := $(BITEXACT_REF_TB)/asrc_tb.sv tests/bitexact/output_probe.sv
 BITEXACT_ROOT_BENCH := $(BITEXACT_ROOT)/tb/asrc_tb.sv tests/bitexact/output_probe.sv
 
 # the sign-off bench's runs and, if BITEXACT_EXTRA is yes, its extra bench's fault runs, whose
@@ -25,7 +29,7 @@ BITEXACT_STATUS := $(foreach side,ref current,$(foreach name,$(BITEXACT_NAMES),$
 
 $(foreach run,$(BITEXACT_RUNS),$(eval $(foreach side,ref current,$(BITEXACT_BUILD)/$(side)/$(call bitexact_name,$(run)).status): \
   BITEXACT_PLUSARGS := $(subst $(comma),$(space),$(run))))
-$(filter $(BITEXACT_BUILD)/ref/%,$(BITEXACT_STATUS)): BITEXACT_INCLUDE := tb
+$(filter $(BITEXACT_BUILD)/ref/%,$(BITEXACT_STATUS)): BITEXACT_INCLUDE := $(BITEXACT_REF_TB)
 $(filter $(BITEXACT_BUILD)/current/%,$(BITEXACT_STATUS)): BITEXACT_INCLUDE := $(BITEXACT_ROOT)/tb
 
 .PHONY: bit-exact bitexact-compare bitexact-sources
@@ -40,7 +44,8 @@ bitexact-sources:
 	@$(sim_present)
 	@test -n "$(BITEXACT_RUNS)" || { echo "bit-exact check: no bench runs found"; exit 1; }
 	@rm -rf $(BITEXACT_BUILD) && mkdir -p $(BITEXACT_BUILD)/ref $(BITEXACT_BUILD)/current
-	@git archive -o $(BITEXACT_BUILD)/ref.tar $(BITEXACT_REF) rtl || { echo "bit-exact check: no rtl/ at $(BITEXACT_REF)"; exit 1; }
+	@git archive -o $(BITEXACT_BUILD)/ref.tar $(BITEXACT_REF) rtl $(if $(filter yes,$(BITEXACT_REF_BENCH)),tb) \
+	  || { echo "bit-exact check: no rtl/$(if $(filter yes,$(BITEXACT_REF_BENCH)), or tb/) at $(BITEXACT_REF)"; exit 1; }
 	@tar -xf $(BITEXACT_BUILD)/ref.tar -C $(BITEXACT_BUILD)/ref
 	@for patch in $(BITEXACT_REF_PATCHES); do \
 	  git show $(BITEXACT_REF):$$patch > $(BITEXACT_BUILD)/ref.patch || { echo "bit-exact check: no $$patch at $(BITEXACT_REF)"; exit 1; }; \
@@ -50,7 +55,7 @@ bitexact-sources:
 	  $(KIT_MODELS) $(BITEXACT_BENCH) $(BITEXACT_ROOT_BENCH) tests/cases/coefficients.hex tests/cases/phase_table.hex)
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_BUILD)/ref/,$(TOP_RTL)) $(BITEXACT_BENCH) > $(BITEXACT_BUILD)/ref/files.f
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BITEXACT_ROOT)/,$(TOP_RTL)) $(BITEXACT_ROOT_BENCH) > $(BITEXACT_BUILD)/current/files.f
-	@echo "bit-exact check: rtl/ of $$(git rev-parse --short $(BITEXACT_REF))$(if $(BITEXACT_REF_PATCHES), with $(BITEXACT_REF_PATCHES),) against $(BITEXACT_ROOT)/rtl, $(words $(BITEXACT_RUNS)) runs"
+	@echo "bit-exact check: rtl/$(if $(filter yes,$(BITEXACT_REF_BENCH)), and tb/) of $$(git rev-parse --short $(BITEXACT_REF))$(if $(BITEXACT_REF_PATCHES), with $(BITEXACT_REF_PATCHES),) against $(BITEXACT_ROOT)/rtl$(if $(filter yes,$(BITEXACT_REF_BENCH)), and $(BITEXACT_ROOT)/tb), $(words $(BITEXACT_RUNS)) runs"
 
 # one run of one side, which records its exit status and never stops make
 $(BITEXACT_STATUS): override THREADS = 1
@@ -86,6 +91,14 @@ bitexact-compare: $(BITEXACT_STATUS)
 	  echo "bit-exact $$name: FAILED$${problems:+$$problems}$${differing:+, differing:$$differing}"; \
 	  for side in ref current; do \
 	    grep -m 3 'rror\|BENCH FAIL' $(BITEXACT_BUILD)/$$side/$$name.log 2>/dev/null | cut -c1-160 | sed "s/^/  $$side: /"; \
+	  done; \
+	  for file in $$differing; do \
+	    ref=$(BITEXACT_BUILD)/ref/$$file; current=$(BITEXACT_BUILD)/current/$$file; \
+	    line=$$(cmp $$ref $$current 2>&1 | sed -n 's/.*line \([0-9]*\).*/\1/p'); \
+	    if cmp $$ref $$current 2>&1 | grep -q EOF; then line=$$((line + 1)); fi; \
+	    cycle=$$({ sed -n "$${line}p" $$ref; sed -n "$${line}p" $$current; } | awk '{ c = $$1 == "final" ? $$2 : $$1; \
+	      if (c ~ /^[0-9]+$$/ && (first == "" || c + 0 < first + 0)) first = c } END { print first }'); \
+	    echo "  $$file: first difference at line $$line, core_clk cycle $${cycle:-unknown}$${cycle:+ ($$(echo $$cycle | awk '{ printf "%.1f", $$1 * $(LOOP_PERIOD_NS) }') ns of core_clk)}"; \
 	  done; \
 	  for file in $$differing; do \
 	    diff $(BITEXACT_BUILD)/ref/$$file $(BITEXACT_BUILD)/current/$$file 2>&1 | head -n 8 | cut -c1-200 | sed 's/^/  /'; \

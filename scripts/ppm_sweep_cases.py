@@ -49,7 +49,7 @@ LEFT_OUT = {
     "+test=handshake": "register port and resets only",
     "+test=coefficients": "coefficient accesses and their latency only",
     "+test=datapath": "every gain zero and alignment off, judged bit for bit against the reference",
-    "+test=short_resets": "resets and register accesses only",
+    "+test=short_resets": "resets and register accesses, then the acquiring fault on stream 3 that the fault runs' kind sweeps",
     "+test=clamps": "sets its converter periods itself from the loop rates",
 }
 

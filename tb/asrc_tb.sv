@@ -1201,8 +1201,14 @@ module asrc_tb;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     expect_no_valid = 1'b0;
+    // Converters that already run keep the edges that they took from the last origin, so the new
+    // origin lies a whole number of standard picoseconds from it. A run with every clock scaled
+    // would otherwise quantize some samples the other way.
     start_ns = $realtime + bench_ns(20.0);
-    signal_origin_ns = start_ns;
+    if (adc_started[0])
+      signal_origin_ns += bench_ns(standard_time(start_ns) - standard_time(signal_origin_ns));
+    else
+      signal_origin_ns = start_ns;
     for (int s = 0; s < STREAMS; s++) begin
       adc_first_edge_ns[s] = start_ns + adc_phase_ns[s];
       adc_started[s] = 1'b1;
@@ -2271,6 +2277,57 @@ module asrc_tb;
         fail($sformatf("stream %0d: %0d outputs not judged, and %0d before the delay line filled in %0d starts",
                        s, reference_unjudged[s], reference_unfilled[s], reference_fills[s]));
     end
+
+    // no lock on random samples
+    check_unlocked(restart_ns, "datapath end");
+  endtask
+
+  // The lock average of every stream, rebuilt from eq_data at either parity since from_ns, must
+  // never have stayed below the threshold for the 256 symbols that a lock needs. STATUS must then
+  // show no stream locked.
+  localparam int LOCK_SYMBOLS = 256;
+  localparam int UNLOCKED_READS = 16;
+
+  task automatic check_unlocked(input real from_ns, input string label);
+    logic [31:0] threshold;
+    int first;
+    int longest;
+    reg_read32(ADDR_LOCK_THRESHOLD, threshold);
+    first = first_output_after(from_ns);
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        quiet_symbols(s, first + parity, threshold, longest);
+        $display("UNLOCKED %s: stream %0d at parity %0d, at most %0d symbols in a row with |a| >> 4 below %0d", label, s,
+                 parity, longest, threshold);
+        if (longest >= LOCK_SYMBOLS)
+          fail($sformatf("%s: stream %0d may lock, %0d symbols in a row below the threshold", label, s, longest));
+      end
+    end
+    for (int read = 0; read < UNLOCKED_READS; read++) begin
+      read_status(4'h0, label);
+      if (last_status[8:4] != 5'h0)
+        fail($sformatf("%s: STATUS %h shows a lock on random samples", label, last_status));
+    end
+  endtask
+
+  // the specification's detector and lock average, on every second output from first
+  task automatic quiet_symbols(input int s, input int first, input logic [31:0] threshold, output int longest);
+    longint error;
+    longint average;
+    longint level;
+    int quiet;
+    average = 0;
+    quiet = 0;
+    longest = 0;
+    for (int n = first + 2; n < output_count; n += 2) begin
+      error = (longint'(output_i[s][n - 1]) * (output_i[s][n] - output_i[s][n - 2])
+               + longint'(output_q[s][n - 1]) * (output_q[s][n] - output_q[s][n - 2])) >>> 10;
+      error = error > 32767 ? 32767 : error < -32768 ? -32768 : error;
+      average += ((error <<< 4) - average) >>> 4;
+      level = (average < 0 ? -average : average) >>> 4;
+      quiet = level < threshold ? quiet + 1 : 0;
+      longest = quiet > longest ? quiet : longest;
+    end
   endtask
 
   // resets that end within the block's own holds
@@ -2281,7 +2338,7 @@ module asrc_tb;
     int first;
     int second;
     real pulse_ns;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 2.0e6;
     cfg_period_ns = cfg_ns(8.0);
     make_symbols(32'h5407_2E5E);
     set_converters(50.0, -70.0, 20.0, -90.0);
@@ -2341,6 +2398,9 @@ module asrc_tb;
     for (int t = 0; t < 16; t++)
       expect_register(ADDR_COEF + 12'(index[t]), coef_word(value[t]), "coefficients after the short resets");
     check_slip(32'h0, "short_resets");
+
+    // the acquiring fault on stream 3 from a power-up of its own, then stream 1 enabled again
+    acquiring_fault(3, 1);
   endtask
 
   `include "asrc_tb_clamps.svh"

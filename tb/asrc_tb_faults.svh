@@ -246,7 +246,6 @@
     real settled_ns;
     real first_ns;
     real done_ns;
-    logic [3:0] unfaulted;
     if (!$value$plusargs("case=%s", fault_case))
       fault_case = "steps";
     if (!$value$plusargs("stream=%d", s))
@@ -274,27 +273,7 @@
       run_fault(3, FAULT_BEYOND, core_release_ns + bench_ns(260095.348), core_release_ns + bench_ns(268967.348),
                 core_release_ns + bench_ns(268967.348) + 36000.0 * core_period_ns, settled_ns, done_ns);
     end else if (fault_case == "steps" && s >= 0 && s < STREAMS && first >= 0) begin
-      label = $sformatf("faults +case=steps +stream=%0d +start=%0d +first=%s", s, start_cycles, first_kind);
-      symbol_ns = symbol_period(35.0);
-      set_converters(200.0, -200.0, 200.0, -200.0);
-      set_paths(0.1, 0.35, 0.6, 0.85);
-      bring_up(32'hFA17_0000 + 32'(s), 8.0, label, locked_ns);
-      settled_ns = settled_from(locked_ns, core_release_ns);
-      first_ns = core_release_ns + start_cycles * core_period_ns;
-      fault_watch(first_ns - bench_ns(1000.0), label);
-      report_alignment(label);
-      fault_watch(first_ns, label);
-      // a start before the settling point puts the first fault into acquisition, and no
-      // window before it is judged
-      // A fault during acquisition delays the common loop's settling, so the bounds apply from
-      // the settling time after the fault's end, as after any event that starts acquisition.
-      if (first_ns > settled_ns) begin
-        check_timing(settled_ns, first_ns, 4'hF, 1'b1, {label, ", before the faults"});
-      end else begin
-        $display("TIMING %s: the first fault starts %0.0f cycles before the settling point, during acquisition", label,
-                 (settled_ns - first_ns) / core_period_ns);
-        settled_ns = $realtime + (FAULT_CYCLES + SETTLED_CYCLES) * core_period_ns;
-      end
+      start_steps(s, start_cycles, first_kind, label, settled_ns);
       for (int k = 0; k < 3; k++)
         run_fault(s, fault_kind_t'((first + k) % 3), $realtime, $realtime + FAULT_CYCLES * core_period_ns, -1.0, settled_ns,
                   done_ns);
@@ -333,7 +312,40 @@
       return;
     end
 
-    // the streams without a fault over the whole run
+    finish_faults(label, settled_ns, done_ns);
+  endtask
+
+  // bring-up of the steps case and the watch up to its first fault
+  task automatic start_steps(input int s, input int start_cycles, input string first_kind, output string label,
+                             output real settled_ns);
+    real locked_ns;
+    real first_ns;
+    label = $sformatf("faults +case=steps +stream=%0d +start=%0d +first=%s", s, start_cycles, first_kind);
+    symbol_ns = symbol_period(35.0);
+    set_converters(200.0, -200.0, 200.0, -200.0);
+    set_paths(0.1, 0.35, 0.6, 0.85);
+    bring_up(32'hFA17_0000 + 32'(s), 8.0, label, locked_ns);
+    settled_ns = settled_from(locked_ns, core_release_ns);
+    first_ns = core_release_ns + start_cycles * core_period_ns;
+    fault_watch(first_ns - bench_ns(1000.0), label);
+    report_alignment(label);
+    fault_watch(first_ns, label);
+    // a start before the settling point puts the first fault into acquisition, and no
+    // window before it is judged
+    // A fault during acquisition delays the common loop's settling, so the bounds apply from
+    // the settling time after the fault's end, as after any event that starts acquisition.
+    if (first_ns > settled_ns) begin
+      check_timing(settled_ns, first_ns, 4'hF, 1'b1, {label, ", before the faults"});
+    end else begin
+      $display("TIMING %s: the first fault starts %0.0f cycles before the settling point, during acquisition", label,
+               (settled_ns - first_ns) / core_period_ns);
+      settled_ns = $realtime + (FAULT_CYCLES + SETTLED_CYCLES) * core_period_ns;
+    end
+  endtask
+
+  // the streams without a fault over the whole run
+  task automatic finish_faults(input string label, input real settled_ns, input real done_ns);
+    logic [3:0] unfaulted;
     unfaulted = 4'hF & ~ever_faulted;
     check_timing(settled_ns, done_ns, unfaulted, 1'b1, {label, ", streams without a fault"});
     if (timing_window_spread > others_window_spread)
@@ -405,4 +417,75 @@
     report_misses();
     $display("FAULTS %s: restart %0.0f cycles after the return; all four after it %0.4f per window and %0.4f per output",
              label, (relocked_ns - return_ns) / core_period_ns, timing_window_spread, timing_output_spread);
+  endtask
+
+  // The steps case's first fault, +2% on stream s as the streams lock, as a phase appended to
+  // another run, and then another stream disabled and enabled again. The converters go back into
+  // reset first, since the bring-up releases them itself.
+  task automatic acquiring_fault(input int s, input int enabled);
+    string label;
+    real settled_ns;
+    real done_ns;
+    for (int t = 0; t < STREAMS; t++)
+      adc_rst_n[t] = 1'b0;
+    start_steps(s, 4000, "fast", label, settled_ns);
+    run_fault(s, FAULT_FAST, $realtime, $realtime + FAULT_CYCLES * core_period_ns, -1.0, settled_ns, done_ns);
+    reenable_stream(enabled, label);
+    finish_faults(label, settled_ns, done_ns);
+  endtask
+
+  // A stream disabled and enabled again once acquisition has ended is faulted from the second
+  // edge after the write (interface, CONTROL), so every STATUS read after the write shows it out
+  // of use, while the others stay locked and in use. Its fault ends only when it enters lock at
+  // its home, so it may come back only after a read has shown it unlocked. The lock times come
+  // from the reads, which see a lock later than it starts, so they never overstate it.
+  localparam int DISABLED_CYCLES = 1000;
+  // past the 4,096 unsteered cycles after which a faulted stream's lock is judged again, and the
+  // 256 symbols of a new lock
+  localparam int ENABLE_WATCH_CYCLES = 6000;
+
+  task automatic reenable_stream(input int s, input string run_label);
+    string label;
+    real enable_ns;
+    real back_ns;
+    bit unlocked;
+    label = $sformatf("%s, stream %0d enabled again", run_label, s);
+    for (int t = 0; t < STREAMS; t++)
+      if (locked_since_ns[t] < 0.0 || cycles_since(locked_since_ns[t]) < ACQUIRE_CYCLES)
+        fail($sformatf("%s: stream %0d locked for only %0.0f cycles before the write, acquisition needs %0d", label, t,
+                       locked_since_ns[t] < 0.0 ? 0.0 : cycles_since(locked_since_ns[t]), ACQUIRE_CYCLES));
+    under_fault[s] = 1'b1;
+    reg_write32(ADDR_CONTROL, 32'h1F & ~(32'h1 << s));
+    enable_ns = $realtime + DISABLED_CYCLES * core_period_ns;
+    while ($realtime < enable_ns) begin
+      fault_poll(label);
+      if (last_status[9 + s] !== 1'b0)
+        fail($sformatf("%s: STATUS %h, stream %0d in use while disabled", label, last_status, s));
+    end
+
+    // the enable
+    reg_write32(ADDR_CONTROL, 32'h1F);
+    enable_ns = $realtime;
+    back_ns = -1.0;
+    unlocked = 1'b0;
+    fault_poll(label);
+    if (last_status[9 + s] !== 1'b0)
+      fail($sformatf("%s: STATUS %h, stream %0d in use after its enable", label, last_status, s));
+    while (cycles_since(enable_ns) < ENABLE_WATCH_CYCLES) begin
+      fault_poll(label);
+      unlocked |= last_status[4 + s] !== 1'b1;
+      if (last_status[9 + s] === 1'b1 && back_ns < 0.0) begin
+        back_ns = $realtime;
+        if (!unlocked)
+          fail($sformatf("%s: STATUS %h, stream %0d in use again without entering lock", label, last_status, s));
+      end
+    end
+    if (back_ns < 0.0 && unlocked)
+      $display("ENABLE %s: out of use for %0.0f cycles after the enable, and unlocked in some read", label,
+               cycles_since(enable_ns));
+    else if (back_ns < 0.0)
+      $display("ENABLE %s: out of use for %0.0f cycles after the enable, and locked in every read", label,
+               cycles_since(enable_ns));
+    else
+      $display("ENABLE %s: in use again %0.0f cycles after the enable", label, (back_ns - enable_ns) / core_period_ns);
   endtask
