@@ -940,3 +940,55 @@ the bench or follow from the text, and the rules were changed for them.
      - Not changed; the interface document states it.
      - none
      - open
+
+Findings on release 1.6
+-----------------------
+
+Two findings on release 1.6 were taken up in release 1.7, and the bench
+that answered the first found a third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At a release the design's own bench catches 25 of 30 of the top's
+       mutants, one short of the bar, two survivors have no test, and
+       sign-off has never been run at the release bars.
+     - medium
+     - Three checks join the datapath and short_resets runs; the own
+       bench catches 27 of 30 and 17 of 20. ``make signoff
+       SIGNOFF_RELEASE=yes`` signs each level off at the release bars as
+       well. Survivor 3 keeps no test (verification document, Release
+       1.7).
+     - sign-off's release runs in clean-build-9; ``make mutant-kills``
+     - closed
+   * - R2
+     - The README's command table lists ``make grade-runs-nominal`` as a
+       miss and names release 1.4 as the reference of ``make
+       bit-exact``.
+     - low
+     - The table gives the grade runs as they are and release 1.6's
+       commit 744ba18 as the reference, with the option that runs its own
+       bench.
+     - the README
+     - closed
+   * - R3
+     - A stream enabled again once acquisition has ended, while it is
+       locked and within 18 (1/16 word) of its home, is faulted but never
+       steered; its unsteered count is already full, so its lock detector
+       keeps the lock, the stream never enters lock, and it stays out of
+       use until a restart or a core reset (stream 1 for 30,000 cycles
+       in a trial of the short_resets run's phase).
+     - medium
+     - Not changed in this release, whose RTL is release 1.6's. The
+       interface document states it; the count of unsteered cycles
+       should restart at a fault in the next RTL release.
+     - the short_resets run holds what the specification fixes
+     - open

@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of Coelacanth-ASRC changes the testbench alone, ahead of
+freezing it, and is the first release signed off at sign-off's release
+bars. The RTL, constraints, layouts, views, LEF, Liberty and budgets are
+release 1.6's; the chip team's integration does not change. The clean
+build clean-build-9 of commit 45763a7 gives SIGNOFF PASS for both levels
+in the ordinary run and at the release bars, every project check
+passing, and layouts equal to release 1.6's byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+- The datapath run ends by reading ``STATUS`` while every reader holds
+  random samples, which must never lock a stream; the bench rebuilds the
+  lock average from the outputs to show that they cannot.
+- The short_resets run gains a phase from its own power-up: the fault
+  run's case of stream 3 at +2% as the streams lock, with that run's
+  checks, and then a stream disabled and enabled again once acquisition
+  has ended, which must fault it. Until now no run checked that
+  acquisition ends.
+- The design's own bench catches 27 of 30 of the top's mutants and 17 of
+  20 in control logic (release 1.6: 25 and 14), the partition's 29 and
+  18. Five survivors are caught, each held by ``make mutant-kills``.
+  Survivor 112, which release 1.6 listed as redundant, was a real gap: it
+  leaves acquisition running forever.
+- ``make signoff SIGNOFF_RELEASE=yes`` signs each level off at the
+  release bars after the ordinary run; both verdicts are recorded.
+- ``make bit-exact`` compares with release 1.6 (commit 744ba18), and can
+  run that commit's own bench on the reference side. Every run whose
+  stimulus did not change gives release 1.6's output ports cycle by
+  cycle; the datapath and short_resets runs depart where release 1.6's
+  runs ended (cycles 73,954 and 2,919).
+- ``make handoff`` compares with release 1.6's hand-off (run
+  release-1.6-rebuild); only the SPEF files' dates differ.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+SIGNOFF PASS for ``asrc_stream`` and ``asrc_top`` both in the ordinary run
+and at the release bars, with nothing pending, every project check
+passing in the same clean build, and layouts equal to release 1.6's.
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A stream enabled again once acquisition has ended, while locked near
+  its home, stays faulted and out of use until a restart or a core reset
+  (design review R3; the interface document states it). The RTL is
+  release 1.6's and is not changed in this release.
+- Survivor 3 (bit 10 of stream 2's fill product) has no test: stream 2
+  then acquires a symbol earlier and its delay takes the symbol up, which
+  the specification allows, and the integrators' share of each offset
+  leaves no level bound that separates it. Survivor 95 is caught only by
+  an extra bench.
+- Grade F is not signed off, as in release 1.6, and every other item of
+  release 1.6's list stands: design review A2, A3, A6 and A12 are stated
+  limitations, A9 is not taken, the sweep covers the runs' own paths and
+  phases, and the FIFO read enable stays the partition's worst setup
+  path.
+
 Release 1.6
 -----------
 

@@ -626,7 +626,11 @@ term of stream ``i`` is ``Fi = (((fifo_level_i - 128) * g_F) <<< s_F) >>> 16`` f
 - ``rate_step_i = clamp(RATE_NOMINAL + Fi - Pi - Ii, RATE_MIN, RATE_MAX)``.
 
 The fill term carries each converter's own frequency offset from
-``core_clk``, and the timing integrators carry only the phase.
+``core_clk``, and the timing integrators carry the phase. Where the loops
+settle, a differential integrator can also hold part of its stream's
+offset (about 220 ppm of rate step in the ppm run), so a settled level
+can lie a word or two from the level at which the fill term alone
+carries the offset.
 
 The clamps bound the rate step and the strobe rate, not the integrators,
 which keep their full 48 bits. With the loop design's gains the fill term

@@ -392,18 +392,26 @@ default; the bench takes its clocks as run options (section Release
        converter 3 fast, and every bit after the stopped ``core_clk``.
        ``LEVEL`` reads agree with the reference. Each stream restarts at
        level 120 to 136 and, after the stopped clock, with the first sample
-       written after its gap.
+       written after its gap. At the end, 16 ``STATUS`` reads show no
+       stream locked, and the lock average rebuilt from the outputs never
+       stayed below the threshold for 256 symbols.
      - Phase index, interpolation, rounding and saturation, delay line,
        FIFO pointers, empty and full slips with their data, a stopped
-       ``core_clk``
+       ``core_clk``, the lock detector on random samples
    * - ``short_resets``
      - A converter reset shorter than its clock period, then 24 coefficient
        reads each cut off by a cfg reset, with ``cfg_clk`` at 2 ns, ten
-       times its specified rate (see Mutation).
+       times its specified rate (see Mutation). Then, from a power-up of
+       its own, the fault run's case of stream 3 at +2% from 4,000 cycles
+       after the release, as the streams lock, and once acquisition has
+       ended stream 1 disabled for 1,000 cycles and enabled again.
      - The stream restarts without a slip, and every write that follows a
-       cut-off read is performed and reads back.
+       cut-off read is performed and reads back. The fault run's checks on
+       stream 3 and the others. Stream 1 is out of use while disabled and
+       in every read after its enable, the others stay locked and in use,
+       and stream 1 comes back only after a read shows it unlocked.
      - Write-side reset synchronizer, abandon flag of the register
-       sequencer
+       sequencer, the home window, acquisition's end
    * - ``clamps``
      - Four converters on one 8.000 ns clock with one release, the
        project's coefficient table, every gain zero and automatic
@@ -433,6 +441,211 @@ default; the bench takes its clocks as run options (section Release
        gains return, every stream locks within 20,000 cycles and meets
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
+
+Release 1.7
+-----------
+
+Release 1.7 changes the bench alone. At a release, sign-off counts the
+mutants that the design's own twelve runs catch, and the extra benches do
+not count. On release 1.6 the own bench caught 25 of 30 of the top's
+mutants and 14 of 20 in control logic, against the release bars of 85%
+and 70%. Three checks join existing runs, each after that run's own
+checks, so that everything before them is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Run
+     - Check
+     - Source
+     - Mutants caught
+   * - ``datapath``
+     - At the end, every reader has run for 2,500 outputs on random
+       samples since its last restart. ``LOCK_THRESHOLD`` is read, the
+       lock average of each stream is rebuilt from its outputs at both
+       sample parities with the detector's and the average's rules, and
+       16 ``STATUS`` reads must show no lock bit and no all-locked bit.
+       The rebuilt average stayed below 48 for at most 11 symbols in a
+       row, and the run fails if it ever allows a lock.
+     - specification, Lock (256 symbols in a row below the threshold)
+     - 110 (stream 0's ``below`` stuck at 1: every read shows stream 0
+       locked)
+   * - ``short_resets``
+     - A phase from a power-up of its own: the fault run's case of stream
+       3 at +2% from 4,000 cycles after the release, as the streams lock,
+       with the fault run's own checks (out of use within 512 cycles,
+       relock within 20,000, the others locked, in use and slip-free).
+       The code is the fault run's own.
+     - specification, Lock and Streams in use
+     - 2 (stream 3's home window always true), 27 (stream 3's
+       ``lock_gained`` never set)
+   * - ``short_resets``
+     - Once every stream has been locked for 4,096 cycles by the
+       ``STATUS`` reads, stream 1 is disabled for 1,000 cycles and enabled
+       again. Stream 1 must be out of use while disabled and in every read
+       from the enable on, the other streams locked and in use, and stream
+       1 may come back only after a read shows it unlocked.
+     - specification, Streams in use (a stream enabled once acquired is
+       set is faulted; the fault ends when it enters lock at home);
+       interface, ``CONTROL`` (the flags follow at ``w + 2``)
+     - 112 and 114 (acquisition never ends)
+
+Each mutant lies as a patch in ``tests/mutants`` and ``make
+mutant-kills`` holds it to its run. Survivor 112 had been read as
+redundant (release 1.6 below). It is not: with the counter's test stuck
+at 0 the count stays at zero, so acquired is never set, and no run had
+checked that acquisition ends.
+
+The phase in ``short_resets`` reuses the fault run's bring-up and checks,
+which were split into tasks of their own; the sixteen runs of the extra
+benches give release 1.6's output ports cycle by cycle. The bench now
+places a second signal origin a whole number of standard picoseconds
+after the first, because a run with every clock scaled rounded some
+samples of the phase the other way.
+
+The enable check found a weakness of the RTL. A stream that is locked and
+within 18 (1/16 word) of its home when it is enabled again is faulted but
+never steered, so its count of unsteered cycles is already full, its lock
+detector keeps the lock, and the stream never enters lock again. Its
+fault then never ends: stream 1 stayed out of use for the 30,000 cycles
+that a trial watched, and a new alignment decision waits for no stream to
+be faulted. The specification's rule that a faulted stream's lock counts
+only after 4,096 unsteered cycles is read by the RTL from the last
+steering or reader stop, not from the fault. The check holds what the
+specification fixes and states no return bound. The RTL does not change
+in this release, so the weakness is listed (design review, R3).
+
+Bit-exact
+~~~~~~~~~
+
+``make bit-exact BITEXACT_REF_BENCH=yes`` runs release 1.6's own bench on
+its RTL (commit 744ba18) against this bench on ``rtl/``. Ten runs are
+identical. ``datapath`` is identical through ``core_clk`` cycle 73,954,
+where the old run ends and the new one reads ``LOCK_THRESHOLD`` and
+``STATUS``. ``short_resets`` is identical through cycle 2,919, where the old
+run ends and the phase's power-up begins. With ``BITEXACT_EXTRA=yes`` the
+sixteen extra-bench runs are identical as well.
+
+Own-bench mutants
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants, release 1.6
+     - All mutants, release 1.7
+     - Control logic, release 1.6
+     - Control logic, release 1.7
+   * - ``asrc_top``
+     - 25 of 30
+     - 27 of 30
+     - 14 of 20
+     - 17 of 20
+   * - ``asrc_stream``
+     - 29 of 30
+     - 29 of 30
+     - 18 of 20
+     - 18 of 20
+
+The counts are those of sign-off's release runs in clean-build-9, with
+the own bench alone; both benches together catch the same at the top
+plus 95 in control logic. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Mutant
+     - Effect
+     - Status
+   * - 1: ``fifo_level`` at the top without reset
+     - as in release 1.0 (Survivors below)
+     - outcome free
+   * - 3: bit 10 of stream 2's fill product stuck at 1
+     - see below
+     - survives, open
+   * - 12: bit 23 of the strobe clamp's test stuck at 0
+     - proved equal (``make mutant-equivalence``)
+     - equal
+   * - 95: stream 1's steering window ``near`` without its lower bound
+     - stream 1, faulted more than 18 (1/16 word) below its home, is not
+       steered up, and its fault ends when it locks there; the extra
+       bench's slow fault on stream 1 catches it, and no own run faults
+       stream 1 below its home
+     - caught by the extra bench only
+   * - 99: bit 2 of the register sequencer's wake count inverted
+     - as in release 1.0; the loop check wake catches it
+     - caught (``make mutant-kills``)
+   * - 101: ``measure`` stuck at 1 in ``!measure``
+     - the alignment's measurement gate closes too early
+     - caught (gating checks)
+   * - partition 14, 97: ``coef_clear`` stuck at 0, or its input
+     - as in release 1.0
+     - outcome free
+   * - partition 99: ``u_coef_reset.stage`` without reset
+     - as in release 1.0
+     - outcome free at the partition's ports
+
+Survivor 3 has no test. The mutant adds 1024 to stream 2's fill product
+at distances of 0 to 68 words, so the fill term pushes its level to just
+below 128, and the timing loop and the alignment take up the latency.
+Averages of 256 rounds of ``LEVEL`` reads at each run's end, against the
+level at which the fill term alone carries each converter's offset from
+``core_clk`` (125.9 ppm of rate step a word):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, worst stream off that level (words)
+     - Mutant, stream 2 off it
+     - Mutant against the RTL, stream 2
+     - ``DELAY2``, RTL and mutant
+   * - ``workload``
+     - 0.22
+     - -1.44
+     - -1.66
+     - 0, 2
+   * - ``ppm``
+     - 1.81
+     - -2.65
+     - -1.66
+     - 0, 2
+   * - ``reset_core``
+     - 1.20
+     - -1.35
+     - -1.48
+     - 0, 2
+   * - ``slips``
+     - 3.42
+     - -3.25
+     - -1.68
+     - 4, 6
+   * - ``align +gap=4``
+     - 3.39
+     - -3.40
+     - 0.00
+     - 4, 4
+
+Stream 2 acquires one symbol earlier, and its ``DELAY`` takes the symbol
+up, which the specification allows. The differential integrators carry
+part of each converter's offset (867,237, about 222 ppm of rate step, in
+stream 1 of the ppm run), so the RTL's own levels lie up to 1.8 words
+from the fill term's level where the mutant's lie 1.4 words from it, and
+no bound that the specification supports separates them. The
+specification's sentence on the integrators now says that they carry the
+phase and a part of each stream's offset.
+
+Run time
+~~~~~~~~
+
+The twelve runs in Verilator, one at a time beside three others on the
+machine: 29.4 s at the standard grade and 27.3 s at grade F's clocks
+(``signoff run ... --only bench``), against 21.8 s for release 1.6's
+bench on the same machine, within sign-off's 40 s. The phase adds about
+3.3 s to ``short_resets`` and the reads under 0.1 s to ``datapath``.
 
 Release 1.6
 -----------
@@ -606,12 +819,11 @@ mutant-kills``). The survivors:
        random phase made longer and read); that change moved the run's
        rate-clamp checks, which rest on its exact timing, so the test is
        not kept
-     - survives, open
-   * - 112: the acquired counter's load term stuck at 0
-     - the term is redundant once acquired is set, since the count then
-       holds at 4,096 (read from the RTL); sign-off's proof did not decide
-       it
-     - survives, not proved
+     - caught in release 1.7 (``datapath``)
+   * - 112: the acquired counter's test stuck at 0
+     - read here as redundant once acquired is set; in fact the count
+       then stays at zero and acquisition never ends (release 1.7)
+     - caught in release 1.7 (``short_resets``)
 
 Grade runs
 ~~~~~~~~~~

@@ -55,3 +55,5 @@ ppm-sweep-2,bench and fault runs over drawn converter and symbol offsets at both
 fast-trial-2,detailed placement at grade F on grade F's partition views with release 1.6's top RTL (asrc_top),0.398,0.000,0.199,stage not reached,stage not reached,not recorded
 clean-build-8,sign-off of both levels from a clean checkout of release 1.6 (asrc_top),1.059,0.000,0.104,none,0,625839
 release-1.6-rebuild,sign-off and hand-off of release 1.6 rebuilt from commit e4bbc65 (asrc_top),1.059,0.000,0.104,none,0,625839
+bench-checks-1,bench checks for the release bars: own bench 27 of 30 and 17 of 20 at the top (was 25 and 14),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+clean-build-9,sign-off of both levels from a clean checkout of release 1.7 in the ordinary run and at the release bars (asrc_top),1.059,0.000,0.104,none,0,625839
