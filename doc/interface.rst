@@ -381,11 +381,10 @@ ending and the alignment undecided, so software disables it. A stream
 enabled after acquisition has ended is steered to its home and reads with
 a lateness of zero until a new decision, which software starts by
 clearing and setting bit 4. A stream that is locked and within 18 (1/16
-word) of its home when it is enabled is faulted but never steered, and in
-release 1.7 its fault does not end, so it stays out of use until a
-restart or a core reset (design review, R3). By the rules above, setting
-and clearing ``MANUAL_RECOVERY`` ends the fault; that sequence was not
-simulated.
+word) of its home when it is enabled is faulted but never steered. Its
+lock is judged again 4,096 cycles after the enable, and it is in use
+again once it locks near its home, 4,743 cycles after the enable in the
+short_resets run (run fault-start-1).
 
 Disabling a stream in ``CONTROL`` keeps the alignment decision. The
 disabled stream's lateness becomes zero, and every other stream's delay is

@@ -655,9 +655,9 @@ symbols in a row. It leaves lock in the cycle in which its reader stops,
 and when ``|a| >> 4`` reaches five times the threshold while acquired is
 clear (section Streams in use) or three times once acquired is set. For
 the lock detector a steered stream counts as stopped, and so does a
-faulted stream until it has gone 4,096 cycles unsteered. The lock
-detector does not look at the stream enable, so a disabled stream that
-runs can show as locked, as in release 1.0.
+faulted stream until it has gone 4,096 cycles unsteered since its fault
+began. The lock detector does not look at the stream enable, so a
+disabled stream that runs can show as locked, as in release 1.0.
 
 A stream first locks while the loops still settle. The common loop and
 the differential loops reach lock near the zero crossing of their pull-in,
@@ -739,8 +739,9 @@ partition outputs. Levels are in 1/16 word.
        below; cleared when the distance lies within -16 to 15, when the
        fault ends or the reader stops
    * - settled
-     - the stream has run unsteered for 512 cycles (its integrator runs
-       again) or 4,096 cycles (its lock is judged again)
+     - the stream has run unsteered, since its fault began, for 512 cycles
+       (its integrator runs again) or 4,096 cycles (its lock is judged
+       again)
 
 ``MANUAL_RECOVERY`` clears every fault and steering in the cycle after
 its write and holds them clear.
@@ -792,9 +793,12 @@ held at its value from before the fault. Once it has gone 512 cycles
 without steering, its converter is taken to be back in range, and its
 integrator runs again. Its lock detector starts only after 4,096 such
 cycles, because the pull-in that follows the return can pass through a
-short lock that would be lost again. The stream is in use again once it
-locks within 18/16 word of home, a little over half of the 35.7 (1/16
-word) of one symbol, so a lock on a neighbouring symbol does not count and
+short lock that would be lost again. A stream faulted near its home is
+never steered and counts these cycles from the start of its fault, so its
+lock is judged again about 4,096 cycles after the fault. The stream is in
+use again once it locks within 18/16 word of home, a little over half of
+the 35.7 (1/16 word) of one symbol, so a lock on a neighbouring symbol
+does not count and
 is steered away while home lies within 17.7 of the stream's latency. The
 home's errors stay inside that: its lag behind a fault's drift before the
 level leaves the window (at most 4), its rounding (1.2 in 10,000 cycles),

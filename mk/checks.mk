@@ -112,7 +112,8 @@ KILL_CASES := phase_next_bit8:datapath fifo_write_enable_stuck:datapath coef_ind
   coef_banks_swapped:datapath rate_max_bit12:clamps rate_min_bit12:clamps strobe_high_bit12:clamps \
   write_reset_second_stage:short_resets regs_abandon_ignored:short_resets regs_wake_bit2:handshake \
   home_window_stream3:faults,+stream=3,+start=4000,+first=fast home_window_stream3:short_resets \
-  lock_below_stream0:datapath acquire_count_held:short_resets lock_gained_stream3:short_resets
+  lock_below_stream0:datapath acquire_count_held:short_resets lock_gained_stream3:short_resets \
+  fault_start_ignored:short_resets
 KILL_LOOP_CASES := regs_wake_bit2
 KILL_BUILD := $(CHECKS_BUILD)/kills
 # the tree whose rtl/ and tb/ the mutants go into, and its file list below it

@@ -559,7 +559,9 @@ class Top:
             elif STEER_STOP_LOW <= distance[stream] <= STEER_STOP_HIGH:
                 self.steer[stream] = 0
 
-            if steering[stream] or not running[stream]:
+            # the count of unsteered cycles starts again at a fault, which a stream near its
+            # home would otherwise never leave
+            if steering[stream] or not running[stream] or (faulted[stream] and not fault[stream]):
                 self.settled[stream] = 0
             else:
                 self.settled[stream] = min(settled[stream] + 1, LOCK_SETTLED_CYCLES)

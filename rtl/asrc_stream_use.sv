@@ -53,6 +53,7 @@ module asrc_stream_use
   logic [3:0]              has_locked;
   logic [3:0]              outside;
   logic [3:0]              fault_now;
+  logic [3:0]              fault_start;
   logic                    acquired_before;
   logic                    home_load;
   logic [3:0]              home_follows;
@@ -244,13 +245,17 @@ module asrc_stream_use
 
     assign steering[stream] = steer_down[stream] || steer_up[stream];
 
-    // cycles since the last steering
-    assign settle_load[stream] = steering[stream] || !running[stream] || settle_count != 13'(LOCK_SETTLED_CYCLES);
+    // cycles since the fault began or the last steering
+    // A stream faulted near its home is never steered, so the count starts again at the
+    // fault, or its lock would be kept and the fault never end.
+    assign fault_start[stream] = faulted[stream] && !fault[stream];
+    assign settle_load[stream] = steering[stream] || !running[stream] || fault_start[stream]
+                                 || settle_count != 13'(LOCK_SETTLED_CYCLES);
 
     always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         settle_count <= '0;
-      end else if (steering[stream] || !running[stream]) begin
+      end else if (steering[stream] || !running[stream] || fault_start[stream]) begin
         settle_count <= '0;
       end else if (settle_count != 13'(LOCK_SETTLED_CYCLES)) begin
         settle_count <= settle_count + 13'd1;

@@ -437,12 +437,12 @@
   // A stream disabled and enabled again once acquisition has ended is faulted from the second
   // edge after the write (interface, CONTROL), so every STATUS read after the write shows it out
   // of use, while the others stay locked and in use. Its fault ends only when it enters lock at
-  // its home, so it may come back only after a read has shown it unlocked. The lock times come
-  // from the reads, which see a lock later than it starts, so they never overstate it.
+  // its home, so it may come back only after a read has shown it unlocked, and it must be back
+  // once its lock is judged again and a new lock has had time to form. The lock times come from
+  // the reads, which see a lock later than it starts, so they never overstate it.
   localparam int DISABLED_CYCLES = 1000;
-  // past the 4,096 unsteered cycles after which a faulted stream's lock is judged again, and the
-  // 256 symbols of a new lock
-  localparam int ENABLE_WATCH_CYCLES = 6000;
+  // 4,096 unsteered cycles, 256 symbols at -100 ppm (629 cycles) and two polls of at most 40 cycles
+  localparam int RETURN_CYCLES = 4805;
 
   task automatic reenable_stream(input int s, input string run_label);
     string label;
@@ -471,21 +471,24 @@
     fault_poll(label);
     if (last_status[9 + s] !== 1'b0)
       fail($sformatf("%s: STATUS %h, stream %0d in use after its enable", label, last_status, s));
-    while (cycles_since(enable_ns) < ENABLE_WATCH_CYCLES) begin
+    while (back_ns < 0.0 && cycles_since(enable_ns) < RETURN_CYCLES) begin
       fault_poll(label);
       unlocked |= last_status[4 + s] !== 1'b1;
-      if (last_status[9 + s] === 1'b1 && back_ns < 0.0) begin
+      if (last_status[9 + s] === 1'b1) begin
         back_ns = $realtime;
         if (!unlocked)
           fail($sformatf("%s: STATUS %h, stream %0d in use again without entering lock", label, last_status, s));
       end
     end
-    if (back_ns < 0.0 && unlocked)
-      $display("ENABLE %s: out of use for %0.0f cycles after the enable, and unlocked in some read", label,
-               cycles_since(enable_ns));
-    else if (back_ns < 0.0)
-      $display("ENABLE %s: out of use for %0.0f cycles after the enable, and locked in every read", label,
-               cycles_since(enable_ns));
+
+    if (back_ns < 0.0)
+      fail($sformatf("%s: STATUS %h, stream %0d out of use %0.0f cycles after the enable, %s, bound %0d", label,
+                     last_status, s, cycles_since(enable_ns), unlocked ? "unlocked in some read" : "locked in every read",
+                     RETURN_CYCLES));
+    else if ((back_ns - enable_ns) / core_period_ns > RETURN_CYCLES)
+      fail($sformatf("%s: stream %0d in use again %0.0f cycles after the enable, bound %0d", label, s,
+                     (back_ns - enable_ns) / core_period_ns, RETURN_CYCLES));
     else
-      $display("ENABLE %s: in use again %0.0f cycles after the enable", label, (back_ns - enable_ns) / core_period_ns);
+      $display("ENABLE %s: in use again %0.0f cycles after the enable, bound %0d", label,
+               (back_ns - enable_ns) / core_period_ns, RETURN_CYCLES);
   endtask
