@@ -238,7 +238,7 @@ include mk/gating.mk
 
 # continuous integration
 .PHONY: ci ci-tests ci-function ci-top ci-eco ci-fast
-ci: ci-tests ci-function ci-stream ci-top ci-fast grade-runs scaled-runs model-bench-lock xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
+ci: ci-tests ci-function ci-stream ci-top reset-crossings ci-fast grade-runs scaled-runs model-bench-lock xprop-sim loop-checks mutant-kills scan-sim-stream fault-runs \
   gating-checks gating-mutants \
   $(if $(ECO_PATCHES),ci-eco)
 	@echo "continuous integration passed"
@@ -289,7 +289,7 @@ top-early: $(TOP_BUILD)/place.odb
 # only while eco/ holds a patch: it starts from the routed top, and sign-off then judges the
 # ECO's top as well (mk/eco.mk).
 signoff: stream-signoff stream-clock-checks top-signoff top-clock-report top-flat-timing top-hold-buffers \
-  scan-sim xprop-sim loop-checks fault-runs fault-model-signoff gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
+  reset-crossings scan-sim xprop-sim loop-checks fault-runs fault-model-signoff gating-checks gating-mutants mutant-equivalence mutant-equivalence-control \
   grade-runs scaled-runs model-bench-lock ppm-sweep-signoff \
   $(if $(ECO_PATCHES),eco-signoff eco-checks) \
   $(if $(filter yes,$(SIGNOFF_RELEASE)),stream-signoff-release top-signoff-release)

@@ -1169,9 +1169,11 @@ raw port drives the reset directly during test.
        holds ``reg_ack`` low and forwards no request for 16 ``cfg_clk``
        cycles, and then until it has seen the synchronized acknowledge
        low. The core side finishes an access that it has started and
-       waits for the request to fall. The core's acknowledge and read-data
-       registers are cleared by ``cfg_rst_n`` through a ``core_clk`` reset
-       synchronizer. Core configuration is kept.
+       waits for the request to fall. The core's read-data register is
+       cleared by ``cfg_rst_n`` through a ``core_clk`` reset synchronizer.
+       The core's request synchronizer and acknowledge have no reset, and
+       the cfg reset reaches them only as the request's fall, through the
+       synchronizer. Core configuration and the coefficients are kept.
 
 A cfg reset abandons the master's access, and a core reset that meets
 the abandoned access before the core has performed it drops it, since no

@@ -156,3 +156,26 @@ mutant-kills:
 	  done; \
 	done; \
 	test $$failed -eq 0 || { echo "mutant kills FAILED"; exit 1; }
+
+# reset-domain crossings on the synthesized netlists, in functional mode
+RESET_CROSSING_PORTS := core_rst_n cfg_rst_n adc_rst0_n adc_rst1_n adc_rst2_n adc_rst3_n
+RESET_CROSSING_STATIC := test_mode=0 scan_en=0
+RESET_FIRST_STAGES := constraints/reset_first_stages.csv
+RESET_HELD := constraints/reset_held.csv
+RESET_CROSSING_NETLISTS ?= $(TOP_BUILD)/synth.v $(STREAM_BUILD)/synth.v
+
+.PHONY: reset-crossings
+reset-crossings: $(RESET_CROSSING_NETLISTS)
+	@$(call need_files,reset crossings,$(RESET_CROSSING_NETLISTS) $(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS) $(RESET_FIRST_STAGES) $(RESET_HELD))
+	@rm -rf $(CHECKS_BUILD)/reset_crossings && mkdir -p $(CHECKS_BUILD)/reset_crossings
+	@python3 scripts/reset_crossings.py --top $(TOP) \
+	  $(foreach netlist,$(RESET_CROSSING_NETLISTS),--netlist $(netlist)) \
+	  $(foreach library,$(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS),--liberty $(library)) \
+	  $(foreach port,$(RESET_CROSSING_PORTS),--reset $(port)) \
+	  $(foreach setting,$(RESET_CROSSING_STATIC),--static $(setting)) \
+	  --first-stage $(RESET_FIRST_STAGES) --held $(RESET_HELD) --report $(CHECKS_BUILD)/reset_crossings/report.txt \
+	  > $(CHECKS_BUILD)/reset_crossings/check.log 2>&1; \
+	  status=$$?; \
+	  if [ $$(wc -l < $(CHECKS_BUILD)/reset_crossings/check.log) -le 60 ]; then cat $(CHECKS_BUILD)/reset_crossings/check.log; \
+	  else head -n 50 $(CHECKS_BUILD)/reset_crossings/check.log; echo "..."; tail -n 5 $(CHECKS_BUILD)/reset_crossings/check.log; fi; \
+	  test $$status -eq 0 || { echo "reset crossings FAILED, see $(CHECKS_BUILD)/reset_crossings/report.txt"; exit 1; }

@@ -88,23 +88,22 @@ module asrc_regs
     .rst_out_n (handshake_rst_n)
   );
 
+  // The request synchronizer and the acknowledge take no reset, because they feed the
+  // sequencer, which the cfg reset must not reach within a core_clk capture window. The
+  // cfg reset drops the request, and that reaches them through the synchronizer.
   asrc_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk      (clk),
-    .rst_n    (handshake_rst_n),
+    .rst_n    (1'b1),
     .data_in  (request),
     .data_out (request_sync)
   );
 
   assign finish = state == REPLY && !abandoned && request_sync;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_sync && (acknowledge || finish);
-    end
+  always_ff @(posedge clk) begin
+    acknowledge <= request_sync && (acknowledge || finish);
   end
 
   always_ff @(posedge access_clk or negedge handshake_rst_n) begin

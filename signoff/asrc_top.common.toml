@@ -93,7 +93,7 @@ reason = "passed raw to the partitions, which synchronize them and whose own sig
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "raw reset ports, asserted asynchronously and released through a reset synchronizer on each clock"
+reason = "raw reset ports, released through a reset synchronizer on each clock; asserted asynchronously, they clear only registers whose every reader is held by the same reset or is a listed synchronizer's first flop, which the project's reset-crossing check shows on the netlists"
 
 
 [[inserted]]
