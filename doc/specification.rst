@@ -1173,7 +1173,10 @@ raw port drives the reset directly during test.
        cleared by ``cfg_rst_n`` through a ``core_clk`` reset synchronizer.
        The core's request synchronizer and acknowledge have no reset, and
        the cfg reset reaches them only as the request's fall, through the
-       synchronizer. Core configuration and the coefficients are kept.
+       synchronizer, so an access whose request is in the synchronizer
+       when the cfg reset asserts can still start in the next two
+       ``core_clk`` cycles and is then performed. Core configuration and
+       the coefficients are kept.
 
 A cfg reset abandons the master's access, and a core reset that meets
 the abandoned access before the core has performed it drops it, since no

@@ -1,13 +1,13 @@
 # output ports of every bench run, reference RTL against rtl/
 # The reference is rtl/ of a revision, taken out with git archive, with the revision's own
 # patches from BITEXACT_REF_PATCHES applied, and runs the bench of the working tree. The
-# reference is release 1.6's rtl/ (commit 744ba18), which has no patches; release 1.4's function
-# is rtl/ of 0f41347 with BITEXACT_REF_PATCHES=eco/recovery.patch. With BITEXACT_REF_BENCH=yes the
+# reference is release 1.7's rtl/ (commit 45763a7, release 1.6's RTL), which has no patches;
+# release 1.4's function is rtl/ of 0f41347 with BITEXACT_REF_PATCHES=eco/recovery.patch. With BITEXACT_REF_BENCH=yes the
 # reference runs the revision's own tb/ as well, so that a changed bench shows where its runs
 # depart from the old bench's. BITEXACT_ROOT names another tree whose rtl/ and tb/ are checked
 # instead, and the probe is the working tree's on both sides.
 BITEXACT_BUILD := build/bitexact
-BITEXACT_REF ?= 744ba18f7b6b8bf1dec071b02f27e51a8274baa0
+BITEXACT_REF ?= 45763a7742dce3a8758f8b6587a4ea3049cbd320
 BITEXACT_REF_PATCHES ?=
 BITEXACT_REF_BENCH ?= no
 BITEXACT_ROOT ?= .

@@ -420,6 +420,7 @@ module asrc_gating_use
   input logic [3:0]       locked,
   input logic [3:0]       running,
   input logic [3:0]       steering,
+  input logic [3:0]       fault_start,
   input logic [12:0]      acquire_count,
   input logic             acquired,
   input logic [3:0][12:0] settle_count
@@ -453,7 +454,7 @@ module asrc_gating_use
     end
 
     for (int stream = 0; stream < 4; stream++) begin
-      if (steering[stream] || !running[stream])
+      if (steering[stream] || !running[stream] || fault_start[stream])
         settle_next[stream] = '0;
       else if (settle_count[stream] != 13'(LOCK_SETTLED_CYCLES))
         settle_next[stream] = settle_count[stream] + 13'd1;
@@ -473,7 +474,7 @@ module asrc_gating_use
                         && (|stream_enable) && (&(locked | ~stream_enable));
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_settle
-    assign settle_full[stream] = running[stream] && !steering[stream]
+    assign settle_full[stream] = running[stream] && !steering[stream] && !fault_start[stream]
                                  && settle_count[stream] == 13'(LOCK_SETTLED_CYCLES);
   end
 
@@ -1090,6 +1091,7 @@ bind asrc_stream_use asrc_gating_use u_gating_checks (
   .locked        (locked),
   .running       (running),
   .steering      (steering),
+  .fault_start   (fault_start),
   .acquire_count (acquire_count),
   .acquired      (acquired),
   .settle_count  ({g_stream[3].settle_count, g_stream[2].settle_count,
