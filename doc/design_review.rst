@@ -945,7 +945,7 @@ Findings on release 1.6
 -----------------------
 
 Two findings on release 1.6 were taken up in release 1.7, and the bench
-that answered the first found a third.
+that answered the first found a third, which release 1.8 fixes.
 
 .. list-table::
    :header-rows: 1
@@ -987,8 +987,60 @@ that answered the first found a third.
        use until a restart or a core reset (stream 1 for 30,000 cycles
        in a trial of the short_resets run's phase).
      - medium
-     - Not changed in this release, whose RTL is release 1.6's. The
-       interface document states it; the count of unsteered cycles
-       should restart at a fault in the next RTL release.
-     - the short_resets run holds what the specification fixes
+     - Release 1.8: the count of unsteered cycles starts again in the
+       cycle in which a fault is set, so the stream's lock is judged anew
+       after 4,096 cycles and its fault ends when it locks near its home.
+     - the short_resets run requires the stream in use again within
+       4,805 cycles of the enable (4,743 in run fault-start-1);
+       ``make mutant-kills`` holds the unfixed count to that run
+     - closed
+
+Findings on release 1.7
+-----------------------
+
+Release 1.8 takes up a fault of the register handshake's reset. The
+reset-crossing check written for it, and reading its one-step rule against
+the design, gave a second finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A cfg reset that falls within a few tenths of a nanosecond of the
+       ``core_clk`` edge at which the sequencer loads an access clears the
+       request synchronizer and the acknowledge inside that edge's capture
+       window. Neither the sequencer nor its clock gate takes the cfg
+       reset, so ``state`` can reach ``ACCESS`` with the command's address
+       and data mixing the previous command's bits with the master's, and
+       the core writes a configuration register or a coefficient that no
+       master named. About 5e-4 of cfg resets during back-to-back traffic
+       meet the window, and no simulation without delays shows it.
+     - serious
+     - The request synchronizer and the acknowledge have no reset. The cfg
+       reset reaches the core only as the request's fall through the
+       synchronizer.
+     - ``make reset-crossings`` on the synthesized netlists, in ``make
+       ci`` and ``make signoff``: 12 groups of crossings on release 1.7's
+       netlist, none after the fix (run reset-crossing-1)
+     - closed
+   * - R2
+     - A core reset that falls in the capture window of the edge at which
+       a register read loads ``read_value`` can leave a mix of the
+       registers' old and reset values there. ``clear_n`` clears the
+       sequencer only one edge later, in which ``reply_data`` already
+       takes the mix and the acknowledge rises, so the master reads a
+       value that the registers never held. No configuration register or
+       coefficient changes.
+     - low
+     - Not changed in release 1.8. The reply would have to wait one more
+       cycle for ``clear_n``, which moves the handshake's timing.
+     - found by reading; the reset-crossing check judges one step and
+       does not show it
      - open

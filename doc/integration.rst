@@ -11,8 +11,39 @@ Specification.
 
 Figures in this document come from the clean build clean-build-5 at
 commit 92c70ee and its layout (release 1.3), unless the text names
-another run. The sections Release 1.5, Release 1.4, Release 1.3 and
-Release 1.2 give what those releases change.
+another run. The sections Release 1.8, Release 1.6, Release 1.5, Release
+1.4, Release 1.3 and Release 1.2 give what those releases change; release
+1.7 changed the testbench alone.
+
+Release 1.8
+-----------
+
+Release 1.8 changes two rules of the top's own logic. A cfg reset no
+longer clears the core side's request synchronizer and acknowledge, so it
+can never make the core perform a write that no master issued; an access
+whose request has already reached the core when the cfg reset asserts can
+still be performed. A stream enabled again in ``CONTROL`` while locked near
+its home comes back in use about 4,700 cycles later, where it had stayed
+out of use (specification, sections Resets and Streams in use). The
+register map, ports, port budgets, clocks, resets, scan ports and pins do
+not change.
+
+- The partition (``asrc_stream``) is release 1.7's byte for byte: GDS,
+  netlist, LEF, SDCs and the three timing views. Its hand-off differs
+  only in the SPEF files' date lines.
+- The top is synthesized, placed and routed again. Its outline, pin
+  positions, pin layers and supply pins are release 1.7's, and the
+  hand-off's LEF check holds them shape by shape. The GDS, netlist, LEF
+  obstructions and antenna figures, SPEF and timing views change;
+  ``changes.csv`` of the hand-off gives each file's reason.
+- Timing at sign-off: setup 0.787 ns and hold 0.109 ns (release 1.7:
+  1.059 and 0.104). ``core_clk`` insertion is 2.917 ns with 0.282 ns of
+  skew, the converter clocks 0.576 to 0.658 ns. Power on the workload is
+  180.33 mW at the typical corner, and the static IR drop 0.48% (5.70 mV)
+  from the supply pins (clean-build-10).
+- The chip team must take up the new GDS, netlist, SPEF and Liberty views
+  of the top. The Liberty views' port budgets, the LEF's pins and the
+  partition's files do not change.
 
 Release 1.6
 -----------

@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 of Coelacanth-ASRC mends two faults of the top's own logic,
+in the register handshake's reset and in the rule that ends a stream's
+fault, and lays the top out again. The partition's RTL, layout, views,
+LEF and Liberty are release 1.7's; the top's outline, pins, layers and
+constraints do not change. The clean build clean-build-10 of commit
+58c27c8 gives SIGNOFF PASS for both levels in the ordinary run and at the
+release bars, with every project check passing; the top's setup slack is
+0.787 ns, hold 0.109 ns and power 180.33 mW.
+
+What changed
+~~~~~~~~~~~~
+
+- A cfg reset no longer clears the core side's request synchronizer or
+  acknowledge. It had cleared them asynchronously, so a cfg reset at the
+  edge that loads an access could make the core write a configuration
+  register or coefficient that no master named (design review, release
+  1.7 findings, R1). The cfg reset now reaches the core only through the
+  request's synchronizer, and an access whose request is already in it
+  can still start and is performed.
+- ``make reset-crossings`` checks the synthesized netlists for registers
+  cleared by one reset whose value reaches a register that the same reset
+  does not hold. It runs in ``make ci`` and ``make signoff``.
+- A faulted stream's count of unsteered cycles starts again at the fault,
+  so a stream enabled again while locked near its home comes back in use
+  (4,743 cycles after the enable in the short_resets run, bound 4,805),
+  where it had stayed faulted (release 1.6 findings, R3). A faulted
+  stream's lock and integrator are now judged from the start of its fault.
+- The short_resets run requires that return; the gating checks model the
+  restarted count; the strobe residue mutant is held by the loop checks;
+  ``make bit-exact`` compares with release 1.7.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+SIGNOFF PASS for ``asrc_stream`` and ``asrc_top`` in the ordinary run and
+at the release bars, with nothing pending, every project check passing in
+the same clean build, and the partition's layout equal to release 1.7's.
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A core reset in the capture window of a register read's load can return
+  a mix of the register's old and reset values to the master (release 1.7
+  findings, R2). No configuration changes.
+- The short_resets run no longer catches the home-window mutant of stream
+  3, which the faults run still catches; ``make mutant-kills`` lists it as
+  a miss. The own bench catches 26 of 30 of the top's mutants and 16 of
+  20 in control logic, above the release bars, where sign-off's new draw
+  has mutants 2 and 95 caught only by the faults runs and 115 only by the
+  loop checks.
+- The bench took 46.1 s of simulator time at four jobs on the machine of
+  clean-build-10, where release 1.7's took 48.7 s, above the 40 s after
+  which sign-off's gate-level and mutant runs slow down.
+- Survivor 3 has no test, grade F is not signed off, and the rest of
+  release 1.7's list stands: design review A2, A3, A6 and A12 are stated
+  limitations, A9 is not taken, the sweep covers the runs' own paths and
+  phases, and the FIFO read enable stays the partition's worst setup
+  path.
+
 Release 1.7
 -----------
 
@@ -50,8 +112,8 @@ Known misses and weaknesses
 
 - A stream enabled again once acquisition has ended, while locked near
   its home, stays faulted and out of use until a restart or a core reset
-  (design review R3; the interface document states it). The RTL is
-  release 1.6's and is not changed in this release.
+  (design review R3). The RTL is release 1.6's and is not changed in this
+  release; release 1.8 fixes it.
 - Survivor 3 (bit 10 of stream 2's fill product) has no test: stream 2
   then acquires a symbol earlier and its delay takes the symbol up, which
   the specification allows, and the integrators' share of each offset

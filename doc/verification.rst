@@ -408,10 +408,13 @@ default; the bench takes its clocks as run options (section Release
      - The stream restarts without a slip, and every write that follows a
        cut-off read is performed and reads back. The fault run's checks on
        stream 3 and the others. Stream 1 is out of use while disabled and
-       in every read after its enable, the others stay locked and in use,
-       and stream 1 comes back only after a read shows it unlocked.
+       in the first read after its enable, the others stay locked and in
+       use, and stream 1 comes back only after a read shows it unlocked,
+       and within 4,805 cycles of the enable (4,096 unsteered cycles, 256
+       symbols at -100 ppm and two ``STATUS`` polls).
      - Write-side reset synchronizer, abandon flag of the register
-       sequencer, the home window, acquisition's end
+       sequencer, the home window, acquisition's end, the unsteered count
+       restarted at a fault
    * - ``clamps``
      - Four converters on one 8.000 ns clock with one release, the
        project's coefficient table, every gain zero and automatic
@@ -441,6 +444,75 @@ default; the bench takes its clocks as run options (section Release
        gains return, every stream locks within 20,000 cycles and meets
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
+
+Release 1.8
+-----------
+
+Release 1.8 changes the top's RTL in two places (design review, release
+1.6 findings R3 and release 1.7 findings R1), and the bench and the
+project's checks follow.
+
+The short_resets run's enable phase now requires stream 1 back in use
+within 4,805 cycles of the enable: the 4,096 unsteered cycles after which a
+faulted stream's lock is judged again, 256 symbols at -100 ppm (629
+cycles) and two ``STATUS`` polls of at most 40 cycles. Release 1.7's RTL
+fails it (out of use 4,816 cycles after the enable, locked in every read),
+and the stream comes back after 4,743 cycles (4,742 at grade F's clocks).
+The mutant patch ``fault_start_ignored`` holds the check to its run.
+
+The cfg reset's fault lies in a capture window that no simulation without
+delays shows, so its test is structural. ``make reset-crossings`` follows
+every register that a reset clears, through the synthesized netlists of
+both levels, to every capture pin, and fails where the destination is not
+held by the same reset (run reset-crossing-1). It reports the request
+synchronizer and acknowledge paths on release 1.7's netlist and nothing on
+release 1.8's.
+
+The gating checks' model of the settle counts restarts them at a fault, as
+the RTL does. In ``make mutant-kills``, the strobe residue mutant of the
+lower clamp (``strobe_residue_bit2``) is held to the clamps run with the
+loop checks bound, whose R9 strobe path check catches it; its port effect
+is one or two LSB after the clamp window, which the bench's reference does
+not cover. The home-window mutant of stream 3 now leaves use 365 cycles
+after the acquiring fault in the short_resets run, inside the 512-cycle
+bound, so that case stays as a listed miss, and the faults run catches the
+mutant.
+
+In clean-build-10 the top's draw gives 90% and 85% with both benches and
+86.7% and 80% by the own bench alone (26 of 30, 16 of 20), against the
+release bars of 85% and 70%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 1
+     - ``fifo_level`` in the top never reset
+     - outcome free, as in release 1.7
+   * - 2
+     - stream 3's home window always true
+     - caught by the faults run; the short_resets case is a listed miss
+   * - 3
+     - bit 10 of stream 2's fill product stuck at 1
+     - no test (section Release 1.7)
+   * - 12
+     - bit 23 of the strobe clamp's lower test stuck at 0
+     - proved equal
+   * - 95
+     - stream 1's ``near`` lower bound always true
+     - caught by the extra bench's faults run
+   * - 99
+     - bit 2 of the wake count inverted
+     - caught by the loop checks (wake)
+   * - 101
+     - ``measure`` stuck at 1 in the measurement gate's load
+     - caught by the gating checks
+   * - 115
+     - bit 2 of the residue inverted in the lower strobe clamp's sum
+     - caught by the loop checks (R9 strobe path); ``strobe_residue_bit2``
 
 Release 1.7
 -----------
@@ -513,8 +585,9 @@ that a trial watched, and a new alignment decision waits for no stream to
 be faulted. The specification's rule that a faulted stream's lock counts
 only after 4,096 unsteered cycles is read by the RTL from the last
 steering or reader stop, not from the fault. The check holds what the
-specification fixes and states no return bound. The RTL does not change
-in this release, so the weakness is listed (design review, R3).
+specification fixes and states no return bound. The RTL did not change
+in release 1.7, so the weakness was listed (design review, R3). Release
+1.8 fixes it and bounds the return (section Release 1.8).
 
 Bit-exact
 ~~~~~~~~~

@@ -57,3 +57,6 @@ clean-build-8,sign-off of both levels from a clean checkout of release 1.6 (asrc
 release-1.6-rebuild,sign-off and hand-off of release 1.6 rebuilt from commit e4bbc65 (asrc_top),1.059,0.000,0.104,none,0,625839
 bench-checks-1,bench checks for the release bars: own bench 27 of 30 and 17 of 20 at the top (was 25 and 14),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 clean-build-9,sign-off of both levels from a clean checkout of release 1.7 in the ordinary run and at the release bars (asrc_top),1.059,0.000,0.104,none,0,625839
+reset-crossing-1,reset-crossing check on the top's and partition's netlists: 12 groups from the cfg reset on release 1.7's netlist and none after the fix,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+fault-start-1,unsteered count restarted at a fault: a stream enabled again near home back in use after 4743 cycles; fault model worst 13883; offset sweep 1862 passed,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+clean-build-10,sign-off of both levels from a clean checkout of release 1.8 in the ordinary run and at the release bars (asrc_top),0.787,0.000,0.109,none,0,630874

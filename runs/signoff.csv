@@ -18,19 +18,19 @@ asrc_stream,wire_length_um,560450
 asrc_top,bench_output_msps,112.01
 asrc_top,bench_steady_end_ns,911582
 asrc_top,bench_steady_start_ns,802502
-asrc_top,cell_area_um2,625839
+asrc_top,cell_area_um2,630874
 asrc_top,core_area_um2,3.94741e+06
 asrc_top,die_area_um2,4.01654e+06
 asrc_top,excepted_endpoints,302
 asrc_top,exceptions,15
-asrc_top,hold_slack_ns,0.103834
+asrc_top,hold_slack_ns,0.108791
 asrc_top,max_delays_ns,4
 asrc_top,period_ns,7.272
-asrc_top,power_mw,179.946
-asrc_top,setup_slack_ns,1.0591
-asrc_top,synth_cells,33646
-asrc_top,timed_endpoints,21864
-asrc_top,wire_length_um,2.09449e+06
+asrc_top,power_mw,180.33
+asrc_top,setup_slack_ns,0.787357
+asrc_top,synth_cells,33562
+asrc_top,timed_endpoints,21861
+asrc_top,wire_length_um,2.13227e+06
 asrc_top_eco,bench_output_msps,112.01
 asrc_top_eco,bench_steady_end_ns,911582
 asrc_top_eco,bench_steady_start_ns,802502
