@@ -725,12 +725,11 @@ placement is ``runs/fast-trial-1.rst``.
      - The claim is limited to the core and converter domains. The
        bench counts lock from the end of programming, as the
        specification's section Lock now says, and runs every case at
-       both grades' ratios. The estimate itself was wrong in sign: an
-       access takes 42 to 43 core cycles at grade F against 44, because
-       each of the core side's two answers is taken one ``cfg_clk`` edge
-       sooner, so loading at the chip's ``cfg_clk`` ends 3,076 cycles
-       earlier (run bench-clocks-1, counted again from the waveforms of
-       one access at both grades).
+       both grades' ratios. The estimate itself was wrong in sign: with
+       the bench's master, loading at the chip's ``cfg_clk`` ends 3,076
+       cycles earlier at grade F (run bench-clocks-1). A register read
+       with a master on the rising ``cfg_clk`` edge takes 13 ``cfg_clk``
+       cycles at grade F in every access (run access-time-1).
      - the bench runs at grade F's clocks and the scaled runs
        (``make grade-runs``, ``make scaled-runs``)
      - closed
@@ -782,10 +781,13 @@ Three findings on release 1.5 were taken up in release 1.6.
      - The register access took fewer core cycles at grade F although a
        ``cfg_clk`` cycle is longer in core cycles, unexplained.
      - medium
-     - Counted from the waveforms of one write at both grades: each of the
-       core side's two answers is taken one ``cfg_clk`` edge sooner at
-       grade F, which saves more than the fixed nine ``cfg_clk`` cycles
-       add; ``cfg_clk`` is 20 ns at both grades (run bench-clocks-1).
+     - Counted from the waveforms of the bench's first coefficient write
+       at both grades (run bench-clocks-1); ``cfg_clk`` is 20 ns at both
+       grades. A register access's acknowledge rises on the fifth
+       ``core_clk`` edge after the request register, and a read with a
+       master on the rising ``cfg_clk`` edge takes 13 ``cfg_clk``
+       cycles, or 14 in about a third of the reads at the standard grade
+       and none at grade F (run access-time-1).
      - the grade runs
      - closed
    * - S3

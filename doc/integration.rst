@@ -806,8 +806,9 @@ used one at a time, at power-up and later.
      - What the ports show
    * - ``adc_rstN_n``
      - ``adc_clkN`` and ``core_clk``
-     - Stream N restarts. Its ``eq_data`` word is zero until its reader has
-       collected 128 samples again, and its ``STATUS`` bits fall. The other
+     - Stream N restarts. After the outputs already made, its ``eq_data``
+       word is zero until its reader has collected 128 samples again, and
+       its ``STATUS`` bits fall. The other
        three streams stay locked, ``eq_valid`` goes on, and the register
        port and the coefficients are not touched.
    * - ``core_rst_n``

@@ -272,7 +272,9 @@ Registers
 
 Addresses are word addresses on ``reg_addr``. Reads of an address that is
 not listed return zero, writes to it and to read-only fields are ignored,
-and every access is acknowledged.
+and every access is acknowledged. Bits not listed read as zero and ignore
+writes. A read returns each field as of one ``core_clk`` cycle during the
+access.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +364,9 @@ and every access is acknowledged.
 estimate (the Coelacanth-ASRC specification, section Streams in use). For
 a ``CONTROL`` write that takes effect at ``core_clk`` edge ``w``, the new
 ``CONTROL`` value reads back from ``w + 1``, the fault and steering flags
-and ``IN_USE`` follow at ``w + 2``, and a rate step at ``w + 3``. A
-``STATUS`` read returns ``IN_USE`` as of one cycle during the access.
+and ``IN_USE`` follow at ``w + 2``, and a rate step at ``w + 3``. For an
+``ALIGN`` write that takes effect at edge ``w``, ``DELAY`` and the
+``eq_data`` words use the new base from ``w + 2``.
 
 Setting ``MANUAL_RECOVERY`` ends every fault and steering at ``w + 2``: a
 steered stream's rate step returns to its loop's value and its reader

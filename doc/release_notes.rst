@@ -34,6 +34,10 @@ What changed
 - The short_resets run requires that return; the gating checks model the
   restarted count; the strobe residue mutant is held by the loop checks;
   ``make bit-exact`` compares with release 1.7.
+- The documents give the register access's true edges and count (run
+  access-time-1), the limits below, and the timing of the strobe
+  generator's start, the FIFO's latency, the delay's update, ``eq_valid``
+  after a reset and the register fields.
 
 Exit criteria
 ~~~~~~~~~~~~~
@@ -48,6 +52,11 @@ Known misses and weaknesses
 - A core reset in the capture window of a register read's load can return
   a mix of the register's old and reset values to the master (release 1.7
   findings, R2). No configuration changes.
+- Stated limits (specification): a converter fault before the first
+  alignment decision holds the other streams' alignment until the stream
+  locks again; the restart with two streams enabled has no bound; the
+  lock bound assumes no missing converter samples and does not hold after
+  ``core_clk`` stops, after which software resets the core.
 - The short_resets run no longer catches the home-window mutant of stream
   3, which the faults run still catches; ``make mutant-kills`` lists it as
   a miss. The own bench catches 26 of 30 of the top's mutants and 16 of
@@ -180,10 +189,10 @@ What changed
   stimulus copy sums the converter edges from the bench's origin.
 - The grade runs run grade F's converters at their nominal 137.5 MHz,
   which release 1.5 listed as a miss.
-- The register access at grade F was counted again from the waveforms:
-  each of the core side's two answers is taken one ``cfg_clk`` edge
-  sooner, so an access takes 14 ``cfg_clk`` cycles against 16 (run
-  bench-clocks-1).
+- The register access at grade F was counted again from the waveforms of
+  the bench's first coefficient write (run bench-clocks-1). Release 1.8's
+  documents give the edges of a register access and its count for a
+  master on the rising ``cfg_clk`` edge (run access-time-1).
 - Grade F: one skew schedule table for both grades (grade F's FIFO read
   clock at -0.6 ns and accumulator at 0), and the partition routed at
   grade F (run fast-trial-2).

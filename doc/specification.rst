@@ -303,24 +303,23 @@ partition and 209.0 mW at the top, 1.1 times the standard grade's goals.
 Because ``cfg_clk`` stays at 50 MHz, a ``cfg_clk`` cycle is 3.025 core
 cycles in place of 2.75. The handshake responds to synchronized events
 and counts no cycles, so its function is the same, but everything that
-follows register traffic moves in core cycles. An access takes 44 core
-cycles (16 ``cfg_clk`` cycles) at the standard grade and 42 to 43 core
-cycles (14 ``cfg_clk`` cycles) at grade F. The access has a fixed part of
-nine ``cfg_clk`` cycles, which grows from 24.75 to 27.2 core cycles, and
-two answers from the core side, each taken at the next rising ``cfg_clk``
-edge. The acknowledge rises on the twelfth ``core_clk`` edge after the
-request register: 11 core periods are 79.992 ns at the standard grade,
-just after four ``cfg_clk`` cycles, so the answer waits for a fifth, and
-72.72 ns at grade F, which makes the fourth. The acknowledge falls on the
-third core edge after the request falls, which fits into one ``cfg_clk``
-cycle at grade F in every access and at the standard grade in few. Each
-answer is therefore taken one ``cfg_clk`` edge sooner at grade F, which
-saves more than the fixed part adds. Loading the 2,048 coefficient words
-at the chip's ``cfg_clk`` therefore ends 3,076 core cycles earlier at
-grade F, and 1,856 core cycles later at the bench's 8 ns ``cfg_clk``,
-where the fixed part sets the pace (run bench-clocks-1). The lock bound
-counts from the end of programming (section Lock), so it does not move
-with either.
+follows register traffic moves in core cycles. For a register access the
+acknowledge rises on the fifth ``core_clk`` edge after the port's request
+register (two synchronizer flops, the sequencer's load, its access and
+the acknowledge) and falls on the third edge after the request falls. A
+coefficient access waits as well for every partition's answer, which put
+the rise on the twelfth edge in the bench's first coefficient write (run
+bench-clocks-1). A master that drives ``reg_req`` from a ``cfg_clk``
+register and takes ``reg_ack`` at the first ``cfg_clk`` edge that shows it
+changed completes a register read in 13 ``cfg_clk`` cycles, or in 14 when
+the acknowledge's fall misses the next ``cfg_clk`` edge: in 263 of 800
+back-to-back reads of ``ID`` at the standard grade and in none at grade F
+(run access-time-1). The bench's master runs on the falling edge. With
+it, loading the 2,048 coefficient words at the chip's ``cfg_clk`` ended
+3,076 core cycles earlier at grade F than at the standard grade, and
+1,856 core cycles later at the bench's 8 ns ``cfg_clk`` (run
+bench-clocks-1). The lock bound counts from the end of programming
+(section Lock), so it does not move with either.
 
 I/O budgets
 -----------
@@ -459,7 +458,10 @@ Converter samples are captured on ``adc_clk``. Each cycle with
 full (write pointer minus synchronized read pointer equals 256), in which
 case the sample is dropped. Pointers are 9-bit binary counts carried across
 the clock domains as Gray codes through two-flop synchronizers. The memory
-address is the low eight bits of a pointer.
+address is the low eight bits of a pointer. A sample that the port
+register takes at ``adc_clk`` edge n is written at edge n + 3 and
+published in the write pointer at n + 4, and the read side's level counts
+it from the third ``core_clk`` edge after that.
 
 Reader start and slips
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -565,7 +567,8 @@ Strobe generator
 A 32-bit accumulator adds the strobe rate every cycle. Its carry is the
 strobe. The strobe flag alternates, so every second strobe is a symbol
 sample (``strobe_symbol`` = 1), starting with the first strobe after a
-core reset. The residue after a carry is in output
+core reset. The accumulator first adds at the third ``core_clk`` edge that
+sees ``core_rst_n`` high. The residue after a carry is in output
 samples: its top 16 bits, ``r``, give ``strobe_offset = (r * OFFSET_SCALE)
 >> 16``. Strobe, symbol flag and offset pass the same register stages to
 every partition.
@@ -685,13 +688,18 @@ acquisition: the release of ``core_rst_n``, the release of a converter's
 reset, or the slip. When the coefficient memories are loaded before
 acquisition, the count starts at the acknowledge of the last coefficient
 write or at that event, whichever is later. Register accesses during
-acquisition do not delay the count.
+acquisition do not delay the count. The bound assumes that no converter
+misses a sample (``adcN_valid`` low) during acquisition. It does not hold
+after ``core_clk`` stops: every stream then slips full and the restart
+keeps the integrators with every level near full, so software starts
+acquisition again with a core reset, as at power-up.
 
 Streams in use
 ~~~~~~~~~~~~~~
 
 A converter that fails, runs beyond the fill term's range or stops must
-cost only its own stream. The top therefore forms the joint estimate from
+cost only its own stream, once the first alignment decision is taken
+(section Output alignment). The top therefore forms the joint estimate from
 the streams in use and brings a faulted stream back by itself, with no
 register access and no converter reset. The rule applies while
 ``CONTROL.MANUAL_RECOVERY`` is clear, its reset value. With the bit set,
@@ -768,9 +776,12 @@ acquisition with no stream faulted. The restart guarantees that much and
 no more. It keeps the loop integrators, the averaged levels, the lock
 averages, the strobe generator and the alignment decision, which a core
 reset clears, so the new acquisition starts from the loops' last state,
-and it judges every lock anew. It ends within the
-first acquisition's bound of 20,000 cycles after the converters' return,
-but is not faster than an acquisition from reset.
+and it judges every lock anew. With three or more streams enabled it ends
+within the first acquisition's bound of 20,000 cycles after the
+converters' return, but is not faster than an acquisition from reset.
+With two streams enabled the restart puts the faulted stream back in use
+at once, so its error drives the common loop, and the restart has no
+bound.
 
 A steered stream reads with its rate step at ``RATE_MAX`` (steered down)
 or ``RATE_MIN`` (steered up), so its level moves by about 0.04 or 0.06
@@ -904,7 +915,10 @@ every symbol by which it is ahead of the latest enabled stream, clamped to
 streams split evenly between two symbols every level would lie near half a
 symbol from the mean.
 
-A decision needs every enabled stream locked and none faulted. The
+A decision needs every enabled stream locked and none faulted, so a
+converter fault before the first decision holds the decision, and with it
+the other streams' symbol alignment, until the faulted stream has locked
+again. The
 lateness of every stream then holds while each enabled stream is locked or
 faulted, and is cleared to zero otherwise. A fault therefore leaves every
 delay as it is, and the faulted stream comes back at its home level, so
@@ -920,7 +934,9 @@ which a decision can be taken as cycle 1, each stream's sum adds its
 ``fifo_level`` in cycles 1 to 64 and holds from then on. The lowest sum
 among the enabled streams follows the sums by one cycle, and each
 stream's deviation from it follows by one more, so the lateness is taken
-from them in cycle 67. A disabled stream's lateness is zero. If the
+from them in cycle 67. The delay in use follows the lateness by one cycle,
+so ``DELAY`` and the ``eq_data`` words show it from the second edge after
+it is taken. A disabled stream's lateness is zero. If the
 condition is lost in cycle 67 or earlier, the sums are cleared, the
 count starts again at 1 when the condition returns, and the lateness is
 decided anew. A decision that stands is not measured again. A fault
@@ -934,7 +950,9 @@ window the sample uses (cycle ``k`` of section Delay line and window) by 10
 cycles, so the strobe reaches the reader 4 cycles after the carry. Every
 partition sees the same strobe at the same latency,
 so the streams stay in step while one of them is in reset, and
-``eq_valid`` stops only while every stream's read side is in reset. The
+``eq_valid`` stops only while every stream's read side is in reset. It
+resumes with the first strobe that reaches a reader once that reader's
+side has left reset. The
 equalizer outputs are registered at the north edge.
 
 Timing loop budget
@@ -1152,9 +1170,9 @@ raw port drives the reset directly during test.
    * - ``adc_rstN_n``
      - Stream N restarts: its write side and its read side are both held in
        reset, both pointers return to zero, samples are dropped without a
-       slip, and the reader waits for 128 words again. Its coefficient
-       memories and coefficient path, and the other three streams, are not
-       touched.
+       slip, the delay line is cleared to zero, and the reader waits for
+       128 words again. Its coefficient memories and coefficient path, and
+       the other three streams, are not touched.
    * - ``core_rst_n``
      - Every stream restarts as above. The top's loops, configuration
        registers and alignment return to their reset values. The
@@ -1430,10 +1448,13 @@ The fill term and the rate step load only when one of their inputs moved
 in the previous cycle. Flags registered beside them mark a new FIFO level,
 a configuration write, a new loop-filter output and the steering states,
 and reset high so that each stage loads once after reset. Any new input
-to these stages must join the flags. Gates that may be closed during
-reset also open on the reset, so that a simulation that starts every
-register at a known value still sees each asynchronous reset reach its
-registers.
+to these stages must join the flags. The gates of the configuration
+registers, the timing detectors, the joint estimate, the output registers,
+the coefficient read data and the partitions' read side open on their
+reset. The loop filters', fill terms', rate steps', lock averages',
+stream-use counts' and alignment history's gates need not, so a
+simulation must give every reset synchronizer's output a falling edge for
+their asynchronous resets to reach their registers.
 
 Clock trees
 ~~~~~~~~~~~

@@ -60,3 +60,4 @@ clean-build-9,sign-off of both levels from a clean checkout of release 1.7 in th
 reset-crossing-1,reset-crossing check on the top's and partition's netlists: 12 groups from the cfg reset on release 1.7's netlist and none after the fix,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 fault-start-1,unsteered count restarted at a fault: a stream enabled again near home back in use after 4743 cycles; fault model worst 13883; offset sweep 1862 passed,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 clean-build-10,sign-off of both levels from a clean checkout of release 1.8 in the ordinary run and at the release bars (asrc_top),0.787,0.000,0.109,none,0,630874
+access-time-1,register access time of the port and the sequencer alone: acknowledge on the fifth core_clk edge; 13 cfg_clk cycles or 14 (263 of 800 at the standard grade and none at grade F),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
