@@ -764,7 +764,8 @@ reader runs is in use. When fewer than two streams are healthy otherwise,
 every enabled stream whose reader runs and that is not steered is in use.
 With only two streams enabled, a fault on either therefore restarts
 acquisition, in which the other stream's lock is judged anew and its
-lateness may be decided anew.
+lateness may be decided anew. A fault that starts a restart holds that
+stream's integrator for one cycle.
 
 The restart does not wait for acquired. When every converter stops, the
 levels drain out of their windows, which faults every stream, and the
