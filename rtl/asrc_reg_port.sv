@@ -30,8 +30,11 @@ module asrc_reg_port (
   );
 
   // port capture
-  // address, write flag and data have no reset, so that a cfg reset never
-  // moves them while the core side samples them; no field is above bit 20
+  // Address, write flag and data load only at the edge at which the request
+  // rises, and hold until the next request, through a cfg reset too: an access
+  // that the core side still starts after the reset performs the master's own
+  // command. They have no reset, so that a reset never moves them while the
+  // core side samples them; no field is above bit 20.
   always_ff @(posedge cfg_clk or negedge reset_n) begin
     if (!reset_n) begin
       request_in <= 1'b0;
@@ -41,9 +44,11 @@ module asrc_reg_port (
   end
 
   always_ff @(posedge cfg_clk) begin
-    access_write <= reg_write;
-    access_addr <= reg_addr;
-    access_wdata <= reg_wdata[20:0];
+    if (ready && request_in && !request && !acknowledge_sync) begin
+      access_write <= reg_write;
+      access_addr <= reg_addr;
+      access_wdata <= reg_wdata[20:0];
+    end
   end
 
   asrc_sync #(

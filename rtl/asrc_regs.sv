@@ -68,6 +68,8 @@ module asrc_regs
   logic [11:0] command_addr;
   logic [20:0] command_wdata;
   logic [31:0] read_value;
+  logic [31:0] reply_value;
+  logic        reply_step;
   logic [31:0] register_value;
   logic [3:0]  ack_seen;
   logic [3:0]  ack_all;
@@ -100,7 +102,11 @@ module asrc_regs
     .data_out (request_sync)
   );
 
-  assign finish = state == REPLY && !abandoned && request_sync;
+  // A core reset that asserts within the edge at which read_value loads can leave it
+  // mixing old and reset bits, and it clears only on the registered clear. So the reply
+  // passes read_value through reply_value and takes it one edge later, only while the
+  // registered clear is high: a reset seen at the load has then certainly reached it.
+  assign finish = state == REPLY && reply_step && clear_n && !abandoned && request_sync;
 
   always_ff @(posedge clk) begin
     acknowledge <= request_sync && (acknowledge || finish);
@@ -110,7 +116,7 @@ module asrc_regs
     if (!handshake_rst_n) begin
       reply_data <= '0;
     end else if (finish) begin
-      reply_data <= read_value;
+      reply_data <= reply_value;
     end
   end
 
@@ -140,6 +146,8 @@ module asrc_regs
       command_addr <= '0;
       command_wdata <= '0;
       read_value <= '0;
+      reply_value <= '0;
+      reply_step <= 1'b0;
       ack_seen <= '0;
       coef_req <= 1'b0;
       coef_write <= 1'b0;
@@ -151,6 +159,7 @@ module asrc_regs
         wake_count <= wake_count + 3'd1;
       end
       coef_req <= 1'b0;
+      reply_value <= read_value;
       if (state != IDLE && !request_sync) begin
         abandoned <= 1'b1;
       end
@@ -189,7 +198,11 @@ module asrc_regs
           end
         end
         default: begin
-          state <= IDLE;
+          // REPLY: reply_value takes read_value, and the reply goes out at the next edge
+          reply_step <= !reply_step;
+          if (reply_step) begin
+            state <= IDLE;
+          end
         end
       endcase
     end
