@@ -18,6 +18,7 @@ module asrc_reg_port (
 
   logic       reset_n;
   logic       request_in;
+  logic       request_seen;
   logic       acknowledge_sync;
   logic [4:0] settle_count;
   logic       ready;
@@ -30,11 +31,11 @@ module asrc_reg_port (
   );
 
   // port capture
-  // Address, write flag and data load only at the edge at which the request
-  // rises, and hold until the next request, through a cfg reset too: an access
+  // Address, write flag and data load at the edge that first sees reg_req high
+  // and hold until the next request, through a cfg reset too, so that an access
   // that the core side still starts after the reset performs the master's own
-  // command. They have no reset, so that a reset never moves them while the
-  // core side samples them; no field is above bit 20.
+  // command. Neither they nor the edge detect take a reset, which would move
+  // them while the core side samples them; no field is above bit 20.
   always_ff @(posedge cfg_clk or negedge reset_n) begin
     if (!reset_n) begin
       request_in <= 1'b0;
@@ -44,7 +45,8 @@ module asrc_reg_port (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (ready && request_in && !request && !acknowledge_sync) begin
+    request_seen <= reg_req;
+    if (reg_req && !request_seen) begin
       access_write <= reg_write;
       access_addr <= reg_addr;
       access_wdata <= reg_wdata[20:0];
