@@ -67,11 +67,13 @@ module asrc_regs
   logic        command_write;
   logic [11:0] command_addr;
   logic [20:0] command_wdata;
-  logic [31:0] read_value;
-  logic [31:0] reply_value;
+  // the value read, as its low half, an ID flag and a sign-extension flag
+  logic [17:0] read_value;
+  logic [17:0] reply_value;
   logic        reply_step;
   logic [31:0] register_value;
   logic [3:0]  ack_seen;
+  logic [3:0]  coef_ack_in;
   logic [3:0]  ack_all;
   logic [11:0] coef_selected;
   logic [1:0]  coef_select;
@@ -116,7 +118,8 @@ module asrc_regs
     if (!handshake_rst_n) begin
       reply_data <= '0;
     end else if (finish) begin
-      reply_data <= reply_value;
+      reply_data[31:16] <= reply_value[17] ? BLOCK_ID[31:16] : {16{reply_value[16] & reply_value[15]}};
+      reply_data[15:0] <= reply_value[15:0];
     end
   end
 
@@ -149,6 +152,7 @@ module asrc_regs
       reply_value <= '0;
       reply_step <= 1'b0;
       ack_seen <= '0;
+      coef_ack_in <= '0;
       coef_req <= 1'b0;
       coef_write <= 1'b0;
       coef_phase <= '0;
@@ -159,6 +163,7 @@ module asrc_regs
         wake_count <= wake_count + 3'd1;
       end
       coef_req <= 1'b0;
+      coef_ack_in <= coef_ack;
       reply_value <= read_value;
       if (state != IDLE && !request_sync) begin
         abandoned <= 1'b1;
@@ -184,14 +189,14 @@ module asrc_regs
             read_value <= '0;
             state <= COEF_WAIT;
           end else begin
-            read_value <= command_write ? 32'd0 : register_value;
+            read_value <= command_write ? 18'd0 : {command_addr == 12'h000, 1'b0, register_value[15:0]};
             state <= REPLY;
           end
         end
         COEF_WAIT: begin
           ack_seen <= ack_all;
-          if (coef_ack[coef_select] && !command_write) begin
-            read_value <= {{20{coef_selected[11]}}, coef_selected};
+          if (coef_ack_in[coef_select] && !command_write) begin
+            read_value <= {1'b0, 1'b1, {4{coef_selected[11]}}, coef_selected};
           end
           if (&ack_all) begin
             state <= REPLY;
@@ -208,7 +213,9 @@ module asrc_regs
     end
   end
 
-  assign ack_all = ack_seen | coef_ack;
+  // the partitions' acknowledges clear at once on a core reset, so the sequencer takes
+  // them through a register that clears on the registered clear like itself
+  assign ack_all = ack_seen | coef_ack_in;
 
   always_comb begin
     case (coef_select)
