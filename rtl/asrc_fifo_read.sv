@@ -28,9 +28,11 @@ module asrc_fifo_read
   logic       full_seen;
 
   // write pointer from the converter side
+  // The synchronizer takes no reset: cleared at once, it could hand a mix of the old
+  // pointer and zero to the registers below before their synchronous clear acts.
   asrc_sync #(.WIDTH(9)) u_write_pointer_sync (
     .clk(core_clk),
-    .rst_n(read_rst_n),
+    .rst_n(1'b1),
     .data_in(write_gray),
     .data_out(write_gray_sync)
   );

@@ -34,10 +34,10 @@ module asrc_fifo_write
     end
   end
 
-  // read pointer from the core side
+  // read pointer from the core side, without a reset as on the read side
   asrc_sync #(.WIDTH(9)) u_read_pointer_sync (
     .clk(adc_clk),
-    .rst_n(write_rst_n),
+    .rst_n(1'b1),
     .data_in(read_gray),
     .data_out(read_gray_sync)
   );
