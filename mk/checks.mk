@@ -169,18 +169,19 @@ RESET_CROSSING_PORTS := core_rst_n cfg_rst_n adc_rst0_n adc_rst1_n adc_rst2_n ad
 RESET_CROSSING_STATIC := test_mode=0 scan_en=0
 RESET_FIRST_STAGES := constraints/reset_first_stages.csv
 RESET_HELD := constraints/reset_held.csv
+RESET_LATE := constraints/reset_late.csv
 RESET_CROSSING_NETLISTS ?= $(TOP_BUILD)/synth.v $(STREAM_BUILD)/synth.v
 
 .PHONY: reset-crossings
 reset-crossings: $(RESET_CROSSING_NETLISTS)
-	@$(call need_files,reset crossings,$(RESET_CROSSING_NETLISTS) $(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS) $(RESET_FIRST_STAGES) $(RESET_HELD))
+	@$(call need_files,reset crossings,$(RESET_CROSSING_NETLISTS) $(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS) $(RESET_FIRST_STAGES) $(RESET_HELD) $(RESET_LATE))
 	@rm -rf $(CHECKS_BUILD)/reset_crossings && mkdir -p $(CHECKS_BUILD)/reset_crossings
 	@python3 scripts/reset_crossings.py --top $(TOP) \
 	  $(foreach netlist,$(RESET_CROSSING_NETLISTS),--netlist $(netlist)) \
 	  $(foreach library,$(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS),--liberty $(library)) \
 	  $(foreach port,$(RESET_CROSSING_PORTS),--reset $(port)) \
 	  $(foreach setting,$(RESET_CROSSING_STATIC),--static $(setting)) \
-	  --first-stage $(RESET_FIRST_STAGES) --held $(RESET_HELD) --report $(CHECKS_BUILD)/reset_crossings/report.txt \
+	  --first-stage $(RESET_FIRST_STAGES) --held $(RESET_HELD) --late $(RESET_LATE) --report $(CHECKS_BUILD)/reset_crossings/report.txt \
 	  > $(CHECKS_BUILD)/reset_crossings/check.log 2>&1; \
 	  status=$$?; \
 	  if [ $$(wc -l < $(CHECKS_BUILD)/reset_crossings/check.log) -le 60 ]; then cat $(CHECKS_BUILD)/reset_crossings/check.log; \

@@ -713,6 +713,9 @@ class Check:
         self.arc_cache = {}
         self.outputs = {net for direction, nets in design.ports.values() if direction == "output" for net in nets}
         self.declared = {}
+        self.reads_reset = {}
+        self.reads_clear = {}
+        self.takers_memo = {}
 
         for port, (direction, nets) in design.ports.items():
             if direction == "inout":
@@ -957,8 +960,14 @@ class Check:
                 held[register.path] = frozenset(self.declared[register.path]) | roots.get(register.path, frozenset())
                 continue
             own = set(roots.get(register.path, frozenset()))
+            capture_direct = set()
+            capture_full = set()
             for net in self.capture_nets(register):
-                own |= full.get(net, frozenset())
+                capture_direct |= direct.get(net, frozenset())
+                capture_full |= full.get(net, frozenset())
+            self.reads_reset[register.path] = frozenset(capture_direct)
+            self.reads_clear[register.path] = frozenset(capture_full)
+            own |= capture_full
             outputs = [register.pins[pin.name] for pin in register.cell.outputs() if pin.name in register.pins]
             data, clocked, ports = self.reached(outputs)
             if register.cell.storage == "clock gate":
@@ -984,7 +993,7 @@ class Check:
         return value
 
     # forward from the reset-domain registers
-    def crossings(self, roots, first_stage):
+    def crossings(self, roots, first_stage, late_entry=None):
         root_sets = sorted({value for value in roots.values() if value}, key=sorted)
         index = {value: number for number, value in enumerate(root_sets)}
         label = defaultdict(int)
@@ -1035,7 +1044,154 @@ class Check:
                 sink = excused if first_stage(register) else found
                 for source in self.sources(net, bad, label, index, roots):
                     sink.append((roots[source.path], source, register, pin.name))
+        self.late = self.late_crossings(roots, label, index, root_sets, late_entry)
         return found, excused, clock_hits
+
+    # A register whose logic reads nothing but resets and constants samples the reset: one
+    # bit that settles to old or new as a whole, so that what it clears, clears together.
+    def samples_reset_alone(self, register):
+        pending = list(self.capture_nets(register))
+        seen = set(pending)
+        while pending:
+            net = pending.pop()
+            if net in self.constant or net in self.net_roots:
+                continue
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] != "cell" or driver[1].cell.kind != "comb":
+                return False
+            for pin in self.arcs(driver[1])[driver[2]][1]:
+                upstream = driver[1].pins.get(pin)
+                if upstream is not None and upstream not in seen:
+                    seen.add(upstream)
+                    pending.append(upstream)
+        return True
+
+    # the registers that take a register's value at the next edge, a clock gate's through
+    # the registers on its gated clock
+    # with the pins that they take it on
+    def takers(self, register):
+        if register.path not in self.takers_memo:
+            outputs = [register.pins[pin.name] for pin in register.cell.outputs() if pin.name in register.pins]
+            result = set()
+            for item, pin in self.reached_pins(outputs):
+                if item.cell.storage == "clock gate":
+                    gated = [item.pins[name.name] for name in item.cell.outputs() if name.name in item.pins]
+                    result |= {(taker, name) for taker, name in self.reached_pins(gated)
+                               if taker.cell.storage != "clock gate"}
+                else:
+                    result.add((item, pin))
+            self.takers_memo[register.path] = result
+        return self.takers_memo[register.path]
+
+    def reached_pins(self, nets):
+        seen = set(nets)
+        pending = list(nets)
+        found = set()
+        while pending:
+            net = pending.pop()
+            if net in self.constant:
+                continue
+            for instance, pin in self.loads[net]:
+                if instance.cell.kind != "comb":
+                    if instance.cell.pins[pin].role in ("capture", "clock"):
+                        found.add((instance, pin))
+                    continue
+                for output, (value, depends) in self.arcs(instance).items():
+                    target = instance.pins.get(output)
+                    if target is not None and pin in depends and target not in seen:
+                        seen.add(target)
+                        pending.append(target)
+        return found
+
+    # An SRAM port whose write enable is tied low only reads, and a read changes no memory.
+    # Its data out then holds what the address picked until the next read.
+    def read_only_pin(self, memory, pin):
+        port = pin.split("_", 1)[0]
+        enable = memory.pins.get(f"{port}_WEN")
+        return "_" in pin and enable is not None and self.constant.get(enable) is False
+
+    # The edge, counted from the one at which a reset asserts, by which it has certainly
+    # cleared a register that takes it late: the next edge where the register's logic reads
+    # the reset itself, the one after where it reads a register that samples the reset,
+    # never where nothing clears it. A register cleared at once never holds a caught value.
+    def clear_edge(self, register, reset, roots):
+        if reset in roots.get(register.path, frozenset()):
+            return 0
+        if reset in self.reads_reset.get(register.path, frozenset()):
+            return 1
+        if reset in self.reads_clear.get(register.path, frozenset()):
+            return 2
+        return None
+
+    # A register that a reset clears at once moves at the assertion, and one that takes it
+    # late can catch a mix of old and reset bits at that edge, as can one whose logic reads
+    # the reset itself. It holds the mix until its clear acts and passes it on meanwhile.
+    # Each register that can hold such a value gets the first edge at which it can; a
+    # register that the reset does not hold and that takes one is a late crossing.
+    def late_crossings(self, roots, label, index, root_sets, late_entry=None):
+        found = []
+        self.late_matched = []
+        storage = self.storage()
+        resets = sorted(frozenset().union(*root_sets)) if root_sets else []
+        for reset in resets:
+            wanted = 0
+            for value, number in index.items():
+                if reset in value:
+                    wanted |= 1 << number
+            first = {}
+            origin = {}
+            pending = []
+
+            def catch(register, edge, source):
+                limit = self.clear_edge(register, reset, roots)
+                if limit == 0:
+                    return
+                if limit is not None and edge >= limit:
+                    return
+                if register.path in first and first[register.path] <= edge:
+                    return
+                first[register.path] = edge
+                origin[register.path] = source
+                pending.append(register)
+
+            for register in storage:
+                if register.cell.kind == "memory" or reset in roots.get(register.path, frozenset()):
+                    continue
+                if reset not in self.held[register.path]:
+                    continue
+                if self.samples_reset_alone(register):
+                    continue
+                for net in self.capture_nets(register):
+                    if label.get(net, 0) & wanted:
+                        for source in self.sources(net, wanted, label, index, roots):
+                            catch(register, 0, (source, register))
+                            break
+                if reset in self.reads_reset.get(register.path, frozenset()) \
+                        and not self.samples_reset_alone(register):
+                    catch(register, 0, (None, register))
+
+            while pending:
+                pending.sort(key=lambda item: first[item.path], reverse=True)
+                register = pending.pop()
+                edge = first[register.path]
+                if origin[register.path][1] is not register:
+                    continue
+                for taker, pin in sorted(self.takers(register), key=lambda item: (item[0].path, item[1])):
+                    if reset in roots.get(taker.path, frozenset()):
+                        continue
+                    if taker.cell.kind == "memory" and self.read_only_pin(taker, pin):
+                        catch(taker, edge + 1, (origin[register.path][0], taker))
+                        continue
+                    if taker.cell.kind == "memory" or reset not in self.held[taker.path]:
+                        crossing = (reset, origin[register.path][0], register, taker, edge + 1)
+                        entry = late_entry(taker, reset) if late_entry else None
+                        if entry is None:
+                            found.append(crossing)
+                        else:
+                            self.late_matched.append((entry, crossing))
+                        continue
+                    catch(taker, edge + 1, (origin[register.path][0], taker))
+        return found
 
     def sources(self, net, wanted, label, index, roots):
         seen = {net}
@@ -1110,6 +1266,29 @@ def group_crossings(found, roots):
     return lines
 
 
+def group_late(late):
+    groups = defaultdict(lambda: (set(), set(), set(), set(), []))
+    for reset, source, caught, target, edge in late:
+        source_bus, source_bit = split_bus(source.register) if source is not None else (f"{reset} itself", None)
+        caught_bus, caught_bit = split_bus(caught.register)
+        target_bus, target_bit = split_bus(target.register)
+        entry = groups[(reset, source_bus, caught_bus, target_bus)]
+        entry[0].add(source_bit)
+        entry[1].add(caught_bit)
+        entry[2].add(target_bit)
+        entry[3].add(edge)
+        entry[4].append((source.register if source is not None else reset, caught.register, target.register))
+    lines = []
+    for key in sorted(groups):
+        reset, source_bus, caught_bus, target_bus = key
+        source_bits, caught_bits, target_bits, edges, paths = groups[key]
+        edge_text = ",".join(str(edge) for edge in sorted(edges))
+        lines.append((f"late crossing {{{reset}}} {source_bus}{bit_list(source_bits)} caught by "
+                      f"{caught_bus}{bit_list(caught_bits)} -> {target_bus}{bit_list(target_bits)} "
+                      f"at edge {edge_text} ({len(set(paths))} paths)", sorted(set(paths))))
+    return lines
+
+
 def read_first_stages(path):
     entries = []
     with open(path, newline="") as handle:
@@ -1147,6 +1326,29 @@ def read_held(path, resets):
     return entries
 
 
+def read_late(path, resets):
+    entries = []
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or [cell.strip() for cell in rows[0]] != ["instance", "resets", "kind", "reason"]:
+        raise CheckError(f'{path}: the first line must be "instance,resets,kind,reason"')
+    for number, row in enumerate(rows[1:], start=2):
+        if not row or not "".join(row).strip():
+            continue
+        if len(row) != 4 or not all(cell.strip() for cell in row):
+            raise CheckError(f"{path}:{number}: expected an instance pattern, resets, a kind and a reason")
+        kind = row[2].strip()
+        if kind not in ("accepted", "open"):
+            raise CheckError(f'{path}:{number}: the kind must be "accepted" or "open"')
+        names = frozenset(row[1].split())
+        if not names <= resets:
+            raise CheckError(f"{path}:{number}: {' '.join(sorted(names - resets))} is not a reset")
+        pattern = row[0].strip()
+        expression = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+        entries.append((pattern, names, kind, row[3].strip(), expression))
+    return entries
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", action="append", required=True)
@@ -1156,6 +1358,8 @@ def main():
     parser.add_argument("--static", action="append", default=[])
     parser.add_argument("--first-stage")
     parser.add_argument("--held", help="storage elements held by the resets that the logic reading them obeys")
+    parser.add_argument("--late", help="registers and memories that may take a value caught at a reset's "
+                        "assertion, accepted with a reason or listed as open")
     parser.add_argument("--report")
     options = parser.parse_args()
 
@@ -1199,35 +1403,55 @@ def main():
         def first_stage(register):
             return any(expression.fullmatch(register.register) for _, _, expression in first_stages)
 
-        found, excused, clock_hits = check.crossings(roots, first_stage)
+        late_entries = read_late(options.late, set(options.reset)) if options.late else []
+
+        def late_entry(register, reset):
+            for entry in late_entries:
+                if reset in entry[1] and entry[4].fullmatch(register.register):
+                    return entry
+            return None
+
+        found, excused, clock_hits = check.crossings(roots, first_stage, late_entry)
     except (CheckError, OSError) as error:
         print(f"reset crossings: cannot run: {error}", file=sys.stderr)
         return 2
 
     lines = group_crossings(found, check.held)
+    late_lines = group_late(check.late)
+    late_used = defaultdict(list)
+    for entry, crossing in check.late_matched:
+        late_used[entry[0]].append(crossing)
+    open_lines = []
+    for pattern, names, kind, reason, _ in late_entries:
+        if kind == "open":
+            for line, _ in group_late(late_used[pattern]):
+                open_lines.append(f"open, listed: {line}")
     unmatched = [pattern for pattern, names in matches.items() if not names]
+    unmatched += [pattern for pattern, _, _, _, _ in late_entries if not late_used[pattern]]
     clock_lines = sorted(f"reset-domain signal reaches clock pin {register.path}.{pin} (net {design.name[net]})"
                          for register, pin, net in clock_hits)
     problems = sorted(set(check.problems))
-    failed = bool(found or clock_lines or problems or unmatched)
+    failed = bool(found or check.late or clock_lines or problems or unmatched)
     summary = (f"reset crossings: {len(storage)} storage elements, {len(found)} crossing paths in "
-               f"{len(lines)} groups, {len(clock_lines)} clock pins reached, "
-               f"{len(unmatched)} entries unmatched")
+               f"{len(lines)} groups, {len(check.late)} late crossing paths in {len(late_lines)} groups, "
+               f"{len(check.late_matched)} late paths at listed entries ({len(open_lines)} groups open), "
+               f"{len(clock_lines)} clock pins reached, {len(unmatched)} entries unmatched")
 
-    for line, _ in lines:
+    for line, _ in lines + late_lines:
         print(line)
-    for line in clock_lines + problems:
+    for line in open_lines + clock_lines + problems:
         print(line)
     for pattern in unmatched:
         print(f"entry {pattern} matches no storage element")
     print(summary + (": FAILED" if failed else ": passed"))
     if options.report:
-        write_report(options.report, summary, storage, roots, first_stages, held, matches, excused, found, lines,
-                     clock_lines + problems)
+        write_report(options.report, summary, storage, roots, first_stages, held, matches, excused, found,
+                     lines + late_lines, clock_lines + problems, late_entries, late_used)
     return 1 if failed else 0
 
 
-def write_report(path, summary, storage, roots, first_stages, held, matches, excused, found, lines, errors):
+def write_report(path, summary, storage, roots, first_stages, held, matches, excused, found, lines, errors,
+                 late_entries=(), late_used=None):
     domains = defaultdict(int)
     for register in storage:
         domains[roots.get(register.path, frozenset())] += 1
@@ -1260,6 +1484,12 @@ def write_report(path, summary, storage, roots, first_stages, held, matches, exc
             for value, source, target, pin in sorted(excused, key=lambda item: (item[2].path, item[3], item[1].path)):
                 if expression.fullmatch(target.register):
                     report.write(f"    excused: {source.register} {root_text(value)} -> {target.register} {pin}\n")
+
+        report.write("\nvalues caught at a reset's assertion, by entry\n")
+        for pattern, names, kind, reason, _ in late_entries:
+            report.write(f"  {pattern}: {root_text(names)}, {kind}, {len(late_used[pattern])} paths ({reason})\n")
+            for line, _ in group_late(late_used[pattern]):
+                report.write(f"    {line}\n")
 
         if errors:
             report.write("\nerrors\n")

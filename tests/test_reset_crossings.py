@@ -63,6 +63,17 @@ library (tiny) {
     pin (GATE) { direction : input; clock_gate_enable_pin : true; }
     pin (GCLK) { direction : output; }
   }
+  cell (ramport) {
+    memory () {
+      type : ram;
+      address_width : 1;
+      word_width : 1;
+    }
+    pin (A_CLK) { direction : input; clock : "true"; }
+    pin (A_WEN) { direction : input; }
+    pin (A_ADDR) { direction : input; }
+    pin (A_DOUT) { direction : output; }
+  }
   cell (ram) {
     memory () {
       type : ram;
@@ -116,7 +127,7 @@ endmodule
 RAM = "ram u_ram ( .CLK(clk), .ADDR({ a_q, 1'b1 }), .DOUT(ram_out) );"
 
 
-def run(tmp_path, top, first_stages=None, leaf=LEAF, held=None):
+def run(tmp_path, top, first_stages=None, leaf=LEAF, held=None, late=None):
     (tmp_path / "tiny.lib").write_text(LIBERTY)
     (tmp_path / "top.v").write_text(top)
     (tmp_path / "leaf.v").write_text(leaf)
@@ -130,6 +141,9 @@ def run(tmp_path, top, first_stages=None, leaf=LEAF, held=None):
     if held is not None:
         (tmp_path / "held.csv").write_text(held)
         command += ["--held", str(tmp_path / "held.csv")]
+    if late is not None:
+        (tmp_path / "late.csv").write_text(late)
+        command += ["--late", str(tmp_path / "late.csv")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -251,3 +265,87 @@ def test_pipeline_to_port_fails_unless_held(tmp_path):
     result = run(tmp_path, members(PIPE_TO_PORT), held="instance,resets,reason\npipe,adc_rst_n,no such reset\n")
     assert result.returncode == 2
     assert "adc_rst_n is not a reset" in result.stderr
+
+
+# value takes a_reg on the core reset's registered clear, so a reset that asserts at the edge
+# that loads it can leave it caught between old and reset bits
+LATE = """
+module top (clk, core_rst_n, cfg_rst_n, test_mode, data, out);
+  input clk;
+  input core_rst_n;
+  input cfg_rst_n;
+  input test_mode;
+  input data;
+  output out;
+  wire high, core_n, a_q, clear_n, value_d, value_q, stage_d, stage_q, reply_d, ram_q, low;
+  tiehi u_tie ( .H(high) );
+  dffr \\u_core_reset.released$_DFF_PN0_  ( .CLK(clk), .D(high), .RESET_B(core_rst_n), .Q(core_n) );
+  dffr \\a_reg$_DFF_PN0_  ( .CLK(clk), .D(data), .RESET_B(core_n), .Q(a_q) );
+  dff \\clear_n$_DFF_P_  ( .CLK(clk), .D(core_n), .Q(clear_n) );
+  and2 u_value ( .A(a_q), .B(clear_n), .X(value_d) );
+  dff \\value$_DFF_P_  ( .CLK(clk), .D(value_d), .Q(value_q) );
+  REPLY
+endmodule
+"""
+
+# straight to a register of the cfg reset, through a second stage, through it to a register
+# that the clear gates, and into an SRAM port that only reads or one that writes
+REPLY_DIRECT = "dffr \\reply$_DFF_PN0_  ( .CLK(clk), .D(value_q), .RESET_B(cfg_rst_n), .Q(out) );"
+STAGE = ("and2 u_stage ( .A(value_q), .B(clear_n), .X(stage_d) );\n"
+         "  dff \\stage$_DFF_P_  ( .CLK(clk), .D(stage_d), .Q(stage_q) );\n  ")
+REPLY_STAGED = STAGE + "dffr \\reply$_DFF_PN0_  ( .CLK(clk), .D(stage_q), .RESET_B(cfg_rst_n), .Q(out) );"
+REPLY_GATED = (STAGE + "and2 u_reply ( .A(stage_q), .B(clear_n), .X(reply_d) );\n"
+               "  dffr \\reply$_DFF_PN0_  ( .CLK(clk), .D(reply_d), .RESET_B(cfg_rst_n), .Q(out) );")
+RAM_READ = ("assign low = 1'b0;\n"
+            "  ramport u_ram ( .A_CLK(clk), .A_WEN(low), .A_ADDR(value_q), .A_DOUT(ram_q) );\n"
+            "  and2 u_after ( .A(ram_q), .B(clear_n), .X(reply_d) );\n"
+            "  dff \\after$_DFF_P_  ( .CLK(clk), .D(reply_d), .Q(out) );")
+
+
+def late(reply):
+    return LATE.replace("REPLY", reply)
+
+
+def test_caught_value_passed_on_fails(tmp_path):
+    result = run(tmp_path, late(REPLY_DIRECT))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "0 crossing paths" in result.stdout
+    assert "late crossing {core_rst_n} a_reg caught by value -> reply at edge 1 (1 paths)" in result.stdout
+    result = run(tmp_path, late(REPLY_STAGED))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "late crossing {core_rst_n} a_reg caught by stage -> reply at edge 2 (1 paths)" in result.stdout
+
+
+def test_second_stage_under_the_clear_passes(tmp_path):
+    result = run(tmp_path, late(REPLY_GATED))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 late crossing paths" in result.stdout
+
+
+def test_sram_read_port_takes_a_caught_address_on(tmp_path):
+    result = run(tmp_path, late(RAM_READ))
+    assert result.returncode == 0, result.stdout + result.stderr
+    result = run(tmp_path, late(RAM_READ.replace(".D(reply_d)", ".D(ram_q)")))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "late crossing {core_rst_n} a_reg caught by u_ram -> after at edge 2 (1 paths)" in result.stdout
+    result = run(tmp_path, late(RAM_READ.replace(".A_WEN(low)", ".A_WEN(data)")))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "late crossing {core_rst_n} a_reg caught by value -> u_ram at edge 1 (1 paths)" in result.stdout
+
+
+def test_late_entries(tmp_path):
+    header = "instance,resets,kind,reason\n"
+    result = run(tmp_path, late(REPLY_DIRECT), late=header + "rep*,core_rst_n,accepted,read only after the reset\n")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "rep*: {core_rst_n}, accepted, 1 paths" in (tmp_path / "report.txt").read_text()
+    result = run(tmp_path, late(REPLY_DIRECT), late=header + "reply,core_rst_n,open,not mended\n")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "open, listed: late crossing {core_rst_n} a_reg caught by value -> reply" in result.stdout
+    result = run(tmp_path, late(REPLY_GATED), late=header + "reply,core_rst_n,open,not mended\n")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "entry reply matches no storage element" in result.stdout
+    result = run(tmp_path, late(REPLY_DIRECT), late=header + "reply,cfg_rst_n,accepted,other reset\n")
+    assert result.returncode == 1, result.stdout + result.stderr
+    result = run(tmp_path, late(REPLY_DIRECT), late=header + "reply,core_rst_n,waived,no such kind\n")
+    assert result.returncode == 2
+    assert 'the kind must be "accepted" or "open"' in result.stderr
