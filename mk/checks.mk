@@ -113,7 +113,7 @@ KILL_CASES := phase_next_bit8:datapath fifo_write_enable_stuck:datapath coef_ind
   write_reset_second_stage:short_resets regs_abandon_ignored:short_resets regs_wake_bit2:handshake \
   home_window_stream3:faults,+stream=3,+start=4000,+first=fast home_window_stream3:short_resets \
   lock_below_stream0:datapath acquire_count_held:short_resets lock_gained_stream3:short_resets \
-  fault_start_ignored:short_resets strobe_residue_bit2:clamps
+  fault_start_ignored:short_resets strobe_residue_bit2:clamps access_word_unheld:handshake
 KILL_LOOP_CASES := regs_wake_bit2 strobe_residue_bit2
 # cases that a run no longer catches, kept and reported as misses; one that is caught again fails
 # until it leaves this list

@@ -24,6 +24,7 @@ module asrc_tb;
   localparam int LOCK_CYCLES = 20000;
   localparam int SETTLE_CYCLES = 200;
   localparam int ACCESS_TIMEOUT_CYCLES = 4000;
+  localparam int RESET_POINTS = 40;
   localparam int LEVEL_LOW = 120;
   localparam int LEVEL_HIGH = 136;
   localparam int FULL_LEVEL = 244;
@@ -637,6 +638,12 @@ module asrc_tb;
     $display("AIM %s: reset %0.2f core cycles and %0.2f cfg_clk cycles after the request, reg_ack %b", label,
              cycles_since(request_ns), ($realtime - request_ns) / cfg_period_ns, reg_ack);
   endtask
+
+  // the last rising core_clk edge, to aim a request at a phase of core_clk
+  real core_edge_ns = 0.0;
+
+  always @(posedge core_clk)
+    core_edge_ns = $realtime;
 
   task automatic reg_start(input bit write, input logic [11:0] address, input logic [31:0] data);
     reg_write = write;
@@ -1549,6 +1556,65 @@ module asrc_tb;
     check_slip(32'h0, "after the core reset");
   endtask
 
+  // A cfg reset just after the port raises a request, with a write on the lines through the
+  // reset. An access that the core side has already synchronized can still start after the
+  // reset, and must perform the master's own command, a read of ID or a write of the kept
+  // value. The request rises with the next core_clk edge in the given quarter of a core cycle,
+  // and the reset follows at the given point of a cfg_clk cycle. Edges are chosen on the
+  // standard clocks' picoseconds, so that a scaled run picks the same ones.
+  task automatic reset_behind_request(input int quarter, input int point, input bit own_write,
+                                      input logic [11:0] address, input logic [31:0] data,
+                                      input logic [31:0] kept, output bit wrote);
+    longint core_ps;
+    longint lead_ps;
+    int waited;
+    real part;
+    logic [31:0] value;
+
+    // request edge
+    core_ps = longint'(core_period_ns / time_scale * 1000.0);
+    for (waited = 0; waited < 64; waited++) begin
+      @(negedge cfg_clk);
+      lead_ps = longint'(standard_time(core_edge_ns) * 1000.0)
+                - longint'(standard_time($realtime + 1.5 * cfg_period_ns) * 1000.0);
+      lead_ps = (lead_ps % core_ps + core_ps) % core_ps;
+      if (lead_ps > 0 && lead_ps * 4 / core_ps == quarter)
+        break;
+    end
+    if (waited == 64)
+      fail($sformatf("no cfg_clk edge in 64 cycles puts the request in quarter %0d of core_clk", quarter));
+    part = (point + 0.5) / RESET_POINTS;
+    if (point == 0)
+      $display("AIM cfg reset behind a request, quarter %0d: request rises %0.3f core cycles before core_clk",
+               quarter, real'(lead_ps) / real'(core_ps));
+
+    // own command, then the reset with a write on the lines
+    if (own_write)
+      reg_start(1'b1, address, kept);
+    else
+      reg_start(1'b0, ADDR_ID, 32'h0);
+    repeat (2)
+      @(posedge cfg_clk);
+    pause(part * cfg_period_ns / time_scale);
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    repeat (3)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+
+    // nothing else written
+    reg_read32(address, value);
+    wrote = value !== kept;
+    if (wrote) begin
+      fail($sformatf("%s request rose %0.3f core cycles before core_clk, cfg reset %0.3f cfg_clk cycles after it: %h reads %h, expected %h",
+                     own_write ? "write" : "read", real'(lead_ps) / real'(core_ps), part, address, value, kept));
+      reg_write32(address, kept);
+    end
+  endtask
+
   // register port only: the coefficient memories hold a few known words
   task automatic run_handshake();
     logic [31:0] data;
@@ -1556,6 +1622,9 @@ module asrc_tb;
     logic [11:0] value [16];
     int first;
     int second;
+    logic [31:0] threshold;
+    bit wrote;
+    int writes;
     watchdog_ns = 2.0e6;
     cfg_period_ns = cfg_ns(cfg_default_ns);
     make_symbols(32'h0F0F_1357);
@@ -1599,6 +1668,27 @@ module asrc_tb;
         expect_register(ADDR_COEF + 12'(index[second]), coef_word(value[second]), "write after a cfg reset");
       end
     end
+
+    // cfg reset behind a request, a write to LOCK_THRESHOLD or to a coefficient on the lines
+    reg_read32(ADDR_LOCK_THRESHOLD, threshold);
+    writes = 0;
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (point % 2 == 0)
+          reset_behind_request(quarter, point, point % 4 == 2, ADDR_LOCK_THRESHOLD, 32'h1339, threshold, wrote);
+        else
+          reset_behind_request(quarter, point, point % 4 == 3, ADDR_COEF + 12'(index[6]), coef_word(~value[6]),
+                               coef_word(value[6]), wrote);
+        writes += wrote;
+      end
+    end
+    for (int copy = 0; copy < STREAMS; copy++) begin
+      reg_write32(ADDR_COEF_SELECT, 32'(copy));
+      expect_register(ADDR_COEF + 12'(index[6]), coef_word(value[6]), $sformatf("copy %0d after the cfg resets", copy));
+    end
+    reg_write32(ADDR_COEF_SELECT, 32'h0);
+    $display("HANDSHAKE cfg resets behind a request: the lines driven through the reset written in %0d of %0d",
+             writes, 4 * RESET_POINTS);
 
     // cfg reset just after a core reset, while a read is in flight
     for (int trial = 0; trial < 8; trial++) begin
