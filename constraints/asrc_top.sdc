@@ -68,9 +68,9 @@ set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
 set access [unit_objects get_cells u_reg_port access_*]
 set command [unit_objects get_pins u_regs command_*/D]
-# Address, write flag and data are held from before the request rises until
-# the acknowledge falls, and core_clk loads them only once the synchronized
-# request is high.
+# Address, write flag and data load at the cfg_clk edge that first sees reg_req
+# high, one edge before the request rises, and hold until the master raises
+# reg_req again; core_clk loads them only once the synchronized request is high.
 set_max_delay 4.0 -ignore_clock_latency -from $access -to $command
 # no hold check between unrelated clocks
 set_false_path -hold -from $access -to $command

@@ -725,11 +725,12 @@ placement is ``runs/fast-trial-1.rst``.
      - The claim is limited to the core and converter domains. The
        bench counts lock from the end of programming, as the
        specification's section Lock now says, and runs every case at
-       both grades' ratios. The estimate itself was wrong in sign: with
-       the bench's master, loading at the chip's ``cfg_clk`` ends 3,076
-       cycles earlier at grade F (run bench-clocks-1). A register read
-       with a master on the rising ``cfg_clk`` edge takes 13 ``cfg_clk``
-       cycles at grade F in every access (run access-time-1).
+       both grades' ratios. With the bench's master, loading at the
+       chip's ``cfg_clk`` ended 3,076 cycles earlier at grade F in
+       release 1.8 (run bench-clocks-1) and ends 2,921 cycles later since
+       release 1.9 (run access-time-2). A register read with a master on
+       the rising ``cfg_clk`` edge takes 13 ``cfg_clk`` cycles at grade F
+       in every access (runs access-time-1 and access-time-2).
      - the bench runs at grade F's clocks and the scaled runs
        (``make grade-runs``, ``make scaled-runs``)
      - closed
@@ -783,11 +784,12 @@ Three findings on release 1.5 were taken up in release 1.6.
      - medium
      - Counted from the waveforms of the bench's first coefficient write
        at both grades (run bench-clocks-1); ``cfg_clk`` is 20 ns at both
-       grades. A register access's acknowledge rises on the fifth
-       ``core_clk`` edge after the request register, and a read with a
-       master on the rising ``cfg_clk`` edge takes 13 ``cfg_clk``
-       cycles, or 14 in about a third of the reads at the standard grade
-       and none at grade F (run access-time-1).
+       grades. A register access's acknowledge rises on the sixth
+       ``core_clk`` edge after the request register (the fifth until
+       release 1.8, run access-time-1), and a read with a master on the
+       rising ``cfg_clk`` edge takes 13 ``cfg_clk`` cycles at grade F and
+       14 in nearly every read at the standard grade (run
+       access-time-2).
      - the grade runs
      - closed
    * - S3
@@ -1041,8 +1043,67 @@ the design, gave a second finding.
        value that the registers never held. No configuration register or
        coefficient changes.
      - low
-     - Not changed in release 1.8. The reply would have to wait one more
-       cycle for ``clear_n``, which moves the handshake's timing.
-     - found by reading; the reset-crossing check judges one step and
-       does not show it
-     - open
+     - Release 1.9: ``read_value`` passes through ``reply_value``, and the
+       reply goes out one edge later and only while ``clear_n`` is high,
+       so an access caught by the reset is performed again after it. A
+       register access takes one more ``core_clk`` cycle (run
+       access-time-2).
+     - ``make reset-crossings``, which now follows caught values until the
+       registered clear acts, fails on release 1.8's netlists with this
+       path and passes after the fix (run reset-crossing-2)
+     - closed
+
+Findings on release 1.8
+-----------------------
+
+Release 1.9 takes up two faults of the register handshake's resets. The
+reset-crossing check, extended to values caught at a reset's assertion,
+showed the second one's cause at further places, in the partition too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A cfg reset asserts while a request is in the core side's
+       synchronizer, and the abandoned master drives a write of 0x1339 to
+       ``LOCK_THRESHOLD`` with ``reg_req`` low. At the standard grade's
+       clocks the sequencer's load edge can come after the next
+       ``cfg_clk`` edge, at which the port's access word had taken those
+       lines, and the core performs a write that no request carried; with
+       address bit 11 set it writes a coefficient into all four
+       partitions. Release 1.7's cfg reset cleared the synchronizer and
+       hid it.
+     - serious
+     - The access word loads at the first ``cfg_clk`` edge that sees
+       ``reg_req`` high, from an edge detect without a reset, and holds
+       until the master raises ``reg_req`` again.
+     - the handshake run's 160 trials of a cfg reset behind a request, 27
+       of which fail on release 1.8's RTL, and the mutant
+       ``access_word_unheld`` in ``make mutant-kills`` (run
+       access-word-1)
+     - closed
+   * - R2
+     - A register that takes a reset on its registered clear catches a
+       mix of old and reset bits at the assertion and passes it on before
+       the clear acts: the sequencer's state from the partitions'
+       ``coef_ack`` into the acknowledge and the coefficient command, the
+       read side's level, running and slip flags from the write pointer's
+       synchronizer into the top's registers, which a converter reset
+       does not hold, and the write side's enable and pointer into the
+       FIFO's write port, besides release 1.7's R2.
+     - medium
+     - ``coef_ack`` enters the sequencer through a register under
+       ``clear_n``; the FIFO's pointer synchronizers take no reset; the
+       reply as in release 1.7's R2.
+     - ``make reset-crossings``: 1,391 late crossing paths in 79 groups
+       on release 1.8's netlists, none after the fixes; the coefficient
+       RAM addresses and the strobe offset stand as accepted entries with
+       their reasons (run reset-crossing-2)
+     - closed

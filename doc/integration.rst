@@ -11,18 +11,35 @@ Specification.
 
 Figures in this document come from the clean build clean-build-5 at
 commit 92c70ee and its layout (release 1.3), unless the text names
-another run. The sections Release 1.8, Release 1.6, Release 1.5, Release
-1.4, Release 1.3 and Release 1.2 give what those releases change; release
-1.7 changed the testbench alone.
+another run. The sections Release 1.9, Release 1.8, Release 1.6, Release
+1.5, Release 1.4, Release 1.3 and Release 1.2 give what those releases
+change; release 1.7 changed the testbench alone.
+
+Release 1.9
+-----------
+
+Release 1.9 changes the register handshake and the partition's FIFO
+pointer synchronizers, and lays out both levels again. A cfg reset can no
+longer make the core perform a write that no master issued: an access
+that the core still starts after the reset performs the command, address
+and data that the master held while ``reg_req`` was high (specification,
+section Resets). A core reset during a register read returns the
+register's value from before the reset or its reset value, never a mix of
+the two. A register access takes one more ``core_clk`` cycle: a read
+takes 14 ``cfg_clk`` cycles at the standard grade with a master on the
+rising edge, and 13 at grade F (specification, section Speed grade F).
+The register map, ports, port budgets, clocks, resets, scan ports, pins
+and outlines do not change.
 
 Release 1.8
 -----------
 
 Release 1.8 changes two rules of the top's own logic. A cfg reset no
 longer clears the core side's request synchronizer and acknowledge, so it
-can never make the core perform a write that no master issued; an access
-whose request has already reached the core when the cfg reset asserts can
-still be performed. A stream enabled again in ``CONTROL`` while locked near
+no longer lands in the sequencer's capture window; an access whose
+request has already reached the core when the cfg reset asserts can
+still be performed, and in release 1.8 it could take lines that the
+master drove after the reset (section Release 1.9). A stream enabled again in ``CONTROL`` while locked near
 its home comes back in use about 4,700 cycles later, where it had stayed
 out of use (specification, sections Resets and Streams in use). The
 register map, ports, port budgets, clocks, resets, scan ports and pins do

@@ -304,22 +304,22 @@ Because ``cfg_clk`` stays at 50 MHz, a ``cfg_clk`` cycle is 3.025 core
 cycles in place of 2.75. The handshake responds to synchronized events
 and counts no cycles, so its function is the same, but everything that
 follows register traffic moves in core cycles. For a register access the
-acknowledge rises on the fifth ``core_clk`` edge after the port's request
-register (two synchronizer flops, the sequencer's load, its access and
-the acknowledge) and falls on the third edge after the request falls. A
-coefficient access waits as well for every partition's answer, which put
-the rise on the twelfth edge in the bench's first coefficient write (run
-bench-clocks-1). A master that drives ``reg_req`` from a ``cfg_clk``
-register and takes ``reg_ack`` at the first ``cfg_clk`` edge that shows it
-changed completes a register read in 13 ``cfg_clk`` cycles, or in 14 when
-the acknowledge's fall misses the next ``cfg_clk`` edge: in 263 of 800
-back-to-back reads of ``ID`` at the standard grade and in none at grade F
-(run access-time-1). The bench's master runs on the falling edge. With
-it, loading the 2,048 coefficient words at the chip's ``cfg_clk`` ended
-3,076 core cycles earlier at grade F than at the standard grade, and
-1,856 core cycles later at the bench's 8 ns ``cfg_clk`` (run
-bench-clocks-1). The lock bound counts from the end of programming
-(section Lock), so it does not move with either.
+acknowledge rises on the sixth ``core_clk`` edge after the port's request
+register (two synchronizer flops, the sequencer's load, its access, the
+reply register and the acknowledge) and falls on the third edge after the
+request falls. A coefficient access waits as well for every partition's
+answer, which the sequencer takes through a register of its own. A master
+that drives ``reg_req`` from a ``cfg_clk`` register and takes ``reg_ack``
+at the first ``cfg_clk`` edge that shows it changed completes a register
+read in 13 ``cfg_clk`` cycles at grade F. At the standard grade it takes
+14, and 13 or 15 where the ``core_clk`` phase moves an edge of the
+acknowledge across a ``cfg_clk`` edge: 12 and at most 2 of 800
+back-to-back reads of ``ID`` (run access-time-2). The bench's master runs
+on the falling edge. With it, loading the 2,048 coefficient words at the
+chip's ``cfg_clk`` ended 2,921 core cycles later at grade F than at the
+standard grade, and 2,721 core cycles later at the bench's 8 ns
+``cfg_clk`` (run access-time-2). The lock bound counts from the end of
+programming (section Lock), so it does not move with either.
 
 I/O budgets
 -----------
@@ -1194,8 +1194,12 @@ raw port drives the reset directly during test.
        the cfg reset reaches them only as the request's fall, through the
        synchronizer, so an access whose request is in the synchronizer
        when the cfg reset asserts can still start in the next two
-       ``core_clk`` cycles and is then performed. Core configuration and
-       the coefficients are kept.
+       ``core_clk`` cycles and is then performed. It performs the
+       master's own command, with the address and data held while
+       ``reg_req`` was high: the port takes them at the first ``cfg_clk``
+       edge that sees ``reg_req`` high and keeps them, through the reset
+       too, until the master raises ``reg_req`` again. Core configuration
+       and the coefficients are kept.
 
 A cfg reset abandons the master's access, and a core reset that meets
 the abandoned access before the core has performed it drops it, since no
@@ -1210,7 +1214,14 @@ reset synchronously: the synchronized reset is registered once more and
 applied as a synchronous clear, and the memory enable is cleared in the
 same edge, so that an access in flight completes with its address held.
 The FIFO's read enable follows ``consume``, which the same clear takes low
-through ``running``.
+through ``running``. Such a register can catch a mix of old and reset bits
+at the edge at which the reset asserts, so it passes its value outside the
+reset only through a second register under the same clear, at an edge
+gated by the clear: a register read's reply goes out one edge behind
+``read_value``, and only while the registered clear is high. For the same
+reason the FIFO's pointer synchronizers take no reset. They follow the
+other side's Gray pointer, which that side's reset clears, and the
+registers behind them clear before a mixed pointer can reach them.
 
 The top passes ``core_rst_n`` and ``adc_rstN_n`` raw to the partitions,
 so the five core-domain synchronizers release within one cycle of each

@@ -73,7 +73,7 @@ reason = "four-phase acknowledge on core_clk, read on cfg_clk through two flops"
 scheme = "qualified"
 from = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
 to = ["u_regs.command_write", "u_regs.command_addr", "u_regs.command_wdata"]
-reason = "held from before the request rises until the acknowledge falls, and loaded on core_clk once the synchronized request is high"
+reason = "loaded at the cfg_clk edge that first sees reg_req high, one edge before the request rises, and held until the master raises reg_req again, after the acknowledge falls or, after a cfg reset, two cfg_clk edges after reg_req fell; loaded on core_clk once the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
