@@ -117,7 +117,7 @@ KILL_CASES := phase_next_bit8:datapath fifo_write_enable_stuck:datapath coef_ind
 KILL_LOOP_CASES := regs_wake_bit2 strobe_residue_bit2
 # cases that a run no longer catches, kept and reported as misses; one that is caught again fails
 # until it leaves this list
-KILL_MISSES := home_window_stream3:short_resets
+KILL_MISSES :=
 KILL_BUILD := $(CHECKS_BUILD)/kills
 # the tree whose rtl/ and tb/ the mutants go into, and its file list below it
 KILL_ROOT ?= .
