@@ -16,9 +16,8 @@ HANDOFF_TOP_SIGNOFF := $(SIGNOFF_BUILD)/$(TOP)
 HANDOFF_CLOCK_REPORT := top-clock-report
 endif
 # each file that differs from the last release's hand-off, with its reason, in changes.csv, and
-# each level's LEF held to the last release's outline, pins and pin layers; release 1.7 kept
-# release 1.6's layouts and views, so release 1.6's manifests stand for both
-HANDOFF_PREVIOUS ?= tests/handoff/release_1.6
+# each level's LEF held to the last release's outline, pins and pin layers, those of release 1.8
+HANDOFF_PREVIOUS ?= tests/handoff/release_1.8
 handoff_compare = python3 scripts/handoff_manifest.py compare $(1) --previous $(HANDOFF_PREVIOUS)/$(2).csv \
   --reasons tests/handoff/changes_$(2).csv
 signoff_corner.slow := slow_1p08V_125C
