@@ -181,7 +181,7 @@ Derived bounds
 ~~~~~~~~~~~~~~
 
 A register access, from ``reg_req`` rising to ``reg_ack`` seen high by the
-master, must take at most 6 ``cfg_clk`` cycles plus 20 ``core_clk``
+master, must take at most 6 ``cfg_clk`` cycles plus 22 ``core_clk``
 cycles. The ``cfg_clk`` part covers the input register, the two-flop
 acknowledge synchronizer, the output register, one cycle of phase and the
 master's sampling on the falling edge. The ``core_clk`` part covers the
@@ -189,8 +189,9 @@ two-flop request synchronizer with one cycle of phase, decoding and issue
 to the partitions with their input registers (3), the coefficient command
 (``coef_ack`` within 10 cycles, because at most five strobes come in a
 row at the clamped strobe rate), and ``coef_ack`` back through the
-partition's output register, the top's input register and the acknowledge
-register (3). At the specified clocks this is 265 ns.
+partition's output register, the top's and the sequencer's input
+registers, the reply register and the acknowledge register (5). At the
+specified clocks this is 280 ns.
 
 A reader that starts must see ``LEVEL`` between 120 and 136 when first read
 after ``running`` rises. It starts at 128, and the level as read can lag
@@ -333,15 +334,21 @@ default; the bench takes its clocks as run options (section Release
    * - ``handshake``
      - Register map, then with traffic: a cfg reset at 12 points of a
        coefficient read, each followed by a read or write in the first
-       cycle after release; a cfg reset just after a core reset while a
-       read is in flight, followed by a write (8 points); a core reset at
-       16 points of a read and at 8 points of a coefficient write; an
-       access started during a core reset.
+       cycle after release; a cfg reset behind a request at 40 points of
+       a ``cfg_clk`` cycle in each quarter of a ``core_clk`` cycle, the
+       master driving a write of ``LOCK_THRESHOLD`` or of a coefficient
+       with ``reg_req`` low through the reset (160 trials); a cfg reset
+       just after a core reset while a read is in flight, followed by a
+       write (8 points); a core reset at 16 points of a read and at 8
+       points of a coefficient write; an access started during a core
+       reset.
      - Reset values, field widths, read-only and unlisted addresses as in
        the interface. Every access after a reset returns its own data,
-       and every write reads back. Each read across a core reset is
-       acknowledged once. ``reg_ack`` stays low while the core is in
-       reset. Monitor rules hold throughout.
+       and every write reads back. No line driven with ``reg_req`` low
+       is written, and the target keeps its value in every partition.
+       Each read across a core reset is acknowledged once. ``reg_ack``
+       stays low while the core is in reset. Monitor rules hold
+       throughout.
      - R2, R11, L5, register map
    * - ``coefficients``
      - One coefficient with every converter in reset, then the full table

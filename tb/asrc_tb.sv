@@ -606,10 +606,11 @@ module asrc_tb;
   int latency_accesses = 0;
 
   // request register, two-flop synchronizer, decode and issue, partition input register,
-  // the free cycle (coef_ack within 10 cycles), coef_ack and top registers, acknowledge
-  // synchronizer, output register and the master sampling on the falling edge
+  // the free cycle (coef_ack within 10 cycles), coef_ack, top and sequencer input registers,
+  // reply register, acknowledge synchronizer, output register and the master sampling on the
+  // falling edge
   function automatic real latency_bound_ns();
-    return 6.0 * cfg_period_ns + 20.0 * core_period_ns;
+    return 6.0 * cfg_period_ns + 22.0 * core_period_ns;
   endfunction
 
   // Accesses aimed at a reset: where one that starts at a release is taken, and where a reset
