@@ -93,7 +93,7 @@ handoff-top: stream-views $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/fi
 	  --block $(STREAM) $(STREAM_VIEWS)/$(STREAM).lef $(STREAM_BUILD)/final.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(signoff_corner.$(corner)) $(HANDOFF_TOP)/$(TOP)_$(corner).lib \
 	    $(HANDOFF_LOGS)/wrapper_$(corner).tsv $(HANDOFF_TOP_SIGNOFF)/timing/func/$(signoff_corner.$(corner))/sta.tsv) \
-	  --table $(HANDOFF_TOP)/view_check.csv
+	  --dominated tests/handoff/view_dominated.csv --table $(HANDOFF_TOP)/view_check.csv
 	python3 scripts/scan_chain_list.py --netlist $(HANDOFF_TOP_BUILD)/final.v --top $(TOP) \
 	  --chains $(HANDOFF_TOP_BUILD)/scan_chains.txt \
 	  --block $(STREAM_BUILD)/final.v $(STREAM) $(STREAM_BUILD)/scan_chains.txt core_clk,adc_clk \

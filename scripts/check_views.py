@@ -178,7 +178,7 @@ def check_gds(args, faults):
           f"{len(masters)} masters of its netlist")
 
 
-def signoff_slacks(path, ports, faults):
+def signoff_slacks(path, ports, faults, endpoints=None):
     slacks = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
@@ -194,11 +194,66 @@ def signoff_slacks(path, ports, faults):
             continue
         check = "setup" if fields[1] == "max" else "hold"
         port = fields[5] if fields[3] == "1" else fields[6]
+        if endpoints is not None and fields[3] == "0":
+            endpoints.append((check, fields[5], fields[6], slack))
         if port not in ports:
             continue
         key = (check, port)
         slacks[key] = min(slacks.get(key, float("inf")), slack)
     return slacks
+
+
+# Sign-off lists the worst path of each endpoint alone. A port whose every path ends at a
+# register whose worst path starts at another port, such as a data input that a request
+# enables, therefore has no sign-off line. Each such port is listed with the endpoints
+# it reaches and the port that dominates them, and the check holds the entry to sign-off's
+# table: the endpoints start at that port alone, and the view's slack of the listed port
+# is no less than sign-off's worst at those endpoints by more than the input bound.
+def read_dominated(path):
+    entries = []
+    with open(path, newline="") as stream:
+        rows = list(csv.reader(stream))
+    if not rows or [cell.strip() for cell in rows[0]] != ["ports", "check", "endpoints", "start", "reason"]:
+        raise SystemExit(f'{path}: the first line must be "ports,check,endpoints,start,reason"')
+    for number, row in enumerate(rows[1:], 2):
+        if not row or not "".join(row).strip():
+            continue
+        if len(row) != 5 or not all(cell.strip() for cell in row) or row[1].strip() not in ("setup", "hold"):
+            raise SystemExit(f"{path}:{number}: expected a port pattern, setup or hold, an endpoint pattern, "
+                             f"a port and a reason")
+        entries.append([cell.strip() for cell in row] + [0])
+    return entries
+
+
+def glob(pattern):
+    return re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+
+
+def check_dominated(corner, entries, signoff, view, endpoints, bound, faults, rows):
+    for entry in entries:
+        pattern, check, endpoint_pattern, start, reason, _ = entry
+        listed = [port for kind, port in view if kind == check and glob(pattern).fullmatch(port)]
+        reached = [line for line in endpoints if line[0] == check and glob(endpoint_pattern).fullmatch(line[1])]
+        if not listed or not reached:
+            faults.append(f"{corner}: dominated entry {pattern}: {len(listed)} ports through the view, "
+                          f"{len(reached)} sign-off endpoints matching {endpoint_pattern}")
+            continue
+        others = sorted({line[2] for line in reached if line[2] != start})
+        if others:
+            faults.append(f"{corner}: dominated entry {pattern}: endpoints {endpoint_pattern} also start at {others[0]}")
+            continue
+        worst = min(line[3] for line in reached)
+        for port in listed:
+            if (check, port) in signoff:
+                faults.append(f"{corner}: dominated entry {pattern}: {port} has a {check} line at sign-off")
+                continue
+            entry[5] += 1
+            signoff[check, port] = None
+            if view[check, port] < worst - bound:
+                faults.append(f"{corner}: {port} {check} {view[check, port]:.4f} ns through the view, below "
+                              f"sign-off's worst {worst:.4f} ns at {endpoint_pattern} by more than {bound:.3f} ns")
+        rows.append([corner, f"dominated by {start}", check, len(listed), f"{worst:.4f}",
+                     f"{min(view[check, port] for port in listed):.4f}", "", "not compared", f"{bound:.3f}", "met"])
 
 
 def view_slacks(path, faults):
@@ -228,7 +283,7 @@ def compare(corner, signoff, view, ports, bound, faults, rows):
             faults.append(f"{corner}: no {direction} of the netlist is among the {name}")
             continue
         for check in checks:
-            both = [port for port in members if (check, port) in signoff and (check, port) in view]
+            both = [port for port in members if signoff.get((check, port)) is not None and (check, port) in view]
             if not both:
                 faults.append(f"{corner}: {name} have no {check} slack both at sign-off and through the view")
                 continue
@@ -245,6 +300,8 @@ def compare(corner, signoff, view, ports, bound, faults, rows):
             rows.append([corner, name, check, len(both), f"{worst_signoff:.4f}", f"{worst_view:.4f}",
                          f"{difference:+.4f}", reading, f"{limit:.3f}", result])
     for port in sorted(set(signoff) | set(view)):
+        if signoff.get(port, 0.0) is None:
+            continue
         if port not in view:
             faults.append(f"{corner}: {port[1]} has {port[0]} slack at sign-off and no path through the view")
         elif port not in signoff:
@@ -275,10 +332,13 @@ def main():
                         help="most that an output group may read below sign-off, ns")
     parser.add_argument("--bound-reset", type=float, default=RESET_BOUND_NS,
                         help="most that the raw resets may read below sign-off, ns")
+    parser.add_argument("--dominated", help="ports that sign-off lists under another port's start, with the "
+                        "endpoints and that port")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
     ports = netlist_ports(args.netlist, args.top)
+    dominated = read_dominated(args.dominated) if args.dominated else []
     faults = []
     check_lef(args, ports, faults)
     if args.gds:
@@ -292,9 +352,16 @@ def main():
         if missing:
             continue
         check_liberty(corner, liberty, args.top, ports, faults)
-        compare(corner, signoff_slacks(signoff_table, ports, faults), view_slacks(view_table, faults), ports,
+        endpoints = []
+        signoff = signoff_slacks(signoff_table, ports, faults, endpoints)
+        view = view_slacks(view_table, faults)
+        check_dominated(corner, dominated, signoff, view, endpoints, args.bound_input, faults, rows)
+        compare(corner, signoff, view, ports,
                 {"input": args.bound_input, "output": args.bound_output, "raw resets": args.bound_reset},
                 faults, rows)
+    for pattern, check, *_, used in dominated:
+        if not used:
+            faults.append(f"dominated entry {pattern} ({check}) matches no port in any corner")
     given = [corner for corner, *_ in args.corner]
     for corner in sorted(signoff_corners(table for *_, table in args.corner) - set(given)):
         faults.append(f"{corner}: timed by sign-off, but no view of it is checked")

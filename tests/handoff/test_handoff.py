@@ -89,11 +89,13 @@ VIEW_PORTS = {
 VIEW_CORNERS = {"slow_1p08V_125C": (1.08, 125), "typ_1p20V_25C": (1.2, 25), "fast_1p32V_m40C": (1.32, -40)}
 
 
-def view_check(tmp_path, offsets={}, corners=VIEW_CORNERS, drop=(), unreported=()):
+def view_check(tmp_path, offsets={}, corners=VIEW_CORNERS, drop=(), unreported=(), signoff_extra=(), view_extra=(),
+               options=()):
     """Check a level whose view reads sign-off's slack plus offsets[(corner, check, port)]."""
     tmp_path.mkdir(parents=True, exist_ok=True)
-    ports = ["core_clk"] + list(VIEW_PORTS)
+    ports = ["core_clk"] + list(VIEW_PORTS) + [port for port, _ in view_extra if port not in VIEW_PORTS]
     directions = {port: VIEW_PORTS.get(port, ("input",))[0] for port in ports}
+    ports = list(dict.fromkeys(ports))
     (tmp_path / "level.v").write_text(
         "module level (" + ", ".join(ports) + ");\n"
         + "".join(f" {directions[port]} {port.replace('[0]', '')};\n" if "[" not in port
@@ -127,13 +129,15 @@ def view_check(tmp_path, offsets={}, corners=VIEW_CORNERS, drop=(), unreported=(
                 else:
                     signoff.append(f"slack\t{delay}\t{check}\t0\t{slack:.6f}\tcapture/D\t{port}")
                 view.append(f"{corner}\t{check}\t{port}\t{slack + offsets.get((corner, check, port), 0.0):.4f}")
+        signoff += list(signoff_extra)
+        view += [f"{corner}\tsetup\t{port}\t{slack:.4f}" for port, slack in view_extra]
         if corner not in unreported:
             (folder / "sta.tsv").write_text("\n".join(signoff) + "\n")
         (tmp_path / f"wrapper_{corner}.tsv").write_text("\n".join(view) + "\n")
         if corner in corners:
             arguments += ["--corner", corner, liberty, tmp_path / f"wrapper_{corner}.tsv", folder / "sta.tsv"]
     return run(SCRIPTS / "check_views.py", "--top", "level", "--netlist", tmp_path / "level.v",
-               "--def", tmp_path / "level.def", "--lef", tmp_path / "level.lef", *arguments,
+               "--def", tmp_path / "level.def", "--lef", tmp_path / "level.lef", *arguments, *options,
                "--table", tmp_path / "view_check.csv")
 
 
@@ -190,6 +194,45 @@ def test_view_check_fails_what_is_missing(tmp_path):
     result = view_check(tmp_path / "report", unreported=["typ_1p20V_25C"])
     assert result.returncode == 1
     assert "typ_1p20V_25C: no file" in result.stdout
+
+
+# reg_addr loads under reg_req's enable, so sign-off lists its register under reg_req alone
+DOMINATED_SIGNOFF = ["slack\tmax\tsetup\t0\t10.800000\taccess_addr$_DFFE_/D\treg_req"]
+DOMINATED = "ports,check,endpoints,start,reason\nreg_addr,setup,access_addr*/D,reg_req,enabled by reg_req\n"
+
+
+def dominated_check(tmp_path, entries, signoff=DOMINATED_SIGNOFF, view_slack=11.0):
+    tmp_path.mkdir(parents=True, exist_ok=True)
+    options = []
+    if entries is not None:
+        (tmp_path / "dominated.csv").write_text(entries)
+        options = ["--dominated", tmp_path / "dominated.csv"]
+    return view_check(tmp_path, signoff_extra=signoff, view_extra=[("reg_addr[0]", view_slack)], options=options)
+
+
+def test_view_check_holds_dominated_ports_to_their_entry(tmp_path):
+    result = dominated_check(tmp_path / "unlisted", None)
+    assert result.returncode == 1
+    assert "reg_addr[0] has a setup path through the view and none at sign-off" in result.stdout
+
+    result = dominated_check(tmp_path / "listed", DOMINATED.replace("reg_addr,", "reg_addr*,"))
+    assert result.returncode == 0, result.stdout
+    assert "slow_1p08V_125C,dominated by reg_req,setup,1,10.8000,11.0000,,not compared,0.050,met" in \
+        (tmp_path / "listed" / "view_check.csv").read_text().splitlines()
+
+    result = dominated_check(tmp_path / "below", DOMINATED.replace("reg_addr,", "reg_addr*,"), view_slack=10.7)
+    assert result.returncode == 1
+    assert "below sign-off's worst 10.8000 ns at access_addr*/D" in result.stdout
+
+    other = DOMINATED_SIGNOFF + ["slack\tmax\tsetup\t0\t10.900000\taccess_addr$_DFFE_1/D\tcapture/Q"]
+    result = dominated_check(tmp_path / "other", DOMINATED.replace("reg_addr,", "reg_addr*,"), signoff=other)
+    assert result.returncode == 1
+    assert "endpoints access_addr*/D also start at capture/Q" in result.stdout
+
+    result = dominated_check(tmp_path / "unused", DOMINATED.replace("reg_addr,", "reg_addr*,")
+                             + "reg_wdata*,setup,access_addr*/D,reg_req,no such port\n")
+    assert result.returncode == 1
+    assert "dominated entry reg_wdata*" in result.stdout
 
 
 LEF = """MACRO block
