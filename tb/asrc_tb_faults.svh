@@ -213,9 +213,11 @@
     reg_read32(ADDR_SLIP, slip);
     $display("FAULT %s: from %0.0f to %0.0f ns, SLIP %h", label, start_ns, return_ns, slip);
     report_alignment(label);
-    // the settling point and the judged start can coincide, and a scaled run's times then
-    // differ by rounding alone, so a tie of less than half a cycle counts as none
-    if ((start_ns > settled_ns ? start_ns : settled_ns) < judged_ns - 0.5 * core_period_ns)
+    // The analysis judges whole windows of outputs, at least two, so a span of the others
+    // alone that holds fewer, as when the settling point meets the judged start, is judged
+    // with all four streams from there.
+    if ((first_output_after(judged_ns) - first_output_after(start_ns > settled_ns ? start_ns : settled_ns) - 2)
+        / WINDOW_OUTPUTS >= 2)
       check_timing(start_ns > settled_ns ? start_ns : settled_ns, judged_ns, others, 1'b1, {label, ", the others"});
     else
       $display("TIMING %s, the others: the bounds apply from %0.0f ns, so all four streams are judged together from there",
