@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.9
+-----------
+
+Release 1.9 of Coelacanth-ASRC mends two faults of the register
+handshake's resets and the same cause in the partition's FIFO pointer
+synchronizers, and lays out both levels again. The outlines, pins, pin
+layers, ports, register map and budgets do not change. The clean build
+clean-build-11 of commit bd74b3e gives SIGNOFF PASS for both levels in the
+ordinary run and at the release bars, with every project check passing;
+the top's setup slack is 0.933 ns, hold 0.092 ns and power 179.63 mW.
+
+What changed
+~~~~~~~~~~~~
+
+- The register port takes the access word at the first ``cfg_clk`` edge
+  that sees ``reg_req`` high and keeps it until the master raises
+  ``reg_req`` again. In release 1.8 it followed the lines at every edge,
+  so an access that the core still started after a cfg reset could
+  perform lines that the abandoned master drove with ``reg_req`` low, a
+  write that no request carried (design review, release 1.8 findings R1).
+- A register read's reply passes through ``reply_value`` and goes out one
+  edge later, only while the core reset's registered clear is high, and
+  the sequencer takes the partitions' ``coef_ack`` through a register of
+  its own. A core reset during a read can no longer return a mix of old
+  and reset values (release 1.7 findings R2). A register access takes one
+  more ``core_clk`` cycle: 14 ``cfg_clk`` cycles at the standard grade
+  with a master on the rising edge, 13 at grade F (run access-time-2).
+- The partition's FIFO pointer synchronizers take no reset, so that a
+  stream's reset no longer hands a mixed pointer to the level, running
+  and slip outputs or to the FIFO's write port (release 1.8 findings R2).
+- ``make reset-crossings`` follows a value caught at a reset's assertion
+  until the registered clear acts (run reset-crossing-2); the handshake
+  run asserts a cfg reset behind a request in 160 trials (run
+  access-word-1); the mutant ``access_word_unheld`` joins ``make
+  mutant-kills``; the fault runs judge the streams without a fault alone
+  only over a span that holds two analysis windows, which a scaled run and
+  one case of the offset sweep had failed on (run ppm-sweep-4).
+- ``make bit-exact`` against release 1.8 (58c27c8): all 12 runs depart at
+  the first register access, as the acknowledge comes a cycle later. The
+  hand-off compares with release 1.8's manifests.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+SIGNOFF PASS for ``asrc_stream`` and ``asrc_top`` in the ordinary run and
+at the release bars, with nothing pending, and every project check
+passing in the same clean build.
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make reset-crossings`` accepts two destinations with written reasons
+  (the coefficient RAM addresses and the strobe offset) and counts each
+  register's edges on its own clock; a register whose logic reads the
+  registered clear is taken as cleared or gated by it without proof.
+- Stated limits (specification): a converter fault before the first
+  alignment decision holds the other streams' alignment until the stream
+  locks again; the restart with two streams enabled has no bound; the
+  lock bound assumes no missing converter samples and does not hold after
+  ``core_clk`` stops, after which software resets the core.
+- Sign-off's new draw of the top's mutants: the own bench catches 26 of
+  30 and 17 of 20 in control logic, above the release bars. Survivor 3
+  has no test, 11 (``request_seen`` stuck at 0) and 1 are outcome free
+  under the interface, 13 is proved equal, 95 is caught only by the
+  extra bench's faults run, and 99 and 102 only by the loop and gating
+  checks.
+- The bench took 40.7 s of simulator time in clean-build-11, above the 40
+  s after which sign-off notes that its gate-level and mutant runs slow
+  down.
+- Grade F is not signed off, and the rest of release 1.8's list stands:
+  design review A2, A3, A6 and A12 are stated limitations, A9 is not
+  taken, the sweep covers the runs' own paths and phases, and the FIFO
+  read enable stays the partition's worst setup path.
+
 Release 1.8
 -----------
 
@@ -22,7 +96,8 @@ What changed
   register or coefficient that no master named (design review, release
   1.7 findings, R1). The cfg reset now reaches the core only through the
   request's synchronizer, and an access whose request is already in it
-  can still start and is performed.
+  can still start and is performed, in release 1.8 with the lines that
+  the port holds at that edge (release 1.8 findings R1).
 - ``make reset-crossings`` checks the synthesized netlists for registers
   cleared by one reset whose value reaches a register that the same reset
   does not hold. It runs in ``make ci`` and ``make signoff``.
@@ -52,6 +127,11 @@ Known misses and weaknesses
 - A core reset in the capture window of a register read's load can return
   a mix of the register's old and reset values to the master (release 1.7
   findings, R2). No configuration changes.
+- A cfg reset while a request is in the core side's synchronizer can make
+  the core perform lines that the master drives after the reset
+  (release 1.8 findings R1), and a stream's reset can hand a mixed FIFO
+  pointer to the top's status registers and the FIFO's write port
+  (release 1.8 findings R2). Both were found after the release.
 - Stated limits (specification): a converter fault before the first
   alignment decision holds the other streams' alignment until the stream
   locks again; the restart with two streams enabled has no bound; the

@@ -1218,8 +1218,10 @@ through ``running``. Such a register can catch a mix of old and reset bits
 at the edge at which the reset asserts, so it passes its value outside the
 reset only through a second register under the same clear, at an edge
 gated by the clear: a register read's reply goes out one edge behind
-``read_value``, and only while the registered clear is high. For the same
-reason the FIFO's pointer synchronizers take no reset. They follow the
+``read_value``, and only while the registered clear is high, and the
+sequencer takes the partitions' acknowledges, which a core reset clears at
+once, through a register under its own clear. For the same reason the
+FIFO's pointer synchronizers take no reset. They follow the
 other side's Gray pointer, which that side's reset clears, and the
 registers behind them clear before a mixed pointer can reach them.
 

@@ -452,6 +452,76 @@ default; the bench takes its clocks as run options (section Release
        the timing bounds.
      - ``RATE_MIN``, ``RATE_MAX``, the strobe clamp, S3, R8
 
+Release 1.9
+-----------
+
+Release 1.9 changes the register handshake and the partition's FIFO
+pointer synchronizers (design review, release 1.8 findings R1 and R2, and
+release 1.7 findings R2), and the bench and the checks follow.
+
+The handshake run asserts a cfg reset behind a request at 40 points of a
+``cfg_clk`` cycle in each quarter of a ``core_clk`` cycle, with the master
+driving a write of ``LOCK_THRESHOLD`` or of a coefficient through the
+reset with ``reg_req`` low; the target must keep its value. Release 1.8's
+RTL fails 27 of the 160 trials at the standard grade's clocks (run
+access-word-1). The mutant patch ``access_word_unheld`` holds the case to
+its run. The access bound counts the sequencer's two new registers.
+
+``make reset-crossings`` now also follows a value that a register on a
+registered clear catches at a reset's assertion until that clear acts, and
+fails where a register outside the reset or an SRAM port that can write
+takes it (run reset-crossing-2). Release 1.8's netlists fail with 1,391
+such paths, and release 1.9's pass, with the coefficient RAM addresses and
+the strobe offset accepted with their reasons in
+``constraints/reset_late.csv``.
+
+The fault runs judge the streams without a fault alone from the settling
+point to the start of the joint judgment only when that span holds the
+analysis's two windows; a shorter one is judged with all four streams
+from there. Two scaled fault runs and one case of the offset sweep had
+failed on a span of a fraction of a cycle or of 3 outputs (run
+ppm-sweep-4).
+
+With the register access one cycle longer, the short_resets run catches
+the home-window mutant of stream 3 again, which leaves the list of misses
+in ``make mutant-kills``, and ``regs_abandon_ignored`` follows the new
+finish condition.
+
+In clean-build-11 sign-off's new draw of the top's mutants gives 26 of 30
+and 18 of 20 in control with both benches, and 26 and 17 by the design's
+own bench alone, against the release bars of 85% and 70%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 1
+     - ``fifo_level`` in the top never reset
+     - outcome free, as in release 1.7
+   * - 3
+     - bit 10 of stream 2's fill product stuck at 1
+     - no test (section Release 1.7)
+   * - 11
+     - ``u_reg_port.request_seen`` stuck at 0
+     - outcome free: the word then loads at every ``cfg_clk`` edge while
+       ``reg_req`` is high, and the interface holds the lines stable
+       then, so every legal master gets the same word
+   * - 13
+     - bit 23 of the strobe clamp's lower test stuck at 0
+     - proved equal (``make mutant-equivalence``)
+   * - 95
+     - stream 1's ``near`` lower bound always true
+     - caught by the extra bench's faults run
+   * - 99
+     - bit 2 of the wake count inverted
+     - caught by the loop checks (wake)
+   * - 102
+     - ``measure`` stuck at 1 in the measurement gate's load
+     - caught by the gating checks
+
 Release 1.8
 -----------
 

@@ -61,3 +61,7 @@ reset-crossing-1,reset-crossing check on the top's and partition's netlists: 12 
 fault-start-1,unsteered count restarted at a fault: a stream enabled again near home back in use after 4743 cycles; fault model worst 13883; offset sweep 1862 passed,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 clean-build-10,sign-off of both levels from a clean checkout of release 1.8 in the ordinary run and at the release bars (asrc_top),0.787,0.000,0.109,none,0,630874
 access-time-1,register access time of the port and the sequencer alone: acknowledge on the fifth core_clk edge; 13 cfg_clk cycles or 14 (263 of 800 at the standard grade and none at grade F),not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+reset-crossing-2,reset-crossing check extended to values caught at a reset's assertion: 1391 late crossing paths in 79 groups on release 1.8's netlists and none after the mends,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+access-word-1,handshake run with a cfg reset behind a request: 27 of 160 trials write the lines driven after the reset on release 1.8's RTL and none after the fix,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+access-time-2,register access time after the reply register: acknowledge on the sixth core_clk edge; 14 cfg_clk cycles at the standard grade (13 in 12 and 15 in up to 2 of 800) and 13 at grade F,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
+clean-build-11,sign-off of both levels from a clean checkout of release 1.9 in the ordinary run and at the release bars (asrc_top),0.933,0.000,0.092,none,0,629519
