@@ -65,3 +65,4 @@ reset-crossing-2,reset-crossing check extended to values caught at a reset's ass
 access-word-1,handshake run with a cfg reset behind a request: 27 of 160 trials write the lines driven after the reset on release 1.8's RTL and none after the fix,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 access-time-2,register access time after the reply register: acknowledge on the sixth core_clk edge; 14 cfg_clk cycles at the standard grade (13 in 12 and 15 in up to 2 of 800) and 13 at grade F,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
 clean-build-11,sign-off of both levels from a clean checkout of release 1.9 in the ordinary run and at the release bars (asrc_top),0.933,0.000,0.092,none,0,629519
+ppm-sweep-4,full offset sweep on release 1.9: 1 case of 1862 failed on the bench's analysis of a short span at bd74b3e; all 1862 passed after the bench fix,not timed,not timed,not timed,stage not reached,stage not reached,not recorded
