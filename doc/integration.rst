@@ -26,8 +26,9 @@ and data that the master held while ``reg_req`` was high (specification,
 section Resets). A core reset during a register read returns the
 register's value from before the reset or its reset value, never a mix of
 the two. A register access takes one more ``core_clk`` cycle: a read
-takes 14 ``cfg_clk`` cycles at the standard grade with a master on the
-rising edge, and 13 at grade F (specification, section Speed grade F).
+takes 14, or 13 or 15 by the ``core_clk`` phase, at the standard grade
+with a master on the rising edge, and 13 at grade F (specification,
+section Speed grade F).
 The register map, ports, port budgets, clocks, resets, scan ports, pins
 and outlines do not change.
 

@@ -26,8 +26,9 @@ What changed
   the sequencer takes the partitions' ``coef_ack`` through a register of
   its own. A core reset during a read can no longer return a mix of old
   and reset values (release 1.7 findings R2). A register access takes one
-  more ``core_clk`` cycle: 14 ``cfg_clk`` cycles at the standard grade
-  with a master on the rising edge, 13 at grade F (run access-time-2).
+  more ``core_clk`` cycle: 14, or 13 or 15 by the ``core_clk`` phase, at
+  the standard grade with a master on the rising edge, 13 at grade F
+  (run access-time-2).
 - The partition's FIFO pointer synchronizers take no reset, so that a
   stream's reset no longer hands a mixed pointer to the level, running
   and slip outputs or to the FIFO's write port (release 1.8 findings R2).
